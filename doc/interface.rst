@@ -1,0 +1,357 @@
+Vigevano-QM interface
+=====================
+
+This document gives what you see at the ports and registers of ``vqm``, fully
+enough to verify the block from it. The internal structure is in the
+specification (``doc/plan.rst``).
+
+Ports
+-----
+
+Parser bus (west edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ================================================
+``in_valid``       in     1      a beat is offered
+``in_ready``       out    1      the beat is taken when both are high
+``in_data``        in     128    beat data, byte 0 of the beat in bits 7:0
+``in_sop``         in     1      first beat of a frame
+``in_eop``         in     1      last beat of a frame
+``in_bytes``       in     4      valid bytes of the last beat, 0 means 16
+``in_stream``      in     8      stream handle, valid with ``in_sop``
+``in_dest``        in     8      destination port mask, valid with ``in_sop``
+``in_tc``          in     3      traffic class, valid with ``in_sop``
+=================  =====  =====  ================================================
+
+A frame is a run of beats from one with ``in_sop`` to one with ``in_eop``;
+both are set on a one-beat frame. ``in_bytes`` is read only with ``in_eop``.
+The payload of a beat without ``in_eop`` is 16 bytes. ``in_valid`` may fall
+between beats. ``in_ready`` may fall at any beat, and falls:
+
+* while the core is in reset, and for 256 cycles after ``rst_n`` rises while
+  the stream table is initialized;
+* when the two-entry input buffer is full;
+* when the enqueue or free-walker queues inside the block are nearly full.
+
+Every frame that is accepted is either sent on every port that it is admitted
+to, or dropped and counted. A frame is dropped for the first of these reasons
+that applies: size (shorter than 64 bytes, longer than its stream's
+``max_size`` or longer than 2,047 bytes), no free cell, meter. Then each
+destination is kept when its queue has room and the port's charged cells plus
+the frame's cells are within the port's ``CELL_LIMIT``. A frame with no kept
+destination is dropped.
+
+Egress bus (east edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ================================================
+``out_valid``      out    1      a beat is offered
+``out_ready``      in     1      the beat is taken when both are high
+``out_data``       out    128    beat data
+``out_port``       out    3      egress port of the beat
+``out_sop``        out    1      first beat of a frame
+``out_eop``        out    1      last beat of a frame
+``out_bytes``      out    4      valid bytes of the last beat, 0 means 16
+=================  =====  =====  ================================================
+
+Beats of different ports interleave at cell boundaries: a port's cell (up to
+four beats) is sent without another port's beat in between. While
+``out_valid`` is high and ``out_ready`` low, every output holds. The bytes
+of each frame leave exactly as they arrived. ``out_bytes`` is 0 on beats
+without ``out_eop``.
+
+Order: the copies on one port that share a queue leave in the order in which
+their frames were accepted. Between queues of one port, the head of the
+highest traffic class that passes its gate and guard band goes first, and the
+higher queue among equal classes. A port finishes its frame before starting
+another. Across ports the order is round robin by cell.
+
+MAC credits (east edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ================================================
+``credit_return``  in     8      one pulse returns one 64-byte cell of MAC
+                                 buffer to that port
+=================  =====  =====  ================================================
+
+Each port starts with four cells of credit after the core reset. A cell is
+sent on a port only with credit, and every cell sent costs one credit. The MAC
+must hold at least four cells of each port, return one credit for each cell
+once that cell's bytes have left its buffer, and return them in the order in
+which the cells arrived. Returning more credits than cells sent is an error of
+the MAC.
+
+Time of day (north edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ================================================
+``tod_ns``         in     32     time of day in ns, modulo 2^32
+=================  =====  =====  ================================================
+
+``tod_ns`` must advance by the clock period, give or take one ns, every cycle.
+All times in registers compare with it in modular 32-bit arithmetic, so a time
+is "reached" when ``tod_ns - time``, read as a signed number, is not negative.
+
+Register port (north edge, ``reg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ================================================
+``reg_req``        in     1      request, four-phase
+``reg_write``      in     1      1 write, 0 read, held with ``reg_req``
+``reg_addr``       in     16     word address, held with ``reg_req``
+``reg_wdata``      in     32     write data, held with ``reg_req``
+``reg_ack``        out    1      acknowledge
+``reg_rdata``      out    32     read data, valid while ``reg_ack`` is high
+=================  =====  =====  ================================================
+
+The host raises ``reg_req`` with the other inputs stable, waits for
+``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` to fall before the
+next request. An access takes about 12 ``reg_clk`` cycles, more when it
+reaches a table that traffic is using. ``reg_ack`` stays high as long as
+``reg_req`` does, across a core reset too.
+
+Resets and clocks (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ================================================
+Port               Dir    Meaning
+=================  =====  ================================================
+``clk``            in     core clock, 90 MHz
+``reg_clk``        in     register clock, 25 MHz, asynchronous to ``clk``
+``rst_n``          in     core reset, active low
+``reg_rst_n``      in     register-port reset, active low
+=================  =====  ================================================
+
+Each reset is asserted asynchronously and must stay low for at least four
+``reg_clk`` cycles (160 ns). The two resets may be asserted in any order and
+overlap.
+
+===========================  ==========================================================
+Event                        Outcome
+===========================  ==========================================================
+``rst_n`` low                Frames in the block are lost. Every queue is empty, every
+                             cell is free, every register of the core and every
+                             counter is at its reset value afterwards. ``in_ready``
+                             and ``out_valid`` are low. ``reg_ack`` does not rise.
+``rst_n`` during a register  An access not yet acknowledged is served after the core
+access                       leaves reset, and then acknowledged. An acknowledged one
+                             keeps ``reg_ack`` high until ``reg_req`` falls, and is
+                             not served again.
+``reg_rst_n`` low            ``reg_ack`` is low. A request is ignored. The core keeps
+                             forwarding traffic and keeps its registers.
+``reg_rst_n`` during an      The access may or may not have been served by the core.
+access                       After the reset, the host starts it again.
+===========================  ==========================================================
+
+BIST (north edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ================================================
+``bist_enable``    in     1      the selected macro is driven from the BIST ports
+``bist_select``    in     4      macro, see below
+``bist_port_b``    in     1      port B of a two-port macro
+``bist_addr``      in     11     word address
+``bist_wdata``     in     64     write data
+``bist_write``     in     1      write this cycle
+``bist_read``      in     1      read this cycle
+``bist_rdata``     out    64     read data
+=================  =====  =====  ================================================
+
+Select 0 to 3 names banks 0 to 3, 4 the stream table, 5 the gate lists, 6 the
+cell links, 7 the free-cell FIFO, 8 the descriptor rings and 9 the reference
+counts. Other values select nothing. The ports are registered at the edge, so
+a write or read takes effect two cycles after it is presented, and the read
+data appears on ``bist_rdata`` four cycles after the read is presented. Data
+and addresses narrower than the ports use their low bits, and ``bist_rdata``
+is zero above the macro's width. A read on a select that names nothing gives 0.
+
+BIST overwrites the memories behind traffic. Use it with traffic stopped, and
+reset the core afterwards.
+
+Scan (south edge)
+~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ================================================
+``scan_mode``      in     1      test mode: clock gates open, reset synchronizers
+                                 bypassed, macros disabled
+``scan_en``        in     1      shift
+``scan_in``        in     9      chain inputs, chains 0 to 7 on ``clk``, chain 8
+                                 on ``reg_clk``
+``scan_out``       out    9      chain outputs
+=================  =====  =====  ================================================
+
+In functional use ``scan_mode`` and ``scan_en`` are 0. The chains are stitched
+in layout. In the RTL, ``scan_out`` is 0.
+
+Registers
+---------
+
+Addresses are word addresses. Reading an address that is not listed gives 0,
+and writing it has no effect. Fields not listed read 0. Every register and
+counter is cleared or set to its reset value by ``rst_n``.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=======  ================  ======  ===============  ======================================
+Address  Name              Access  Reset            Fields
+=======  ================  ======  ===============  ======================================
+0x0000   ``REVISION``      RO      0x5651_0001      [31:16] 0x5651, [7:0] revision: 0x01
+                                                    in the base, 0x02 after the respin
+0x0001   ``STATUS``        RO      0                [0] stream table sweep running;
+                                                    [8] cell refused, reserved, reads 0
+0x0002   ``FREE_CELLS``    RO      1024             [10:0] free cells
+0x0003   ``GUARD_MARGIN``  RW      200              [15:0] guard-band margin in ns
+0x0004   ``DROP_SIZE``     RO      0                frames dropped for size
+0x0005   ``DROP_NOCELL``   RO      0                frames refused for want of a cell
+0x0006   ``DROP_METER``    RO      0                frames dropped by the meter
+0x0007   ``DROP_QUEUE``    RO      0                copies refused, queue full
+0x0008   ``DROP_LIMIT``    RO      0                copies refused, port over its limit
+=======  ================  ======  ===============  ======================================
+
+The counters are 32 bits and wrap. ``FREE_CELLS`` is 1024 whenever the block
+holds no frame.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Port p (0 to 7) has its registers at 0x0100 + 16p.
+
+=======  ==================  ======  ===============  ======================================
+Offset   Name                Access  Reset            Fields
+=======  ==================  ======  ===============  ======================================
+0x0      ``PORT_CTRL``       RW      0                [0] ``gate_on``; [2:1] ``speed``:
+                                                      0 1 Gb/s, 1 100 Mb/s, 2 and 3 10 Mb/s
+0x1      ``GATE_BASE``       RW      0                base time in ns
+0x2      ``GATE_CYCLE``      RW      0                cycle time in ns
+0x3      ``GATE_LAST``       RW      0                [4:0] index of the last entry
+0x4      ``CELL_LIMIT``      RW      1024             [10:0] most cells charged to the port
+0x5      ``CLASS_MAP``       RW      see below        [3c+2:3c] queue of class c
+0x6      ``PORT_CELLS``      RO      0                [10:0] cells charged to the port
+=======  ==================  ======  ===============  ======================================
+
+``CLASS_MAP`` resets to ``class x QUEUES_PER_PORT / 8`` for each class. A value
+of ``QUEUES_PER_PORT`` or more is taken as the port's last queue.
+
+Change ``GATE_BASE``, ``GATE_CYCLE``, ``GATE_LAST`` and the port's gate list
+only while ``gate_on`` is 0. Setting ``gate_on`` starts the schedule: every
+class of the port is closed until ``GATE_BASE`` is reached, then entry 0
+starts. Clearing ``gate_on`` opens every class of the port without a guard
+band at once. ``speed`` sets the guard band's byte time and takes effect in
+the next cycle. A change of ``CLASS_MAP`` applies to frames whose verdict
+comes later. Copies already queued stay in their queue.
+
+Tables
+~~~~~~
+
+==================  ======  ====================================================
+Address             Access  Contents
+==================  ======  ====================================================
+0x1000 + 2s + h     RW      stream s (0 to 255), half h: h = 0 bits 31:0,
+                            h = 1 bits 63:32 of the entry
+0x2000 + 32p + e    RW      gate-list entry e (0 to 31) of port p
+==================  ======  ====================================================
+
+Stream entry fields, in bits of the 64-bit entry:
+
+=======  ==============  =============================================
+Bits     Field           Meaning
+=======  ==============  =============================================
+10:0     ``max_size``    longest frame admitted, in bytes
+11       ``meter_on``    the token-bucket meter is applied
+21:12    ``rate``        tokens added per tick (bytes per 1,024 ns)
+35:22    ``burst``       bucket size in bytes
+49:36    ``tokens``      tokens held at ``stamp``
+63:50    ``stamp``       tick of the last update, ``tod_ns[23:10]``
+=======  ==============  =============================================
+
+After every core reset each entry holds ``max_size`` = 2,047 and zero
+elsewhere. A frame of stream s in tick t sees
+
+``refill = min(burst, tokens + rate x ((t - stamp) mod 2^14))``
+
+and is dropped by the meter when ``meter_on`` is set and ``refill`` is below
+its length. An admitted frame with the meter on leaves ``tokens = refill -
+length`` and ``stamp = t``. A dropped frame leaves the entry unchanged. A
+frame sees the charge of every earlier admitted frame of its stream, however
+close they follow each other. The meter never writes bits 35:0, so a register
+write of the lower half or of ``burst`` is kept. A register write of the upper
+half that lands between two frames of the stream replaces the meter state.
+
+Gate-list entry fields:
+
+=======  ============  ===============================================
+Bits     Field         Meaning
+=======  ============  ===============================================
+23:0     ``interval``  length of the entry in ns
+31:24    ``gates``     gate of classes 7 to 0, 1 = open
+=======  ============  ===============================================
+
+Schedule and guard band
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``gate_on`` set, entry 0 starts when ``GATE_BASE`` is reached. Entry j
+ends ``interval`` ns after it starts, and the next entry starts then. Entry
+``GATE_LAST`` ends when the cycle ends, ``GATE_CYCLE`` ns after the cycle
+started, and the next cycle starts with entry 0. ``GATE_CYCLE`` must be at
+least the sum of the intervals.
+
+A frame of class c on port p may start only while the gate of c is open, and
+only when its end, counted as below, is at or before the time at which the
+gate of c next closes. A class that is open in every entry has no closing
+time and passes. Frames of a port whose ``gate_on`` is 0 always pass.
+
+The block counts the end of a frame as
+
+``now + GUARD_MARGIN + backlog x byte_time + (length + overhead) x byte_time``
+
+where ``backlog`` is 64 bytes for each cell sent on the port and not credited
+back, plus 20 bytes for each frame whose last cell is among them, and
+``overhead`` is 0 in the base revision and 20 after the respin. The byte time
+is 8 ns at 1 Gb/s, 80 ns at 100 Mb/s and 800 ns at 10 Mb/s. ``GUARD_MARGIN``
+must cover the block's own delay from the decision to the first beat on the
+bus (about 100 ns with ``out_ready`` high) and the MAC's delay from its buffer
+to the wire.
+
+Entries of 4,000 ns or more are followed without delay. A shorter entry may
+leave a class counted closed for part of that entry.
+
+Accesses that meet
+------------------
+
+================================  ===========================================
+Requests                          Outcome
+================================  ===========================================
+Register access to a table and    Traffic goes first. The access waits for a
+traffic on that table             free cycle, at most about 300 cycles on the
+                                  gate lists and a few cycles on the stream
+                                  table.
+Gate-list write while the port    Allowed only with ``gate_on`` at 0. With it
+steps its list                    set, the port uses the old or the new entry,
+                                  in any order, until it has passed the entry
+                                  once.
+Meter write-back and a register   The write-back changes bits 63:36 only. The
+write of the same stream entry    later of the two wins on bits 63:36.
+Enqueue and dequeue on one queue  Both are served in the cycle. A frame
+in the same cycle                 enqueued into an empty queue can be
+                                  dequeued two cycles later.
+Reference-count updates of two    Served one after the other, with no count
+copies that share a count word    lost.
+Register access and ``rst_n``     See `Resets and clocks (north edge)`_.
+Register access and ``reg_rst_n`` See `Resets and clocks (north edge)`_.
+BIST and traffic                  Not allowed. BIST wins the macro.
+================================  ===========================================

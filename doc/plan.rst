@@ -1,0 +1,754 @@
+Vigevano-QM specification
+=========================
+
+Vigevano-QM is the shared-buffer queue manager of an eight-port TSN Ethernet
+switch. Frames arrive from the parser on a 128-bit bus, are stored in 64-byte
+cells, wait in egress queues and leave on a 128-bit bus to the transmit MACs
+when their port has credit and the gate of their traffic class is open. The
+block is one flat level, ``vqm``, in IHP SG13G2, clocked at 90 MHz. This
+document is the specification: it fixes the units, the pipeline, the memory
+layouts, the clocking and the floorplan. The ports and registers are in the
+interface specification (``doc/interface.rst``).
+
+Sizes
+-----
+
+===============================  =========================================
+Item                             Value
+===============================  =========================================
+Ports                            8
+Traffic classes                  8 (0 lowest, 7 highest)
+``QUEUES_PER_PORT`` (Q)          8 planned, 4 to 8 accepted
+Queues                           8 x Q, queue q = port x Q + queue in port
+Cells                            1,024 of 64 bytes (64 KB)
+Ring length R per queue          1024 / (8 x Q) rounded down to a power of
+                                 two: 16 for Q = 5 to 8, 32 for Q = 4
+Queue capacity                   R frames (the head copy and R - 1 ring
+                                 entries)
+Frame length                     64 to 2,047 bytes
+Streams                          256
+Gate-list entries                32 per port
+MAC credits                      4 cells per port after reset
+===============================  =========================================
+
+A frame of L bytes uses ``ceil(L / 64)`` cells and ``ceil(L / 16)`` beats.
+
+Units
+-----
+
+The block has these modules, one per file in ``rtl/``.
+
+=====================  ====================================================
+Module                 Function
+=====================  ====================================================
+``vqm``                Top level. Wires the units and the wrappers only.
+``ingress_write``      Input register and skid buffer, cell allocation,
+                       link writes, the four banks and their write slots.
+``stream_filter``      Stream table, size check, token-bucket meter,
+                       destination room and port limits, the verdict.
+``queue_engine``       Queue state and head copies, descriptor rings,
+                       guard-band comparators, free-cell FIFO and
+                       prefetch, reference counts, free walker.
+``gate_control``       Gate-list stepping and read-ahead, window ends,
+                       time-of-day edge register.
+``egress_pick``        Credits, MAC backlog and guard-band start times,
+                       per-port class pick, round robin across ports.
+``egress_read``        Bank read slots, capture flops, output skid
+                       buffer, egress bus.
+``register_port``      ``reg_clk`` side of the register port.
+``register_file``      ``clk`` side: registers, counters, table access.
+``bist_access``        BIST edge registers and macro selection.
+``bank_ram``,          Wrappers, one per macro type, with ``*_DLY`` tied
+``stream_ram``,        to 1 and the BIST pins brought out.
+``gate_ram``,
+``link_ram``,
+``count_ram``
+``clock_gate``         Wrapper of ``sg13g2_slgcp_1``.
+``sync_bit``           Two-flop synchronizer.
+``reset_sync``         Reset synchronizer with scan bypass.
+``eco_const``          ECO constant built from tie cells.
+=====================  ====================================================
+
+Memories
+--------
+
+==================  ================================  =================  ============
+Memory              Macro                             Owner              Ports used
+==================  ================================  =================  ============
+Banks 0 to 3        ``RM_IHPSG13_1P_2048x64_c2_bm_bist``  ``ingress_write``  one, shared
+                                                                           by write and
+                                                                           read slots
+Stream table        ``RM_IHPSG13_1P_256x64_c2_bm_bist``   ``stream_filter``  one
+Gate lists          ``RM_IHPSG13_1P_256x32_c2_bm_bist``   ``gate_control``   one
+Cell links          ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  ``queue_engine``   A write,
+                                                                           B read
+Free-cell FIFO      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  ``queue_engine``   A write,
+                                                                           B read
+Descriptor rings    ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  ``queue_engine``   A write,
+                                                                           B read
+Reference counts    ``RM_IHPSG13_2P_256x16_c2_bm_bist``   ``queue_engine``   A write,
+                                                                           B read
+==================  ================================  =================  ============
+
+Every read is synchronous. The address is registered at the macro pins, the
+macro samples it at the next clock edge, and the data is captured by a flop at
+the output one cycle later. At the slow corner the bank clock-to-output is
+9.0 ns, the two-port 1024x32 7.4 ns and the 256-word macros about 5.2 ns, so
+no logic sits between a macro output and its capture flop. The macro holds its
+output between reads.
+
+The banks, the stream table and the gate lists hold random data after power-up.
+The stream table is cleared by an initialization sweep after every core reset
+(256 cycles, see `Stream filter`_). The gate lists are only read once the host
+has written them and enabled the port. The ring, link and count macros are
+written before they are read by construction.
+
+Bank layout
+~~~~~~~~~~~
+
+Cell c holds beats 0 to 3 of its 64 bytes. Beat k of a cell is stored in bank
+pair ``k mod 2`` at word ``2c + k div 2``. Pair 0 is banks 0 and 1, pair 1 is
+banks 2 and 3. Banks 0 and 2 hold data bits 63:0, banks 1 and 3 bits 127:64.
+
+A free-running phase register, cleared by the core reset, toggles every cycle.
+With the phase at 0, pair 0 may be written and pair 1 read. With the phase at
+1, pair 1 may be written and pair 0 read. Consecutive beats alternate pairs,
+so a frame streams at one beat per cycle once its first beat has found its
+slot. A beat waits at most one cycle. A frame whose last beat goes to pair 0
+costs the next frame one slot.
+
+Descriptor layout
+~~~~~~~~~~~~~~~~~
+
+A descriptor names one queued frame copy.
+
+=======  ============  ===============================================
+Bits     Field         Meaning
+=======  ============  ===============================================
+9:0      ``cell``      first cell of the frame
+20:10    ``length``    frame length in bytes
+23:21    ``class``     traffic class of the frame
+31:24    (zero)        written as 0
+=======  ============  ===============================================
+
+Queue q owns descriptor words ``q x R`` to ``q x R + R - 1``.
+
+Link words hold the next cell in bits 9:0. Free-FIFO words hold a free cell in
+bits 9:0. Reference-count word w holds the counts of the frames whose first
+cell is ``4w`` to ``4w + 3``, one nibble each, cell ``4w + n`` in bits
+``4n + 3`` to ``4n``.
+
+Stream table entry
+~~~~~~~~~~~~~~~~~~
+
+=======  ==============  =============================================
+Bits     Field           Meaning
+=======  ==============  =============================================
+10:0     ``max_size``    longest frame admitted, in bytes
+11       ``meter_on``    the token-bucket meter is applied
+21:12    ``rate``        tokens added per tick (bytes per 1,024 ns)
+35:22    ``burst``       bucket size in bytes
+49:36    ``tokens``      tokens held at ``stamp``
+63:50    ``stamp``       tick of the last update, ``tod_ns[23:10]``
+=======  ==============  =============================================
+
+The initialization sweep writes ``max_size`` = 2,047 and zero elsewhere.
+
+Gate-list entry
+~~~~~~~~~~~~~~~
+
+=======  ============  ===============================================
+Bits     Field         Meaning
+=======  ============  ===============================================
+23:0     ``interval``  length of the entry in ns
+31:24    ``gates``     gate state of classes 7 to 0, 1 = open
+=======  ============  ===============================================
+
+Port p owns words ``32p`` to ``32p + 31``.
+
+Data path
+---------
+
+Ingress write
+~~~~~~~~~~~~~
+
+The parser bus is registered at the west edge in a two-entry skid buffer.
+``in_ready`` is a register: it is low while the skid buffer is full, during
+the core reset and the stream-table sweep, and while the queue engine asks
+for a pause (``ingress_hold``, raised when fewer than two entries are free in
+the enqueue or free-walker FIFOs).
+
+Frame accounting is done when a beat is accepted, not when it reaches its
+bank. At beats 0, 4, 8 and so on a cell is taken from the free-cell prefetch,
+and the new cell's index is written into the previous cell's link word. When
+the prefetch is empty the frame is marked as refused for want of a cell. Its
+remaining beats are accepted and discarded, and the named event
+``cell_refused`` pulses for one cycle. A beat that would take the frame past
+2,047 bytes is discarded, and the frame is dropped as oversize.
+
+The skid buffer's head beat is written to its pair in the next write slot.
+
+Stream filter
+~~~~~~~~~~~~~
+
+The stream table entry is read when the first beat is accepted. Traffic reads
+have priority on the table's single port, then meter write-backs, then the
+register port. The refill is computed two cycles after the read:
+
+``refill = min(burst, tokens + rate x ((tick - stamp) mod 2^14))``
+
+where ``tick`` is ``tod_ns[23:10]``. A stream idle for longer than 16.7 ms
+(2^14 ticks) may see a smaller refill than its true one, because the elapsed
+time wraps. With any nonzero rate the bucket is full after 2^14 ticks, so only
+a stream that stays idle for close to a whole multiple of 16.7 ms is affected.
+
+The verdict is registered in the cycle after the last beat is accepted. The
+frame is dropped for the first of these reasons that applies, and counted
+under that reason:
+
+1. size: the length is below 64 or above ``max_size``, or above 2,047;
+2. no cell: a cell was needed and none was free;
+3. meter: ``meter_on`` is set and ``refill`` is below the length.
+
+Otherwise each destination port p in ``in_dest`` is kept when its queue
+``p x Q + map(p, class)`` has room and the port's charged cells plus the
+frame's cells do not exceed the port's ``CELL_LIMIT``. A refused copy is
+counted as queue full, or as port limit when the queue had room. When no
+destination is kept, the frame is dropped. An admitted frame with the meter
+on writes back ``tokens = refill - length`` and ``stamp = tick``, with the
+bit mask set on bits 63:36 only, so that a register write to the
+configuration fields in between is kept.
+
+The stream filter keeps the last meter write-back (stream, tokens, stamp) in
+flops and uses it in place of the table data when the next frame of the same
+stream reaches its verdict. Back-to-back frames of one stream therefore see
+each other's charge, although the second frame read its entry before the first
+frame wrote it back. A register write to the upper word of that stream's entry
+clears the forwarded copy.
+
+The room test uses registered status from the queue engine: a queue has room
+when its count plus its copies admitted but not yet enqueued is below R. The
+status includes every admitted frame, because admitted frames are at least four
+cycles apart and the status is updated two cycles after a verdict.
+
+The frame's cells are handed to the free walker when the frame is dropped.
+
+Queue engine
+~~~~~~~~~~~~
+
+Each queue holds a count, a ring read index, a ring write index and a copy of
+its head descriptor with a valid bit, all in flops. The ring holds the frames
+behind the head. An admitted frame enters an eight-entry enqueue FIFO and is
+enqueued once per kept destination, one copy a cycle, lowest port first.
+
+* Enqueue into an empty queue writes only the head copy.
+* Enqueue into a queue that is not empty writes ``ring[write]`` on port A.
+* Dequeue hands the head copy to the pick. When the queue holds two or more
+  frames, ``ring[read]`` is read on port B and loads the head copy one cycle
+  later.
+* Enqueue and dequeue of a queue holding one frame in the same cycle load the
+  head copy with the enqueued descriptor. This is the only case in which port
+  B would read the word that port A writes in the same cycle, which the macro
+  does not resolve.
+
+One enqueue and one dequeue are accepted in every cycle, on any queues.
+
+The reference count of an admitted frame is written with its number of kept
+destinations before its first copy is enqueued. When a copy's last beat has
+been read from the banks, ``egress_read`` reports the copy done, and its
+count is decremented: port B reads the word and port A writes it back two
+cycles later. Every count write still in flight is forwarded, by word and
+nibble, into each read of that word, and the two ports never read and write
+one word in the same cycle. The copy that brings a count to zero hands the
+frame to the free walker.
+
+The free walker takes frames (first cell, number of cells) from an eight-entry
+FIFO fed by the counts and by dropped frames. For each cell it pushes the cell
+into the free-cell FIFO on port A and reads the cell's link word on port B in
+the same cycle. The walker reads links only in cycles that the pick does not
+use.
+
+The free-cell FIFO starts full after reset without a sweep: a counter hands
+out cells 0 to 1,023 once, and after that the FIFO is read. A prefetch of four
+cells in flops hides the 7.4 ns read.
+
+Each port is charged the cells of every copy admitted for it, from the verdict
+until that copy is done. ``FREE_CELLS`` and the charges are readable.
+
+Guard band
+~~~~~~~~~~
+
+Gate control is off for each port after reset. The port then has every gate
+open and no guard band. Once its list is written and enabled, gate control
+tells the queue engine, per port and class, one of three states over a narrow
+update bus:
+
+* closed;
+* open until a window end (a time in ns);
+* open without end (the class is open in every entry of the list).
+
+The comparators sit beside the head copies. The head frame of queue q, on port
+p, passes when its class is open without end, or when its class is open until
+``end`` and
+
+``start(p) + (length + overhead) x byte_time(p) <= end``
+
+in modular 32-bit arithmetic (the difference, read as a signed number, is
+not negative). ``overhead`` is 0 in the base revision and 20 after the respin.
+It comes from an ECO constant loaded into five kept flops, so that every timing
+run of the base revision times the carries that the respin makes live.
+
+``start(p)`` is registered once per port in ``egress_pick``:
+
+``start(p) = now + margin + backlog(p) x byte_time(p)``
+
+where ``now`` is the registered ``tod_ns``, ``margin`` is ``GUARD_MARGIN`` and
+the backlog counts 64 bytes for each cell granted and not yet credited back,
+plus 20 bytes for each frame whose last cell is among them. The 20 bytes stand
+for the preamble, start delimiter and inter-frame gap that the MAC sends
+between the frames that it already holds. They are counted in both revisions.
+The byte time is 8 ns at 1 Gb/s, 80 ns at 100 Mb/s and 800 ns at 10 Mb/s.
+
+A queue's result is cleared on every dequeue and every enqueue into an empty
+queue, until the result for the new head is registered. The pick also ignores
+the results of every queue of a port for the two cycles after each grant to
+that port, because the start time moves with each grant.
+
+Gate control
+~~~~~~~~~~~~
+
+Each enabled port waits until ``now`` reaches ``GATE_BASE``, with every class
+closed, and then steps through entries 0 to ``GATE_LAST``. Entry j starts at
+the end of entry j - 1. The last entry lasts until the cycle ends at
+``cycle start + GATE_CYCLE``, and the list then restarts at entry 0. The host
+must program ``GATE_CYCLE`` no shorter than the sum of the intervals.
+
+For the next entry, gate control reads ahead in the list until each class that
+the next entry opens finds a later entry that closes it. That entry's start is
+the class's window end. A class that no entry closes is open without end.
+When the port steps into the entry, it sends the new states. Until a window
+end is known the class counts as closed.
+
+The eight ports share the gate-list RAM with the register port. A scan takes
+at most 32 reads, so every port has its scan done within 8 x 32 reads plus
+one register access, about 300 cycles. Entries of at least 4,000 ns are
+therefore followed without delay. A shorter entry can leave a class counted
+closed for part of that entry, which holds frames but never lets one overrun.
+
+Pick and egress
+~~~~~~~~~~~~~~~
+
+Each port has a credit counter that starts at 4, is decremented by every cell
+granted and incremented by every ``credit_return`` pulse. A port is eligible
+when it has credit and either has a frame in progress or has a queue whose
+head passes. Among its queues the head of the highest class wins, and among
+heads of equal class the higher queue. A port finishes its frame before it
+picks again. A round-robin pointer over the eight ports grants one cell per
+grant, to the next eligible port after the last one served.
+
+``egress_read`` reads a granted cell's beats in their read slots, captures
+each in flops at the bank outputs, and offers it on ``out_data`` through the
+pair multiplexer. A four-beat skid buffer holds the beats in flight while
+``out_ready`` is low, and no read is issued unless the skid buffer has room
+for every beat in flight. The next cell of a frame is found by reading its
+link word at the grant.
+
+Latency
+~~~~~~~
+
+From the cycle in which a frame's last beat is accepted (cycle 0) to the cycle
+in which its first beat is offered, with its queue empty, its gate open and
+credit available, the latency is at most 8 cycles:
+
+=====  ==========================================================
+Cycle  Step
+=====  ==========================================================
+0      last beat accepted, registered at the west edge
+1      verdict registered
+2      enqueue, head copy written
+3      guard-band result registered beside the head copy
+4      pick, bank address registered at the bank pins
+5      bank read (first beat waits here one cycle for its slot)
+6      bank output settles, captured
+7      first beat offered on ``out_data``
+8      the same, when the first beat waited for its slot
+=====  ==========================================================
+
+Throughput
+~~~~~~~~~~
+
+At 64-byte frames the eight ports together need one frame every 7.56 cycles
+(84 bytes on the wire at 8 ns per byte for each port). A frame takes four
+beats, so the banks and both buses are busy 53% of the time. A 65-byte frame
+takes five beats and one lost slot, six cycles against 7.65 available. Longer
+frames leave more room. The enqueue path and the pick each handle one frame
+copy per cycle, against at most one frame per four cycles at the input.
+
+Register port and crossings
+---------------------------
+
+``register_port`` registers ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` at the north edge in ``reg_clk``. When idle it loads the address,
+data and direction into holding registers without reset and raises a request
+level. The core side synchronizes the level with two flops, serves the access
+and raises a done level, which two flops synchronize back into ``reg_clk``.
+The register side then captures the read data, raises ``reg_ack`` and drops
+its request level. ``reg_ack`` stays high until ``reg_req`` falls. A flag in
+the ``reg_clk`` domain records that the access was acknowledged. It masks
+``reg_req`` until it falls, and no core reset clears it, so an acknowledged
+access is never served twice.
+
+A reset of either domain clears, through that domain's reset synchronizer, the
+synchronizer on the other side that receives its handshake.
+
+==================  =====================================================
+Reset               Effect
+==================  =====================================================
+``rst_n`` alone     Clears the core and the ``reg_clk`` synchronizer of the
+                    done level. An access not yet acknowledged is served
+                    after the core leaves reset, and then acknowledged. An
+                    acknowledged access stays acknowledged until
+                    ``reg_req`` falls.
+``reg_rst_n``       Clears the register side, ``reg_ack`` and the core's
+alone               synchronizer of the request level. The core finishes or
+                    drops its access and clears its done level. The core's
+                    traffic is not affected.
+==================  =====================================================
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own clock. The minimum length of each reset is four
+cycles of ``reg_clk`` (160 ns), which covers both synchronizers and one
+handshake step in either clock. After ``rst_n`` rises the stream-table sweep
+keeps ``in_ready`` low for 256 cycles, and register accesses to the stream
+table wait for it.
+
+Test
+----
+
+Every register is a scan flop. There are eight chains on ``clk`` and one on
+``reg_clk``. No chain crosses a clock domain, and none ends on the first stage
+of a synchronizer. ``scan_mode`` holds every clock gate open through its test
+enable, bypasses the reset synchronizers so that ``rst_n`` and ``reg_rst_n``
+reach every register, and holds every macro disabled. In the ``shift`` mode
+both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1.
+
+The BIST ports reach each macro's BIST pins through edge registers in
+``bist_access``. Read data returns through the owning unit's capture flops and
+one more register.
+
+Metal-only respin
+-----------------
+
+Spare groups of scan flop, NAND2, NOR2, inverter, mux2 and XOR2 make up 2% of
+the cell area, on a lattice that leaves no point of the standard-cell area more
+than 70 um from a group. Spare flops hang on the nearest clock leaf and sit on
+a scan chain.
+
+The guard-band overhead and the revision register come from ECO constants,
+each a wrapper around one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` that
+synthesis keeps. The first change rewires the overhead from 0 to 20. The
+status register's bit 8 reads an ECO constant 0 in the base revision. The
+refusal event (``cell_refused``), the status write strobe and the status read
+path exist as named nets, so that the second change uses one spare flop and a
+few spare gates.
+
+Floorplan
+---------
+
+The floorplan is derived in `Floorplan derivation`_ below from the counted
+cells. The arrangement follows the data flow:
+
+* Banks 0 and 1 form the upper row of a 2 x 2 bank block (R0, pins facing
+  down), banks 2 and 3 the lower row (MX, pins facing up), with banks 0 and 2
+  in the west column. The block stands against the south edge, east of a
+  60 um input strip and west of the PLL keep-out. Every data bit has its two
+  pins across one horizontal channel, which holds the write registers and the
+  capture flops.
+* North of the banks, the link and free-cell macros stand side by side,
+  then the stream table and gate list stacked, all with pins facing down
+  toward a strip of their interface registers.
+* The east column holds the queue engine, pick and egress logic, with the
+  descriptor and reference-count macros facing it above the channel mouth.
+* A 40 um strip along the north edge holds the edge registers of the register
+  port, time of day and BIST.
+
+The PLL keep-out is 400 x 400 um at the southeast corner of the die. It holds
+nothing of this block on any layer: placement, routing and power blockages
+cover it, and no pin lies on its edges.
+
+Floorplan derivation
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area over the core area less the macros and
+the PLL keep-out. The outline is a 1.3:1 rectangle at 53%:
+
+``core area = macro area + keep-out + cell area / 0.53``
+
+The figures are filled in from the first synthesis in `Sizing`_.
+
+Clocks and timing budgets
+-------------------------
+
+==================  ==========  ======================================
+Clock               Period      Domain
+==================  ==========  ======================================
+``clk``             11.111 ns   core
+``reg_clk``         40 ns       register port, asynchronous to ``clk``
+both in ``shift``   40 ns       scan shift
+==================  ==========  ======================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. On-chip
+variation is 5%. Timing is judged at the slow corner (1.08 V, 125 C) with scan
+flops, clock gates and propagated clocks.
+
+==========================  =========  ==================================
+Port group                  Budget     Placement
+==========================  =========  ==================================
+``in_*``                    5.0 ns     first flop at the west edge
+``out_*``                   5.5 ns     ``out_ready`` to a flop;
+                                       ``out_data`` from the capture
+                                       flops through the pair mux
+``credit_*``, ``tod_*``     4.4 ns     registered at the edge
+``reg_*``                   16 ns      registered at the north edge
+``bist_*``                  5.0 ns     registered at the north edge
+``scan_in``, ``scan_out``   10 ns in   ``shift`` only, at 40 ns
+                            ``shift``
+``scan_en``, ``scan_mode``  static     held by case analysis
+==========================  =========  ==================================
+
+Sizing
+------
+
+``QUEUES_PER_PORT`` sets the per-queue logic: count, indexes, head copy,
+guard-band comparator and pick. The cell count at each value tried is
+recorded in ``runs/`` and summarized here once measured.
+
+Unit boundaries
+---------------
+
+Every unit has ``clk``, ``rst_n`` (the synchronized core reset, active low)
+and ``scan_mode``. ``register_port`` has ``reg_clk`` and ``reg_rst_n`` in
+their place. Units that depend on the queue count take the parameter
+``QUEUES_PER_PORT`` and derive ``NQ = 8 x QUEUES_PER_PORT``. Buses that carry
+one field per port or queue put element i at bits ``W x i + W - 1`` to
+``W x i``. "Registered" means driven straight from a flop; "same cycle" means
+combinational from registered state, to be registered by the receiver.
+
+Ingress and stream filter to queue engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  =====  =========  =========================================
+Signal                       Width  Timing     Meaning
+===========================  =====  =========  =========================================
+``alloc_valid``              1      registered the prefetch holds a free cell
+``alloc_cell``               10     registered that cell
+``alloc_take``               1      same cycle takes it (only with ``alloc_valid``)
+``link_wr_en``               1      same cycle write ``link[link_wr_cell] = link_wr_next``
+``link_wr_cell``             10     same cycle
+``link_wr_next``             10     same cycle
+``adm_valid``                1      registered an admitted frame (the verdict register)
+``adm_mask``                 8      registered kept destination ports
+``adm_class``                3      registered traffic class
+``adm_cell``                 10     registered first cell
+``adm_length``               11     registered length in bytes
+``adm_ncells``               6      registered cells of the frame
+``drop_valid``               1      registered a dropped frame that holds cells
+``drop_cell``                10     registered its first cell
+``drop_ncells``              6      registered its cells, 1 or more
+``queue_room``               NQ     registered queue has room for one more copy
+``port_cells``               8x11   registered cells charged to each port
+``ingress_hold``             1      registered pause the parser bus
+===========================  =====  =========  =========================================
+
+Pick to queue engine
+~~~~~~~~~~~~~~~~~~~~
+
+===========================  =====  =========  =========================================
+Signal                       Width  Timing     Meaning
+===========================  =====  =========  =========================================
+``queue_ready``              NQ     registered head valid and passing, result not cleared
+``queue_class``              3xNQ   registered class of each head
+``deq_valid``                1      same cycle dequeue the head of ``deq_queue``
+``deq_queue``                6      same cycle
+``deq_cell``                 10     same cycle head copy of ``deq_queue``: first cell
+``deq_length``               11     same cycle its length
+``deq_class``                3      same cycle its class
+``link_rd_valid``            1      same cycle read the link word of ``link_rd_cell``
+``link_rd_cell``             10     same cycle
+``link_rd_next``             10     registered that word, in the next cycle
+``guard_start``              8x32   registered ``start(p)`` of each port
+``port_speed``               8x2    registered from ``register_file``
+===========================  =====  =========  =========================================
+
+A link read by the pick always wins port B of the link macro, and the free
+walker waits.
+
+Pick to egress read
+~~~~~~~~~~~~~~~~~~~
+
+===========================  =====  =========  =========================================
+Signal                       Width  Timing     Meaning
+===========================  =====  =========  =========================================
+``grant_ready``              1      registered a grant offered in this cycle is taken
+``grant_valid``              1      same cycle one cell granted
+``grant_port``               3      same cycle
+``grant_cell``               10     same cycle cell to read
+``grant_beats``              3      same cycle beats of the cell, 1 to 4
+``grant_sop``                1      same cycle first cell of the frame
+``grant_eop``                1      same cycle last cell of the frame
+``grant_bytes``              4      same cycle valid bytes of the last beat (0 = 16),
+                                               with ``grant_eop``
+``grant_first``              10     same cycle first cell of the frame
+``grant_ncells``             6      same cycle cells of the frame
+===========================  =====  =========  =========================================
+
+``egress_read`` registers the address of the cell's first beat at the bank
+pins at the end of the grant cycle.
+
+Egress read to queue engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  =====  =========  =========================================
+Signal                       Width  Timing     Meaning
+===========================  =====  =========  =========================================
+``copy_done_valid``          1      registered last beat of a frame copy read from the banks
+``copy_done_port``           3      registered
+``copy_done_cell``           10     registered first cell of the frame
+``copy_done_ncells``         6      registered cells of the frame
+===========================  =====  =========  =========================================
+
+Gate control to queue engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  =====  =========  =========================================
+Signal                       Width  Timing     Meaning
+===========================  =====  =========  =========================================
+``gate_upd_valid``           1      registered one state update
+``gate_upd_port``            3      registered
+``gate_upd_class``           3      registered
+``gate_upd_state``           2      registered 0 closed, 1 open until ``gate_upd_end``,
+                                               2 open without end
+``gate_upd_end``             32     registered window end in ns
+``tod_now``                  32     registered ``tod_ns`` at the north edge, to every unit
+===========================  =====  =========  =========================================
+
+The queue engine's state for every port and class is "open without end" after
+reset. Gate control sends "open without end" for all eight classes of a port
+when the port is disabled, and "closed" for all eight when it is enabled and
+waiting for its base time.
+
+Register file to the units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  =====  =========================================
+Signal                       Width  Meaning
+===========================  =====  =========================================
+``gate_enable``              8      ``PORT_CTRL.gate_on`` of each port
+``gate_base``                8x32   ``GATE_BASE``
+``gate_cycle``               8x32   ``GATE_CYCLE``
+``gate_last``                8x5    ``GATE_LAST``
+``port_speed``               8x2    ``PORT_CTRL.speed``
+``cell_limit``               8x11   ``CELL_LIMIT``
+``class_map``                8x24   ``CLASS_MAP``
+``guard_margin``             16     ``GUARD_MARGIN``
+``free_count``               11     from ``queue_engine``, free cells
+``sweep_busy``               1      from ``stream_filter``, sweep running
+``count_size``               1      from ``stream_filter``, one frame dropped
+                                    for size
+``count_meter``              1      one frame dropped by the meter
+``cell_refused``             1      from ``ingress_write``, one frame
+                                    refused for want of a cell
+``count_queue_full``         4      copies refused for room, 0 to 8
+``count_port_limit``         4      copies refused by the port limit
+===========================  =====  =========================================
+
+Table access uses one request and acknowledge pair for each table. The register
+file holds ``*_req`` high until ``*_ack`` pulses. For a read, ``*_rdata`` is
+valid with ``*_ack``.
+
+===========================  =====  =========================================
+Signal                       Width  Meaning
+===========================  =====  =========================================
+``stbl_req``, ``stbl_ack``   1      stream table access
+``stbl_write``               1
+``stbl_addr``                9      entry x 2 + half (half 0 = bits 31:0)
+``stbl_wdata``, ``stbl_rdata``  32
+``gtbl_req``, ``gtbl_ack``   1      gate-list access
+``gtbl_write``               1
+``gtbl_addr``                8      port x 32 + entry
+``gtbl_wdata``, ``gtbl_rdata``  32
+===========================  =====  =========================================
+
+BIST
+~~~~
+
+``bist_access`` registers the BIST ports and drives every wrapper's BIST pins
+with the shared ``bist_write``, ``bist_read``, ``bist_addr`` and
+``bist_wdata``, and with one select per macro port. Each owning unit takes its
+selects and returns the capture flops of each macro output that it owns.
+
+===========  ====================  ==================  ======================
+Select       Macro                 Select signal       Capture returned
+===========  ====================  ==================  ======================
+0 to 3       banks 0 to 3          ``bist_bank[3:0]``  ``bank_capture``
+                                                       (4x64, from
+                                                       ``egress_read``)
+4            stream table          ``bist_stream``     ``stream_capture`` (64)
+5            gate lists            ``bist_gate``       ``gate_capture`` (32)
+6            cell links            ``bist_link[1:0]``  ``link_capture`` (2x32)
+7            free-cell FIFO        ``bist_free[1:0]``  ``free_capture`` (2x32)
+8            descriptor rings      ``bist_desc[1:0]``  ``desc_capture`` (2x32)
+9            reference counts      ``bist_count[1:0]`` ``count_capture`` (2x16)
+===========  ====================  ==================  ======================
+
+For a two-port macro, bit 0 of the select is port A and bit 1 port B, chosen
+by ``bist_port_b``. Port A's output is captured for BIST alone, since the
+function only writes through port A.
+
+Wrappers
+~~~~~~~~
+
+=================  =====================================================================
+Wrapper            Ports
+=================  =====================================================================
+``bank_ram``       ``clk, scan_mode, en, write, addr[10:0], wdata[63:0], rdata[63:0],
+                   bist_sel, bist_write, bist_read, bist_addr[10:0], bist_wdata[63:0]``
+``stream_ram``     as ``bank_ram`` with ``addr[7:0]`` and ``wmask[63:0]``
+``gate_ram``       as ``bank_ram`` with ``addr[7:0]`` and 32-bit data
+``link_ram``       ``clk, scan_mode, wr_en, wr_addr[9:0], wr_data[31:0], rd_en,
+                   rd_addr[9:0], rd_data[31:0], a_rdata[31:0], bist_sel[1:0],
+                   bist_write, bist_read, bist_addr[9:0], bist_wdata[31:0]``
+``count_ram``      as ``link_ram`` with 8-bit addresses, 16-bit data and
+                   ``wr_mask[15:0]``
+``clock_gate``     ``clk, enable, scan_mode, gclk``
+``sync_bit``       ``clk, rst_n, d, q``
+``reset_sync``     ``clk, rst_n_in, scan_mode, rst_n_out``
+``eco_const``      parameters ``WIDTH``, ``VALUE``; output ``value[WIDTH-1:0]``
+=================  =====================================================================
+
+A single-port wrapper reads when ``en`` is high and ``write`` low. ``link_ram``
+serves the link, free-cell and descriptor macros, which share one macro type.
+Every wrapper holds its macro disabled while ``scan_mode`` is high.
+
+Instance names
+~~~~~~~~~~~~~~
+
+The floorplan finds the macros by these names, so the RTL keeps them.
+
+=====================  ============================================================
+Instance               Contents
+=====================  ============================================================
+``u_ingress``          ``ingress_write``, with ``u_bank0`` to ``u_bank3``
+``u_filter``           ``stream_filter``, with ``u_table``
+``u_queue``            ``queue_engine``, with ``u_link``, ``u_free``, ``u_desc``
+                       and ``u_count``
+``u_gate``             ``gate_control``, with ``u_list``
+``u_pick``             ``egress_pick``
+``u_read``             ``egress_read``
+``u_regport``          ``register_port``
+``u_regfile``          ``register_file``
+``u_bist``             ``bist_access``
+=====================  ============================================================
+
+Inside every memory wrapper the macro is ``u_macro``, so bank 0's macro is
+``u_ingress/u_bank0/u_macro`` once the hierarchy is flattened.
