@@ -1,0 +1,406 @@
+// Register file, core clock side
+
+module register_file #(
+  parameter int QUEUES_PER_PORT = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             reg_rst_n,
+  input  logic             scan_mode,
+
+  input  logic             access_request,
+  input  logic             access_write,
+  input  logic [15:0]      access_addr,
+  input  logic [31:0]      access_wdata,
+  output logic             access_done,
+  output logic [31:0]      access_rdata,
+
+  output logic [7:0]       gate_enable,
+  output logic [8*32-1:0]  gate_base,
+  output logic [8*32-1:0]  gate_cycle,
+  output logic [8*5-1:0]   gate_last,
+  output logic [8*2-1:0]   port_speed,
+  output logic [8*11-1:0]  cell_limit,
+  output logic [8*24-1:0]  class_map,
+  output logic [15:0]      guard_margin,
+
+  input  logic [10:0]      free_count,
+  input  logic [8*11-1:0]  port_cells,
+  input  logic             sweep_busy,
+  input  logic             count_size,
+  input  logic             count_meter,
+  input  logic             cell_refused,
+  input  logic [3:0]       count_queue_full,
+  input  logic [3:0]       count_port_limit,
+
+  output logic             stbl_req,
+  input  logic             stbl_ack,
+  output logic             stbl_write,
+  output logic [8:0]       stbl_addr,
+  output logic [31:0]      stbl_wdata,
+  input  logic [31:0]      stbl_rdata,
+
+  output logic             gtbl_req,
+  input  logic             gtbl_ack,
+  output logic             gtbl_write,
+  output logic [7:0]       gtbl_addr,
+  output logic [31:0]      gtbl_wdata,
+  input  logic [31:0]      gtbl_rdata
+);
+
+  localparam int PORTS = 8;
+  localparam int COUNTERS = 5;
+
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_SERVE = 2'd1;
+  localparam logic [1:0] STATE_TABLE = 2'd2;
+  localparam logic [1:0] STATE_DONE = 2'd3;
+
+  logic              request;
+  logic [1:0]        state;
+  logic              dropped;
+  logic              capture_clk;
+  logic              write;
+  logic [15:0]       addr;
+  logic [31:0]       wdata;
+
+  logic              stream_access;
+  logic              gate_access;
+  logic              global_access;
+  logic              port_access;
+  logic [2:0]        port;
+  logic [3:0]        offset;
+  logic              register_write;
+  logic [31:0]       read_value;
+  logic [31:0]       global_value;
+  logic [31:0]       port_value;
+  logic              rdata_clk;
+  logic              load_rdata;
+  logic [31:0]       rdata_next;
+
+  logic [7:0]        revision;
+  logic [0:0]        cell_refused_flag;
+
+  // Keep the status write strobe as a named net for the respin's sticky flag
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic   status_write;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic              margin_write;
+
+  logic [COUNTERS-1:0]        count_event;
+  logic [COUNTERS-1:0][31:0]  counter;
+  logic [COUNTERS-1:0][3:0]   count_step;
+
+  // Receive the request level; only the register-side reset clears it
+  sync_bit u_request_sync (
+    .clk   (clk),
+    .rst_n (reg_rst_n),
+    .d     (access_request),
+    .q     (request)
+  );
+
+  // Copy the held access into the core domain once
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (state == STATE_IDLE),
+    .scan_mode (scan_mode),
+    .gclk      (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    write <= access_write;
+    addr <= access_addr;
+    wdata <= access_wdata;
+  end
+
+  // Decode the address
+  assign stream_access = addr[15:9] == 7'b0001_000;
+  assign gate_access = addr[15:8] == 8'h20;
+  assign global_access = addr[15:4] == 12'h000;
+  assign port_access = addr[15:7] == 9'b0000_0001_0;
+  assign port = addr[6:4];
+  assign offset = addr[3:0];
+  assign register_write = (state == STATE_SERVE) & write;
+  assign status_write = register_write & global_access & (offset == 4'h1);
+  assign margin_write = register_write & global_access & (offset == 4'h3);
+
+  // Serve one access per request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      dropped <= 1'b0;
+      stbl_req <= 1'b0;
+      gtbl_req <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          dropped <= 1'b0;
+          if (request) begin
+            state <= STATE_SERVE;
+          end
+        end
+        STATE_SERVE: begin
+          if (stream_access || gate_access) begin
+            state <= STATE_TABLE;
+            stbl_req <= stream_access;
+            gtbl_req <= gate_access;
+          end else begin
+            state <= STATE_DONE;
+          end
+        end
+        STATE_TABLE: begin
+          if ((stbl_req && stbl_ack) || (gtbl_req && gtbl_ack)) begin
+            state <= STATE_DONE;
+            stbl_req <= 1'b0;
+            gtbl_req <= 1'b0;
+          end
+        end
+        default: begin
+          if (!request) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+
+      // Drop the result of an access whose request fell meanwhile
+      if (!request && state != STATE_IDLE) begin
+        dropped <= 1'b1;
+      end
+      if (state == STATE_DONE && dropped) begin
+        state <= STATE_IDLE;
+      end
+    end
+  end
+
+  assign access_done = (state == STATE_DONE) & ~dropped;
+
+  // Drive the table requests from the captured access
+  assign stbl_write = write;
+  assign stbl_addr = addr[8:0];
+  assign stbl_wdata = wdata;
+  assign gtbl_write = write;
+  assign gtbl_addr = addr[7:0];
+  assign gtbl_wdata = wdata;
+
+  // Register the read data for the register side
+  always_comb begin
+    load_rdata = 1'b0;
+    rdata_next = read_value;
+    if (state == STATE_SERVE && !stream_access && !gate_access) begin
+      load_rdata = 1'b1;
+    end
+    if (state == STATE_TABLE && stbl_req && stbl_ack) begin
+      load_rdata = 1'b1;
+      rdata_next = stbl_rdata;
+    end
+    if (state == STATE_TABLE && gtbl_req && gtbl_ack) begin
+      load_rdata = 1'b1;
+      rdata_next = gtbl_rdata;
+    end
+  end
+
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (load_rdata),
+    .scan_mode (scan_mode),
+    .gclk      (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    access_rdata <= rdata_next;
+  end
+
+  // Build the revision from an ECO constant
+  eco_const #(
+    .WIDTH (8),
+    .VALUE (8'h01)
+  ) u_revision (
+    .value (revision)
+  );
+
+  // Read the reserved refusal flag from an ECO constant
+  eco_const #(
+    .WIDTH (1),
+    .VALUE (1'b0)
+  ) u_refused_flag (
+    .value (cell_refused_flag)
+  );
+
+  // Keep the guard margin
+  logic margin_clk;
+
+  clock_gate u_margin_gate (
+    .clk       (clk),
+    .enable    (margin_write),
+    .scan_mode (scan_mode),
+    .gclk      (margin_clk)
+  );
+
+  always_ff @(posedge margin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_margin <= 16'd200;
+    end else begin
+      guard_margin <= wdata[15:0];
+    end
+  end
+
+  // Count the drops
+  assign count_event[0] = count_size;
+  assign count_event[1] = cell_refused;
+  assign count_event[2] = count_meter;
+  assign count_event[3] = count_queue_full != 4'd0;
+  assign count_event[4] = count_port_limit != 4'd0;
+  assign count_step[0] = 4'd1;
+  assign count_step[1] = 4'd1;
+  assign count_step[2] = 4'd1;
+  assign count_step[3] = count_queue_full;
+  assign count_step[4] = count_port_limit;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic count_clk;
+    logic [31:0] value;
+
+    clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (count_event[i]),
+      .scan_mode (scan_mode),
+      .gclk      (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= value + {28'd0, count_step[i]};
+      end
+    end
+
+    assign counter[i] = value;
+  end
+
+  // Read the global registers
+  always_comb begin
+    case (offset)
+      4'h0: global_value = {16'h5651, 8'h00, revision};
+      4'h1: global_value = {23'd0, cell_refused_flag, 7'd0, sweep_busy};
+      4'h2: global_value = {21'd0, free_count};
+      4'h3: global_value = {16'd0, guard_margin};
+      4'h4: global_value = counter[0];
+      4'h5: global_value = counter[1];
+      4'h6: global_value = counter[2];
+      4'h7: global_value = counter[3];
+      4'h8: global_value = counter[4];
+      default: global_value = '0;
+    endcase
+  end
+
+  // Keep the port registers
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [5:0] write_select;
+    logic [5:0] word_clk;
+
+    for (genvar w = 0; w < 6; w++) begin : g_word
+      assign write_select[w] = register_write & port_access & (port == p) & (offset == 4'(w));
+
+      clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (write_select[w]),
+        .scan_mode (scan_mode),
+        .gclk      (word_clk[w])
+      );
+    end
+
+    logic       enable_q;
+    logic [1:0] speed_q;
+    logic [31:0] base_q;
+    logic [31:0] cycle_q;
+    logic [4:0] last_q;
+    logic [10:0] limit_q;
+    logic [23:0] map_q;
+
+    always_ff @(posedge word_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_q <= 1'b0;
+        speed_q <= 2'd0;
+      end else begin
+        enable_q <= wdata[0];
+        speed_q <= wdata[2:1];
+      end
+    end
+
+    always_ff @(posedge word_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        base_q <= '0;
+      end else begin
+        base_q <= wdata;
+      end
+    end
+
+    always_ff @(posedge word_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        cycle_q <= '0;
+      end else begin
+        cycle_q <= wdata;
+      end
+    end
+
+    always_ff @(posedge word_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        last_q <= '0;
+      end else begin
+        last_q <= wdata[4:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[4] or negedge rst_n) begin
+      if (!rst_n) begin
+        limit_q <= 11'd1024;
+      end else begin
+        limit_q <= wdata[10:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[5] or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < 8; c++) begin
+          map_q[3*c +: 3] <= 3'(c * QUEUES_PER_PORT / 8);
+        end
+      end else begin
+        map_q <= wdata[23:0];
+      end
+    end
+
+    assign gate_enable[p] = enable_q;
+    assign port_speed[2*p +: 2] = speed_q;
+    assign gate_base[32*p +: 32] = base_q;
+    assign gate_cycle[32*p +: 32] = cycle_q;
+    assign gate_last[5*p +: 5] = last_q;
+    assign cell_limit[11*p +: 11] = limit_q;
+    assign class_map[24*p +: 24] = map_q;
+  end
+
+  // Read the port registers
+  always_comb begin
+    case (offset)
+      4'h0: port_value = {29'd0, port_speed[2*port +: 2], gate_enable[port]};
+      4'h1: port_value = gate_base[32*port +: 32];
+      4'h2: port_value = gate_cycle[32*port +: 32];
+      4'h3: port_value = {27'd0, gate_last[5*port +: 5]};
+      4'h4: port_value = {21'd0, cell_limit[11*port +: 11]};
+      4'h5: port_value = {8'd0, class_map[24*port +: 24]};
+      4'h6: port_value = {21'd0, port_cells[11*port +: 11]};
+      default: port_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    read_value = '0;
+    if (global_access) begin
+      read_value = global_value;
+    end
+    if (port_access) begin
+      read_value = port_value;
+    end
+  end
+
+endmodule
