@@ -1,0 +1,1568 @@
+// Vigevano-QM top-level testbench
+module vqm_tb;
+  import vqm_model_pkg::*;
+
+  localparam real NEVER = 1.0e18;
+  localparam real REG_PERIOD = 40.0;
+
+  // Clocks, resets and time of day
+  real period_ns = 11.111;
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic [31:0] tod_ns = 0;
+  longint cycle = 0;
+  real edge_time = 0.0;
+  real tod_offset = 1000.0;
+
+  // Parser bus
+  logic in_valid = 0;
+  logic in_ready;
+  logic [127:0] in_data = 0;
+  logic in_sop = 0;
+  logic in_eop = 0;
+  logic [3:0] in_bytes = 0;
+  logic [7:0] in_stream = 0;
+  logic [7:0] in_dest = 0;
+  logic [2:0] in_tc = 0;
+
+  // Egress bus and credits
+  logic out_valid;
+  logic out_ready = 1;
+  logic [127:0] out_data;
+  logic [2:0] out_port;
+  logic out_sop;
+  logic out_eop;
+  logic [3:0] out_bytes;
+  logic [7:0] credit_return = 0;
+
+  // Register port
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [15:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // BIST and scan
+  logic bist_enable = 0;
+  logic [3:0] bist_select = 0;
+  logic bist_port_b = 0;
+  logic [10:0] bist_addr = 0;
+  logic [63:0] bist_wdata = 0;
+  logic bist_write = 0;
+  logic bist_read = 0;
+  logic [63:0] bist_rdata;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [8:0] scan_in = 0;
+  logic [8:0] scan_out;
+
+  vqm dut (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_sop(in_sop),
+    .in_eop(in_eop),
+    .in_bytes(in_bytes),
+    .in_stream(in_stream),
+    .in_dest(in_dest),
+    .in_tc(in_tc),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_port(out_port),
+    .out_sop(out_sop),
+    .out_eop(out_eop),
+    .out_bytes(out_bytes),
+    .credit_return(credit_return),
+    .tod_ns(tod_ns),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .bist_enable(bist_enable),
+    .bist_select(bist_select),
+    .bist_port_b(bist_port_b),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_rdata(bist_rdata),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  vqm_model model;
+  vqm_mac macs[PORTS];
+  string test_name;
+  int errors = 0;
+  int unsigned random_state = 32'h2545_f491;
+  int next_id = 1;
+  bit running = 0;
+  bit in_core_reset = 1;
+  longint reset_release_cycle = 0;
+  bit sweep_checked = 1;
+
+  // Parser driver
+  vqm_frame send_queue[$];
+  vqm_frame drive_frame;
+  int drive_beat;
+  bit shown = 0;
+  bit ready_seen = 0;
+  int beat_gap_percent = 0;
+  bit align_meter = 0;
+
+  // Traffic generator
+  bit generate_on = 0;
+  bit [7:0] generate_ports = 8'hff;
+  int generate_size = 64;
+  int generate_limit = 8;
+  int generate_next = 0;
+  bit generate_multicast = 0;
+  int generate_class = -1;
+  int generated[PORTS];
+  int completed[PORTS];
+
+  // Egress monitor
+  bit out_ready_random = 0;
+  bit port_busy[PORTS];
+  byte unsigned port_bytes[PORTS][$];
+  int port_beat[PORTS];
+  vqm_copy port_copy[PORTS];
+  real port_close[PORTS];
+  int bus_cell_port = -1;
+  bit hold_seen = 0;
+  logic [127:0] hold_data;
+  logic [2:0] hold_port;
+  logic hold_sop;
+  logic hold_eop;
+  logic [3:0] hold_bytes;
+  bit check_priority = 1;
+
+  // Latency measurement
+  bit offer_logged[PORTS];
+  int latency_max = 0;
+  int latency_count[2];
+  bit latency_on = 0;
+
+  // MAC credits
+  int credit_owed[PORTS];
+
+  // Gate schedules as programmed, in unwrapped ns of the time of day
+  bit gate_checked[PORTS];
+  real gate_from[PORTS];
+  real gate_until[PORTS];
+  real sched_base[PORTS];
+  real sched_cycle[PORTS];
+  int sched_last[PORTS];
+  int sched_interval[PORTS][32];
+  bit [7:0] sched_gates[PORTS][32];
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #7.3;
+    forever begin
+      #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    edge_time <= $realtime;
+  end
+
+  // Helpers
+  function int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function void fail(string text);
+    errors++;
+    $display("ERROR %0t ns: %s", $realtime, text);
+  endfunction
+
+  function real now_tod();
+    return $realtime + tod_offset;
+  endfunction
+
+  function real upcoming_tod();
+    return edge_time + period_ns + tod_offset;
+  endfunction
+
+  function int tick_of(real tod);
+    longint whole;
+    whole = longint'($floor(tod));
+    return int'(whole[23:10]);
+  endfunction
+
+  function bit [31:0] tod_bits(real tod);
+    longint whole;
+    whole = longint'($floor(tod));
+    return whole[31:0];
+  endfunction
+
+  function vqm_frame make_frame(int stream, bit [7:0] dest, int traffic_class, int length);
+    vqm_frame frame;
+    frame = new(next_id, stream, dest, traffic_class, length);
+    next_id++;
+    for (int p = 0; p < PORTS; p++) if (dest[p]) generated[p]++;
+    return frame;
+  endfunction
+
+  function void send(vqm_frame frame);
+    send_queue.push_back(frame);
+  endfunction
+
+  function int outstanding(int port);
+    return generated[port] - completed[port] - model.copies_dropped[port];
+  endfunction
+
+  // Gate state of a class at a time, and the time at which it next closes
+  function real gate_close(int port, int traffic_class, real t);
+    real offset;
+    real start;
+    real cycle_start;
+    int entry;
+    if (!gate_checked[port] || t < gate_from[port] || t > gate_until[port]) return NEVER;
+    if (t < sched_base[port]) return -1.0;
+    offset = t - sched_base[port];
+    cycle_start = sched_base[port] + sched_cycle[port] * $floor(offset / sched_cycle[port]);
+    start = cycle_start;
+    entry = 0;
+    while (entry < sched_last[port] && t >= start + sched_interval[port][entry]) begin
+      start = start + sched_interval[port][entry];
+      entry++;
+    end
+    if (!sched_gates[port][entry][traffic_class]) return -1.0;
+
+    // Walk forward to the first entry that closes the class
+    for (int step = 0; step <= 2 * (sched_last[port] + 1); step++) begin
+      if (entry == sched_last[port]) begin
+        cycle_start = cycle_start + sched_cycle[port];
+        start = cycle_start;
+        entry = 0;
+      end else begin
+        start = start + sched_interval[port][entry];
+        entry++;
+      end
+      if (!sched_gates[port][entry][traffic_class]) return start;
+    end
+    return NEVER;
+  endfunction
+
+  // Every negative edge: time of day, egress, MACs, parser bus, model
+  always @(negedge clk) begin
+    if (running) begin
+      tod_ns <= tod_bits(upcoming_tod());
+      if (!rst_n) begin
+        check_reset_outputs();
+      end else begin
+        parser_step();
+        egress_step();
+      end
+      mac_step();
+      model.step(cycle);
+    end
+  end
+
+  // in_ready stays low for the stream-table sweep after the core reset
+  always @(negedge clk) begin
+    if (running && rst_n && !sweep_checked && in_ready === 1'b1) begin
+      sweep_checked = 1;
+      if (cycle - reset_release_cycle < 256) fail($sformatf("in_ready rose %0d cycles after the core reset, before the sweep could finish", cycle - reset_release_cycle));
+    end
+  end
+
+  function void check_reset_outputs();
+    if (in_core_reset && $realtime > 30.0) begin
+      if (in_ready !== 1'b0) fail("in_ready is not low during the core reset");
+      if (out_valid !== 1'b0) fail("out_valid is not low during the core reset");
+    end
+  endfunction
+
+  // Parser bus driver
+  function void parser_step();
+    int bytes;
+    if (shown && ready_seen) begin
+      bytes = (drive_beat == drive_frame.beats() - 1) ? drive_frame.length - 16 * drive_beat : 16;
+      if (drive_beat == 0) model.frame_start(drive_frame, cycle, tick_of(edge_time + tod_offset));
+      model.frame_beat(drive_frame, drive_beat, bytes, cycle);
+      if (drive_beat == drive_frame.beats() - 1) begin
+        model.frame_end(drive_frame, cycle, tick_of(edge_time + tod_offset + 2.0 * period_ns));
+        drive_frame = null;
+      end else begin
+        drive_beat++;
+      end
+    end
+    if (cycle < reset_release_cycle + 2) ready_seen = 0;
+    if (drive_frame == null) begin
+      if (send_queue.size() == 0) generate_frame();
+      if (send_queue.size() > 0 && meter_aligned(send_queue[0])) begin
+        drive_frame = send_queue.pop_front();
+        drive_beat = 0;
+      end
+    end
+    shown = drive_frame != null && (beat_gap_percent == 0 || random_range(0, 99) >= beat_gap_percent);
+    if (shown) show_beat();
+    else in_valid = 0;
+    ready_seen = in_ready === 1'b1;
+  endfunction
+
+  // Metered frames start and end in one tick when the test asks for it
+  function bit meter_aligned(vqm_frame frame);
+    real start;
+    real stop;
+    if (!align_meter) return 1;
+    start = upcoming_tod();
+    stop = start + (frame.beats() + 12) * period_ns;
+    return tick_of(start) == tick_of(stop) && longint'($floor(start)) % 1024 > 40;
+  endfunction
+
+  function void show_beat();
+    logic [127:0] data;
+    int last;
+    last = drive_frame.beats() - 1;
+    data = '0;
+    for (int i = 0; i < 16; i++) begin
+      int index;
+      index = 16 * drive_beat + i;
+      data[8 * i +: 8] = (index < drive_frame.length) ? drive_frame.data[index] : 8'(random_next());
+    end
+    in_valid = 1;
+    in_data = data;
+    in_sop = drive_beat == 0;
+    in_eop = drive_beat == last;
+    in_bytes = (drive_beat == last) ? 4'(drive_frame.length - 16 * last) : 4'(random_next());
+    in_stream = (drive_beat == 0) ? 8'(drive_frame.stream) : 8'(random_next());
+    in_dest = (drive_beat == 0) ? drive_frame.dest : 8'(random_next());
+    in_tc = (drive_beat == 0) ? 3'(drive_frame.traffic_class) : 3'(random_next());
+  endfunction
+
+  // Traffic generator: keeps each port's outstanding frames at the limit
+  function void generate_frame();
+    if (!generate_on) return;
+    for (int k = 0; k < PORTS; k++) begin
+      int port;
+      bit [7:0] dest;
+      int length;
+      int traffic_class;
+      bit room;
+      port = (generate_next + k) % PORTS;
+      if (!generate_ports[port]) continue;
+      dest = 8'(1 << port);
+      if (generate_multicast) begin
+        case (random_range(0, 5))
+          0: dest = 8'h06;
+          1: dest = 8'hff;
+          2: dest = 8'h81;
+          3: dest = 8'h3c;
+          4: dest = 8'(random_next()) | dest;
+          default: ;
+        endcase
+        dest = dest & generate_ports;
+      end
+      room = 1;
+      for (int p = 0; p < PORTS; p++) if (dest[p] && outstanding(p) >= generate_limit) room = 0;
+      if (!room) continue;
+      length = generate_size;
+      if (generate_size == 0) begin
+        case (random_range(0, 7))
+          0: length = 64;
+          1: length = 65;
+          2: length = 128;
+          3: length = 1518;
+          4: length = 576;
+          5: length = 127;
+          default: length = random_range(64, 1518);
+        endcase
+      end
+      traffic_class = (generate_class >= 0) ? generate_class : random_range(0, 7);
+      send(make_frame(random_range(64, 127), dest, traffic_class, length));
+      generate_next = port + 1;
+      return;
+    end
+  endfunction
+
+  // Egress monitor and scoreboard
+  function void egress_step();
+    bit take;
+    if (out_valid !== 1'b1) begin
+      if (hold_seen) fail("out_valid fell while out_ready was low");
+      hold_seen = 0;
+      out_ready = out_ready_random ? (random_range(0, 3) != 0) : 1'b1;
+      return;
+    end
+    if (hold_seen && (out_data !== hold_data || out_port !== hold_port || out_sop !== hold_sop || out_eop !== hold_eop || out_bytes !== hold_bytes))
+      fail("egress outputs changed while out_ready was low");
+    if (latency_on) log_latency();
+    take = out_ready_random ? (random_range(0, 3) != 0) : 1'b1;
+    out_ready = take;
+    hold_seen = !take;
+    hold_data = out_data;
+    hold_port = out_port;
+    hold_sop = out_sop;
+    hold_eop = out_eop;
+    hold_bytes = out_bytes;
+    if (take) egress_beat(cycle + 1, edge_time + period_ns + tod_offset);
+  endfunction
+
+  function void log_latency();
+    int port;
+    int id;
+    int latency;
+    port = out_port;
+    if (!out_sop || port_busy[port] || offer_logged[port]) return;
+    offer_logged[port] = 1;
+    id = {out_data[23:16], out_data[15:8], out_data[7:0]};
+    if (!model.frames.exists(id)) return;
+    latency = int'(cycle - model.frames[id].last_cycle);
+    latency_count[model.frames[id].last_cycle % 2]++;
+    if (latency > latency_max) latency_max = latency;
+    if (latency > 8) fail($sformatf("frame %0d: latency %0d cycles from its last beat in to its first beat out", id, latency));
+  endfunction
+
+  function void egress_beat(longint beat_cycle, real beat_time);
+    int port;
+    int bytes;
+    port = out_port;
+    offer_logged[port] = 0;
+    if (bus_cell_port >= 0 && port != bus_cell_port) fail($sformatf("port %0d beat inside a cell of port %0d", port, bus_cell_port));
+    if (!out_eop && out_bytes != 0) fail("out_bytes is not 0 on a beat without out_eop");
+    if (out_sop && port_busy[port]) fail($sformatf("port %0d: new frame before the last one ended", port));
+    if (!out_sop && !port_busy[port]) begin
+      fail($sformatf("port %0d: beat outside a frame", port));
+      return;
+    end
+    bytes = out_eop ? ((out_bytes == 0) ? 16 : int'(out_bytes)) : 16;
+    if (out_sop) begin
+      port_busy[port] = 1;
+      port_bytes[port].delete();
+      port_beat[port] = 0;
+      port_copy[port] = null;
+    end
+    for (int i = 0; i < bytes; i++) port_bytes[port].push_back(out_data[8 * i +: 8]);
+    if (out_sop) egress_frame_start(port, beat_cycle, beat_time);
+
+    // Hand each finished cell to the MAC
+    if (port_beat[port] % 4 == 3 || out_eop) begin
+      int cell_bytes;
+      cell_bytes = 16 * (port_beat[port] % 4) + bytes;
+      bus_cell_port = -1;
+      macs[port].cell_in(beat_time, cell_bytes, port_beat[port] < 4, out_eop, port_close[port],
+                         (port_copy[port] != null) ? port_copy[port].frame.id : -1);
+    end else begin
+      bus_cell_port = port;
+    end
+    port_beat[port]++;
+    if (out_eop) egress_frame_end(port, beat_cycle);
+  endfunction
+
+  function void egress_frame_start(int port, longint beat_cycle, real beat_time);
+    int id;
+    vqm_copy c;
+    id = {port_bytes[port][2], port_bytes[port][1], port_bytes[port][0]};
+    port_close[port] = NEVER;
+    if (port_bytes[port][3] != 8'(~id[7:0])) begin
+      fail($sformatf("port %0d: frame starts with a damaged identity", port));
+      return;
+    end
+    c = model.egress_start(port, id, beat_cycle);
+    port_copy[port] = c;
+    if (c == null) return;
+
+    // Check the gate and the priority rule at the start
+    port_close[port] = gate_close(port, c.frame.traffic_class, beat_time);
+    if (port_close[port] < 0.0) fail($sformatf("port %0d: frame %0d of class %0d started while its gate was closed", port, id, c.frame.traffic_class));
+    if (check_priority && !gate_checked[port] && !out_ready_random) begin
+      for (int q = 0; q < model.queues_per_port; q++) begin
+        vqm_copy head;
+        if (q == c.queue) continue;
+        head = model.queue_head(port, q);
+        if (head == null || head.frame.verdict_cycle > beat_cycle - 16) continue;
+        if (head.frame.traffic_class > c.frame.traffic_class || head.frame.traffic_class == c.frame.traffic_class && q > c.queue)
+          fail($sformatf("port %0d: frame %0d (class %0d, queue %0d) went before frame %0d (class %0d, queue %0d)",
+                         port, id, c.frame.traffic_class, c.queue, head.frame.id, head.frame.traffic_class, q));
+      end
+    end
+  endfunction
+
+  function void egress_frame_end(int port, longint beat_cycle);
+    vqm_copy c;
+    c = port_copy[port];
+    port_busy[port] = 0;
+    completed[port]++;
+    if (c == null) return;
+    if (port_bytes[port].size() != c.frame.length) begin
+      fail($sformatf("port %0d: frame %0d left with %0d bytes, sent with %0d", port, c.frame.id, port_bytes[port].size(), c.frame.length));
+    end else begin
+      for (int i = 0; i < c.frame.length; i++) begin
+        if (port_bytes[port][i] != c.frame.data[i]) begin
+          fail($sformatf("port %0d: frame %0d byte %0d is %02x, sent as %02x", port, c.frame.id, i, port_bytes[port][i], c.frame.data[i]));
+          break;
+        end
+      end
+    end
+    model.egress_end(c, beat_cycle);
+  endfunction
+
+  // MACs: drain at the port speed and return credits
+  function void mac_step();
+    real now;
+    now = edge_time + period_ns + tod_offset;
+    for (int p = 0; p < PORTS; p++) begin
+      credit_owed[p] += macs[p].credits_due(now);
+      if (credit_owed[p] > 0 && rst_n) begin
+        credit_return[p] = 1;
+        credit_owed[p]--;
+      end else begin
+        credit_return[p] = 0;
+      end
+    end
+  endfunction
+
+  // Register host, four-phase in reg_clk
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [31:0] read_data);
+    int waited;
+    @(negedge reg_clk);
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 3000);
+    if (waited >= 3000) fail($sformatf("register access to %04x was never acknowledged", address));
+    read_data = reg_rdata;
+    if (write) model.register_write(address, data);
+    reg_req <= 0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 3000);
+    if (waited >= 3000) fail("reg_ack never fell");
+  endtask
+
+  task automatic wait_ack(bit level);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== level && waited < 3000);
+    if (waited >= 3000) fail($sformatf("reg_ack did not become %0d", level));
+  endtask
+
+  task automatic reg_write_task(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    reg_access(0, address, 0, data);
+  endtask
+
+  // Read a register and compare it with the model where the model knows it
+  task automatic reg_check(input bit [15:0] address);
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] writable;
+    reg_read(address, data);
+    if (model.register_known(address, expected, writable) && data !== expected)
+      fail($sformatf("register %04x reads %08x, expected %08x", address, data, expected));
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("register %04x reads %08x, expected %08x", address, data, expected));
+  endtask
+
+  // BIST port accesses
+  task automatic bist_write_word(input int select, input bit port_b, input int address, input bit [63:0] data);
+    @(negedge clk);
+    bist_enable <= 1;
+    bist_select <= 4'(select);
+    bist_port_b <= port_b;
+    bist_addr <= 11'(address);
+    bist_wdata <= data;
+    bist_write <= 1;
+    bist_read <= 0;
+    @(negedge clk);
+    bist_write <= 0;
+  endtask
+
+  task automatic bist_read_word(input int select, input bit port_b, input int address, output bit [63:0] data);
+    @(negedge clk);
+    bist_enable <= 1;
+    bist_select <= 4'(select);
+    bist_port_b <= port_b;
+    bist_addr <= 11'(address);
+    bist_write <= 0;
+    bist_read <= 1;
+    @(negedge clk);
+    bist_read <= 0;
+    repeat (4) @(negedge clk);
+    data = bist_rdata;
+  endtask
+
+  // Resets
+  task automatic core_reset_begin();
+    rst_n = 0;
+    in_core_reset = 1;
+    flush_traffic();
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1;
+    reset_release_cycle = cycle;
+    in_core_reset = 0;
+    sweep_checked = 0;
+  endtask
+
+  // Everything in the block is lost at a core reset
+  function void flush_traffic();
+    if (drive_frame != null) drive_frame = null;
+    send_queue.delete();
+    shown = 0;
+    ready_seen = 0;
+    in_valid = 0;
+    bus_cell_port = -1;
+    hold_seen = 0;
+    model.reset();
+    for (int p = 0; p < PORTS; p++) begin
+      port_busy[p] = 0;
+      port_copy[p] = null;
+      offer_logged[p] = 0;
+      credit_owed[p] = 0;
+      macs[p].flush();
+      generated[p] = 0;
+      completed[p] = 0;
+      model.copies_dropped[p] = 0;
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_tod(real t);
+    while (upcoming_tod() < t) @(negedge clk);
+  endtask
+
+  // Wait for the stream table sweep after a core reset
+  task automatic wait_in_ready();
+    int waited;
+    waited = 0;
+    while (in_ready !== 1'b1 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000) fail("in_ready did not rise after the core reset");
+  endtask
+
+  // Wait until everything sent has a verdict and every waiting copy has left
+  task automatic wait_drained(int limit_cycles);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      busy = send_queue.size() > 0 || drive_frame != null || model.pending.size() > 0;
+      for (int p = 0; p < PORTS; p++) if (model.waiting(p) > 0 || port_busy[p]) busy = 1;
+    end while (busy && waited < limit_cycles);
+    if (busy) begin
+      fail($sformatf("traffic did not drain within %0d cycles", limit_cycles));
+      for (int p = 0; p < PORTS; p++) if (model.waiting(p) > 0) $display("  port %0d: %0d copies waiting, credits owed %0d, mac held %0d", p, model.waiting(p), credit_owed[p], macs[p].held);
+    end
+  endtask
+
+  task automatic wait_macs_idle();
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) if (!macs[p].idle(upcoming_tod()) || credit_owed[p] > 0) busy = 1;
+    end while (busy);
+  endtask
+
+  function void set_speed(int port, int speed);
+    macs[port].byte_ns = (speed == 0) ? 8.0 : ((speed == 1) ? 80.0 : 800.0);
+  endfunction
+
+  function void hold_mac(int port);
+    macs[port].hold = 1;
+  endfunction
+
+  function void release_mac(int port);
+    macs[port].release_hold(upcoming_tod());
+  endfunction
+
+  // Program a gate list and enable it
+  task automatic program_gates(int port, real base, int cycle_ns, int last, int intervals[], bit [7:0] gates[], int speed);
+    for (int e = 0; e <= last; e++) reg_write_task(16'h2000 + 16'(32 * port + e), {gates[e], 24'(intervals[e])});
+    reg_write_task(16'h0101 + 16'(16 * port), tod_bits(base));
+    reg_write_task(16'h0102 + 16'(16 * port), cycle_ns);
+    reg_write_task(16'h0103 + 16'(16 * port), last);
+    sched_base[port] = base;
+    sched_cycle[port] = cycle_ns;
+    sched_last[port] = last;
+    for (int e = 0; e <= last; e++) begin
+      sched_interval[port][e] = intervals[e];
+      sched_gates[port][e] = gates[e];
+    end
+    gate_until[port] = NEVER;
+    gate_from[port] = NEVER;
+    gate_checked[port] = 1;
+    reg_write_task(16'h0100 + 16'(16 * port), 32'(1 | speed << 1));
+    gate_from[port] = now_tod();
+  endtask
+
+  task automatic gates_off(int port, int speed);
+    gate_until[port] = now_tod();
+    reg_write_task(16'h0100 + 16'(16 * port), 32'(speed << 1));
+    gate_checked[port] = 0;
+  endtask
+
+  // End of every run: all admitted frames sent, every cell free, counters right
+  task automatic final_checks();
+    int queue_min;
+    int queue_max;
+    int limit_min;
+    int limit_max;
+    int nocell_min;
+    int nocell_max;
+    int meter_min;
+    int meter_max;
+    bit [31:0] value;
+    generate_on = 0;
+    for (int p = 0; p < PORTS; p++) release_mac(p);
+    wait_drained(40000);
+    wait_cycles(200);
+    model.final_check();
+    reg_expect(16'h0002, 32'd1024);
+    for (int p = 0; p < PORTS; p++) reg_expect(16'h0106 + 16'(16 * p), 0);
+    model.drop_ranges(queue_min, queue_max, limit_min, limit_max, nocell_min, nocell_max, meter_min, meter_max);
+    reg_expect(16'h0004, model.count_size);
+    reg_read(16'h0005, value);
+    if (value < nocell_min || value > nocell_max) fail($sformatf("DROP_NOCELL is %0d, expected %0d to %0d", value, nocell_min, nocell_max));
+    reg_read(16'h0006, value);
+    if (value < meter_min || value > meter_max) fail($sformatf("DROP_METER is %0d, expected %0d to %0d", value, meter_min, meter_max));
+    reg_read(16'h0007, value);
+    if (value < queue_min || value > queue_max) fail($sformatf("DROP_QUEUE is %0d, expected %0d to %0d", value, queue_min, queue_max));
+    reg_read(16'h0008, value);
+    if (value < limit_min || value > limit_max) fail($sformatf("DROP_LIMIT is %0d, expected %0d to %0d", value, limit_min, limit_max));
+    wait_macs_idle();
+    $display("%s: %0d frames admitted, %0d copies sent, FREE_CELLS checked", test_name, model.frames_admitted, model.copies_sent);
+  endtask
+
+  task automatic finish();
+    int total;
+    total = errors + model.errors;
+    for (int p = 0; p < PORTS; p++) total += macs[p].errors;
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 5000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR watchdog: run %s did not finish in %0.0f us", test_name, limit_us);
+    errors++;
+    finish();
+  end
+
+  // Stop early once a run has clearly failed
+  always @(negedge clk) begin
+    if (running && errors + model.errors > 30) begin
+      $display("ERROR too many errors, stopping");
+      finish();
+    end
+  end
+
+  // Send a frame and wait until the driver has taken it
+  task automatic send_now(vqm_frame frame);
+    send(frame);
+    while (send_queue.size() > 0) @(negedge clk);
+  endtask
+
+  // Send a frame once every destination has fewer than limit copies outstanding
+  task automatic send_paced(vqm_frame frame, int limit);
+    bit room;
+    do begin
+      room = 1;
+      for (int p = 0; p < PORTS; p++) if (frame.dest[p] && outstanding(p) > limit) room = 0;
+      if (!room) @(negedge clk);
+    end while (!room);
+    send_now(frame);
+  endtask
+
+  task automatic wait_completed(int port, int count);
+    int waited;
+    waited = 0;
+    while (completed[port] < count && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail($sformatf("port %0d did not send %0d frames", port, count));
+  endtask
+
+  function void case_name(string name);
+    $display("CASE %s (%0.0f ns)", name, $realtime);
+  endfunction
+
+  // Line rate on every port for one frame size; returns the lowest busy percentage
+  task automatic line_rate_phase(input string label, input int size, input int limit, input real warm_ns, input real window_ns,
+                                 input bit [7:0] ports, output real lowest);
+    real start;
+    start = upcoming_tod();
+    for (int p = 0; p < PORTS; p++) macs[p].measure(start + warm_ns, start + warm_ns + window_ns);
+    generate_size = size;
+    generate_limit = limit;
+    generate_ports = ports;
+    generate_multicast = 0;
+    generate_class = -1;
+    generate_on = 1;
+    wait_until_tod(start + warm_ns + window_ns);
+    generate_on = 0;
+    lowest = 1000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && macs[p].percent() < lowest) lowest = macs[p].percent();
+    end
+    $display("%s: lowest MAC busy time %0.2f%% over %0.0f ns", label, lowest, window_ns);
+    wait_drained(20000);
+  endtask
+
+  function real floor_tenth(real value);
+    return $floor(value * 10.0 + 0.0001) / 10.0;
+  endfunction
+
+  task automatic test_workload();
+    real lowest;
+    real rate;
+    lowest = 1000.0;
+    case_name("workload: 64-byte frames at line rate");
+    line_rate_phase("workload 64 bytes", 64, 8, 3000.0, 4000.0, 8'hff, rate);
+    if (rate < lowest) lowest = rate;
+    case_name("workload: 65-byte frames at line rate");
+    line_rate_phase("workload 65 bytes", 65, 8, 3000.0, 4000.0, 8'hff, rate);
+    if (rate < lowest) lowest = rate;
+    case_name("workload: 128-byte frames at line rate");
+    line_rate_phase("workload 128 bytes", 128, 6, 3000.0, 4000.0, 8'hff, rate);
+    if (rate < lowest) lowest = rate;
+    case_name("workload: mixed frames at line rate");
+    line_rate_phase("workload mix", 0, 4, 14000.0, 6000.0, 8'hff, rate);
+    if (rate < lowest) lowest = rate;
+    case_name("workload: 1518-byte frames at line rate");
+    line_rate_phase("workload 1518 bytes", 1518, 3, 11000.0, 5000.0, 8'hff, rate);
+    if (rate < lowest) lowest = rate;
+    $display("FIGURE line_rate_pct %0.1f", floor_tenth(lowest));
+    if (floor_tenth(lowest) < 100.0) fail($sformatf("line rate not reached: %0.2f%% of the MAC's time busy", lowest));
+  endtask
+
+  task automatic test_latency();
+    int lengths[8] = '{64, 65, 80, 96, 100, 128, 144, 200};
+    case_name("latency: both slot phases");
+    latency_on = 1;
+    for (int i = 0; i < 48; i++) begin
+      int port;
+      int previous;
+      port = i % PORTS;
+      previous = completed[port];
+      send_now(make_frame(random_range(64, 127), 8'(1 << port), random_range(0, 7), lengths[(i / 8 + i) % 8]));
+      wait_completed(port, previous + 1);
+      wait_cycles(random_range(6, 9));
+    end
+    latency_on = 0;
+    $display("latency: %0d frames ended in even cycles, %0d in odd cycles", latency_count[0], latency_count[1]);
+    if (latency_count[0] == 0 || latency_count[1] == 0) fail("latency was not measured in both slot phases");
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic test_multicast();
+    vqm_frame broadcast;
+    vqm_frame unicast;
+    case_name("multicast: 65-byte frames to ports 1 and 2");
+    for (int i = 0; i < 80; i++) send_paced(make_frame(random_range(64, 127), 8'h06, random_range(0, 7), 65), 8);
+    wait_drained(20000);
+
+    case_name("multicast: frames sharing count words");
+    for (int i = 0; i < 60; i++) send_paced(make_frame(random_range(64, 127), 8'h06, 3, 64), 8);
+    generate_size = 64;
+    generate_limit = 6;
+    generate_ports = 8'hff;
+    generate_multicast = 1;
+    generate_class = -1;
+    generate_on = 1;
+    wait_cycles(3000);
+    generate_on = 0;
+    generate_multicast = 0;
+    generate_size = 65;
+    wait_drained(20000);
+
+    // A queue at 15 of 16, a broadcast admitted, then a unicast to that queue
+    case_name("multicast: broadcast into a queue at 15 of 16");
+    hold_mac(7);
+    for (int i = 0; i < 4; i++) send_now(make_frame(5, 8'h80, 3, 64));
+    wait_completed(7, completed[7] + 4);
+    for (int i = 0; i < model.ring - 1; i++) send_now(make_frame(5, 8'h80, 3, 64));
+    wait_cycles(100);
+    broadcast = make_frame(6, 8'hff, 3, 64);
+    unicast = make_frame(7, 8'h80, 3, 64);
+    send(broadcast);
+    send(unicast);
+    wait_cycles(200);
+    if (broadcast.copies[7].outcome != ADMIT) fail($sformatf("bench: broadcast copy to port 7 predicted %s", broadcast.copies[7].outcome.name()));
+    if (unicast.copies[7].outcome != DROP || unicast.copies[7].reason != QUEUE_FULL) fail("bench: unicast into the full queue not predicted as queue full");
+    release_mac(7);
+    wait_drained(20000);
+    if (broadcast.copies[7].observed != SENT) fail("broadcast copy to port 7 was not sent");
+  endtask
+
+  task automatic test_drops();
+    bit [31:0] value;
+    real lowest;
+    vqm_frame frame;
+
+    // Size
+    case_name("drops: size");
+    reg_write_task(16'h1000 + 2 * 20, 200);
+    send_now(make_frame(20, 8'h01, 0, 200));
+    send_now(make_frame(20, 8'h02, 0, 201));
+    send_now(make_frame(21, 8'h04, 1, 63));
+    wait_cycles(20);
+    send_now(make_frame(21, 8'h08, 1, 10));
+    wait_cycles(20);
+    send_now(make_frame(21, 8'h10, 2, 2047));
+    send_now(make_frame(21, 8'h20, 2, 2048));
+    send_now(make_frame(21, 8'h40, 2, 2100));
+    send_now(make_frame(21, 8'h80, 2, 64));
+    wait_drained(20000);
+    reg_expect(16'h0004, 5);
+
+    // Meter: two back-to-back frames against 64 tokens
+    case_name("drops: back-to-back frames of one metered stream");
+    align_meter = 1;
+    reg_write_task(16'h1000 + 2 * 10, {10'd0, 1'b1, 11'd2047} | (32'd1000 << 22));
+    reg_write_task(16'h1000 + 2 * 10 + 1, {14'd0, 14'd64, 4'(1000 >> 10)});
+    frame = make_frame(10, 8'h01, 4, 64);
+    send(frame);
+    send(make_frame(10, 8'h01, 4, 64));
+    wait_drained(20000);
+    reg_check(16'h1000 + 2 * 10 + 1);
+    reg_expect(16'h0006, 1);
+
+    // Meter: refill over ticks
+    case_name("drops: meter refill");
+    value = tod_bits(upcoming_tod());
+    reg_write_task(16'h1000 + 2 * 11, {10'd10, 1'b1, 11'd2047} | (32'd3000 << 22));
+    reg_write_task(16'h1000 + 2 * 11 + 1, {14'(value[23:10] - 20), 14'd0, 4'(3000 >> 10)});
+    send(make_frame(11, 8'h02, 4, 128));
+    send(make_frame(11, 8'h02, 4, 128));
+    wait_drained(20000);
+    wait_cycles(600);
+    send(make_frame(11, 8'h02, 4, 128));
+    send(make_frame(11, 8'h02, 4, 128));
+    wait_drained(20000);
+    reg_write_task(16'h1000 + 2 * 11, {10'd10, 1'b1, 11'd1000} | (32'd3000 << 22));
+    send(make_frame(11, 8'h02, 4, 1001));
+    wait_drained(20000);
+    reg_check(16'h1000 + 2 * 11 + 1);
+    reg_check(16'h1000 + 2 * 11);
+    reg_check(16'h0006);
+    align_meter = 0;
+
+    // Queue full on a port without credit
+    case_name("drops: queue full");
+    hold_mac(5);
+    for (int i = 0; i < 4; i++) send_now(make_frame(30, 8'h20, 2, 64));
+    wait_completed(5, completed[5] + 4);
+    for (int i = 0; i < model.ring + 3; i++) send_now(make_frame(30, 8'h20, 2, 64));
+    wait_cycles(200);
+    reg_expect(16'h0007, 3);
+    reg_expect(16'h0106 + 16 * 5, 32'(model.ring));
+    release_mac(5);
+    wait_drained(20000);
+
+    // No cell: fill the buffer with credits starved
+    case_name("drops: no cell");
+    for (int p = 0; p < PORTS; p++) hold_mac(p);
+    for (int i = 0; i < 42; i++) send_now(make_frame(40, 8'(1 << (i % 8)), 0, 1518));
+    wait_cycles(400);
+    reg_expect(16'h0002, 16);
+    frame = make_frame(40, 8'h01, 0, 1518);
+    send_now(frame);
+    wait_cycles(400);
+    if (frame.refused != SURE_YES) fail("bench: the frame into the full buffer was not predicted as refused");
+    reg_expect(16'h0005, 1);
+    reg_expect(16'h0002, 16);
+    send_now(make_frame(40, 8'h02, 0, 2100));
+    wait_cycles(400);
+    reg_expect(16'h0004, 6);
+    reg_expect(16'h0005, 1);
+    send_now(make_frame(40, 8'h04, 1, 64));
+    wait_cycles(200);
+    reg_expect(16'h0002, 15);
+    reg_read(16'h0001, value);
+    if (model.revision >= 2) begin
+      if (!value[8]) fail("STATUS bit 8 is not set after a cell was refused");
+      reg_write_task(16'h0001, 32'h100);
+      reg_read(16'h0001, value);
+      if (value[8]) fail("STATUS bit 8 did not clear");
+    end else if (value[8]) begin
+      fail("STATUS bit 8 is set in the base revision");
+    end
+    for (int p = 0; p < PORTS; p++) release_mac(p);
+    wait_drained(40000);
+
+    // Port limit: one port starved while the others keep line rate
+    case_name("drops: starved port with the others at line rate");
+    hold_mac(7);
+    reg_write_task(16'h0104 + 16 * 7, 60);
+    fork
+      line_rate_phase("drops: ports 0 to 6", 64, 8, 3000.0, 5000.0, 8'h7f, lowest);
+      begin
+        wait_cycles(100);
+        for (int i = 0; i < 10; i++) send_now(make_frame(50, 8'h80, i % 3, 512));
+      end
+    join
+    wait_cycles(200);
+    reg_expect(16'h0106 + 16 * 7, 56);
+    reg_expect(16'h0008, 3);
+    reg_expect(16'h0005, 1);
+    if (floor_tenth(lowest) < 100.0) fail($sformatf("ports 0 to 6 lost line rate while port 7 was starved: %0.2f%%", lowest));
+    release_mac(7);
+  endtask
+
+  task automatic test_gates();
+    real lowest;
+    real base;
+    vqm_frame long_frame;
+    vqm_frame first;
+    vqm_frame second;
+    int intervals[];
+    bit [7:0] gates[];
+
+    case_name("gates: disabled after reset at line rate");
+    line_rate_phase("gates disabled", 64, 8, 3000.0, 4000.0, 8'hff, lowest);
+    if (floor_tenth(lowest) < 100.0) fail($sformatf("line rate not reached with the gates disabled: %0.2f%%", lowest));
+
+    case_name("gates: all-open list at line rate");
+    base = now_tod() + 40000.0;
+    intervals = new[1];
+    gates = new[1];
+    intervals[0] = 10000;
+    gates[0] = 8'hff;
+    for (int p = 0; p < PORTS; p++) program_gates(p, base, 10000, 0, intervals, gates, 0);
+    wait_until_tod(base);
+    line_rate_phase("gates all open", 64, 8, 3000.0, 4000.0, 8'hff, lowest);
+    if (floor_tenth(lowest) < 100.0) fail($sformatf("line rate not reached with an all-open list: %0.2f%%", lowest));
+    for (int p = 0; p < PORTS; p++) gates_off(p, 0);
+
+    // Four short frames held by the MAC when a long frame is judged
+    case_name("gates: guard band at 1 Gb/s");
+    case_name("gates: four short frames held by the MAC");
+    reg_write_task(16'h0003, 400);
+    intervals = new[2];
+    gates = new[2];
+    intervals[0] = 14000;
+    intervals[1] = 6000;
+    gates[0] = 8'h82;
+    gates[1] = 8'h80;
+    base = now_tod() + 10000.0;
+    program_gates(0, base, 20000, 1, intervals, gates, 0);
+    long_frame = make_frame(60, 8'h01, 1, 1518);
+    send_now(long_frame);
+    wait_until_tod(base - 2500.0);
+    for (int i = 0; i < 4; i++) send_now(make_frame(61, 8'h01, 7, 64));
+    wait_completed(0, completed[0] + 5);
+    $display("gates: long frame started %0.0f ns after the base", (long_frame.copies[0].sop_cycle - cycle) * period_ns + upcoming_tod() - base);
+    gates_off(0, 0);
+
+    case_name("gates: guard band at 100 Mb/s");
+    reg_write_task(16'h0003, 2000);
+    set_speed(1, 1);
+    intervals[0] = 40000;
+    intervals[1] = 10000;
+    base = now_tod() + 10000.0;
+    program_gates(1, base, 50000, 1, intervals, gates, 1);
+    long_frame = make_frame(62, 8'h02, 1, 256);
+    send_now(long_frame);
+    wait_until_tod(base - 2500.0);
+    for (int i = 0; i < 4; i++) send_now(make_frame(63, 8'h02, 7, 64));
+    wait_completed(1, completed[1] + 5);
+    gates_off(1, 0);
+    wait_macs_idle();
+    set_speed(1, 0);
+    reg_write_task(16'h0003, 400);
+
+    // A passing short frame followed by a long one that does not fit
+    case_name("gates: short frame then long frame at a window end");
+    intervals[0] = 4000;
+    intervals[1] = 16000;
+    gates[0] = 8'h04;
+    gates[1] = 8'h00;
+    base = now_tod() + 10000.0;
+    program_gates(2, base, 20000, 1, intervals, gates, 0);
+    send_now(make_frame(64, 8'h04, 2, 64));
+    long_frame = make_frame(64, 8'h04, 2, 1518);
+    send_now(long_frame);
+    wait_until_tod(base + 24500.0);
+    if (long_frame.copies[2].observed == SENT) fail("long frame left in a window too short for it");
+    gates_off(2, 0);
+    wait_completed(2, completed[2]);
+
+    // Two classes in one queue with different gates
+    case_name("gates: two classes in one queue");
+    reg_write_task(16'h0105 + 16 * 3, (model.class_map[3] & ~(32'h7 << 9) & ~(32'h7 << 15)) | (32'(model.queues_per_port / 2) << 9) | (32'(model.queues_per_port / 2) << 15));
+    intervals[0] = 8000;
+    intervals[1] = 8000;
+    gates[0] = 8'h08;
+    gates[1] = 8'h20;
+    base = now_tod() + 10000.0;
+    program_gates(3, base, 16000, 1, intervals, gates, 0);
+    first = make_frame(65, 8'h08, 5, 256);
+    second = make_frame(65, 8'h08, 3, 256);
+    send_now(first);
+    send_now(second);
+    wait_until_tod(base + 36000.0);
+    if (first.copies[3].observed != SENT || second.copies[3].observed != SENT) fail("two classes in one queue: frames were not sent in their windows");
+    gates_off(3, 0);
+    reg_write_task(16'h0105 + 16 * 3, model.class_map_reset());
+
+    // Second queue judged right after the first queue's grant
+    case_name("gates: second queue after a grant");
+    intervals[0] = 8650;
+    intervals[1] = 11350;
+    gates[0] = 8'h50;
+    gates[1] = 8'h00;
+    base = now_tod() + 10000.0;
+    program_gates(4, base, 20000, 1, intervals, gates, 0);
+    first = make_frame(66, 8'h10, 6, 64);
+    second = make_frame(66, 8'h10, 4, 1000);
+    send_now(first);
+    send_now(second);
+    wait_until_tod(base + 30000.0);
+    if (second.copies[4].observed != SENT) fail("second queue: frame not sent in the next window");
+    gates_off(4, 0);
+    reg_write_task(16'h0003, 200);
+  endtask
+
+  // Every register: reset value, writable bits, unlisted addresses
+  task automatic test_registers();
+    bit [15:0] addresses[$];
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] writable;
+    bit [15:0] unlisted[$] = '{16'h0009, 16'h000f, 16'h00ff, 16'h0107, 16'h010f, 16'h0180, 16'h0fff, 16'h1200, 16'h1fff, 16'h2100, 16'h3000, 16'hffff};
+
+    case_name("registers: reset values");
+    reg_read(16'h0000, value);
+    if (value[31:16] != 16'h5651 || value[15:8] != 0 || (value[7:0] != 1 && value[7:0] != 2)) fail($sformatf("REVISION reads %08x", value));
+    reg_expect(16'h0001, 0);
+    reg_expect(16'h0002, 1024);
+    for (int a = 3; a <= 8; a++) reg_check(16'(a));
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o <= 6; o++) begin
+        addresses.push_back(16'h0100 + 16'(16 * p + o));
+        reg_check(16'h0100 + 16'(16 * p + o));
+      end
+    end
+    reg_check(16'h1000);
+    reg_check(16'h1001);
+    reg_check(16'h11fe);
+    reg_check(16'h11ff);
+
+    case_name("registers: read and write");
+    addresses.push_back(16'h0003);
+    foreach (addresses[i]) begin
+      bit [31:0] keep;
+      void'(model.register_known(addresses[i], keep, writable));
+      reg_write_task(addresses[i], (addresses[i][3:0] == 0 && addresses[i][8]) ? 32'hffff_fffe : 32'hffff_ffff);
+      reg_check(addresses[i]);
+      reg_write_task(addresses[i], 32'ha5a5_5a5a);
+      reg_check(addresses[i]);
+      if (writable != 0) reg_write_task(addresses[i], keep);
+      reg_check(addresses[i]);
+    end
+    for (int a = 0; a <= 8; a++) begin
+      if (a == 3) continue;
+      void'(model.register_known(16'(a), expected, writable));
+      reg_write_task(16'(a), 32'hffff_ffff);
+    end
+    reg_read(16'h0000, value);
+    if (value[31:16] != 16'h5651) fail("REVISION changed after a write");
+    reg_expect(16'h0001, 0);
+    reg_expect(16'h0002, 1024);
+    for (int a = 4; a <= 8; a++) reg_expect(16'(a), 0);
+    foreach (unlisted[i]) begin
+      reg_write_task(unlisted[i], 32'hffff_ffff);
+      reg_expect(unlisted[i], 0);
+    end
+
+    // Tables, with traffic on other streams
+    case_name("registers: table access while traffic runs");
+    generate_size = 0;
+    generate_limit = 4;
+    generate_ports = 8'hff;
+    generate_class = -1;
+    generate_on = 1;
+    for (int s = 128; s < 256; s += 9) begin
+      reg_write_task(16'h1000 + 16'(2 * s), random_next());
+      reg_write_task(16'h1000 + 16'(2 * s + 1), random_next());
+    end
+    for (int s = 128; s < 256; s += 9) begin
+      reg_check(16'h1000 + 16'(2 * s));
+      reg_check(16'h1000 + 16'(2 * s + 1));
+    end
+    for (int e = 0; e < 256; e += 13) reg_write_task(16'h2000 + 16'(e), random_next());
+    for (int e = 0; e < 256; e += 13) reg_check(16'h2000 + 16'(e));
+    generate_on = 0;
+    wait_drained(30000);
+
+    // Class map with one port starved, then released
+    case_name("registers: class map");
+    hold_mac(3);
+    reg_write_task(16'h0105 + 16 * 3, {3'd2, 3'd2, 3'd1, 3'd0, 3'd5, 3'd6, 3'd6, 3'd7});
+    reg_check(16'h0105 + 16 * 3);
+    for (int i = 0; i < 28; i++) send_now(make_frame(70, (i % 5 == 0) ? 8'h18 : 8'h08, random_range(0, 7), random_range(64, 200)));
+    wait_cycles(100);
+    reg_write_task(16'h0105 + 16 * 3, model.class_map_reset());
+    for (int i = 0; i < 10; i++) send_now(make_frame(70, 8'h08, random_range(0, 7), 64));
+    wait_cycles(100);
+    release_mac(3);
+    wait_drained(30000);
+  endtask
+
+  // Register access around a core reset that starts at a given cycle of the transfer
+  task automatic transfer_with_reset(bit write, int offset, int value);
+    bit ack_before;
+    bit acked;
+    bit [31:0] data;
+    int waited;
+    if (!write) reg_write_task(16'h0003, value);
+    @(negedge reg_clk);
+    reg_write <= write;
+    reg_addr <= 16'h0003;
+    reg_wdata <= write ? value : 0;
+    reg_req <= 1;
+    ack_before = 0;
+    acked = 0;
+    fork
+      begin
+        repeat (offset) @(negedge clk);
+        #1.3;
+        ack_before = acked || reg_ack === 1'b1;
+        core_reset_begin();
+        #160.0;
+        core_reset_end();
+      end
+      begin
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+          if (reg_ack === 1'b1 && !acked && !rst_n) fail("reg_ack rose while the core was in reset");
+        end while (reg_ack !== 1'b1 && waited < 3000);
+        acked = 1;
+        data = reg_rdata;
+        reg_req <= 0;
+        wait_ack(0);
+      end
+    join
+    if (write) begin
+      reg_read(16'h0003, data);
+      if (ack_before && data != 200) fail($sformatf("write acknowledged before the core reset at cycle %0d: GUARD_MARGIN %0d, expected the reset value", offset, data));
+      if (!ack_before && data != value) fail($sformatf("write cut off by the core reset at cycle %0d: GUARD_MARGIN %0d, expected %0d", offset, data, value));
+    end else begin
+      if (ack_before && data != value) fail($sformatf("read acknowledged before the core reset at cycle %0d returned %08x, expected %0d", offset, data, value));
+      if (!ack_before && data != 200) fail($sformatf("read cut off by the core reset at cycle %0d returned %08x, expected the reset value 200", offset, data));
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    int transfer_cycles;
+    longint start;
+
+    case_name("resets: rst_n alone in mid-traffic");
+    reg_write_task(16'h0003, 32'h1234);
+    generate_size = 0;
+    generate_limit = 4;
+    generate_ports = 8'hff;
+    generate_on = 1;
+    wait_cycles(600);
+    generate_on = 0;
+    core_reset_begin();
+    #200.0;
+    core_reset_end();
+    case_name("resets: access in the first cycle after each reset");
+    reg_expect(16'h0003, 200);
+    reg_read(16'h0001, value);
+    if (!value[0]) fail("STATUS does not show the stream table sweep after the core reset");
+    reg_expect(16'h1000 + 2 * 9, 2047);
+    wait_in_ready();
+    reg_expect(16'h0002, 1024);
+    for (int a = 4; a <= 8; a++) reg_expect(16'(a), 0);
+    reg_check(16'h0105);
+    generate_on = 1;
+    wait_cycles(600);
+    generate_on = 0;
+    wait_drained(20000);
+
+    case_name("resets: reg_rst_n alone in mid-traffic");
+    reg_write_task(16'h0003, 32'h0321);
+    generate_on = 1;
+    wait_cycles(200);
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    @(negedge reg_clk);
+    reg_write <= 1;
+    reg_addr <= 16'h0003;
+    reg_wdata <= 32'h0999;
+    reg_req <= 1;
+    repeat (3) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack is not low during reg_rst_n");
+    end
+    reg_req <= 0;
+    @(negedge reg_clk);
+    #5.0;
+    reg_rst_n = 1;
+    reg_expect(16'h0003, 32'h0321);
+    wait_cycles(300);
+    generate_on = 0;
+    wait_drained(20000);
+
+    case_name("resets: both resets at the minimum length");
+    reg_write_task(16'h0003, 32'h0055);
+    #3.1;
+    rst_n = 0;
+    reg_rst_n = 0;
+    in_core_reset = 1;
+    flush_traffic();
+    #160.0;
+    reg_rst_n = 1;
+    core_reset_end();
+    reg_expect(16'h0003, 200);
+    wait_in_ready();
+    case_name("resets: rst_n alone at the minimum length");
+    reg_write_task(16'h0003, 32'h0056);
+    #2.2;
+    core_reset_begin();
+    #160.0;
+    core_reset_end();
+    reg_expect(16'h0003, 200);
+    wait_in_ready();
+    case_name("resets: reg_rst_n alone at the minimum length");
+    reg_write_task(16'h0003, 32'h0057);
+    #1.7;
+    reg_rst_n = 0;
+    #160.0;
+    reg_rst_n = 1;
+    reg_expect(16'h0003, 32'h0057);
+    case_name("resets: overlapping resets at the minimum length");
+    #4.4;
+    rst_n = 0;
+    in_core_reset = 1;
+    flush_traffic();
+    #50.0;
+    reg_rst_n = 0;
+    #110.0;
+    core_reset_end();
+    #50.0;
+    reg_rst_n = 1;
+    reg_expect(16'h0003, 200);
+    wait_in_ready();
+    send_now(make_frame(3, 8'h01, 0, 100));
+    wait_drained(2000);
+
+    // Length of one transfer in core cycles
+    start = cycle;
+    reg_expect(16'h0003, 200);
+    transfer_cycles = int'(cycle - start) + 6;
+    $display("resets: one register transfer takes %0d core cycles", transfer_cycles - 6);
+
+    case_name("resets: rst_n in each cycle of a register transfer");
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      transfer_with_reset(1, offset, 1000 + offset);
+      transfer_with_reset(0, offset, 2000 + offset);
+    end
+    wait_in_ready();
+
+    case_name("resets: core reset while reg_req stays high after reg_ack");
+    @(negedge reg_clk);
+    reg_write <= 1;
+    reg_addr <= 16'h0003;
+    reg_wdata <= 32'h0abc;
+    reg_req <= 1;
+    wait_ack(1);
+    #3.3;
+    core_reset_begin();
+    #160.0;
+    core_reset_end();
+    repeat (80) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1) fail("reg_ack fell during a core reset while reg_req stayed high");
+    end
+    reg_req <= 0;
+    wait_ack(0);
+    reg_expect(16'h0003, 200);
+    wait_in_ready();
+
+    case_name("resets: reg_rst_n in mid-transfer");
+    for (int offset = 0; offset < transfer_cycles; offset += 3) begin
+      @(negedge reg_clk);
+      reg_write <= 1;
+      reg_addr <= 16'h0104 + 16 * 2;
+      reg_wdata <= 32'(100 + offset);
+      reg_req <= 1;
+      repeat (offset) @(negedge clk);
+      #2.9;
+      reg_rst_n = 0;
+      reg_req <= 0;
+      repeat (2) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) fail("reg_ack is not low during reg_rst_n");
+      end
+      #160.0;
+      reg_rst_n = 1;
+      reg_write_task(16'h0104 + 16 * 2, 100 + offset);
+      reg_check(16'h0104 + 16 * 2);
+      reg_check(16'h0003);
+      reg_check(16'h0104 + 16 * 1);
+      reg_check(16'h0104 + 16 * 3);
+    end
+    reg_write_task(16'h0104 + 16 * 2, 1024);
+    generate_on = 1;
+    wait_cycles(400);
+    generate_on = 0;
+    wait_drained(20000);
+  endtask
+
+  task automatic test_bist();
+    int widths[10] = '{64, 64, 64, 64, 64, 32, 32, 32, 32, 16};
+    int depths[10] = '{2048, 2048, 2048, 2048, 256, 256, 1024, 1024, 1024, 256};
+    bit two_port[10] = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
+    bit [63:0] data;
+    bit [63:0] pattern;
+    bit [63:0] mask;
+    int addresses[4];
+
+    case_name("bist: write and read each macro");
+    for (int select = 0; select < 10; select++) begin
+      mask = (widths[select] == 64) ? 64'hffff_ffff_ffff_ffff : ((64'd1 << widths[select]) - 1);
+      addresses[0] = 0;
+      addresses[1] = 1;
+      addresses[2] = depths[select] - 1;
+      addresses[3] = random_range(2, depths[select] - 2);
+      for (int port_b = 0; port_b <= int'(two_port[select]); port_b++) begin
+        foreach (addresses[i]) begin
+          pattern = {random_next(), random_next()} ^ (64'(addresses[i]) << 3);
+          bist_write_word(select, port_b, addresses[i], pattern);
+          bist_read_word(select, port_b, addresses[i], data);
+          if (data !== (pattern & mask)) fail($sformatf("BIST macro %0d port %0d word %0d reads %016x, written %016x", select, port_b, addresses[i], data, pattern & mask));
+          if (two_port[select]) begin
+            bist_read_word(select, !port_b, addresses[i], data);
+            if (data !== (pattern & mask)) fail($sformatf("BIST macro %0d other port word %0d reads %016x, written %016x", select, addresses[i], data, pattern & mask));
+          end
+        end
+      end
+    end
+    for (int select = 10; select < 16; select++) begin
+      bist_read_word(select, 0, 5, data);
+      if (data !== 0) fail($sformatf("BIST select %0d reads %016x, expected 0", select, data));
+    end
+    @(negedge clk);
+    bist_enable <= 0;
+
+    case_name("bist: core reset afterwards");
+    wait_cycles(4);
+    core_reset_begin();
+    #200.0;
+    core_reset_end();
+    wait_in_ready();
+    reg_check(16'h1000 + 2 * 77);
+    reg_check(16'h1000 + 2 * 77 + 1);
+    generate_size = 0;
+    generate_limit = 4;
+    generate_ports = 8'hff;
+    generate_on = 1;
+    wait_cycles(800);
+    generate_on = 0;
+  endtask
+
+  // Run
+  initial begin
+    bit [31:0] value;
+    int seed;
+    model = new();
+    for (int p = 0; p < PORTS; p++) macs[p] = new(p);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    if (test_name == "gates") tod_offset = 4294967296.0 - 20000.0;
+    $display("run %s: clock period %0.3f ns", test_name, period_ns);
+    running = 1;
+    #200.0;
+    reg_rst_n = 1;
+    core_reset_end();
+    wait_in_ready();
+
+    // Queues per port from the reset value of CLASS_MAP, revision from REVISION
+    reg_read(16'h0105, value);
+    model.set_queues(int'(value[23:21]) + 1);
+    for (int p = 0; p < PORTS; p++) model.class_map[p] = model.class_map_reset();
+    reg_read(16'h0000, value);
+    model.revision = value[7:0];
+    model.overhead = (value[7:0] >= 2) ? 20 : 0;
+    $display("run %s: %0d queues per port, ring of %0d, revision %0d", test_name, model.queues_per_port, model.ring, model.revision);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "multicast": test_multicast();
+      "drops": test_drops();
+      "gates": test_gates();
+      "registers": test_registers();
+      "resets": test_resets();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    case_name("end: all frames sent and every cell free");
+    final_checks();
+    finish();
+  end
+
+endmodule
