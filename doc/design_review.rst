@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had no part in it and got only
+the requirements and the plan. They worked concrete cases through it and
+reported the faults that they could show. The table keeps each finding, the
+fix that the specification now carries, and the bench test that covers it.
+Bench tests are named as ``run: case``, where the run is the ``+test=`` value
+of ``tb/vqm_tb.sv``.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A port whose list has every gate open never finds a closing entry, so
+       its classes count as closed forever and the port sends nothing.
+     - high
+     - A class open in every entry is open without end and passes. Gate
+       control is off after reset, with every gate open and no guard band,
+       until the list is enabled.
+     - ``gates: all-open list at line rate``, ``gates: disabled after
+       reset at line rate``
+   * - A2
+     - With two or more credits the MAC still holds cells of the previous
+       frame when the next head is judged, so a long frame leaves the wire
+       after its gate closes, far worse below 1 Gb/s.
+     - high
+     - The guard band starts from now, the margin and the MAC's backlog at
+       the port's byte time, from a per-port speed register.
+     - ``gates: guard band at 1 Gb/s``, ``gates: guard band at 100 Mb/s``
+       (the MAC model asserts that no last bit passes its gate's close)
+   * - A3
+     - Guard results registered twice made the latency 9 to 10 cycles, and
+       a stale pass let a long frame start behind a short one and overrun
+       its gate.
+     - high
+     - Comparators beside the head copies, window ends on a narrow bus,
+       results cleared on each dequeue and each enqueue into an empty queue.
+     - ``latency: both slot phases``, ``gates: short frame then long frame
+       at a window end``
+   * - A4
+     - Two copies of a multicast frame decrement one count word in
+       overlapping read and write cycles, a count is lost and cells leak.
+     - high
+     - Count writes in flight are forwarded by word and nibble. The two
+       ports never read and write one word in the same cycle.
+     - ``multicast: 65-byte frames to ports 1 and 2``, ``multicast: frames
+       sharing count words``, free-cell check at the end of every run
+   * - A5
+     - A unicast frame admitted between the copies of a broadcast sees a
+       stale count and overwrites the oldest descriptor of a full ring.
+     - high
+     - The room test counts copies admitted but not yet enqueued.
+     - ``multicast: broadcast into a queue at 15 of 16``
+   * - A6
+     - A port without credit fills the buffer and every other port loses
+       its frames.
+     - high
+     - Each port is charged its queued cells against a programmable limit,
+       as one more drop reason.
+     - ``drops: starved port with the others at line rate``
+   * - A7
+     - With four queues per port, class 6 of port 0 mapped to a queue of
+       port 1, and some queue counts gave rings of fractional length.
+     - medium
+     - A per-port table maps classes to queues inside the port. Rings are
+       rounded down to a power of two.
+     - ``registers: class map``; synthesis at 4 to 8 queues in ``runs/``
+   * - A8
+     - A core reset after the register side saw done but before it sampled
+       the read data acknowledged the host with bad data. A register-side
+       reset changed the address under a request that the core held.
+     - high
+     - Each reset clears the other side's receiving synchronizer. Holding
+       registers load only while idle. A cut-off access is served after the
+       core reset.
+     - ``resets: rst_n in each cycle of a transfer``, ``resets: reg_rst_n in
+       mid-transfer``, ``resets: access in the first cycle after each reset``
+   * - A9
+     - The link and free-cell macros as first placed needed 118 um more
+       height than the core has.
+     - high
+     - Link and free-cell side by side above the banks, stream table and gate
+       list stacked beside them, descriptor and count macros in the east
+       column. The outline follows the 53% rule.
+     - first floorplan and placement in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - After a grant, the port's other queues kept results computed from the
+       start time before that grant, so a second frame could pass while the
+       first had not yet reached the MAC.
+     - high
+     - Each cell's bytes join the port's backlog at its grant, and the pick
+       ignores every result of that port for the two cycles after a grant.
+     - ``gates: second queue after a grant``
+   * - B2
+     - Classes that share a queue were judged against one class's gate,
+       because a descriptor held no class.
+     - high
+     - The descriptor and the head copy carry the class. Gate, window end
+       and priority come from the head frame's class. A head whose gate is
+       closed holds its queue.
+     - ``gates: two classes in one queue``
+   * - B3
+     - The start time left out the preamble and gap of every frame that the
+       MAC already held, so the error grew with the number of short frames.
+     - high
+     - The backlog counts 20 bytes for each frame whose last cell is held by
+       the MAC, in both revisions. The ECO overhead stays for the head frame
+       alone.
+     - ``gates: four short frames held by the MAC``
+   * - B4
+     - Constant ties kept the respin's carry paths out of every base timing
+       run, so they would be timed first when no cell could be changed.
+     - high
+     - The overhead is loaded from its ECO constant into five kept flops, so
+       base timing and repair see every carry path.
+     - synthesis and placed timing reports in ``runs/`` list the paths from
+       ``overhead_q``
+   * - B5
+     - A second frame of a stream read its meter entry before the first
+       frame's write-back, so both were charged against the same tokens.
+     - high
+     - The last write-back is forwarded to the next frame of the same stream.
+       Write-backs touch only the meter state through the bit mask.
+     - ``drops: back-to-back frames of one metered stream``
+   * - B6
+     - A core reset after an acknowledged write, with ``reg_req`` still
+       high, dropped ``reg_ack`` and served the write again.
+     - high
+     - A flag in the ``reg_clk`` domain, which no core reset clears, records
+       the acknowledgement and masks ``reg_req`` until it falls.
+     - ``resets: core reset while reg_req stays high after reg_ack``
