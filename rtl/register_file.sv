@@ -229,9 +229,10 @@ module register_file #(
   // Keep the guard margin
   logic margin_clk;
 
+  // Clock every reset register during reset, so it takes its reset value in simulation too
   clock_gate u_margin_gate (
     .clk       (clk),
-    .enable    (margin_write),
+    .enable    (margin_write | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (margin_clk)
   );
@@ -262,7 +263,7 @@ module register_file #(
 
     clock_gate u_count_gate (
       .clk       (clk),
-      .enable    (count_event[i]),
+      .enable    (count_event[i] | ~rst_n),
       .scan_mode (scan_mode),
       .gclk      (count_clk)
     );
@@ -304,7 +305,7 @@ module register_file #(
 
       clock_gate u_word_gate (
         .clk       (clk),
-        .enable    (write_select[w]),
+        .enable    (write_select[w] | ~rst_n),
         .scan_mode (scan_mode),
         .gclk      (word_clk[w])
       );
