@@ -67,13 +67,16 @@ module ingress_write (
   logic [3:0]         head_bytes;
 
   logic [7:0]         beat_count;
+  logic [6:0]         beat_count_plus;
   logic [9:0]         current_cell;
   logic [9:0]         first_cell;
   logic [5:0]         cells;
+  logic [5:0]         cells_plus;
   logic               nocell_flag;
   logic               oversize_flag;
 
   logic [7:0]         beat;
+  logic [6:0]         beat_plus;
   logic               beat_pair;
   logic               prior_discard;
   logic               beat_oversize;
@@ -156,10 +159,11 @@ module ingress_write (
   // Beat accounting
 
   assign beat = head_sop ? 8'd0 : beat_count;
+  assign beat_plus = head_sop ? 7'd1 : beat_count_plus;
   assign beat_pair = beat[0];
   assign prior_discard = ~head_sop & (nocell_flag | oversize_flag);
   assign beat_oversize = beat[7] | ((beat[6:0] == 7'd127) & (~head_eop | (head_bytes == 4'd0)));
-  assign needs_cell = (beat[1:0] == 2'b00) & ~prior_discard & ~beat_oversize;
+  assign needs_cell = (beat[1:0] == 2'b00) & ~beat[7] & ~prior_discard;
   assign refused = needs_cell & ~alloc_valid;
   assign keep_beat = ~prior_discard & ~beat_oversize & ~refused;
   assign beat_cell = (beat[1:0] == 2'b00) ? alloc_cell : current_cell;
@@ -177,13 +181,16 @@ module ingress_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 8'd0;
+      beat_count_plus <= 7'd1;
       current_cell <= 10'd0;
       first_cell <= 10'd0;
       cells <= 6'd0;
+      cells_plus <= 6'd1;
       nocell_flag <= 1'b0;
       oversize_flag <= 1'b0;
     end else if (pop) begin
       beat_count <= beat[7] ? beat : beat + 8'd1;
+      beat_count_plus <= beat_plus + 7'd1;
       if (cell_taken) begin
         current_cell <= alloc_cell;
       end
@@ -191,6 +198,7 @@ module ingress_write (
         first_cell <= alloc_cell;
       end
       cells <= frame_cells;
+      cells_plus <= frame_cells + 6'd1;
       nocell_flag <= frame_nocell;
       oversize_flag <= frame_oversize;
     end
@@ -198,9 +206,9 @@ module ingress_write (
 
   // Frame end for the verdict
   assign frame_end = pop & head_eop;
-  assign frame_length = {beat[6:0], 4'd0} + ((head_bytes == 4'd0) ? 11'd16 : {7'd0, head_bytes});
+  assign frame_length = (head_bytes == 4'd0) ? {beat_plus, 4'd0} : {beat[6:0], head_bytes};
   assign frame_first_cell = head_sop ? alloc_cell : first_cell;
-  assign frame_cells = (head_sop ? 6'd0 : cells) + {5'd0, cell_taken};
+  assign frame_cells = (needs_cell & alloc_valid) ? (head_sop ? 6'd1 : cells_plus) : (head_sop ? 6'd0 : cells);
   assign frame_nocell = (~head_sop & nocell_flag) | refused;
   assign frame_oversize = (~head_sop & oversize_flag) | beat_oversize;
 

@@ -139,6 +139,7 @@ module stream_filter #(
   logic         meter_fail;
   logic         early_drop;
   logic [7:0][2:0] port_queue;
+  logic [7:0][11:0] headroom;
   logic [7:0]   room;
   logic [7:0]   within_limit;
   logic [7:0]   keep;
@@ -344,7 +345,7 @@ module stream_filter #(
   assign early_drop = size_fail | frame_nocell | meter_fail;
   assign frame_size_drop = size_fail;
 
-  // Check each destination's queue and port charge
+  // Check each destination's queue and port charge, with the charge headroom formed beside the frame count
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       port_queue[p] = class_map[24 * p + 3 * meter_tc +: 3];
@@ -352,7 +353,8 @@ module stream_filter #(
         port_queue[p] = 3'(QUEUES_PER_PORT - 1);
       end
       room[p] = queue_room[p * QUEUES_PER_PORT + int'(port_queue[p])];
-      within_limit[p] = ({1'b0, port_cells[11 * p +: 11]} + {6'd0, frame_cells}) <= {1'b0, cell_limit[11 * p +: 11]};
+      headroom[p] = {1'b0, cell_limit[11 * p +: 11]} - {1'b0, port_cells[11 * p +: 11]};
+      within_limit[p] = ~headroom[p][11] & ((headroom[p][10:6] != 5'd0) | (frame_cells <= headroom[p][5:0]));
     end
   end
 
