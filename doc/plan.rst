@@ -560,6 +560,51 @@ Signal                       Width  Timing     Meaning
 ``ingress_hold``             1      registered pause the parser bus
 ===========================  =====  =========  =========================================
 
+Ingress to stream filter and egress read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ingress_write`` announces a frame to ``stream_filter`` twice. The start is
+registered in the cycle after the first beat is accepted, so that the stream
+table is read in that cycle. The end is given in the cycle in which the last
+beat leaves the input buffer, which is the cycle after its acceptance for every
+frame of three beats or more, and the verdict is registered at the end of that
+cycle. ``cell_refused`` pulses in the cycle after the end, only for a frame
+refused a cell that ``frame_size_drop`` did not already drop.
+
+===========================  =====  =========  =========================================
+Signal                       Width  Timing     Meaning
+===========================  =====  =========  =========================================
+``frame_start``              1      registered a first beat was accepted last cycle
+``frame_stream``             8      registered its ``in_stream``, valid with ``frame_start``
+``frame_dest``               8      registered its ``in_dest``
+``frame_tc``                 3      registered its ``in_tc``
+``frame_end``                1      same cycle the last beat of a frame leaves the buffer
+``frame_length``             11     same cycle length in bytes (not meaningful when oversize)
+``frame_first_cell``         10     same cycle first cell of the frame
+``frame_cells``              6      same cycle cells the frame holds, 0 when refused at beat 0
+``frame_nocell``             1      same cycle a cell was refused to the frame
+``frame_oversize``           1      same cycle the frame passed 2,047 bytes
+``frame_size_drop``          1      same cycle from ``stream_filter``: the frame fails the
+                                               size check
+``sweep_busy``               1      registered from ``stream_filter``: sweep running
+===========================  =====  =========  =========================================
+
+``egress_read`` owns the read slots and ``ingress_write`` the banks. Each bank
+pair takes its address and enable from ``ingress_write``'s write register in
+its write phase and from ``read_word`` and ``read_enable`` in its read phase.
+``read_enable`` is only high in a cycle in which the pair that holds the beat
+is read. Element i of ``bank_rdata`` is bank i.
+
+===========================  =====  =========  =========================================
+Signal                       Width  Timing     Meaning
+===========================  =====  =========  =========================================
+``slot_phase``               1      registered phase register, pair 0 written at 0
+``read_enable``              1      registered read the pair not written in this phase
+``read_word``                11     registered word of that read, 2c + k div 2
+``bank_rdata``               4x64   macro      the four bank outputs, to the capture
+                                               flops in ``egress_read``
+===========================  =====  =========  =========================================
+
 Pick to queue engine
 ~~~~~~~~~~~~~~~~~~~~
 
