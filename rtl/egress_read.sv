@@ -208,7 +208,7 @@ module egress_read (
 
   // Output skid buffer
 
-  // Write every arriving beat; the read pointer passes the beats taken directly
+  // Write every arriving beat, so that one taken directly is passed by the read pointer
   always_ff @(posedge clk) begin
     if (arrive_valid) begin
       skid_data[write_pointer[1:0]] <= arrive_data;

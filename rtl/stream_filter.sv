@@ -173,6 +173,8 @@ module stream_filter #(
 
   // Table port: sweep, traffic read, meter write-back, register access
 
+  // The pins come from registers through this mux rather than from a register at the pins,
+  // so that a 64-byte frame has its entry in time for the meter.
   assign table_traffic = ~sweep_busy & frame_start;
   assign table_writeback = ~sweep_busy & ~frame_start & forward_pending;
   assign table_register = ~sweep_busy & ~frame_start & ~forward_pending & stbl_req & ~register_busy;
@@ -278,7 +280,7 @@ module stream_filter #(
   assign entry_rate = stream_capture[21:12];
   assign elapsed = tick - entry_stamp;
 
-  // Reduce rate x elapsed to carry-save form; the add is in the verdict cycle
+  // Reduce rate x elapsed to carry-save form and leave the add to the verdict cycle
   always_comb begin
     for (int i = 0; i < 10; i++) begin
       product_row[i] = entry_rate[i] ? ({11'd0, elapsed} << i) : 25'd0;
@@ -345,7 +347,7 @@ module stream_filter #(
   assign early_drop = size_fail | frame_nocell | meter_fail;
   assign frame_size_drop = size_fail;
 
-  // Check each destination's queue and port charge, with the charge headroom formed beside the frame count
+  // Check each destination's queue room and port charge
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       port_queue[p] = class_map[24 * p + 3 * meter_tc +: 3];
