@@ -333,25 +333,29 @@ leave a class counted closed for part of that entry.
 Accesses that meet
 ------------------
 
-================================  ===========================================
-Requests                          Outcome
-================================  ===========================================
-Register access to a table and    Traffic goes first. The access waits for a
-traffic on that table             free cycle, at most about 300 cycles on the
-                                  gate lists and a few cycles on the stream
-                                  table.
-Gate-list write while the port    Allowed only with ``gate_on`` at 0. With it
-steps its list                    set, the port uses the old or the new entry,
-                                  in any order, until it has passed the entry
-                                  once.
-Meter write-back and a register   The write-back changes bits 63:36 only. The
-write of the same stream entry    later of the two wins on bits 63:36.
-Enqueue and dequeue on one queue  Both are served in the cycle. A frame
-in the same cycle                 enqueued into an empty queue can be
-                                  dequeued two cycles later.
-Reference-count updates of two    Served one after the other, with no count
-copies that share a count word    lost.
-Register access and ``rst_n``     See `Resets and clocks (north edge)`_.
-Register access and ``reg_rst_n`` See `Resets and clocks (north edge)`_.
-BIST and traffic                  Not allowed. BIST wins the macro.
-================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Register access to a table and traffic on that table
+     - Traffic goes first. The access waits for a free cycle, at most about
+       300 cycles on the gate lists and a few cycles on the stream table.
+   * - Gate-list write while the port steps its list
+     - Allowed only with ``gate_on`` at 0. With it set, the port uses the old
+       or the new entry, in any order, until it has passed the entry once.
+   * - Meter write-back and a register write of the same stream entry
+     - The write-back changes bits 63:36 only. The later of the two wins on
+       bits 63:36.
+   * - Enqueue and dequeue on one queue in the same cycle
+     - Both are served in the cycle. A frame enqueued into an empty queue can
+       be dequeued two cycles later.
+   * - Reference-count updates of two copies that share a count word
+     - Served one after the other, with no count lost.
+   * - Register access and ``rst_n``
+     - See `Resets and clocks (north edge)`_.
+   * - Register access and ``reg_rst_n``
+     - See `Resets and clocks (north edge)`_.
+   * - BIST and traffic
+     - Not allowed. BIST wins the macro.

@@ -72,23 +72,18 @@ Module                 Function
 Memories
 --------
 
-==================  ================================  =================  ============
-Memory              Macro                             Owner              Ports used
-==================  ================================  =================  ============
-Banks 0 to 3        ``RM_IHPSG13_1P_2048x64_c2_bm_bist``  ``ingress_write``  one, shared
-                                                                           by write and
-                                                                           read slots
-Stream table        ``RM_IHPSG13_1P_256x64_c2_bm_bist``   ``stream_filter``  one
-Gate lists          ``RM_IHPSG13_1P_256x32_c2_bm_bist``   ``gate_control``   one
-Cell links          ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  ``queue_engine``   A write,
-                                                                           B read
-Free-cell FIFO      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  ``queue_engine``   A write,
-                                                                           B read
-Descriptor rings    ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  ``queue_engine``   A write,
-                                                                           B read
-Reference counts    ``RM_IHPSG13_2P_256x16_c2_bm_bist``   ``queue_engine``   A write,
-                                                                           B read
-==================  ================================  =================  ============
+================  ======================================  ==================  =========================
+Memory            Macro                                   Owner               Ports used
+================  ======================================  ==================  =========================
+Banks 0 to 3      ``RM_IHPSG13_1P_2048x64_c2_bm_bist``    ``ingress_write``   one, shared by write and
+                                                                              read slots
+Stream table      ``RM_IHPSG13_1P_256x64_c2_bm_bist``     ``stream_filter``   one
+Gate lists        ``RM_IHPSG13_1P_256x32_c2_bm_bist``     ``gate_control``    one
+Cell links        ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    ``queue_engine``    A write, B read
+Free-cell FIFO    ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    ``queue_engine``    A write, B read
+Descriptor rings  ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    ``queue_engine``    A write, B read
+Reference counts  ``RM_IHPSG13_2P_256x16_c2_bm_bist``     ``queue_engine``    A write, B read
+================  ======================================  ==================  =========================
 
 Every read is synchronous. The address is registered at the macro pins, the
 macro samples it at the next clock edge, and the data is captured by a flop at
@@ -537,28 +532,28 @@ combinational from registered state, to be registered by the receiver.
 Ingress and stream filter to queue engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===========================  =====  =========  =========================================
-Signal                       Width  Timing     Meaning
-===========================  =====  =========  =========================================
-``alloc_valid``              1      registered the prefetch holds a free cell
-``alloc_cell``               10     registered that cell
-``alloc_take``               1      same cycle takes it (only with ``alloc_valid``)
-``link_wr_en``               1      same cycle write ``link[link_wr_cell] = link_wr_next``
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``alloc_valid``              1      registered  the prefetch holds a free cell
+``alloc_cell``               10     registered  that cell
+``alloc_take``               1      same cycle  takes it (only with ``alloc_valid``)
+``link_wr_en``               1      same cycle  write ``link[link_wr_cell] = link_wr_next``
 ``link_wr_cell``             10     same cycle
 ``link_wr_next``             10     same cycle
-``adm_valid``                1      registered an admitted frame (the verdict register)
-``adm_mask``                 8      registered kept destination ports
-``adm_class``                3      registered traffic class
-``adm_cell``                 10     registered first cell
-``adm_length``               11     registered length in bytes
-``adm_ncells``               6      registered cells of the frame
-``drop_valid``               1      registered a dropped frame that holds cells
-``drop_cell``                10     registered its first cell
-``drop_ncells``              6      registered its cells, 1 or more
-``queue_room``               NQ     registered queue has room for one more copy
-``port_cells``               8x11   registered cells charged to each port
-``ingress_hold``             1      registered pause the parser bus
-===========================  =====  =========  =========================================
+``adm_valid``                1      registered  an admitted frame (the verdict register)
+``adm_mask``                 8      registered  kept destination ports
+``adm_class``                3      registered  traffic class
+``adm_cell``                 10     registered  first cell
+``adm_length``               11     registered  length in bytes
+``adm_ncells``               6      registered  cells of the frame
+``drop_valid``               1      registered  a dropped frame that holds cells
+``drop_cell``                10     registered  its first cell
+``drop_ncells``              6      registered  its cells, 1 or more
+``queue_room``               NQ     registered  queue has room for one more copy
+``port_cells``               8x11   registered  cells charged to each port
+``ingress_hold``             1      registered  pause the parser bus
+===========================  =====  ==========  =========================================
 
 Ingress to stream filter and egress read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,23 +566,23 @@ frame of three beats or more, and the verdict is registered at the end of that
 cycle. ``cell_refused`` pulses in the cycle after the end, only for a frame
 refused a cell that ``frame_size_drop`` did not already drop.
 
-===========================  =====  =========  =========================================
-Signal                       Width  Timing     Meaning
-===========================  =====  =========  =========================================
-``frame_start``              1      registered a first beat was accepted last cycle
-``frame_stream``             8      registered its ``in_stream``, valid with ``frame_start``
-``frame_dest``               8      registered its ``in_dest``
-``frame_tc``                 3      registered its ``in_tc``
-``frame_end``                1      same cycle the last beat of a frame leaves the buffer
-``frame_length``             11     same cycle length in bytes (not meaningful when oversize)
-``frame_first_cell``         10     same cycle first cell of the frame
-``frame_cells``              6      same cycle cells the frame holds, 0 when refused at beat 0
-``frame_nocell``             1      same cycle a cell was refused to the frame
-``frame_oversize``           1      same cycle the frame passed 2,047 bytes
-``frame_size_drop``          1      same cycle from ``stream_filter``: the frame fails the
-                                               size check
-``sweep_busy``               1      registered from ``stream_filter``: sweep running
-===========================  =====  =========  =========================================
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``frame_start``              1      registered  a first beat was accepted last cycle
+``frame_stream``             8      registered  its ``in_stream``, valid with ``frame_start``
+``frame_dest``               8      registered  its ``in_dest``
+``frame_tc``                 3      registered  its ``in_tc``
+``frame_end``                1      same cycle  the last beat of a frame leaves the buffer
+``frame_length``             11     same cycle  length in bytes (not meaningful when oversize)
+``frame_first_cell``         10     same cycle  first cell of the frame
+``frame_cells``              6      same cycle  cells the frame holds, 0 when refused at beat 0
+``frame_nocell``             1      same cycle  a cell was refused to the frame
+``frame_oversize``           1      same cycle  the frame passed 2,047 bytes
+``frame_size_drop``          1      same cycle  from ``stream_filter``: the frame fails the
+                                                size check
+``sweep_busy``               1      registered  from ``stream_filter``: sweep running
+===========================  =====  ==========  =========================================
 
 ``egress_read`` owns the read slots and ``ingress_write`` the banks. Each bank
 pair takes its address and enable from ``ingress_write``'s write register in
@@ -595,35 +590,35 @@ its write phase and from ``read_word`` and ``read_enable`` in its read phase.
 ``read_enable`` is only high in a cycle in which the pair that holds the beat
 is read. Element i of ``bank_rdata`` is bank i.
 
-===========================  =====  =========  =========================================
-Signal                       Width  Timing     Meaning
-===========================  =====  =========  =========================================
-``slot_phase``               1      registered phase register, pair 0 written at 0
-``read_enable``              1      registered read the pair not written in this phase
-``read_word``                11     registered word of that read, 2c + k div 2
-``bank_rdata``               4x64   macro      the four bank outputs, to the capture
-                                               flops in ``egress_read``
-===========================  =====  =========  =========================================
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``slot_phase``               1      registered  phase register, pair 0 written at 0
+``read_enable``              1      registered  read the pair not written in this phase
+``read_word``                11     registered  word of that read, 2c + k div 2
+``bank_rdata``               4x64   macro       the four bank outputs, to the capture
+                                                flops in ``egress_read``
+===========================  =====  ==========  =========================================
 
 Pick to queue engine
 ~~~~~~~~~~~~~~~~~~~~
 
-===========================  =====  =========  =========================================
-Signal                       Width  Timing     Meaning
-===========================  =====  =========  =========================================
-``queue_ready``              NQ     registered head valid and passing, result not cleared
-``queue_class``              3xNQ   registered class of each head
-``deq_valid``                1      same cycle dequeue the head of ``deq_queue``
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``queue_ready``              NQ     registered  head valid and passing, result not cleared
+``queue_class``              3xNQ   registered  class of each head
+``deq_valid``                1      same cycle  dequeue the head of ``deq_queue``
 ``deq_queue``                6      same cycle
-``deq_cell``                 10     same cycle head copy of ``deq_queue``: first cell
-``deq_length``               11     same cycle its length
-``deq_class``                3      same cycle its class
-``link_rd_valid``            1      same cycle read the link word of ``link_rd_cell``
+``deq_cell``                 10     same cycle  head copy of ``deq_queue``: first cell
+``deq_length``               11     same cycle  its length
+``deq_class``                3      same cycle  its class
+``link_rd_valid``            1      same cycle  read the link word of ``link_rd_cell``
 ``link_rd_cell``             10     same cycle
-``link_rd_next``             10     registered that word, in the next cycle
-``guard_start``              8x32   registered ``start(p)`` of each port
-``port_speed``               8x2    registered from ``register_file``
-===========================  =====  =========  =========================================
+``link_rd_next``             10     registered  that word, in the next cycle
+``guard_start``              8x32   registered  ``start(p)`` of each port
+``port_speed``               8x2    registered  from ``register_file``
+===========================  =====  ==========  =========================================
 
 A link read by the pick always wins port B of the link macro, and the free
 walker waits.
@@ -631,21 +626,21 @@ walker waits.
 Pick to egress read
 ~~~~~~~~~~~~~~~~~~~
 
-===========================  =====  =========  =========================================
-Signal                       Width  Timing     Meaning
-===========================  =====  =========  =========================================
-``grant_ready``              1      registered a grant offered in this cycle is taken
-``grant_valid``              1      same cycle one cell granted
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``grant_ready``              1      registered  a grant offered in this cycle is taken
+``grant_valid``              1      same cycle  one cell granted
 ``grant_port``               3      same cycle
-``grant_cell``               10     same cycle cell to read
-``grant_beats``              3      same cycle beats of the cell, 1 to 4
-``grant_sop``                1      same cycle first cell of the frame
-``grant_eop``                1      same cycle last cell of the frame
-``grant_bytes``              4      same cycle valid bytes of the last beat (0 = 16),
-                                               with ``grant_eop``
-``grant_first``              10     same cycle first cell of the frame
-``grant_ncells``             6      same cycle cells of the frame
-===========================  =====  =========  =========================================
+``grant_cell``               10     same cycle  cell to read
+``grant_beats``              3      same cycle  beats of the cell, 1 to 4
+``grant_sop``                1      same cycle  first cell of the frame
+``grant_eop``                1      same cycle  last cell of the frame
+``grant_bytes``              4      same cycle  valid bytes of the last beat (0 = 16),
+                                                with ``grant_eop``
+``grant_first``              10     same cycle  first cell of the frame
+``grant_ncells``             6      same cycle  cells of the frame
+===========================  =====  ==========  =========================================
 
 ``egress_read`` registers the address of the cell's first beat at the bank
 pins at the end of the grant cycle.
@@ -653,29 +648,29 @@ pins at the end of the grant cycle.
 Egress read to queue engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===========================  =====  =========  =========================================
-Signal                       Width  Timing     Meaning
-===========================  =====  =========  =========================================
-``copy_done_valid``          1      registered last beat of a frame copy read from the banks
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``copy_done_valid``          1      registered  last beat of a frame copy read from the banks
 ``copy_done_port``           3      registered
-``copy_done_cell``           10     registered first cell of the frame
-``copy_done_ncells``         6      registered cells of the frame
-===========================  =====  =========  =========================================
+``copy_done_cell``           10     registered  first cell of the frame
+``copy_done_ncells``         6      registered  cells of the frame
+===========================  =====  ==========  =========================================
 
 Gate control to queue engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===========================  =====  =========  =========================================
-Signal                       Width  Timing     Meaning
-===========================  =====  =========  =========================================
-``gate_upd_valid``           1      registered one state update
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``gate_upd_valid``           1      registered  one state update
 ``gate_upd_port``            3      registered
 ``gate_upd_class``           3      registered
-``gate_upd_state``           2      registered 0 closed, 1 open until ``gate_upd_end``,
-                                               2 open without end
-``gate_upd_end``             32     registered window end in ns
-``tod_now``                  32     registered ``tod_ns`` at the north edge, to every unit
-===========================  =====  =========  =========================================
+``gate_upd_state``           2      registered  0 closed, 1 open until ``gate_upd_end``,
+                                                2 open without end
+``gate_upd_end``             32     registered  window end in ns
+``tod_now``                  32     registered  ``tod_ns`` at the north edge, to every unit
+===========================  =====  ==========  =========================================
 
 The queue engine's state for every port and class is "open without end" after
 reset. Gate control sends "open without end" for all eight classes of a port
@@ -711,18 +706,18 @@ Table access uses one request and acknowledge pair for each table. The register
 file holds ``*_req`` high until ``*_ack`` pulses. For a read, ``*_rdata`` is
 valid with ``*_ack``.
 
-===========================  =====  =========================================
-Signal                       Width  Meaning
-===========================  =====  =========================================
-``stbl_req``, ``stbl_ack``   1      stream table access
-``stbl_write``               1
-``stbl_addr``                9      entry x 2 + half (half 0 = bits 31:0)
-``stbl_wdata``, ``stbl_rdata``  32
-``gtbl_req``, ``gtbl_ack``   1      gate-list access
-``gtbl_write``               1
-``gtbl_addr``                8      port x 32 + entry
-``gtbl_wdata``, ``gtbl_rdata``  32
-===========================  =====  =========================================
+==================================  =====  ==========================================
+Signal                              Width  Meaning
+==================================  =====  ==========================================
+``stbl_req``, ``stbl_ack``          1      stream table access
+``stbl_write``                      1
+``stbl_addr``                       9      entry x 2 + half (half 0 = bits 31:0)
+``stbl_wdata``, ``stbl_rdata``      32
+``gtbl_req``, ``gtbl_ack``          1      gate-list access
+``gtbl_write``                      1
+``gtbl_addr``                       8      port x 32 + entry
+``gtbl_wdata``, ``gtbl_rdata``      32
+==================================  =====  ==========================================
 
 BIST
 ~~~~
