@@ -727,19 +727,42 @@ with the shared ``bist_write``, ``bist_read``, ``bist_addr`` and
 ``bist_wdata``, and with one select per macro port. Each owning unit takes its
 selects and returns the capture flops of each macro output that it owns.
 
-===========  ====================  ==================  ======================
-Select       Macro                 Select signal       Capture returned
-===========  ====================  ==================  ======================
-0 to 3       banks 0 to 3          ``bist_bank[3:0]``  ``bank_capture``
-                                                       (4x64, from
-                                                       ``egress_read``)
-4            stream table          ``bist_stream``     ``stream_capture`` (64)
-5            gate lists            ``bist_gate``       ``gate_capture`` (32)
-6            cell links            ``bist_link[1:0]``  ``link_capture`` (2x32)
-7            free-cell FIFO        ``bist_free[1:0]``  ``free_capture`` (2x32)
-8            descriptor rings      ``bist_desc[1:0]``  ``desc_capture`` (2x32)
-9            reference counts      ``bist_count[1:0]`` ``count_capture`` (2x16)
-===========  ====================  ==================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Select
+     - Macro
+     - Select signal
+     - Capture returned
+   * - 0 to 3
+     - banks 0 to 3
+     - ``bist_bank[3:0]``
+     - ``bank_capture`` (4x64, from ``egress_read``)
+   * - 4
+     - stream table
+     - ``bist_stream``
+     - ``stream_capture`` (64)
+   * - 5
+     - gate lists
+     - ``bist_gate``
+     - ``gate_capture`` (32)
+   * - 6
+     - cell links
+     - ``bist_link[1:0]``
+     - ``link_capture`` (2x32)
+   * - 7
+     - free-cell FIFO
+     - ``bist_free[1:0]``
+     - ``free_capture`` (2x32)
+   * - 8
+     - descriptor rings
+     - ``bist_desc[1:0]``
+     - ``desc_capture`` (2x32)
+   * - 9
+     - reference counts
+     - ``bist_count[1:0]``
+     - ``count_capture`` (2x16)
 
 For a two-port macro, bit 0 of the select is port A and bit 1 port B, chosen
 by ``bist_port_b``. Port A's output is captured for BIST alone, since the
