@@ -1,0 +1,93 @@
+# Vigevano-QM synthesis and layout targets
+
+FLOW_ROOT := $(abspath .)
+FLOW_BUILD = $(FLOW_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/vqm/base
+FLOW_NETLIST = $(FLOW_RESULTS)/1_synth.v
+FLOW_THREADS = 8
+FLOW_CHECKS = $(FLOW_BUILD)/checks
+include flow/views.mk
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+QUEUES_PER_PORT ?= default
+
+# Run the stock flow on the project's netlist
+# The copied netlist and constraints count as old, so the stock flow never synthesizes again.
+STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+  RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_BUILD)/logs/vqm/base \
+  REPORTS_DIR=$(FLOW_BUILD)/reports/vqm/base OBJECTS_DIR=$(FLOW_BUILD)/objects/vqm/base \
+  OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth synth-sizes floorplan place check-placed check-floorplan placed-timing placed-image flow-ci
+
+# Synthesis
+synth: $(FLOW_NETLIST)
+
+$(FLOW_NETLIST): $(RTL_FILES) constraints/vqm_func.sdc tools/synth.tcl
+	@echo "flow: synthesis, QUEUES_PER_PORT $(QUEUES_PER_PORT)"
+	$(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(QUEUES_PER_PORT) constraints/vqm_func.sdc $(RTL_FILES)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	cp $(FLOW_BUILD)/synth/vqm.v $@
+	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/vqm_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Cell counts at each queue count
+synth-sizes:
+	for queues in 4 5 6 7 8; do \
+	  echo "flow: synthesis at QUEUES_PER_PORT $$queues"; \
+	  $(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/sizes/q$$queues $$queues constraints/vqm_func.sdc $(RTL_FILES) \
+	    > $(FLOW_BUILD)/sizes/q$$queues.log 2>&1 || exit 1; \
+	done
+
+# Floorplan and placement, redone when a setting or hook changes
+FLOW_HOOKS = flow/config.mk $(wildcard flow/*.tcl)
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_HOOKS)
+	$(STOCK_FLOW) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(STOCK_FLOW) do-place
+
+# Checks after placement
+check-placed: $(FLOW_CHECKS)/placed.ok
+
+$(FLOW_CHECKS)/placed.ok: $(FLOW_RESULTS)/3_place.odb flow/check_placed.tcl constraints/vqm_func.sdc constraints/vqm_shift.sdc
+	mkdir -p $(FLOW_CHECKS)
+	for mode in func shift; do \
+	  DESIGN_ODB=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_ROOT)/constraints/vqm_$$mode.sdc CHECK_DIR=$(FLOW_CHECKS) \
+	    $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_placed.tcl > $(FLOW_CHECKS)/placed_$$mode.log 2>&1 \
+	    || { tail -40 $(FLOW_CHECKS)/placed_$$mode.log; exit 1; }; \
+	  tail -1 $(FLOW_CHECKS)/placed_$$mode.log; \
+	done
+	touch $@
+
+check-floorplan: $(FLOW_CHECKS)/floorplan.ok
+
+$(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb flow/check_floorplan.tcl
+	mkdir -p $(FLOW_CHECKS)
+	DESIGN_ODB=$< OUTLINE_FILE=$(FLOW_BUILD)/reports/vqm/base/outline.txt FLOW_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl > $(FLOW_CHECKS)/floorplan.log 2>&1 \
+	  || { grep "check floorplan" $(FLOW_CHECKS)/floorplan.log | tail -40; exit 1; }
+	grep "check floorplan" $(FLOW_CHECKS)/floorplan.log
+	touch $@
+
+# Slow-corner timing of the placed design
+placed-timing: $(FLOW_RESULTS)/3_place.odb
+	DESIGN_ODB=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_ROOT)/constraints/vqm_func.sdc \
+	  REPORT_FILE=$(FLOW_BUILD)/reports/vqm/base/placed_timing.txt \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/report_timing.tcl
+
+# Layout picture from the placed DEF
+placed-image: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	  DEF_FILE=$< IMAGE_FILE=$(FLOW_BUILD)/vqm_placed.png openroad -exit -no_init flow/image.tcl
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	RESULTS_DIR=$(FLOW_RESULTS) STAGE=3_place $(LAYOUT_TOOL) -exit flow/write_def.tcl

@@ -1,0 +1,23 @@
+# Placed timing at the slow corner
+
+# Views, layout and functional constraints; wires from the placement
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DESIGN_ODB)
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+# Summary, then the worst paths of each group
+set out $::env(REPORT_FILE)
+puts "timing: writing $out"
+report_tns > $out
+report_wns >> $out
+report_worst_slack -max >> $out
+report_worst_slack -min >> $out
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $out
+report_checks -path_delay min -group_path_count 2 -digits 3 >> $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+puts "timing: tns [format %.3f [total_negative_slack -max]] wns [format %.3f [worst_slack -max]]\
+ hold [format %.3f [worst_slack -min]]"
