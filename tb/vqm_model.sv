@@ -418,7 +418,7 @@ package vqm_model_pkg;
     function void prune_history(longint cycle);
       for (int p = 0; p < PORTS; p++) begin
         vqm_copy kept[$];
-        foreach (history[p][i]) begin
+        for (int i = 0; i < history[p].size(); i++) begin
           vqm_copy c;
           c = history[p][i];
           if (!c.frame.resolved || c.observed == UNSEEN && c.outcome != DROP || c.eop_cycle < 0 && c.observed == SENT || c.eop_cycle > cycle - 400 || c.frame.verdict_cycle > cycle - 400) kept.push_back(c);
@@ -433,7 +433,7 @@ package vqm_model_pkg;
       int count_min;
       count_max = 0;
       count_min = 0;
-      foreach (history[port][i]) begin
+      for (int i = 0; i < history[port].size(); i++) begin
         vqm_copy c;
         c = history[port][i];
         if (c.queue != queue || c.frame.verdict_cycle >= verdict) continue;
@@ -451,7 +451,7 @@ package vqm_model_pkg;
       int charged_min;
       charged_max = 0;
       charged_min = 0;
-      foreach (history[port][i]) begin
+      for (int i = 0; i < history[port].size(); i++) begin
         vqm_copy c;
         c = history[port][i];
         if (c.frame.verdict_cycle >= verdict) continue;
@@ -569,7 +569,7 @@ package vqm_model_pkg;
     endfunction
 
     function void remove_from_queue(vqm_copy c);
-      foreach (queue_list[c.port][i]) begin
+      for (int i = 0; i < queue_list[c.port].size(); i++) begin
         if (queue_list[c.port][i] == c) begin
           queue_list[c.port].delete(i);
           return;
@@ -633,7 +633,7 @@ package vqm_model_pkg;
         vqm_copy head;
         int index;
         index = -1;
-        foreach (queue_list[port][i]) begin
+        for (int i = 0; i < queue_list[port].size(); i++) begin
           if (queue_list[port][i].queue == c.queue) begin
             index = i;
             break;
@@ -662,7 +662,7 @@ package vqm_model_pkg;
 
     // Head of a queue as far as the model knows it: surely admitted and old enough
     function vqm_copy queue_head(int port, int queue);
-      foreach (queue_list[port][i]) begin
+      for (int i = 0; i < queue_list[port].size(); i++) begin
         vqm_copy c;
         c = queue_list[port][i];
         if (c.queue != queue) continue;

@@ -203,7 +203,7 @@ module vqm_tb;
 
   function void fail(string text);
     errors++;
-    $display("ERROR %0t ns: %s", $realtime, text);
+    $display("ERROR %0.1f ns: %s", $realtime, text);
   endfunction
 
   function real now_tod();
@@ -1080,7 +1080,7 @@ module vqm_tb;
     if (floor_tenth(lowest) < 100.0) fail($sformatf("line rate not reached with the gates disabled: %0.2f%%", lowest));
 
     case_name("gates: all-open list at line rate");
-    base = now_tod() + 40000.0;
+    base = now_tod() + 50000.0;
     intervals = new[1];
     gates = new[1];
     intervals[0] = 10000;
