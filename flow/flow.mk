@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place check-placed check-floorplan placed-timing placed-image flow-ci
+.PHONY: synth synth-sizes floorplan place check-placed check-floorplan equivalence placed-timing placed-image early flow-ci
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -76,6 +76,21 @@ $(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb flow/check_floorplan.tc
 	  || { grep "check floorplan" $(FLOW_CHECKS)/floorplan.log | tail -40; exit 1; }
 	grep "check floorplan" $(FLOW_CHECKS)/floorplan.log
 	touch $@
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(FLOW_CHECKS)/equivalence.ok
+
+$(FLOW_CHECKS)/equivalence.ok: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_CHECKS)
+	sh tools/equivalence.sh $< $(FLOW_BUILD)/synth/stages "$(SLOW_LIBS)" $(RTL_FILES)
+	touch $@
+
+# Early sign-off of the placed design
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/vqm.toml --early $<
+
+# Flow of every landing
+flow-ci: check-placed check-floorplan equivalence early
 
 # Slow-corner timing of the placed design
 placed-timing: $(FLOW_RESULTS)/3_place.odb
