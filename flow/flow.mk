@@ -42,7 +42,8 @@ synth-sizes:
 	done
 
 # Floorplan and placement, redone when a setting or hook changes
-FLOW_HOOKS = flow/config.mk $(wildcard flow/*.tcl)
+FLOW_HOOKS = flow/config.mk flow/views.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
+  flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/scan_chains.tcl
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
