@@ -8,10 +8,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# Show cells, macros and the grid's top straps, without signal wires
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/Pin Names" visible false
-save_image -width 1200 $::env(IMAGE_FILE)
+# Show cells and macros over the floorplan, without the supply grid or signal wires
+set hidden {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Pins}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -width 1200 {*}$options $::env(IMAGE_FILE)
 puts "image: wrote $::env(IMAGE_FILE)"
