@@ -1,10 +1,7 @@
 # Global routing capacity
 
-# Reserve capacity on the lower metals, which carry the pins and the rails
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Keep the reserve small: the routability-driven placer reads it and swells cells by it
+set_global_routing_layer_adjustment Metal2-Metal5 0.05
 
 # Signals on Metal2 to Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

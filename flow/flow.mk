@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place check-placed check-floorplan equivalence placed-timing placed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -98,6 +98,13 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 	DESIGN_ODB=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_ROOT)/constraints/vqm_func.sdc \
 	  REPORT_FILE=$(FLOW_BUILD)/reports/vqm/base/placed_timing.txt \
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/report_timing.tcl
+
+# Global route of the placed design, for its overflow
+placed-congestion: $(FLOW_RESULTS)/3_place.odb
+	DESIGN_ODB=$< LIB_FILES="$(SLOW_LIBS)" REPORT_FILE=$(FLOW_BUILD)/reports/vqm/base/placed_congestion.rpt \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/report_congestion.tcl \
+	  > $(FLOW_BUILD)/logs/vqm/base/placed_congestion.log 2>&1
+	grep -i "overflow" $(FLOW_BUILD)/logs/vqm/base/placed_congestion.log | tail -12
 
 # Layout picture from the placed DEF
 placed-image: $(FLOW_RESULTS)/3_place.def
