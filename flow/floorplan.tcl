@@ -66,21 +66,20 @@ proc add_halo {name} {
 lassign [macro_size u_ingress.u_bank0.u_macro] bank_width bank_height
 lassign [macro_size u_queue.u_link.u_macro] link_width link_height
 lassign [macro_size u_filter.u_table.u_macro] table_width table_height
-lassign [macro_size u_gate.u_list.u_macro] list_width list_height
 lassign [macro_size u_queue.u_count.u_macro] count_width count_height
 set pin_halo 40.0
 
 # Derive the bands from the outline
-# The channel between the bank rows shrinks before the north strips do, down to 90 um.
+# A low core takes its height from the channel between the bank rows first, down to 90 um.
 set west_strip 60.0
 set column_gap 20.0
 set north_strip 40.0
 set register_strip 25.0
 set channel 130.0
 set north_row [expr {$core_y1 - $north_strip - $link_height}]
-set spare [expr {$north_row - $core_y0 - 2 * $bank_height - $channel - $pin_halo - $register_strip}]
-if { $spare < 0 } {
-  set channel [expr {$channel + $spare}]
+set room [expr {$north_row - $core_y0 - 2 * $bank_height - $channel - $pin_halo - $register_strip}]
+if { $room < 0 } {
+  set channel [expr {$channel + $room}]
 }
 if { $channel < 90.0 } {
   utl::error FLW 902 "floorplan: the core is [format %.0f [expr {90.0 - $channel}]] um too low for the bank block and the north row"
@@ -139,8 +138,7 @@ foreach layer [$tech getLayers] {
 # Pins by edge
 # East pins lie between the keep-out and the descriptor macro, which stands against the east edge, and
 # scan pins end 20 um west of the keep-out.
-set die_width [expr {double([$die xMax]) / $dbu}]
-set keepout_west [expr {$die_width - 400.0}]
+set keepout_west [expr {$die_x1 - 400.0}]
 set bank_block_east [expr {$bank_east_column + $bank_width}]
 set_io_pin_constraint -region left:* -pin_names {in_valid in_ready in_data* in_sop in_eop in_bytes* in_stream* in_dest* in_tc*}
 set descriptor_bottom [expr {double([[[find_macro u_queue.u_desc.u_macro] getBBox] yMin]) / $dbu}]
