@@ -193,6 +193,7 @@ package vqm_model_pkg;
     int frames_admitted;
     int copies_sent;
     int copies_dropped[PORTS];
+    longint bytes_dropped[PORTS];
 
     function new();
       queues_per_port = 8;
@@ -556,7 +557,10 @@ package vqm_model_pkg;
         if (c == null) continue;
         check_copy(c);
         if (c.outcome == DROP) remove_from_queue(c);
-        if (c.outcome == DROP && c.observed != SENT || c.outcome == MAYBE && c.observed == SKIPPED) copies_dropped[p]++;
+        if (c.outcome == DROP && c.observed != SENT || c.outcome == MAYBE && c.observed == SKIPPED) begin
+          copies_dropped[p]++;
+          bytes_dropped[p] += frame.length;
+        end
       end
       if (frame.outcome == ADMIT) frames_admitted++;
       update_free_times(frame);
@@ -644,7 +648,10 @@ package vqm_model_pkg;
         queue_list[port].delete(index);
         if (head == c) break;
         head.observed = SKIPPED;
-        if (head.frame.resolved && head.outcome == MAYBE) copies_dropped[port]++;
+        if (head.frame.resolved && head.outcome == MAYBE) begin
+          copies_dropped[port]++;
+          bytes_dropped[port] += head.frame.length;
+        end
         check_copy(head);
         if (head.frame.resolved) update_free_times(head.frame);
       end

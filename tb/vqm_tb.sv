@@ -131,8 +131,11 @@ module vqm_tb;
   int generate_next = 0;
   bit generate_multicast = 0;
   int generate_class = -1;
+  int generate_bytes = 6000;
   int generated[PORTS];
   int completed[PORTS];
+  longint generated_bytes[PORTS];
+  longint completed_bytes[PORTS];
 
   // Egress monitor
   bit out_ready_random = 0;
@@ -230,7 +233,12 @@ module vqm_tb;
     vqm_frame frame;
     frame = new(next_id, stream, dest, traffic_class, length);
     next_id++;
-    for (int p = 0; p < PORTS; p++) if (dest[p]) generated[p]++;
+    for (int p = 0; p < PORTS; p++) begin
+      if (dest[p]) begin
+        generated[p]++;
+        generated_bytes[p] += length;
+      end
+    end
     return frame;
   endfunction
 
@@ -240,6 +248,10 @@ module vqm_tb;
 
   function int outstanding(int port);
     return generated[port] - completed[port] - model.copies_dropped[port];
+  endfunction
+
+  function longint backlog(int port);
+    return generated_bytes[port] - completed_bytes[port] - model.bytes_dropped[port];
   endfunction
 
   // Gate state of a class at a time, and the time at which it next closes
@@ -363,49 +375,55 @@ module vqm_tb;
     in_tc = (drive_beat == 0) ? 3'(drive_frame.traffic_class) : 3'(random_next());
   endfunction
 
-  // Traffic generator: keeps each port's outstanding frames at the limit
+  // Traffic generator: feeds the port with the least outstanding bytes
   function void generate_frame();
+    int port;
+    bit [7:0] dest;
+    int length;
+    int traffic_class;
+    longint least;
     if (!generate_on) return;
+    port = -1;
+    least = 0;
     for (int k = 0; k < PORTS; k++) begin
-      int port;
-      bit [7:0] dest;
-      int length;
-      int traffic_class;
-      bit room;
-      port = (generate_next + k) % PORTS;
-      if (!generate_ports[port]) continue;
-      dest = 8'(1 << port);
-      if (generate_multicast) begin
-        case (random_range(0, 5))
-          0: dest = 8'h06;
-          1: dest = 8'hff;
-          2: dest = 8'h81;
-          3: dest = 8'h3c;
-          4: dest = 8'(random_next()) | dest;
-          default: ;
-        endcase
-        dest = dest & generate_ports;
+      int candidate;
+      candidate = (generate_next + k) % PORTS;
+      if (!generate_ports[candidate] || outstanding(candidate) >= generate_limit || backlog(candidate) >= generate_bytes) continue;
+      if (port < 0 || backlog(candidate) < least) begin
+        port = candidate;
+        least = backlog(candidate);
       end
-      room = 1;
-      for (int p = 0; p < PORTS; p++) if (dest[p] && outstanding(p) >= generate_limit) room = 0;
-      if (!room) continue;
-      length = generate_size;
-      if (generate_size == 0) begin
-        case (random_range(0, 7))
-          0: length = 64;
-          1: length = 65;
-          2: length = 128;
-          3: length = 1518;
-          4: length = 576;
-          5: length = 127;
-          default: length = random_range(64, 1518);
-        endcase
-      end
-      traffic_class = (generate_class >= 0) ? generate_class : random_range(0, 7);
-      send(make_frame(random_range(64, 127), dest, traffic_class, length));
-      generate_next = port + 1;
-      return;
     end
+    if (port < 0) return;
+    dest = 8'(1 << port);
+    if (generate_multicast) begin
+      case (random_range(0, 5))
+        0: dest = 8'h06;
+        1: dest = 8'hff;
+        2: dest = 8'h81;
+        3: dest = 8'h3c;
+        4: dest = 8'(random_next()) | dest;
+        default: ;
+      endcase
+      dest = (dest & generate_ports) | 8'(1 << port);
+      for (int p = 0; p < PORTS; p++) if (dest[p] && outstanding(p) >= generate_limit) dest[p] = 0;
+      dest = dest | 8'(1 << port);
+    end
+    length = generate_size;
+    if (generate_size == 0) begin
+      case (random_range(0, 7))
+        0: length = 64;
+        1: length = 65;
+        2: length = 128;
+        3: length = 1518;
+        4: length = 576;
+        5: length = 127;
+        default: length = random_range(64, 1518);
+      endcase
+    end
+    traffic_class = (generate_class >= 0) ? generate_class : random_range(0, 7);
+    send(make_frame(random_range(64, 127), dest, traffic_class, length));
+    generate_next = port + 1;
   endfunction
 
   // Egress monitor and scoreboard
@@ -516,6 +534,7 @@ module vqm_tb;
     c = port_copy[port];
     port_busy[port] = 0;
     completed[port]++;
+    completed_bytes[port] += (c != null) ? c.frame.length : 0;
     if (c == null) return;
     if (port_bytes[port].size() != c.frame.length) begin
       fail($sformatf("port %0d: frame %0d left with %0d bytes, sent with %0d", port, c.frame.id, port_bytes[port].size(), c.frame.length));
@@ -665,7 +684,10 @@ module vqm_tb;
       macs[p].flush();
       generated[p] = 0;
       completed[p] = 0;
+      generated_bytes[p] = 0;
+      completed_bytes[p] = 0;
       model.copies_dropped[p] = 0;
+      model.bytes_dropped[p] = 0;
     end
   endfunction
 
@@ -689,7 +711,7 @@ module vqm_tb;
   endtask
 
   // Wait until everything sent has a verdict and every waiting copy has left
-  task automatic wait_drained(int limit_cycles);
+  task automatic wait_drained(int limit_cycles, bit [7:0] ports = 8'hff);
     int waited;
     bit busy;
     waited = 0;
@@ -697,7 +719,7 @@ module vqm_tb;
       @(negedge clk);
       waited++;
       busy = send_queue.size() > 0 || drive_frame != null || model.pending.size() > 0;
-      for (int p = 0; p < PORTS; p++) if (model.waiting(p) > 0 || port_busy[p]) busy = 1;
+      for (int p = 0; p < PORTS; p++) if (ports[p] && (model.waiting(p) > 0 || port_busy[p])) busy = 1;
     end while (busy && waited < limit_cycles);
     if (busy) begin
       fail($sformatf("traffic did not drain within %0d cycles", limit_cycles));
@@ -851,6 +873,7 @@ module vqm_tb;
     for (int p = 0; p < PORTS; p++) macs[p].measure(start + warm_ns, start + warm_ns + window_ns);
     generate_size = size;
     generate_limit = limit;
+    generate_bytes = (size == 0) ? 4500 : 6000;
     generate_ports = ports;
     generate_multicast = 0;
     generate_class = -1;
@@ -860,9 +883,10 @@ module vqm_tb;
     lowest = 1000.0;
     for (int p = 0; p < PORTS; p++) begin
       if (ports[p] && macs[p].percent() < lowest) lowest = macs[p].percent();
+      if (ports[p]) $display("%s: port %0d busy %0.2f%%, %0d underruns", label, p, macs[p].percent(), macs[p].underruns);
     end
     $display("%s: lowest MAC busy time %0.2f%% over %0.0f ns", label, lowest, window_ns);
-    wait_drained(20000);
+    wait_drained(20000, ports);
   endtask
 
   function real floor_tenth(real value);
@@ -883,7 +907,7 @@ module vqm_tb;
     line_rate_phase("workload 128 bytes", 128, 6, 3000.0, 4000.0, 8'hff, rate);
     if (rate < lowest) lowest = rate;
     case_name("workload: mixed frames at line rate");
-    line_rate_phase("workload mix", 0, 4, 14000.0, 6000.0, 8'hff, rate);
+    line_rate_phase("workload mix", 0, 12, 14000.0, 6000.0, 8'hff, rate);
     if (rate < lowest) lowest = rate;
     case_name("workload: 1518-byte frames at line rate");
     line_rate_phase("workload 1518 bytes", 1518, 3, 11000.0, 5000.0, 8'hff, rate);
@@ -1027,6 +1051,7 @@ module vqm_tb;
     wait_cycles(400);
     if (frame.refused != SURE_YES) fail("bench: the frame into the full buffer was not predicted as refused");
     reg_expect(16'h0005, 1);
+    reg_expect(16'h0004, 5);
     reg_expect(16'h0002, 16);
     send_now(make_frame(40, 8'h02, 0, 2100));
     wait_cycles(400);
@@ -1055,7 +1080,10 @@ module vqm_tb;
       line_rate_phase("drops: ports 0 to 6", 64, 8, 3000.0, 5000.0, 8'h7f, lowest);
       begin
         wait_cycles(100);
-        for (int i = 0; i < 10; i++) send_now(make_frame(50, 8'h80, i % 3, 512));
+        for (int i = 0; i < 10; i++) begin
+          send_now(make_frame(50, 8'h80, i % 3, 512));
+          wait_cycles(120);
+        end
       end
     join
     wait_cycles(200);
