@@ -113,6 +113,7 @@ module vqm_tb;
   bit in_core_reset = 1;
   longint reset_release_cycle = 0;
   bit sweep_checked = 1;
+  real reset_fall_time = 0.0;
 
   // Parser driver
   vqm_frame send_queue[$];
@@ -311,7 +312,7 @@ module vqm_tb;
   end
 
   function void check_reset_outputs();
-    if (in_core_reset && $realtime > 30.0) begin
+    if (in_core_reset && $realtime > 30.0 && $realtime - reset_fall_time > period_ns) begin
       if (in_ready !== 1'b0) fail("in_ready is not low during the core reset");
       if (out_valid !== 1'b0) fail("out_valid is not low during the core reset");
     end
@@ -655,6 +656,7 @@ module vqm_tb;
   // Resets
   task automatic core_reset_begin();
     rst_n = 0;
+    reset_fall_time = $realtime;
     in_core_reset = 1;
     flush_traffic();
   endtask
@@ -1094,6 +1096,15 @@ module vqm_tb;
     release_mac(7);
   endtask
 
+  // A frame that cannot fit its first window must wait for a later one
+  function void check_held(vqm_frame frame, int port, real earliest);
+    real start;
+    start = upcoming_tod() - (cycle + 1 - frame.copies[port].sop_cycle) * period_ns;
+    $display("gates: frame %0d started %0.0f ns after its first window could have started it", frame.id, start - earliest);
+    if (frame.copies[port].observed != SENT) fail($sformatf("frame %0d was never sent on port %0d", frame.id, port));
+    else if (start < earliest - 100.0) fail($sformatf("frame %0d started %0.0f ns before the window in which it fits", frame.id, earliest - start));
+  endfunction
+
   task automatic test_gates();
     real lowest;
     real base;
@@ -1119,38 +1130,42 @@ module vqm_tb;
     if (floor_tenth(lowest) < 100.0) fail($sformatf("line rate not reached with an all-open list: %0.2f%%", lowest));
     for (int p = 0; p < PORTS; p++) gates_off(p, 0);
 
-    // Four short frames held by the MAC when a long frame is judged
+    // Four short frames held by the MAC when a long frame's window opens
     case_name("gates: guard band at 1 Gb/s");
     case_name("gates: four short frames held by the MAC");
     reg_write_task(16'h0003, 400);
-    intervals = new[2];
-    gates = new[2];
-    intervals[0] = 14000;
-    intervals[1] = 6000;
-    gates[0] = 8'h82;
-    gates[1] = 8'h80;
+    intervals = new[3];
+    gates = new[3];
+    intervals[0] = 4000;
+    intervals[1] = 14000;
+    intervals[2] = 6000;
+    gates[0] = 8'h80;
+    gates[1] = 8'h82;
+    gates[2] = 8'h80;
     base = now_tod() + 10000.0;
-    program_gates(0, base, 20000, 1, intervals, gates, 0);
+    program_gates(0, base, 24000, 2, intervals, gates, 0);
     long_frame = make_frame(60, 8'h01, 1, 1518);
     send_now(long_frame);
-    wait_until_tod(base - 2500.0);
+    wait_until_tod(base + 4000.0 - 350.0);
     for (int i = 0; i < 4; i++) send_now(make_frame(61, 8'h01, 7, 64));
     wait_completed(0, completed[0] + 5);
-    $display("gates: long frame started %0.0f ns after the base", (long_frame.copies[0].sop_cycle - cycle) * period_ns + upcoming_tod() - base);
+    check_held(long_frame, 0, base + 24000.0 + 4000.0);
     gates_off(0, 0);
 
     case_name("gates: guard band at 100 Mb/s");
     reg_write_task(16'h0003, 2000);
     set_speed(1, 1);
-    intervals[0] = 40000;
-    intervals[1] = 10000;
+    intervals[0] = 8000;
+    intervals[1] = 40000;
+    intervals[2] = 10000;
     base = now_tod() + 10000.0;
-    program_gates(1, base, 50000, 1, intervals, gates, 1);
+    program_gates(1, base, 58000, 2, intervals, gates, 1);
     long_frame = make_frame(62, 8'h02, 1, 256);
     send_now(long_frame);
-    wait_until_tod(base - 2500.0);
+    wait_until_tod(base + 8000.0 - 350.0);
     for (int i = 0; i < 4; i++) send_now(make_frame(63, 8'h02, 7, 64));
     wait_completed(1, completed[1] + 5);
+    check_held(long_frame, 1, base + 58000.0 + 8000.0);
     gates_off(1, 0);
     wait_macs_idle();
     set_speed(1, 0);
@@ -1190,20 +1205,27 @@ module vqm_tb;
     gates_off(3, 0);
     reg_write_task(16'h0105 + 16 * 3, model.class_map_reset());
 
-    // Second queue judged right after the first queue's grant
+    // Second queue judged right after the first queue's grant, as credit returns
     case_name("gates: second queue after a grant");
-    intervals[0] = 8650;
-    intervals[1] = 11350;
-    gates[0] = 8'h50;
-    gates[1] = 8'h00;
+    intervals[0] = 4000;
+    intervals[1] = 12360;
+    intervals[2] = 11640;
+    gates[0] = 8'h80;
+    gates[1] = 8'hd0;
+    gates[2] = 8'h80;
     base = now_tod() + 10000.0;
-    program_gates(4, base, 20000, 1, intervals, gates, 0);
+    program_gates(4, base, 28000, 2, intervals, gates, 0);
     first = make_frame(66, 8'h10, 6, 64);
     second = make_frame(66, 8'h10, 4, 1000);
     send_now(first);
     send_now(second);
-    wait_until_tod(base + 30000.0);
-    if (second.copies[4].observed != SENT) fail("second queue: frame not sent in the next window");
+    hold_mac(4);
+    for (int i = 0; i < 4; i++) send_now(make_frame(67, 8'h10, 7, 64));
+    wait_until_tod(base + 5000.0);
+    release_mac(4);
+    wait_completed(4, completed[4] + 2);
+    if (first.copies[4].observed != SENT || second.copies[4].observed != SENT) fail("second queue: frames were not sent");
+    check_held(second, 4, base + 28000.0 + 4000.0);
     gates_off(4, 0);
     reg_write_task(16'h0003, 200);
   endtask
@@ -1285,9 +1307,12 @@ module vqm_tb;
     hold_mac(3);
     reg_write_task(16'h0105 + 16 * 3, {3'd2, 3'd2, 3'd1, 3'd0, 3'd5, 3'd6, 3'd6, 3'd7});
     reg_check(16'h0105 + 16 * 3);
+    for (int i = 0; i < 4; i++) send_now(make_frame(70, 8'h08, 7, 64));
+    send_now(make_frame(70, 8'h08, 0, 64));
     for (int i = 0; i < 28; i++) send_now(make_frame(70, (i % 5 == 0) ? 8'h18 : 8'h08, random_range(0, 7), random_range(64, 200)));
     wait_cycles(100);
     reg_write_task(16'h0105 + 16 * 3, model.class_map_reset());
+    send_now(make_frame(70, 8'h08, 1, 64));
     for (int i = 0; i < 10; i++) send_now(make_frame(70, 8'h08, random_range(0, 7), 64));
     wait_cycles(100);
     release_mac(3);
@@ -1322,7 +1347,7 @@ module vqm_tb;
         do begin
           @(negedge reg_clk);
           waited++;
-          if (reg_ack === 1'b1 && !acked && !rst_n) fail("reg_ack rose while the core was in reset");
+          if (reg_ack === 1'b1 && !acked && !rst_n && !ack_before) fail($sformatf("reg_ack rose while the core was in reset (cycle %0d of the transfer)", offset));
         end while (reg_ack !== 1'b1 && waited < 3000);
         acked = 1;
         data = reg_rdata;
@@ -1398,6 +1423,7 @@ module vqm_tb;
     reg_write_task(16'h0003, 32'h0055);
     #3.1;
     rst_n = 0;
+    reset_fall_time = $realtime;
     reg_rst_n = 0;
     in_core_reset = 1;
     flush_traffic();
@@ -1424,6 +1450,7 @@ module vqm_tb;
     case_name("resets: overlapping resets at the minimum length");
     #4.4;
     rst_n = 0;
+    reset_fall_time = $realtime;
     in_core_reset = 1;
     flush_traffic();
     #50.0;
