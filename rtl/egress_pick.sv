@@ -1,0 +1,370 @@
+// Egress pick
+
+module egress_pick #(
+  parameter int QUEUES_PER_PORT = 8
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_mode,
+
+  input  logic [7:0]                       credit_return,
+  input  logic [31:0]                      tod_now,
+  input  logic [15:0]                      guard_margin,
+  input  logic [15:0]                      port_speed,
+
+  input  logic [8*QUEUES_PER_PORT-1:0]     queue_ready,
+  input  logic [24*QUEUES_PER_PORT-1:0]    queue_class,
+  output logic                             deq_valid,
+  output logic [5:0]                       deq_queue,
+  input  logic [9:0]                       deq_cell,
+  input  logic [10:0]                      deq_length,
+  input  logic [2:0]                       deq_class,
+  output logic                             link_rd_valid,
+  output logic [9:0]                       link_rd_cell,
+  input  logic [9:0]                       link_rd_next,
+  output logic [255:0]                     guard_start,
+
+  input  logic                             grant_ready,
+  output logic                             grant_valid,
+  output logic [2:0]                       grant_port,
+  output logic [9:0]                       grant_cell,
+  output logic [2:0]                       grant_beats,
+  output logic                             grant_sop,
+  output logic                             grant_eop,
+  output logic [3:0]                       grant_bytes,
+  output logic [9:0]                       grant_first,
+  output logic [5:0]                       grant_ncells
+);
+
+  localparam int Q = QUEUES_PER_PORT;
+
+  // Backlog time in ns for a byte count at a port speed
+  function automatic logic [18:0] backlog_time(input logic [8:0] bytes, input logic [1:0] speed);
+    case (speed)
+      2'd0:    backlog_time = {7'd0, bytes, 3'd0};
+      2'd1:    backlog_time = {4'd0, bytes, 6'd0} + {6'd0, bytes, 4'd0};
+      default: backlog_time = {1'b0, bytes, 9'd0} + {2'd0, bytes, 8'd0} + {5'd0, bytes, 5'd0};
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Credits and MAC backlog
+  // ---------------------------------------------------------------------
+
+  logic [7:0] credit_q;
+  logic [2:0] outstanding [8];
+  logic [3:0] eop_flags [8];
+  logic [8:0] backlog [8];
+  logic [7:0] credit_ok;
+  logic [7:0] recent_first;
+  logic [7:0] recent_second;
+
+  logic       fire;
+  logic [7:0] grant_onehot;
+
+  // Register the credit pulses at the edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+    end else begin
+      credit_q <= credit_return;
+    end
+  end
+
+  // Count cells and frame ends held by each MAC
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        outstanding[p] <= '0;
+        eop_flags[p] <= '0;
+        backlog[p] <= '0;
+      end
+      credit_ok <= '1;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        logic       returned;
+        logic       granted;
+        logic [2:0] held;
+        logic [3:0] flags;
+        logic [8:0] bytes;
+
+        returned = credit_q[p] & (outstanding[p] != 3'd0);
+        granted = fire & grant_onehot[p];
+        held = outstanding[p] - 3'(returned);
+        flags = returned ? {1'b0, eop_flags[p][3:1]} : eop_flags[p];
+        bytes = backlog[p];
+        if (returned) begin
+          bytes = bytes - (eop_flags[p][0] ? 9'd84 : 9'd64);
+        end
+        if (granted) begin
+          flags[held[1:0]] = grant_eop;
+          held = held + 3'd1;
+          bytes = bytes + (grant_eop ? 9'd84 : 9'd64);
+        end
+        outstanding[p] <= held;
+        eop_flags[p] <= flags;
+        backlog[p] <= bytes;
+        credit_ok[p] <= held != 3'd4;
+      end
+    end
+  end
+
+  // Register each port's guard-band start time
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      guard_start[32*p +: 32] <= tod_now + {16'd0, guard_margin} + {13'd0, backlog_time(backlog[p], port_speed[2*p +: 2])};
+    end
+  end
+
+  // Ignore a port's queue results for two cycles after each grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_first <= '0;
+      recent_second <= '0;
+    end else begin
+      recent_first <= fire ? grant_onehot : 8'd0;
+      recent_second <= recent_first;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Class pick within each port
+  // ---------------------------------------------------------------------
+
+  logic [7:0] any_ready;
+  logic [2:0] winner [8];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [Q-1:0] ready;
+      logic [7:0]   present;
+      logic [7:0]   top;
+      logic [Q-1:0] best;
+
+      // Mask the port's results while its start time settles
+      for (int k = 0; k < Q; k++) begin
+        ready[k] = queue_ready[p*Q + k] & ~recent_first[p] & ~recent_second[p];
+      end
+
+      // Find the highest class present
+      present = '0;
+      for (int k = 0; k < Q; k++) begin
+        present[queue_class[3*(p*Q + k) +: 3]] = present[queue_class[3*(p*Q + k) +: 3]] | ready[k];
+      end
+      top = '0;
+      for (int c = 0; c < 8; c++) begin
+        if (present[c]) begin
+          top = 8'd1 << c;
+        end
+      end
+
+      // Take the highest queue of that class
+      for (int k = 0; k < Q; k++) begin
+        best[k] = ready[k] & top[queue_class[3*(p*Q + k) +: 3]];
+      end
+      winner[p] = '0;
+      for (int k = 0; k < Q; k++) begin
+        if (best[k]) begin
+          winner[p] = 3'(k);
+        end
+      end
+      any_ready[p] = |ready;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Frames in progress
+  // ---------------------------------------------------------------------
+
+  logic [7:0] in_frame;
+  logic [7:0] next_known;
+  logic [7:0] next_last;
+  logic [5:0] remaining [8];
+  logic [9:0] next_cell [8];
+  logic [9:0] first_cell [8];
+  logic [5:0] frame_cells [8];
+  logic [2:0] last_beats [8];
+  logic [3:0] last_bytes [8];
+
+  logic       link_stage [3];
+  logic [2:0] link_port [3];
+  logic [7:0] link_back;
+
+  // ---------------------------------------------------------------------
+  // Round robin across ports
+  // ---------------------------------------------------------------------
+
+  logic [7:0] eligible;
+  logic [7:0] after_last;
+  logic [2:0] last_served;
+  logic [2:0] port;
+
+  assign eligible = credit_ok & ((in_frame & next_known) | (~in_frame & any_ready));
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      after_last[p] = eligible[p] & (3'(p) > last_served);
+    end
+  end
+
+  // Serve the first eligible port after the last one served
+  always_comb begin
+    port = '0;
+    for (int p = 7; p >= 0; p--) begin
+      if (eligible[p]) begin
+        port = 3'(p);
+      end
+    end
+    for (int p = 7; p >= 0; p--) begin
+      if (after_last[p]) begin
+        port = 3'(p);
+      end
+    end
+  end
+
+  assign grant_onehot = 8'd1 << port;
+  assign fire = grant_valid & grant_ready;
+
+  // ---------------------------------------------------------------------
+  // Grant
+  // ---------------------------------------------------------------------
+
+  logic       start_frame;
+  logic [5:0] head_cells;
+  logic       head_single;
+  logic [1:0] head_last_quarter;
+  logic [2:0] head_last_beats;
+
+  // Derive the cells of a new frame from its length
+  assign head_cells = {1'b0, deq_length[10:6]} + 6'(deq_length[5:0] != 6'd0);
+  assign head_single = (deq_length[10:7] == 4'd0) & (~deq_length[6] | (deq_length[5:0] == 6'd0));
+  assign head_last_quarter = 2'((deq_length[5:0] - 6'd1) >> 4);
+  assign head_last_beats = {1'b0, head_last_quarter} + 3'd1;
+
+  assign start_frame = ~in_frame[port];
+  assign grant_valid = |eligible;
+  assign grant_port = port;
+  assign grant_sop = start_frame;
+
+  always_comb begin
+    if (start_frame) begin
+      grant_cell = deq_cell;
+      grant_eop = head_single;
+      grant_beats = head_single ? head_last_beats : 3'd4;
+      grant_bytes = head_single ? deq_length[3:0] : 4'd0;
+      grant_first = deq_cell;
+      grant_ncells = head_cells;
+    end else begin
+      grant_cell = next_cell[port];
+      grant_eop = next_last[port];
+      grant_beats = next_last[port] ? last_beats[port] : 3'd4;
+      grant_bytes = next_last[port] ? last_bytes[port] : 4'd0;
+      grant_first = first_cell[port];
+      grant_ncells = frame_cells[port];
+    end
+  end
+
+  // Dequeue a new frame and read the link of every cell but the last
+  assign deq_valid = fire & start_frame;
+  assign deq_queue = 6'(port) * 6'(Q) + {3'd0, winner[port]};
+  assign link_rd_valid = fire & ~grant_eop;
+  assign link_rd_cell = grant_cell;
+
+  // ---------------------------------------------------------------------
+  // Frame state updates
+  // ---------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_served <= 3'd7;
+      in_frame <= '0;
+      next_known <= '0;
+      next_last <= '0;
+      for (int p = 0; p < 8; p++) begin
+        remaining[p] <= '0;
+      end
+    end else begin
+      if (fire) begin
+        last_served <= port;
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (fire && grant_onehot[p]) begin
+          if (start_frame) begin
+            in_frame[p] <= ~head_single;
+            remaining[p] <= head_cells - 6'd1;
+            next_last[p] <= head_cells == 6'd2;
+          end else begin
+            in_frame[p] <= ~next_last[p];
+            remaining[p] <= remaining[p] - 6'd1;
+            next_last[p] <= remaining[p] == 6'd2;
+          end
+          next_known[p] <= 1'b0;
+        end else if (link_back[p]) begin
+          next_known[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Follow each link read until its word arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        link_stage[s] <= 1'b0;
+        link_port[s] <= '0;
+      end
+    end else begin
+      link_stage[0] <= link_rd_valid;
+      link_port[0] <= port;
+      link_stage[1] <= link_stage[0];
+      link_port[1] <= link_port[0];
+      link_stage[2] <= link_stage[1];
+      link_port[2] <= link_port[1];
+    end
+  end
+
+  assign link_back = link_stage[2] ? (8'd1 << link_port[2]) : 8'd0;
+
+  // Hold the frame and next-cell fields, one gated bank per port
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    logic frame_clk;
+    logic next_clk;
+    logic [9:0] first_q;
+    logic [5:0] cells_q;
+    logic [2:0] beats_q;
+    logic [3:0] bytes_q;
+    logic [9:0] next_q;
+
+    clock_gate u_frame_gate (
+      .clk       (clk),
+      .enable    (fire & grant_onehot[p] & start_frame),
+      .scan_mode (scan_mode),
+      .gclk      (frame_clk)
+    );
+
+    clock_gate u_next_gate (
+      .clk       (clk),
+      .enable    (link_back[p]),
+      .scan_mode (scan_mode),
+      .gclk      (next_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+      first_q <= deq_cell;
+      cells_q <= head_cells;
+      beats_q <= head_last_beats;
+      bytes_q <= deq_length[3:0];
+    end
+
+    always_ff @(posedge next_clk) begin
+      next_q <= link_rd_next;
+    end
+
+    assign first_cell[p] = first_q;
+    assign frame_cells[p] = cells_q;
+    assign last_beats[p] = beats_q;
+    assign last_bytes[p] = bytes_q;
+    assign next_cell[p] = next_q;
+  end
+
+endmodule
