@@ -491,6 +491,7 @@ module vqm_tb;
     if (port_beat[port] % 4 == 3 || out_eop) begin
       int cell_bytes;
       cell_bytes = 16 * (port_beat[port] % 4) + bytes;
+      completed_bytes[port] += cell_bytes;
       bus_cell_port = -1;
       macs[port].cell_in(beat_time, cell_bytes, port_beat[port] < 4, out_eop, port_close[port],
                          (port_copy[port] != null) ? port_copy[port].frame.id : -1);
@@ -535,7 +536,6 @@ module vqm_tb;
     c = port_copy[port];
     port_busy[port] = 0;
     completed[port]++;
-    completed_bytes[port] += (c != null) ? c.frame.length : 0;
     if (c == null) return;
     if (port_bytes[port].size() != c.frame.length) begin
       fail($sformatf("port %0d: frame %0d left with %0d bytes, sent with %0d", port, c.frame.id, port_bytes[port].size(), c.frame.length));
@@ -909,7 +909,7 @@ module vqm_tb;
     line_rate_phase("workload 128 bytes", 128, 6, 3000.0, 4000.0, 8'hff, rate);
     if (rate < lowest) lowest = rate;
     case_name("workload: mixed frames at line rate");
-    line_rate_phase("workload mix", 0, 12, 14000.0, 6000.0, 8'hff, rate);
+    line_rate_phase("workload mix", 0, 12, 20000.0, 6000.0, 8'hff, rate);
     if (rate < lowest) lowest = rate;
     case_name("workload: 1518-byte frames at line rate");
     line_rate_phase("workload 1518 bytes", 1518, 3, 11000.0, 5000.0, 8'hff, rate);
@@ -1317,6 +1317,22 @@ module vqm_tb;
     wait_cycles(100);
     release_mac(3);
     wait_drained(30000);
+
+    // Two credits come back within a cycle while a high class has two frames queued
+    case_name("registers: class priority with two credits at hand");
+    for (int round = 0; round < 4; round++) begin
+      hold_mac(6);
+      send_now(make_frame(71, 8'h40, 0, 65));
+      send_now(make_frame(71, 8'h40, 0, 65));
+      wait_completed(6, completed[6] + 2);
+      send_now(make_frame(72, 8'h40, 5, 64));
+      send_now(make_frame(72, 8'h40, 5, 64));
+      send_now(make_frame(72, 8'h40, 5, 64));
+      send_now(make_frame(73, 8'h40, 2, 64));
+      wait_cycles(40 + round);
+      release_mac(6);
+      wait_drained(30000);
+    end
   endtask
 
   // Register access around a core reset that starts at a given cycle of the transfer
