@@ -196,6 +196,10 @@ package vqm_model_pkg;
     longint bytes_dropped[PORTS];
 
     function new();
+      errors = 0;
+      verbose = 0;
+      frames_admitted = 0;
+      copies_sent = 0;
       queues_per_port = 8;
       ring = 16;
       overhead = 0;
@@ -769,6 +773,10 @@ package vqm_model_pkg;
     function new(int port);
       this.port = port;
       byte_ns = 8.0;
+      hold = 0;
+      underruns = 0;
+      frames = 0;
+      errors = 0;
       flush();
     endfunction
 

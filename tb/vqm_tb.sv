@@ -941,6 +941,7 @@ module vqm_tb;
     vqm_frame broadcast;
     vqm_frame unicast;
     case_name("multicast: 65-byte frames to ports 1 and 2");
+    out_ready_random = 1;
     for (int i = 0; i < 80; i++) send_paced(make_frame(random_range(64, 127), 8'h06, random_range(0, 7), 65), 8);
     wait_drained(20000);
 
@@ -959,6 +960,7 @@ module vqm_tb;
     wait_drained(20000);
 
     // A queue at 15 of 16, a broadcast admitted, then a unicast to that queue
+    out_ready_random = 0;
     case_name("multicast: broadcast into a queue at 15 of 16");
     hold_mac(7);
     for (int i = 0; i < 4; i++) send_now(make_frame(5, 8'h80, 3, 64));
@@ -1284,6 +1286,7 @@ module vqm_tb;
 
     // Tables, with traffic on other streams
     case_name("registers: table access while traffic runs");
+    out_ready_random = 1;
     generate_size = 0;
     generate_limit = 4;
     generate_ports = 8'hff;
@@ -1301,6 +1304,7 @@ module vqm_tb;
     for (int e = 0; e < 256; e += 13) reg_check(16'h2000 + 16'(e));
     generate_on = 0;
     wait_drained(30000);
+    out_ready_random = 0;
 
     // Class map with one port starved, then released
     case_name("registers: class map");
@@ -1486,7 +1490,7 @@ module vqm_tb;
     transfer_cycles = int'(cycle - start) + 6;
     $display("resets: one register transfer takes %0d core cycles", transfer_cycles - 6);
 
-    case_name("resets: rst_n in each cycle of a register transfer");
+    case_name("resets: rst_n in each cycle of a transfer");
     for (int offset = 0; offset < transfer_cycles; offset++) begin
       transfer_with_reset(1, offset, 1000 + offset);
       transfer_with_reset(0, offset, 2000 + offset);
@@ -1595,12 +1599,41 @@ module vqm_tb;
     generate_on = 0;
   endtask
 
+  // Start every bench variable from a known value
+  function void init_bench();
+    drive_frame = null;
+    drive_beat = 0;
+    shown = 0;
+    ready_seen = 0;
+    generate_next = 0;
+    bus_cell_port = -1;
+    hold_seen = 0;
+    latency_count[0] = 0;
+    latency_count[1] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_beat[p] = 0;
+      port_close[p] = NEVER;
+      gate_checked[p] = 0;
+      gate_from[p] = NEVER;
+      gate_until[p] = NEVER;
+      sched_base[p] = 0.0;
+      sched_cycle[p] = 1.0;
+      sched_last[p] = 0;
+      for (int e = 0; e < 32; e++) begin
+        sched_interval[p][e] = 0;
+        sched_gates[p][e] = 0;
+      end
+    end
+    flush_traffic();
+  endfunction
+
   // Run
   initial begin
     bit [31:0] value;
     int seed;
     model = new();
     for (int p = 0; p < PORTS; p++) macs[p] = new(p);
+    init_bench();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
     if (test_name == "gates") tod_offset = 4294967296.0 - 20000.0;
