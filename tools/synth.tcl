@@ -78,6 +78,30 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 
+# Sum the counts and areas of cells and macros for the run record
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set usage [open $out_dir/cells.txt]
+while { [gets $usage line] >= 0 } {
+  if { [regexp {^\s+(\d+)\s+([\d.]+)\s+((?:sg13g2|RM)_\S+)$} $line -> count area name] } {
+    if { [string match "RM_*" $name] } {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      incr cells $count
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+}
+close $usage
+set size [open $out_dir/size.txt w]
+puts $size "queues_per_port $queues"
+puts $size "cells $cells"
+puts $size "cell_area_um2 [format %.1f $cell_area]"
+puts $size "macro_area_um2 [format %.1f $macro_area]"
+close $size
+puts "synth: $cells cells of [format %.0f $cell_area] um2 besides the macros"
+
 # Write
 write_netlist $out_dir/vqm.v
 write_register_record $out_dir/registers.txt
