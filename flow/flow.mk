@@ -35,10 +35,12 @@ $(FLOW_NETLIST): $(RTL_FILES) constraints/vqm_func.sdc tools/synth.tcl
 
 # Cell counts at each queue count
 synth-sizes:
+	mkdir -p $(FLOW_BUILD)/sizes
 	for queues in 4 5 6 7 8; do \
 	  echo "flow: synthesis at QUEUES_PER_PORT $$queues"; \
 	  $(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/sizes/q$$queues $$queues constraints/vqm_func.sdc $(RTL_FILES) \
 	    > $(FLOW_BUILD)/sizes/q$$queues.log 2>&1 || exit 1; \
+	  cat $(FLOW_BUILD)/sizes/q$$queues/size.txt; \
 	done
 
 # Floorplan and placement, redone when a setting or hook changes
