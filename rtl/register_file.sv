@@ -197,6 +197,11 @@ module register_file #(
       load_rdata = 1'b1;
       rdata_next = gtbl_rdata;
     end
+
+    // Return 0 for a write, since a table write leaves no defined data
+    if (write) begin
+      rdata_next = '0;
+    end
   end
 
   clock_gate u_rdata_gate (
