@@ -86,24 +86,26 @@ module egress_pick #(
         logic       granted;
         logic [2:0] held;
         logic [3:0] flags;
-        logic [8:0] bytes;
+        logic [8:0] kept;
 
+        // Prepare the backlog without this cycle's grant
         returned = credit_q[p] & (outstanding[p] != 3'd0);
         granted = fire & grant_onehot[p];
         held = outstanding[p] - 3'(returned);
         flags = returned ? {1'b0, eop_flags[p][3:1]} : eop_flags[p];
-        bytes = backlog[p];
+        kept = backlog[p];
         if (returned) begin
-          bytes = bytes - (eop_flags[p][0] ? 9'd84 : 9'd64);
+          kept = kept - (eop_flags[p][0] ? 9'd84 : 9'd64);
         end
+
+        // Add the granted cell last, since the grant settles late
         if (granted) begin
           flags[held[1:0]] = grant_eop;
           held = held + 3'd1;
-          bytes = bytes + (grant_eop ? 9'd84 : 9'd64);
         end
         outstanding[p] <= held;
         eop_flags[p] <= flags;
-        backlog[p] <= bytes;
+        backlog[p] <= !granted ? kept : grant_eop ? kept + 9'd84 : kept + 9'd64;
         credit_ok[p] <= held != 3'd4;
       end
     end
@@ -231,13 +233,18 @@ module egress_pick #(
 
   logic       start_frame;
   logic [5:0] head_cells;
+  logic [5:0] head_rest;
   logic       head_single;
+  logic       head_double;
   logic [1:0] head_last_quarter;
   logic [2:0] head_last_beats;
 
   // Derive the cells of a new frame from its length
   assign head_cells = {1'b0, deq_length[10:6]} + 6'(deq_length[5:0] != 6'd0);
+  assign head_rest = {1'b0, deq_length[10:6]} - 6'(deq_length[5:0] == 6'd0);
   assign head_single = (deq_length[10:7] == 4'd0) & (~deq_length[6] | (deq_length[5:0] == 6'd0));
+  assign head_double = ((deq_length[10:7] == 4'd0) & deq_length[6] & (deq_length[5:0] != 6'd0))
+                     | (deq_length == 11'd128);
   assign head_last_quarter = 2'((deq_length[5:0] - 6'd1) >> 4);
   assign head_last_beats = {1'b0, head_last_quarter} + 3'd1;
 
@@ -291,8 +298,8 @@ module egress_pick #(
         if (fire && grant_onehot[p]) begin
           if (start_frame) begin
             in_frame[p] <= ~head_single;
-            remaining[p] <= head_cells - 6'd1;
-            next_last[p] <= head_cells == 6'd2;
+            remaining[p] <= head_rest;
+            next_last[p] <= head_double;
           end else begin
             in_frame[p] <= ~next_last[p];
             remaining[p] <= remaining[p] - 6'd1;

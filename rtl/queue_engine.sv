@@ -355,7 +355,6 @@ module queue_engine #(
     logic [RING_BITS-1:0]  read_q;
     logic [RING_BITS-1:0]  write_q;
     logic                  valid_q;
-    logic                  room_q;
     logic [9:0]            cell_q;
     logic [10:0]           length_q;
     logic [2:0]            class_q;
@@ -405,7 +404,6 @@ module queue_engine #(
         read_q <= '0;
         write_q <= '0;
         valid_q <= 1'b0;
-        room_q <= 1'b1;
       end else begin
         if (enq_hit[q] && !deq_hit[q]) begin
           count_q <= count_q + COUNT_BITS'(1);
@@ -413,7 +411,6 @@ module queue_engine #(
           count_q <= count_q - COUNT_BITS'(1);
         end
         occupancy_q <= occupancy_next;
-        room_q <= occupancy_next < COUNT_BITS'(RING);
         if (to_ring[q]) begin
           write_q <= write_q + RING_BITS'(1);
         end
@@ -442,7 +439,8 @@ module queue_engine #(
     assign ring_read[q] = read_q;
     assign ring_write[q] = write_q;
     assign head_valid[q] = valid_q;
-    assign queue_room[q] = room_q;
+    // Report room straight from the counter, which never exceeds the ring length
+    assign queue_room[q] = ~occupancy_q[RING_BITS];
     assign head_cell[q] = cell_q;
     assign head_length[q] = length_q;
     assign head_class[q] = class_q;
@@ -568,23 +566,31 @@ module queue_engine #(
   logic [1:0]            speed_q [8];
   logic [7:0]            speed_change;
   logic [NQ-1:0]         stale;
+  logic [NQ-1:0]         pick_hit;
   logic [NQ-1:0]         unit_hit;
   logic [NQ-1:0]         candidate;
   logic [NQ-1:0]         deadline_pass;
   logic [QUEUE_BITS-1:0] enq_index;
   logic [2:0]            enq_port;
+  logic [1:0]            enq_speed;
+  logic [20:0]           enq_time;
   logic [QUEUE_BITS-1:0] stale_index;
   logic [2:0]            stale_port;
+
+  logic                  pick_valid;
+  logic [QUEUE_BITS-1:0] pick_queue;
+  logic [2:0]            pick_port;
+  logic                  pick_keep;
+  logic [20:0]           pick_time;
 
   logic                  unit_valid;
   logic [QUEUE_BITS-1:0] unit_queue;
   logic [2:0]            unit_port;
   logic [2:0]            unit_class;
-  logic [10:0]           unit_length;
+  logic [20:0]           unit_time;
   logic [1:0]            unit_state;
   logic [31:0]           unit_end;
   logic [31:0]           unit_start;
-  logic [20:0]           unit_time;
   logic [31:0]           unit_deadline;
   logic [31:0]           unit_slack;
   logic                  unit_pass;
@@ -617,15 +623,19 @@ module queue_engine #(
       end
     end
     enq_port = '0;
+    enq_speed = '0;
     for (int p = 0; p < 8; p++) begin
       if (src_lowest[p]) begin
         enq_port = enq_port | 3'(p);
+        enq_speed = enq_speed | port_speed[2*p +: 2];
       end
     end
   end
 
-  // Pick the lowest stale head that is not changing
-  assign candidate = stale & head_valid & ~head_change & ~unit_hit;
+  assign enq_time = frame_time({1'b0, src_length} + {7'd0, overhead_q}, enq_speed);
+
+  // Pick the lowest stale head that is neither changing nor in the unit
+  assign candidate = stale & head_valid & ~deq_hit & ~refill_hit & ~pick_hit & ~unit_hit;
 
   always_comb begin
     stale_index = '0;
@@ -638,12 +648,37 @@ module queue_engine #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= |candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_queue <= stale_index;
+    pick_port <= stale_port;
+  end
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      pick_hit[q] = pick_valid & (pick_queue == QUEUE_BITS'(q));
+    end
+  end
+
+  // Read the picked head and drop it if the head moves
+  assign pick_time = frame_time({1'b0, head_length[pick_queue]} + {7'd0, overhead_q}, port_speed[2*pick_port +: 2]);
+  assign pick_keep = pick_valid
+                   & ~(deq_pending & (deq_pending_queue == pick_queue))
+                   & ~(refill_stage[2] & (refill_queue[2] == pick_queue));
+
   // Load the shared unit: an enqueue into an empty queue goes first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_valid <= 1'b0;
     end else begin
-      unit_valid <= (|to_head) | (|candidate);
+      unit_valid <= (|to_head) | pick_keep;
     end
   end
 
@@ -652,12 +687,12 @@ module queue_engine #(
       unit_queue <= enq_index;
       unit_port <= enq_port;
       unit_class <= src_class;
-      unit_length <= src_length;
+      unit_time <= enq_time;
     end else begin
-      unit_queue <= stale_index;
-      unit_port <= stale_port;
-      unit_class <= head_class[stale_index];
-      unit_length <= head_length[stale_index];
+      unit_queue <= pick_queue;
+      unit_port <= pick_port;
+      unit_class <= head_class[pick_queue];
+      unit_time <= pick_time;
     end
   end
 
@@ -671,7 +706,6 @@ module queue_engine #(
   assign unit_state = gate_state[{unit_port, unit_class}];
   assign unit_end = gate_end[{unit_port, unit_class}];
   assign unit_start = guard_start[32*unit_port +: 32];
-  assign unit_time = frame_time({1'b0, unit_length} + {7'd0, overhead_q}, port_speed[2*unit_port +: 2]);
   assign unit_deadline = unit_end - {11'd0, unit_time};
   assign unit_slack = unit_end - unit_start - {11'd0, unit_time};
   assign unit_pass = (unit_state == GATE_OPEN) | ((unit_state == GATE_OPEN_UNTIL) & ($signed(unit_slack) >= 0));
