@@ -92,9 +92,21 @@ module gate_control (
   logic                                 abort;
 
   // Read tags, aligned with the pins register, the macro and the capture
-  logic tag1_valid, tag1_first, tag1_last_entry, tag1_final, tag1_register;
-  logic tag2_valid, tag2_first, tag2_last_entry, tag2_final, tag2_register;
-  logic tag3_valid, tag3_first, tag3_last_entry, tag3_final, tag3_register;
+  logic                                 tag1_valid;
+  logic                                 tag1_first;
+  logic                                 tag1_last_entry;
+  logic                                 tag1_final;
+  logic                                 tag1_register;
+  logic                                 tag2_valid;
+  logic                                 tag2_first;
+  logic                                 tag2_last_entry;
+  logic                                 tag2_final;
+  logic                                 tag2_register;
+  logic                                 tag3_valid;
+  logic                                 tag3_first;
+  logic                                 tag3_last_entry;
+  logic                                 tag3_final;
+  logic                                 tag3_register;
 
   // Read processing
   logic                                 use_read;
@@ -205,6 +217,8 @@ module gate_control (
     assign next_end[p] = next_end_q;
 
     // Keep one window end per class, loaded when the scan finds it
+    // A scan can rewrite an end whose update still waits. The value is the
+    // same, because a class open in both entries closes at the same entry.
     for (genvar c = 0; c < CLASSES; c++) begin : g_class
       logic end_clk;
       logic load_end;
@@ -228,6 +242,7 @@ module gate_control (
     end
 
     // Register whether the current entry has ended
+    // The flag lags the entry end by a cycle, so a step or start masks it once.
     assign elapsed = tod_now - entry_end[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
