@@ -59,6 +59,7 @@ module register_file #(
   logic              request;
   logic [1:0]        state;
   logic              dropped;
+  logic              finishing;
   logic              capture_clk;
   logic              write;
   logic [15:0]       addr;
@@ -129,6 +130,7 @@ module register_file #(
     if (!rst_n) begin
       state <= STATE_IDLE;
       dropped <= 1'b0;
+      access_done <= 1'b0;
       stbl_req <= 1'b0;
       gtbl_req <= 1'b0;
     end else begin
@@ -169,10 +171,20 @@ module register_file #(
       if (state == STATE_DONE && dropped) begin
         state <= STATE_IDLE;
       end
+
+      // Drive the done level straight from a flop, since it crosses clocks
+      if (finishing) begin
+        access_done <= request & ~dropped;
+      end else if (state == STATE_DONE) begin
+        access_done <= access_done & request;
+      end else begin
+        access_done <= 1'b0;
+      end
     end
   end
 
-  assign access_done = (state == STATE_DONE) & ~dropped;
+  assign finishing = ((state == STATE_SERVE) & ~stream_access & ~gate_access)
+                   | ((state == STATE_TABLE) & ((stbl_req & stbl_ack) | (gtbl_req & gtbl_ack)));
 
   // Drive the table requests from the captured access
   assign stbl_write = write;
