@@ -156,7 +156,7 @@ set plan {
   u_ingress.u_bank2.u_macro MX
   u_ingress.u_bank3.u_macro MX
   u_filter.u_table.u_macro R0
-  u_gate.u_list.u_macro R0
+  u_gate.u_list.u_macro MX
   u_queue.u_link.u_macro R0
   u_queue.u_free.u_macro R0
   u_queue.u_desc.u_macro R0

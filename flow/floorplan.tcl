@@ -97,6 +97,8 @@ place_at u_ingress.u_bank0.u_macro $bank_west $upper_row R0
 place_at u_ingress.u_bank1.u_macro $bank_east_column $upper_row R0
 
 # North row: links and free cells side by side, stream table and gate list stacked
+# The gate list sits on top of the stream table turned MX, with its pins facing the room under the
+# north edge: facing down, they would meet the table's top edge with no room for their registers.
 set north_row [snap_y [expr {$north_row - $row_height / 2}]]
 set free_west [snap_x [expr {$bank_west + $link_width + $pin_halo}]]
 set stack_west [snap_x [expr {$free_west + $link_width + $pin_halo}]]
@@ -106,7 +108,10 @@ if { $stack_west + $table_width > $core_x1 } {
 place_at u_queue.u_link.u_macro $bank_west $north_row R0
 place_at u_queue.u_free.u_macro $free_west $north_row R0
 place_at u_filter.u_table.u_macro $stack_west $north_row R0
-place_at u_gate.u_list.u_macro $stack_west [snap_y [expr {$north_row + $table_height + $pin_halo}]] R0
+set list_row [snap_y [expr {$north_row + $table_height + 2 * $row_height}]]
+place_at u_gate.u_list.u_macro $stack_west $list_row MX
+odb::dbBlockage_create $block [expr {round($stack_west * $dbu)}] [expr {round(($north_row + $table_height) * $dbu)}] \
+  [expr {round(($stack_west + $table_width) * $dbu)}] [expr {round($list_row * $dbu)}]
 
 # East column: descriptors above the channel mouth, reference counts above them
 set descriptor_row [snap_y [expr {$upper_row + $pin_halo}]]
@@ -136,11 +141,11 @@ foreach layer [$tech getLayers] {
 }
 
 # Pins by edge
-# East pins lie between the keep-out and the descriptor macro, which stands against the east edge, and
-# scan pins end 20 um west of the keep-out.
+# West pins stay beside the banks, south of the north row; east pins lie between the keep-out and the
+# descriptor macro, which stands against the east edge; scan pins end 20 um west of the keep-out.
 set keepout_west [expr {$die_x1 - 400.0}]
 set bank_block_east [expr {$bank_east_column + $bank_width}]
-set_io_pin_constraint -region left:* -pin_names {in_valid in_ready in_data* in_sop in_eop in_bytes* in_stream* in_dest* in_tc*}
+set_io_pin_constraint -region left:0-[format %.2f $north_row] -pin_names {in_valid in_ready in_data* in_sop in_eop in_bytes* in_stream* in_dest* in_tc*}
 set descriptor_bottom [expr {double([[[find_macro u_queue.u_desc.u_macro] getBBox] yMin]) / $dbu}]
 set_io_pin_constraint -region right:420-[format %.2f [expr {$descriptor_bottom - 10.0}]] -pin_names {out_valid out_ready out_data* out_port* out_sop out_eop out_bytes* credit_return*}
 set_io_pin_constraint -region top:* -pin_names {clk reg_clk rst_n reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* tod_ns* bist_*}

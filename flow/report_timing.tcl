@@ -16,6 +16,7 @@ report_tns > $out
 report_wns >> $out
 report_worst_slack -max >> $out
 report_worst_slack -min >> $out
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $out
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $out
 report_checks -path_delay min -group_path_count 2 -digits 3 >> $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
