@@ -112,7 +112,8 @@ placed-congestion: $(FLOW_RESULTS)/3_place.odb
 placed-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(MACRO_LEFS)" \
-	  DEF_FILE=$< IMAGE_FILE=$(FLOW_BUILD)/vqm_placed.png openroad -exit -no_init flow/image.tcl
+	  DEF_FILE=$< IMAGE_FILE=$(FLOW_BUILD)/vqm_placed_full.png openroad -exit -no_init flow/image.tcl
+	convert $(FLOW_BUILD)/vqm_placed_full.png -resize 720x -colors 32 $(FLOW_BUILD)/vqm_placed.png
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 	RESULTS_DIR=$(FLOW_RESULTS) STAGE=3_place $(LAYOUT_TOOL) -exit flow/write_def.tcl
