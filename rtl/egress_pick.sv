@@ -61,6 +61,51 @@ module egress_pick #(
 
   logic       fire;
   logic [7:0] grant_onehot;
+  logic [2:0] port;
+  logic       start_frame;
+  logic [7:0] next_last;
+
+  logic       late_valid;
+  logic [2:0] late_port;
+  logic [9:0] late_cell;
+  logic [10:0] late_length;
+  logic [1:0] late_index;
+  logic       late_single;
+  logic       late_double;
+  logic [5:0] late_cells;
+  logic [5:0] late_rest;
+  logic [1:0] late_quarter;
+  logic [8:0] late_end [8];
+
+  // Keep a new frame's head for one cycle, since its length settles late in the grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= fire & start_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_port <= port;
+    late_cell <= deq_cell;
+    late_length <= deq_length;
+    late_index <= 2'(outstanding[port] - 3'(credit_q[port] & (outstanding[port] != 3'd0)));
+  end
+
+  // Derive the frame's cells from its length
+  assign late_cells = {1'b0, late_length[10:6]} + 6'(late_length[5:0] != 6'd0);
+  assign late_rest = {1'b0, late_length[10:6]} - 6'(late_length[5:0] == 6'd0);
+  assign late_single = (late_length[10:7] == 4'd0) & (~late_length[6] | (late_length[5:0] == 6'd0));
+  assign late_double = ((late_length[10:7] == 4'd0) & late_length[6] & (late_length[5:0] != 6'd0))
+                     | (late_length == 11'd128);
+  assign late_quarter = 2'((late_length[5:0] - 6'd1) >> 4);
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      late_end[p] = (late_valid && late_port == 3'(p) && late_single) ? 9'd20 : 9'd0;
+    end
+  end
 
   // Register the credit pulses at the edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,24 +133,27 @@ module egress_pick #(
         logic [3:0] flags;
         logic [8:0] kept;
 
-        // Prepare the backlog without this cycle's grant
+        // Take back the returned cell and add a new frame's end once its length is known
         returned = credit_q[p] & (outstanding[p] != 3'd0);
         granted = fire & grant_onehot[p];
         held = outstanding[p] - 3'(returned);
         flags = returned ? {1'b0, eop_flags[p][3:1]} : eop_flags[p];
-        kept = backlog[p];
+        kept = backlog[p] + late_end[p];
+        if (late_end[p] != 9'd0) begin
+          flags[late_index - 2'(returned)] = 1'b1;
+        end
         if (returned) begin
           kept = kept - (eop_flags[p][0] ? 9'd84 : 9'd64);
         end
 
-        // Add the granted cell last, since the grant settles late
+        // Add the granted cell, whose frame end is known here only within a frame
         if (granted) begin
-          flags[held[1:0]] = grant_eop;
+          flags[held[1:0]] = ~start_frame & next_last[port];
           held = held + 3'd1;
         end
         outstanding[p] <= held;
         eop_flags[p] <= flags;
-        backlog[p] <= !granted ? kept : grant_eop ? kept + 9'd84 : kept + 9'd64;
+        backlog[p] <= !granted ? kept : (~start_frame & next_last[port]) ? kept + 9'd84 : kept + 9'd64;
         credit_ok[p] <= held != 3'd4;
       end
     end
@@ -114,7 +162,8 @@ module egress_pick #(
   // Register each port's guard-band start time
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      guard_start[32*p +: 32] <= tod_now + {16'd0, guard_margin} + {13'd0, backlog_time(backlog[p], port_speed[2*p +: 2])};
+      guard_start[32*p +: 32] <= tod_now + {16'd0, guard_margin}
+                               + {13'd0, backlog_time(backlog[p] + late_end[p], port_speed[2*p +: 2])};
     end
   end
 
@@ -180,7 +229,6 @@ module egress_pick #(
 
   logic [7:0] in_frame;
   logic [7:0] next_known;
-  logic [7:0] next_last;
   logic [5:0] remaining [8];
   logic [9:0] next_cell [8];
   logic [9:0] first_cell [8];
@@ -199,7 +247,6 @@ module egress_pick #(
   logic [7:0] eligible;
   logic [7:0] after_last;
   logic [2:0] last_served;
-  logic [2:0] port;
 
   assign eligible = credit_ok & ((in_frame & next_known) | (~in_frame & any_ready));
 
@@ -231,20 +278,14 @@ module egress_pick #(
   // Grant
   // ---------------------------------------------------------------------
 
-  logic       start_frame;
   logic [5:0] head_cells;
-  logic [5:0] head_rest;
   logic       head_single;
-  logic       head_double;
   logic [1:0] head_last_quarter;
   logic [2:0] head_last_beats;
 
-  // Derive the cells of a new frame from its length
+  // Derive the grant fields of a new frame from its length
   assign head_cells = {1'b0, deq_length[10:6]} + 6'(deq_length[5:0] != 6'd0);
-  assign head_rest = {1'b0, deq_length[10:6]} - 6'(deq_length[5:0] == 6'd0);
   assign head_single = (deq_length[10:7] == 4'd0) & (~deq_length[6] | (deq_length[5:0] == 6'd0));
-  assign head_double = ((deq_length[10:7] == 4'd0) & deq_length[6] & (deq_length[5:0] != 6'd0))
-                     | (deq_length == 11'd128);
   assign head_last_quarter = 2'((deq_length[5:0] - 6'd1) >> 4);
   assign head_last_beats = {1'b0, head_last_quarter} + 3'd1;
 
@@ -271,10 +312,10 @@ module egress_pick #(
     end
   end
 
-  // Dequeue a new frame and read the link of every cell but the last
+  // Dequeue a new frame and read the link of its first cell and of every cell but the last
   assign deq_valid = fire & start_frame;
   assign deq_queue = 6'(port) * 6'(Q) + {3'd0, winner[port]};
-  assign link_rd_valid = fire & ~grant_eop;
+  assign link_rd_valid = fire & (start_frame | ~next_last[port]);
   assign link_rd_cell = grant_cell;
 
   // ---------------------------------------------------------------------
@@ -295,16 +336,16 @@ module egress_pick #(
         last_served <= port;
       end
       for (int p = 0; p < 8; p++) begin
+        if (late_valid && late_port == 3'(p)) begin
+          in_frame[p] <= ~late_single;
+          remaining[p] <= late_rest;
+          next_last[p] <= late_double;
+        end else if (fire && grant_onehot[p]) begin
+          in_frame[p] <= ~next_last[p];
+          remaining[p] <= remaining[p] - 6'd1;
+          next_last[p] <= remaining[p] == 6'd2;
+        end
         if (fire && grant_onehot[p]) begin
-          if (start_frame) begin
-            in_frame[p] <= ~head_single;
-            remaining[p] <= head_rest;
-            next_last[p] <= head_double;
-          end else begin
-            in_frame[p] <= ~next_last[p];
-            remaining[p] <= remaining[p] - 6'd1;
-            next_last[p] <= remaining[p] == 6'd2;
-          end
           next_known[p] <= 1'b0;
         end else if (link_back[p]) begin
           next_known[p] <= 1'b1;
@@ -344,7 +385,7 @@ module egress_pick #(
 
     clock_gate u_frame_gate (
       .clk       (clk),
-      .enable    (fire & grant_onehot[p] & start_frame),
+      .enable    (late_valid && late_port == 3'(p)),
       .scan_mode (scan_mode),
       .gclk      (frame_clk)
     );
@@ -357,10 +398,10 @@ module egress_pick #(
     );
 
     always_ff @(posedge frame_clk) begin
-      first_q <= deq_cell;
-      cells_q <= head_cells;
-      beats_q <= head_last_beats;
-      bytes_q <= deq_length[3:0];
+      first_q <= late_cell;
+      cells_q <= late_cells;
+      beats_q <= {1'b0, late_quarter} + 3'd1;
+      bytes_q <= late_length[3:0];
     end
 
     always_ff @(posedge next_clk) begin
