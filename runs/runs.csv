@@ -1,0 +1,9 @@
+run,rtl,stage,queues_per_port,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth_first,5154925,synthesis,8,65432,0.20,,,,,1272006,first synthesis of the complete RTL; slack is the synthesis estimate of the layout
+synth_q4,5154925,synthesis,4,51697,0.03,,,,,1048062,queue-count trial; slack is the synthesis estimate
+synth_q5,5154925,synthesis,5,54403,0.33,,,,,1096093,queue-count trial; slack is the synthesis estimate
+synth_q6,5154925,synthesis,6,57609,0.20,,,,,1149380,queue-count trial; slack is the synthesis estimate
+synth_q7,5154925,synthesis,7,61248,0.27,,,,,1209320,queue-count trial; slack is the synthesis estimate
+placed_first,5154925,placement,8,,-0.613,-0.794,-0.622,2311,,1661867,gate list facing down on top of the stream table; ideal clocks; overflow in tracks at global route
+placed_list_north,5154925,placement,8,,0.438,0.000,-0.624,1994,,1662544,gate list turned to face north; ideal clocks
+placed_west_pins,5154925,placement,8,83414,-1.651,-72.465,-0.600,1769,,1662567,parser pins held south of the north row; ideal clocks
