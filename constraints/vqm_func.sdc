@@ -67,22 +67,26 @@ set_output_delay {*}$register_edge -max 16.0 $host_out
 set_output_delay {*}$register_edge -min 0.0 $host_out
 
 # Resets
-# Bound each reset port to one period of its clock and drop the removal check: both resets assert at any
-# time and reach the registers only through reset synchronizers, whose release is timed inside the block
+# Bound rst_n to one core period: it asserts at any time and reaches the registers only through the
+# reset synchronizer, whose release is timed inside the block
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports rst_n]
+# Drop the removal check of rst_n, which is asynchronous to clk
 set_false_path -hold -from [get_ports rst_n]
-# Same for the register port reset, against the register port clock
+# Bound reg_rst_n to one register port period, for the same reason
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+# Drop the removal check of reg_rst_n, which is asynchronous to reg_clk
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register port crossings
-# Bound paths from reg_clk into clk to one core period and drop their hold checks: they end on two-flop
-# synchronizers or on held address and data that the core reads two cycles after the synchronized request
+# Bound paths from reg_clk into clk to one core period: they end on two-flop synchronizers or on held
+# address and data that the core reads two cycles after the synchronized request
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Drop the hold checks from reg_clk into clk, which has no fixed phase to it
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Bound paths from clk into reg_clk alike: the done level is synchronized, and the read data is held
 # until the register side has seen it
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Drop the hold checks from clk into reg_clk, which has no fixed phase to it
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Scan chains
@@ -96,7 +100,8 @@ set_input_delay {*}$register_edge -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$register_edge -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$register_edge -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[8]}]
-# Drop the setup checks of the chain ports and keep their hold checks: with scan_en low nothing
-# shifts, and the shift mode times the chains at their own clock
+# Drop the setup checks from scan_in and keep the hold checks: with scan_en low nothing shifts, and
+# the shift mode times the chains at their own clock
 set_false_path -setup -from [get_ports {scan_in[*]}]
+# Drop the setup checks to scan_out alike, since the chip reads it only while shifting
 set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -70,7 +70,8 @@ set_output_delay {*}$register_edge -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[8]}]
 
 # Resets
-# Bound each reset port to a shift period and drop the removal check: in scan mode the reset ports
-# reach every register past the bypassed synchronizers, and the tester holds them while it shifts
+# Bound both reset ports to a shift period: in scan mode they reach every register past the bypassed
+# synchronizers, and the tester holds them while it shifts
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Drop their removal checks, since the tester releases them apart from the shift clocks
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
