@@ -44,5 +44,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 
-# Later stages
+# Clock tree: leaves within the kit's fanout limit of 8, repair after the constraints are read again
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/vqm_func.sdc
 export HOLD_SLACK_MARGIN = 0.1

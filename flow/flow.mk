@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -56,6 +56,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_HOOKS)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(STOCK_FLOW) do-place
+
+# Clock tree, with the constraints read again behind it
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl
+	$(STOCK_FLOW) do-cts
 
 # Checks after placement
 check-placed: $(FLOW_CHECKS)/placed.ok

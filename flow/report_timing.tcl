@@ -1,11 +1,17 @@
-# Placed timing at the slow corner
+# Timing of a placed stage at the slow corner
 
 # Views, layout and functional constraints; wires from the placement
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DESIGN_ODB)
+if { [info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if { [info exists ::clock_tree_built] } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
