@@ -38,6 +38,24 @@ module egress_pick #(
 
   localparam int Q = QUEUES_PER_PORT;
 
+  // Keep the lowest set bit
+  function automatic logic [7:0] lowest_bit(input logic [7:0] bits);
+    lowest_bit = bits & (~bits + 8'd1);
+  endfunction
+
+  // Keep the highest set bit
+  function automatic logic [7:0] highest_bit(input logic [7:0] bits);
+    highest_bit = {<<{lowest_bit({<<{bits}})}};
+  endfunction
+
+  // Encode a one-hot vector
+  function automatic logic [2:0] encode(input logic [7:0] onehot);
+    encode = '0;
+    for (int i = 0; i < 8; i++) begin
+      encode = encode | (onehot[i] ? 3'(i) : 3'd0);
+    end
+  endfunction
+
   // Backlog time in ns for a byte count at a port speed
   function automatic logic [18:0] backlog_time(input logic [8:0] bytes, input logic [1:0] speed);
     case (speed)
@@ -187,12 +205,13 @@ module egress_pick #(
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic [Q-1:0] ready;
-      logic [7:0]   present;
-      logic [7:0]   top;
-      logic [Q-1:0] best;
+      logic [7:0] ready;
+      logic [7:0] present;
+      logic [7:0] top;
+      logic [7:0] best;
 
       // Mask the port's results while its start time settles
+      ready = '0;
       for (int k = 0; k < Q; k++) begin
         ready[k] = queue_ready[p*Q + k] & ~recent_first[p] & ~recent_second[p];
       end
@@ -200,25 +219,16 @@ module egress_pick #(
       // Find the highest class present
       present = '0;
       for (int k = 0; k < Q; k++) begin
-        present[queue_class[3*(p*Q + k) +: 3]] = present[queue_class[3*(p*Q + k) +: 3]] | ready[k];
+        present = present | (ready[k] ? (8'd1 << queue_class[3*(p*Q + k) +: 3]) : 8'd0);
       end
-      top = '0;
-      for (int c = 0; c < 8; c++) begin
-        if (present[c]) begin
-          top = 8'd1 << c;
-        end
-      end
+      top = highest_bit(present);
 
       // Take the highest queue of that class
+      best = '0;
       for (int k = 0; k < Q; k++) begin
         best[k] = ready[k] & top[queue_class[3*(p*Q + k) +: 3]];
       end
-      winner[p] = '0;
-      for (int k = 0; k < Q; k++) begin
-        if (best[k]) begin
-          winner[p] = 3'(k);
-        end
-      end
+      winner[p] = encode(highest_bit(best));
       any_ready[p] = |ready;
     end
   end
@@ -257,21 +267,9 @@ module egress_pick #(
   end
 
   // Serve the first eligible port after the last one served
-  always_comb begin
-    port = '0;
-    for (int p = 7; p >= 0; p--) begin
-      if (eligible[p]) begin
-        port = 3'(p);
-      end
-    end
-    for (int p = 7; p >= 0; p--) begin
-      if (after_last[p]) begin
-        port = 3'(p);
-      end
-    end
-  end
+  assign grant_onehot = lowest_bit((after_last != 8'd0) ? after_last : eligible);
+  assign port = encode(grant_onehot);
 
-  assign grant_onehot = 8'd1 << port;
   assign fire = grant_valid & grant_ready;
 
   // ---------------------------------------------------------------------

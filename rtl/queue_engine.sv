@@ -569,6 +569,7 @@ module queue_engine #(
   logic [NQ-1:0]         pick_hit;
   logic [NQ-1:0]         unit_hit;
   logic [NQ-1:0]         candidate;
+  logic [NQ-1:0]         stale_onehot;
   logic [NQ-1:0]         deadline_pass;
   logic [QUEUE_BITS-1:0] enq_index;
   logic [2:0]            enq_port;
@@ -637,14 +638,14 @@ module queue_engine #(
   // Pick the lowest stale head that is neither changing nor in the unit
   assign candidate = stale & head_valid & ~deq_hit & ~refill_hit & ~pick_hit & ~unit_hit;
 
+  assign stale_onehot = candidate & (~candidate + NQ'(1));
+
   always_comb begin
     stale_index = '0;
     stale_port = '0;
-    for (int q = NQ - 1; q >= 0; q--) begin
-      if (candidate[q]) begin
-        stale_index = QUEUE_BITS'(q);
-        stale_port = 3'(q / Q);
-      end
+    for (int q = 0; q < NQ; q++) begin
+      stale_index = stale_index | (stale_onehot[q] ? QUEUE_BITS'(q) : '0);
+      stale_port = stale_port | (stale_onehot[q] ? 3'(q / Q) : 3'd0);
     end
   end
 
