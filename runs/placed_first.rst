@@ -84,6 +84,17 @@ give it one, while the register port holds its address for several. These
 are matters of the RTL, for pipelining or a multicycle constraint with its
 reason, ahead of the clock tree.
 
+Behind the clock tree
+---------------------
+
+The tree step of the stock flow (``make cts``) was run once on
+``placed_west_pins`` to see whether these misses survive it. With the
+functional constraints read again behind the tree and setup and hold
+repaired, the slow corner reads a worst slack of +0.700 ns, no negative
+slack, and +0.118 ns of hold, at 1.723 mm2 of cells (1,057 hold buffers). The
+tree of ``clk`` has 16,690 sinks, latencies of 1.51 to 2.35 ns and 846 ps of
+skew, which the tree step has yet to bound for the port registers.
+
 Density
 -------
 
@@ -108,7 +119,8 @@ flops, form eight chains of 2,081 to 2,083 flops on ``clk`` and one of 138 on
 What was not checked
 --------------------
 
-Clock tree, hold repair, routing, DRC and extracted parasitics are later
-stages; the DRC column stays empty. The overflow is that of a global route of
+Routing, DRC and extracted parasitics are later stages, and the clock tree
+was run once only, without a bound on its skew; the DRC column stays empty.
+The fast corner was not timed. The overflow is that of a global route of
 the placed design before the clock tree. Timing rests on ideal clocks and
 placement-estimated wires.

@@ -7,3 +7,4 @@ synth_q7,5154925,synthesis,7,61248,0.27,,,,,1209320,queue-count trial; slack is 
 placed_first,5154925,placement,8,,-0.613,-0.794,-0.622,2311,,1661867,gate list facing down on top of the stream table; ideal clocks; overflow in tracks at global route
 placed_list_north,5154925,placement,8,,0.438,0.000,-0.624,1994,,1662544,gate list turned to face north; ideal clocks
 placed_west_pins,5154925,placement,8,83414,-1.651,-72.465,-0.600,1769,,1662567,parser pins held south of the north row; ideal clocks
+cts_first,5154925,clock tree,8,,0.700,0.000,0.118,,,1723433,after the tree with the constraints read again and repaired; slow corner only; clk skew 846 ps
