@@ -57,6 +57,7 @@ set_design_rules -same_polarity -keep_tap_names
 # pairs each register and the metal-only change finds its flops and tie cells.
 set_register_policy keep
 set_keep_registers
+set_reset_inputs {rst_n reg_rst_n}
 
 # Sources
 puts "synth: reading [llength $sources] sources"
