@@ -1,11 +1,12 @@
 #!/bin/sh
 # Equivalence of the placed netlist with the RTL
-# Usage: tools/equivalence.sh PLACED_ODB STAGES_DIR "LIBERTY FILES" RTL FILES..
+# Usage: tools/equivalence.sh PLACED_ODB STAGES_DIR QUEUES_PER_PORT|default "LIBERTY FILES" RTL FILES..
 set -e
 odb=$1
 stages=$2
-libs=$3
-shift 3
+queues=$3
+libs=$4
+shift 4
 
 # Work in the real folder, with the inputs one folder below: the checker refuses links and inputs beside the job
 mkdir -p build/flow/eq
@@ -13,13 +14,17 @@ work=$(realpath build/flow/eq)
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
-# Reference from the RTL, without the chain outputs that the RTL ties low
+# Reference from the RTL at the synthesized queue count, without the chain outputs that the RTL ties low
 echo "equivalence: reference from the RTL"
 lib_args=""
 for lib in $libs; do
   lib_args="$lib_args --lib $lib"
 done
-gatesyn ref --top vqm $lib_args --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
+parameters=""
+if [ "$queues" != default ]; then
+  parameters="-G QUEUES_PER_PORT=$queues"
+fi
+gatesyn ref --top vqm $parameters $lib_args --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
 
 # Placed netlist, likewise without the chain outputs
 echo "equivalence: placed netlist"
