@@ -91,7 +91,7 @@ equivalence: $(FLOW_CHECKS)/equivalence.ok
 
 $(FLOW_CHECKS)/equivalence.ok: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(FLOW_CHECKS)
-	sh tools/equivalence.sh $< $(FLOW_BUILD)/synth/stages "$(SLOW_LIBS)" $(RTL_FILES)
+	sh tools/equivalence.sh $< $(FLOW_BUILD)/synth/stages $(QUEUES_PER_PORT) "$(SLOW_LIBS)" $(RTL_FILES)
 	touch $@
 
 # Early sign-off of the placed design
