@@ -8,3 +8,5 @@ placed_first,5154925,placement,8,,-0.613,-0.794,-0.622,2311,,1661867,gate list f
 placed_list_north,5154925,placement,8,,0.438,0.000,-0.624,1994,,1662544,gate list turned to face north; ideal clocks
 placed_west_pins,5154925,placement,8,83414,-1.651,-72.465,-0.600,1769,,1662567,parser pins held south of the north row; ideal clocks
 cts_first,5154925,clock tree,8,,0.700,0.000,0.118,,,1723433,after the tree with the constraints read again and repaired; slow corner only; clk skew 846 ps
+placed_q4,d3b13f7 working copy,placement,4,,0.276,0.000,-0.630,8342,,1388938,4 queues per port at the 53% outline; ideal clocks
+placed_q4_channel,d3b13f7 working copy,placement,4,,-0.831,-16.757,-0.601,8491,,1383614,bank channel widened from 130 to 237 um with the spare height; not kept
