@@ -21,10 +21,18 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth synth-sizes floorplan place cts check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
 
-# Synthesis
+# Synthesis, redone when the sources or the queue count change
 synth: $(FLOW_NETLIST)
 
-$(FLOW_NETLIST): $(RTL_FILES) constraints/vqm_func.sdc tools/synth.tcl
+QUEUES_STAMP = $(FLOW_BUILD)/queues_per_port.txt
+$(QUEUES_STAMP): FORCE
+	mkdir -p $(dir $@)
+	echo $(QUEUES_PER_PORT) | cmp -s - $@ || echo $(QUEUES_PER_PORT) > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_NETLIST): $(RTL_FILES) constraints/vqm_func.sdc tools/synth.tcl $(QUEUES_STAMP)
 	@echo "flow: synthesis, QUEUES_PER_PORT $(QUEUES_PER_PORT)"
 	$(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(QUEUES_PER_PORT) constraints/vqm_func.sdc $(RTL_FILES)
 	mkdir -p $(FLOW_RESULTS)
