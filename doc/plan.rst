@@ -309,6 +309,17 @@ queue, until the result for the new head is registered. The pick also ignores
 the results of every queue of a port for the two cycles after each grant to
 that port, because the start time moves with each grant.
 
+A new head is judged by one guard unit shared by all queues. An enqueue into
+an empty queue is judged in the next cycle. A head loaded from the ring after
+a dequeue, and every head whose gate state or port speed changes, is marked
+stale and judged later, one queue per cycle. The queue engine tells the pick,
+for each port, whether a queue of that port that holds frames has no
+registered result for its head yet: while the next head loads from the ring
+(about four cycles after the dequeue), while the head is stale, and in the
+cycle in which it is judged. The pick starts no new frame on such a port, so
+that a lower class never goes ahead of a head that is still being judged. A
+frame in progress continues, and the other ports keep the bus.
+
 Gate control
 ~~~~~~~~~~~~
 
@@ -336,9 +347,10 @@ Pick and egress
 Each port has a credit counter that starts at 4, is decremented by every cell
 granted and incremented by every ``credit_return`` pulse. A port is eligible
 when it has credit and either has a frame in progress or has a queue whose
-head passes. Among its queues the head of the highest class wins, and among
-heads of equal class the higher queue. A port finishes its frame before it
-picks again. A round-robin pointer over the eight ports grants one cell per
+head passes while no queue of the port that holds frames awaits its result
+(see `Guard band`_). Among its queues the head of the highest class wins, and
+among heads of equal class the higher queue. A port finishes its frame before
+it picks again. A round-robin pointer over the eight ports grants one cell per
 grant, to the next eligible port after the last one served.
 
 ``egress_read`` reads a granted cell's beats in their read slots, captures
@@ -608,6 +620,8 @@ Signal                       Width  Timing      Meaning
 ===========================  =====  ==========  =========================================
 ``queue_ready``              NQ     registered  head valid and passing, result not cleared
 ``queue_class``              3xNQ   registered  class of each head
+``port_settling``            8      registered  a queue of the port holds frames and its
+                                                head has no result yet
 ``deq_valid``                1      same cycle  dequeue the head of ``deq_queue``
 ``deq_queue``                6      same cycle
 ``deq_cell``                 10     same cycle  head copy of ``deq_queue``: first cell

@@ -28,6 +28,7 @@ module queue_engine #(
 
   output logic [8*QUEUES_PER_PORT-1:0]     queue_ready,
   output logic [24*QUEUES_PER_PORT-1:0]    queue_class,
+  output logic [7:0]                       port_settling,
   input  logic                             deq_valid,
   input  logic [5:0]                       deq_queue,
   output logic [9:0]                       deq_cell,
@@ -330,6 +331,9 @@ module queue_engine #(
   logic [NQ-1:0]         head_change;
   logic [NQ-1:0]         guard_pass;
   logic [NQ-1:0]         ready;
+  logic [NQ-1:0]         holds_next;
+  logic [NQ-1:0]         stale_next;
+  logic [NQ-1:0]         unsettled;
 
   logic                  refill_stage [3];
   logic [QUEUE_BITS-1:0] refill_queue [3];
@@ -367,6 +371,7 @@ module queue_engine #(
     assign to_ring[q] = enq_hit[q] & ~to_head[q];
     assign refill[q] = deq_hit[q] & ~single;
     assign head_change[q] = to_head[q] | refill_hit[q] | deq_hit[q];
+    assign holds_next[q] = (~empty & ~(deq_hit[q] & single)) | enq_hit[q];
 
     // Count copies queued or admitted
     always_comb begin
@@ -733,14 +738,16 @@ module queue_engine #(
     end
 
     // Mark the deadline stale when its inputs move
+    assign stale_next[q] = refill_hit[q]
+                         | speed_change[PORT]
+                         | (gate_upd_valid & (gate_upd_port == 3'(PORT)) & (gate_upd_class == head_class[q]))
+                         | (stale_q & ~unit_hit[q]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stale_q <= 1'b0;
       end else begin
-        stale_q <= refill_hit[q]
-                 | speed_change[PORT]
-                 | (gate_upd_valid & (gate_upd_port == 3'(PORT)) & (gate_upd_class == head_class[q]))
-                 | (stale_q & ~unit_hit[q]);
+        stale_q <= stale_next[q];
       end
     end
 
@@ -761,6 +768,20 @@ module queue_engine #(
   end
 
   assign queue_ready = ready;
+
+  // Flag a queue with frames whose next result is not yet its head's
+  assign unsettled = holds_next & (~head_valid | head_change | stale_next);
+
+  // Tell the pick which ports have such a queue, so that a lower class never starts ahead of it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_settling <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        port_settling[p] <= |unsettled[p*Q +: Q];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Port charges

@@ -100,6 +100,7 @@ module vqm #(
   // Pick and queue engine
   logic [NQ-1:0]   queue_ready;
   logic [3*NQ-1:0] queue_class;
+  logic [7:0]   port_settling;
   logic         deq_valid;
   logic [5:0]   deq_queue;
   logic [9:0]   deq_cell;
@@ -333,6 +334,7 @@ module vqm #(
     .ingress_hold     (ingress_hold),
     .queue_ready      (queue_ready),
     .queue_class      (queue_class),
+    .port_settling    (port_settling),
     .deq_valid        (deq_valid),
     .deq_queue        (deq_queue),
     .deq_cell         (deq_cell),
@@ -409,6 +411,7 @@ module vqm #(
     .port_speed    (port_speed),
     .queue_ready   (queue_ready),
     .queue_class   (queue_class),
+    .port_settling (port_settling),
     .deq_valid     (deq_valid),
     .deq_queue     (deq_queue),
     .deq_cell      (deq_cell),
