@@ -226,6 +226,11 @@ when its count plus its copies admitted but not yet enqueued is below R. The
 status includes every admitted frame, because admitted frames are at least four
 cycles apart and the status is updated two cycles after a verdict.
 
+The class map is read once, at the verdict. The queue chosen for each
+destination travels with the admitted frame to the queue engine, so a
+``CLASS_MAP`` write just after a verdict cannot move a copy into a queue whose
+room was not tested.
+
 The frame's cells are handed to the free walker when the frame is dropped.
 
 Queue engine
@@ -556,6 +561,9 @@ Signal                       Width  Timing      Meaning
 ``adm_valid``                1      registered  an admitted frame (the verdict register)
 ``adm_mask``                 8      registered  kept destination ports
 ``adm_class``                3      registered  traffic class
+``adm_queue``                8x3    registered  queue in port of each destination, mapped
+                                                and limited to the port's queues at the
+                                                verdict
 ``adm_cell``                 10     registered  first cell
 ``adm_length``               11     registered  length in bytes
 ``adm_ncells``               6      registered  cells of the frame

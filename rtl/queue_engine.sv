@@ -16,6 +16,7 @@ module queue_engine #(
   input  logic                             adm_valid,
   input  logic [7:0]                       adm_mask,
   input  logic [2:0]                       adm_class,
+  input  logic [23:0]                      adm_queue,
   input  logic [9:0]                       adm_cell,
   input  logic [10:0]                      adm_length,
   input  logic [5:0]                       adm_ncells,
@@ -51,7 +52,6 @@ module queue_engine #(
   input  logic [1:0]                       gate_upd_state,
   input  logic [31:0]                      gate_upd_end,
 
-  input  logic [191:0]                     class_map,
   output logic [10:0]                      free_count,
 
   input  logic [1:0]                       bist_link,
@@ -87,15 +87,6 @@ module queue_engine #(
     endcase
   endfunction
 
-  // Clamp a class map entry to the port's queues
-  function automatic logic [2:0] clamp_queue(input logic [2:0] value);
-    if (Q < 8 && {1'b0, value} > 4'(Q - 1)) begin
-      clamp_queue = 3'(Q - 1);
-    end else begin
-      clamp_queue = value;
-    end
-  endfunction
-
   // ---------------------------------------------------------------------
   // Guard-band overhead
   // ---------------------------------------------------------------------
@@ -123,15 +114,7 @@ module queue_engine #(
   // Admission: queue in port for each destination
   // ---------------------------------------------------------------------
 
-  logic [23:0] adm_queue;
   logic [NQ-1:0] adm_hit;
-
-  // Look up the class map at the verdict
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      adm_queue[3*p +: 3] = clamp_queue(class_map[24*p + 3*adm_class +: 3]);
-    end
-  end
 
   // Decode the admitted copies per queue
   always_comb begin

@@ -29,6 +29,7 @@ module stream_filter #(
   output logic                          adm_valid,
   output logic [7:0]                    adm_mask,
   output logic [2:0]                    adm_class,
+  output logic [23:0]                   adm_queue,
   output logic [9:0]                    adm_cell,
   output logic [10:0]                   adm_length,
   output logic [5:0]                    adm_ncells,
@@ -368,6 +369,7 @@ module stream_filter #(
       adm_valid <= 1'b0;
       adm_mask <= 8'd0;
       adm_class <= 3'd0;
+      adm_queue <= 24'd0;
       adm_cell <= 10'd0;
       adm_length <= 11'd0;
       adm_ncells <= 6'd0;
@@ -388,6 +390,7 @@ module stream_filter #(
       if (frame_end) begin
         adm_mask <= keep;
         adm_class <= meter_tc;
+        adm_queue <= port_queue;
         adm_cell <= frame_first_cell;
         adm_length <= frame_length;
         adm_ncells <= frame_cells;

@@ -87,6 +87,7 @@ module vqm #(
   logic         adm_valid;
   logic [7:0]   adm_mask;
   logic [2:0]   adm_class;
+  logic [23:0]  adm_queue;
   logic [9:0]   adm_cell;
   logic [10:0]  adm_length;
   logic [5:0]   adm_ncells;
@@ -284,6 +285,7 @@ module vqm #(
     .adm_valid        (adm_valid),
     .adm_mask         (adm_mask),
     .adm_class        (adm_class),
+    .adm_queue        (adm_queue),
     .adm_cell         (adm_cell),
     .adm_length       (adm_length),
     .adm_ncells       (adm_ncells),
@@ -323,6 +325,7 @@ module vqm #(
     .adm_valid        (adm_valid),
     .adm_mask         (adm_mask),
     .adm_class        (adm_class),
+    .adm_queue        (adm_queue),
     .adm_cell         (adm_cell),
     .adm_length       (adm_length),
     .adm_ncells       (adm_ncells),
@@ -354,7 +357,6 @@ module vqm #(
     .gate_upd_class   (gate_upd_class),
     .gate_upd_state   (gate_upd_state),
     .gate_upd_end     (gate_upd_end),
-    .class_map        (class_map),
     .free_count       (free_count),
     .bist_link        (bist_link),
     .bist_free        (bist_free),
