@@ -135,7 +135,43 @@ module egress_pick #(
     end
   end
 
+  logic [2:0] outstanding_next [8];
+  logic [3:0] eop_flags_next [8];
+  logic [8:0] backlog_next [8];
+
   // Count cells and frame ends held by each MAC
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic       returned;
+      logic       granted;
+      logic [2:0] held;
+      logic [3:0] flags;
+      logic [8:0] kept;
+
+      // Take back the returned cell and add a new frame's end once its length is known
+      returned = credit_q[p] & (outstanding[p] != 3'd0);
+      granted = fire & grant_onehot[p];
+      held = outstanding[p] - 3'(returned);
+      flags = returned ? {1'b0, eop_flags[p][3:1]} : eop_flags[p];
+      kept = backlog[p] + late_end[p];
+      if (late_end[p] != 9'd0) begin
+        flags[late_index - 2'(returned)] = 1'b1;
+      end
+      if (returned) begin
+        kept = kept - (eop_flags[p][0] ? 9'd84 : 9'd64);
+      end
+
+      // Add the granted cell, whose frame end is known here only within a frame
+      if (granted) begin
+        flags[held[1:0]] = ~start_frame & next_last[port];
+        held = held + 3'd1;
+      end
+      outstanding_next[p] = held;
+      eop_flags_next[p] = flags;
+      backlog_next[p] = !granted ? kept : (~start_frame & next_last[port]) ? kept + 9'd84 : kept + 9'd64;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 8; p++) begin
@@ -146,34 +182,10 @@ module egress_pick #(
       credit_ok <= '1;
     end else begin
       for (int p = 0; p < 8; p++) begin
-        logic       returned;
-        logic       granted;
-        logic [2:0] held;
-        logic [3:0] flags;
-        logic [8:0] kept;
-
-        // Take back the returned cell and add a new frame's end once its length is known
-        returned = credit_q[p] & (outstanding[p] != 3'd0);
-        granted = fire & grant_onehot[p];
-        held = outstanding[p] - 3'(returned);
-        flags = returned ? {1'b0, eop_flags[p][3:1]} : eop_flags[p];
-        kept = backlog[p] + late_end[p];
-        if (late_end[p] != 9'd0) begin
-          flags[late_index - 2'(returned)] = 1'b1;
-        end
-        if (returned) begin
-          kept = kept - (eop_flags[p][0] ? 9'd84 : 9'd64);
-        end
-
-        // Add the granted cell, whose frame end is known here only within a frame
-        if (granted) begin
-          flags[held[1:0]] = ~start_frame & next_last[port];
-          held = held + 3'd1;
-        end
-        outstanding[p] <= held;
-        eop_flags[p] <= flags;
-        backlog[p] <= !granted ? kept : (~start_frame & next_last[port]) ? kept + 9'd84 : kept + 9'd64;
-        credit_ok[p] <= held != 3'd4;
+        outstanding[p] <= outstanding_next[p];
+        eop_flags[p] <= eop_flags_next[p];
+        backlog[p] <= backlog_next[p];
+        credit_ok[p] <= outstanding_next[p] != 3'd4;
       end
     end
   end
