@@ -18,7 +18,7 @@ Item                             Value
 ===============================  =========================================
 Ports                            8
 Traffic classes                  8 (0 lowest, 7 highest)
-``QUEUES_PER_PORT`` (Q)          8 planned, 4 to 8 accepted
+``QUEUES_PER_PORT`` (Q)          4 (8 planned, 4 to 8 accepted)
 Queues                           8 x Q, queue q = port x Q + queue in port
 Cells                            1,024 of 64 bytes (64 KB)
 Ring length R per queue          1024 / (8 x Q) rounded down to a power of

@@ -1,7 +1,7 @@
 // Vigevano-QM top level
 
 module vqm #(
-  parameter int QUEUES_PER_PORT = 8
+  parameter int QUEUES_PER_PORT = 4
 ) (
   input  logic         in_valid,
   output logic         in_ready,
