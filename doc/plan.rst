@@ -532,8 +532,29 @@ Sizing
 ------
 
 ``QUEUES_PER_PORT`` sets the per-queue logic: count, indexes, head copy,
-guard-band comparator and pick. The cell count at each value tried is
-recorded in ``runs/`` and summarized here once measured.
+guard-band deadline and pick. The first synthesis of the complete RTL, at the
+slow corner with every register kept, gave these counts (macros aside, run
+``synth_first`` and the trials beside it in ``runs/``):
+
+================  ========  =========  ===========
+QUEUES_PER_PORT   Cells     Registers  Area (mm2)
+================  ========  =========  ===========
+4                 51,697    14,064     1.048
+5                 54,403    14,581     1.096
+6                 57,609    15,221     1.149
+7                 61,248    15,861     1.209
+8                 65,432    16,501     1.272
+================  ========  =========  ===========
+
+Each step adds one queue to each port, about 430 cells a queue. The block is
+built with 4 queues per port, the accepted value nearest the planned 31,000
+cells, at the same throughput and latency. Even at 4 it has 51,697 cells, 67%
+more than planned, and nothing was cut or padded to move the count. The
+registers account for most of the difference: 14,064 flops, of which the
+queue engine holds about 6,200 (head copies, deadlines, ring indexes and the
+gate state of 64 port-class pairs) and gate control about 3,500 (the window
+ends of 64 port-class pairs and the read-ahead state). Each flop maps to a
+cell with a reset pin, about 50 um2 before the scan swap.
 
 Unit boundaries
 ---------------
