@@ -50,14 +50,17 @@ module register_file #(
 
   localparam int PORTS = 8;
   localparam int COUNTERS = 5;
+  localparam int GLOBALS = 9;
+  localparam int PORT_WORDS = 7;
 
-  localparam logic [1:0] STATE_IDLE = 2'd0;
-  localparam logic [1:0] STATE_SERVE = 2'd1;
-  localparam logic [1:0] STATE_TABLE = 2'd2;
-  localparam logic [1:0] STATE_DONE = 2'd3;
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_SERVE = 3'd1;
+  localparam logic [2:0] STATE_READ = 3'd2;
+  localparam logic [2:0] STATE_TABLE = 3'd3;
+  localparam logic [2:0] STATE_DONE = 3'd4;
 
   logic              request;
-  logic [1:0]        state;
+  logic [2:0]        state;
   logic              dropped;
   logic              finishing;
   logic              capture_clk;
@@ -73,8 +76,12 @@ module register_file #(
   logic [3:0]        offset;
   logic              register_write;
   logic [31:0]       read_value;
-  logic [31:0]       global_value;
-  logic [31:0]       port_value;
+  logic              select_clk;
+  logic [GLOBALS-1:0]    global_select;
+  logic [PORTS-1:0]      port_select;
+  logic [PORT_WORDS-1:0] word_select;
+  logic [GLOBALS-1:0][31:0]                global_word;
+  logic [PORTS-1:0][PORT_WORDS-1:0][31:0]  port_word;
   logic              rdata_clk;
   logic              load_rdata;
   logic [31:0]       rdata_next;
@@ -147,8 +154,11 @@ module register_file #(
             stbl_req <= stream_access;
             gtbl_req <= gate_access;
           end else begin
-            state <= STATE_DONE;
+            state <= STATE_READ;
           end
+        end
+        STATE_READ: begin
+          state <= STATE_DONE;
         end
         STATE_TABLE: begin
           if ((stbl_req && stbl_ack) || (gtbl_req && gtbl_ack)) begin
@@ -183,7 +193,7 @@ module register_file #(
     end
   end
 
-  assign finishing = ((state == STATE_SERVE) & ~stream_access & ~gate_access)
+  assign finishing = (state == STATE_READ)
                    | ((state == STATE_TABLE) & ((stbl_req & stbl_ack) | (gtbl_req & gtbl_ack)));
 
   // Drive the table requests from the captured access
@@ -194,11 +204,33 @@ module register_file #(
   assign gtbl_addr = addr[7:0];
   assign gtbl_wdata = wdata;
 
+  // Register the read selects
+  // The multiplexer over the register map spans the die, so the address is decoded in STATE_SERVE
+  // and the registered selects drive the multiplexer alone in STATE_READ.
+  clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (state == STATE_SERVE),
+    .scan_mode (scan_mode),
+    .gclk      (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int g = 0; g < GLOBALS; g++) begin
+      global_select[g] <= global_access & (offset == 4'(g));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_select[p] <= port_access & (port == 3'(p));
+    end
+    for (int w = 0; w < PORT_WORDS; w++) begin
+      word_select[w] <= offset == 4'(w);
+    end
+  end
+
   // Register the read data for the register side
   always_comb begin
     load_rdata = 1'b0;
     rdata_next = read_value;
-    if (state == STATE_SERVE && !stream_access && !gate_access) begin
+    if (state == STATE_READ) begin
       load_rdata = 1'b1;
     end
     if (state == STATE_TABLE && stbl_req && stbl_ack) begin
@@ -296,21 +328,16 @@ module register_file #(
     assign counter[i] = value;
   end
 
-  // Read the global registers
-  always_comb begin
-    case (offset)
-      4'h0: global_value = {16'h5651, 8'h00, revision};
-      4'h1: global_value = {23'd0, cell_refused_flag, 7'd0, sweep_busy};
-      4'h2: global_value = {21'd0, free_count};
-      4'h3: global_value = {16'd0, guard_margin};
-      4'h4: global_value = counter[0];
-      4'h5: global_value = counter[1];
-      4'h6: global_value = counter[2];
-      4'h7: global_value = counter[3];
-      4'h8: global_value = counter[4];
-      default: global_value = '0;
-    endcase
-  end
+  // List the global registers by offset
+  assign global_word[0] = {16'h5651, 8'h00, revision};
+  assign global_word[1] = {23'd0, cell_refused_flag, 7'd0, sweep_busy};
+  assign global_word[2] = {21'd0, free_count};
+  assign global_word[3] = {16'd0, guard_margin};
+  assign global_word[4] = counter[0];
+  assign global_word[5] = counter[1];
+  assign global_word[6] = counter[2];
+  assign global_word[7] = counter[3];
+  assign global_word[8] = counter[4];
 
   // Keep the port registers
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -395,29 +422,27 @@ module register_file #(
     assign gate_last[5*p +: 5] = last_q;
     assign cell_limit[11*p +: 11] = limit_q;
     assign class_map[24*p +: 24] = map_q;
+
+    // List the port registers by offset
+    assign port_word[p][0] = {29'd0, speed_q, enable_q};
+    assign port_word[p][1] = base_q;
+    assign port_word[p][2] = cycle_q;
+    assign port_word[p][3] = {27'd0, last_q};
+    assign port_word[p][4] = {21'd0, limit_q};
+    assign port_word[p][5] = {8'd0, map_q};
+    assign port_word[p][6] = {21'd0, port_cells[11*p +: 11]};
   end
 
-  // Read the port registers
-  always_comb begin
-    case (offset)
-      4'h0: port_value = {29'd0, port_speed[2*port +: 2], gate_enable[port]};
-      4'h1: port_value = gate_base[32*port +: 32];
-      4'h2: port_value = gate_cycle[32*port +: 32];
-      4'h3: port_value = {27'd0, gate_last[5*port +: 5]};
-      4'h4: port_value = {21'd0, cell_limit[11*port +: 11]};
-      4'h5: port_value = {8'd0, class_map[24*port +: 24]};
-      4'h6: port_value = {21'd0, port_cells[11*port +: 11]};
-      default: port_value = '0;
-    endcase
-  end
-
+  // Read the selected register
   always_comb begin
     read_value = '0;
-    if (global_access) begin
-      read_value = global_value;
+    for (int g = 0; g < GLOBALS; g++) begin
+      read_value = read_value | ({32{global_select[g]}} & global_word[g]);
     end
-    if (port_access) begin
-      read_value = port_value;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < PORT_WORDS; w++) begin
+        read_value = read_value | ({32{port_select[p] & word_select[w]}} & port_word[p][w]);
+      end
     end
   end
 
