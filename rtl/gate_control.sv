@@ -80,6 +80,7 @@ module gate_control (
   logic [4:0]                           remaining;
   logic [31:0]                          scan_time;
   logic [31:0]                          scan_cycle_start;
+  logic [31:0]                          scan_cycle;
   logic [CLASSES-1:0]                   scan_pending;
   logic [CLASSES-1:0]                   scan_gates;
   logic [3:0]                           slot_pointer;
@@ -340,7 +341,7 @@ module gate_control (
     read_interval = gate_capture[23:0];
     use_read = tag3_valid & ~tag3_register & busy & ~abort;
     time_base = tag3_last_entry ? scan_cycle_start : scan_time;
-    time_step = tag3_last_entry ? gate_cycle[32*scan_port +: 32] : {8'd0, read_interval};
+    time_step = tag3_last_entry ? scan_cycle : {8'd0, read_interval};
     time_after = time_base + time_step;
     closing = tag3_first ? '0 : (scan_pending & ~read_gates);
     pending_after = tag3_first ? read_gates : (scan_pending & read_gates);
@@ -462,6 +463,13 @@ module gate_control (
         scan_cycle_start <= time_after;
       end
     end
+  end
+
+  // Hold the cycle time of the scanned port
+  // The port multiplexer and the 32-bit carry chain behind it do not fit one cycle. The first read
+  // result arrives four cycles after scan_port is loaded, so this register has settled by then.
+  always_ff @(posedge clk) begin
+    scan_cycle <= gate_cycle[32*scan_port +: 32];
   end
 
   // Drive the gate-list address and data
