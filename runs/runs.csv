@@ -10,3 +10,6 @@ placed_west_pins,5154925,placement,8,83414,-1.651,-72.465,-0.600,1769,,1662567,p
 cts_first,5154925,clock tree,8,,0.700,0.000,0.118,,,1723433,after the tree with the constraints read again and repaired; slow corner only; clk skew 846 ps
 placed_q4,d3b13f7 working copy,placement,4,,0.276,0.000,-0.630,8342,,1388938,4 queues per port at the 53% outline; ideal clocks
 placed_q4_channel,d3b13f7 working copy,placement,4,,-0.831,-16.757,-0.601,8491,,1383614,bank channel widened from 130 to 237 um with the spare height; not kept
+placed_q4_main,7a782f0,placement,4,,0.363,0.000,-0.636,9581,,1392445,main before the register read and gate-list fixes; ideal clocks
+placed_q4_read_data,7a782f0 working copy,placement,4,,-0.075,-0.075,-0.600,9785,,1393867,register read value registered a cycle later; read path still +0.174 ns; not kept
+placed_q4_read_select,a6839a6,placement,4,,-0.740,-27.257,-0.627,16207,,1395237,register read selects decoded a cycle ahead; gate-list scan fails; ideal clocks
