@@ -103,6 +103,19 @@ It moves with each placement (9,581, 9,785, 16,207 and 8,941 tracks in the
 four runs at 4 queues per port), so this figure is no gain of the fix. The
 picture ``vqm_placed.png`` is from this run.
 
+Checks of the placed design
+---------------------------
+
+The landing checks were run on this placement. The placed-design check, the
+equivalence of the placed netlist with the RTL at 4 queues per port and the
+early sign-off passed. The floorplan check failed on the spare reach: a row
+point at (7.7, 1597.0) um, in the west strip beside the link macro, lies
+74.7 um from the nearest spare group, against 70 um. The same check on the
+placement of ``7a782f0`` gave 69.5 um. The two fixes add 57 flops and one
+clock gate, about 3,000 um2, so the 53% rule gave a core of 2,580.00 x
+1,984.50 um in place of 2,575.20 x 1,980.72 um, and the spare groups moved
+with it. The spare placement was not changed here.
+
 What was not checked
 --------------------
 
