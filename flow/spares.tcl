@@ -65,11 +65,10 @@ set groups {}
 array unset taken
 array unset buckets
 set bucket [expr {round($reach * $dbu)}]
-# Fix the group on its row, on the site grid and clear of the groups already there, so that
-# legalization moves the logic around it and not the spares away from their points.
-proc add_group {x y} {
-  global block db group_cells group_width clock_net enable_net groups taken
-  lassign [row_at $x $y] x0 y0 x1 y1 orient site
+# Left edge of a group centred at x in a row, clear of the groups already there, or -1 without room
+proc fit_in_row {row x} {
+  global group_width taken
+  lassign $row x0 y0 x1 y1 orient site
   set left [expr {$x - $group_width / 2}]
   set left [expr {$x0 + (max(0, min($left, $x1 - $group_width) - $x0) / $site) * $site}]
   if { ![info exists taken($y0)] } {
@@ -81,8 +80,34 @@ proc add_group {x y} {
       set left [expr {$x0 + (($to - $x0 + $site - 1) / $site) * $site}]
     }
   }
-  set status FIRM
   if { $left + $group_width > $x1 } {
+    return -1
+  }
+  return $left
+}
+
+# Fix the group on its row, on the site grid and clear of the groups already there, so that
+# legalization moves the logic around it and not the spares away from their points.
+proc add_group {x y} {
+  global block db group_cells group_width clock_net enable_net groups taken
+  # Take the nearest row up or down when this one has no room left, so that no group is left to legalization
+  set row [row_at $x $y]
+  set height [expr {[lindex $row 3] - [lindex $row 1]}]
+  set left [fit_in_row $row $x]
+  foreach shift {1 -1 2 -2 3 -3} {
+    if { $left >= 0 } {
+      break
+    }
+    set other [row_at $x [expr {$y + $shift * $height}]]
+    if { $other ne "" && [fit_in_row $other $x] >= 0 } {
+      set row $other
+      set left [fit_in_row $row $x]
+    }
+  }
+  lassign $row x0 y0 x1 y1 orient site
+  set status FIRM
+  if { $left < 0 } {
+    set left [expr {$x1 - $group_width}]
     set status PLACED
   }
   lappend taken($y0) [list $left [expr {$left + $group_width}]]
@@ -157,9 +182,9 @@ foreach row [lsort -integer -index 1 [lsort -integer -index 0 $rows]] {
 }
 
 # Lay a hexagonal lattice whose pitch leaves no point farther than the reach from a group
-# A lattice point that falls on a macro, a halo or the keep-out gets no group. The lattice aims 5 um
-# inside the reach, for the moves of legalization.
-set limit [expr {($reach - 5.0) * $dbu}]
+# A lattice point that falls on a macro, a halo or the keep-out gets no group. The lattice aims 10 um
+# inside the reach, for the shifts of a group along its row.
+set limit [expr {($reach - 10.0) * $dbu}]
 set step_x [expr {round($limit * sqrt(3.0))}]
 set step_y [expr {round($limit * 1.5)}]
 set die [$block getDieArea]

@@ -1,0 +1,80 @@
+# Vigevano-QM
+
+Vigevano-QM is the shared-buffer queue manager of an eight-port TSN Ethernet
+switch, in IHP SG13G2 at 90 MHz. Frames from the parser are stored in 64-byte
+cells across four SRAM banks, wait in per-port egress queues with gate-list
+scheduling and a guard band, and leave on a 128-bit bus to the transmit MACs
+on credit. The block is one flat level, `vqm`, with ten SRAM macros.
+
+<img src="runs/vqm_placed.png" alt="Placed layout of vqm" width="360">
+
+The block is placed but not routed, and it is not signed off. The picture is
+the placement of run `placed_q4_scan_cycle`.
+
+## Targets and results
+
+| Target | Requirement | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C | worst setup slack +0.526 ns after placement, ideal clocks | `placed_q4_scan_cycle` | fdcc67d |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | bench `test=workload` | eba18be |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | bench `test=latency` | eba18be |
+| Size | about 31,000 cells | 51,965 cells at 4 queues per port | `synth` in `placed_q4_scan_cycle` | fdcc67d |
+| Outline | 1.3:1 at 53% utilization | core 2,580.00 x 1,984.50 um, 52.8% | `placed_q4_scan_cycle` | fdcc67d |
+| Spare cells | 2% of cell area, 70 um reach | 2.57%, farthest point 74.7 um | `placed_q4_scan_cycle` | fdcc67d |
+| Static IR drop | 3% per rail | not measured yet | | |
+| DRC and LVS | clean | not run yet | | |
+
+Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
+decisive run). Open items of the sign-off are listed in
+[signoff/pending](signoff/pending).
+
+## Tools
+
+The project needs these commands on the path:
+
+- `signoff`, the sign-off command, which is the project's sign-off. Only its
+  verdict SIGNOFF PASS counts as signed off.
+- The synthesis, layout, equivalence and simulation tools named in
+  [tools/README.rst](tools/README.rst), with their versions and the steps
+  that each runs.
+- Verilator, OpenROAD (layout pictures) and Python 3.
+- OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in
+  `$PDK_ROOT`.
+
+## Test command
+
+```
+make check
+```
+
+runs the sign-off checks that need only the sources (lock, design, bench,
+mutants), then synthesis, floorplan and placement with the checks of the
+placed design: constraints and supplies, the floorplan and scan targets,
+equivalence of the placed netlist with the RTL, and the early sign-off run on
+the placed DEF. Continuous integration runs `.ci/run`, which calls it.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | every bench run in Verilator |
+| `make lint` | lint of the RTL |
+| `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
+| `make place` | floorplan and placement |
+| `make placed-timing` | slow-corner timing of the placement |
+| `make placed-image` | layout picture of the placement |
+| `make signoff` | the whole sign-off run |
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | top-level testbench and its reference model |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | flow settings, floorplan, grid, scan, spare and check scripts |
+| `tools/` | tool-specific scripts and the make include |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface and design review |
+| `runs/` | run table, run records and layout picture |
+| `tests/` | bench source list and kit-cell models for simulation |
