@@ -28,3 +28,6 @@ report_checks -path_delay min -group_path_count 2 -digits 3 >> $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
 puts "timing: tns [format %.3f [total_negative_slack -max]] wns [format %.3f [worst_slack -max]]\
  hold [format %.3f [worst_slack -min]]"
+
+# Carry paths from the ECO overhead flops, which the respin makes live
+report_checks -path_delay max -from [get_cells -hierarchical *overhead_q*] -digits 3 >> $out

@@ -14,3 +14,4 @@ placed_q4_main,7a782f0,placement,4,,0.363,0.000,-0.636,9581,,1392445,main before
 placed_q4_read_data,7a782f0 working copy,placement,4,,-0.075,-0.075,-0.600,9785,,1393867,register read value registered a cycle later; read path still +0.174 ns; not kept
 placed_q4_read_select,a6839a6,placement,4,,-0.740,-27.257,-0.627,16207,,1395237,register read selects decoded a cycle ahead; gate-list scan fails; ideal clocks
 placed_q4_scan_cycle,fdcc67d,placement,4,,0.526,0.000,-0.600,8941,,1393312,gate-list cycle time registered ahead of the adder; ideal clocks
+placed_q4_spares,524005d working copy,placement,4,,0.518,0.000,-0.600,,,,spare groups kept on rows with room; farthest row point 65.8 um; 306 groups (2.95%); ideal clocks
