@@ -477,8 +477,12 @@ cells. The arrangement follows the data flow:
   pins across one horizontal channel, which holds the write registers and the
   capture flops.
 * North of the banks, the link and free-cell macros stand side by side,
-  then the stream table and gate list stacked, all with pins facing down
-  toward a strip of their interface registers.
+  then the stream table and gate list stacked. The link, free-cell and
+  stream-table pins face down toward a strip of their interface registers.
+  The gate list is mirrored (MX) on top of the stream table, with its pins
+  facing north toward the edge strip, because facing down its pins met the
+  table's top edge across one halo and broke the macro's slew and load
+  limits (run ``placed_first``).
 * The east column holds the queue engine, pick and egress logic, with the
   descriptor and reference-count macros facing it above the channel mouth.
 * A 40 um strip along the north edge holds the edge registers of the register
@@ -496,7 +500,35 @@ the PLL keep-out. The outline is a 1.3:1 rectangle at 53%:
 
 ``core area = macro area + keep-out + cell area / 0.53``
 
-The figures are filled in from the first synthesis in `Sizing`_.
+At 4 queues per port the synthesized cell area is 1.056 mm2, the macros take
+2.959 mm2 and the keep-out 0.154 mm2 of the core, so the core is 5.105 mm2.
+At 1.3:1, rounded up to whole rows (3.78 um) and sites (0.48 um), the core is
+2,580.00 x 1,984.50 um, inside a die of 2,595.36 x 1,999.62 um. The PLL
+keep-out covers x from 2,195.36 to 2,595.36 um and y from 0 to 400 um of the
+die.
+
+Macros keep a 40 um halo on their pin edges, and none on the other edges,
+since the rows around them hold cells. The strips and channel are 60 um at
+the west edge, 40 um at the north edge and 130 um between the bank rows.
+
+=========================  ======  ==================  ======================
+Macro                      Orient  Lower left (um)     Pins face
+=========================  ======  ==================  ======================
+``u_ingress/u_bank2``      MX      67.68, 7.56         up, into the channel
+``u_ingress/u_bank3``      MX      872.16, 7.56        up, into the channel
+``u_ingress/u_bank0``      R0      67.68, 763.56       down, into the channel
+``u_ingress/u_bank1``      R0      872.16, 763.56      down, into the channel
+``u_queue/u_link``         R0      67.68, 1564.92      down
+``u_queue/u_free``         R0      792.96, 1564.92     down
+``u_filter/u_table``       R0      1518.24, 1564.92    down
+``u_gate/u_list``          MX      1518.24, 1689.66    up, to the north strip
+``u_queue/u_desc``         R0      1901.76, 805.14     down, to the channel
+                                                       mouth
+``u_queue/u_count``        R0      2167.20, 1232.28    down
+=========================  ======  ==================  ======================
+
+The coordinates are those of the floorplan script at commit ``f4ba718``. The
+script derives them from the outline, so they move with the cell area.
 
 Clocks and timing budgets
 -------------------------
