@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+These notes tell you what the chip around ``vqm`` must provide. The ports and
+registers are in ``doc/interface.rst``, the floorplan in ``doc/plan.rst``.
+
+Outline and pins
+----------------
+
+The die is 2,595.36 x 1,999.62 um at 4 queues per port (``doc/plan.rst``,
+Floorplan derivation). The 400 x 400 um square at the die's southeast corner
+is left empty on every layer for the chip's PLL.
+
+==========  ============================================================
+Edge        Pins
+==========  ============================================================
+West        parser bus (``in_*``), south of the north macro row
+East        egress bus (``out_*``) and ``credit_return``, above the
+            keep-out
+North       ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``tod_ns``,
+            register port (``reg_*``) and BIST (``bist_*``)
+South       scan (``scan_*``), west of the keep-out
+==========  ============================================================
+
+Signals use Metal1 to Metal5. TopMetal2 belongs to the chip and is not used
+by the block.
+
+Timing
+------
+
+Every input is timed as driven by ``sg13g2_buf_4`` and every output as loaded
+with 10 fF. The outside delays, counted from the mean clock arrival at the
+block's registers, are those of ``doc/plan.rst`` (Clocks and timing budgets):
+5.0 ns for the parser bus, 5.5 ns for the egress bus, 4.4 ns for credits and
+time of day, 16 ns for the register port against ``reg_clk``, and 5.0 ns for
+BIST. ``reg_clk`` is asynchronous to ``clk``. In scan shift both clocks run at
+40 ns.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide at a pitch of
+30.24 um, running north to south. Metal5 straps run east to west under them
+and across the SRAMs' Metal4 supply pins. Feed both rails from TopMetal2
+straps that cross the TopMetal1 straps. The static IR drop of the block is
+limited to 3% of the supply per rail, and the chip's own drop adds to it, so
+the chip's budget must leave the block its share. The block's drop has not
+been measured yet.
+
+Test
+----
+
+Hold ``scan_mode`` and ``scan_en`` at 0 in functional use. In test,
+``scan_mode`` at 1 opens every clock gate, takes the resets straight from
+``rst_n`` and ``reg_rst_n`` and disables every SRAM. Chains 0 to 7 shift on
+``clk`` and chain 8 on ``reg_clk``.
+
+Use BIST only with traffic stopped, and reset the core afterwards, because
+BIST overwrites the memories behind the queues.
+
+Respin
+------
+
+The second stepping is a metal-only change of the base layout. The spare
+groups (scan flop, NAND2, NOR2, inverter, mux2, XOR2) lie on a lattice over
+the standard-cell area. The guard-band overhead and the revision register
+come from ECO constants, so the chip sees the respin in ``REVISION[7:0]``,
+which reads 0x01 in the base and 0x02 after the respin.
