@@ -95,6 +95,7 @@ package vqm_model_pkg;
     observed_t observed;
     longint sop_cycle;
     longint eop_cycle;
+    real sop_time;
 
     function new(vqm_frame frame, int port, int queue);
       this.frame = frame;
@@ -105,6 +106,7 @@ package vqm_model_pkg;
       observed = UNSEEN;
       sop_cycle = -1;
       eop_cycle = -1;
+      sop_time = -1.0;
     endfunction
 
     // Admission as far as it is known now

@@ -514,6 +514,7 @@ module vqm_tb;
     c = model.egress_start(port, id, beat_cycle);
     port_copy[port] = c;
     if (c == null) return;
+    c.sop_time = beat_time;
 
     // Check the gate and the priority rule at the start
     port_close[port] = gate_close(port, c.frame.traffic_class, beat_time);
@@ -752,7 +753,15 @@ module vqm_tb;
 
   // Program a gate list and enable it
   task automatic program_gates(int port, real base, int cycle_ns, int last, int intervals[], bit [7:0] gates[], int speed);
+    write_gate_list(port, last, intervals, gates);
+    start_gates(port, base, cycle_ns, last, intervals, gates, speed);
+  endtask
+
+  task automatic write_gate_list(int port, int last, int intervals[], bit [7:0] gates[]);
     for (int e = 0; e <= last; e++) reg_write_task(16'h2000 + 16'(32 * port + e), {gates[e], 24'(intervals[e])});
+  endtask
+
+  task automatic start_gates(int port, real base, int cycle_ns, int last, int intervals[], bit [7:0] gates[], int speed);
     reg_write_task(16'h0101 + 16'(16 * port), tod_bits(base));
     reg_write_task(16'h0102 + 16'(16 * port), cycle_ns);
     reg_write_task(16'h0103 + 16'(16 * port), last);
@@ -983,6 +992,7 @@ module vqm_tb;
     bit [31:0] value;
     real lowest;
     vqm_frame frame;
+    int metered[24] = '{1, 2, 4, 8, 16, 32, 64, 128, 255, 254, 253, 251, 247, 239, 223, 191, 127, 33, 96, 160, 200, 37, 170, 85};
 
     // Size
     case_name("drops: size");
@@ -1097,6 +1107,36 @@ module vqm_tb;
     reg_expect(16'h0005, 1);
     if (floor_tenth(lowest) < 100.0) fail($sformatf("ports 0 to 6 lost line rate while port 7 was starved: %0.2f%%", lowest));
     release_mac(7);
+    // Meter state of streams spread over every bit of the stream number
+    case_name("drops: metered streams across all stream numbers");
+    wait_drained(40000);
+    reg_write_task(16'h0104 + 16 * 7, 1024);
+    align_meter = 1;
+    foreach (metered[i]) begin
+      int rate;
+      int burst;
+      int tokens;
+      value = tod_bits(upcoming_tod());
+      rate = random_range(1, 40);
+      burst = random_range(400, 3000);
+      tokens = random_range(0, burst);
+      reg_write_task(16'h1000 + 16'(2 * metered[i]), {10'(rate), 1'b1, 11'd2047} | (32'(burst) << 22));
+      reg_write_task(16'h1000 + 16'(2 * metered[i] + 1), {14'(value[23:10] - 14'(random_range(0, 30))), 14'(tokens), 4'(burst >> 10)});
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (metered[i]) begin
+        int stream;
+        stream = metered[(i * 7 + round * 5) % 24];
+        send(make_frame(stream, 8'(1 << random_range(0, 7)), random_range(0, 7), random_range(64, 600)));
+        if (round == 2) send(make_frame(stream, 8'(1 << random_range(0, 7)), random_range(0, 7), random_range(64, 300)));
+      end
+      wait_drained(40000);
+    end
+    align_meter = 0;
+    foreach (metered[i]) reg_check(16'h1000 + 16'(2 * metered[i]));
+    for (int s = 0; s < 256; s++) reg_check(16'h1000 + 16'(2 * s + 1));
+    reg_check(16'h0006);
+    $display("drops: %0d frames dropped by the meter so far", model.count_meter_min);
   endtask
 
   // A frame that cannot fit its first window must wait for a later one
@@ -1231,6 +1271,259 @@ module vqm_tb;
     check_held(second, 4, base + 28000.0 + 4000.0);
     gates_off(4, 0);
     reg_write_task(16'h0003, 200);
+  endtask
+
+  function bit copy_sent(vqm_frame frame, int port);
+    return frame.copies[port] != null && frame.copies[port].observed == SENT;
+  endfunction
+
+  // Gate lists of 32 entries on every port, each window sized around one waiting frame
+  // Window A is too short for its frame by a few ns, window B leaves it a few hundred ns,
+  // so a window end or a transmit time that is off by more shows as a frame in the wrong window.
+  task automatic test_schedules();
+    int margin;
+    int speed[PORTS];
+    real byte_ns[PORTS];
+    int cycle_ns[PORTS];
+    real base[PORTS];
+    int intervals[];
+    bit [7:0] gates[];
+    int pair_class[PORTS][8];
+    int lengths[PORTS][16];
+    real open_a[PORTS][16];
+    real close_a[PORTS][16];
+    real open_b[PORTS][16];
+    real close_b[PORTS][16];
+    vqm_frame frames[PORTS][16];
+    bit checked[PORTS][16];
+    int next_send[PORTS];
+    int shortfall[8] = '{-2, -5, -9, -14, -20, -28, -40, -64};
+    real delay_min;
+    real delay_max;
+    int done_count;
+    real first_base;
+
+    case_name("schedules: 32-entry lists on every port through two cycles");
+
+    // Cover the block's delay and the preamble at 100 Mb/s, which the base revision leaves to the margin
+    margin = 1000;
+    reg_write_task(16'h0003, margin);
+    intervals = new[32];
+    gates = new[32];
+    for (int p = 0; p < PORTS; p++) begin
+      int offset;
+      speed[p] = (p == 1 || p == 5) ? 1 : 0;
+      byte_ns[p] = (speed[p] == 1) ? 80.0 : 8.0;
+      set_speed(p, speed[p]);
+
+      // Size each pair of windows around its frame
+      offset = 0;
+      for (int k = 0; k < 8; k++) begin
+        int length;
+        int width_a;
+        int width_b;
+        pair_class[p][k] = (3 * k + p) % 8;
+        length = (speed[p] == 1) ? random_range(64, 180) : random_range(500, 1518);
+        width_a = margin + length * int'(byte_ns[p]) + shortfall[random_range(0, 7)];
+        width_b = margin + length * int'(byte_ns[p]) + random_range(700, 1000);
+        lengths[p][k] = length;
+        lengths[p][k + 8] = length + random_range(0, 2);
+        intervals[4 * k] = width_a;
+        intervals[4 * k + 1] = 4000 + random_range(0, 400);
+        intervals[4 * k + 2] = width_b;
+        intervals[4 * k + 3] = 4000 + random_range(0, 400);
+        gates[4 * k] = 8'(1 << pair_class[p][k]);
+        gates[4 * k + 1] = 8'h00;
+        gates[4 * k + 2] = 8'(1 << pair_class[p][k]);
+        gates[4 * k + 3] = 8'h00;
+        for (int round = 0; round < 2; round++) begin
+          open_a[p][8 * round + k] = offset;
+          close_a[p][8 * round + k] = offset + width_a;
+          open_b[p][8 * round + k] = offset + width_a + intervals[4 * k + 1];
+          close_b[p][8 * round + k] = offset + width_a + intervals[4 * k + 1] + width_b;
+        end
+        offset += width_a + intervals[4 * k + 1] + width_b + intervals[4 * k + 3];
+      end
+      cycle_ns[p] = offset + random_range(1000, 6000);
+      write_gate_list(p, 31, intervals, gates);
+      for (int e = 0; e < 32; e++) begin
+        sched_interval[p][e] = intervals[e];
+        sched_gates[p][e] = gates[e];
+      end
+    end
+
+    // Start the ports a little apart so that their steps rarely meet
+    first_base = $floor(now_tod()) + 8 * 2500.0 + 10000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < 32; e++) begin
+        intervals[e] = sched_interval[p][e];
+        gates[e] = sched_gates[p][e];
+      end
+      base[p] = first_base + 2311.0 * p;
+      start_gates(p, base[p], cycle_ns[p], 31, intervals, gates, speed[p]);
+      for (int n = 0; n < 16; n++) begin
+        real shift;
+        shift = base[p] + ((n >= 8) ? cycle_ns[p] : 0.0);
+        open_a[p][n] += shift;
+        close_a[p][n] += shift;
+        open_b[p][n] += shift;
+        close_b[p][n] += shift;
+        frames[p][n] = make_frame(90 + p, 8'(1 << p), pair_class[p][n % 8], lengths[p][n]);
+        checked[p][n] = 0;
+      end
+      next_send[p] = 0;
+    end
+    $display("schedules: cycles of %0d ns on port 0 to %0d ns on port 7, first base at %0.0f ns", cycle_ns[0], cycle_ns[7], first_base);
+
+    // Feed each port three frames ahead and judge each frame after its window B
+    delay_min = NEVER;
+    delay_max = 0.0;
+    done_count = 0;
+    while (done_count < 16 * PORTS) begin
+      wait_cycles(16);
+      for (int p = 0; p < PORTS; p++) begin
+        while (next_send[p] < 16 && (next_send[p] < 3 || copy_sent(frames[p][next_send[p] - 3], p))) begin
+          send(frames[p][next_send[p]]);
+          next_send[p]++;
+        end
+        for (int n = 0; n < 16; n++) begin
+          vqm_copy c;
+          if (checked[p][n] || upcoming_tod() < close_b[p][n] + 1000.0) continue;
+          checked[p][n] = 1;
+          done_count++;
+          c = frames[p][n].copies[p];
+          if (frames[p][n].verdict_cycle < 0 || frames[p][n].verdict_cycle * period_ns + tod_offset > open_a[p][n] - 500.0) begin
+            fail($sformatf("bench: frame %0d of port %0d was not queued before its window", frames[p][n].id, p));
+          end else if (!copy_sent(frames[p][n], p)) begin
+            fail($sformatf("port %0d: frame %0d (%0d bytes, class %0d) fits its window from %0.0f to %0.0f ns with %0.0f ns to spare but was held",
+                           p, frames[p][n].id, frames[p][n].length, frames[p][n].traffic_class, open_b[p][n], close_b[p][n],
+                           close_b[p][n] - open_b[p][n] - margin - frames[p][n].length * byte_ns[p]));
+          end else if (c.sop_time >= open_a[p][n] && c.sop_time < close_a[p][n] + 100.0) begin
+            fail($sformatf("port %0d: frame %0d (%0d bytes, class %0d) started at %0.0f ns in a window that ends at %0.0f ns, %0.0f ns too short for it",
+                           p, frames[p][n].id, frames[p][n].length, frames[p][n].traffic_class, c.sop_time, close_a[p][n],
+                           margin + frames[p][n].length * byte_ns[p] - (close_a[p][n] - open_a[p][n])));
+          end else if (c.sop_time < open_b[p][n] || c.sop_time > close_b[p][n]) begin
+            fail($sformatf("port %0d: frame %0d started at %0.0f ns, outside its window from %0.0f to %0.0f ns",
+                           p, frames[p][n].id, c.sop_time, open_b[p][n], close_b[p][n]));
+          end else begin
+            if (c.sop_time - open_b[p][n] < delay_min) delay_min = c.sop_time - open_b[p][n];
+            if (c.sop_time - open_b[p][n] > delay_max) delay_max = c.sop_time - open_b[p][n];
+          end
+        end
+      end
+    end
+    $display("schedules: %0d frames judged, each started %0.0f to %0.0f ns after its window opened", done_count, delay_min, delay_max);
+    for (int p = 0; p < PORTS; p++) gates_off(p, 0);
+    for (int p = 0; p < PORTS; p++) set_speed(p, 0);
+    reg_write_task(16'h0003, 200);
+  endtask
+
+  // Every queue of every port filled past its ring while the MACs hold their credit
+  task automatic test_queues();
+    for (int round = 0; round < 2; round++) begin
+      int offered[$];
+      int waiting[PORTS][8];
+      int offered_copies[PORTS][8];
+      int cells_expected[PORTS];
+      int previous[PORTS];
+      bit held_cell[int];
+      int held_cells;
+      int queue_min;
+      int queue_max;
+      int limit_min;
+      int limit_max;
+      int nocell_min;
+      int nocell_max;
+      int meter_min;
+      int meter_max;
+      bit [31:0] value;
+      bit sure;
+
+      // Map the classes backwards in the second round, with values past the last queue
+      if (round == 0) begin
+        case_name("queues: every queue filled past its ring with the credit held");
+      end else begin
+        case_name("queues: every queue filled past its ring under a reversed class map");
+        for (int p = 0; p < PORTS; p++) begin
+          bit [31:0] map;
+          map = 0;
+          for (int c = 0; c < CLASSES; c++) map[3 * c +: 3] = (c == 7 && p % 2 == 1) ? 3'd7 : 3'(model.queues_per_port - 1 - c * model.queues_per_port / 8);
+          reg_write_task(16'h0105 + 16'(16 * p), map);
+        end
+      end
+      out_ready_random = round == 1;
+
+      // Spend the credit of every port
+      for (int p = 0; p < PORTS; p++) begin
+        hold_mac(p);
+        previous[p] = completed[p];
+        for (int q = 0; q < 8; q++) offered_copies[p][q] = 0;
+      end
+      for (int i = 0; i < 4; i++) send_now(make_frame(100, 8'hff, 0, 64));
+      for (int p = 0; p < PORTS; p++) wait_completed(p, previous[p] + 4);
+
+      // Offer every queue six copies more than its ring holds, in random order
+      for (int q = 0; q < model.queues_per_port; q++) begin
+        for (int i = 0; i < model.ring + 6; i++) offered.push_back(q);
+      end
+      for (int i = offered.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_range(0, i);
+        swap = offered[i];
+        offered[i] = offered[j];
+        offered[j] = swap;
+      end
+      foreach (offered[i]) begin
+        int classes[$];
+        int traffic_class;
+        bit [7:0] dest;
+        for (int c = 0; c < CLASSES; c++) if (model.queue_of(0, c) == offered[i]) classes.push_back(c);
+        dest = (i % 7 == 3) ? 8'(random_next()) | 8'h01 : 8'hff;
+        traffic_class = classes[random_range(0, classes.size() - 1)];
+        for (int p = 0; p < PORTS; p++) if (dest[p]) offered_copies[p][model.queue_of(p, traffic_class)]++;
+        send_now(make_frame(101 + i % 50, dest, traffic_class, random_range(64, 250)));
+      end
+      wait_cycles(300);
+
+      // Every queue holds its ring, and the port charges and free cells agree
+      sure = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        cells_expected[p] = 0;
+        for (int q = 0; q < 8; q++) waiting[p][q] = 0;
+        for (int i = 0; i < model.queue_list[p].size(); i++) begin
+          vqm_copy c;
+          c = model.queue_list[p][i];
+          if (c.outcome != ADMIT) sure = 0;
+          waiting[p][c.queue]++;
+          cells_expected[p] += c.frame.cells();
+          held_cell[c.frame.id] = 1;
+        end
+        for (int q = 0; q < model.queues_per_port; q++) begin
+          int expected;
+          expected = (offered_copies[p][q] < model.ring) ? offered_copies[p][q] : model.ring;
+          if (waiting[p][q] != expected) fail($sformatf("bench: port %0d queue %0d expected to hold %0d copies, the model has %0d", p, q, expected, waiting[p][q]));
+        end
+      end
+      if (!sure) fail("bench: some copies of the fill have no sure verdict");
+      held_cells = 0;
+      foreach (held_cell[id]) held_cells += model.frames[id].cells();
+      for (int p = 0; p < PORTS; p++) reg_expect(16'h0106 + 16'(16 * p), cells_expected[p]);
+      reg_expect(16'h0002, 1024 - held_cells);
+      model.drop_ranges(queue_min, queue_max, limit_min, limit_max, nocell_min, nocell_max, meter_min, meter_max);
+      reg_read(16'h0007, value);
+      $display("queues: DROP_QUEUE %0d, model %0d to %0d, %0d cells held", value, queue_min, queue_max, held_cells);
+      if (value < queue_min || value > queue_max) fail($sformatf("DROP_QUEUE is %0d, expected %0d to %0d", value, queue_min, queue_max));
+
+      // Release the MACs one at a time and check the order of every queue
+      for (int p = 0; p < PORTS; p++) begin
+        release_mac((3 * p + round) % PORTS);
+        wait_cycles(random_range(50, 400));
+      end
+      wait_drained(80000);
+      for (int p = 0; p < PORTS; p++) reg_write_task(16'h0105 + 16'(16 * p), model.class_map_reset());
+    end
+    out_ready_random = 0;
   endtask
 
   // Every register: reset value, writable bits, unlisted addresses
@@ -1546,6 +1839,34 @@ module vqm_tb;
     wait_cycles(400);
     generate_on = 0;
     wait_drained(20000);
+
+    // Cut frames on the egress bus and check the framing of those that follow
+    case_name("resets: rst_n in mid-egress");
+    generate_size = 0;
+    generate_limit = 4;
+    generate_ports = 8'hff;
+    for (int i = 0; i < 8; i++) begin
+      int waited;
+      out_ready_random = i % 2;
+      generate_on = 1;
+      wait_cycles(random_range(150, 400));
+      waited = 0;
+      while (!(out_valid === 1'b1 && out_sop === ((i % 4 == 0) ? 1'b1 : 1'b0)) && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      generate_on = 0;
+      #(0.7 * random_range(0, 12));
+      core_reset_begin();
+      #160.0;
+      core_reset_end();
+      wait_in_ready();
+    end
+    out_ready_random = 0;
+    generate_on = 1;
+    wait_cycles(600);
+    generate_on = 0;
+    wait_drained(20000);
   endtask
 
   task automatic test_bist();
@@ -1638,6 +1959,7 @@ module vqm_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
     if (test_name == "gates") tod_offset = 4294967296.0 - 20000.0;
+    if (test_name == "schedules") tod_offset = 4294967296.0 - 300000.0;
     $display("run %s: clock period %0.3f ns", test_name, period_ns);
     running = 1;
     #200.0;
@@ -1660,6 +1982,8 @@ module vqm_tb;
       "multicast": test_multicast();
       "drops": test_drops();
       "gates": test_gates();
+      "schedules": test_schedules();
+      "queues": test_queues();
       "registers": test_registers();
       "resets": test_resets();
       "bist": test_bist();
