@@ -43,7 +43,9 @@
       "+test=gates",
       "+test=registers",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=schedules",
+      "+test=queues"
     ]
   },
   "spec": "doc/plan.rst",
