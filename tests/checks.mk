@@ -18,3 +18,13 @@ $(SCAN_NETLIST): $(FLOW_RESULTS)/3_place.odb flow/scan_netlist.tcl
 # Shift a sequence through every chain of the placed netlist
 scan-shift: $(SCAN_NETLIST) tests/scan/scan_shift.sh tests/scan/scan_shift_tb.sv tests/models/kit_cells.sv
 	bash tests/scan/scan_shift.sh $(SCAN_NETLIST) $(CHAIN_REPORT) $(CHECKS_BUILD)/shift $(CHECKS_THREADS) "$(SLOW_LIBS)"
+
+# Kit models of the macros, read with their functional view
+SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+FOURSTATE_SOURCES = $(SRAM_MODELS) tests/models/kit_cells.sv $(RTL_FILES) tests/fourstate/fourstate_tb.sv
+
+# Reset the RTL from X and check that no control output stays unknown
+fourstate: $(FOURSTATE_SOURCES)
+	SIM_TOOL=$(SIM_TOOL) bash tools/fourstate.sh $(CHECKS_BUILD)/fourstate fourstate_tb $(CHECKS_THREADS) $(FOURSTATE_SOURCES)
