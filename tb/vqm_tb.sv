@@ -1317,8 +1317,8 @@ module vqm_tb;
       set_speed(p, speed[p]);
 
       // Size each pair of windows around its frame
-      // Window B of an even pair spans two entries, and every closing entry opens a class
-      // whose frames are not queued yet, so that the scan reads ahead over several entries.
+      // Window B spans two entries, and every entry opens a class whose frames are not queued
+      // yet, so that the scan reads ahead over several entries and a window end is a sum.
       offset = 0;
       for (int k = 0; k < 8; k++) begin
         int length;
@@ -1330,28 +1330,20 @@ module vqm_tb;
         pair_class[p][k] = (3 * k + p) % 8;
         idle_first = 8'(1 << ((3 * ((k + 5) % 8) + p) % 8));
         idle_second = 8'(1 << ((3 * ((k + 6) % 8) + p) % 8));
-        if (speed[p] == 1) length = random_range((k % 2 == 0) ? 90 : 64, 180);
-        else length = random_range((k % 2 == 0) ? 900 : 500, 1518);
+        length = (speed[p] == 1) ? random_range(90, 180) : random_range(900, 1518);
         width_a = margin + length * int'(byte_ns[p]) + shortfall[random_range(0, 7)];
         width_b = margin + length * int'(byte_ns[p]) + random_range(700, 1000);
+        split = random_range(4000, width_b - 4000);
         lengths[p][k] = length;
         lengths[p][k + 8] = length + random_range(0, 2);
         intervals[4 * k] = width_a;
         intervals[4 * k + 1] = 4000 + random_range(0, 400);
+        intervals[4 * k + 2] = split;
+        intervals[4 * k + 3] = width_b - split;
         gates[4 * k] = 8'(1 << pair_class[p][k]);
         gates[4 * k + 1] = idle_first;
-        if (k % 2 == 0) begin
-          split = random_range(4000, width_b - 4000);
-          intervals[4 * k + 2] = split;
-          intervals[4 * k + 3] = width_b - split;
-          gates[4 * k + 2] = 8'(1 << pair_class[p][k]);
-          gates[4 * k + 3] = 8'(1 << pair_class[p][k]) | idle_second;
-        end else begin
-          intervals[4 * k + 2] = width_b;
-          intervals[4 * k + 3] = 4000 + random_range(0, 400);
-          gates[4 * k + 2] = 8'(1 << pair_class[p][k]);
-          gates[4 * k + 3] = idle_second;
-        end
+        gates[4 * k + 2] = 8'(1 << pair_class[p][k]) | ((k % 2 == 1) ? idle_second : 8'h00);
+        gates[4 * k + 3] = 8'(1 << pair_class[p][k]) | ((k % 2 == 0) ? idle_second : 8'h00);
         for (int round = 0; round < 2; round++) begin
           open_a[p][8 * round + k] = offset;
           close_a[p][8 * round + k] = offset + width_a;
