@@ -15,6 +15,7 @@ module egress_pick #(
   input  logic [8*QUEUES_PER_PORT-1:0]     queue_ready,
   input  logic [24*QUEUES_PER_PORT-1:0]    queue_class,
   input  logic [7:0]                       port_settling,
+  input  logic [7:0]                       gate_pending,
   output logic                             deq_valid,
   output logic [5:0]                       deq_queue,
   input  logic [9:0]                       deq_cell,
@@ -271,8 +272,8 @@ module egress_pick #(
   logic [7:0] after_last;
   logic [2:0] last_served;
 
-  // Start no new frame on a port while one of its queues with frames awaits its result
-  assign eligible = credit_ok & ((in_frame & next_known) | (~in_frame & ~port_settling & any_ready));
+  // Start no new frame on a port while a gate update or a queue result of the port is due
+  assign eligible = credit_ok & ((in_frame & next_known) | (~in_frame & ~port_settling & ~gate_pending & any_ready));
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin

@@ -25,6 +25,7 @@ module gate_control (
   output logic [2:0]       gate_upd_class,
   output logic [1:0]       gate_upd_state,
   output logic [31:0]      gate_upd_end,
+  output logic [7:0]       gate_pending,
 
   input  logic             bist_gate,
   input  logic             bist_write,
@@ -56,6 +57,7 @@ module gate_control (
   logic [PORTS-1:0][CLASSES-1:0][1:0]   next_state;
   logic [PORTS-1:0][CLASSES-1:0][1:0]   announced;
   logic [PORTS-1:0][CLASSES-1:0]        pending;
+  logic [PORTS-1:0][CLASSES-1:0]        pending_next;
   logic [PORTS-1:0]                     ready;
   logic [PORTS-1:0]                     late;
   logic [PORTS-1:0]                     fresh;
@@ -171,6 +173,7 @@ module gate_control (
     logic load_cycle;
     logic load_next;
     logic [31:0] elapsed;
+    logic [CLASSES-1:0] changed;
 
     assign load_step = start[p] | step[p];
     assign load_cycle = start[p] | (step[p] & at_last[p]);
@@ -256,6 +259,18 @@ module gate_control (
       end
     end
 
+    // Queue an update for every class whose announced state changes
+    always_comb begin
+      for (int c = 0; c < CLASSES; c++) begin
+        changed[c] = stop[p]
+                   | start[p]
+                   | (step[p] & (next_state[p][c] != announced[p][c]))
+                   | (go_late[p] & (announced[p][c] == OPEN_UNTIL));
+      end
+    end
+
+    assign pending_next[p] = (pending[p] & ~update_taken[p]) | changed;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mode[p] <= MODE_OFF;
@@ -272,7 +287,6 @@ module gate_control (
           ready[p] <= 1'b0;
           late[p] <= 1'b0;
           announced[p] <= {CLASSES{OPEN_ALWAYS}};
-          pending[p] <= '1;
         // Close every class until the base time
         end else if (start[p]) begin
           mode[p] <= MODE_WAIT;
@@ -280,7 +294,6 @@ module gate_control (
           ready[p] <= 1'b0;
           late[p] <= 1'b0;
           announced[p] <= {CLASSES{CLOSED}};
-          pending[p] <= '1;
         // Enter the next entry with the states that the scan found
         end else if (step[p]) begin
           mode[p] <= MODE_RUN;
@@ -288,9 +301,6 @@ module gate_control (
           ready[p] <= 1'b0;
           late[p] <= 1'b0;
           announced[p] <= next_state[p];
-          for (int c = 0; c < CLASSES; c++) begin
-            pending[p][c] <= (pending[p][c] & ~update_taken[p][c]) | (next_state[p][c] != announced[p][c]);
-          end
         // Close the timed classes while the scan is behind
         end else if (go_late[p]) begin
           late[p] <= 1'b1;
@@ -298,11 +308,9 @@ module gate_control (
             if (announced[p][c] == OPEN_UNTIL) begin
               announced[p][c] <= CLOSED;
             end
-            pending[p][c] <= (pending[p][c] & ~update_taken[p][c]) | (announced[p][c] == OPEN_UNTIL);
           end
-        end else begin
-          pending[p] <= pending[p] & ~update_taken[p];
         end
+        pending[p] <= pending_next[p];
 
         // Hold the scan result until the port steps
         if (use_read & finish & (scan_port == p)) begin
@@ -552,6 +560,20 @@ module gate_control (
         gate_upd_class <= first_class[update_port];
         gate_upd_state <= first_state[update_port];
         gate_upd_end <= first_end[update_port];
+      end
+    end
+  end
+
+  // Flag each port whose updates wait or are on the bus
+  // The pick starts no frame on a flagged port, so that a lower class whose update went first
+  // cannot start ahead of a higher class that opened with it. From the cycle after the port's
+  // last update, the queue engine's settling flag holds the port until the results are judged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_pending <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        gate_pending[p] <= (|pending_next[p]) | (|update_taken[p]);
       end
     end
   end

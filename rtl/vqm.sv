@@ -141,6 +141,9 @@ module vqm #(
   logic [1:0]   gate_upd_state;
   logic [31:0]  gate_upd_end;
 
+  // Gate control to pick
+  logic [7:0]   gate_pending;
+
   // Register port crossing
   logic         access_request;
   logic         access_write;
@@ -393,6 +396,7 @@ module vqm #(
     .gate_upd_class (gate_upd_class),
     .gate_upd_state (gate_upd_state),
     .gate_upd_end   (gate_upd_end),
+    .gate_pending   (gate_pending),
     .bist_gate      (bist_gate),
     .bist_write     (macro_write),
     .bist_read      (macro_read),
@@ -414,6 +418,7 @@ module vqm #(
     .queue_ready   (queue_ready),
     .queue_class   (queue_class),
     .port_settling (port_settling),
+    .gate_pending  (gate_pending),
     .deq_valid     (deq_valid),
     .deq_queue     (deq_queue),
     .deq_cell      (deq_cell),
