@@ -338,7 +338,11 @@ For the next entry, gate control reads ahead in the list until each class that
 the next entry opens finds a later entry that closes it. That entry's start is
 the class's window end. A class that no entry closes is open without end.
 When the port steps into the entry, it sends the new states. Until a window
-end is known the class counts as closed.
+end is known the class counts as closed. The update bus carries one state per
+cycle, taking the ports in turn, so the updates of one step can arrive several
+cycles apart. While an update of a port waits or is on the bus, the port's bit
+of ``gate_pending`` is set and the pick starts no new frame on that port, so
+that a lower class never goes ahead of a higher class that opened with it.
 
 The eight ports share the gate-list RAM with the register port. A scan takes
 at most 32 reads, so every port has its scan done within 8 x 32 reads plus
@@ -353,7 +357,8 @@ Each port has a credit counter that starts at 4, is decremented by every cell
 granted and incremented by every ``credit_return`` pulse. A port is eligible
 when it has credit and either has a frame in progress or has a queue whose
 head passes while no queue of the port that holds frames awaits its result
-(see `Guard band`_). Among its queues the head of the highest class wins, and
+(see `Guard band`_) and no gate update of the port is pending (see
+`Gate control`_). Among its queues the head of the highest class wins, and
 among heads of equal class the higher queue. A port finishes its frame before
 it picks again. A round-robin pointer over the eight ports grants one cell per
 grant, to the next eligible port after the last one served.
@@ -751,6 +756,16 @@ The queue engine's state for every port and class is "open without end" after
 reset. Gate control sends "open without end" for all eight classes of a port
 when the port is disabled, and "closed" for all eight when it is enabled and
 waiting for its base time.
+
+Gate control to pick
+~~~~~~~~~~~~~~~~~~~~
+
+===========================  =====  ==========  =========================================
+Signal                       Width  Timing      Meaning
+===========================  =====  ==========  =========================================
+``gate_pending``             8      registered  an update of the port waits or is on the
+                                                update bus
+===========================  =====  ==========  =========================================
 
 Register file to the units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
