@@ -17,8 +17,11 @@ module scan_shift_tb;
   int errors = 0;
   int compared [CHAINS];
   int mismatches [CHAINS];
-  bit history [CHAINS][$];
-  logic [31:0] lfsr [CHAINS];
+  int ones [CHAINS];
+  logic [CHAINS-1:0] history [$];
+  logic [CHAINS-1:0] shifted_in;
+  logic [CHAINS-1:0][31:0] lfsr;
+  logic expected;
 
   // Shift mode: both clocks at 40 ns, resets inactive, every other input low
   always #20 clk = ~clk;
@@ -67,13 +70,6 @@ module scan_shift_tb;
     .bist_rdata()
   );
 
-  // Return the next bit of a 32-bit maximal-length sequence
-  function automatic bit next_bit(inout logic [31:0] state);
-    bit feedback = state[31] ^ state[21] ^ state[1] ^ state[0];
-    state = {state[30:0], feedback};
-    return feedback;
-  endfunction
-
   initial begin
     // Take the chain lengths of the stitching report
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -90,6 +86,7 @@ module scan_shift_tb;
       lfsr[chain] = 32'h1234_5678 + 32'(chain) * 32'h0f1e_2d3c;
       compared[chain] = 0;
       mismatches[chain] = 0;
+      ones[chain] = 0;
     end
     total_cycles = longest + EXTRA_CYCLES;
     $display("scan shift: %0d chains, longest %0d flops, %0d shift cycles", CHAINS, longest, total_cycles);
@@ -100,28 +97,38 @@ module scan_shift_tb;
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= chain_length[chain]) begin
+          expected = history[cycle - chain_length[chain]][chain];
           compared[chain]++;
-          if ($isunknown(scan_out[chain]) || scan_out[chain] !== history[chain][cycle - chain_length[chain]]) begin
+          ones[chain] += int'(expected);
+          if ($isunknown(scan_out[chain]) || scan_out[chain] !== expected) begin
             mismatches[chain]++;
             if (mismatches[chain] <= 4) begin
               $display("scan shift: chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle,
-                       scan_out[chain], history[chain][cycle - chain_length[chain]]);
+                       scan_out[chain], expected);
             end
           end
         end
-        history[chain].push_back(next_bit(lfsr[chain]));
-        scan_in[chain] = history[chain][cycle];
+
+        // Step a 32-bit maximal-length sequence
+        shifted_in[chain] = lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0];
+        lfsr[chain] = {lfsr[chain][30:0], shifted_in[chain]};
       end
+      history.push_back(shifted_in);
+      scan_in = shifted_in;
       if (cycle % REPORT_CYCLES == 0) begin
         $display("scan shift: cycle %0d of %0d", cycle, total_cycles);
       end
     end
 
-    // Report each chain
+    // Report each chain, and fail one whose compared bits were all equal, since they prove no shift
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan shift: chain %0d: %0d flops, %0d bits compared, %0d mismatches", chain, chain_length[chain],
-               compared[chain], mismatches[chain]);
+      $display("scan shift: chain %0d: %0d flops, %0d bits compared (%0d ones), %0d mismatches", chain,
+               chain_length[chain], compared[chain], ones[chain], mismatches[chain]);
       errors += mismatches[chain];
+      if (ones[chain] == 0 || ones[chain] == compared[chain]) begin
+        $display("scan shift: chain %0d saw a constant pattern", chain);
+        errors++;
+      end
     end
     if (errors != 0) begin
       $display("SCAN SHIFT FAIL");
