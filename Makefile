@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
 
 BENCH_TESTS = workload latency multicast drops gates registers resets bist
 BENCH_BUILD = build/bench
@@ -35,10 +36,10 @@ $(BENCH_BUILD)/Vvqm_tb: $(RTL_FILES) tb/vqm_tb.sv tb/vqm_model.sv tests/models/k
 
 # Sign-off checks that need only the sources
 check-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(BENCH_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(BENCH_THREADS)
 
 # Every check of a landing
-check: check-function flow-ci
+check: check-function flow-ci scan-shift fourstate
 
 # The whole sign-off
 signoff:
