@@ -325,7 +325,10 @@ back, plus 20 bytes for each frame whose last cell is among them, and
 is 8 ns at 1 Gb/s, 80 ns at 100 Mb/s and 800 ns at 10 Mb/s. ``GUARD_MARGIN``
 must cover the block's own delay from the decision to the first beat on the
 bus (about 100 ns with ``out_ready`` high) and the MAC's delay from its buffer
-to the wire.
+to the wire. In the base revision the head frame's own preamble, start delimiter
+and gap (20 bytes) are not counted, so the gate intervals or ``GUARD_MARGIN``
+must allow for them at the port's byte time (160 ns at 1 Gb/s, 1,600 ns at
+100 Mb/s).
 
 Entries of 4,000 ns or more are followed without delay. A shorter entry may
 leave a class counted closed for part of that entry.
