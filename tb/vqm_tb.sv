@@ -5,6 +5,9 @@ module vqm_tb;
   localparam real NEVER = 1.0e18;
   localparam real REG_PERIOD = 40.0;
 
+  // Cycles a gate must have been open before a lower class may not pass it
+  localparam int PRIORITY_SETTLE = 100;
+
   // Clocks, resets and time of day
   real period_ns = 11.111;
   logic clk = 0;
@@ -153,6 +156,7 @@ module vqm_tb;
   logic hold_eop;
   logic [3:0] hold_bytes;
   bit check_priority = 1;
+  int gated_choices = 0;
 
   // Latency measurement
   bit offer_logged[PORTS];
@@ -519,17 +523,40 @@ module vqm_tb;
     // Check the gate and the priority rule at the start
     port_close[port] = gate_close(port, c.frame.traffic_class, beat_time);
     if (port_close[port] < 0.0) fail($sformatf("port %0d: frame %0d of class %0d started while its gate was closed", port, id, c.frame.traffic_class));
-    if (check_priority && !gate_checked[port] && !out_ready_random) begin
+    if (check_priority && !out_ready_random) begin
+      bit choice;
+      choice = 0;
       for (int q = 0; q < model.queues_per_port; q++) begin
         vqm_copy head;
         if (q == c.queue) continue;
         head = model.queue_head(port, q);
         if (head == null || head.frame.verdict_cycle > beat_cycle - 16) continue;
+        if (gate_checked[port] && !surely_passing(port, head.frame, beat_time)) continue;
+        choice = gate_checked[port];
         if (head.frame.traffic_class > c.frame.traffic_class || head.frame.traffic_class == c.frame.traffic_class && q > c.queue)
           fail($sformatf("port %0d: frame %0d (class %0d, queue %0d) went before frame %0d (class %0d, queue %0d)",
                          port, id, c.frame.traffic_class, c.queue, head.frame.id, head.frame.traffic_class, q));
       end
+      if (choice) gated_choices++;
     end
+  endfunction
+
+  // A gated head surely passes when its gate has been open for a while and even
+  // the largest MAC backlog leaves its frame inside the window
+  function bit surely_passing(int port, vqm_frame frame, real beat_time);
+    real opened;
+    real close;
+    real finish;
+    int held_cells;
+    opened = beat_time - PRIORITY_SETTLE * period_ns;
+    if (opened < gate_from[port] || beat_time > gate_until[port]) return 0;
+    close = gate_close(port, frame.traffic_class, opened);
+    if (close < 0.0 || close <= beat_time) return 0;
+    if (close >= NEVER) return 1;
+    held_cells = macs[port].held + credit_owed[port] + 2;
+    if (held_cells > 4) held_cells = 4;
+    finish = beat_time + model.guard_margin + (84.0 * held_cells + frame.length + model.overhead) * macs[port].byte_ns;
+    return finish + 200.0 <= close;
   endfunction
 
   function void egress_frame_end(int port, longint beat_cycle);
@@ -815,6 +842,7 @@ module vqm_tb;
     if (value < limit_min || value > limit_max) fail($sformatf("DROP_LIMIT is %0d, expected %0d to %0d", value, limit_min, limit_max));
     wait_macs_idle();
     $display("%s: %0d frames admitted, %0d copies sent, FREE_CELLS checked", test_name, model.frames_admitted, model.copies_sent);
+    $display("%s: class priority judged at %0d frame starts on gated ports with another passing head waiting", test_name, gated_choices);
   endtask
 
   task automatic finish();
@@ -1271,7 +1299,87 @@ module vqm_tb;
     check_held(second, 4, base + 28000.0 + 4000.0);
     gates_off(4, 0);
     reg_write_task(16'h0003, 200);
+    test_classes_together();
   endtask
+
+  // Every port steps into one entry that opens all classes at once, so that the
+  // gate updates of the eight ports queue behind each other on the update bus
+  task automatic test_classes_together();
+    int intervals[];
+    bit [7:0] gates[];
+    real base;
+    vqm_frame low[PORTS];
+    vqm_frame high[PORTS];
+    int target[PORTS];
+
+    case_name("gates: classes of a port opening together on ports stepping together");
+    intervals = new[3];
+    gates = new[3];
+    intervals[0] = 6000;
+    intervals[1] = 40000;
+    intervals[2] = 6000;
+    gates[0] = 8'h00;
+    gates[1] = 8'hff;
+    gates[2] = 8'h00;
+    for (int p = 0; p < PORTS; p++) write_gate_list(p, 2, intervals, gates);
+    base = now_tod() + 30000.0;
+    for (int p = 0; p < PORTS; p++) start_gates(p, base, 52000, 2, intervals, gates, 0);
+
+    // Queue a lower class first, then a higher class of another queue, on every port
+    make_class_pairs(low, high, 0);
+    foreach (low[p]) send_now(low[p]);
+    foreach (high[p]) send_now(high[p]);
+    if (upcoming_tod() > base + 5000.0) fail("bench: the frames were not queued before their gates opened");
+    wait_until_tod(base + 6000.0 + 8000.0);
+    check_class_pairs(low, high, "whose gate opened at the same instant");
+    $display("gates: classes opening together, high class first on every port, port 7 %0.0f ns after the step",
+             high[7].copies[7].sop_time - (base + 6000.0));
+
+    // Queue both classes again behind a port without credit, long after their gates opened
+    case_name("gates: class priority on gated ports as credit returns");
+    for (int p = 0; p < PORTS; p++) begin
+      hold_mac(p);
+      target[p] = completed[p] + 1;
+      send_now(make_frame(77, 8'(1 << p), 0, 256));
+    end
+    for (int p = 0; p < PORTS; p++) wait_completed(p, target[p]);
+    make_class_pairs(low, high, 1);
+    foreach (low[p]) send_now(low[p]);
+    foreach (high[p]) send_now(high[p]);
+    wait_cycles(PRIORITY_SETTLE + 20);
+    for (int p = 0; p < PORTS; p++) begin
+      target[p] = completed[p] + 2;
+      release_mac(p);
+    end
+    for (int p = 0; p < PORTS; p++) wait_completed(p, target[p]);
+    if (upcoming_tod() > base + 46000.0) fail("bench: the window closed before the frames behind the credit left");
+    check_class_pairs(low, high, "both open for a long time");
+    for (int p = 0; p < PORTS; p++) gates_off(p, 0);
+  endtask
+
+  // A lower class and a higher class in another queue, for every port
+  function void make_class_pairs(output vqm_frame low[PORTS], output vqm_frame high[PORTS], input int round);
+    for (int p = 0; p < PORTS; p++) begin
+      int low_class;
+      int high_class;
+      low_class = (p + round) % 4;
+      high_class = 7 - ((p + 2 * round) % 3);
+      while (model.queue_of(p, high_class) == model.queue_of(p, low_class)) high_class--;
+      low[p] = make_frame(75, 8'(1 << p), low_class, 64 + 40 * p);
+      high[p] = make_frame(76, 8'(1 << p), high_class, 64 + 20 * p);
+    end
+  endfunction
+
+  function void check_class_pairs(vqm_frame low[PORTS], vqm_frame high[PORTS], string when);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!copy_sent(low[p], p) || !copy_sent(high[p], p)) begin
+        fail($sformatf("port %0d: frames of classes %0d and %0d were not both sent in their window", p, low[p].traffic_class, high[p].traffic_class));
+      end else if (low[p].copies[p].sop_cycle < high[p].copies[p].sop_cycle) begin
+        fail($sformatf("port %0d: frame %0d of class %0d left %0d cycles before frame %0d of class %0d, %s",
+                       p, low[p].id, low[p].traffic_class, high[p].copies[p].sop_cycle - low[p].copies[p].sop_cycle, high[p].id, high[p].traffic_class, when));
+      end
+    end
+  endfunction
 
   function bit copy_sent(vqm_frame frame, int port);
     return frame.copies[port] != null && frame.copies[port].observed == SENT;
