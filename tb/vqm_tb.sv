@@ -156,7 +156,14 @@ module vqm_tb;
   logic hold_eop;
   logic [3:0] hold_bytes;
   bit check_priority = 1;
+  bit out_ready_stop = 0;
   int gated_choices = 0;
+
+  // Cells on the bus and credit pulses, logged for the round-robin case
+  bit cell_log_on = 0;
+  int cell_log_port[$];
+  longint cell_log_cycle[$];
+  longint credit_pulse_cycle[PORTS][$];
 
   // Latency measurement
   bit offer_logged[PORTS];
@@ -437,13 +444,13 @@ module vqm_tb;
     if (out_valid !== 1'b1) begin
       if (hold_seen) fail("out_valid fell while out_ready was low");
       hold_seen = 0;
-      out_ready = out_ready_random ? (random_range(0, 3) != 0) : 1'b1;
+      out_ready = out_ready_random ? (random_range(0, 3) != 0) : !out_ready_stop;
       return;
     end
     if (hold_seen && (out_data !== hold_data || out_port !== hold_port || out_sop !== hold_sop || out_eop !== hold_eop || out_bytes !== hold_bytes))
       fail("egress outputs changed while out_ready was low");
     if (latency_on) log_latency();
-    take = out_ready_random ? (random_range(0, 3) != 0) : 1'b1;
+    take = out_ready_random ? (random_range(0, 3) != 0) : !out_ready_stop;
     out_ready = take;
     hold_seen = !take;
     hold_data = out_data;
@@ -490,6 +497,7 @@ module vqm_tb;
     end
     for (int i = 0; i < bytes; i++) port_bytes[port].push_back(out_data[8 * i +: 8]);
     if (out_sop) egress_frame_start(port, beat_cycle, beat_time);
+    if (cell_log_on && port_beat[port] % 4 == 0) log_cell(port, beat_cycle);
 
     // Hand each finished cell to the MAC
     if (port_beat[port] % 4 == 3 || out_eop) begin
@@ -504,6 +512,11 @@ module vqm_tb;
     end
     port_beat[port]++;
     if (out_eop) egress_frame_end(port, beat_cycle);
+  endfunction
+
+  function void log_cell(int port, longint beat_cycle);
+    cell_log_port.push_back(port);
+    cell_log_cycle.push_back(beat_cycle);
   endfunction
 
   function void egress_frame_start(int port, longint beat_cycle, real beat_time);
@@ -587,6 +600,7 @@ module vqm_tb;
       if (credit_owed[p] > 0 && rst_n) begin
         credit_return[p] = 1;
         credit_owed[p]--;
+        if (cell_log_on) credit_pulse_cycle[p].push_back(cycle + 1);
       end else begin
         credit_return[p] = 0;
       end
@@ -1640,6 +1654,114 @@ module vqm_tb;
       for (int p = 0; p < PORTS; p++) reg_write_task(16'h0105 + 16'(16 * p), model.class_map_reset());
     end
     out_ready_random = 0;
+    test_round_robin();
+  endtask
+
+  // Credit pulses of a port up to a cycle
+  function int pulses_until(int port, longint last_cycle);
+    int count;
+    count = 0;
+    foreach (credit_pulse_cycle[port][i]) if (credit_pulse_cycle[port][i] <= last_cycle) count++;
+    return count;
+  endfunction
+
+  // Multi-cell frames wait on four ports behind a stopped bus, then leave one cell per grant
+  task automatic test_round_robin();
+    int order[4] = '{4, 6, 1, 3};
+    int cells_sent[PORTS];
+    int cells_due[PORTS];
+    int last_cell[PORTS];
+    longint release_cycle;
+    int waited;
+    int total;
+    int lead;
+    string text;
+
+    case_name("queues: round robin by cell across ports");
+    wait_macs_idle();
+    out_ready_stop = 1;
+    cell_log_port.delete();
+    cell_log_cycle.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      credit_pulse_cycle[p].delete();
+      cells_due[p] = 0;
+    end
+    cell_log_on = 1;
+
+    // Queue a long frame on each port, with a short one first on ports 6 and 3
+    foreach (order[i]) begin
+      vqm_frame frame;
+      if (order[i] == 6 || order[i] == 3) begin
+        frame = make_frame(110, 8'(1 << order[i]), 2, (order[i] == 6) ? 200 : 65);
+        cells_due[order[i]] += frame.cells();
+        send_now(frame);
+      end
+      frame = make_frame(111, 8'(1 << order[i]), 2, 1518);
+      cells_due[order[i]] += frame.cells();
+      send_now(frame);
+    end
+    wait_drained(2000, 8'h00);
+    wait_cycles(60);
+    release_cycle = cycle;
+    out_ready_stop = 0;
+    total = 0;
+    foreach (order[i]) total += cells_due[order[i]];
+    waited = 0;
+    while (cell_log_port.size() < total && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    cell_log_on = 0;
+    if (cell_log_port.size() < total) fail($sformatf("round robin: %0d cells of %0d left the block", cell_log_port.size(), total));
+
+    // Check every four cells rotate over all four ports while each port still has credit
+    // The first port can take more cells while the bus is stopped and it is alone.
+    lead = 0;
+    while (lead < cell_log_port.size() && cell_log_port[lead] == cell_log_port[0]) lead++;
+    for (int p = 0; p < PORTS; p++) cells_sent[p] = 0;
+    for (int i = 0; i + 3 < cell_log_port.size(); i++) begin
+      bit [7:0] seen;
+      bit credit_left;
+      credit_left = 1;
+      foreach (order[n]) if (cells_sent[order[n]] >= 4) credit_left = 0;
+      cells_sent[cell_log_port[i]]++;
+      if (!credit_left || i < lead - 1) continue;
+      seen = 0;
+      for (int j = i; j < i + 4; j++) seen[cell_log_port[j]] = 1;
+      if (seen != 8'h5a) fail($sformatf("round robin: cells %0d to %0d came from ports %b, not one from each of ports 1, 3, 4 and 6", i, i + 3, seen));
+    end
+
+    // Check no port got two cells in a row while another port surely had credit and a cell to send
+    for (int p = 0; p < PORTS; p++) begin
+      cells_sent[p] = 0;
+      last_cell[p] = -1;
+    end
+    foreach (cell_log_port[k]) begin
+      int port;
+      port = cell_log_port[k];
+      if (k > 0 && cell_log_port[k - 1] == port && cell_log_cycle[k - 1] >= release_cycle + 12) begin
+        longint previous;
+        previous = cell_log_cycle[k - 1];
+        foreach (order[i]) begin
+          int other;
+          bit has_credit;
+          bit has_cell;
+          other = order[i];
+          if (other == port) continue;
+          has_credit = 4 + pulses_until(other, previous - 12) - cells_sent[other] > 0;
+          has_cell = cells_sent[other] < cells_due[other] && (last_cell[other] < 0 || cell_log_cycle[last_cell[other]] <= previous - 24);
+          if (has_credit && has_cell)
+            fail($sformatf("round robin: port %0d sent cells %0d and %0d in a row while port %0d had credit and %0d cells waiting",
+                           port, k - 1, k, other, cells_due[other] - cells_sent[other]));
+        end
+      end
+      cells_sent[port]++;
+      last_cell[port] = k;
+    end
+    text = "";
+    for (int i = 0; i < 20 && i < cell_log_port.size(); i++) text = $sformatf("%s %0d", text, cell_log_port[i]);
+    $display("round robin: %0d cells checked, the first twenty from ports%s", cell_log_port.size(), text);
+    wait_drained(20000);
   endtask
 
   // Every register: reset value, writable bits, unlisted addresses
