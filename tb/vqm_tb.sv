@@ -904,14 +904,14 @@ module vqm_tb;
     send_now(frame);
   endtask
 
-  task automatic wait_completed(int port, int count);
+  task automatic wait_completed(int port, int count, int limit_cycles = 20000);
     int waited;
     waited = 0;
-    while (completed[port] < count && waited < 20000) begin
+    while (completed[port] < count && waited < limit_cycles) begin
       @(negedge clk);
       waited++;
     end
-    if (waited >= 20000) fail($sformatf("port %0d did not send %0d frames", port, count));
+    if (waited >= limit_cycles) fail($sformatf("port %0d did not send %0d frames", port, count));
   endtask
 
   function void case_name(string name);
@@ -1196,6 +1196,7 @@ module vqm_tb;
     vqm_frame long_frame;
     vqm_frame first;
     vqm_frame second;
+    int previous;
     int intervals[];
     bit [7:0] gates[];
 
@@ -1254,6 +1255,34 @@ module vqm_tb;
     gates_off(1, 0);
     wait_macs_idle();
     set_speed(1, 0);
+
+    // Speed codes 2 and 3 both give 10 Mb/s, on two ports side by side
+    case_name("gates: guard band at 10 Mb/s");
+    reg_write_task(16'h0003, 20000);
+    set_speed(5, 2);
+    set_speed(6, 3);
+    intervals[0] = 80000;
+    intervals[1] = 400000;
+    intervals[2] = 100000;
+    base = now_tod() + 20000.0;
+    program_gates(5, base, 580000, 2, intervals, gates, 2);
+    program_gates(6, base, 580000, 2, intervals, gates, 3);
+    first = make_frame(68, 8'h20, 1, 256);
+    second = make_frame(68, 8'h40, 1, 256);
+    send_now(first);
+    send_now(second);
+    wait_until_tod(base + 80000.0 - 3500.0);
+    for (int i = 0; i < 4; i++) send_now(make_frame(69, 8'h60, 7, 64));
+    previous = completed[6] + 5;
+    wait_completed(5, completed[5] + 5, 120000);
+    wait_completed(6, previous, 20000);
+    check_held(first, 5, base + 580000.0 + 80000.0);
+    check_held(second, 6, base + 580000.0 + 80000.0);
+    gates_off(5, 0);
+    gates_off(6, 0);
+    wait_macs_idle();
+    set_speed(5, 0);
+    set_speed(6, 0);
     reg_write_task(16'h0003, 400);
 
     // A passing short frame followed by a long one that does not fit
