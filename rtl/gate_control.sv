@@ -115,8 +115,11 @@ module gate_control (
   logic                                 use_read;
   logic [CLASSES-1:0]                   read_gates;
   logic [23:0]                          read_interval;
-  logic [31:0]                          time_base;
-  logic [31:0]                          time_step;
+  logic [31:0]                          interval_wide;
+  logic [4:0]                           entry_carry;
+  logic [4:0]                           cycle_carry;
+  logic [31:0]                          entry_after;
+  logic [31:0]                          cycle_after;
   logic [31:0]                          time_after;
   logic [CLASSES-1:0]                   closing;
   logic [CLASSES-1:0]                   pending_after;
@@ -348,9 +351,7 @@ module gate_control (
     read_gates = gate_capture[31:24];
     read_interval = gate_capture[23:0];
     use_read = tag3_valid & ~tag3_register & busy & ~abort;
-    time_base = tag3_last_entry ? scan_cycle_start : scan_time;
-    time_step = tag3_last_entry ? scan_cycle : {8'd0, read_interval};
-    time_after = time_base + time_step;
+    time_after = tag3_last_entry ? cycle_after : entry_after;
     closing = tag3_first ? '0 : (scan_pending & ~read_gates);
     pending_after = tag3_first ? read_gates : (scan_pending & read_gates);
     open_gates = tag3_first ? read_gates : scan_gates;
@@ -364,6 +365,30 @@ module gate_control (
         found_state[c] = OPEN_UNTIL;
       end
     end
+  end
+
+  // Add both next times in carry-select blocks, then pick one
+  // A 32-bit carry chain behind the entry select does not fit the cycle, so each 8-bit block
+  // is summed for both carries in parallel and chosen by the carry out of the block below.
+  assign entry_carry[0] = 1'b0;
+  assign cycle_carry[0] = 1'b0;
+  assign interval_wide = {8'd0, read_interval};
+
+  for (genvar b = 0; b < 4; b++) begin : g_block
+    logic [8:0] entry_low;
+    logic [8:0] entry_high;
+    logic [8:0] cycle_low;
+    logic [8:0] cycle_high;
+
+    assign entry_low = {1'b0, scan_time[8*b +: 8]} + {1'b0, interval_wide[8*b +: 8]};
+    assign entry_high = {1'b0, scan_time[8*b +: 8]} + {1'b0, interval_wide[8*b +: 8]} + 9'd1;
+    assign cycle_low = {1'b0, scan_cycle_start[8*b +: 8]} + {1'b0, scan_cycle[8*b +: 8]};
+    assign cycle_high = {1'b0, scan_cycle_start[8*b +: 8]} + {1'b0, scan_cycle[8*b +: 8]} + 9'd1;
+
+    assign entry_carry[b+1] = entry_carry[b] ? entry_high[8] : entry_low[8];
+    assign cycle_carry[b+1] = cycle_carry[b] ? cycle_high[8] : cycle_low[8];
+    assign entry_after[8*b +: 8] = entry_carry[b] ? entry_high[7:0] : entry_low[7:0];
+    assign cycle_after[8*b +: 8] = cycle_carry[b] ? cycle_high[7:0] : cycle_low[7:0];
   end
 
   // Run the list engine
@@ -460,11 +485,14 @@ module gate_control (
     end
   end
 
-  // Load the scan times
+  // Load the scan times in the first issue cycle
+  // The registered scan port replaces the grant, whose round robin is too deep to select 64 bits.
+  // Neither time of the scanned port moves in the start cycle, since a port that needs a scan
+  // neither starts nor steps, and the first read result comes three cycles later.
   always_ff @(posedge clk) begin
-    if (!busy && grant_found) begin
-      scan_time <= entry_end[grant_port];
-      scan_cycle_start <= cycle_start[grant_port];
+    if (busy && issue_first) begin
+      scan_time <= entry_end[scan_port];
+      scan_cycle_start <= cycle_start[scan_port];
     end else if (use_read) begin
       scan_time <= time_after;
       if (tag3_last_entry) begin
