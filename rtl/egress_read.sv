@@ -37,6 +37,10 @@ module egress_read (
   output logic [255:0] bank_capture
 );
 
+  localparam int BEAT_BITS = 137;
+  localparam int LANES = 8;
+  localparam int LANE_BITS = 128 / LANES;
+
   logic             grant_taken;
 
   logic             beat_valid;
@@ -76,14 +80,17 @@ module egress_read (
   logic [3:0]       arrive_bytes;
   logic [127:0]     arrive_data;
 
-  logic [3:0][127:0] skid_data;
-  logic [3:0][2:0]  skid_port;
-  logic [3:0]       skid_sop;
-  logic [3:0]       skid_eop;
-  logic [3:0][3:0]  skid_bytes;
-  logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
-  logic             stored;
+  logic [BEAT_BITS-1:0]       arrive_beat;
+  logic [3:0][BEAT_BITS-1:0]  skid_beat;
+  logic [BEAT_BITS-1:0]       head_beat;
+  logic [2:0]                 write_pointer;
+  logic [2:0]                 read_pointer;
+  logic [2:0]                 write_pointer_next;
+  logic [2:0]                 read_pointer_next;
+  logic [2:0]                 read_after;
+  logic                       stored;
+  logic [LANES-1:0]           lane_stored;
+  logic [LANES-1:0]           lane_pair;
 
   // Read sequencer
 
@@ -208,47 +215,77 @@ module egress_read (
 
   // Output skid buffer
 
+  assign arrive_beat = {arrive_data, arrive_port, arrive_sop, arrive_eop, arrive_bytes};
+
   // Write every arriving beat, so that one taken directly is passed by the read pointer
   always_ff @(posedge clk) begin
     if (arrive_valid) begin
-      skid_data[write_pointer[1:0]] <= arrive_data;
-      skid_port[write_pointer[1:0]] <= arrive_port;
-      skid_sop[write_pointer[1:0]] <= arrive_sop;
-      skid_eop[write_pointer[1:0]] <= arrive_eop;
-      skid_bytes[write_pointer[1:0]] <= arrive_bytes;
+      skid_beat[write_pointer[1:0]] <= arrive_beat;
     end
   end
 
-  assign stored = write_pointer != read_pointer;
   assign out_valid = stored | arrive_valid;
   assign taken = out_valid & out_ready;
-
-  always_comb begin
-    if (stored) begin
-      out_data = skid_data[read_pointer[1:0]];
-      out_port = skid_port[read_pointer[1:0]];
-      out_sop = skid_sop[read_pointer[1:0]];
-      out_eop = skid_eop[read_pointer[1:0]];
-      out_bytes = skid_bytes[read_pointer[1:0]];
-    end else begin
-      out_data = arrive_data;
-      out_port = arrive_port;
-      out_sop = arrive_sop;
-      out_eop = arrive_eop;
-      out_bytes = arrive_bytes;
-    end
-  end
+  assign write_pointer_next = write_pointer + {2'd0, arrive_valid};
+  assign read_pointer_next = read_pointer + {2'd0, taken};
+  assign read_after = read_pointer + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       in_flight <= 3'd0;
+      stored <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, arrive_valid};
-      read_pointer <= read_pointer + {2'd0, taken};
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
       in_flight <= in_flight + {2'd0, read_enable} - {2'd0, taken};
+      stored <= write_pointer_next != read_pointer_next;
     end
   end
+
+  // Keep a copy of the entry at the read pointer
+  // The egress outputs then see a two-level multiplexer behind registered selects. At most three
+  // beats are stored or arriving, so an arriving beat meets the read pointer only as the new head.
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      if (arrive_valid && write_pointer[1:0] == read_after[1:0]) begin
+        head_beat <= arrive_beat;
+      end else begin
+        head_beat <= skid_beat[read_after[1:0]];
+      end
+    end else if (arrive_valid && write_pointer[1:0] == read_pointer[1:0]) begin
+      head_beat <= arrive_beat;
+    end
+  end
+
+  // Drive the egress bus from the head copy or the arriving beat
+  // Each lane of the data has its own copy of the selects, so that none fans out across the edge.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_stored[l] <= 1'b0;
+        lane_pair[l] <= 1'b0;
+      end else begin
+        lane_stored[l] <= write_pointer_next != read_pointer_next;
+        lane_pair[l] <= read_pair;
+      end
+    end
+
+    always_comb begin
+      if (lane_stored[l]) begin
+        out_data[LANE_BITS*l +: LANE_BITS] = head_beat[9 + LANE_BITS*l +: LANE_BITS];
+      end else if (lane_pair[l]) begin
+        out_data[LANE_BITS*l +: LANE_BITS] = bank_capture[128 + LANE_BITS*l +: LANE_BITS];
+      end else begin
+        out_data[LANE_BITS*l +: LANE_BITS] = bank_capture[LANE_BITS*l +: LANE_BITS];
+      end
+    end
+  end
+
+  assign out_port = stored ? head_beat[8:6] : arrive_port;
+  assign out_sop = stored ? head_beat[5] : arrive_sop;
+  assign out_eop = stored ? head_beat[4] : arrive_eop;
+  assign out_bytes = stored ? head_beat[3:0] : arrive_bytes;
 
 endmodule
