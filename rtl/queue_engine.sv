@@ -575,10 +575,15 @@ module queue_engine #(
   logic                  unit_valid;
   logic [QUEUE_BITS-1:0] unit_queue;
   logic [2:0]            unit_port;
-  logic [2:0]            unit_class;
   logic [20:0]           unit_time;
   logic [1:0]            unit_state;
   logic [31:0]           unit_end;
+  logic [5:0]            enq_entry;
+  logic [5:0]            pick_entry;
+  logic [1:0]            enq_state;
+  logic [1:0]            pick_state;
+  logic [31:0]           enq_end;
+  logic [31:0]           pick_end;
   logic [31:0]           unit_start;
   logic [31:0]           unit_deadline;
   logic [31:0]           unit_slack;
@@ -662,6 +667,28 @@ module queue_engine #(
                    & ~(deq_pending & (deq_pending_queue == pick_queue))
                    & ~(refill_stage[2] & (refill_queue[2] == pick_queue));
 
+  // Read the unit's gate entry a cycle ahead
+  // The 64-way entry select in front of the slack compare does not fit the unit's cycle. An update
+  // on the bus in the load cycle is taken directly, because the entry holds it only from the next
+  // cycle, in which the unit clears the head's stale flag.
+  assign enq_entry = {enq_port, src_class};
+  assign pick_entry = {pick_port, head_class[pick_queue]};
+
+  always_comb begin
+    enq_state = gate_state[enq_entry];
+    enq_end = gate_end[enq_entry];
+    if (gate_upd_valid && {gate_upd_port, gate_upd_class} == enq_entry) begin
+      enq_state = gate_upd_state;
+      enq_end = gate_upd_end;
+    end
+    pick_state = gate_state[pick_entry];
+    pick_end = gate_end[pick_entry];
+    if (gate_upd_valid && {gate_upd_port, gate_upd_class} == pick_entry) begin
+      pick_state = gate_upd_state;
+      pick_end = gate_upd_end;
+    end
+  end
+
   // Load the shared unit: an enqueue into an empty queue goes first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -675,13 +702,15 @@ module queue_engine #(
     if (|to_head) begin
       unit_queue <= enq_index;
       unit_port <= enq_port;
-      unit_class <= src_class;
       unit_time <= enq_time;
+      unit_state <= enq_state;
+      unit_end <= enq_end;
     end else begin
       unit_queue <= pick_queue;
       unit_port <= pick_port;
-      unit_class <= head_class[pick_queue];
       unit_time <= pick_time;
+      unit_state <= pick_state;
+      unit_end <= pick_end;
     end
   end
 
@@ -692,8 +721,6 @@ module queue_engine #(
   end
 
   // Compute the head's deadline and its result in the shared unit
-  assign unit_state = gate_state[{unit_port, unit_class}];
-  assign unit_end = gate_end[{unit_port, unit_class}];
   assign unit_start = guard_start[32*unit_port +: 32];
   assign unit_deadline = unit_end - {11'd0, unit_time};
   assign unit_slack = unit_end - unit_start - {11'd0, unit_time};
