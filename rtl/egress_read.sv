@@ -83,6 +83,8 @@ module egress_read (
   logic [BEAT_BITS-1:0]       arrive_beat;
   logic [3:0][BEAT_BITS-1:0]  skid_beat;
   logic [BEAT_BITS-1:0]       head_beat;
+  logic [BEAT_BITS-1:0]       head_moved;
+  logic [BEAT_BITS-1:0]       head_kept;
   logic [2:0]                 write_pointer;
   logic [2:0]                 read_pointer;
   logic [2:0]                 write_pointer_next;
@@ -247,16 +249,22 @@ module egress_read (
   // Keep a copy of the entry at the read pointer
   // The egress outputs then see a two-level multiplexer behind registered selects. At most three
   // beats are stored or arriving, so an arriving beat meets the read pointer only as the new head.
-  always_ff @(posedge clk) begin
-    if (taken) begin
-      if (arrive_valid && write_pointer[1:0] == read_after[1:0]) begin
-        head_beat <= arrive_beat;
-      end else begin
-        head_beat <= skid_beat[read_after[1:0]];
-      end
-    end else if (arrive_valid && write_pointer[1:0] == read_pointer[1:0]) begin
-      head_beat <= arrive_beat;
+  always_comb begin
+    if (arrive_valid && write_pointer[1:0] == read_after[1:0]) begin
+      head_moved = arrive_beat;
+    end else begin
+      head_moved = skid_beat[read_after[1:0]];
     end
+    if (arrive_valid && write_pointer[1:0] == read_pointer[1:0]) begin
+      head_kept = arrive_beat;
+    end else begin
+      head_kept = head_beat;
+    end
+  end
+
+  // Select by the take last, so that out_ready meets one multiplexer level
+  always_ff @(posedge clk) begin
+    head_beat <= taken ? head_moved : head_kept;
   end
 
   // Drive the egress bus from the head copy or the arriving beat
