@@ -82,17 +82,16 @@ module egress_read (
 
   logic [BEAT_BITS-1:0]       arrive_beat;
   logic [3:0][BEAT_BITS-1:0]  skid_beat;
-  logic [BEAT_BITS-1:0]       head_beat;
-  logic [BEAT_BITS-1:0]       head_moved;
-  logic [BEAT_BITS-1:0]       head_kept;
   logic [2:0]                 write_pointer;
   logic [2:0]                 read_pointer;
   logic [2:0]                 write_pointer_next;
   logic [2:0]                 read_pointer_next;
-  logic [2:0]                 read_after;
   logic                       stored;
-  logic [LANES-1:0]           lane_stored;
-  logic [LANES-1:0]           lane_pair;
+  logic                       stored_next;
+  logic [5:0]                 source_next;
+  logic [LANES:0][5:0]        lane_source;
+  logic [LANES:0][5:0][15:0]  lane_input;
+  logic [LANES:0][15:0]       lane_output;
 
   // Read sequencer
 
@@ -230,7 +229,7 @@ module egress_read (
   assign taken = out_valid & out_ready;
   assign write_pointer_next = write_pointer + {2'd0, arrive_valid};
   assign read_pointer_next = read_pointer + {2'd0, taken};
-  assign read_after = read_pointer + 3'd1;
+  assign stored_next = write_pointer_next != read_pointer_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,58 +241,60 @@ module egress_read (
       write_pointer <= write_pointer_next;
       read_pointer <= read_pointer_next;
       in_flight <= in_flight + {2'd0, read_enable} - {2'd0, taken};
-      stored <= write_pointer_next != read_pointer_next;
+      stored <= stored_next;
     end
   end
 
-  // Keep a copy of the entry at the read pointer
-  // The egress outputs then see a two-level multiplexer behind registered selects. At most three
-  // beats are stored or arriving, so an arriving beat meets the read pointer only as the new head.
+  // Decode next cycle's output source: a stored entry, or the arriving beat's low or high pair
   always_comb begin
-    if (arrive_valid && write_pointer[1:0] == read_after[1:0]) begin
-      head_moved = arrive_beat;
-    end else begin
-      head_moved = skid_beat[read_after[1:0]];
+    for (int i = 0; i < 4; i++) begin
+      source_next[i] = stored_next & (read_pointer_next[1:0] == 2'(i));
     end
-    if (arrive_valid && write_pointer[1:0] == read_pointer[1:0]) begin
-      head_kept = arrive_beat;
-    end else begin
-      head_kept = head_beat;
-    end
+    source_next[4] = ~stored_next & ~read_pair;
+    source_next[5] = ~stored_next & read_pair;
   end
 
-  // Select by the take last, so that out_ready meets one multiplexer level
-  always_ff @(posedge clk) begin
-    head_beat <= taken ? head_moved : head_kept;
-  end
-
-  // Drive the egress bus from the head copy or the arriving beat
-  // Each lane of the data has its own copy of the selects, so that none fans out across the edge.
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
+  // Drive the egress bus through a two-level AND-OR behind registered one-hot selects
+  // Each data lane, and the beat attributes as one more lane, has its own copy of the selects,
+  // so that no select fans out over the whole bus.
+  for (genvar l = 0; l <= LANES; l++) begin : g_lane
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_stored[l] <= 1'b0;
-        lane_pair[l] <= 1'b0;
+        lane_source[l] <= 6'd0;
       end else begin
-        lane_stored[l] <= write_pointer_next != read_pointer_next;
-        lane_pair[l] <= read_pair;
+        lane_source[l] <= source_next;
       end
+    end
+
+    if (l < LANES) begin : g_data
+      for (genvar i = 0; i < 4; i++) begin : g_entry
+        assign lane_input[l][i] = skid_beat[i][9 + LANE_BITS*l +: LANE_BITS];
+      end
+      assign lane_input[l][4] = bank_capture[LANE_BITS*l +: LANE_BITS];
+      assign lane_input[l][5] = bank_capture[128 + LANE_BITS*l +: LANE_BITS];
+    end else begin : g_attributes
+      for (genvar i = 0; i < 4; i++) begin : g_entry
+        assign lane_input[l][i] = {7'd0, skid_beat[i][8:0]};
+      end
+      assign lane_input[l][4] = {7'd0, arrive_beat[8:0]};
+      assign lane_input[l][5] = {7'd0, arrive_beat[8:0]};
     end
 
     always_comb begin
-      if (lane_stored[l]) begin
-        out_data[LANE_BITS*l +: LANE_BITS] = head_beat[9 + LANE_BITS*l +: LANE_BITS];
-      end else if (lane_pair[l]) begin
-        out_data[LANE_BITS*l +: LANE_BITS] = bank_capture[128 + LANE_BITS*l +: LANE_BITS];
-      end else begin
-        out_data[LANE_BITS*l +: LANE_BITS] = bank_capture[LANE_BITS*l +: LANE_BITS];
+      lane_output[l] = 16'd0;
+      for (int i = 0; i < 6; i++) begin
+        lane_output[l] = lane_output[l] | ({16{lane_source[l][i]}} & lane_input[l][i]);
       end
     end
   end
 
-  assign out_port = stored ? head_beat[8:6] : arrive_port;
-  assign out_sop = stored ? head_beat[5] : arrive_sop;
-  assign out_eop = stored ? head_beat[4] : arrive_eop;
-  assign out_bytes = stored ? head_beat[3:0] : arrive_bytes;
+  for (genvar l = 0; l < LANES; l++) begin : g_out
+    assign out_data[LANE_BITS*l +: LANE_BITS] = lane_output[l];
+  end
+
+  assign out_port = lane_output[LANES][8:6];
+  assign out_sop = lane_output[LANES][5];
+  assign out_eop = lane_output[LANES][4];
+  assign out_bytes = lane_output[LANES][3:0];
 
 endmodule
