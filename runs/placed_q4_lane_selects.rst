@@ -134,12 +134,22 @@ what detailed routing can fill and the tightest area at (1612.8, 1569.6) um,
 at 204%. It moves with each placement, so the change is no gain of the fixes.
 The picture ``vqm_placed.png`` is from ``placed_q4_lane_selects``.
 
+Checks of the placed design
+---------------------------
+
+The landing checks passed on ``placed_q4_lane_selects``: the placed-design
+check in both modes, the floorplan check (start utilization 52.5%, 306 spare
+groups of 2.93% of the cell area, farthest row point 65.8 um from a group,
+eight chains of 1,802 to 1,804 flops on ``clk`` and 138 on ``reg_clk``), the
+equivalence of the placed netlist with the RTL and the early sign-off.
+
 What was not checked
 --------------------
 
 Timing rests on ideal clocks and placement-estimated wires; hold is not
 repaired before the clock tree. The fast corner, the shift mode, the clock
-tree, the landing checks (placed design, floorplan, equivalence, early
-sign-off) and 8 queues per port were not run. Overflow and area were not read
-for the two head-copy runs. Each netlist was placed once, so the run-to-run
-spread of about 1 ns is not measured here.
+tree and 8 queues per port were not run. Overflow and area were not read for
+the two head-copy runs. Each netlist was placed once, so the run-to-run spread
+of about 1 ns is not measured here. The new egress selects were checked by the
+bench alone. No proof compares them with the old multiplexer, since the
+registers differ.
