@@ -7,7 +7,7 @@ registers are in ``doc/interface.rst``, the floorplan in ``doc/plan.rst``.
 Outline and pins
 ----------------
 
-The die is 2,595.36 x 1,999.62 um at 4 queues per port (``doc/plan.rst``,
+The die is 2,600.16 x 2,003.40 um at 4 queues per port (``doc/plan.rst``,
 Floorplan derivation). The 400 x 400 um square at the die's southeast corner
 is left empty on every layer for the chip's PLL.
 

@@ -505,11 +505,11 @@ the PLL keep-out. The outline is a 1.3:1 rectangle at 53%:
 
 ``core area = macro area + keep-out + cell area / 0.53``
 
-At 4 queues per port the synthesized cell area is 1.056 mm2, the macros take
-2.959 mm2 and the keep-out 0.154 mm2 of the core, so the core is 5.105 mm2.
+At 4 queues per port the synthesized cell area is 1.064 mm2, the macros take
+2.959 mm2 and the keep-out 0.154 mm2 of the core, so the core is 5.122 mm2.
 At 1.3:1, rounded up to whole rows (3.78 um) and sites (0.48 um), the core is
-2,580.00 x 1,984.50 um, inside a die of 2,595.36 x 1,999.62 um. The PLL
-keep-out covers x from 2,195.36 to 2,595.36 um and y from 0 to 400 um of the
+2,584.80 x 1,988.28 um, inside a die of 2,600.16 x 2,003.40 um. The PLL
+keep-out covers x from 2,200.16 to 2,600.16 um and y from 0 to 400 um of the
 die.
 
 Macros keep a 40 um halo on their pin edges, and none on the other edges,
@@ -523,16 +523,16 @@ Macro                      Orient  Lower left (um)     Pins face
 ``u_ingress/u_bank3``      MX      872.16, 7.56        up, into the channel
 ``u_ingress/u_bank0``      R0      67.68, 763.56       down, into the channel
 ``u_ingress/u_bank1``      R0      872.16, 763.56      down, into the channel
-``u_queue/u_link``         R0      67.68, 1564.92      down
-``u_queue/u_free``         R0      792.96, 1564.92     down
-``u_filter/u_table``       R0      1518.24, 1564.92    down
-``u_gate/u_list``          MX      1518.24, 1689.66    up, to the north strip
-``u_queue/u_desc``         R0      1901.76, 805.14     down, to the channel
+``u_queue/u_link``         R0      67.68, 1568.70      down
+``u_queue/u_free``         R0      792.96, 1568.70     down
+``u_filter/u_table``       R0      1518.24, 1568.70    down
+``u_gate/u_list``          MX      1518.24, 1693.44    up, to the north strip
+``u_queue/u_desc``         R0      1906.56, 805.14     down, to the channel
                                                        mouth
-``u_queue/u_count``        R0      2167.20, 1232.28    down
+``u_queue/u_count``        R0      2172.00, 1232.28    down
 =========================  ======  ==================  ======================
 
-The coordinates are those of the floorplan script at commit ``f4ba718``. The
+The coordinates are those of the floorplan script at commit ``082adeb``. The
 script derives them from the outline, so they move with the cell area.
 
 Clocks and timing budgets
@@ -583,7 +583,9 @@ QUEUES_PER_PORT   Cells     Registers  Area (mm2)
 8                 65,432    16,501     1.272
 ================  ========  =========  ===========
 
-Each step adds one queue to each port, about 430 cells a queue. The block is
+Each step adds one queue to each port, about 430 cells a queue. After the
+fixes of the long paths the count at 4 queues per port is 52,404 (run
+``placed_q4_lane_selects``, commit ``082adeb``). The block is
 built with 4 queues per port, the accepted value nearest the planned 31,000
 cells, at the same throughput and latency. Even at 4 it has 51,697 cells, 67%
 more than planned, and nothing was cut or padded to move the count. The

@@ -18,4 +18,4 @@ placed_q4_spares,524005d working copy,placement,4,,0.518,0.000,-0.600,,,,spare g
 placed_q4_gate_pending,0a9e965,placement,4,,-1.179,-66.194,-0.606,12475,,1367541,gate updates held per port; gate-list sum behind the last-entry select; ideal clocks
 placed_q4_head_copy,ca27e66,placement,4,,0.126,0.000,-0.606,,,,carry-select gate-list sums; guard-band entry read with the unit load; egress head copy; skid buffer placed at the west edge; ideal clocks
 placed_q4_head_take,da8280b,placement,4,,-4.295,-6.625,-0.606,,,,head copy selected by the take last; out_data[66] behind gates 700 um north of the channel; not kept; ideal clocks
-placed_q4_lane_selects,082adeb,placement,4,,0.171,0.000,-0.595,11918,,1365245,egress outputs from the skid entries with registered one-hot selects per lane; ideal clocks
+placed_q4_lane_selects,082adeb,placement,4,52404,0.171,0.000,-0.595,11918,,1365245,egress outputs from the skid entries with registered one-hot selects per lane; ideal clocks

@@ -9,18 +9,18 @@ on credit. The block is one flat level, `vqm`, with ten SRAM macros.
 <img src="runs/vqm_placed.png" alt="Placed layout of vqm" width="360">
 
 The block is placed but not routed, and it is not signed off. The picture is
-the placement of run `placed_q4_spares`.
+the placement of run `placed_q4_lane_selects`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C | worst setup slack +0.518 ns after placement, ideal clocks | `placed_q4_spares` | f4ba718 |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C | worst setup slack +0.171 ns after placement, ideal clocks | `placed_q4_lane_selects` | 082adeb |
 | Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | bench `test=workload` | eba18be |
 | Latency | at most 8 cycles | 7 cycles, both slot phases | bench `test=latency` | eba18be |
-| Size | about 31,000 cells | 51,965 cells at 4 queues per port | `synth` in `placed_q4_scan_cycle` | fdcc67d |
-| Outline | 1.3:1 at 53% utilization | core 2,580.00 x 1,984.50 um, 52.8% | `placed_q4_scan_cycle` | fdcc67d |
-| Spare cells | 2% of cell area, 70 um reach | 2.95%, farthest point 65.8 um | `placed_q4_spares` | f4ba718 |
+| Size | about 31,000 cells | 52,404 cells at 4 queues per port | synthesis of `placed_q4_lane_selects` | 082adeb |
+| Outline | 1.3:1 at 53% utilization | core 2,584.80 x 1,988.28 um from the 53% rule | `placed_q4_lane_selects` | 082adeb |
+| Spare cells | 2% of cell area, 70 um reach | 2.93%, farthest point 65.8 um | `placed_q4_lane_selects` | 082adeb |
 | Static IR drop | 3% per rail | not measured yet | | |
 | DRC and LVS | clean | not run yet | | |
 
