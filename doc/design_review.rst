@@ -152,3 +152,50 @@ Second review
      - A flag in the ``reg_clk`` domain, which no core reset clears, records
        the acknowledgement and masks ``reg_req`` until it falls.
      - ``resets: core reset while reg_req stays high after reg_ack``
+
+Found during the work
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - After a dequeue, the next head of a higher-class queue loads a few
+       cycles later and waits for its guard result, and the pick started a
+       lower class in between.
+     - high
+     - The queue engine reports per port that a queue holding frames has a
+       result still to come, and the pick starts no new frame on that port
+       meanwhile.
+     - ``registers: class priority with two credits at hand``,
+       ``registers: class map``
+   * - C2
+     - A ``CLASS_MAP`` write between a verdict and the enqueue could send a
+       copy to a queue whose room was never tested, and overflow its ring.
+     - medium
+     - The verdict carries each destination's queue to the queue engine,
+       which no longer reads the class map.
+     - no bench case writes the map at a verdict; the fix rests on the
+       structure alone
+   * - C3
+     - When several ports step into an entry together, a port's gate
+       updates arrive over several cycles, so a lower class opened at the
+       same instant as a higher one could start first.
+     - medium
+     - Gate control reports per port that updates are still to be sent, and
+       the pick holds that port's new frames.
+     - ``gates: classes of a port opening together on ports stepping
+       together``, ``gates: class priority on gated ports as credit returns``
+   * - C4
+     - A spare group that found no room on its row was moved by
+       legalization and left a row point 74.7 um from any group.
+     - low
+     - Groups take the nearest row with room and stay fixed. The lattice aims
+       10 um inside the reach.
+     - floorplan check of every placement (``runs/placed_q4_spares.rst``)
