@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
 
 # Synthesis, redone when the sources or the queue count change
 synth: $(FLOW_NETLIST)
@@ -68,8 +68,19 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 # Clock tree, with the constraints read again behind it
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl flow/macro_clocks.tcl
 	$(STOCK_FLOW) do-cts
+
+# Clock tree checks: SRAM clocks ahead of their capture flops, spare flops on leaves, fanout
+check-clock: $(FLOW_CHECKS)/clock.ok
+
+$(FLOW_CHECKS)/clock.ok: $(FLOW_RESULTS)/4_cts.odb flow/check_clock.tcl
+	mkdir -p $(FLOW_CHECKS)
+	DESIGN_ODB=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_RESULTS)/4_cts.sdc \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_clock.tcl > $(FLOW_CHECKS)/clock.log 2>&1 \
+	  || { grep "check clock" $(FLOW_CHECKS)/clock.log; exit 1; }
+	grep "check clock" $(FLOW_CHECKS)/clock.log
+	touch $@
 
 # Checks after placement
 check-placed: $(FLOW_CHECKS)/placed.ok

@@ -7,6 +7,9 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock the SRAMs ahead of their capture flops
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 # Repair setup and hold against the tree, then legalize
 repair_timing_helper
 detailed_placement
