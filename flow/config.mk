@@ -50,3 +50,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/vqm_func.sdc
 export HOLD_SLACK_MARGIN = 0.1
+
+# Global route: reserves after the tree; any overflow stops the flow ahead of detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route: signals on Metal2 to Metal5 as set above, antennas repaired behind it
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill: plain fill cells, since decap cells break the kit's Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt route final gds check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
 
 # Synthesis, redone when the sources or the queue count change
 synth: $(FLOW_NETLIST)
@@ -70,6 +70,38 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl flow/macro_clocks.tcl
 	$(STOCK_FLOW) do-cts
+
+# Global route, which stops with an error on any overflow
+# ACCEPT_OVERFLOW=1 lets an overflowing route through to detailed routing, for a diagnostic run only.
+ACCEPT_OVERFLOW ?= 0
+GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  $(if $(filter 1,$(ACCEPT_OVERFLOW)),-allow_congestion)
+export GLOBAL_ROUTE_ARGS
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(STOCK_FLOW) do-5_1_grt
+
+# Detailed route with antenna repair, then fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(STOCK_FLOW) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report with extraction, the final DEF and netlist, and the merged GDS
+final: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(STOCK_FLOW) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(STOCK_FLOW) do-gds
 
 # Clock tree checks: SRAM clocks ahead of their capture flops, spare flops on leaves, fanout
 check-clock: $(FLOW_CHECKS)/clock.ok
