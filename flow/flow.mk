@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt route final gds check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt route final gds check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Synthesis, redone when the sources or the queue count change
 synth: $(FLOW_NETLIST)
@@ -174,3 +174,10 @@ placed-image: $(FLOW_RESULTS)/3_place.def
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 	RESULTS_DIR=$(FLOW_RESULTS) STAGE=3_place $(LAYOUT_TOOL) -exit flow/write_def.tcl
+
+# Layout picture from the final DEF, with its wires
+routed-image: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	  DEF_FILE=$< IMAGE_FILE=$(FLOW_BUILD)/vqm_routed_full.png IMAGE_WIRES=1 openroad -exit -no_init flow/image.tcl
+	convert $(FLOW_BUILD)/vqm_routed_full.png -resize 720x -colors 32 $(FLOW_BUILD)/vqm_routed.png
