@@ -60,3 +60,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill: plain fill cells, since decap cells break the kit's Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final report: net names that a netlist can hold beside the instance names
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_names.tcl

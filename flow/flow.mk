@@ -95,7 +95,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # Final report with extraction, the final DEF and netlist, and the merged GDS
 final: $(FLOW_RESULTS)/6_final.def
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final_names.tcl
 	$(STOCK_FLOW) do-finish
 
 gds: $(FLOW_RESULTS)/6_final.gds
