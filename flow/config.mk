@@ -18,6 +18,7 @@ export ADDITIONAL_GDS = $(MACRO_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIBS)
+export TYP_LIB_FILES = $(TYP_LIBS)
 export LIB_FILES = $(SLOW_LIBS)
 
 # Cells the layout must not add

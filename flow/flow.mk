@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt route final gds check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt route final gds views check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Synthesis, redone when the sources or the queue count change
 synth: $(FLOW_NETLIST)
@@ -102,6 +102,33 @@ gds: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(STOCK_FLOW) do-gds
+
+# Hand-off views: GDS, abstract LEF, Liberty of each corner, netlist, SPEF and constraints
+# Each corner's timing view is written in a session of its own, since with several corners loaded
+# the fast view takes the slow clock-to-output. The views' copy of the constraints drops the slow
+# library's name from set_driving_cell, which a session of another corner does not hold.
+VIEWS = $(FLOW_BUILD)/views
+VIEW_CORNERS = slow typ fast
+
+views: $(VIEWS)/vqm.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vqm_$(corner).lib)
+
+$(VIEWS)/vqm.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/vqm.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/vqm.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/vqm.sdc
+	cp $< $@
+
+$(FLOW_RESULTS)/6_views.sdc: $(FLOW_RESULTS)/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_views.odb
+	sed 's/ -library [^ ]*//' $(FLOW_RESULTS)/6_final.sdc > $@
+
+$(VIEWS)/vqm_%.lib: $(FLOW_RESULTS)/6_views.sdc
+	mkdir -p $(VIEWS)
+	$(STOCK_FLOW) CORNERS=$* ABSTRACT_SOURCE=6_views do-generate_abstract
+	cp $(FLOW_RESULTS)/vqm_$*.lib $@
+	cp $(FLOW_RESULTS)/vqm.lef $(VIEWS)/vqm.lef
 
 # Clock tree checks: SRAM clocks ahead of their capture flops, spare flops on leaves, fanout
 check-clock: $(FLOW_CHECKS)/clock.ok
