@@ -19,3 +19,8 @@ placed_q4_gate_pending,0a9e965,placement,4,,-1.179,-66.194,-0.606,12475,,1367541
 placed_q4_head_copy,ca27e66,placement,4,,0.126,0.000,-0.606,,,,carry-select gate-list sums; guard-band entry read with the unit load; egress head copy; skid buffer placed at the west edge; ideal clocks
 placed_q4_head_take,da8280b,placement,4,,-4.295,-6.625,-0.606,,,,head copy selected by the take last; out_data[66] behind gates 700 um north of the channel; not kept; ideal clocks
 placed_q4_lane_selects,082adeb,placement,4,52404,0.171,0.000,-0.595,11918,,1365245,egress outputs from the skid entries with registered one-hot selects per lane; ideal clocks
+cts_route,fdcc67d,clock tree,4,71098,0.833,0.000,0.100,,,1450865,three SRAM clock pins moved ahead of their capture flops; slow corner with placement wires and propagated clocks
+grt_route,fdcc67d,global route,4,74678,-0.143,-0.356,-0.579,81809,,1496269,reserves of 65% on Metal2 50% on Metal3 and 15% above; not routable
+grt_west_pins,fdcc67d,global route,4,,,,,83215,,,parser pins held within 220 um of the bank channel; no repair at global route; not kept
+grt_north_gaps,fdcc67d,global route,4,,,,,80557,,,parser pins held and placement blocked in the gaps of the north row; no repair at global route; not kept
+route_first,fdcc67d,detailed route,4,74678,,,,81809,57402,1496269,global overflow let through for a diagnostic layout; DRC is the router's violation count; extraction refused the layout
