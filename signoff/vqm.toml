@@ -75,3 +75,38 @@ name = ["reg_*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# Register port handshake: request into clk, done back into reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.access_request", "u_regfile.access_done"]
+reason = "the four-phase request and done levels of the register port, each received by a two-flop synchronizer"
+
+# Register port address, data and direction, held while the request is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.access_addr", "u_regport.access_wdata", "u_regport.access_write"]
+to = ["u_regfile.addr", "u_regfile.wdata", "u_regfile.write"]
+reason = "loaded in reg_clk only while the handshake is idle and held until done returns; clk takes them only after the synchronized request"
+
+# Register read data, held while done is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.access_rdata"]
+to = ["u_regport.read_data"]
+reason = "loaded in clk before done rises and held until the request falls; reg_clk takes it only after the synchronized done"
+
+# Core reset opening the clock gates of reset registers
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_queue.g_gate_entry[*].u_gate.u_cell.GATE", "u_queue.g_queue[*].u_state_gate.u_cell.GATE", "u_regfile.g_counter[*].u_count_gate.u_cell.GATE", "u_regfile.g_port[*].g_word[*].u_word_gate.u_cell.GATE", "u_regfile.u_margin_gate.u_cell.GATE"]
+reason = "the synchronized core reset opens these gates so that their registers are clocked during reset; it is asserted asynchronously, when the same reset already holds every register behind the gate, and released in step with clk"
+
+# Each domain's reset clearing the other side's handshake synchronizer
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.second", "u_side_reset.second"]
+reason = "a reset of either domain clears, through its reset synchronizer, the synchronizer on the other side that receives its handshake, so that neither side acts on a level from a domain in reset"
