@@ -24,3 +24,4 @@ grt_route,fdcc67d,global route,4,74678,-0.143,-0.356,-0.579,81809,,1496269,reser
 grt_west_pins,fdcc67d,global route,4,,,,,83215,,,parser pins held within 220 um of the bank channel; no repair at global route; not kept
 grt_north_gaps,fdcc67d,global route,4,,,,,80557,,,parser pins held and placement blocked in the gaps of the north row; no repair at global route; not kept
 route_first,fdcc67d,detailed route,4,74678,,,,81809,57402,1496269,global overflow let through for a diagnostic layout; DRC is the router's violation count; extraction refused the layout
+signoff_first,fdcc67d,sign-off,4,74678,-5.825,-58.99,-1.306,81809,12626,1496268,SIGNOFF FAIL; worst setup func slow and worst hold shift slow; DRC is the deck's marker count; 28187 router violations
