@@ -89,4 +89,5 @@ What was not checked
 Density was not checked by the DRC deck. Every figure here rests on a layout
 that was never routable, so timing, clocks and the electrical limits show
 the detours and merged wires of that route as well as the design. The
-mutation score (70% of 30, 75% of the control mutants) was already pending.
+mutation score (70% of 30, 75% of the control mutants) was pending at that
+commit, and the bench has changed since.
