@@ -96,9 +96,27 @@ rule counts the synthesized cells (1.055 mm2) against the core less macros
 and keep-out (2.007 mm2), while scan, ties, spares, the tree and repair add
 42% to the cells and the pin-edge halos and narrow gaps take 0.345 mm2 of
 that room from the rows. A placement that leaves room for wires has none to
-leave here. Closing the route needs more vertical room than this floorplan
-gives: wider passages between the macro columns and rows, or a different
-arrangement of the north row, within the outline that the 53% rule sets.
+leave here.
+
+To size that cause, the same netlist was placed, clocked and globally routed
+again with the hooks of the later main line (without the repair at global
+route), once with wider passages and twice in a larger outline, which the
+53% rule does not allow and which served only as a measure:
+
+============================================  ===========  =========  ==========
+Run                                           Core (um)    Row fill   Overflow
+============================================  ===========  =========  ==========
+53%, as built                                 2580 x 1985  88%        81,064
+53%, bank columns 60 um and north gaps 80 um  2580 x 1985             81,872
+45% start utilization                         2668 x 2053  72%        62,547
+35% start utilization                         2826 x 2174  55%        6,609
+============================================  ===========  =========  ==========
+
+Wider passages change nothing, and the overflow falls steeply only once the
+rows have room: at 35% (a core 20% larger) 0.3% of the die remains above what
+detailed routing can fill. The outline that the 53% rule gives cannot be
+routed with this cell count and these reserves; the rule and the outline are
+matters of the specification, for a decision there.
 
 Detailed route
 --------------

@@ -25,3 +25,6 @@ grt_west_pins,fdcc67d,global route,4,,,,,83215,,,parser pins held within 220 um 
 grt_north_gaps,fdcc67d,global route,4,,,,,80557,,,parser pins held and placement blocked in the gaps of the north row; no repair at global route; not kept
 route_first,fdcc67d,detailed route,4,74678,,,,81809,57402,1496269,global overflow let through for a diagnostic layout; DRC is the router's violation count; extraction refused the layout
 signoff_first,fdcc67d,sign-off,4,74678,-5.825,-58.99,-1.306,81809,12626,1496268,SIGNOFF FAIL; worst setup func slow and worst hold shift slow; DRC is the deck's marker count; 28187 router violations
+grt_wide_gaps,fdcc67d,global route,4,,,,,81872,,,bank columns 60 um and north-row gaps 80 um apart; later hooks; no repair at global route; not kept
+grt_util45,fdcc67d,global route,4,71220,,,,62547,,1460949,outline at 45% start utilization as a measure only; rows 72% full; no repair at global route; not kept
+grt_util35,fdcc67d,global route,4,71055,,,,6609,,1467086,outline at 35% start utilization as a measure only; rows 55% full; 0.3% of the die over capacity; not kept
