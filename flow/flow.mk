@@ -80,7 +80,13 @@ export GLOBAL_ROUTE_ARGS
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
+# Route again when ACCEPT_OVERFLOW changes, so that an accepted overflow never passes a later gate
+OVERFLOW_STAMP = $(FLOW_BUILD)/accept_overflow.txt
+$(OVERFLOW_STAMP): FORCE
+	mkdir -p $(dir $@)
+	echo $(ACCEPT_OVERFLOW) | cmp -s - $@ || echo $(ACCEPT_OVERFLOW) > $@
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl $(OVERFLOW_STAMP)
 	$(STOCK_FLOW) do-5_1_grt
 
 # Detailed route with antenna repair, then fill cells
