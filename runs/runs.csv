@@ -28,3 +28,4 @@ signoff_first,fdcc67d,sign-off,4,74678,-5.825,-58.99,-1.306,81809,12626,1496268,
 grt_wide_gaps,fdcc67d,global route,4,,,,,81872,,,bank columns 60 um and north-row gaps 80 um apart; later hooks; no repair at global route; not kept
 grt_util45,fdcc67d,global route,4,71220,,,,62547,,1460949,outline at 45% start utilization as a measure only; rows 72% full; no repair at global route; not kept
 grt_util35,fdcc67d,global route,4,71055,,,,6609,,1467086,outline at 35% start utilization as a measure only; rows 55% full; 0.3% of the die over capacity; not kept
+grt_main,2ff0ecd,global route,4,70967,0.632,0.000,0.100,72075,,1457208,flow of the main line through the tree; make grt stops on the overflow; WNS and hold are those after the tree
