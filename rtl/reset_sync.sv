@@ -22,8 +22,6 @@ module reset_sync (
   end
 
   // Let the reset port reach every register in scan mode
-  // Gate the output with the input as well, so that the reset also holds
-  // before the first clock edge in a simulation that starts from random flops
-  assign rst_n_out = scan_mode ? rst_n_in : (second & rst_n_in);
+  assign rst_n_out = scan_mode ? rst_n_in : second;
 
 endmodule
