@@ -1,7 +1,7 @@
 # Net names apart from instance names
 
-# A Verilog netlist cannot hold a wire and an instance of one name, as the spare groups' tie nets
-# and tie cells have, so such a net takes the suffix _net before the final netlist is written.
+# A Verilog netlist cannot hold a wire and an instance of one name, so a net that shares its name
+# with an instance takes the suffix _net before the final netlist is written.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -4,7 +4,7 @@ read_db $::env(DESIGN_ODB)
 set block [ord::get_db_block]
 
 # Rename each net that shares its name with an instance
-# The spare tie cells drive nets of their own names, which the simulator refuses in one module.
+# The simulator refuses a net and an instance of one name in one module.
 set renamed 0
 foreach net [$block getNets] {
   if { [$block findInst [$net getName]] ne "NULL" } {

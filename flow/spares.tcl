@@ -112,8 +112,8 @@ proc add_group {x y} {
   }
   lappend taken($y0) [list $left [expr {$left + $group_width}]]
   set index [llength $groups]
-  set low_net [odb::dbNet_create $block spare_${index}_low]
-  set high_net [odb::dbNet_create $block spare_${index}_high]
+  set low_net [odb::dbNet_create $block spare_${index}_tie_low]
+  set high_net [odb::dbNet_create $block spare_${index}_tie_high]
   foreach {role cell} $group_cells {
     set master [$db findMaster $cell]
     set inst [odb::dbInst_create $block $master spare_${index}_$role]
