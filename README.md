@@ -8,8 +8,10 @@ on credit. The block is one flat level, `vqm`, with ten SRAM macros.
 
 <img src="runs/vqm_placed.png" alt="Placed layout of vqm" width="360">
 
-The block is placed but not routed, and it is not signed off. The picture is
-the placement of run `placed_q4_lane_selects`.
+The block is not signed off. At the outline of the 53% rule its global route
+overflows (`runs/route_first.rst`), so the only routed layout is a diagnostic
+one, and the first whole sign-off run on it failed (`runs/signoff_first.rst`).
+The picture is the placement of run `placed_q4_lane_selects`.
 
 ## Targets and results
 
@@ -21,8 +23,9 @@ the placement of run `placed_q4_lane_selects`.
 | Size | about 31,000 cells | 52,404 cells at 4 queues per port | synthesis of `placed_q4_lane_selects` | 082adeb |
 | Outline | 1.3:1 at 53% utilization | core 2,584.80 x 1,988.28 um from the 53% rule | `placed_q4_lane_selects` | 082adeb |
 | Spare cells | 2% of cell area, 70 um reach | 2.93%, farthest point 65.8 um | `placed_q4_lane_selects` | 082adeb |
-| Static IR drop | 3% per rail | not measured yet | | |
-| DRC and LVS | clean | not run yet | | |
+| Static IR drop | 3% per rail | 0.075%, fed at every TopMetal1 pin, so optimistic | `signoff_first` | fdcc67d |
+| DRC and LVS | clean | 12,626 DRC markers, 403 LVS shorts, on a route forced through its overflow | `signoff_first` | fdcc67d |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, routing, antenna, drc, lvs, slack, clocks, electrical | `signoff_first` | fdcc67d |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
