@@ -469,7 +469,7 @@ module stream_filter #(
 
   // A write-back is written before the next one is formed
   always_ff @(posedge clk) begin
-    if (rst_n && writeback_valid) begin
+    if (writeback_valid) begin
       assert (!forward_pending || table_writeback);
     end
   end
