@@ -29,3 +29,6 @@ grt_wide_gaps,fdcc67d,global route,4,,,,,81872,,,bank columns 60 um and north-ro
 grt_util45,fdcc67d,global route,4,71220,,,,62547,,1460949,outline at 45% start utilization as a measure only; rows 72% full; no repair at global route; not kept
 grt_util35,fdcc67d,global route,4,71055,,,,6609,,1467086,outline at 35% start utilization as a measure only; rows 55% full; 0.3% of the die over capacity; not kept
 grt_main,2ff0ecd,global route,4,70967,0.632,0.000,0.100,72075,,1457208,flow of the main line through the tree; make grt stops on the overflow; WNS and hold are those after the tree
+grt_reserve_main,4a859f1,global route,4,72831,-0.585,-9.02,-0.707,74205,,1486797,reserves of 65% on Metal2 50% on Metal3 and 15% above; 11.3% of the die above the detailed-routing fill; 74757 after the repairs
+grt_reserve_low,4a859f1,global route,4,75775,-1.714,-92.36,-0.740,25757,,1519525,reserves of 25% on Metal2 20% on Metal3 and 10% above; 11.1% of the die above the fill; 33723 after the repairs; not kept
+grt_reserve_least,4a859f1,global route,4,74497,-1.160,-15.40,-0.240,10569,,1504524,reserves of 5% on every layer; 12.3% of the die above the fill; 12267 after the repairs; not kept
