@@ -32,3 +32,9 @@ grt_main,2ff0ecd,global route,4,70967,0.632,0.000,0.100,72075,,1457208,flow of t
 grt_reserve_main,4a859f1,global route,4,72831,-0.585,-9.02,-0.707,74205,,1486797,reserves of 65% on Metal2 50% on Metal3 and 15% above; 11.3% of the die above the detailed-routing fill; 74757 after the repairs
 grt_reserve_low,4a859f1,global route,4,75775,-1.714,-92.36,-0.740,25757,,1519525,reserves of 25% on Metal2 20% on Metal3 and 10% above; 11.1% of the die above the fill; 33723 after the repairs; not kept
 grt_reserve_least,4a859f1,global route,4,74497,-1.160,-15.40,-0.240,10569,,1504524,reserves of 5% on every layer; 12.3% of the die above the fill; 12267 after the repairs; not kept
+fp_baseline,8286a34,global route,4,72831,-0.585,-9.02,-0.707,74205,,1486797,main-line floorplan placed and routed again as the baseline of floorplan_try; same figures as grt_reserve_main
+fp_east_stack,8286a34,global route,4,74098,-0.460,-0.52,-0.178,68719,,1496370,stream table and gate list flush with the east edge; 7.9% of the die above the fill; 73007 after the repairs; not kept
+fp_channel170,8286a34,global route,4,74884,-0.871,-1.14,-0.535,63560,,1510670,bank channel 170 um taken from the strip above the upper banks; 9.0% of the die above the fill; 61666 after the repairs; not kept
+fp_both,8286a34,global route,4,71666,0.663,0.000,0.014,59379,,1467780,east stack and 170 um channel together; 8.2% of the die above the fill; 57201 after the repairs; not kept
+fp_parser_pins,8286a34,global route,4,73436,0.184,0.000,-0.086,62651,,1488190,both changes with the parser pins between the bank rows' middles; 8.5% of the die above the fill; 61647 after the repairs; not kept
+fp_west_strip_100,8286a34,global route,4,72102,-0.731,-1.21,-0.510,78251,,1475820,both changes with the west strip 100 um wide and the column 205 um; 10.9% of the die above the fill; 78270 after the repairs; not kept
