@@ -15,8 +15,12 @@ set macros {
   RM_IHPSG13_2P_256x16_c2_bm_bist
 }
 
-# Pin the thread count
-set_thread_count 8
+# Pin the thread count, to the flow's when it gives one
+set threads 8
+if { [info exists ::env(FLOW_THREADS)] } {
+  set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 
 # Read the slow corner, cells first since they set the units
 puts "synth: reading libraries"
