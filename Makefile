@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/vqm.toml
 
 .PHONY: all lint bench check check-function signoff
 
-all: place
+all: views
 
 # Lint of the RTL with the kit's macro models
 lint:

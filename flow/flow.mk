@@ -21,20 +21,28 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth synth-sizes floorplan place cts grt route final gds views check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
-# Synthesis, redone when the sources or the queue count change
-synth: $(FLOW_NETLIST)
-
-QUEUES_STAMP = $(FLOW_BUILD)/queues_per_port.txt
-$(QUEUES_STAMP): FORCE
-	mkdir -p $(dir $@)
-	echo $(QUEUES_PER_PORT) | cmp -s - $@ || echo $(QUEUES_PER_PORT) > $@
-
+# Content stamps of the stages
+# The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
+# settings change, whatever the file dates. A stamp is rewritten only when its content changes.
+STAMPS = $(FLOW_BUILD)/stamps
 .PHONY: FORCE
 FORCE:
 
-$(FLOW_NETLIST): $(RTL_FILES) constraints/vqm_func.sdc tools/synth.tcl $(QUEUES_STAMP)
+define stage_stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; sha256sum $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+endef
+
+# Synthesis, redone when the sources or the queue count change
+synth: $(FLOW_NETLIST)
+
+$(eval $(call stage_stamp,synth,QUEUES_PER_PORT=$(QUEUES_PER_PORT) $(SYNTH_TOOL),$(RTL_FILES) constraints/vqm_func.sdc tools/synth.tcl))
+
+$(FLOW_NETLIST): $(STAMPS)/synth.sha256
 	@echo "flow: synthesis, QUEUES_PER_PORT $(QUEUES_PER_PORT)"
-	$(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(QUEUES_PER_PORT) constraints/vqm_func.sdc $(RTL_FILES)
+	FLOW_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(QUEUES_PER_PORT) constraints/vqm_func.sdc $(RTL_FILES)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp $(FLOW_BUILD)/synth/vqm.v $@
@@ -59,7 +67,9 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_HOOKS)
+$(eval $(call stage_stamp,floorplan,$(FLOW_HOME) $(LAYOUT_TOOL_PATH),$(FLOW_HOOKS)))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(STAMPS)/floorplan.sha256
 	$(STOCK_FLOW) do-1_synth do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
@@ -68,7 +78,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 # Clock tree, with the constraints read again behind it
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl flow/macro_clocks.tcl
+$(eval $(call stage_stamp,cts,,flow/post_cts.tcl flow/macro_clocks.tcl))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(STOCK_FLOW) do-cts
 
 # Global route, which stops with an error on any overflow
@@ -81,13 +93,14 @@ export GLOBAL_ROUTE_ARGS
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Route again when ACCEPT_OVERFLOW changes, so that an accepted overflow never passes a later gate
-OVERFLOW_STAMP = $(FLOW_BUILD)/accept_overflow.txt
-$(OVERFLOW_STAMP): FORCE
-	mkdir -p $(dir $@)
-	echo $(ACCEPT_OVERFLOW) | cmp -s - $@ || echo $(ACCEPT_OVERFLOW) > $@
+# The overflow in tracks is written to a report whether the route stops on it or goes on.
+OVERFLOW_REPORT = $(FLOW_BUILD)/reports/vqm/base/grt_overflow.txt
+$(eval $(call stage_stamp,grt,ACCEPT_OVERFLOW=$(ACCEPT_OVERFLOW) $(GLOBAL_ROUTE_ARGS),flow/global_route.tcl))
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl $(OVERFLOW_STAMP)
-	$(STOCK_FLOW) do-5_1_grt
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha256
+	rm -f $(OVERFLOW_REPORT)
+	$(STOCK_FLOW) do-5_1_grt || { sh tools/grt_overflow.sh $(FLOW_BUILD)/logs/vqm/base/5_1_grt.log $(OVERFLOW_REPORT); exit 1; }
+	sh tools/grt_overflow.sh $(FLOW_BUILD)/logs/vqm/base/5_1_grt.log $(OVERFLOW_REPORT)
 
 # Detailed route with antenna repair, then fill cells
 route: $(FLOW_RESULTS)/5_route.odb
@@ -99,10 +112,19 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report with extraction, the final DEF and netlist, and the merged GDS
+# Extraction refuses a layout with shorts. With ACCEPT_OVERFLOW=1 the build then goes on to the GDS
+# with the database, DEF and netlist that the report wrote ahead of extraction, and without a SPEF.
 final: $(FLOW_RESULTS)/6_final.def
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final_names.tcl
-	$(STOCK_FLOW) do-finish
+$(eval $(call stage_stamp,final,,flow/final_names.tcl))
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha256
+	rm -f $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/6_1_*
+	$(STOCK_FLOW) do-finish || { test "$(ACCEPT_OVERFLOW)" = 1 && test -s $(FLOW_RESULTS)/6_final.odb \
+	  && test -s $@ && test -s $(FLOW_RESULTS)/6_final.v \
+	  && echo "flow: the final report failed after writing the layout, so there is no SPEF (ACCEPT_OVERFLOW=1)"; }
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.def ;
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -110,31 +132,46 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(STOCK_FLOW) do-gds
 
 # Hand-off views: GDS, abstract LEF, Liberty of each corner, netlist, SPEF and constraints
-# Each corner's timing view is written in a session of its own, since with several corners loaded
-# the fast view takes the slow clock-to-output. The views' copy of the constraints drops the slow
-# library's name from set_driving_cell, which a session of another corner does not hold.
+# Each corner's timing view is written in a session of its own, since with several corners loaded the
+# fast view takes the slow clock-to-output. The views' constraints leave out set_driving_cell, which
+# names the slow library and would count a driver into every arc of the model.
 VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow typ fast
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+VIEW_FILES = $(addprefix $(VIEWS)/vqm,.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
-views: $(VIEWS)/vqm.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vqm_$(corner).lib)
+views: $(VIEW_FILES)
 
 $(VIEWS)/vqm.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/vqm.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/vqm.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/vqm.sdc
 	cp $< $@
 
-$(FLOW_RESULTS)/6_views.sdc: $(FLOW_RESULTS)/6_final.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_views.odb
-	sed 's/ -library [^ ]*//' $(FLOW_RESULTS)/6_final.sdc > $@
-
-$(VIEWS)/vqm_%.lib: $(FLOW_RESULTS)/6_views.sdc
+$(VIEWS)/vqm.v $(VIEWS)/vqm.spef $(VIEWS)/vqm.sdc: $(VIEWS)/vqm.%: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(VIEWS)
-	$(STOCK_FLOW) CORNERS=$* ABSTRACT_SOURCE=6_views do-generate_abstract
-	cp $(FLOW_RESULTS)/vqm_$*.lib $@
-	cp $(FLOW_RESULTS)/vqm.lef $(VIEWS)/vqm.lef
+	test -s $(FLOW_RESULTS)/6_final.$* || { echo "flow: the final report wrote no 6_final.$*"; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.$* $@
+
+$(eval $(call stage_stamp,views,,flow/timing_view.tcl flow/abstract_view.tcl flow/views.mk))
+
+$(FLOW_RESULTS)/6_views.sdc: $(VIEWS)/vqm.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS)/vqm_%.lib: $(FLOW_RESULTS)/6_views.sdc $(VIEWS)/vqm.spef $(STAMPS)/views.sha256
+	@echo "flow: timing view at the $* corner"
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$< SPEF_FILE=$(VIEWS)/vqm.spef \
+	  LIB_FILES="$(VIEW_LIBS_$*)" CORNER=$* VIEW_FILE=$@ \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/timing_view.tcl > $(VIEWS)/vqm_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/vqm_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS)/vqm.lef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
+	@echo "flow: abstract view"
+	mkdir -p $(VIEWS)
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_FILE=$@ \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/abstract_view.tcl > $(VIEWS)/vqm_lef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/vqm_lef.log; rm -f $@; exit 1; }
+	grep "abstract view" $(VIEWS)/vqm_lef.log
 
 # Clock tree checks: SRAM clocks ahead of their capture flops, spare flops on leaves, fanout
 check-clock: $(FLOW_CHECKS)/clock.ok
