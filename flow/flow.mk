@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt route final gds views check-clock check-placed check-floorplan equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt route final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -199,13 +199,21 @@ $(FLOW_CHECKS)/placed.ok: $(FLOW_RESULTS)/3_place.odb flow/check_placed.tcl cons
 
 check-floorplan: $(FLOW_CHECKS)/floorplan.ok
 
-$(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb flow/check_floorplan.tcl
+$(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb flow/check_floorplan.tcl flow/layout_checks.tcl
 	mkdir -p $(FLOW_CHECKS)
 	DESIGN_ODB=$< OUTLINE_FILE=$(FLOW_BUILD)/reports/vqm/base/outline.txt FLOW_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl > $(FLOW_CHECKS)/floorplan.log 2>&1 \
 	  || { grep "check floorplan" $(FLOW_CHECKS)/floorplan.log | tail -40; exit 1; }
 	grep "check floorplan" $(FLOW_CHECKS)/floorplan.log
 	touch $@
+
+# Layout targets of the routed design, run afresh every time
+check-routed: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(FLOW_CHECKS)
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb OUTLINE_FILE=$(FLOW_BUILD)/reports/vqm/base/outline.txt \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_routed.tcl > $(FLOW_CHECKS)/routed.log 2>&1 \
+	  || { grep "check routed" $(FLOW_CHECKS)/routed.log | tail -40; exit 1; }
+	grep "check routed" $(FLOW_CHECKS)/routed.log
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(FLOW_CHECKS)/equivalence.ok
