@@ -10,7 +10,7 @@ BENCH_THREADS = 4
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/vqm.toml
 
-.PHONY: all lint bench check check-function signoff
+.PHONY: all lint bench check check-function signoff signoff-parts
 
 all: views
 
@@ -42,5 +42,26 @@ check-function:
 check: check-function flow-ci scan-shift fourstate
 
 # The whole sign-off
+# The build goes through a global-route overflow, so that the sign-off's routing check judges the
+# route, and it reports the overflow. Every part runs whatever the parts before it gave; the summary
+# lists them all and fails unless the build, the sign-off (SIGNOFF PASS) and every own check pass.
+SIGNOFF_PARTS = build/signoff-parts
+SIGNOFF_ARGS =
 signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	rm -rf $(SIGNOFF_PARTS) $(VIEWS)
+	mkdir -p $(SIGNOFF_PARTS)
+	-$(MAKE) --no-print-directory signoff-parts
+	sh tests/signoff_summary.sh $(SIGNOFF_PARTS) $(OVERFLOW_REPORT) $(VIEWS)
+
+# Run each part with its log and exit status
+define signoff_part
+	@echo "signoff: $(1)"
+	@{ $(2); echo $$? > $(SIGNOFF_PARTS)/$(1).status; } 2>&1 | tee $(SIGNOFF_PARTS)/$(1).log
+endef
+
+signoff-parts:
+	$(call signoff_part,built,$(MAKE) --no-print-directory -k views ACCEPT_OVERFLOW=1)
+	$(call signoff_part,sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS))
+	$(call signoff_part,check-routed,$(MAKE) --no-print-directory check-routed ACCEPT_OVERFLOW=1)
+	$(call signoff_part,scan-shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final ACCEPT_OVERFLOW=1)
+	$(call signoff_part,fourstate,$(MAKE) --no-print-directory fourstate)

@@ -5,19 +5,20 @@ CHECKS_THREADS = 4
 
 .PHONY: scan-shift fourstate
 
-# Placed netlist with its chains
-SCAN_NETLIST = $(CHECKS_BUILD)/vqm_placed.v
+# Netlist with its chains, of the placement or of another stage (SCAN_STAGE=6_final)
+SCAN_STAGE = 3_place
+SCAN_NETLIST = $(CHECKS_BUILD)/vqm_$(SCAN_STAGE).v
 CHAIN_REPORT = $(FLOW_BUILD)/logs/vqm/base/3_3_place_gp.log
 
-$(SCAN_NETLIST): $(FLOW_RESULTS)/3_place.odb flow/scan_netlist.tcl
+$(SCAN_NETLIST): $(FLOW_RESULTS)/$(SCAN_STAGE).odb flow/scan_netlist.tcl
 	mkdir -p $(CHECKS_BUILD)
 	DESIGN_ODB=$< NETLIST_FILE=$@ $(LAYOUT_TOOL) -exit -threads $(CHECKS_THREADS) flow/scan_netlist.tcl \
 	  > $(CHECKS_BUILD)/netlist.log 2>&1 || { tail -20 $(CHECKS_BUILD)/netlist.log; rm -f $@; exit 1; }
 	grep "scan netlist" $(CHECKS_BUILD)/netlist.log
 
-# Shift a sequence through every chain of the placed netlist
+# Shift a sequence through every chain of the netlist
 scan-shift: $(SCAN_NETLIST) tests/scan/scan_shift.sh tests/scan/scan_shift_tb.sv tests/models/kit_cells.sv
-	bash tests/scan/scan_shift.sh $(SCAN_NETLIST) $(CHAIN_REPORT) $(CHECKS_BUILD)/shift $(CHECKS_THREADS) "$(SLOW_LIBS)"
+	bash tests/scan/scan_shift.sh $(SCAN_NETLIST) $(CHAIN_REPORT) $(CHECKS_BUILD)/shift_$(SCAN_STAGE) $(CHECKS_THREADS) "$(SLOW_LIBS)"
 
 # Kit models of the macros, read with their functional view
 SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -1,0 +1,54 @@
+#!/bin/sh
+# Summary of a sign-off run
+# Usage: sh tests/signoff_summary.sh PARTS_DIR OVERFLOW_REPORT VIEWS_DIR
+parts=$1
+overflow_report=$2
+views=$3
+failed=0
+
+# Give a part's outcome from its recorded exit status; a part without one did not run
+outcome() {
+  if [ "$(cat "$parts/$1.status" 2>/dev/null)" = 0 ]; then
+    echo PASS
+  else
+    echo FAIL
+  fi
+}
+
+# Build, with the global-route overflow in tracks
+built=$(outcome built)
+overflow=$(sed -n 's/^overflow_tracks //p' "$overflow_report" 2>/dev/null)
+if [ -z "$overflow" ]; then
+  overflow="not measured"
+  built=FAIL
+else
+  overflow="$overflow tracks"
+fi
+missed=""
+for view in vqm.gds vqm.lef vqm_slow.lib vqm_typ.lib vqm_fast.lib vqm.v vqm.spef vqm.sdc; do
+  [ -s "$views/$view" ] || missed="$missed $view"
+done
+echo "signoff summary: built         $built, global-route overflow $overflow${missed:+, views not made:$missed}"
+[ "$built" = PASS ] || failed=1
+
+# Sign-off verdict, its last line
+verdict=$(grep "^SIGNOFF " "$parts/sign-off.log" 2>/dev/null | tail -1)
+echo "signoff summary: sign-off      ${verdict:-no verdict}"
+case "$verdict" in
+  "SIGNOFF PASS"*) ;;
+  *) failed=1 ;;
+esac
+
+# Own checks
+for part in check-routed scan-shift fourstate; do
+  result=$(outcome "$part")
+  printf 'signoff summary: %-13s %s\n' "$part" "$result"
+  [ "$result" = PASS ] || failed=1
+done
+
+# Verdict of the whole run
+if [ "$failed" -ne 0 ]; then
+  echo "signoff summary: FAIL, logs in $parts"
+  exit 1
+fi
+echo "signoff summary: PASS"
