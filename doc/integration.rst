@@ -25,6 +25,35 @@ South       scan (``scan_*``), west of the keep-out
 Signals use Metal1 to Metal5. TopMetal2 belongs to the chip and is not used
 by the block.
 
+Hand-off views
+--------------
+
+``make`` writes the views of the routed block into ``build/flow/views/``.
+
+==================  ======================================================
+File                Contents
+==================  ======================================================
+``vqm.gds``         layout, merged with the SRAMs' own GDS
+``vqm.lef``         abstract: the pins, and every layer that the block uses
+                    closed over the die except the PLL keep-out
+``vqm_slow.lib``    timing model at 1.08 V, 125 C
+``vqm_typ.lib``     timing model at 1.20 V, 25 C
+``vqm_fast.lib``    timing model at 1.32 V, -40 C (SRAMs at -55 C)
+``vqm.v``           routed netlist, without fill cells
+``vqm.spef``        parasitics extracted by the flow
+``vqm.sdc``         constraints of the routed layout in the ``func`` mode
+==================  ======================================================
+
+Each timing model is written in a session that holds only its corner, from
+the extracted parasitics, with clock delays counted from the block's clock
+pins. The constraints that the models are written from leave out the input
+drivers, so that no driver of the block's own choosing is counted into the
+model's arcs. The flow extracts one set of parasitics with the kit's rules,
+and the three models share it. While the global route overflows, ``make``
+stops at the global route. With ``ACCEPT_OVERFLOW=1`` it goes on, but
+extraction refuses the routed layout, so the SPEF and the three timing models
+are not written.
+
 Timing
 ------
 

@@ -60,13 +60,16 @@ Other targets:
 
 | Target | What it does |
 |---|---|
+| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
 | `make bench` | every bench run in Verilator |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
 | `make place` | floorplan and placement |
 | `make placed-timing` | slow-corner timing of the placement |
 | `make placed-image` | layout picture of the placement |
-| `make signoff` | the whole sign-off run |
+| `make grt` | global route, which stops on any overflow and writes the overflow in tracks to `build/flow/reports/vqm/base/grt_overflow.txt` |
+| `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database |
+| `make signoff` | the build to GDS and views through any global-route overflow, the whole sign-off run, `check-routed`, the scan shift of the routed netlist and the four-state simulation, with a summary line for each. It fails unless the build and the own checks pass and the sign-off gives SIGNOFF PASS. |
 
 ## Contents
 
