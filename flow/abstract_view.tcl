@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Drop the routing blockages of the block's own flow, which would count their layers as used
+# The keep-out's blockages reach TopMetal2, which the chip routes over the block.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # Close every layer in use over the die
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
 
@@ -20,7 +26,12 @@ set lef [read $channel]
 close $channel
 set split 0
 set lines {}
+set layer ""
 foreach line [split $lef "\n"] {
+  regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+  if { $layer in {TopMetal2 TopVia2} } {
+    error "abstract view: the abstract closes $layer, which belongs to the chip"
+  }
   if { [regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x0 y0 x1 y1]
        && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 0.001 && abs($y1 - $height) < 0.001 } {
     lappend lines [format "%sRECT  0 0 %.3f %.3f ;" $indent $keepout_x $height]

@@ -131,6 +131,12 @@ are not committed.
      - the spare flop of group 5 clocked from the ``clk`` port
      - ``FAIL spare flop spare_5_flop is not clocked from a leaf of the clk
        tree``
+   * - Abstract view, TopMetal2 open to the chip
+     - the routing blockages of the block's own flow left in the database
+       that the abstract is written from, as the first version of the
+       script did
+     - ``abstract view: the abstract closes TopMetal2, which belongs to the
+       chip``
    * - Overflow report of ``make grt``
      - a log whose congestion report cannot be read; an empty log
      - ``flow: cannot read the congestion report ...`` and ``flow: no
