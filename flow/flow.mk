@@ -173,10 +173,15 @@ $(VIEWS)/vqm.lef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
 	  || { tail -20 $(VIEWS)/vqm_lef.log; rm -f $@; exit 1; }
 	grep "abstract view" $(VIEWS)/vqm_lef.log
 
+# Passed checks are kept until a check script, its settings or the design's sources change in content
+CHECK_INPUTS = flow/check_clock.tcl flow/check_placed.tcl flow/check_floorplan.tcl flow/layout_checks.tcl flow/config.mk \
+  constraints/vqm_func.sdc constraints/vqm_shift.sdc tools/equivalence.sh tools/equivalence.yaml tools/eq_netlist.tcl
+$(eval $(call stage_stamp,checks,QUEUES_PER_PORT=$(QUEUES_PER_PORT),$(CHECK_INPUTS) $(RTL_FILES)))
+
 # Clock tree checks: SRAM clocks ahead of their capture flops, spare flops on leaves, fanout
 check-clock: $(FLOW_CHECKS)/clock.ok
 
-$(FLOW_CHECKS)/clock.ok: $(FLOW_RESULTS)/4_cts.odb flow/check_clock.tcl
+$(FLOW_CHECKS)/clock.ok: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/checks.sha256
 	mkdir -p $(FLOW_CHECKS)
 	DESIGN_ODB=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_RESULTS)/4_cts.sdc \
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_clock.tcl > $(FLOW_CHECKS)/clock.log 2>&1 \
@@ -187,7 +192,7 @@ $(FLOW_CHECKS)/clock.ok: $(FLOW_RESULTS)/4_cts.odb flow/check_clock.tcl
 # Checks after placement
 check-placed: $(FLOW_CHECKS)/placed.ok
 
-$(FLOW_CHECKS)/placed.ok: $(FLOW_RESULTS)/3_place.odb flow/check_placed.tcl constraints/vqm_func.sdc constraints/vqm_shift.sdc
+$(FLOW_CHECKS)/placed.ok: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/checks.sha256
 	mkdir -p $(FLOW_CHECKS)
 	for mode in func shift; do \
 	  DESIGN_ODB=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_ROOT)/constraints/vqm_$$mode.sdc CHECK_DIR=$(FLOW_CHECKS) \
@@ -199,7 +204,7 @@ $(FLOW_CHECKS)/placed.ok: $(FLOW_RESULTS)/3_place.odb flow/check_placed.tcl cons
 
 check-floorplan: $(FLOW_CHECKS)/floorplan.ok
 
-$(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb flow/check_floorplan.tcl flow/layout_checks.tcl
+$(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/checks.sha256
 	mkdir -p $(FLOW_CHECKS)
 	DESIGN_ODB=$< OUTLINE_FILE=$(FLOW_BUILD)/reports/vqm/base/outline.txt FLOW_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl > $(FLOW_CHECKS)/floorplan.log 2>&1 \
@@ -218,7 +223,7 @@ check-routed: $(FLOW_RESULTS)/6_final.def
 # Equivalence of the placed netlist with the RTL
 equivalence: $(FLOW_CHECKS)/equivalence.ok
 
-$(FLOW_CHECKS)/equivalence.ok: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_CHECKS)/equivalence.ok: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/checks.sha256
 	mkdir -p $(FLOW_CHECKS)
 	sh tools/equivalence.sh $< $(FLOW_BUILD)/synth/stages $(QUEUES_PER_PORT) "$(SLOW_LIBS)" $(RTL_FILES)
 	touch $@
