@@ -1,7 +1,6 @@
 # Floorplan, layout and scan checks
 
-# The placed and the routed checks source this file after read_db and call the procedures below.
-# Each fault is printed as it is found; finish_checks gives the verdict and the exit status.
+# Design and counts
 set faults 0
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -25,7 +24,7 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
-# Tell whether a box reaches into the open area between x0 y0 and x1 y1; touching edges do not count
+# Tell whether a box reaches into the area between x0 y0 and x1 y1, where touching edges do not count
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
 }
