@@ -1,9 +1,10 @@
 # Scan chains by location
 
-global block domain_of
+global block domain_of port_buffer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains_of {clk 8 reg_clk 1}
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Follow a clock pin back through buffers, inverters and clock gates to its port
 proc clock_root {iterm} {
@@ -96,22 +97,76 @@ proc chain_net {iterm name} {
   return $net
 }
 
-# Move the chain's end from a tie or a port buffer's input to the last flop's output
+# Give every chain end a buffer of its own at its pin, kept from later repair
+# The chains are stitched after the ports are buffered, so a chain end would otherwise meet a flop
+# at the port, and repair would buffer only the chain ends whose wires are long.
+
+# Place a cell on the row nearest a port's pin
+proc place_at_pin {inst port} {
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest inf
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set width [[$row getSite] getWidth]
+    set left [expr {max([$box xMin], min($x, [$box xMax] - [[$inst getMaster] getWidth]))}]
+    set left [expr {[$box xMin] + (($left - [$box xMin]) / $width) * $width}]
+    set distance [expr {abs($left - $x) + abs([$box yMin] - $y)}]
+    if { $distance < $nearest } {
+      set nearest $distance
+      set place [list $left [$box yMin] [$row getOrient]]
+    }
+  }
+  lassign $place left bottom orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+}
+
+# Drive a chain from its scan_in port through a buffer, and return the chain's net
+proc scan_in_net {index} {
+  set port [$::block findBTerm "scan_in\[$index\]"]
+  set net [$port getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $::block "scan_in\[$index\]"]
+    $port connect $net
+  }
+  set buffer [odb::dbInst_create $::block $::port_buffer "scan_in_buffer_$index"]
+  place_at_pin $buffer $port
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $::block "scan_in_buffered_$index"]
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  return $net
+}
+
+# Drive scan_out from the chain's last flop through a buffer, in place of the tie
+# A buffer that port buffering put on scan_out stays and moves to the pin.
 proc drive_scan_out {index net} {
   set port [$::block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
-  set target $port
+  set buffer "NULL"
   if { $old ne "NULL" } {
     foreach candidate [$old getITerms] {
       set source [$candidate getInst]
       if { [$candidate isOutputSignal] && [string match "sg13g2_buf_*" [[$source getMaster] getName]] } {
-        set target [$source findITerm A]
-        set old [$target getNet]
+        set buffer $source
+        set old [[$buffer findITerm A] getNet]
       }
     }
   }
-  $target connect $net
-  if { $old ne "NULL" && [llength [$old getITerms]] == 1 } {
+  if { $buffer eq "NULL" } {
+    set buffer [odb::dbInst_create $::block $::port_buffer "scan_out_buffer_$index"]
+    $port disconnect
+    set output [odb::dbNet_create $::block "scan_out_buffered_$index"]
+    $port connect $output
+    [$buffer findITerm X] connect $output
+  }
+  place_at_pin $buffer $port
+  [$buffer findITerm A] connect $net
+  $buffer setDoNotTouch 1
+  if { $old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 } {
     set tie [[lindex [$old getITerms] 0] getInst]
     if { [string match "sg13g2_tie*" [[$tie getMaster] getName]] } {
       odb::dbInst_destroy $tie
@@ -146,12 +201,7 @@ foreach {domain count} $chains_of {
     set flops [concat [lreplace $flops $tail-1 $tail-1] [list [lindex $flops $tail-1]]]
 
     # Link scan_in, the flops and scan_out
-    set port [$block findBTerm "scan_in\[$index\]"]
-    set net [$port getNet]
-    if { $net eq "NULL" } {
-      set net [odb::dbNet_create $block "scan_in\[$index\]"]
-      $port connect $net
-    }
+    set net [scan_in_net $index]
     foreach flop $flops {
       [$flop findITerm SCD] connect $net
       set net [chain_net [$flop findITerm Q] "[$flop getName]_Q"]
@@ -161,3 +211,6 @@ foreach {domain count} $chains_of {
   }
   incr first_chain $count
 }
+
+# Join the port buffers' supply pins to the grid
+global_connect
