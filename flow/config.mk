@@ -45,14 +45,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 
-# Clock tree: leaves within the kit's fanout limit of 8, repair after the constraints are read again
+# Clock tree: leaves within the kit's fanout limit of 8, repair in both modes after the constraints are read again
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/vqm_func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/vqm_shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# Global route: reserves after the tree; any overflow stops the flow ahead of detailed routing
+# Global route: reserves and both modes for repair after the tree; any overflow stops the flow ahead of detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
