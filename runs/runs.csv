@@ -38,3 +38,9 @@ fp_channel170,8286a34,global route,4,74884,-0.871,-1.14,-0.535,63560,,1510670,ba
 fp_both,8286a34,global route,4,71666,0.663,0.000,0.014,59379,,1467780,east stack and 170 um channel together; 8.2% of the die above the fill; 57201 after the repairs; not kept
 fp_parser_pins,8286a34,global route,4,73436,0.184,0.000,-0.086,62651,,1488190,both changes with the parser pins between the bank rows' middles; 8.5% of the die above the fill; 61647 after the repairs; not kept
 fp_west_strip_100,8286a34,global route,4,72102,-0.731,-1.21,-0.510,78251,,1475820,both changes with the west strip 100 um wide and the column 205 um; 10.9% of the die above the fill; 78270 after the repairs; not kept
+shift_hold_base_cts,825a6e8,clock tree,4,70596,0.407,0.000,-0.928,,,1454967,main-line flow; one mode and corner per session on placement wires; hold is shift at slow (50 ends); functional hold +0.091
+shift_hold_base,825a6e8,global route,4,72821,-0.642,-11.58,-1.936,74205,,1486797,main-line flow; one mode and corner per session; WNS and TNS are functional at slow; hold is shift at slow (59 ends)
+shift_hold_ports,825a6e8,global route,4,74504,-2.841,-218.18,-1.410,75097,,1505912,scan port buffers only; hold is shift at slow; the swing from the base comes from the overflowing route; not kept
+shift_hold_repair,825a6e8,global route,4,72598,-0.664,-2.14,-1.363,72176,,1488414,port buffers and both modes in both repairs without clock balance; 1411 hold cells after the tree against 1294 balanced; not kept
+shift_hold_balance_cts,825a6e8,clock tree,4,71147,0.397,0.000,0.045,,,1462559,port buffers; both modes in repair; reg_clk delayed by 10 buffers to the clk mean; shift and functional hold met at both corners
+shift_hold_balance,825a6e8,global route,4,73399,-0.963,-7.41,-0.846,73016,,1491281,as committed; hold is the worst of both modes (fast); shift-only misses -0.065 slow and -0.426 fast on the reg_clk to clk bits
