@@ -1343,6 +1343,7 @@ module vqm_tb;
     gates_off(4, 0);
     reg_write_task(16'h0003, 200);
     test_classes_together();
+    test_long_after_short(8'h08);
   endtask
 
   // Every port steps into one entry that opens all classes at once, so that the
@@ -1426,6 +1427,111 @@ module vqm_tb;
 
   function bit copy_sent(vqm_frame frame, int port);
     return frame.copies[port] != null && frame.copies[port].observed == SENT;
+  endfunction
+
+  // A long entry after a run of entries shorter than the read-ahead
+  // Entries 0 to 14 last 40 to 80 ns and 400 to 600 ns in turn and open classes 0 to 5 over
+  // nine entries each, so that a port steps late into the shortest ones. Entry 15 lasts
+  // 6,000 ns and opens class 7 alone, and a class 7 frame queued before it fits with at
+  // least 700 ns to spare behind any MAC backlog.
+  task automatic test_long_after_short(bit [7:0] ports);
+    int intervals[];
+    bit [7:0] gates[];
+    int cycle_ns[PORTS];
+    real base[PORTS];
+    real open_long[PORTS][3];
+    vqm_frame long_class[PORTS][3];
+    bit judged[PORTS][3];
+    int queued[PORTS];
+    int done_count;
+    int port_count;
+    int late_count;
+
+    case_name($sformatf("gates: a long entry after entries shorter than the read-ahead on ports %b", ports));
+    intervals = new[16];
+    gates = new[16];
+    port_count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      port_count++;
+      cycle_ns[p] = 0;
+      for (int e = 0; e < 15; e++) begin
+        intervals[e] = (e % 2 == 0) ? random_range(40, 80) : random_range(400, 600);
+        gates[e] = 0;
+        for (int c = 0; c < 6; c++) if ((e + 30 - 2 * c - p) % 15 < 9) gates[e][c] = 1;
+        cycle_ns[p] += intervals[e];
+      end
+      intervals[15] = 6000;
+      gates[15] = 8'h80;
+      cycle_ns[p] += 6000 + random_range(0, 300);
+      write_gate_list(p, 15, intervals, gates);
+      for (int e = 0; e < 16; e++) begin
+        sched_interval[p][e] = intervals[e];
+        sched_gates[p][e] = gates[e];
+      end
+    end
+
+    // Start the ports a little apart
+    base[0] = $floor(now_tod()) + port_count * 2500.0 + 5000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      for (int e = 0; e < 16; e++) begin
+        intervals[e] = sched_interval[p][e];
+        gates[e] = sched_gates[p][e];
+      end
+      base[p] = base[0] + 97.0 * p;
+      start_gates(p, base[p], cycle_ns[p], 15, intervals, gates, 0);
+      for (int n = 0; n < 3; n++) begin
+        open_long[p][n] = base[p] + n * cycle_ns[p] + sum_short(p);
+        long_class[p][n] = make_frame(125, 8'(1 << p), 7, random_range(250, 300));
+        judged[p][n] = 0;
+      end
+      queued[p] = 0;
+    end
+
+    // Queue each class 7 frame early in its cycle, with short frames of classes 0 to 5 around it
+    done_count = 0;
+    late_count = 0;
+    while (done_count < 3 * port_count) begin
+      wait_cycles(8);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        if (queued[p] < 3 && upcoming_tod() >= open_long[p][queued[p]] - sum_short(p) + 300.0) begin
+          send(long_class[p][queued[p]]);
+          queued[p]++;
+        end
+        if (upcoming_tod() < open_long[p][2] - 1000.0 && outstanding(p) < 2) send(make_frame(126, 8'(1 << p), random_range(0, 5), random_range(64, 100)));
+        for (int n = 0; n < 3; n++) begin
+          vqm_copy c;
+          if (judged[p][n] || upcoming_tod() < open_long[p][n] + 7000.0) continue;
+          judged[p][n] = 1;
+          done_count++;
+          c = long_class[p][n].copies[p];
+          if (long_class[p][n].verdict_cycle < 0 || long_class[p][n].verdict_cycle * period_ns + tod_offset > open_long[p][n] - 1000.0) begin
+            fail($sformatf("bench: frame %0d of port %0d was not queued before its window", long_class[p][n].id, p));
+          end else if (!copy_sent(long_class[p][n], p) || c.sop_time > open_long[p][n] + 6000.0) begin
+            late_count++;
+            fail($sformatf("port %0d: frame %0d (%0d bytes, class 7) was held through its 6000 ns entry from %0.0f ns, which it fits with 700 ns to spare",
+                           p, long_class[p][n].id, long_class[p][n].length, open_long[p][n]));
+          end else if (c.sop_time < open_long[p][n]) begin
+            fail($sformatf("port %0d: frame %0d started at %0.0f ns, before its window opened at %0.0f ns", p, long_class[p][n].id, c.sop_time, open_long[p][n]));
+          end else begin
+            $display("gates: port %0d frame %0d started %0.0f ns after its 6000 ns entry opened", p, long_class[p][n].id, c.sop_time - open_long[p][n]);
+          end
+        end
+      end
+    end
+    $display("gates: %0d of %0d class 7 frames held through the long entry that they fit", late_count, 3 * port_count);
+    for (int p = 0; p < PORTS; p++) if (ports[p]) gates_off(p, 0);
+    wait_drained(20000);
+  endtask
+
+  // Sum of the short entries of a port's list
+  function int sum_short(int port);
+    int total;
+    total = 0;
+    for (int e = 0; e < 15; e++) total += sched_interval[port][e];
+    return total;
   endfunction
 
   // Gate lists of 32 entries on every port, each window sized around one waiting frame
