@@ -35,6 +35,10 @@ scratch copies and are not committed.
      - meter forwarding disabled; the egress skid room limit raised to 4
        (unit bench of the ingress and egress units)
      - failed on both
+   * - Bench, long gate entry after short entries
+     - the same case on all eight ports at once (``runs/mutants.rst``)
+     - failed: all 24 class 7 frames held through the entry that they fit,
+       a weakness of the RTL
    * - ``make scan-shift`` (shift through the nine chains of the placed
        netlist)
      - a copy of the placed netlist with the scan inputs of two flops in
