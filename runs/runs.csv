@@ -44,3 +44,4 @@ shift_hold_ports,825a6e8,global route,4,74504,-2.841,-218.18,-1.410,75097,,15059
 shift_hold_repair,825a6e8,global route,4,72598,-0.664,-2.14,-1.363,72176,,1488414,port buffers and both modes in both repairs without clock balance; 1411 hold cells after the tree against 1294 balanced; not kept
 shift_hold_balance_cts,825a6e8,clock tree,4,71147,0.397,0.000,0.045,,,1462559,port buffers; both modes in repair; reg_clk delayed by 10 buffers to the clk mean; shift and functional hold met at both corners
 shift_hold_balance,825a6e8,global route,4,73399,-0.963,-7.41,-0.846,73016,,1491281,as committed; hold is the worst of both modes (fast); shift-only misses -0.065 slow and -0.426 fast on the reg_clk to clk bits
+shift_hold_signoff,825a6e8,sign-off,4,73399,-2.677,-83.64,-0.536,73016,52145,1491281,slack and electrical checks only on the committed flow routed through its overflow; hold -0.535 shift and -0.536 func slow on the same clk paths; DRC is the router violation count; extraction refused the layout

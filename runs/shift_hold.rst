@@ -136,13 +136,46 @@ edge, where it found the rows too full for the hold cells. The 50 crossing ends 
 are the ``reg_clk`` to ``clk`` bits, whose capture clock the route delayed by
 about 0.3 ns more than the ``reg_clk`` tree.
 
+Sign-off of the routed layout
+-----------------------------
+
+The committed flow was then taken on to detailed routing with ``make final
+ACCEPT_OVERFLOW=1 FLOW_THREADS=4``. The router rested at 52,145 violations,
+and the final report again refused extraction, so the layout is diagnostic
+only, like ``route_first``. ``signoff run signoff/vqm.toml --only
+slack,electrical -j 4`` on it gave:
+
+::
+
+  fail hold/shift/slow_1p08V_125C: -0.53547 ns (at least 0), u_queue.g_enqueue_entry[4].queue_q[5]$_DFF_P_/Q to u_gate.g_port[5].next_end_q[4]$_DFF_P_/SCD; 46 of 29143 endpoints miss
+  fail hold/func/slow_1p08V_125C: -0.53552 ns (at least 0), u_queue.g_enqueue_entry[4].queue_q[5]$_DFF_P_/Q to u_gate.g_port[5].next_end_q[4]$_DFF_P_/SCD; 47 of 30476 endpoints miss
+  port_buffers fail 1 ports meet logic with no buffer or pad between: out_ready
+
+==============  =================  =================  =================
+Mode            Slow hold (ns)     Typical hold (ns)  Fast hold (ns)
+==============  =================  =================  =================
+shift, first    -1.306             -0.856             -0.606
+shift, now      -0.535 (46)        -0.512 (120)       -0.477 (274)
+func, now       -0.536 (47)        -0.512 (121)       -0.476 (295)
+==============  =================  =================  =================
+
+Shift now misses hold on the same paths as the functional mode, inside
+``clk`` and on clock wires that the overflowing route led around the
+congestion. The 83 crossing ends, timed by the layout tool with the
+sign-off's parasitics one corner at a time, have +0.236 ns at the slow
+corner, and 10 of them miss by up to 0.064 ns at the fast corner
+(``u_regfile.wdata[5]``). No scan port is left without a buffer.
+``out_ready`` is, in this layout and in the base route: setup repair after
+the tree rebuilt the logic behind it and put a NAND2 on the port. The
+functional setup of this layout, -2.677 ns, is the register-file clock-gate
+path of ``signoff_first`` on detoured wires.
+
 What was not checked
 --------------------
 
-The typical corner, detailed routing, extraction and sign-off were not run
-on these layouts, so the sign-off figures of ``signoff/pending`` stand until
-the next sign-off of a routed layout. The port-buffer rule was checked by
-query on the databases, not by sign-off. ``make check-placed``,
+Only the slack and electrical checks of the sign-off ran, on a layout that
+cannot be routed, so the figures of ``signoff/pending`` stand until the next
+whole sign-off. The typical corner was read only there. ``make check-placed``,
 ``check-floorplan``, ``scan-shift``, ``check-clock`` and ``early`` passed on
 the committed flow, and so did the equivalence of the placed netlist with the
 RTL, run by the steps of ``make equivalence`` with 4 threads in place of 8.
