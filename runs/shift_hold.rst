@@ -165,8 +165,8 @@ congestion. The 83 crossing ends, timed by the layout tool with the
 sign-off's parasitics one corner at a time, have +0.236 ns at the slow
 corner, and 10 of them miss by up to 0.064 ns at the fast corner
 (``u_regfile.wdata[5]``). No scan port is left without a buffer.
-``out_ready`` is, in this layout and in the base route: setup repair after
-the tree rebuilt the logic behind it and put a NAND2 on the port. The
+``out_ready`` has none, in this layout and in the base route, because repair
+rebuilt the logic behind it and left a NAND2 on the port. The
 functional setup of this layout, -2.677 ns, is the register-file clock-gate
 path of ``signoff_first`` on detoured wires.
 
