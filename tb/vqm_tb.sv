@@ -1082,6 +1082,22 @@ module vqm_tb;
     reg_check(16'h1000 + 2 * 11 + 1);
     reg_check(16'h1000 + 2 * 11);
     reg_check(16'h0006);
+
+    // A register write of the upper word between two frames of a metered stream
+    // The first frame leaves 100 tokens, which the block keeps for the next frame of the
+    // stream. The written 1,500 tokens must replace them, or the second frame is dropped.
+    case_name("drops: register write of the meter state between two frames of a stream");
+    reg_write_task(16'h1000 + 2 * 12, {10'd0, 1'b1, 11'd2047} | (32'd2000 << 22));
+    reg_write_task(16'h1000 + 2 * 12 + 1, {14'd0, 14'd1100, 4'(2000 >> 10)});
+    send(make_frame(12, 8'h01, 4, 1000));
+    wait_drained(20000);
+    reg_write_task(16'h1000 + 2 * 12 + 1, {14'd0, 14'd1500, 4'(2000 >> 10)});
+    frame = make_frame(12, 8'h01, 4, 1000);
+    send(frame);
+    wait_drained(20000);
+    if (frame.copies[0].observed != SENT) fail($sformatf("frame %0d of stream 12 was dropped after 1500 tokens were written", frame.id));
+    reg_check(16'h1000 + 2 * 12 + 1);
+    reg_check(16'h0006);
     align_meter = 0;
 
     // Queue full on a port without credit
