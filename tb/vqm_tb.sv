@@ -1120,6 +1120,9 @@ module vqm_tb;
     reg_expect(16'h0002, 16);
     frame = make_frame(40, 8'h01, 0, 1518);
     send_now(frame);
+
+    // Follow it with a one-beat frame, which finds no cell either and counts for size alone
+    send_now(make_frame(40, 8'h08, 0, 10));
     wait_cycles(400);
     if (frame.refused != SURE_YES) fail("bench: the frame into the full buffer was not predicted as refused");
     reg_expect(16'h0005, 1);
@@ -1128,11 +1131,22 @@ module vqm_tb;
     send_now(make_frame(40, 8'h02, 0, 2100));
     wait_cycles(400);
     reg_check(16'h0004);
-    if (model.count_size != 7) fail($sformatf("bench: %0d frames counted for size by the model, 7 sent", model.count_size));
+    if (model.count_size != 8) fail($sformatf("bench: %0d frames counted for size by the model, 8 sent", model.count_size));
     reg_expect(16'h0005, 1);
     send_now(make_frame(40, 8'h04, 1, 64));
     wait_cycles(200);
     reg_expect(16'h0002, 15);
+
+    // Take the last 15 cells, then refuse the next frame at its first beat
+    // The refused frame's beats must not reach the last cell of the frame before it.
+    frame = make_frame(40, 8'h01, 0, 960);
+    send(frame);
+    send(make_frame(40, 8'h01, 0, 200));
+    wait_drained(20000, 8'h00);
+    wait_cycles(200);
+    if (frame.refused != SURE_NO) fail("bench: the frame that takes the last cells was not predicted as admitted");
+    reg_expect(16'h0002, 0);
+    reg_expect(16'h0005, 2);
     reg_read(16'h0001, value);
     if (model.revision >= 2) begin
       if (!value[8]) fail("STATUS bit 8 is not set after a cell was refused");
@@ -1162,7 +1176,7 @@ module vqm_tb;
     wait_cycles(200);
     reg_expect(16'h0106 + 16 * 7, 56);
     reg_expect(16'h0008, 3);
-    reg_expect(16'h0005, 1);
+    reg_expect(16'h0005, 2);
     if (floor_tenth(lowest) < 100.0) fail($sformatf("ports 0 to 6 lost line rate while port 7 was starved: %0.2f%%", lowest));
     release_mac(7);
     // Meter state of streams spread over every bit of the stream number
@@ -2290,6 +2304,23 @@ module vqm_tb;
     for (int select = 10; select < 16; select++) begin
       bist_read_word(select, 0, 5, data);
       if (data !== 0) fail($sformatf("BIST select %0d reads %016x, expected 0", select, data));
+    end
+
+    // Write each macro once normally and once in scan mode, which holds every macro disabled
+    case_name("bist: macros disabled in scan mode");
+    for (int select = 0; select < 10; select++) begin
+      int address;
+      mask = (widths[select] == 64) ? 64'hffff_ffff_ffff_ffff : ((64'd1 << widths[select]) - 1);
+      address = random_range(0, depths[select] - 1);
+      pattern = {random_next(), random_next()};
+      bist_write_word(select, 0, address, pattern);
+      @(negedge clk);
+      scan_mode = 1;
+      bist_write_word(select, 0, address, ~pattern);
+      wait_cycles(4);
+      scan_mode = 0;
+      bist_read_word(select, 0, address, data);
+      if (data !== (pattern & mask)) fail($sformatf("BIST macro %0d word %0d reads %016x after a write in scan mode, written %016x before it", select, address, data, pattern & mask));
     end
     @(negedge clk);
     bist_enable <= 0;
