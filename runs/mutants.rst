@@ -83,8 +83,8 @@ Survivors
        clock edge, so no bench can catch it there.
      - survives in the mutant check, caught from a zero start
 
-Test added
-----------
+Tests added
+-----------
 
 The ``gates`` run gained the case "a long entry after entries shorter than the
 read-ahead". Port 3 runs a list of 16 entries. Entries 0 to 14 last 40 to
@@ -98,6 +98,68 @@ The specification states that entries of 4,000 ns or more are followed
 without delay. On the RTL the three frames started 187 to 189 ns after entry
 15 opened, and the gate and MAC checks of the bench judged every frame of the
 case. The case adds about 0.1 s to the run.
+
+The coverage of that check also showed that no run wrote a stream's meter
+state while the block held the previous frame's charge for the next frame of
+the stream. The specification states that such a register write of the upper
+half replaces the meter state. The ``drops`` run gained the case "register
+write of the meter state between two frames of a stream". The first frame of
+stream 12 leaves 100 tokens, the host then writes 1,500, and the second frame
+of 1,000 bytes must be admitted and leave 500. With the clear of the kept
+charge removed from a copy of the stream filter, the case failed (the second
+frame dropped, ``DROP_METER`` at 4 against 3).
+
+A second draw
+-------------
+
+Since the five survivors of the fixed draw change nothing that a test can
+reach, the check was run once more with another draw (``--only mutants
+--seed 2``) to look for gaps in the bench. It passed its bars with 26 of 30
+caught over all modules (86.7%, against a bar of 85%) and 19 of 20 in control
+logic, and five survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Mutant
+     - Change
+     - After
+   * - 5 (all)
+     - ``ingress_write``: a pair write register is loaded whether or not the
+       beat is kept, so the beats of a frame refused a cell are written to
+       the banks
+     - caught by the new ``drops`` case below (frame 103 damaged at byte
+       192)
+   * - 15 (all)
+     - ``stream_ram``: the BIST enable ignores scan mode
+     - caught by the new ``bist`` case below
+   * - 10 (all)
+     - ``clock_gate``: inverted clock at the gate of one window-end register
+       of port 3
+     - not worked through
+   * - 23 (all)
+     - ``gate_control``: a port's pending flag drops in the cycle in which
+       its last update is on the bus
+     - not worked through
+   * - 101 (control)
+     - ``gate_control``: the window end of port 6, class 4, loads on every
+       port's scan
+     - not worked through
+
+The ``drops`` run gained two steps in its "no cell" case. A one-beat frame
+sent right behind a refused frame finds no cell either and must count under
+``DROP_SIZE`` alone. A frame of 960 bytes then takes the last 15 cells, and a
+frame right behind it is refused at its first beat. Its beats must not reach
+the banks, and the first frame must leave intact. The ``bist`` run gained the
+case "macros disabled in scan mode". Each of the ten macros is written
+through BIST, written again with the inverse while ``scan_mode`` is high, and
+read back after ``scan_mode`` falls, which must give the first word. The run
+ends with its core reset, as before. Both cases were seen to fail on their
+mutant in a copy of the RTL. With them the second draw catches 28 of 30
+over all modules and still 19 of 20 in control logic. Mutants 10, 23 and 101
+remain, and the fixed draw that continuous integration uses does not contain
+them.
 
 Design weakness found
 ---------------------
@@ -116,9 +178,9 @@ entries last 4 to 54 cycles. The port steps its entries one scan at a time
 behind the time of day. By this count it reaches the 6,000 ns entry about
 10 us late, and the lag at each step grew from 0 to 14.5 us within about
 2,500 cycles. Once no window end lies ahead of the time of day, the port
-sends nothing while its schedule runs. The specification's bound for the read-ahead (every port
-scanned within about 300 cycles) covers one scan per entry, not a run of
-short entries whose scans queue behind each other. Its statements that
+sends nothing while its schedule runs. The specification's bound for the
+read-ahead (every port scanned within about 300 cycles) covers one scan per
+entry, not a run of short entries whose scans queue behind each other. Its statements that
 entries of 4,000 ns or more are followed without delay, and that a shorter
 entry may leave a class closed for part of that entry, therefore do not hold
 for such lists. The specification sets no shortest entry.
@@ -137,23 +199,23 @@ sign-off run with that run showed:
 Result after
 ------------
 
-The same check on the bench with the new case passed with the same five
-survivors, none of which a test of the ports and registers can catch for the
-reasons above. The case covers the late step of ``gate_control``, which no
-run reached before.
+The same check on the bench with all the new cases passed with the same five
+survivors of the fixed draw, none of which a test of the ports and registers
+can catch for the reasons above. The cases cover the late step of
+``gate_control``, the clear of the kept meter charge in ``stream_filter``,
+the scan-mode bypass of the reset synchronizers and the cell count of a
+one-beat frame refused a cell, which no run reached before.
 
 =================================  ==============  ==============
-Figure                             ``825a6e8``     with the case
+Figure                             ``825a6e8``     with the cases
 =================================  ==============  ==============
 Mutants caught, all                28 of 30        28 of 30
 Mutants caught, control            17 of 20        17 of 20
 Survivors                          5               5
-Line coverage                      99.52%          99.86%
-Branch coverage                    98.73%          99.36%
-Simulation time of all ten runs    6.07 s          6.61 s
+Line coverage                      99.52%          100%
+Branch coverage                    98.73%          100%
+Simulation time of all ten runs    6.07 s          7.23 s
 =================================  ==============  ==============
 
-Every run also passes in the four-state simulator named in ``tools/``. The
-lines left uncovered are the clear of the forwarded meter state by a register
-write of the stream's upper word, the scan-mode bypass of the reset
-synchronizers, and one arm of the cell count of a refused first beat.
+The simulation times vary with the load of the machine. Every run also
+passes in the four-state simulator named in ``tools/``.
