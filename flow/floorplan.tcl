@@ -70,12 +70,14 @@ lassign [macro_size u_queue.u_count.u_macro] count_width count_height
 set pin_halo 40.0
 
 # Derive the bands from the outline
-# A low core takes its height from the channel between the bank rows first, down to 90 um.
+# The channel between the bank rows holds the write registers and the whole read path up to the skid
+# entries, which need about 90 um of rows between the two halos. A low core takes its height from the
+# channel first, down to 90 um.
 set west_strip 60.0
-set column_gap 20.0
+set column_gap 40.0
 set north_strip 40.0
 set register_strip 25.0
-set channel 130.0
+set channel 170.0
 set north_row [expr {$core_y1 - $north_strip - $link_height}]
 set room [expr {$north_row - $core_y0 - 2 * $bank_height - $channel - $pin_halo - $register_strip}]
 if { $room < 0 } {
@@ -96,22 +98,24 @@ place_at u_ingress.u_bank3.u_macro $bank_east_column $lower_row MX
 place_at u_ingress.u_bank0.u_macro $bank_west $upper_row R0
 place_at u_ingress.u_bank1.u_macro $bank_east_column $upper_row R0
 
-# North row: links and free cells side by side, stream table and gate list stacked
-# The gate list sits on top of the stream table turned MX, with its pins facing the room under the
-# north edge: facing down, they would meet the table's top edge with no room for their registers.
+# North row: stream table and gate list stacked at the west end, links and free cells at the east end
+# The queue engine in the east column and the egress use the link and free-cell macros most, and the
+# filter beside the input strip reads the stream table. The gate list sits on top of the stream table
+# turned MX, with its pins facing the room under the north edge: facing down, they would meet the
+# table's top edge with no room for their registers.
 set north_row [snap_y [expr {$north_row - $row_height / 2}]]
-set free_west [snap_x [expr {$bank_west + $link_width + $pin_halo}]]
-set stack_west [snap_x [expr {$free_west + $link_width + $pin_halo}]]
-if { $stack_west + $table_width > $core_x1 } {
-  utl::error FLW 903 "floorplan: the north row is [format %.0f [expr {$stack_west + $table_width - $core_x1}]] um too wide"
+set free_west [snap_x [expr {$core_x1 - $link_width - $site_width}]]
+set link_west [snap_x [expr {$free_west - $link_width - $pin_halo}]]
+if { $link_west < $bank_west + $table_width + $pin_halo } {
+  utl::error FLW 903 "floorplan: the north row is [format %.0f [expr {$bank_west + $table_width + $pin_halo - $link_west}]] um too wide"
 }
-place_at u_queue.u_link.u_macro $bank_west $north_row R0
-place_at u_queue.u_free.u_macro $free_west $north_row R0
-place_at u_filter.u_table.u_macro $stack_west $north_row R0
+place_at u_filter.u_table.u_macro $bank_west $north_row R0
 set list_row [snap_y [expr {$north_row + $table_height + 2 * $row_height}]]
-place_at u_gate.u_list.u_macro $stack_west $list_row MX
-odb::dbBlockage_create $block [expr {round($stack_west * $dbu)}] [expr {round(($north_row + $table_height) * $dbu)}] \
-  [expr {round(($stack_west + $table_width) * $dbu)}] [expr {round($list_row * $dbu)}]
+place_at u_gate.u_list.u_macro $bank_west $list_row MX
+odb::dbBlockage_create $block [expr {round($bank_west * $dbu)}] [expr {round(($north_row + $table_height) * $dbu)}] \
+  [expr {round(($bank_west + $table_width) * $dbu)}] [expr {round($list_row * $dbu)}]
+place_at u_queue.u_link.u_macro $link_west $north_row R0
+place_at u_queue.u_free.u_macro $free_west $north_row R0
 
 # East column: descriptors above the channel mouth, reference counts above them
 set descriptor_row [snap_y [expr {$upper_row + $pin_halo}]]
@@ -128,6 +132,18 @@ foreach inst [$block getInsts] {
     add_halo [$inst getName]
   }
 }
+
+# Keep the gaps between the bank columns and between the link and free-cell macros for wires
+# Cells placed in a 40 um gap take the tracks that the wires across the macro rows need.
+proc block_between {west east} {
+  set west_box [[find_macro $west] getBBox]
+  set east_box [[find_macro $east] getBBox]
+  odb::dbBlockage_create $::block [$west_box xMax] [expr {min([$west_box yMin], [$east_box yMin])}] \
+    [$east_box xMin] [expr {max([$west_box yMax], [$east_box yMax])}]
+}
+block_between u_ingress.u_bank0.u_macro u_ingress.u_bank1.u_macro
+block_between u_ingress.u_bank2.u_macro u_ingress.u_bank3.u_macro
+block_between u_queue.u_link.u_macro u_queue.u_free.u_macro
 
 # Keep the PLL corner free on every layer
 # Placement, routing and the grid all stop at the keep-out, which covers the die's southeast 400 um.
