@@ -60,6 +60,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route: signals on Metal2 to Metal5 as set above, antennas repaired behind it
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Repair on the routed layout: setup, hold and electrical limits on extracted wires
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_route.tcl
+
 # Fill: plain fill cells, since decap cells break the kit's Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
