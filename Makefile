@@ -60,8 +60,8 @@ define signoff_part
 endef
 
 signoff-parts:
-	$(call signoff_part,built,$(MAKE) --no-print-directory -k views ACCEPT_OVERFLOW=1)
+	$(call signoff_part,built,$(MAKE) --no-print-directory -k views ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS))
-	$(call signoff_part,check-routed,$(MAKE) --no-print-directory check-routed ACCEPT_OVERFLOW=1)
-	$(call signoff_part,scan-shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final ACCEPT_OVERFLOW=1)
+	$(call signoff_part,check-routed,$(MAKE) --no-print-directory check-routed ACCEPT_ROUTE_VIOLATIONS=1)
+	$(call signoff_part,scan-shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,fourstate,$(MAKE) --no-print-directory fourstate)

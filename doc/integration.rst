@@ -49,9 +49,9 @@ the extracted parasitics, with clock delays counted from the block's clock
 pins. The constraints that the models are written from leave out the input
 drivers, so that no driver of the block's own choosing is counted into the
 model's arcs. The flow extracts one set of parasitics with the kit's rules,
-and the three models share it. While the global route overflows, ``make``
-stops at the global route. With ``ACCEPT_OVERFLOW=1`` it goes on, but
-extraction refuses the routed layout, so the SPEF and the three timing models
+and the three models share it. ``make`` stops when the detailed route leaves
+violations. With ``ACCEPT_ROUTE_VIOLATIONS=1`` it goes on, and where
+extraction refuses a layout with shorts the SPEF and the three timing models
 are not written.
 
 Timing

@@ -78,41 +78,49 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 # Clock tree, with the constraints read again behind it
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(eval $(call stage_stamp,cts,,flow/post_cts.tcl flow/macro_clocks.tcl))
+$(eval $(call stage_stamp,cts,,flow/post_cts.tcl flow/macro_clocks.tcl flow/shift_mode.tcl constraints/vqm_shift.sdc))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(STOCK_FLOW) do-cts
 
-# Global route, which stops with an error on any overflow
-# ACCEPT_OVERFLOW=1 lets an overflowing route through to detailed routing, for a diagnostic run only.
-ACCEPT_OVERFLOW ?= 0
-GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-  $(if $(filter 1,$(ACCEPT_OVERFLOW)),-allow_congestion)
+# Global route, which records its overflow and goes on
+# The overflow is counted against the layer reserves of flow/global_route.tcl, which keep most of
+# Metal2 for pin access, so the detailed route below is the gate. ACCEPT_ROUTE_VIOLATIONS=1 lets a
+# route with violations through to the GDS, for a diagnostic run only.
+ACCEPT_ROUTE_VIOLATIONS ?= 0
+GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export GLOBAL_ROUTE_ARGS
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# Route again when ACCEPT_OVERFLOW changes, so that an accepted overflow never passes a later gate
-# The overflow in tracks is written to a report whether the route stops on it or goes on.
+# The overflow in tracks is written to a report
 OVERFLOW_REPORT = $(FLOW_BUILD)/reports/vqm/base/grt_overflow.txt
-$(eval $(call stage_stamp,grt,ACCEPT_OVERFLOW=$(ACCEPT_OVERFLOW) $(GLOBAL_ROUTE_ARGS),flow/global_route.tcl))
+$(eval $(call stage_stamp,grt,$(GLOBAL_ROUTE_ARGS),flow/global_route.tcl flow/shift_mode.tcl constraints/vqm_shift.sdc))
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha256
 	rm -f $(OVERFLOW_REPORT)
-	$(STOCK_FLOW) do-5_1_grt || { sh tools/grt_overflow.sh $(FLOW_BUILD)/logs/vqm/base/5_1_grt.log $(OVERFLOW_REPORT); exit 1; }
+	$(STOCK_FLOW) do-5_1_grt
 	sh tools/grt_overflow.sh $(FLOW_BUILD)/logs/vqm/base/5_1_grt.log $(OVERFLOW_REPORT)
 
-# Detailed route with antenna repair, then fill cells
+# Detailed route with antenna repair and the repair on extracted wires, then fill cells
+# The route stops on any violation that the router leaves, unless ACCEPT_ROUTE_VIOLATIONS=1.
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+VIOLATION_REPORT = $(FLOW_BUILD)/reports/vqm/base/route_violations.txt
+$(eval $(call stage_stamp,route,ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS),flow/post_route.tcl))
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha256
+	rm -f $(VIOLATION_REPORT)
 	$(STOCK_FLOW) do-5_2_route
+	sh tools/route_violations.sh $(FLOW_BUILD)/logs/vqm/base/5_2_route.log $(VIOLATION_REPORT)
+	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || grep -qx "route_violations 0" $(VIOLATION_REPORT) \
+	  || { rm -f $@; echo "flow: the detailed route has violations"; exit 1; }
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report with extraction, the final DEF and netlist, and the merged GDS
-# Extraction refuses a layout with shorts. With ACCEPT_OVERFLOW=1 the build then goes on to the GDS
+# Extraction refuses a layout with shorts. With ACCEPT_ROUTE_VIOLATIONS=1 the build then goes on to the GDS
 # with the database, DEF and netlist that the report wrote ahead of extraction, and without a SPEF.
 final: $(FLOW_RESULTS)/6_final.def
 
@@ -120,9 +128,9 @@ $(eval $(call stage_stamp,final,,flow/final_names.tcl))
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	rm -f $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/6_1_*
-	$(STOCK_FLOW) do-finish || { test "$(ACCEPT_OVERFLOW)" = 1 && test -s $(FLOW_RESULTS)/6_final.odb \
+	$(STOCK_FLOW) do-finish || { test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 && test -s $(FLOW_RESULTS)/6_final.odb \
 	  && test -s $@ && test -s $(FLOW_RESULTS)/6_final.v \
-	  && echo "flow: the final report failed after writing the layout, so there is no SPEF (ACCEPT_OVERFLOW=1)"; }
+	  && echo "flow: the final report failed after writing the layout, so there is no SPEF (ACCEPT_ROUTE_VIOLATIONS=1)"; }
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.def ;
 

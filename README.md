@@ -67,7 +67,8 @@ Other targets:
 | `make place` | floorplan and placement |
 | `make placed-timing` | slow-corner timing of the placement |
 | `make placed-image` | layout picture of the placement |
-| `make grt` | global route, which stops on any overflow and writes the overflow in tracks to `build/flow/reports/vqm/base/grt_overflow.txt` |
+| `make grt` | global route, which writes its overflow in tracks to `build/flow/reports/vqm/base/grt_overflow.txt` |
+| `make route` | detailed route and the repair on the routed layout, which stop on any violation that the router leaves |
 | `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database |
 | `make signoff` | the build to GDS and views through any global-route overflow, the whole sign-off run, `check-routed`, the scan shift of the routed netlist and the four-state simulation, with a summary line for each. It fails unless the build and the own checks pass and the sign-off gives SIGNOFF PASS. |
 
