@@ -42,8 +42,8 @@ check-function:
 check: check-function flow-ci scan-shift fourstate
 
 # The whole sign-off
-# The build goes through a global-route overflow, so that the sign-off's routing check judges the
-# route, and it reports the overflow. Every part runs whatever the parts before it gave; the summary
+# The build goes through detailed-route violations, so that the sign-off's routing check judges the
+# route, and it reports the global-route overflow. Every part runs whatever the parts before it gave; the summary
 # lists them all and fails unless the build, the sign-off (SIGNOFF PASS) and every own check pass.
 SIGNOFF_PARTS = build/signoff-parts
 SIGNOFF_ARGS =
