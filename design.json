@@ -45,7 +45,8 @@
       "+test=resets",
       "+test=bist",
       "+test=schedules",
-      "+test=queues"
+      "+test=queues",
+      "+test=read_ahead"
     ]
   },
   "spec": "doc/plan.rst",

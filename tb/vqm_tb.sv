@@ -2407,6 +2407,7 @@ module vqm_tb;
       "registers": test_registers();
       "resets": test_resets();
       "bist": test_bist();
+      "read_ahead": test_long_after_short(8'hff);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     case_name("end: all frames sent and every cell free");
