@@ -347,8 +347,15 @@ that a lower class never goes ahead of a higher class that opened with it.
 The eight ports share the gate-list RAM with the register port. A scan takes
 at most 32 reads, so every port has its scan done within 8 x 32 reads plus
 one register access, about 300 cycles. Entries of at least 4,000 ns are
-therefore followed without delay. A shorter entry can leave a class counted
-closed for part of that entry, which holds frames but never lets one overrun.
+therefore followed without delay when the entries before them are long as
+well. A shorter entry can leave a class counted closed for part of that entry,
+which holds frames but never lets one overrun. A port steps to its next entry
+only after a scan of its own, so a run of entries shorter than a scan leaves
+the port behind the time of day, and the lag is not made up afterwards. With
+all eight ports on lists of 40 to 600 ns entries, a following 6,000 ns entry
+held every frame that it fits (bench run ``read_ahead``). The frozen RTL has
+this limit. It is listed in ``signoff/pending``, and until it is mended the
+host must keep a port's entries at least one scan long on average.
 
 Pick and egress
 ~~~~~~~~~~~~~~~
@@ -481,13 +488,18 @@ cells. The arrangement follows the data flow:
   60 um input strip and west of the PLL keep-out. Every data bit has its two
   pins across one horizontal channel, which holds the write registers and the
   capture flops.
-* North of the banks, the link and free-cell macros stand side by side,
-  then the stream table and gate list stacked. The link, free-cell and
-  stream-table pins face down toward a strip of their interface registers.
-  The gate list is mirrored (MX) on top of the stream table, with its pins
-  facing north toward the edge strip, because facing down its pins met the
-  table's top edge across one halo and broke the macro's slew and load
-  limits (run ``placed_first``).
+* North of the banks, the stream table and gate list stand stacked at the
+  west end of the row, beside the filter and the input strip, and the link
+  and free-cell macros side by side at the east end, beside the queue engine
+  and egress that use them most. The link, free-cell and stream-table pins
+  face down toward a strip of their interface registers. The gate list is
+  mirrored (MX) on top of the stream table, with its pins facing north
+  toward the edge strip, because facing down its pins met the table's top
+  edge across one halo and broke the macro's slew and load limits (run
+  ``placed_first``).
+* The 40 um gaps between the bank columns and between the link and
+  free-cell macros hold no cells. They carry the wires across the macro
+  rows, which have no free vertical track over the macros.
 * The east column holds the queue engine, pick and egress logic, with the
   descriptor and reference-count macros facing it above the channel mouth.
 * A 40 um strip along the north edge holds the edge registers of the register
@@ -505,35 +517,41 @@ the PLL keep-out. The outline is a 1.3:1 rectangle at 53%:
 
 ``core area = macro area + keep-out + cell area / 0.53``
 
-At 4 queues per port the synthesized cell area is 1.064 mm2, the macros take
-2.959 mm2 and the keep-out 0.154 mm2 of the core, so the core is 5.122 mm2.
-At 1.3:1, rounded up to whole rows (3.78 um) and sites (0.48 um), the core is
-2,584.80 x 1,988.28 um, inside a die of 2,600.16 x 2,003.40 um. The PLL
-keep-out covers x from 2,200.16 to 2,600.16 um and y from 0 to 400 um of the
-die.
+At 4 queues per port the synthesized cell area of the frozen RTL is
+1.060 mm2, the macros take 2.959 mm2 and the keep-out 0.154 mm2 of the core,
+so the core is 5.113 mm2. At 1.3:1, rounded up to whole rows (3.78 um) and
+sites (0.48 um), the core is 2,580.00 x 1,984.50 um, inside a die of
+2,595.36 x 1,999.62 um (5.190 mm2). The PLL keep-out covers x from 2,195.36
+to 2,595.36 um and y from 0 to 400 um of the die.
 
 Macros keep a 40 um halo on their pin edges, and none on the other edges,
 since the rows around them hold cells. The strips and channel are 60 um at
-the west edge, 40 um at the north edge and 130 um between the bank rows.
+the west edge, 40 um at the north edge and 170 um between the bank rows.
+The channel holds the write registers and the whole read path up to the
+skid entries, which need about 90 um of rows between the two halos. At
+130 um the read path spilled into the strip above the upper banks, and its
+wires overflowed the west strip (run ``fp_channel170`` in ``runs/``).
 
 =========================  ======  ==================  ======================
 Macro                      Orient  Lower left (um)     Pins face
 =========================  ======  ==================  ======================
 ``u_ingress/u_bank2``      MX      67.68, 7.56         up, into the channel
-``u_ingress/u_bank3``      MX      872.16, 7.56        up, into the channel
-``u_ingress/u_bank0``      R0      67.68, 763.56       down, into the channel
-``u_ingress/u_bank1``      R0      872.16, 763.56      down, into the channel
-``u_queue/u_link``         R0      67.68, 1568.70      down
-``u_queue/u_free``         R0      792.96, 1568.70     down
-``u_filter/u_table``       R0      1518.24, 1568.70    down
-``u_gate/u_list``          MX      1518.24, 1693.44    up, to the north strip
-``u_queue/u_desc``         R0      1906.56, 805.14     down, to the channel
+``u_ingress/u_bank3``      MX      892.32, 7.56        up, into the channel
+``u_ingress/u_bank0``      R0      67.68, 805.14       down, into the channel
+``u_ingress/u_bank1``      R0      892.32, 805.14      down, into the channel
+``u_filter/u_table``       R0      67.68, 1564.92      down
+``u_gate/u_list``          MX      67.68, 1689.66      up, to the north strip
+``u_queue/u_link``         R0      1176.48, 1564.92    down
+``u_queue/u_free``         R0      1901.76, 1564.92    down
+``u_queue/u_desc``         R0      1901.76, 846.72     down, to the channel
                                                        mouth
-``u_queue/u_count``        R0      2172.00, 1232.28    down
+``u_queue/u_count``        R0      2167.20, 1273.86    down
 =========================  ======  ==================  ======================
 
-The coordinates are those of the floorplan script at commit ``082adeb``. The
-script derives them from the outline, so they move with the cell area.
+The coordinates are those of the floorplan script at commit ``aa84247``,
+at the synthesized cell area of 1.060 mm2: core 2,580.00 x 1,984.50 um,
+die 2,595.36 x 1,999.62 um. The script derives them from the outline, so
+they move with the cell area.
 
 Clocks and timing budgets
 -------------------------
@@ -594,6 +612,13 @@ queue engine holds about 6,200 (head copies, deadlines, ring indexes and the
 gate state of 64 port-class pairs) and gate control about 3,500 (the window
 ends of 64 port-class pairs and the read-ahead state). Each flop maps to a
 cell with a reset pin, about 50 um2 before the scan swap.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a6ca47d``, the last change to ``rtl/``. Later
+changes go in as ECOs on the routed layout of that RTL. The final outline is
+the one of `Floorplan derivation`_: die 2,595.36 x 1,999.62 um (5.190 mm2).
 
 Unit boundaries
 ---------------
