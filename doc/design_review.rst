@@ -199,3 +199,17 @@ Found during the work
      - Groups take the nearest row with room and stay fixed. The lattice aims
        10 um inside the reach.
      - floorplan check of every placement (``runs/placed_q4_spares.rst``)
+   * - C5
+     - At the 53% outline the north row of the first floorplan (link and
+       free-cell macros west, stream table and gate list east), a 130 um
+       bank channel and cells in the 20 to 40 um gaps between macros left
+       11.3% of the die above what detailed routing can fill, and the
+       detailed route ended with 28,187 violations.
+     - high
+     - The stream table and gate list stand at the west end of the north
+       row and the link and free-cell macros at the east end. The channel
+       is 170 um, the gap between the bank columns 40 um, and the gaps
+       between the bank columns and between the link and free-cell macros
+       hold no cells. The outline and the 53% rule are unchanged.
+     - global and detailed route of every layout; runs ``route_first`` and
+       ``floorplan_rows`` in ``runs/``
