@@ -45,3 +45,16 @@ shift_hold_repair,825a6e8,global route,4,72598,-0.664,-2.14,-1.363,72176,,148841
 shift_hold_balance_cts,825a6e8,clock tree,4,71147,0.397,0.000,0.045,,,1462559,port buffers; both modes in repair; reg_clk delayed by 10 buffers to the clk mean; shift and functional hold met at both corners
 shift_hold_balance,825a6e8,global route,4,73399,-0.963,-7.41,-0.846,73016,,1491281,as committed; hold is the worst of both modes (fast); shift-only misses -0.065 slow and -0.426 fast on the reg_clk to clk bits
 shift_hold_signoff,825a6e8,sign-off,4,73399,-2.677,-83.64,-0.536,73016,52145,1491281,slack and electrical checks only on the committed flow routed through its overflow; hold -0.535 shift and -0.536 func slow on the same clk paths; DRC is the router violation count; extraction refused the layout
+fp_scan_area,825a6e8,global route,4,,-0.34,-0.91,,56278,,,outline with flops at their scan twin's area; 6.3% of the die above the fill; measure only
+fp_untimed,825a6e8,global route,4,,-1.33,-15.79,,125497,,,timing-driven placement off; 25.1% above the fill; measure only
+fp_stack_east,825a6e8,global route,4,,0.00,0.00,,44126,,,fp_scan_area with the stack flush east and a 170 um channel; 4.5% above the fill; not kept
+fp_gap40,825a6e8,detailed route,4,,0.00,0.00,,32681,0,,and a 40 um gap between the bank columns; 3.5% above the fill; not kept
+fp_west_order,825a6e8,final,4,,0.95,0.00,,30086,0,,and the stack west with link and free-cell east; 2.3% above the fill; 1 hold 2 slew 5 capacitance misses; not kept
+fp_halo_area,825a6e8,global route,4,,-0.54,-0.54,,45706,,,fp_gap40 with halos counted as macro area; 4.0% above the fill; measure only
+fp_halo_west,825a6e8,global route,4,,-0.54,-0.99,,21220,,,fp_west_order with halos counted; 1.4% above the fill; measure only
+fp_halo_gaps,825a6e8,global route,4,,0.00,0.00,,11682,,,and no cells in the bank-column and link-free gaps; 0.5% above the fill; measure only
+fp_halo_strip,825a6e8,global route,4,,0.00,0.00,,13332,,,and no cells in the west strip beside the upper banks; 0.3% above the fill; measure only
+floorplan_53,825a6e8,final,4,,0.28,0.00,0.00,55835,0,,53% outline with the floorplan of fp_west_order; 6.4% above the fill; 54 slew 50 capacitance misses
+floorplan_rows,825a6e8,final,4,,0.36,0.00,0.00,51598,0,,and no cells in the two gaps; 5.9% above the fill; 6 slew 8 capacitance misses
+floorplan_rows_eco,825a6e8,final,4,,0.25,0.00,0.10,51598,0,,and the repair on the routed layout; 8 capacitance misses on the count macro outputs
+floorplan_reserve,825a6e8,global route,4,,0.00,0.00,,11297,,,floorplan_rows with reserves of 0.3 0.25 and 0.1; 6.4% above the fill; measure only
