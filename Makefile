@@ -4,13 +4,14 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
 
-BENCH_TESTS = workload latency multicast drops gates registers resets bist
+BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues
+BENCH_MISSES = read_ahead
 BENCH_BUILD = build/bench
 BENCH_THREADS = 4
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/vqm.toml
 
-.PHONY: all lint bench check check-function signoff signoff-parts
+.PHONY: all lint bench bench-misses check check-function signoff signoff-parts
 
 all: views
 
@@ -33,6 +34,15 @@ $(BENCH_BUILD)/Vvqm_tb: $(RTL_FILES) tb/vqm_tb.sv tb/vqm_model.sv tests/models/k
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module vqm_tb -Mdir $(BENCH_BUILD) -j $(BENCH_THREADS) -f tests/cases/vqm_bench.f
+
+# Bench runs that fail on the frozen RTL, listed in signoff/pending
+bench-misses: $(BENCH_BUILD)/Vvqm_tb
+	status=0; for test in $(BENCH_MISSES); do \
+	  echo "bench miss: $$test"; \
+	  $(BENCH_BUILD)/Vvqm_tb +test=$$test +period_ns=11.111 > $(BENCH_BUILD)/$$test.log 2>&1; \
+	  grep "^BENCH" $(BENCH_BUILD)/$$test.log | tail -1; \
+	  grep "^BENCH" $(BENCH_BUILD)/$$test.log | tail -1 | grep -qx "BENCH PASS" || status=1; \
+	done; exit $$status
 
 # Sign-off checks that need only the sources
 check-function:

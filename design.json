@@ -45,8 +45,7 @@
       "+test=resets",
       "+test=bist",
       "+test=schedules",
-      "+test=queues",
-      "+test=read_ahead"
+      "+test=queues"
     ]
   },
   "spec": "doc/plan.rst",

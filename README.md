@@ -62,6 +62,7 @@ Other targets:
 |---|---|
 | `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
 | `make bench` | every bench run in Verilator |
+| `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail) |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
 | `make place` | floorplan and placement |
