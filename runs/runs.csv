@@ -58,3 +58,4 @@ floorplan_53,825a6e8,final,4,,0.28,0.00,0.00,55835,0,,53% outline with the floor
 floorplan_rows,825a6e8,final,4,,0.36,0.00,0.00,51598,0,,and no cells in the two gaps; 5.9% above the fill; 6 slew 8 capacitance misses
 floorplan_rows_eco,825a6e8,final,4,,0.25,0.00,0.10,51598,0,,and the repair on the routed layout; 8 capacitance misses on the count macro outputs
 floorplan_reserve,825a6e8,global route,4,,0.00,0.00,,11297,,,floorplan_rows with reserves of 0.3 0.25 and 0.1; 6.4% above the fill; measure only
+signoff_rows,021af61,sign-off,4,51982,-0.428,-0.534,0.029,48833,2,1473900,SIGNOFF FAIL; clean detailed route; make signoff from a clean clone; own checks pass
