@@ -8,24 +8,28 @@ on credit. The block is one flat level, `vqm`, with ten SRAM macros.
 
 <img src="runs/vqm_placed.png" alt="Placed layout of vqm" width="360">
 
-The block is not signed off. At the outline of the 53% rule its global route
-overflows (`runs/route_first.rst`), so the only routed layout is a diagnostic
-one, and the first whole sign-off run on it failed (`runs/signoff_first.rst`).
-The picture is the placement of run `placed_q4_lane_selects`.
+The block is not signed off. The RTL is frozen at commit `a6ca47d`. At the
+outline of the 53% rule (die 2,595.36 x 1,999.62 um) the layout routes with
+no violation, and `make signoff` from a clean checkout gives SIGNOFF FAIL on
+two setup endpoints, the reference-count macro's pin limits, two DRC markers,
+reset-synchronizer crossing entries and the run record
+(`runs/signoff_rows.rst`, open items in `signoff/pending`). The picture is
+the placement of run `placed_q4_lane_selects`, with the earlier floorplan.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C | worst setup slack +0.171 ns after placement, ideal clocks | `placed_q4_lane_selects` | 082adeb |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | bench `test=workload` | eba18be |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | bench `test=latency` | eba18be |
-| Size | about 31,000 cells | 52,404 cells at 4 queues per port | synthesis of `placed_q4_lane_selects` | 082adeb |
-| Outline | 1.3:1 at 53% utilization | core 2,584.80 x 1,988.28 um from the 53% rule | `placed_q4_lane_selects` | 082adeb |
-| Spare cells | 2% of cell area, 70 um reach | 2.93%, farthest point 65.8 um | `placed_q4_lane_selects` | 082adeb |
-| Static IR drop | 3% per rail | 0.075%, fed at every TopMetal1 pin, so optimistic | `signoff_first` | fdcc67d |
-| DRC and LVS | clean | 12,626 DRC markers, 403 LVS shorts, on a route forced through its overflow | `signoff_first` | fdcc67d |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, routing, antenna, drc, lvs, slack, clocks, electrical | `signoff_first` | fdcc67d |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C | worst setup slack -0.428 ns at 2 of 30,532 endpoints, extracted | `signoff_rows` | 021af61 |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.029 ns | `signoff_rows` | 021af61 |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | bench `test=workload` | 021af61 |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | bench `test=latency` | 021af61 |
+| Size | about 31,000 cells | 51,982 cells at 4 queues per port | `signoff_rows` | 021af61 |
+| Outline | 1.3:1 at 53% utilization | core 2,580.00 x 1,984.50 um from the 53% rule | `signoff_rows` | 021af61 |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | `signoff_rows` | 021af61 |
+| Static IR drop | 3% per rail | ir PASS, fed at every TopMetal1 pin, so optimistic | `signoff_rows` | 021af61 |
+| DRC and LVS | clean | 2 NW.b1 markers; LVS clean | `signoff_rows` | 021af61 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, slack, electrical, drc, record | `signoff_rows` | 021af61 |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
