@@ -73,3 +73,9 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 1.3:1 at 53% starting utilization, with the
+# 400 x 400 um PLL keep-out at the southeast corner (die 2,595.36 x 1,999.62 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5190000
