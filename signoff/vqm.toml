@@ -96,13 +96,13 @@ from = ["u_regfile.access_rdata"]
 to = ["u_regport.read_data"]
 reason = "loaded in clk before done rises and held until the request falls; reg_clk takes it only after the synchronized done"
 
-# Core reset opening the clock gates of reset registers
+# Raw resets into their own synchronizers
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 modes = ["func"]
-from = ["rst_n"]
-to = ["u_queue.g_gate_entry[*].u_gate.u_cell.GATE", "u_queue.g_queue[*].u_state_gate.u_cell.GATE", "u_regfile.g_counter[*].u_count_gate.u_cell.GATE", "u_regfile.g_port[*].g_word[*].u_word_gate.u_cell.GATE", "u_regfile.u_margin_gate.u_cell.GATE"]
-reason = "the synchronized core reset opens these gates so that their registers are clocked during reset; it is asserted asynchronously, when the same reset already holds every register behind the gate, and released in step with clk"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second", "u_side_reset.first", "u_side_reset.second"]
+reason = "each raw reset clears both stages of its reset synchronizer at once and is released into its clock through them; in func mode it reaches no other register, and the clock gates' reset enables come from the synchronized reset"
 
 # Each domain's reset clearing the other side's handshake synchronizer
 [[crossing]]
