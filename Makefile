@@ -11,7 +11,7 @@ BENCH_THREADS = 4
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/vqm.toml
 
-.PHONY: all lint bench bench-misses check check-function signoff signoff-parts
+.PHONY: all lint bench bench-misses check check-function signoff signoff-parts record
 
 all: views
 
@@ -75,3 +75,7 @@ signoff-parts:
 	$(call signoff_part,check-routed,$(MAKE) --no-print-directory check-routed ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,scan-shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,fourstate,$(MAKE) --no-print-directory fourstate)
+
+# Run record from the last whole sign-off run
+record:
+	python3 tests/signoff_record.py build/signoff/vqm/report.json runs/signoff.csv
