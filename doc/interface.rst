@@ -330,8 +330,26 @@ and gap (20 bytes) are not counted, so the gate intervals or ``GUARD_MARGIN``
 must allow for them at the port's byte time (160 ns at 1 Gb/s, 1,600 ns at
 100 Mb/s).
 
-Entries of 4,000 ns or more are followed without delay. A shorter entry may
-leave a class counted closed for part of that entry.
+Gate control reads each port's list ahead of time, in list scans that share
+the gate-list RAM with the other ports and the register port. Every scan moves
+the port to the entry that holds ``tod_ns``, skipping each entry that has
+already ended, also across the wrap into the next cycle. With 32 entries on
+every port, a port leaves each entry at most 325 cycles (3,611 ns at 11.111 ns)
+after the entry ends, and this lag does not add up over entries. An entry
+starts without delay when the port entered the entry before it at least 293
+cycles (3,256 ns) earlier. Within the lag, and for the same time after a window
+end that a scan had to cut short, a class that the list opens can count as
+closed, so frames that would fit wait. A class never counts as open after the
+time at which the list closes it.
+
+The bound holds for a ``GATE_CYCLE`` of 3,611 ns or more. A ``GATE_BASE`` less
+than one cycle in the past starts the port in the entry that holds ``tod_ns``.
+With a shorter cycle, a ``GATE_BASE`` more than one cycle in the past, or after
+a forward step of ``tod_ns``, the port moves by one cycle per scan, with its
+timed classes closed, until it is within one cycle of ``tod_ns``. After a
+backward step, the port stays in its entry until ``tod_ns`` reaches that
+entry's end again. After a step of ``tod_ns`` larger than a cycle, clear and set
+``gate_on`` with a new ``GATE_BASE``.
 
 Accesses that meet
 ------------------
@@ -346,8 +364,10 @@ Accesses that meet
      - Traffic goes first. The access waits for a free cycle, at most about
        300 cycles on the gate lists and a few cycles on the stream table.
    * - Gate-list write while the port steps its list
-     - Allowed only with ``gate_on`` at 0. With it set, the port uses the old
-       or the new entry, in any order, until it has passed the entry once.
+     - Allowed only with ``gate_on`` at 0. With it set, every scan after the
+       write reads the new entry, and states and window ends found from the old
+       entry stay in force until the port has passed them, so a class can stay
+       open until a time that only the old entry gives.
    * - Meter write-back and a register write of the same stream entry
      - The write-back changes bits 63:36 only. The later of the two wins on
        bits 63:36.

@@ -334,28 +334,110 @@ the end of entry j - 1. The last entry lasts until the cycle ends at
 ``cycle start + GATE_CYCLE``, and the list then restarts at entry 0. The host
 must program ``GATE_CYCLE`` no shorter than the sum of the intervals.
 
-For the next entry, gate control reads ahead in the list until each class that
-the next entry opens finds a later entry that closes it. That entry's start is
-the class's window end. A class that no entry closes is open without end.
-When the port steps into the entry, it sends the new states. Until a window
-end is known the class counts as closed. The update bus carries one state per
-cycle, taking the ports in turn, so the updates of one step can arrive several
-cycles apart. While an update of a port waits or is on the bus, the port's bit
-of ``gate_pending`` is set and the pick starts no new frame on that port, so
-that a lower class never goes ahead of a higher class that opened with it.
+A port holds its next entry, the time at which that entry starts and the start
+of the cycle that contains it. Enabling the port sets them to entry 0,
+``GATE_BASE`` and ``GATE_BASE``. A list scan reads the port's list from its
+next entry, one entry per cycle in list order and on across the wrap into the
+following cycle, at most ``GATE_LAST + 1`` entries. Each entry read starts at
+the end of the entry read before it. The scan has two phases:
 
-The eight ports share the gate-list RAM with the register port. A scan takes
-at most 32 reads, so every port has its scan done within 8 x 32 reads plus
-one register access, about 300 cycles. Entries of at least 4,000 ns are
-therefore followed without delay when the entries before them are long as
-well. A shorter entry can leave a class counted closed for part of that entry,
-which holds frames but never lets one overrun. A port steps to its next entry
-only after a scan of its own, so a run of entries shorter than a scan leaves
-the port behind the time of day, and the lag is not made up afterwards. With
-all eight ports on lists of 40 to 600 ns entries, a following 6,000 ns entry
-held every frame that it fits (bench run ``read_ahead``). The frozen RTL has
-this limit. It is listed in ``signoff/pending``, and until it is mended the
-host must keep a port's entries at least one scan long on average.
+1. Seeking. The first entry read is the candidate. The scan reads the entry
+   after the candidate and compares its start with ``now`` in the cycle in
+   which it is read. If ``now`` has reached that start, the candidate has
+   ended and is skipped, and the entry just read becomes the candidate.
+   Otherwise the candidate holds the time of day, or is still to come, and is
+   confirmed.
+2. Reading ahead. For each class that the candidate opens, the scan finds the
+   first later entry that closes it, starting with the entry that confirmed
+   the candidate. That entry's start is the class's window end.
+
+The scan ends when the candidate is confirmed and every class that it opens
+has its window end, or after ``GATE_LAST + 1`` reads. A scan that reaches its
+last read before the candidate is confirmed keeps the last entry read as the
+candidate. The candidate's states are then:
+
+* closed, for a class that the candidate closes;
+* open without end, for a class open in all ``GATE_LAST + 1`` entries read;
+* open until the start of the first later entry read that closes the class;
+* open until the end of the last entry read, for any other open class.
+
+The last case occurs only when entries were skipped, because fewer entries
+then follow the candidate than the list holds. The end of the last entry read
+is the start of the first entry read, one cycle later. It falls short of the
+true window end by at most the time skipped.
+
+The port steps when ``now`` reaches the start of its next entry and its scan
+has ended. The candidate becomes the current entry, the entry after it becomes
+the next entry, starting at the candidate's end, and the port requests its next
+scan at once. When entries were skipped, ``now`` has already reached that start,
+so the port steps in the cycle after the scan ends. If ``now`` reaches the start
+of the next entry before the scan has ended, the port is late. Every class that
+is open until a window end is then sent as closed until the port steps, and a
+class open without end stays open.
+
+At a step, each class whose state (closed, open until a window end, open
+without end) differs from the one last sent is queued for an update. An update
+carries the window end that gate control holds for the class when the update is
+sent. A class that stays open until a window end is not sent again, so the
+queue engine keeps the end that it has, even when a later scan finds a later
+end. The update bus carries one update per cycle, taking the ports in turn, so
+the updates of one step can arrive several cycles apart, at most 64 cycles
+after the step. While an update of a port waits or is on the bus, the port's
+bit of ``gate_pending`` is set and the pick starts no new frame on that port,
+so that a lower class never goes ahead of a higher class that opened with it.
+
+A gate is never reported open beyond the time at which the list closes it.
+Every window end sent is the start of an entry that closes the class, or
+earlier, and the class is open in every entry from the candidate to that end.
+A late or cut-short window can only hold frames that would fit.
+
+The eight ports share the gate-list RAM with the register port, one access at a
+time, taking turns. A scan of n reads holds the RAM for n + 4 cycles (one to
+start and three of read latency), 36 cycles at 32 entries, and a register access
+holds it for 5 cycles. With every port on a list of 32 entries, a port leaves
+every entry at most 325 cycles after the entry ends:
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+The port steps into the candidate at most 36 cycles after its
+scan starts. The candidate had not ended when the entry after it
+was read, with ``now`` taken 4 or more cycles after the start.     32
+The next scan of the port starts after each other port and the
+register port had at most one access (7 x 36 + 5).                 257
+That scan ends and the port steps.                                 36
+Longest time that a port stays in an entry that has ended          325
+=================================================================  ======
+
+At 11.111 ns this is 3,611 ns. The lag does not grow from one entry to the
+next, because every scan skips each entry that has ended, on both sides of
+the list's wrap. During the lag the port's timed classes count as
+closed, so a class can be held for up to 3,611 ns of an entry that opens it,
+and a window end cut short by skipped entries holds it for at most that time
+as well. The updates then follow within 64 cycles. An entry starts without
+delay when the port stepped into the entry before it at least 293 cycles
+(3,256 ns) earlier, since the scan requested at that step ends within 293
+cycles. Bench run ``read_ahead`` runs all eight ports on lists of 40 to 600 ns
+entries followed by a 6,000 ns entry, and checks that each class 7 frame that
+fits that entry is sent in it.
+
+The bound needs a ``GATE_CYCLE`` of at least 3,611 ns, so that a scan cannot
+find every entry that it reads already started. With a shorter cycle, a
+``GATE_BASE`` more than one cycle in the past, or after a forward step of
+``tod_ns``, a scan can skip every entry that it reads and keep the last one.
+The port then moves by one cycle per scan, with its timed classes closed, until
+it is within one cycle of ``now``. It catches up only when the cycle is longer
+than the time between two of its scans, at most 293 cycles. A backward step of
+``tod_ns`` holds the port in its current entry until ``now`` reaches that
+entry's end again. Window ends already sent stay in force after a step in
+either direction. A step of more than one cycle is best followed by clearing
+and setting ``gate_on`` with a new ``GATE_BASE``.
+
+A gate-list entry written while its port is enabled is read by every scan
+after the write. States and window ends found from the old entry stay in force
+until the port steps past them, so a class can stay open up to an end that
+only the old entry gives. For this reason the host changes a list only while
+``gate_on`` is 0 (interface specification, section "Port registers").
 
 Pick and egress
 ~~~~~~~~~~~~~~~
