@@ -52,12 +52,14 @@ module register_file #(
   localparam int COUNTERS = 5;
   localparam int GLOBALS = 9;
   localparam int PORT_WORDS = 7;
+  localparam int GATE_WORDS = 4;
 
   localparam logic [2:0] STATE_IDLE = 3'd0;
   localparam logic [2:0] STATE_SERVE = 3'd1;
   localparam logic [2:0] STATE_READ = 3'd2;
   localparam logic [2:0] STATE_TABLE = 3'd3;
   localparam logic [2:0] STATE_DONE = 3'd4;
+  localparam logic [2:0] STATE_MERGE = 3'd5;
 
   logic              request;
   logic [2:0]        state;
@@ -75,6 +77,13 @@ module register_file #(
   logic [2:0]        port;
   logic [3:0]        offset;
   logic              register_write;
+  logic [31:0]       global_value;
+  logic [31:0]       gate_value;
+  logic [23:0]       queue_value;
+  logic              part_clk;
+  logic [31:0]       global_part;
+  logic [31:0]       gate_part;
+  logic [23:0]       queue_part;
   logic [31:0]       read_value;
   logic              select_clk;
   logic [GLOBALS-1:0]    global_select;
@@ -158,6 +167,9 @@ module register_file #(
           end
         end
         STATE_READ: begin
+          state <= STATE_MERGE;
+        end
+        STATE_MERGE: begin
           state <= STATE_DONE;
         end
         STATE_TABLE: begin
@@ -193,7 +205,7 @@ module register_file #(
     end
   end
 
-  assign finishing = (state == STATE_READ)
+  assign finishing = (state == STATE_MERGE)
                    | ((state == STATE_TABLE) & ((stbl_req & stbl_ack) | (gtbl_req & gtbl_ack)));
 
   // Drive the table requests from the captured access
@@ -205,8 +217,9 @@ module register_file #(
   assign gtbl_wdata = wdata;
 
   // Register the read selects
-  // The multiplexer over the register map spans the die, so the address is decoded in STATE_SERVE
-  // and the registered selects drive the multiplexer alone in STATE_READ.
+  // The multiplexer over the register map spans the die, so the address is decoded in STATE_SERVE,
+  // the registered selects pick one word of each register group in STATE_READ, and the groups
+  // are merged into the read data in STATE_MERGE.
   clock_gate u_select_gate (
     .clk       (clk),
     .enable    (state == STATE_SERVE),
@@ -230,7 +243,7 @@ module register_file #(
   always_comb begin
     load_rdata = 1'b0;
     rdata_next = read_value;
-    if (state == STATE_READ) begin
+    if (state == STATE_MERGE) begin
       load_rdata = 1'b1;
     end
     if (state == STATE_TABLE && stbl_req && stbl_ack) begin
@@ -433,17 +446,42 @@ module register_file #(
     assign port_word[p][6] = {21'd0, port_cells[11*p +: 11]};
   end
 
-  // Read the selected register
+  // Pick the selected word of each group
+  // The groups follow the units that use the registers: the core's own words, the gate-control
+  // settings, and the port limits, class maps and charged cells.
   always_comb begin
-    read_value = '0;
+    global_value = '0;
     for (int g = 0; g < GLOBALS; g++) begin
-      read_value = read_value | ({32{global_select[g]}} & global_word[g]);
+      global_value = global_value | ({32{global_select[g]}} & global_word[g]);
     end
+
+    gate_value = '0;
+    queue_value = '0;
     for (int p = 0; p < PORTS; p++) begin
-      for (int w = 0; w < PORT_WORDS; w++) begin
-        read_value = read_value | ({32{port_select[p] & word_select[w]}} & port_word[p][w]);
+      for (int w = 0; w < GATE_WORDS; w++) begin
+        gate_value = gate_value | ({32{port_select[p] & word_select[w]}} & port_word[p][w]);
+      end
+      for (int w = GATE_WORDS; w < PORT_WORDS; w++) begin
+        queue_value = queue_value | ({24{port_select[p] & word_select[w]}} & port_word[p][w][23:0]);
       end
     end
   end
+
+  // Register the group words
+  clock_gate u_part_gate (
+    .clk       (clk),
+    .enable    (state == STATE_READ),
+    .scan_mode (scan_mode),
+    .gclk      (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    global_part <= global_value;
+    gate_part <= gate_value;
+    queue_part <= queue_value;
+  end
+
+  // Merge the groups
+  assign read_value = global_part | gate_part | {8'd0, queue_part};
 
 endmodule
