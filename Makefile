@@ -26,7 +26,7 @@ bench: $(BENCH_BUILD)/Vvqm_tb
 	for test in $(BENCH_TESTS); do \
 	  echo "bench: $$test"; \
 	  $(BENCH_BUILD)/Vvqm_tb +test=$$test +period_ns=11.111 > $(BENCH_BUILD)/$$test.log 2>&1; \
-	  tail -1 $(BENCH_BUILD)/$$test.log | grep -qx "BENCH PASS" || { tail -20 $(BENCH_BUILD)/$$test.log; exit 1; }; \
+	  grep "^BENCH" $(BENCH_BUILD)/$$test.log | tail -1 | grep -qx "BENCH PASS" || { tail -20 $(BENCH_BUILD)/$$test.log; exit 1; }; \
 	  grep "^FIGURE" $(BENCH_BUILD)/$$test.log || true; \
 	done
 
