@@ -504,6 +504,32 @@ the ``reg_clk`` domain records that the access was acknowledged. It masks
 ``reg_req`` until it falls, and no core reset clears it, so an acknowledged
 access is never served twice.
 
+The core serves a register access in four core cycles, counted from the cycle
+in which it sees the synchronized request:
+
+=====  ==============================================================
+Cycle  Step
+=====  ==============================================================
+1      address, data and direction copied into the core domain
+2      a write takes effect; the read address is decoded into
+       registered selects
+3      the selects pick one word in each of three groups (core status
+       and counters, gate-control settings, port limits with class
+       maps and charged cells), and the three words are registered
+4      the three words are merged into the read data register, and the
+       done level rises in the same clock edge
+=====  ==============================================================
+
+The registers that a read reaches sit beside the units that use them, across
+the die, so the read multiplexer is split over cycles 3 and 4. A write goes
+through the same cycles and returns 0. A table access leaves the register map
+after cycle 2 and waits for the table's acknowledge, which loads the table
+data into the read data register together with the done level. No register
+changes when it is read. The read data register has no reset. It loads only
+in the clock edge at which done rises (or would rise, for an access whose
+request fell meanwhile), and holds its value until the request has fallen and
+the next access reaches that edge.
+
 A reset of either domain clears, through that domain's reset synchronizer, the
 synchronizer on the other side that receives its handshake.
 
