@@ -85,6 +85,11 @@ module gate_control (
   logic [31:0]                          scan_cycle;
   logic [CLASSES-1:0]                   scan_pending;
   logic [CLASSES-1:0]                   scan_gates;
+  logic [CLASSES-1:0]                   scan_all;
+  logic                                 seeking;
+  logic [4:0]                           read_entry;
+  logic                                 cut_load;
+  logic [CLASSES-1:0]                   cut_classes;
   logic [3:0]                           slot_pointer;
 
   logic [SLOTS-1:0]                     request;
@@ -121,7 +126,12 @@ module gate_control (
   logic [31:0]                          entry_after;
   logic [31:0]                          cycle_after;
   logic [31:0]                          time_after;
+  logic                                 started;
+  logic                                 candidate;
+  logic                                 moving;
   logic [CLASSES-1:0]                   closing;
+  logic [CLASSES-1:0]                   all_after;
+  logic [CLASSES-1:0]                   cut;
   logic [CLASSES-1:0]                   pending_after;
   logic [CLASSES-1:0]                   open_gates;
   logic                                 finish;
@@ -175,12 +185,16 @@ module gate_control (
     logic load_step;
     logic load_cycle;
     logic load_next;
+    logic move;
+    logic [31:0] cycle_time;
     logic [31:0] elapsed;
     logic [CLASSES-1:0] changed;
 
+    assign move = moving & (scan_port == p);
     assign load_step = start[p] | step[p];
-    assign load_cycle = start[p] | (step[p] & at_last[p]);
-    assign load_next = use_read & tag3_first & (scan_port == p);
+    assign load_cycle = start[p] | (step[p] & at_last[p]) | move;
+    assign load_next = use_read & candidate & (scan_port == p);
+    assign cycle_time = move ? scan_cycle_start : step_time[p];
 
     clock_gate u_step_gate (
       .clk       (clk),
@@ -212,7 +226,7 @@ module gate_control (
     end
 
     always_ff @(posedge cycle_clk) begin
-      cycle_start_q <= step_time[p];
+      cycle_start_q <= cycle_time;
     end
 
     always_ff @(posedge next_clk) begin
@@ -224,13 +238,17 @@ module gate_control (
     assign next_end[p] = next_end_q;
 
     // Keep one window end per class, loaded when the scan finds it
-    // A scan can rewrite an end whose update still waits. The value is the
-    // same, because a class open in both entries closes at the same entry.
+    // A scan can rewrite an end whose update still waits. The new end still holds for that update:
+    // without a skip the class is open in both entries and closes at the same entry, and after a
+    // skip the time of day has reached the candidate, which is open up to the new end.
+    // A class cut short by the read count takes the end of the last entry read one cycle later,
+    // from scan_time, which keeps the adder out of the path into these registers.
     for (genvar c = 0; c < CLASSES; c++) begin : g_class
       logic end_clk;
       logic load_end;
 
-      assign load_end = use_read & closing[c] & (scan_port == p);
+      assign load_end = (use_read & closing[c] & (scan_port == p))
+                      | (cut_load & cut_classes[c] & (scan_port == p));
 
       clock_gate u_end_gate (
         .clk       (clk),
@@ -315,6 +333,11 @@ module gate_control (
         end
         pending[p] <= pending_next[p];
 
+        // Move the next entry past each entry that has ended
+        if (move) begin
+          target[p] <= read_entry;
+        end
+
         // Hold the scan result until the port steps
         if (use_read & finish & (scan_port == p)) begin
           ready[p] <= 1'b1;
@@ -346,20 +369,29 @@ module gate_control (
   assign scan_last = gate_last[5*scan_port +: 5];
   assign abort = busy & ~serve_register & ~active[scan_port];
 
+  // Test whether the entry read has started
+  assign started = $signed(tod_now - scan_time) >= 0;
+
   // Process the captured entry
+  // While seeking, an entry that has started replaces the candidate, which has then ended.
+  // The first entry that has not started confirms the candidate and begins the read-ahead.
   always_comb begin
     read_gates = gate_capture[31:24];
     read_interval = gate_capture[23:0];
     use_read = tag3_valid & ~tag3_register & busy & ~abort;
     time_after = tag3_last_entry ? cycle_after : entry_after;
-    closing = tag3_first ? '0 : (scan_pending & ~read_gates);
-    pending_after = tag3_first ? read_gates : (scan_pending & read_gates);
-    open_gates = tag3_first ? read_gates : scan_gates;
-    finish = (pending_after == '0) | tag3_final;
+    candidate = tag3_first | (seeking & started);
+    moving = use_read & ~tag3_first & seeking & started;
+    closing = candidate ? '0 : (scan_pending & ~read_gates);
+    pending_after = candidate ? read_gates : (scan_pending & read_gates);
+    open_gates = candidate ? read_gates : scan_gates;
+    all_after = tag3_first ? read_gates : (scan_all & read_gates);
+    finish = (~candidate & (pending_after == '0)) | tag3_final;
+    cut = tag3_final ? (pending_after & ~all_after) : '0;
     for (int c = 0; c < CLASSES; c++) begin
       if (!open_gates[c]) begin
         found_state[c] = CLOSED;
-      end else if (pending_after[c]) begin
+      end else if (pending_after[c] & all_after[c]) begin
         found_state[c] = OPEN_ALWAYS;
       end else begin
         found_state[c] = OPEN_UNTIL;
@@ -404,6 +436,11 @@ module gate_control (
       slot_pointer <= 4'(SLOTS - 1);
       scan_pending <= '0;
       scan_gates <= '0;
+      scan_all <= '0;
+      seeking <= 1'b0;
+      read_entry <= '0;
+      cut_load <= 1'b0;
+      cut_classes <= '0;
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
       tag3_valid <= 1'b0;
@@ -448,6 +485,8 @@ module gate_control (
         serve_register <= grant_slot == 4'(PORTS);
         scan_port <= grant_port;
         issue_entry <= target[grant_port];
+        read_entry <= target[grant_port];
+        seeking <= 1'b0;
         remaining <= (grant_slot == 4'(PORTS)) ? 5'd0 : gate_last[5*grant_port +: 5];
       end
 
@@ -469,10 +508,17 @@ module gate_control (
       // Record the classes that this entry closes
       if (use_read) begin
         scan_pending <= pending_after;
-        if (tag3_first) begin
+        scan_all <= all_after;
+        seeking <= candidate;
+        read_entry <= tag3_last_entry ? 5'd0 : read_entry + 5'd1;
+        if (candidate) begin
           scan_gates <= read_gates;
         end
       end
+
+      // Load the ends cut short in the cycle after the last read
+      cut_load <= use_read & tag3_final;
+      cut_classes <= cut;
 
       // End the scan and drop the reads in flight
       if ((use_read && finish) || (tag3_valid && tag3_register) || abort) begin
