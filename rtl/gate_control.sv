@@ -126,6 +126,15 @@ module gate_control (
   logic [31:0]                          entry_after;
   logic [31:0]                          cycle_after;
   logic [31:0]                          time_after;
+  logic [31:0]                          tod_low;
+  logic [31:0]                          start_low;
+  logic [7:0]                           less_4;
+  logic [7:0]                           equal_4;
+  logic [3:0]                           less_8;
+  logic [3:0]                           equal_8;
+  logic [1:0]                           less_16;
+  logic [1:0]                           equal_16;
+  logic                                 borrow;
   logic                                 started;
   logic                                 candidate;
   logic                                 moving;
@@ -370,7 +379,28 @@ module gate_control (
   assign abort = busy & ~serve_register & ~active[scan_port];
 
   // Test whether the entry read has started
-  assign started = $signed(tod_now - scan_time) >= 0;
+  // A 32-bit borrow chain ahead of the candidate select does not fit the cycle, so the low 31 bits
+  // are compared in 4-bit blocks joined by a short tree, and the top bits give the sign.
+  assign tod_low = {1'b0, tod_now[30:0]};
+  assign start_low = {1'b0, scan_time[30:0]};
+
+  for (genvar b = 0; b < 8; b++) begin : g_compare_4
+    assign less_4[b] = tod_low[4*b +: 4] < start_low[4*b +: 4];
+    assign equal_4[b] = tod_low[4*b +: 4] == start_low[4*b +: 4];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_compare_8
+    assign less_8[b] = less_4[2*b+1] | (equal_4[2*b+1] & less_4[2*b]);
+    assign equal_8[b] = equal_4[2*b+1] & equal_4[2*b];
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_compare_16
+    assign less_16[b] = less_8[2*b+1] | (equal_8[2*b+1] & less_8[2*b]);
+    assign equal_16[b] = equal_8[2*b+1] & equal_8[2*b];
+  end
+
+  assign borrow = less_16[1] | (equal_16[1] & less_16[0]);
+  assign started = ~(tod_now[31] ^ scan_time[31] ^ borrow);
 
   // Process the captured entry
   // While seeking, an entry that has started replaces the candidate, which has then ended.
