@@ -4,7 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
 
-BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues
+BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues guard_overhead refusal_flag
 BENCH_MISSES = read_ahead
 BENCH_BUILD = build/bench
 BENCH_THREADS = 4

@@ -45,7 +45,9 @@
       "+test=resets",
       "+test=bist",
       "+test=schedules",
-      "+test=queues"
+      "+test=queues",
+      "+test=guard_overhead",
+      "+test=refusal_flag"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2341,6 +2341,164 @@ module vqm_tb;
     generate_on = 0;
   endtask
 
+  // Guard-band overhead: a frame that fits its window only without the 20 bytes
+  // At 100 Mb/s the overhead is 1,600 ns, so a window with 800 ns to spare tells the revisions apart.
+  task automatic test_guard_overhead();
+    int intervals[];
+    bit [7:0] gates[];
+    int cycle_ns;
+    real base;
+    real close;
+    vqm_frame shorter;
+    vqm_frame longer;
+
+    case_name("guard_overhead: window that fits 256 bytes without the overhead, at 100 Mb/s");
+    reg_write_task(16'h0003, 2000);
+    set_speed(1, 1);
+    intervals = new[2];
+    gates = new[2];
+    intervals[0] = 2000 + 256 * 80 + 800;
+    intervals[1] = 20000;
+    gates[0] = 8'h02;
+    gates[1] = 8'h00;
+    cycle_ns = intervals[0] + intervals[1];
+    base = now_tod() + 10000.0;
+
+    // Queue each frame before its window opens
+    shorter = make_frame(70, 8'h02, 1, 236);
+    longer = make_frame(70, 8'h02, 1, 256);
+    program_gates(1, base, cycle_ns, 1, intervals, gates, 1);
+    send_now(shorter);
+
+    // Send 236 bytes in the first window, in either revision
+    close = base + intervals[0];
+    wait_until_tod(close + 500.0);
+    if (shorter.copies[1] == null || shorter.copies[1].sop_time < 0.0) fail("236-byte frame was not sent in a window that fits it with the overhead");
+    else if (shorter.copies[1].sop_time < base || shorter.copies[1].sop_time > close) fail($sformatf("236-byte frame started at %0.0f ns, outside its window", shorter.copies[1].sop_time - base));
+    wait_macs_idle();
+
+    // Hold 256 bytes in the respin, send them in the base
+    case_name($sformatf("guard_overhead: 256-byte frame with an overhead of %0d bytes", model.overhead));
+    send_now(longer);
+    base = base + cycle_ns;
+    close = base + intervals[0];
+    wait_until_tod(close + 500.0);
+    if (model.overhead == 0) begin
+      if (longer.copies[1] == null || longer.copies[1].sop_time < 0.0) fail("256-byte frame was held, although it fits its window without the overhead");
+      else if (longer.copies[1].sop_time < base || longer.copies[1].sop_time > close) fail($sformatf("256-byte frame started at %0.0f ns, outside its window", longer.copies[1].sop_time - base));
+    end else if (longer.copies[1] != null && longer.copies[1].sop_time >= 0.0) begin
+      fail($sformatf("256-byte frame started %0.0f ns into a window that is too short with the overhead", longer.copies[1].sop_time - base));
+    end
+    $display("guard_overhead: overhead %0d bytes, 256-byte frame %s in its window", model.overhead,
+             (longer.copies[1] != null && longer.copies[1].sop_time >= 0.0) ? "sent" : "held");
+
+    // Release the held frame
+    gates_off(1, 1);
+    wait_drained(20000);
+    wait_macs_idle();
+    set_speed(1, 0);
+    reg_write_task(16'h0100 + 16'(16 * 1), 0);
+  endtask
+
+  // Sticky refusal flag in STATUS bit 8
+  task automatic refusal_attempt(int delay, output bit flag);
+    bit [31:0] value;
+    reg_write_task(16'h0001, 32'h100);
+    fork
+      begin
+        repeat (delay) @(negedge clk);
+        send(make_frame(71, 8'h01, 0, 64));
+      end
+      begin
+        @(negedge reg_clk);
+        reg_write_task(16'h0001, 32'h100);
+      end
+    join
+    wait_cycles(100);
+    reg_read(16'h0001, value);
+    flag = value[8];
+  endtask
+
+  task automatic test_refusal_flag();
+    bit [31:0] value;
+    bit sticky;
+    bit flag;
+    int first_set;
+    int last_clear;
+    int outcomes[2];
+
+    // Flag of the respin, bit 8 at 0 in the base
+    sticky = model.revision >= 2;
+    case_name("refusal_flag: clear after reset");
+    reg_expect(16'h0001, 0);
+
+    // Fill the buffer with every credit held, then take the last cells
+    case_name("refusal_flag: set by a refused cell");
+    for (int p = 0; p < PORTS; p++) hold_mac(p);
+    for (int i = 0; i < 42; i++) send_now(make_frame(72, 8'(1 << (i % 8)), 0, 1518));
+    send_now(make_frame(72, 8'h01, 0, 64));
+    send_now(make_frame(72, 8'h02, 0, 960));
+    wait_cycles(400);
+    reg_expect(16'h0002, 0);
+    reg_expect(16'h0001, 0);
+    reg_expect(16'h0005, 0);
+    send_now(make_frame(72, 8'h04, 0, 64));
+    wait_cycles(100);
+    reg_expect(16'h0005, 1);
+    reg_expect(16'h0001, sticky ? 32'h100 : 0);
+
+    // Keep the flag through reads, time and writes without bit 8
+    case_name("refusal_flag: kept through reads and writes of zero");
+    wait_cycles(1000);
+    reg_expect(16'h0001, sticky ? 32'h100 : 0);
+    reg_write_task(16'h0001, 32'h0);
+    reg_expect(16'h0001, sticky ? 32'h100 : 0);
+    reg_write_task(16'h0001, 32'hffff_feff);
+    reg_expect(16'h0001, sticky ? 32'h100 : 0);
+
+    // Clear with a one in bit 8, then set again
+    case_name("refusal_flag: cleared by a write of one");
+    reg_write_task(16'h0001, 32'h100);
+    reg_expect(16'h0001, 0);
+    wait_cycles(500);
+    reg_expect(16'h0001, 0);
+    send_now(make_frame(72, 8'h08, 0, 64));
+    wait_cycles(100);
+    reg_expect(16'h0001, sticky ? 32'h100 : 0);
+    reg_write_task(16'h0001, 32'hffff_ffff);
+    reg_expect(16'h0001, 0);
+
+    // Move a refusal across a clearing write, one clock at a time
+    // Refusals well before the write are cleared and later ones stay. The flag must never fall
+    // again for a later refusal, so that no refusal near the write is lost.
+    case_name("refusal_flag: refusal moved across a clearing write");
+    first_set = -1;
+    last_clear = -1;
+    outcomes[0] = 0;
+    outcomes[1] = 0;
+    for (int delay = 0; delay < 48; delay++) begin
+      refusal_attempt(delay, flag);
+      outcomes[flag]++;
+      if (flag && first_set < 0) first_set = delay;
+      if (!flag) last_clear = delay;
+    end
+    $display("refusal_flag: flag cleared for delays up to %0d, set from %0d, %0d attempts set and %0d cleared",
+             last_clear, first_set, outcomes[1], outcomes[0]);
+    if (sticky) begin
+      if (outcomes[0] == 0 || outcomes[1] == 0) fail("the refusals did not fall on both sides of the clearing write");
+      else if (last_clear > first_set) fail($sformatf("a refusal %0d clocks later than one that set the flag was lost", last_clear - first_set));
+    end else if (outcomes[1] != 0) begin
+      fail("STATUS bit 8 is set in the base revision");
+    end
+    reg_expect(16'h0005, 50);
+
+    // Free the buffer
+    for (int p = 0; p < PORTS; p++) release_mac(p);
+    wait_drained(40000);
+    reg_write_task(16'h0001, 32'h100);
+    reg_expect(16'h0001, 0);
+  endtask
+
   // Start every bench variable from a known value
   function void init_bench();
     drive_frame = null;
@@ -2387,13 +2545,12 @@ module vqm_tb;
     core_reset_end();
     wait_in_ready();
 
-    // Queues per port from the reset value of CLASS_MAP, revision from REVISION
+    // Queues per port from the reset value of CLASS_MAP, and the model's revision in REVISION
     reg_read(16'h0105, value);
     model.set_queues(int'(value[23:21]) + 1);
     for (int p = 0; p < PORTS; p++) model.class_map[p] = model.class_map_reset();
     reg_read(16'h0000, value);
-    model.revision = value[7:0];
-    model.overhead = (value[7:0] >= 2) ? 20 : 0;
+    if (value[7:0] != 8'(model.revision)) fail($sformatf("REVISION reads revision %0d, the model is of revision %0d", value[7:0], model.revision));
     $display("run %s: %0d queues per port, ring of %0d, revision %0d", test_name, model.queues_per_port, model.ring, model.revision);
 
     case (test_name)
@@ -2407,6 +2564,8 @@ module vqm_tb;
       "registers": test_registers();
       "resets": test_resets();
       "bist": test_bist();
+      "guard_overhead": test_guard_overhead();
+      "refusal_flag": test_refusal_flag();
       "read_ahead": test_long_after_short(8'hff);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
