@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
+include eco/eco.mk
 
 BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues guard_overhead refusal_flag
 BENCH_MISSES = read_ahead

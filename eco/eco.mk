@@ -1,0 +1,36 @@
+# Vigevano-QM respin: the base sources with the ECO patches
+
+RESPIN_BUILD = build/respin
+# Order matters: the bench patches expect both RTL changes
+RESPIN_PATCHES = eco/overhead.patch eco/refusal_flag.patch eco/overhead_bench.patch eco/refusal_flag_bench.patch
+RESPIN_FLAG_SOURCES = tests/models/kit_cells.sv $(RESPIN_BUILD)/rtl/eco_const.sv $(RESPIN_BUILD)/rtl/clock_gate.sv \
+  $(RESPIN_BUILD)/rtl/sync_bit.sv $(RESPIN_BUILD)/rtl/register_file.sv $(RESPIN_BUILD)/tb/refusal_flag_tb.sv
+
+.PHONY: respin-rtl respin-bench
+
+# Patched copy of rtl/ and tb/, its bench list and design description
+# Always redone, so that a patch that no longer applies to the base stops every respin target.
+respin-rtl:
+	sh eco/respin_sources.sh $(RESPIN_BUILD) $(RESPIN_PATCHES)
+
+$(RESPIN_BUILD)/bench/Vvqm_tb: respin-rtl
+	mkdir -p $(RESPIN_BUILD)/bench
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module vqm_tb -Mdir $(RESPIN_BUILD)/bench -j $(BENCH_THREADS) -f $(RESPIN_BUILD)/vqm_bench.f
+
+$(RESPIN_BUILD)/flag/Vrefusal_flag_tb: respin-rtl
+	mkdir -p $(RESPIN_BUILD)/flag
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module refusal_flag_tb -Mdir $(RESPIN_BUILD)/flag -j $(BENCH_THREADS) $(RESPIN_FLAG_SOURCES)
+
+# Every bench run on the respin, then the refusal flag against clearing writes clock by clock
+respin-bench: $(RESPIN_BUILD)/bench/Vvqm_tb $(RESPIN_BUILD)/flag/Vrefusal_flag_tb
+	for test in $(BENCH_TESTS); do \
+	  echo "respin bench: $$test"; \
+	  $(RESPIN_BUILD)/bench/Vvqm_tb +test=$$test +period_ns=11.111 > $(RESPIN_BUILD)/bench/$$test.log 2>&1; \
+	  grep "^BENCH" $(RESPIN_BUILD)/bench/$$test.log | tail -1 | grep -qx "BENCH PASS" || { tail -20 $(RESPIN_BUILD)/bench/$$test.log; exit 1; }; \
+	  grep "^FIGURE" $(RESPIN_BUILD)/bench/$$test.log || true; \
+	done
+	echo "respin bench: refusal flag"
+	$(RESPIN_BUILD)/flag/Vrefusal_flag_tb > $(RESPIN_BUILD)/flag/refusal_flag.log 2>&1; \
+	  grep "^BENCH" $(RESPIN_BUILD)/flag/refusal_flag.log | tail -1 | grep -qx "BENCH PASS" || { tail -30 $(RESPIN_BUILD)/flag/refusal_flag.log; exit 1; }
