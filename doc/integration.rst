@@ -95,3 +95,28 @@ groups (scan flop, NAND2, NOR2, inverter, mux2, XOR2) lie on a lattice over
 the standard-cell area. The guard-band overhead and the revision register
 come from ECO constants, so the chip sees the respin in ``REVISION[7:0]``,
 which reads 0x01 in the base and 0x02 after the respin.
+
+Both revisions have the same pins, abstract, timing constraints and register
+map. Read ``REVISION[7:0]`` to tell them apart, and let software follow the
+table below.
+
+=============================  ====================  ==========================
+Item                           Base (0x01)           Respin (0x02)
+=============================  ====================  ==========================
+Ports                          as listed             unchanged
+``REVISION``                   0x5651_0001           0x5651_0002
+Guard-band overhead            0 bytes               20 bytes
+``STATUS[8]``                  reads 0, writes have  refusal flag, write one to
+                               no effect             clear
+Other registers                as listed             unchanged
+=============================  ====================  ==========================
+
+With the respin a frame needs 20 more bytes of its gate window (160 ns at
+1 Gb/s, 1,600 ns at 100 Mb/s). Schedules made for the base that already
+allow for the preamble, start delimiter and gap in their intervals or in
+``GUARD_MARGIN`` can drop that allowance on the respin.
+
+The respin's RTL and bench are the base sources with the patches in
+``eco/``. ``make respin-rtl`` writes the patched copy and its design
+description to ``build/respin/``, and ``make respin-bench`` runs every bench
+run on it, together with a clock-by-clock test of the refusal flag.

@@ -212,8 +212,8 @@ Address  Name              Access  Reset            Fields
 =======  ================  ======  ===============  ======================================
 0x0000   ``REVISION``      RO      0x5651_0001      [31:16] 0x5651, [7:0] revision: 0x01
                                                     in the base, 0x02 after the respin
-0x0001   ``STATUS``        RO      0                [0] stream table sweep running;
-                                                    [8] cell refused, reserved, reads 0
+0x0001   ``STATUS``        RO,     0                [0] stream table sweep running (RO);
+                           W1C                      [8] cell refused (W1C), see below
 0x0002   ``FREE_CELLS``    RO      1024             [10:0] free cells
 0x0003   ``GUARD_MARGIN``  RW      200              [15:0] guard-band margin in ns
 0x0004   ``DROP_SIZE``     RO      0                frames dropped for size
@@ -225,6 +225,43 @@ Address  Name              Access  Reset            Fields
 
 The counters are 32 bits and wrap. ``FREE_CELLS`` is 1024 whenever the block
 holds no frame.
+
+Refusal flag
+~~~~~~~~~~~~
+
+``STATUS[8]`` is a sticky flag for cells refused because the free-cell FIFO
+is empty. It exists from revision 0x02 on. In the base revision (0x01) it
+reads 0, and writes to ``STATUS`` have no effect.
+
+=========================================  ===================================
+Event                                      Flag afterwards
+=========================================  ===================================
+A frame is refused for want of a cell      set, in the cycle in which
+                                           ``DROP_NOCELL`` counts it
+Write to ``STATUS`` with bit 8 at 1        cleared
+Write to ``STATUS`` with bit 8 at 0        unchanged
+Both in the same cycle                     set
+``rst_n`` low                              cleared
+=========================================  ===================================
+
+The flag is set by the same event that ``DROP_NOCELL`` counts, so a frame
+that is dropped for size first sets neither. When a refusal and a clearing
+write meet in one cycle, the set wins. The flag reports an error, and a
+refusal that arrives while you clear the flag must not be lost. The flag can
+therefore read 1 right after you clear it, and ``DROP_NOCELL`` then shows
+the new refusal. To clear the flag, write ``0x100`` to ``STATUS``.
+
+Revisions
+~~~~~~~~~
+
+Both revisions have the same ports and register map. They differ as follows.
+
+=================  ==================  ======================  ==================
+Revision           ``REVISION[7:0]``   Guard-band overhead     ``STATUS[8]``
+=================  ==================  ======================  ==================
+base               0x01                0 bytes                 reads 0
+respin             0x02                20 bytes                refusal flag
+=================  ==================  ======================  ==================
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -380,5 +417,7 @@ Accesses that meet
      - See `Resets and clocks (north edge)`_.
    * - Register access and ``reg_rst_n``
      - See `Resets and clocks (north edge)`_.
+   * - Refusal of a cell and a write of one to ``STATUS[8]`` in the same cycle
+     - The refusal flag is set (revision 0x02). See `Refusal flag`_.
    * - BIST and traffic
      - Not allowed. BIST wins the macro.

@@ -584,6 +584,48 @@ refusal event (``cell_refused``), the status write strobe and the status read
 path exist as named nets, so that the second change uses one spare flop and a
 few spare gates.
 
+The base RTL, constraints and flow stay frozen, so that ``make`` rebuilds the
+base database. Each change of the respin is a patch in ``eco/``, which
+``make respin-rtl`` applies without fuzz to a copy in ``build/respin/``. A
+patch that no longer applies stops every respin target, and is then written
+again against the base.
+
+==================================  ==============================================
+Patch                               Change
+==================================  ==============================================
+``eco/overhead.patch``              overhead constant 0 to 20, revision 0x01 to
+                                    0x02
+``eco/refusal_flag.patch``          sticky refusal flag in ``STATUS[8]``
+``eco/overhead_bench.patch``           model of revision 0x02 with an overhead of 20
+``eco/refusal_flag_bench.patch``    register-file testbench of the flag against a
+                                    clearing write, clock by clock
+==================================  ==============================================
+
+The revision goes with the overhead, because the flag waits on a customer's
+approval and the respin must read 0x02 with or without it.
+
+The first change is a rewiring of tie outputs and takes no gate. The
+overhead flops ``overhead_q[2]`` and ``overhead_q[4]`` move from the tie-low
+to the tie-high net, and revision bits 0 and 1 swap ties. The second change
+takes one spare group, the one nearest the register file:
+
+==============  ============================================================
+Spare cell      Connection
+==============  ============================================================
+NAND2           ``status_write`` and ``wdata[8]``, giving the inverted clear
+mux2            selected by the flag, 1 to the inverted clear, 0 to tie-low,
+                giving the flag kept
+NOR2            ``cell_refused`` and the kept flag
+inverter        the NOR2 output, into the flag's D
+scan flop       clock on a ``clk`` leaf, reset from the register file's core
+                reset, Q into the mux2 and into bit 8 of the ``STATUS`` read
+==============  ============================================================
+
+That is one flop and four gates, so the flag's next state is
+``cell_refused | (flag & ~(status_write & wdata[8]))``. Bit 8 of the read
+takes the flop's output where it took the tie-low net of ``u_refused_flag``,
+so the read path gains no gate.
+
 Floorplan
 ---------
 

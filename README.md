@@ -67,6 +67,8 @@ Other targets:
 | `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
 | `make bench` | every bench run in Verilator |
 | `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail) |
+| `make respin-rtl` | the respin's RTL and bench: a copy of `rtl/` and `tb/` with the patches in `eco/`, and its design description, in `build/respin/` |
+| `make respin-bench` | every bench run on the respin, and the refusal flag's own testbench |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
 | `make place` | floorplan and placement |
@@ -86,6 +88,7 @@ Other targets:
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow settings, floorplan, grid, scan, spare and check scripts |
 | `tools/` | tool-specific scripts and the make include |
+| `eco/` | patches of the metal-only respin and the script that applies them |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout picture |
