@@ -652,6 +652,11 @@ cells. The arrangement follows the data flow:
   rows, which have no free vertical track over the macros.
 * The east column holds the queue engine, pick and egress logic, with the
   descriptor and reference-count macros facing it above the channel mouth.
+  A 40 um strip of rows lies between the descriptor macro's top edge and the
+  reference-count macro's halo, so that the count macro's write registers,
+  tie cells and capture flops sit at its pins. With the count macro on the
+  descriptor's halo, its pins met no rows and its nets ran round the macro,
+  which broke its slew and load limits (run ``macroedge_count_strip``).
 * A 40 um strip along the north edge holds the edge registers of the register
   port, time of day and BIST.
 
@@ -675,7 +680,11 @@ sites (0.48 um), the core is 2,580.00 x 1,984.50 um, inside a die of
 to 2,595.36 um and y from 0 to 400 um of the die.
 
 Macros keep a 40 um halo on their pin edges, and none on the other edges,
-since the rows around them hold cells. The strips and channel are 60 um at
+since the rows around them hold cells. The halo reaches 2.4 um past the
+macro's sides, as far as the rows beside the macro stop. Each macro draws
+N-well 0.225 um beyond its pin edge, and a row cut flush with the macro's
+side would put the N-well of its end cell about 1.5 um from it, closer than
+rule NW.b1 of the SG13G2 Layout Rules (section 5.1) allows. The strips and channel are 60 um at
 the west edge, 40 um at the north edge and 170 um between the bank rows.
 The channel holds the write registers and the whole read path up to the
 skid entries, which need about 90 um of rows between the two halos. At
@@ -695,11 +704,12 @@ Macro                      Orient  Lower left (um)     Pins face
 ``u_queue/u_free``         R0      1901.76, 1564.92    down
 ``u_queue/u_desc``         R0      1901.76, 846.72     down, to the channel
                                                        mouth
-``u_queue/u_count``        R0      2167.20, 1273.86    down
+``u_queue/u_count``        R0      2167.20, 1311.66    down, to its strip
 =========================  ======  ==================  ======================
 
 The coordinates are those of the floorplan script at commit ``aa84247``,
-at the synthesized cell area of 1.060 mm2: core 2,580.00 x 1,984.50 um,
+with the count macro's strip of run ``macroedge_count_strip``, at the
+synthesized cell area of 1.060 mm2: core 2,580.00 x 1,984.50 um,
 die 2,595.36 x 1,999.62 um. The script derives them from the outline, so
 they move with the cell area.
 

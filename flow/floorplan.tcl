@@ -47,11 +47,15 @@ proc place_at {name x y orient} {
 }
 
 # Block placement for 40 um along a macro's pin edge
-# The other edges keep no halo, since the rows around the macros are needed for the cells.
+# The other edges keep no halo, since the rows around the macros are needed for the cells. The halo
+# reaches 2.4 um past the macro's sides, as far as the rows beside the macro stop. Rows cut flush
+# with the sides would put the N-well of their end cells over the macro, 1.5 um from the N-well
+# that the macro draws 0.225 um beyond its pin edge, against the 1.8 um that rule NW.b1 asks.
 proc add_halo {name} {
   set inst [find_macro $name]
   set box [$inst getBBox]
   set halo [expr {round(40.0 * $::dbu)}]
+  set side [expr {round(2.4 * $::dbu)}]
   if { [$inst getOrient] eq "R0" } {
     set y0 [expr {max([$::core yMin], [$box yMin] - $halo)}]
     set y1 [$box yMin]
@@ -59,7 +63,9 @@ proc add_halo {name} {
     set y0 [$box yMax]
     set y1 [expr {min([$::core yMax], [$box yMax] + $halo)}]
   }
-  odb::dbBlockage_create $::block [$box xMin] $y0 [$box xMax] $y1
+  set x0 [expr {max([$::core xMin], [$box xMin] - $side)}]
+  set x1 [expr {min([$::core xMax], [$box xMax] + $side)}]
+  odb::dbBlockage_create $::block $x0 $y0 $x1 $y1
 }
 
 # Macro sizes
@@ -118,9 +124,14 @@ place_at u_queue.u_link.u_macro $link_west $north_row R0
 place_at u_queue.u_free.u_macro $free_west $north_row R0
 
 # East column: descriptors above the channel mouth, reference counts above them
+# The count macro's pins face down onto a strip of rows over the descriptor macro, which holds its
+# write registers, tie cells and read capture flops. Placed on the descriptor's halo instead, its
+# pins met no rows, and their nets ran round the macro to cells above it or west of the column.
 set descriptor_row [snap_y [expr {$upper_row + $pin_halo}]]
-set count_row [snap_y [expr {$descriptor_row + $link_height + $pin_halo}]]
-if { $count_row + $count_height + $pin_halo > $north_row } {
+set count_strip 40.0
+set free_strip 60.0
+set count_row [snap_y [expr {$descriptor_row + $link_height + $count_strip + $pin_halo}]]
+if { $count_row + $count_height + $free_strip > $north_row - $pin_halo } {
   utl::error FLW 904 "floorplan: the east column is too low for the descriptor and count macros"
 }
 place_at u_queue.u_desc.u_macro [snap_x [expr {$core_x1 - $link_width - $site_width}]] $descriptor_row R0
