@@ -61,3 +61,4 @@ floorplan_reserve,825a6e8,global route,4,,0.00,0.00,,11297,,,floorplan_rows with
 signoff_rows,021af61,sign-off,4,51982,-0.428,-0.534,0.029,48833,2,1473900,SIGNOFF FAIL; clean detailed route; make signoff from a clean clone; own checks pass
 macroedge_base,4b265e9,final,4,,0.198,0.00,0.100,48833,,1473880,main built again as the baseline of macroedge_count_strip; flow's extraction; sign-off electrical at slow 12 slew and 12 capacitance misses (11 of them on the count macro); 2 N-well pairs under 1.8 um at the gate list
 macroedge_count_strip,27f63ef,final,4,,0.744,0.00,0.100,44377,0,1484610,count macro on 40 um of rows above the descriptor macro and halos 2.4 um past the macro sides; RTL of 4b265e9; sign-off electrical at slow 11 slew and 2 capacitance misses on east-column nets and none on the count macro; no N-well pair under 1.8 um; DRC is the router's count
+synth_units,43cd2ff,synthesis,4,52211,-2.585,-293.781,,,,1065752,cells by unit with the register read split over two cycles; slack is the synthesis estimate
