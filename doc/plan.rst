@@ -761,17 +761,45 @@ QUEUES_PER_PORT   Cells     Registers  Area (mm2)
 8                 65,432    16,501     1.272
 ================  ========  =========  ===========
 
-Each step adds one queue to each port, about 430 cells a queue. After the
-fixes of the long paths the count at 4 queues per port is 52,404 (run
-``placed_q4_lane_selects``, commit ``082adeb``). The block is
-built with 4 queues per port, the accepted value nearest the planned 31,000
-cells, at the same throughput and latency. Even at 4 it has 51,697 cells, 67%
-more than planned, and nothing was cut or padded to move the count. The
-registers account for most of the difference: 14,064 flops, of which the
-queue engine holds about 6,200 (head copies, deadlines, ring indexes and the
-gate state of 64 port-class pairs) and gate control about 3,500 (the window
-ends of 64 port-class pairs and the read-ahead state). Each flop maps to a
-cell with a reset pin, about 50 um2 before the scan swap.
+Each step adds one queue to each port, about 430 cells a queue. The block is
+built with 4 queues per port, the accepted value nearest the requirements'
+estimate, at the same throughput and latency. The planned size is therefore
+about 52,000 cells, 1.7 times the requirements' estimate of about 31,000.
+Nothing was cut or padded to move the count.
+
+At commit ``43cd2ff`` the netlist has 52,211 cells besides the macros (run
+``synth_units`` in ``runs/``). Registers come from the netlist's register
+record, cells from a synthesis with each unit kept as its own level, which
+matches the flat netlist in every cell type but buffers:
+
+======================  =========  ===========  ======  ======
+Unit                    Registers  Clock gates  Logic   Cells
+======================  =========  ===========  ======  ======
+Queue engine            6,377      168          13,994  20,539
+Gate control            3,531      88           6,442   10,061
+Pick                    794        16           3,249   4,059
+Stream filter           510        0            2,832   3,342
+Register file           1,234      58           1,546   2,838
+Egress read             964        0            1,582   2,546
+Ingress write           624        0            1,477   2,101
+BIST access             176        0            559     735
+Register port           136        2            9       147
+Reset synchronizers     4          0            0       4
+Between the units       0          0            2,769   2,769
+Buffers, all units                                      3,070
+Total                   14,350     332          34,459  52,211
+======================  =========  ===========  ======  ======
+
+The requirements name head, tail and count as the queue engine's flops. The
+estimate left out what the guard band and the pick need beside them. The
+window end of each of the 64 port-class pairs is held in gate control
+(2,048 flops) and again beside the head copies in the queue engine (2,048),
+and each queue keeps its own deadline (1,024), so that every head is judged in
+one cycle. These 32-bit times make up 5,120 flops, 36% of all registers, beside
+the comparators and adders that use them. The head-descriptor copies (800 flops) and the
+enqueue FIFO (448) sit beside them. Keeping every register under its source
+name adds about 2,100 cells (50,088 without it), and synthesis adds 3,070
+buffers for fan-out.
 
 RTL freeze
 ----------
