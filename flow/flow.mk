@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt route final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage route final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -101,6 +101,13 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha256
 	rm -f $(OVERFLOW_REPORT)
 	$(STOCK_FLOW) do-5_1_grt
 	sh tools/grt_overflow.sh $(FLOW_BUILD)/logs/vqm/base/5_1_grt.log $(OVERFLOW_REPORT)
+
+# Blocked routing tracks by layer, cause and area, which the layer reserves are judged against
+track-blockage: $(FLOW_RESULTS)/5_1_grt.odb
+	DESIGN_ODB=$< REPORT_FILE=$(FLOW_BUILD)/reports/vqm/base/track_blockage.txt \
+	  $(LAYOUT_TOOL) -exit flow/track_blockage.tcl > $(FLOW_BUILD)/logs/vqm/base/track_blockage.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/vqm/base/track_blockage.log; exit 1; }
+	column -t $(FLOW_BUILD)/reports/vqm/base/track_blockage.txt
 
 # Detailed route with antenna repair and the repair on extracted wires, then fill cells
 # The route stops on any violation that the router leaves, unless ACCEPT_ROUTE_VIOLATIONS=1.
