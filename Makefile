@@ -54,15 +54,16 @@ check: check-function flow-ci scan-shift fourstate
 
 # The whole sign-off
 # The build goes through detailed-route violations, so that the sign-off's routing check judges the
-# route, and it reports the global-route overflow. Every part runs whatever the parts before it gave; the summary
-# lists them all and fails unless the build, the sign-off (SIGNOFF PASS) and every own check pass.
+# route, and the summary judges the global-route overflow against its limit. Every part runs whatever the
+# parts before it gave. The summary lists them all and fails unless the build, the sign-off (SIGNOFF PASS)
+# and every own check pass.
 SIGNOFF_PARTS = build/signoff-parts
 SIGNOFF_ARGS =
 signoff:
 	rm -rf $(SIGNOFF_PARTS) $(VIEWS)
 	mkdir -p $(SIGNOFF_PARTS)
 	-$(MAKE) --no-print-directory signoff-parts
-	sh tests/signoff_summary.sh $(SIGNOFF_PARTS) $(OVERFLOW_REPORT) $(VIEWS)
+	sh tests/signoff_summary.sh $(SIGNOFF_PARTS) $(OVERFLOW_REPORT) $(VIEWS) $(OVERFLOW_LIMIT)
 
 # Run each part with its log and exit status
 define signoff_part

@@ -53,7 +53,7 @@ export FUNC_SDC = $(PROJECT_ROOT)/constraints/vqm_func.sdc
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/vqm_shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# Global route: reserves and both modes for repair after the tree; any overflow stops the flow ahead of detailed routing
+# Global route: full layer capacity and both modes for repair after the tree; flow/flow.mk stops the flow on overflow over its limit
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -83,24 +83,33 @@ $(eval $(call stage_stamp,cts,,flow/post_cts.tcl flow/macro_clocks.tcl flow/shif
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(STOCK_FLOW) do-cts
 
-# Global route, which records its overflow and goes on
-# The overflow is counted against the layer reserves of flow/global_route.tcl, which keep most of
-# Metal2 for pin access, so the detailed route below is the gate. ACCEPT_ROUTE_VIOLATIONS=1 lets a
-# route with violations through to the GDS, for a diagnostic run only.
+# Global route, which stops when its overflow passes the limit
+# The router's capacity already leaves out the tracks that the grid, the via stacks, the macros and the
+# keep-out close, so no layer keeps a reserve and the overflow foretells the detailed route. The main
+# line routed clean at 44 tracks, and an earlier floorplan that left 57,402 violations stood at 3,677,
+# so the limit of 500 tracks lies between them with room on both sides (runs/grt_reserves.rst). The
+# router finishes with the overflow so that it can be counted. ACCEPT_ROUTE_VIOLATIONS=1 lets an
+# overflowing global route and a detailed route with violations through to the GDS, for a diagnostic
+# run only.
 ACCEPT_ROUTE_VIOLATIONS ?= 0
+OVERFLOW_LIMIT = 500
 GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export GLOBAL_ROUTE_ARGS
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# The overflow in tracks is written to a report
+# Route again when the limit or ACCEPT_ROUTE_VIOLATIONS changes, so that an accepted overflow never passes a later gate
+# The overflow in tracks at the end of the stage is written to a report, and the stage fails above the limit.
 OVERFLOW_REPORT = $(FLOW_BUILD)/reports/vqm/base/grt_overflow.txt
-$(eval $(call stage_stamp,grt,$(GLOBAL_ROUTE_ARGS),flow/global_route.tcl flow/shift_mode.tcl constraints/vqm_shift.sdc))
+$(eval $(call stage_stamp,grt,ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ARGS),flow/global_route.tcl flow/shift_mode.tcl constraints/vqm_shift.sdc))
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha256
 	rm -f $(OVERFLOW_REPORT)
 	$(STOCK_FLOW) do-5_1_grt
 	sh tools/grt_overflow.sh $(FLOW_BUILD)/logs/vqm/base/5_1_grt.log $(OVERFLOW_REPORT)
+	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || awk -v limit=$(OVERFLOW_LIMIT) \
+	  '$$1 == "overflow_tracks" { seen = 1; over = $$2 > limit } END { exit !(seen && !over) }' $(OVERFLOW_REPORT) \
+	  || { rm -f $@; echo "flow: the global-route overflow is over the limit of $(OVERFLOW_LIMIT) tracks"; exit 1; }
 
 # Blocked routing tracks by layer, cause and area, which the layer reserves are judged against
 track-blockage: $(FLOW_RESULTS)/5_1_grt.odb

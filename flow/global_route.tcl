@@ -1,10 +1,9 @@
 # Global routing settings after the tree
 
-# Reserve tracks for detailed routing on the crowded lower layers
-# These figures stay out of the placement, whose routability model would swell every cell by them.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Leave every signal layer at its full capacity
+# The router already takes out the tracks that the grid straps, the via stacks, the macros and the
+# keep-out close, to within a point of a count of blocked tracks, so a reserve would count them twice.
+set_global_routing_layer_adjustment Metal2-Metal5 0
 
 # Signals on Metal2 to Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

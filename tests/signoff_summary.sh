@@ -1,9 +1,10 @@
 #!/bin/sh
 # Summary of a sign-off run
-# Usage: sh tests/signoff_summary.sh PARTS_DIR OVERFLOW_REPORT VIEWS_DIR
+# Usage: sh tests/signoff_summary.sh PARTS_DIR OVERFLOW_REPORT VIEWS_DIR OVERFLOW_LIMIT
 parts=$1
 overflow_report=$2
 views=$3
+overflow_limit=$4
 failed=0
 
 # Give a part's outcome from its recorded exit status; a part without one did not run
@@ -15,11 +16,15 @@ outcome() {
   fi
 }
 
-# Build, with the global-route overflow in tracks
+# Build, with the global-route overflow in tracks against its limit
+# The build lets an overflowing route through to reach a verdict, so the limit is judged here.
 built=$(outcome built)
 overflow=$(sed -n 's/^overflow_tracks //p' "$overflow_report" 2>/dev/null)
-if [ -z "$overflow" ]; then
-  overflow="not measured"
+if [ -z "$overflow" ] || [ -z "$overflow_limit" ]; then
+  overflow="not measured against a limit"
+  built=FAIL
+elif [ "$overflow" -gt "$overflow_limit" ]; then
+  overflow="$overflow tracks, over the limit of $overflow_limit"
   built=FAIL
 else
   overflow="$overflow tracks"
