@@ -70,11 +70,37 @@ Power
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide at a pitch of
 30.24 um, running north to south. Metal5 straps run east to west under them
-and across the SRAMs' Metal4 supply pins. Feed both rails from TopMetal2
-straps that cross the TopMetal1 straps. The static IR drop of the block is
-limited to 3% of the supply per rail, and the chip's own drop adds to it, so
-the chip's budget must leave the block its share. The block's drop has not
-been measured yet.
+and across the SRAMs' Metal4 supply pins. The block leaves TopMetal2 to the
+chip, and the chip feeds both rails through it.
+
+The chip must run TopMetal2 straps east to west across the whole width of the
+block, 10 um wide, with one VDD strap and one VSS strap in every 300 um of
+height and each VSS strap 150 um above a VDD strap. Each TopMetal2 strap
+connects through a TopVia2 array to every TopMetal1 strap of its own rail
+that it crosses, so the block is fed at those crossings and nowhere else. Over
+the PLL keep-out the TopMetal1 straps start at y = 401.64 um, so a strap that
+lies lower feeds only the straps west of x = 2,195 um.
+
+The sign-off places the straps with VDD centred at y = 150 + 300k um and VSS
+at y = 300 + 300k um from the block's origin, which gives 582 VDD and 503 VSS
+feed points (``make feed-points`` writes them into the ``[power]`` table of
+``signoff/vqm.toml``). The static IR drop of the block, from those feed points
+down to the cells and SRAMs, is limited to 3% of the supply per rail. This is
+the block's share, and the chip's own drop in its TopMetal2 grid and above
+adds to it.
+
+==================================  ==========  ==========  ==============
+Feed                                VDD drop    VSS drop    Run
+==================================  ==========  ==========  ==============
+TopMetal2 at 300 um, 10 um wide     0.070%      0.084%      ``ir_feeds``
+TopMetal2 at 600 um, 10 um wide     0.078%      0.134%      ``ir_feeds``
+TopMetal1 pins fed everywhere       0.066%      0.056%      ``ir_feeds``
+==================================  ==========  ==========  ==============
+
+The drop is set by the block's own Metal1 rails and vias, not by the chip's
+pitch, because a TopMetal1 strap carries its 30 um column's current with
+little loss over a few hundred um. The worst VSS point lies at the southwest
+corner (64.3, 52.7 um), below the lowest VSS strap.
 
 Test
 ----

@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt track-blockage route final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -196,6 +196,16 @@ $(VIEWS)/vqm.lef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/abstract_view.tcl > $(VIEWS)/vqm_lef.log 2>&1 \
 	  || { tail -20 $(VIEWS)/vqm_lef.log; rm -f $@; exit 1; }
 	grep "abstract view" $(VIEWS)/vqm_lef.log
+
+# Feed points of the chip's TopMetal2 straps on the block's TopMetal1 straps, for the sign-off's power sources
+# The chip's grid is stated in doc/integration.rst. Copy the written table into the [power] table of signoff/vqm.toml.
+FEED_STRAP_PITCH = 300
+FEED_STRAP_WIDTH = 10
+FEED_VDD_OFFSET = 150
+feed-points: $(FLOW_RESULTS)/2_floorplan.odb
+	DESIGN_ODB=$< STRAP_PITCH=$(FEED_STRAP_PITCH) STRAP_WIDTH=$(FEED_STRAP_WIDTH) VDD_OFFSET=$(FEED_VDD_OFFSET) \
+	  FEED_FILE=$(FLOW_BUILD)/feed_points.toml $(LAYOUT_TOOL) -exit flow/feed_points.tcl
+	@echo "flow: feed points written to $(FLOW_BUILD)/feed_points.toml"
 
 # Passed checks are kept until a check script, its settings or the design's sources change in content
 CHECK_INPUTS = flow/check_clock.tcl flow/check_placed.tcl flow/check_floorplan.tcl flow/layout_checks.tcl flow/config.mk \
