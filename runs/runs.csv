@@ -62,3 +62,9 @@ signoff_rows,021af61,sign-off,4,51982,-0.428,-0.534,0.029,48833,2,1473900,SIGNOF
 macroedge_base,4b265e9,final,4,,0.198,0.00,0.100,48833,,1473880,main built again as the baseline of macroedge_count_strip; flow's extraction; sign-off electrical at slow 12 slew and 12 capacitance misses (11 of them on the count macro); 2 N-well pairs under 1.8 um at the gate list
 macroedge_count_strip,27f63ef,final,4,,0.744,0.00,0.100,44377,0,1484610,count macro on 40 um of rows above the descriptor macro and halos 2.4 um past the macro sides; RTL of 4b265e9; sign-off electrical at slow 11 slew and 2 capacitance misses on east-column nets and none on the count macro; no N-well pair under 1.8 um; DRC is the router's count
 synth_units,43cd2ff,synthesis,4,52211,-2.585,-293.781,,,,1065752,cells by unit with the register read split over two cycles; slack is the synthesis estimate
+grt_reserve_rows,9b7b661,global route,4,,,,,48833,,,main-line reserves 0.65 0.5 0.15 0.15 on 8 threads; 47215 after the main route; detailed route clean (route cpu 373 s)
+grt_reserve_half,9b7b661,global route,4,,,,,11669,,,reserves 0.3 0.15 0.15 0.15; main route only without repair; measure only
+grt_reserve_zero,9b7b661,global route,4,,,,,44,,,no reserve since the router already removes the blocked tracks that make track-blockage counts; 44 after the main route
+route_reserve_zero,9b7b661,detailed route,4,,,,,44,0,,detailed route of grt_reserve_zero; router cpu 387 s; wire 6.68 m
+grt_gate_bad,fdcc67d,global route,4,,,,,3677,,,floorplan of route_first (57402 violations at old reserves) through make grt with no reserve; stopped at the limit of 500 tracks
+ir_feeds,9b7b661,sign-off,4,,,,,,,,ir only; TopMetal2 straps 10 um at 300 um fed at 582 VDD and 503 VSS crossings; drop 0.070% VDD 0.084% VSS; 600 um gives 0.078% and 0.134%

@@ -27,7 +27,7 @@ the placement of run `placed_q4_lane_selects`, with the earlier floorplan.
 | Size | about 31,000 cells | 51,982 cells at 4 queues per port | `signoff_rows` | 021af61 |
 | Outline | 1.3:1 at 53% utilization | core 2,580.00 x 1,984.50 um from the 53% rule | `signoff_rows` | 021af61 |
 | Spare cells | 2% of cell area, 70 um reach | check-routed PASS | `signoff_rows` | 021af61 |
-| Static IR drop | 3% per rail | ir PASS, fed at every TopMetal1 pin, so optimistic | `signoff_rows` | 021af61 |
+| Static IR drop | 3% per rail | 0.070% VDD, 0.084% VSS, fed from TopMetal2 straps at 300 um | `ir_feeds` | 9b7b661 |
 | DRC and LVS | clean | 2 NW.b1 markers; LVS clean | `signoff_rows` | 021af61 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, slack, electrical, drc, record | `signoff_rows` | 021af61 |
 
@@ -74,10 +74,12 @@ Other targets:
 | `make place` | floorplan and placement |
 | `make placed-timing` | slow-corner timing of the placement |
 | `make placed-image` | layout picture of the placement |
-| `make grt` | global route, which writes its overflow in tracks to `build/flow/reports/vqm/base/grt_overflow.txt` |
+| `make grt` | global route, which writes its overflow in tracks to `build/flow/reports/vqm/base/grt_overflow.txt` and stops when it passes 500 tracks |
+| `make track-blockage` | the routing tracks that the grid, via stacks, macros and keep-out close, by layer |
+| `make feed-points` | the feed points of the chip's TopMetal2 straps, for the `[power]` table of `signoff/vqm.toml` |
 | `make route` | detailed route and the repair on the routed layout, which stop on any violation that the router leaves |
 | `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database |
-| `make signoff` | the build to GDS and views through any global-route overflow, the whole sign-off run, `check-routed`, the scan shift of the routed netlist and the four-state simulation, with a summary line for each. It fails unless the build and the own checks pass and the sign-off gives SIGNOFF PASS. |
+| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run, `check-routed`, the scan shift of the routed netlist and the four-state simulation, with a summary line for each. It fails unless the build and the own checks pass and the sign-off gives SIGNOFF PASS. |
 
 ## Contents
 
