@@ -123,7 +123,7 @@ track-blockage: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 
 VIOLATION_REPORT = $(FLOW_BUILD)/reports/vqm/base/route_violations.txt
-$(eval $(call stage_stamp,route,ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS),flow/post_route.tcl))
+$(eval $(call stage_stamp,route,ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS),flow/post_route.tcl flow/extraction.tcl))
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha256
 	rm -f $(VIOLATION_REPORT)
