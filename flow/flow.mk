@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -118,19 +118,42 @@ track-blockage: $(FLOW_RESULTS)/5_1_grt.odb
 	  || { tail -20 $(FLOW_BUILD)/logs/vqm/base/track_blockage.log; exit 1; }
 	column -t $(FLOW_BUILD)/reports/vqm/base/track_blockage.txt
 
-# Detailed route with antenna repair and the repair on extracted wires, then fill cells
+# Detailed route with antenna repair and the repair on extracted wires
 # The route stops on any violation that the router leaves, unless ACCEPT_ROUTE_VIOLATIONS=1.
 route: $(FLOW_RESULTS)/5_route.odb
 
 VIOLATION_REPORT = $(FLOW_BUILD)/reports/vqm/base/route_violations.txt
 $(eval $(call stage_stamp,route,ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS),flow/post_route.tcl flow/extraction.tcl))
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha256
+$(FLOW_RESULTS)/5_2_route_repair.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha256
 	rm -f $(VIOLATION_REPORT)
 	$(STOCK_FLOW) do-5_2_route
 	sh tools/route_violations.sh $(FLOW_BUILD)/logs/vqm/base/5_2_route.log $(VIOLATION_REPORT)
 	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || grep -qx "route_violations 0" $(VIOLATION_REPORT) \
-	  || { rm -f $@; echo "flow: the detailed route has violations"; exit 1; }
+	  || { rm -f $(FLOW_RESULTS)/5_2_route.odb; echo "flow: the detailed route has violations"; exit 1; }
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# ECO on the routed layout, timed on sign-off's extraction at each corner, then fill cells
+# The ECO writes 5_2_route.odb, which the stock fill step reads, and it is held to no route
+# violation like the route above.
+eco: $(FLOW_RESULTS)/5_2_route.odb
+
+ECO_LOG = $(FLOW_BUILD)/logs/vqm/base/5_2_eco.log
+ECO_REPORT = $(FLOW_BUILD)/reports/vqm/base/eco.txt
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
+export ECO_HOLD_MARGIN ECO_ROUNDS
+ECO_HOLD_MARGIN = 0.06
+ECO_ROUNDS = 2
+$(eval $(call stage_stamp,eco,$(ECO_SETTINGS) ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS),flow/eco.tcl flow/extraction.tcl flow/config.mk constraints/vqm_func.sdc constraints/vqm_shift.sdc))
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_repair.odb $(STAMPS)/eco.sha256
+	@echo "flow: ECO on the routed layout"
+	rm -f $@ $(ECO_REPORT)
+	ECO_REPORT=$(ECO_REPORT) $(STOCK_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
+	test -s $@ || { tail -20 $(ECO_LOG); echo "flow: the ECO wrote no layout"; exit 1; }
+	grep "eco:" $(ECO_LOG)
+	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || grep -q "eco: route violations 0$$" $(ECO_LOG) \
+	  || { rm -f $@; echo "flow: the ECO route has violations"; exit 1; }
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
