@@ -4,8 +4,10 @@
 write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # Extract with the LEF's via resistance and the slow corner's capacitance
-# The repair extracts one set of parasitics for both corners. The slow corner's is taken, since
-# setup misses there; hold at the fast corner then reads about 0.05 ns worse than sign-off.
+# The repair extracts one set of parasitics for both corners and times the functional mode alone.
+# The slow corner's is taken, since setup misses there. Hold at the fast corner then reads within
+# 0.06 ns of sign-off either way, and the ECO stage behind the route times hold in both modes at
+# each corner's own capacitance.
 source [file join [file dirname [info script]] extraction.tcl]
 set_lef_via_resistance $::env(TECH_LEF)
 set slow_rules $::env(OBJECTS_DIR)/rcx_slow.rules
