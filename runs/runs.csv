@@ -69,3 +69,4 @@ route_reserve_zero,9b7b661,detailed route,4,,,,,44,0,,detailed route of grt_rese
 grt_gate_bad,fdcc67d,global route,4,,,,,3677,,,floorplan of route_first (57402 violations at old reserves) through make grt with no reserve; stopped at the limit of 500 tracks
 ir_feeds,9b7b661,sign-off,4,,,,,,,,ir only; TopMetal2 straps 10 um at 300 um fed at 582 VDD and 503 VSS crossings; drop 0.070% VDD 0.084% VSS; 600 um gives 0.078% and 0.134%
 gate_skip_synth,ae48f3b,synthesis,8,52888,0.07,,,,,1071380,gate-list scans skip ended entries; slack is the synthesis estimate of the layout
+eco_extract,9b7b661,sign-off,4,,0.306,0.00,0.081,48833,,,slack and electrical only; post-route repair on LEF via resistance and slow-corner capacitance then the ECO stage; 1 slew and 9 capacitance misses at the count macro
