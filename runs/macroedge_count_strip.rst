@@ -84,6 +84,24 @@ global-route overflow (tracks)                  48,833              44,377
 detailed-route violations                       0                   0
 ==============================================  ==================  =======================
 
+Main line with the strip
+------------------------
+
+Run ``macroedge_main`` built main ``0649c6a`` (with this fix and the newer
+RTL) at 4 threads. The detailed route left no violation, the global-route
+overflow was 41,980 tracks and the flow's worst setup slack +0.414 ns. The
+sign-off electrical check found no macro pin over a limit at any corner, and
+10 slew and 8 capacitance misses at the slow corner on register-port,
+register-file and east-column nets, up to 16% and 5% over::
+
+    10 pins over; worst load_slew30357/A 2.916 ns (at most 2.507), u_regport.access_wdata[7]$_DFF_P_/SCD 2.771 ns (at most 2.507)
+    8 pins over; worst rebuffer21308/X 630.1 fF (at most 600), rebuffer18479/X 619.3 fF (at most 600)
+
+The sign-off's drc check on the layout of ``macroedge_count_strip`` ran its
+well rules (tables ``nwell`` and ``nbulay``) and its main rules with no
+marker. Its extra rules had not finished when this record was written, so
+the check has no verdict here.
+
 What is left and unchecked
 --------------------------
 
@@ -91,7 +109,6 @@ The remaining slew and load misses sit on nets that cross the east column
 between the strip under the free-cell macro and the logic below the
 descriptor macro. Their route goes round the two macros, and the flow's
 extraction reads them just under the limit. The record of run
-``macroedge_margin`` takes them up. The kit's whole DRC deck was not run on
-this layout, only its N-well table and the pair check above. The free-cell
+``macroedge_margin`` takes them up. The free-cell
 macro's strip is 38 um lower, and its pins moved further from their cells
 (90th percentile 123 to 188 um) without a limit broken on them.

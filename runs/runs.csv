@@ -60,7 +60,7 @@ floorplan_rows_eco,825a6e8,final,4,,0.25,0.00,0.10,51598,0,,and the repair on th
 floorplan_reserve,825a6e8,global route,4,,0.00,0.00,,11297,,,floorplan_rows with reserves of 0.3 0.25 and 0.1; 6.4% above the fill; measure only
 signoff_rows,021af61,sign-off,4,51982,-0.428,-0.534,0.029,48833,2,1473900,SIGNOFF FAIL; clean detailed route; make signoff from a clean clone; own checks pass
 macroedge_base,4b265e9,final,4,,0.198,0.00,0.100,48833,,1473880,main built again as the baseline of macroedge_count_strip; flow's extraction; sign-off electrical at slow 12 slew and 12 capacitance misses (11 of them on the count macro); 2 N-well pairs under 1.8 um at the gate list
-macroedge_count_strip,27f63ef,final,4,,0.744,0.00,0.100,44377,0,1484610,count macro on 40 um of rows above the descriptor macro and halos 2.4 um past the macro sides; RTL of 4b265e9; sign-off electrical at slow 11 slew and 2 capacitance misses on east-column nets and none on the count macro; no N-well pair under 1.8 um; DRC is the router's count
+macroedge_count_strip,43b6147 with RTL of 4b265e9,final,4,,0.744,0.00,0.100,44377,0,1484610,count macro on 40 um of rows above the descriptor macro and halos 2.4 um past the macro sides; RTL of 4b265e9; sign-off electrical at slow 11 slew and 2 capacitance misses on east-column nets and none on the count macro; no N-well pair under 1.8 um; DRC is the router's count
 synth_units,43cd2ff,synthesis,4,52211,-2.585,-293.781,,,,1065752,cells by unit with the register read split over two cycles; slack is the synthesis estimate
 grt_reserve_rows,9b7b661,global route,4,,,,,48833,,,main-line reserves 0.65 0.5 0.15 0.15 on 8 threads; 47215 after the main route; detailed route clean (route cpu 373 s)
 grt_reserve_half,9b7b661,global route,4,,,,,11669,,,reserves 0.3 0.15 0.15 0.15; main route only without repair; measure only
@@ -70,3 +70,5 @@ grt_gate_bad,fdcc67d,global route,4,,,,,3677,,,floorplan of route_first (57402 v
 ir_feeds,9b7b661,sign-off,4,,,,,,,,ir only; TopMetal2 straps 10 um at 300 um fed at 582 VDD and 503 VSS crossings; drop 0.070% VDD 0.084% VSS; 600 um gives 0.078% and 0.134%
 gate_skip_synth,ae48f3b,synthesis,8,52888,0.07,,,,,1071380,gate-list scans skip ended entries; slack is the synthesis estimate of the layout
 eco_extract,9b7b661,sign-off,4,,0.306,0.00,0.081,48833,,,slack and electrical only; post-route repair on LEF via resistance and slow-corner capacitance then the ECO stage; 1 slew and 9 capacitance misses at the count macro
+macroedge_margin,0649c6a working copy,final,4,,,,,48759,89,,count strip with SLEW_MARGIN and CAP_MARGIN of 15% in every repair; RTL of 2963b30; detailed route left 89 violations (80 Metal5 shorts at the north-row macro corners); not kept
+macroedge_main,0649c6a,final,4,,0.414,0.00,0.100,41980,0,1479940,main with the count strip; flow's extraction; sign-off electrical at slow 10 slew and 8 capacitance misses on register and east-column nets and none on a macro pin
