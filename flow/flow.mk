@@ -163,7 +163,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # with the database, DEF and netlist that the report wrote ahead of extraction, and without a SPEF.
 final: $(FLOW_RESULTS)/6_final.def
 
-$(eval $(call stage_stamp,final,,flow/final_names.tcl))
+$(eval $(call stage_stamp,final,,flow/final_names.tcl flow/extraction.tcl))
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	rm -f $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/6_1_*
