@@ -11,6 +11,21 @@ package vqm_model_pkg;
   localparam longint SURE_AFTER = 40;
   localparam longint RESOLVE_DELAY = 48;
 
+  // Gate schedules
+  localparam real NEVER = 1.0e18;
+  localparam real CLOSED_NOW = -1.0;
+
+  // Gate control bounds, in clk cycles
+  // A port leaves an ended entry within LAG_CYCLES, and enters an entry on time when it
+  // entered the entry before it at least PROMPT_CYCLES earlier. The updates of one step
+  // reach the queue engine within UPDATE_CYCLES, and PICK_CYCLES cover the guard result,
+  // the pick and cells of other ports on the egress bus.
+  localparam int LAG_CYCLES = 325;
+  localparam int PROMPT_CYCLES = 293;
+  localparam int UPDATE_CYCLES = 64;
+  localparam int PICK_CYCLES = 40;
+  localparam real SHORTEST_CYCLE_NS = 3611.0;
+
   typedef enum int {UNRESOLVED, ADMIT, DROP, MAYBE} outcome_t;
   typedef enum int {UNSEEN, SENT, SKIPPED} observed_t;
   typedef enum int {NO_REASON, SIZE, NOCELL, METER, QUEUE_FULL, PORT_LIMIT, ROOM_OR_LIMIT} reason_t;
@@ -159,6 +174,266 @@ package vqm_model_pkg;
     endfunction
   endclass
 
+  // Gate schedule of one port, in unwrapped ns of the time of day
+  class vqm_schedule;
+    bit checked;
+    real from;
+    real checked_until;
+    real base;
+    real cycle;
+    int last;
+    int interval[32];
+    bit [7:0] gates[32];
+
+    // Gates before a host rewrite, valid in entries that start before mixed_until
+    bit [7:0] old_gates[32];
+    real mixed_until;
+
+    // Entry held after a backward step of the time of day, seen as at held_time
+    real hold_from;
+    real hold_until;
+    real held_time;
+
+    function new();
+      checked = 0;
+      from = NEVER;
+      checked_until = NEVER;
+      base = 0.0;
+      cycle = 1.0;
+      last = 0;
+      mixed_until = -NEVER;
+      hold_from = NEVER;
+      hold_until = NEVER;
+      held_time = 0.0;
+      for (int e = 0; e < 32; e++) begin
+        interval[e] = 0;
+        gates[e] = 0;
+        old_gates[e] = 0;
+      end
+    endfunction
+
+    // Take a list as the host programs it
+    function void set_list(real base, real cycle, int last, int intervals[], bit [7:0] gates[]);
+      this.base = base;
+      this.cycle = cycle;
+      this.last = last;
+      for (int e = 0; e < 32; e++) begin
+        interval[e] = (e <= last) ? intervals[e] : 0;
+        this.gates[e] = (e <= last) ? gates[e] : 8'h00;
+        old_gates[e] = this.gates[e];
+      end
+      mixed_until = -NEVER;
+    endfunction
+
+    // Rewrite the gates of one entry while the port runs
+    // Entries that start before settle may still use the old gates.
+    function void rewrite(int entry, bit [7:0] value, real settle);
+      if (mixed_until < settle) mixed_until = settle;
+      old_gates[entry] = old_gates[entry] | gates[entry];
+      gates[entry] = value;
+    endfunction
+
+    // Gate of one class in an entry that starts at a time
+    function bit open_in(int entry, int traffic_class, real start);
+      return gates[entry][traffic_class] || start < mixed_until && old_gates[entry][traffic_class];
+    endfunction
+
+    // Entry that holds a time, with its start and the start of its cycle
+    function int entry_at(real t, output real start, output real cycle_start);
+      int entry;
+      cycle_start = base + cycle * $floor((t - base) / cycle);
+      start = cycle_start;
+      entry = 0;
+      while (entry < last && t >= start + interval[entry]) begin
+        start = start + interval[entry];
+        entry++;
+      end
+      return entry;
+    endfunction
+
+    // Gate of a class at a time: closed, open without end, or the time at which it next closes
+    // The last entry runs to the end of the cycle, whatever its interval says.
+    function real close_at(int traffic_class, real t);
+      real start;
+      real cycle_start;
+      int entry;
+      if (!checked || t < from || t > checked_until) return NEVER;
+      if (t >= hold_from && t < hold_until) t = held_time;
+      if (t < base) return CLOSED_NOW;
+      entry = entry_at(t, start, cycle_start);
+      if (!open_in(entry, traffic_class, start)) return CLOSED_NOW;
+
+      // Walk forward to the first entry that closes the class
+      for (int step = 0; step <= 2 * (last + 1); step++) begin
+        if (entry == last) begin
+          cycle_start = cycle_start + cycle;
+          start = cycle_start;
+          entry = 0;
+        end else begin
+          start = start + interval[entry];
+          entry++;
+        end
+        if (!open_in(entry, traffic_class, start)) return start;
+      end
+      return NEVER;
+    endfunction
+
+    // Length of an entry that starts at a time in a cycle
+    function real entry_length(int entry, real start, real cycle_start);
+      return (entry == last) ? cycle_start + cycle - start : real'(interval[entry]);
+    endfunction
+
+    function void next_entry(ref int entry, ref real start, ref real cycle_start);
+      if (entry == last) begin
+        cycle_start = cycle_start + cycle;
+        start = cycle_start;
+        entry = 0;
+      end else begin
+        start = start + interval[entry];
+        entry++;
+      end
+    endfunction
+
+    function void previous_entry(ref int entry, ref real start, ref real cycle_start);
+      if (entry == 0) begin
+        cycle_start = cycle_start - cycle;
+        entry = last;
+        start = cycle_start;
+        for (int e = 0; e < last; e++) start = start + interval[e];
+      end else begin
+        entry--;
+        start = start - interval[entry];
+      end
+    endfunction
+
+    // Hold the entry of a time after a backward step of the time of day
+    // The port stays in that entry until the time of day reaches its end again.
+    function void hold_entry(real earlier, real after);
+      real start;
+      real cycle_start;
+      int entry;
+      entry = entry_at(earlier, start, cycle_start);
+      hold_from = after;
+      hold_until = start + entry_length(entry, start, cycle_start);
+      held_time = earlier;
+    endfunction
+
+    // Latest start of a frame that waits for the window of a class opening at a time
+    // The port enters each entry on time, or when late within the lag, and its
+    // updates follow. A class counts surely open from then until the window end or
+    // the next entry that the port may enter late, where it counts closed until the
+    // port steps. The first such stretch in which the frame still fits gives the time.
+    // NEVER means that the bound promises the frame nothing in this window.
+    function real due_by(int traffic_class, real open, real need, real period);
+      real lag_ns;
+      real prompt_ns;
+      real start;
+      real cycle_start;
+      real entered;
+      real close;
+      real sure;
+      int entry;
+      lag_ns = LAG_CYCLES * period;
+      prompt_ns = PROMPT_CYCLES * period;
+      close = close_at(traffic_class, open);
+      if (close <= open) return NEVER;
+      entry = entry_at(open, start, cycle_start);
+
+      // Walk back four entries and assume the worst entry time there
+      for (int i = 0; i < 4; i++) previous_entry(entry, start, cycle_start);
+      entered = (start < base) ? from : start + lag_ns;
+
+      // Step forward to the window
+      for (int i = 0; i < 4; i++) begin
+        next_entry(entry, start, cycle_start);
+        if (start <= base) entered = from;
+        else entered = (start - entered >= prompt_ns) ? start : start + lag_ns;
+      end
+
+      // Find a stretch of the window that holds the frame
+      sure = entered + (UPDATE_CYCLES + PICK_CYCLES) * period;
+      if (close >= NEVER) return sure;
+      for (int i = 0; i < 2 * (last + 2) && start < close; i++) begin
+        real stretch_end;
+        real later_start;
+        real later_cycle;
+        real later_entered;
+        int later;
+        stretch_end = close;
+        later = entry;
+        later_start = start;
+        later_cycle = cycle_start;
+        later_entered = entered;
+        for (int k = 0; k < 2 * (last + 2); k++) begin
+          next_entry(later, later_start, later_cycle);
+          if (later_start >= close) break;
+          if (later_start - later_entered < prompt_ns) begin
+            stretch_end = later_start;
+            break;
+          end
+          later_entered = later_start;
+        end
+        if (sure < stretch_end && sure + need <= close) return sure;
+        next_entry(entry, start, cycle_start);
+        entered = (start - entered >= prompt_ns) ? start : start + lag_ns;
+        if (entered > start) sure = entered + (UPDATE_CYCLES + PICK_CYCLES) * period;
+      end
+      return NEVER;
+    endfunction
+  endclass
+
+  // Frame queued for one window of its class on one port, judged after the window
+  class vqm_probe;
+    vqm_frame frame;
+    int port;
+    real send_at;
+    real sent_tod;
+    longint sent_cycle;
+    real open;
+    real close;
+    real need;
+    real due;
+    bit sent;
+    bit judged;
+    bit held;
+
+    function new(vqm_frame frame, int port, real send_at, real open, real close, real need);
+      this.frame = frame;
+      this.port = port;
+      this.send_at = send_at;
+      this.open = open;
+      this.close = close;
+      this.need = need;
+      due = NEVER;
+      sent = 0;
+      judged = 0;
+      held = 0;
+    endfunction
+
+    // Fault against the bound, or an empty string
+    function string fault(real period);
+      vqm_copy c;
+      real verdict_tod;
+      c = frame.copies[port];
+      if (frame.verdict_cycle < 0) return $sformatf("bench: frame %0d of port %0d has no verdict", frame.id, port);
+      verdict_tod = sent_tod + (frame.verdict_cycle - sent_cycle) * period;
+      if (verdict_tod > open - 100.0) return $sformatf("bench: frame %0d of port %0d was queued %0.0f ns after its window opened", frame.id, port, verdict_tod - open);
+      if (close - open < need) begin
+        if (c.observed == SENT && c.sop_time >= open && c.sop_time < close)
+          return $sformatf("port %0d: frame %0d (%0d bytes, class %0d) started at %0.0f ns in a window from %0.0f to %0.0f ns that is %0.0f ns too short for it",
+                           port, frame.id, frame.length, frame.traffic_class, c.sop_time, open, close, need - (close - open));
+        return "";
+      end
+      if (due >= NEVER) return "";
+      if (c.observed != SENT || c.sop_time > due)
+        return $sformatf("port %0d: frame %0d (%0d bytes, class %0d) was not started by %0.0f ns, %0.0f ns after its window from %0.0f to %0.0f ns opened%s",
+                         port, frame.id, frame.length, frame.traffic_class, due, due - open, open, close,
+                         (c.observed == SENT) ? $sformatf(" (it started at %0.0f ns)", c.sop_time) : "");
+      if (c.sop_time < open) return $sformatf("port %0d: frame %0d started at %0.0f ns, before its window opened at %0.0f ns", port, frame.id, c.sop_time, open);
+      return "";
+    endfunction
+  endclass
+
   // Transaction-level model of the block
   class vqm_model;
     int queues_per_port;
@@ -176,6 +451,7 @@ package vqm_model_pkg;
     bit [31:0] cell_limit[PORTS];
     bit [31:0] class_map[PORTS];
     vqm_stream streams[256];
+    vqm_schedule schedules[PORTS];
     bit [31:0] gate_list[256];
     bit gate_list_known[256];
     bit meter_unknown[256];
@@ -231,6 +507,7 @@ package vqm_model_pkg;
         gate_last[p] = 0;
         cell_limit[p] = 1024;
         class_map[p] = class_map_reset();
+        schedules[p] = new();
         queue_list[p].delete();
         history[p].delete();
       end
@@ -867,6 +1144,16 @@ package vqm_model_pkg;
           end
         end
       end
+    endfunction
+
+    // Move every time by a step of the time of day, so that the wire keeps its pace
+    function void shift(real delta);
+      wire_free = wire_free + delta;
+      cell_end = cell_end + delta;
+      window_start = window_start + delta;
+      window_end = window_end + delta;
+      foreach (credit_due[i]) credit_due[i] = credit_due[i] + delta;
+      foreach (waiting_close[i]) if (waiting_close[i] < NEVER) waiting_close[i] = waiting_close[i] + delta;
     endfunction
 
     function void release_hold(real now);

@@ -2,11 +2,11 @@
 module vqm_tb;
   import vqm_model_pkg::*;
 
-  localparam real NEVER = 1.0e18;
   localparam real REG_PERIOD = 40.0;
 
   // Cycles a gate must have been open before a lower class may not pass it
-  localparam int PRIORITY_SETTLE = 100;
+  // A late port can count a class closed for the lag, and its updates follow.
+  localparam int PRIORITY_SETTLE = LAG_CYCLES + UPDATE_CYCLES;
 
   // Clocks, resets and time of day
   real period_ns = 11.111;
@@ -174,15 +174,10 @@ module vqm_tb;
   // MAC credits
   int credit_owed[PORTS];
 
-  // Gate schedules as programmed, in unwrapped ns of the time of day
-  bit gate_checked[PORTS];
-  real gate_from[PORTS];
-  real gate_until[PORTS];
-  real sched_base[PORTS];
-  real sched_cycle[PORTS];
-  int sched_last[PORTS];
-  int sched_interval[PORTS][32];
-  bit [7:0] sched_gates[PORTS][32];
+  // Frames queued for gate windows, and frames that no window of theirs fits
+  vqm_probe probes[$];
+  vqm_frame held_frames[$];
+  int held_ports[$];
 
   // Clocks
   initial begin
@@ -266,37 +261,20 @@ module vqm_tb;
     return generated_bytes[port] - completed_bytes[port] - model.bytes_dropped[port];
   endfunction
 
+  // Step the time of day, with the MACs' wire times moved along
+  function void step_tod(real delta);
+    tod_offset = tod_offset + delta;
+    for (int p = 0; p < PORTS; p++) begin
+      macs[p].shift(delta);
+      if (port_close[p] < NEVER) port_close[p] = port_close[p] + delta;
+      if (model.schedules[p].checked && model.schedules[p].from > now_tod()) model.schedules[p].from = now_tod();
+    end
+    $display("time of day stepped by %0.0f ns at %0.1f ns", delta, $realtime);
+  endfunction
+
   // Gate state of a class at a time, and the time at which it next closes
   function real gate_close(int port, int traffic_class, real t);
-    real offset;
-    real start;
-    real cycle_start;
-    int entry;
-    if (!gate_checked[port] || t < gate_from[port] || t > gate_until[port]) return NEVER;
-    if (t < sched_base[port]) return -1.0;
-    offset = t - sched_base[port];
-    cycle_start = sched_base[port] + sched_cycle[port] * $floor(offset / sched_cycle[port]);
-    start = cycle_start;
-    entry = 0;
-    while (entry < sched_last[port] && t >= start + sched_interval[port][entry]) begin
-      start = start + sched_interval[port][entry];
-      entry++;
-    end
-    if (!sched_gates[port][entry][traffic_class]) return -1.0;
-
-    // Walk forward to the first entry that closes the class
-    for (int step = 0; step <= 2 * (sched_last[port] + 1); step++) begin
-      if (entry == sched_last[port]) begin
-        cycle_start = cycle_start + sched_cycle[port];
-        start = cycle_start;
-        entry = 0;
-      end else begin
-        start = start + sched_interval[port][entry];
-        entry++;
-      end
-      if (!sched_gates[port][entry][traffic_class]) return start;
-    end
-    return NEVER;
+    return model.schedules[port].close_at(traffic_class, t);
   endfunction
 
   // Every negative edge: time of day, egress, MACs, parser bus, model
@@ -544,8 +522,8 @@ module vqm_tb;
         if (q == c.queue) continue;
         head = model.queue_head(port, q);
         if (head == null || head.frame.verdict_cycle > beat_cycle - 16) continue;
-        if (gate_checked[port] && !surely_passing(port, head.frame, beat_time)) continue;
-        choice = gate_checked[port];
+        if (model.schedules[port].checked && !surely_passing(port, head.frame, beat_time)) continue;
+        choice = model.schedules[port].checked;
         if (head.frame.traffic_class > c.frame.traffic_class || head.frame.traffic_class == c.frame.traffic_class && q > c.queue)
           fail($sformatf("port %0d: frame %0d (class %0d, queue %0d) went before frame %0d (class %0d, queue %0d)",
                          port, id, c.frame.traffic_class, c.queue, head.frame.id, head.frame.traffic_class, q));
@@ -562,7 +540,7 @@ module vqm_tb;
     real finish;
     int held_cells;
     opened = beat_time - PRIORITY_SETTLE * period_ns;
-    if (opened < gate_from[port] || beat_time > gate_until[port]) return 0;
+    if (opened < model.schedules[port].from || beat_time > model.schedules[port].checked_until) return 0;
     close = gate_close(port, frame.traffic_class, opened);
     if (close < 0.0 || close <= beat_time) return 0;
     if (close >= NEVER) return 1;
@@ -806,24 +784,18 @@ module vqm_tb;
     reg_write_task(16'h0101 + 16'(16 * port), tod_bits(base));
     reg_write_task(16'h0102 + 16'(16 * port), cycle_ns);
     reg_write_task(16'h0103 + 16'(16 * port), last);
-    sched_base[port] = base;
-    sched_cycle[port] = cycle_ns;
-    sched_last[port] = last;
-    for (int e = 0; e <= last; e++) begin
-      sched_interval[port][e] = intervals[e];
-      sched_gates[port][e] = gates[e];
-    end
-    gate_until[port] = NEVER;
-    gate_from[port] = NEVER;
-    gate_checked[port] = 1;
+    model.schedules[port].set_list(base, cycle_ns, last, intervals, gates);
+    model.schedules[port].checked_until = NEVER;
+    model.schedules[port].from = NEVER;
+    model.schedules[port].checked = 1;
     reg_write_task(16'h0100 + 16'(16 * port), 32'(1 | speed << 1));
-    gate_from[port] = now_tod();
+    model.schedules[port].from = now_tod();
   endtask
 
   task automatic gates_off(int port, int speed);
-    gate_until[port] = now_tod();
+    model.schedules[port].checked_until = now_tod();
     reg_write_task(16'h0100 + 16'(16 * port), 32'(speed << 1));
-    gate_checked[port] = 0;
+    model.schedules[port].checked = 0;
   endtask
 
   // End of every run: all admitted frames sent, every cell free, counters right
@@ -1496,8 +1468,8 @@ module vqm_tb;
       cycle_ns[p] += 6000 + random_range(0, 300);
       write_gate_list(p, 15, intervals, gates);
       for (int e = 0; e < 16; e++) begin
-        sched_interval[p][e] = intervals[e];
-        sched_gates[p][e] = gates[e];
+        model.schedules[p].interval[e] = intervals[e];
+        model.schedules[p].gates[e] = gates[e];
       end
     end
 
@@ -1506,8 +1478,8 @@ module vqm_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (!ports[p]) continue;
       for (int e = 0; e < 16; e++) begin
-        intervals[e] = sched_interval[p][e];
-        gates[e] = sched_gates[p][e];
+        intervals[e] = model.schedules[p].interval[e];
+        gates[e] = model.schedules[p].gates[e];
       end
       base[p] = base[0] + 97.0 * p;
       start_gates(p, base[p], cycle_ns[p], 15, intervals, gates, 0);
@@ -1560,7 +1532,7 @@ module vqm_tb;
   function int sum_short(int port);
     int total;
     total = 0;
-    for (int e = 0; e < 15; e++) total += sched_interval[port][e];
+    for (int e = 0; e < 15; e++) total += model.schedules[port].interval[e];
     return total;
   endfunction
 
@@ -1642,8 +1614,8 @@ module vqm_tb;
       cycle_ns[p] = offset + random_range(1000, 6000);
       write_gate_list(p, 31, intervals, gates);
       for (int e = 0; e < 32; e++) begin
-        sched_interval[p][e] = intervals[e];
-        sched_gates[p][e] = gates[e];
+        model.schedules[p].interval[e] = intervals[e];
+        model.schedules[p].gates[e] = gates[e];
       end
     end
 
@@ -1651,8 +1623,8 @@ module vqm_tb;
     first_base = $floor(now_tod()) + 8 * 2500.0 + 10000.0;
     for (int p = 0; p < PORTS; p++) begin
       for (int e = 0; e < 32; e++) begin
-        intervals[e] = sched_interval[p][e];
-        gates[e] = sched_gates[p][e];
+        intervals[e] = model.schedules[p].interval[e];
+        gates[e] = model.schedules[p].gates[e];
       end
       base[p] = first_base + 2311.0 * p;
       start_gates(p, base[p], cycle_ns[p], 31, intervals, gates, speed[p]);
@@ -2499,6 +2471,511 @@ module vqm_tb;
     reg_expect(16'h0001, 0);
   endtask
 
+  // Queue a frame for the window of its class that opens at a time
+  // The model gives the latest start that the bound promises, if any.
+  function vqm_probe add_probe(int port, int traffic_class, int length, real send_at, real open, real close);
+    vqm_frame frame;
+    vqm_probe probe;
+    real need;
+    frame = make_frame(110 + port, 8'(1 << port), traffic_class, length);
+    need = model.guard_margin + length * macs[port].byte_ns;
+    probe = new(frame, port, send_at, open, close, need);
+    probe.due = model.schedules[port].due_by(traffic_class, open, need + 100.0, period_ns);
+    probes.push_back(probe);
+    return probe;
+  endfunction
+
+  // A frame that none of its windows fits, held while the port's gates run
+  function void add_held(int port, int traffic_class, int length);
+    vqm_frame frame;
+    frame = make_frame(120 + port, 8'(1 << port), traffic_class, length);
+    send(frame);
+    held_frames.push_back(frame);
+    held_ports.push_back(port);
+  endfunction
+
+  // Send each probe at its time and judge it once its window has passed
+  task automatic run_probes(real end_tod);
+    bit busy;
+    do begin
+      wait_cycles(4);
+      busy = upcoming_tod() < end_tod;
+      foreach (probes[i]) begin
+        vqm_probe probe;
+        probe = probes[i];
+        if (probe.judged) continue;
+        busy = 1;
+        if (!probe.sent && upcoming_tod() >= probe.send_at) begin
+          probe.sent = 1;
+          probe.sent_tod = upcoming_tod();
+          probe.sent_cycle = cycle;
+          send(probe.frame);
+          if (probe.held) begin
+            held_frames.push_back(probe.frame);
+            held_ports.push_back(probe.port);
+          end
+        end
+        if (probe.sent && upcoming_tod() >= probe.close + 1000.0 && upcoming_tod() >= probe.due + 1000.0) begin
+          string text;
+          probe.judged = 1;
+          text = probe.fault(period_ns);
+          if (text != "") fail(text);
+          else if (probe.due < NEVER) $display("%s: port %0d frame %0d (class %0d) started %0.0f ns after its window opened, bound %0.0f ns",
+                                              test_name, probe.port, probe.frame.id, probe.frame.traffic_class,
+                                              probe.frame.copies[probe.port].sop_time - probe.open, probe.due - probe.open);
+        end
+      end
+    end while (busy);
+    probes.delete();
+  endtask
+
+  // No held frame left while its port's gates ran
+  function void check_held_frames();
+    foreach (held_frames[i]) begin
+      vqm_copy c;
+      c = held_frames[i].copies[held_ports[i]];
+      if (c != null && c.observed == SENT)
+        fail($sformatf("port %0d: frame %0d (%0d bytes, class %0d) left although no window of its class fits it",
+                       held_ports[i], held_frames[i].id, held_frames[i].length, held_frames[i].traffic_class));
+    end
+    $display("%s: %0d frames that fit no window were held", test_name, held_frames.size());
+    held_frames.delete();
+    held_ports.delete();
+  endfunction
+
+  // Classes 7, 6 and 5 in queues of their own, the others in queue 0
+  task automatic separate_classes(int port);
+    bit [31:0] value;
+    value = 0;
+    value[21 +: 3] = 3'(model.queues_per_port - 1);
+    value[18 +: 3] = 3'(model.queues_per_port - 2);
+    value[15 +: 3] = 3'(model.queues_per_port - 3);
+    reg_write_task(16'h0105 + 16'(16 * port), value);
+  endtask
+
+  // Turn every port's gates off and drain the held frames
+  task automatic end_gate_case();
+    check_held_frames();
+    for (int p = 0; p < PORTS; p++) gates_off(p, 0);
+    for (int p = 0; p < PORTS; p++) reg_write_task(16'h0105 + 16'(16 * p), model.class_map_reset());
+    wait_drained(40000);
+  endtask
+
+  // Register access time in ns
+  task automatic timed_read(input bit [15:0] address, output real took);
+    real begin_time;
+    begin_time = $realtime;
+    reg_check(address);
+    took = $realtime - begin_time;
+  endtask
+
+  // Gate-list reads while every port scans, against a plain register read
+  task automatic check_table_wait(string when);
+    real plain;
+    real took;
+    real longest;
+    timed_read(16'h0003, plain);
+    longest = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      timed_read(16'h2000 + 16'(32 * p + 7 * p % 32), took);
+      if (took > longest) longest = took;
+    end
+    $display("%s: gate-list reads took at most %0.0f ns, a plain register read %0.0f ns, %s", test_name, longest, plain, when);
+    if (longest - plain > (8 * 36 + 5 + 20) * period_ns + 2 * REG_PERIOD)
+      fail($sformatf("a gate-list read waited %0.0f ns longer than a plain register read, more than 8 scans of 36 cycles", longest - plain));
+  endtask
+
+  // Lists of 32 entries whose first 31 last 0 or 1 ns, on every port
+  // Each scan skips the short entries, so a port reaches the last entry within the lag
+  // whatever the lists of the other ports. The last entry's interval reads 1 ns, while
+  // the entry lasts to the end of the cycle. Class 7 is open in the last entry alone,
+  // class 5 in the last and the first two, class 6 in the 31 short ones.
+  task automatic test_short_entries();
+    int intervals[PORTS][32];
+    bit [7:0] gates[PORTS][32];
+    int list_intervals[];
+    bit [7:0] list_gates[];
+    int cycle_ns[PORTS];
+    real base[PORTS];
+    real first_base;
+    real short_sum;
+    real end_tod;
+
+    case_name("short entries: 31 entries of 0 or 1 ns before a long last entry, on every port");
+    list_intervals = new[32];
+    list_gates = new[32];
+    for (int p = 0; p < PORTS; p++) begin
+      separate_classes(p);
+      for (int e = 0; e < 31; e++) begin
+        intervals[p][e] = (p % 4 == 3) ? 0 : 1;
+        gates[p][e] = 8'h40;
+        for (int c = 0; c < 5; c++) if ((e + c + p) % 3 == 0) gates[p][e][c] = 1;
+        if (e < 2) gates[p][e][5] = 1;
+      end
+      intervals[p][31] = 1;
+      gates[p][31] = 8'ha0;
+      cycle_ns[p] = 12000 + 173 * p;
+      for (int e = 0; e < 32; e++) begin
+        list_intervals[e] = intervals[p][e];
+        list_gates[e] = gates[p][e];
+      end
+      write_gate_list(p, 31, list_intervals, list_gates);
+    end
+
+    // Start the ports a little apart, with the frames that fit no window queued first
+    first_base = $floor(now_tod()) + 8 * 2000.0 + 6000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < 32; e++) begin
+        list_intervals[e] = intervals[p][e];
+        list_gates[e] = gates[p][e];
+      end
+      base[p] = first_base + 1111.0 * p;
+      start_gates(p, base[p], cycle_ns[p], 31, list_intervals, list_gates, 0);
+      add_held(p, 6, 64);
+      add_held(p, p % 5, 64);
+      add_held(p, 5, 2000);
+    end
+
+    // Class 7 frames of 300 bytes, each after the first queued 2,500 ns before the window before it ends
+    end_tod = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      short_sum = (p % 4 == 3) ? 0.0 : 31.0;
+      for (int n = 0; n < 3; n++) begin
+        real open;
+        real close;
+        open = base[p] + n * cycle_ns[p] + short_sum;
+        close = base[p] + (n + 1) * cycle_ns[p];
+        void'(add_probe(p, 7, 300, (n == 0) ? 0.0 : open - short_sum - 2500.0, open, close));
+        if (close > end_tod) end_tod = close;
+      end
+    end
+    run_probes(end_tod - 6000.0);
+    check_table_wait("all ports on 32-entry lists");
+    run_probes(end_tod);
+    end_gate_case();
+  endtask
+
+  // Windows across the cycle restart
+  // Port 0 and 6: the last entry's interval reads 0 and it lasts 8,000 ns to the cycle end.
+  // Port 1: the cycle is the sum of the intervals. Port 2 and 7: a 10 ns last entry inside
+  // a class 7 window. Port 3: one entry and a 1,000 ns cycle, so class 7 is open without end.
+  // Port 4: 2,000 ns entries before a 14,000 ns last entry. Port 5: enabled with GATE_BASE
+  // 17,500 ns in the past, inside its last entry, so the scan skips to it and cuts the
+  // class 7 window short at the cycle end.
+  task automatic test_gate_wrap();
+    int intervals[];
+    bit [7:0] gates[];
+    int cycle_ns[PORTS];
+    real base[PORTS];
+    real first_base;
+    real end_tod;
+    real write_ns;
+    real begin_time;
+    int wrap_order[PORTS] = '{0, 1, 2, 3, 4, 6, 7, 5};
+
+    case_name("gate wrap: windows across the cycle restart");
+    intervals = new[4];
+    gates = new[4];
+    first_base = $floor(now_tod()) + 8 * 2000.0 + 8000.0;
+    end_tod = 0.0;
+    // Enable port 5 last, so that no other register access comes between its enable and its frame
+    foreach (wrap_order[i]) begin
+      int p;
+      int last;
+      int kind;
+      p = wrap_order[i];
+      kind = (p == 6) ? 0 : ((p == 7) ? 2 : p);
+      separate_classes(p);
+      base[p] = first_base + 1700.0 * p;
+      case (kind)
+        0: begin
+          last = 2;
+          intervals = '{8000, 8000, 0, 0};
+          gates = '{8'h80, 8'h40, 8'h80, 8'h00};
+          cycle_ns[p] = 24000;
+        end
+        1: begin
+          last = 2;
+          intervals = '{8000, 8000, 7000, 0};
+          gates = '{8'h80, 8'h40, 8'h80, 8'h00};
+          cycle_ns[p] = 23000;
+        end
+        2: begin
+          last = 2;
+          intervals = '{8000, 8000, 10, 0};
+          gates = '{8'h80, 8'h00, 8'hc0, 8'h00};
+          cycle_ns[p] = 16010;
+        end
+        3: begin
+          last = 0;
+          intervals = '{500, 0, 0, 0};
+          gates = '{8'h80, 8'h00, 8'h00, 8'h00};
+          cycle_ns[p] = 1000;
+        end
+        4: begin
+          last = 3;
+          intervals = '{2000, 2000, 2000, 2000};
+          gates = '{8'h80, 8'h80, 8'h00, 8'h80};
+          cycle_ns[p] = 20000;
+        end
+        default: begin
+          last = 2;
+          intervals = '{12000, 4000, 4000, 0};
+          gates = '{8'h80, 8'h00, 8'h80, 8'h00};
+          cycle_ns[p] = 20000;
+        end
+      endcase
+      write_gate_list(p, last, intervals, gates);
+
+      // Aim the enable of port 5 at 17,500 ns into its cycle
+      if (kind == 5) begin
+        begin_time = $realtime;
+        reg_write_task(16'h0003, model.guard_margin);
+        write_ns = $realtime - begin_time;
+        base[p] = $floor(now_tod() + 3.5 * write_ns) - 17500.0;
+      end
+      start_gates(p, base[p], cycle_ns[p], last, intervals, gates, 0);
+
+      // Queue each port's frames
+      case (kind)
+        0, 1: begin
+          for (int n = 0; n < 2; n++) begin
+            real open;
+            open = base[p] + n * cycle_ns[p] + 16000.0;
+            void'(add_probe(p, 7, (kind == 0) ? 1200 : 1100, open - 6000.0, open, base[p] + (n + 1) * cycle_ns[p] + 8000.0));
+            void'(add_probe(p, 6, 800, open - 12000.0, open - 8000.0, open));
+            end_tod = (open + cycle_ns[p] > end_tod) ? open + cycle_ns[p] : end_tod;
+          end
+        end
+        2: begin
+          add_held(p, 6, 64);
+          for (int n = 0; n < 2; n++) begin
+            real open;
+            open = base[p] + n * cycle_ns[p] + 16000.0;
+            void'(add_probe(p, 7, 300, open - 6000.0, open, open + 8010.0));
+            end_tod = (open + cycle_ns[p] > end_tod) ? open + cycle_ns[p] : end_tod;
+          end
+        end
+        3: begin
+          add_held(p, 6, 64);
+          void'(add_probe(p, 7, 1518, base[p] + 2000.0, base[p] + 6000.0, NEVER));
+          void'(add_probe(p, 7, 1518, base[p] + 26000.0, base[p] + 30000.0, NEVER));
+        end
+        4: begin
+          for (int n = 0; n < 2; n++) begin
+            real open;
+            open = base[p] + n * cycle_ns[p] + 6000.0;
+            void'(add_probe(p, 7, 1518, open - 1500.0, open, open + 18000.0));
+            end_tod = (open + cycle_ns[p] > end_tod) ? open + cycle_ns[p] : end_tod;
+          end
+        end
+        default: begin
+          vqm_probe probe;
+          real cut;
+          cut = base[p] + 20000.0;
+          $display("gate wrap: port 5 enabled %0.0f ns into its cycle", model.schedules[p].from - base[p]);
+          probe = add_probe(p, 7, 600, 0.0, cut, cut + 12000.0);
+          probe.due = cut + (LAG_CYCLES + UPDATE_CYCLES + PICK_CYCLES) * period_ns;
+          probe.sent = 1;
+          probe.sent_tod = upcoming_tod();
+          probe.sent_cycle = cycle;
+          send(probe.frame);
+          end_tod = (cut + 12000.0 > end_tod) ? cut + 12000.0 : end_tod;
+        end
+      endcase
+    end
+
+    // Frames that no window of theirs fits go last in their queues
+    for (int p = 0; p < PORTS; p += 6) begin
+      vqm_probe probe;
+      real open;
+      open = base[p] + 2 * cycle_ns[p] + 16000.0;
+      probe = add_probe(p, 7, 2000, open - 23000.0, open, open + 16000.0);
+      probe.held = 1;
+      end_tod = (open + 16000.0 > end_tod) ? open + 16000.0 : end_tod;
+    end
+    run_probes(end_tod);
+    end_gate_case();
+  endtask
+
+  // Class 7 and class 6 frames for two cycles of every port from a time on
+  function real queue_step_probes(real from_tod, real base[PORTS], int cycle_ns);
+    real end_tod;
+    end_tod = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real cycle_start;
+      cycle_start = base[p] + cycle_ns * $ceil((from_tod - base[p]) / cycle_ns);
+      for (int n = 0; n < 2; n++) begin
+        real open;
+        open = cycle_start + n * cycle_ns + 16000.0;
+        void'(add_probe(p, 7, 1000, open - 7000.0, open, open + 16000.0));
+        void'(add_probe(p, 6, 600, open - 15000.0, open - 8000.0, open));
+        if (open + 16000.0 > end_tod) end_tod = open + 16000.0;
+      end
+    end
+    return end_tod;
+  endfunction
+
+  // Steps of the time of day under running lists
+  // Every port runs 8,000 ns entries (class 7, class 6, class 7). A forward step of many
+  // cycles makes each port move one cycle per scan with its timed classes closed. A forward
+  // step inside a cycle makes the next scan skip entries. A backward step holds each port in
+  // its entry until the time of day reaches the entry's end again.
+  task automatic test_tod_step();
+    int intervals[];
+    bit [7:0] gates[];
+    real base[PORTS];
+    real first_base;
+    real end_tod;
+    real step_at;
+    int cycle_ns;
+
+    case_name("tod step: lists of 8,000 ns entries before any step");
+    intervals = '{8000, 8000, 8000};
+    gates = '{8'h80, 8'h40, 8'h80};
+    cycle_ns = 24000;
+    first_base = $floor(now_tod()) + 8 * 2000.0 + 8000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      separate_classes(p);
+      write_gate_list(p, 2, intervals, gates);
+      base[p] = first_base + 1000.0 * p;
+      start_gates(p, base[p], cycle_ns, 2, intervals, gates, 0);
+    end
+    end_tod = queue_step_probes(first_base, base, cycle_ns);
+    run_probes(end_tod);
+
+    // Step forward by about 42 cycles in the middle of port 0's entry 1
+    case_name("tod step: forward by 1,003,123 ns");
+    step_at = base[0] + cycle_ns * $ceil((upcoming_tod() - base[0]) / cycle_ns) + 8000.0 + 4500.0;
+    wait_until_tod(step_at);
+    step_tod(1003123.0);
+    for (int p = 0; p < PORTS; p++) send(make_frame(122, 8'(1 << p), (p % 2 == 0) ? 7 : 6, 64));
+    wait_until_tod(now_tod() + (1003123.0 / cycle_ns + 2.0) * PROMPT_CYCLES * period_ns + cycle_ns);
+    end_tod = queue_step_probes(upcoming_tod() + cycle_ns, base, cycle_ns);
+    run_probes(end_tod);
+
+    // Step forward by less than a cycle, into entry 2 of port 0
+    case_name("tod step: forward by 9,000 ns");
+    step_at = base[0] + cycle_ns * $ceil((upcoming_tod() - base[0]) / cycle_ns) + 8000.0 + 4500.0;
+    wait_until_tod(step_at);
+    step_tod(9000.0);
+    for (int p = 0; p < PORTS; p++) send(make_frame(122, 8'(1 << p), (p % 2 == 0) ? 7 : 6, 64));
+    end_tod = queue_step_probes(upcoming_tod() + 2 * cycle_ns, base, cycle_ns);
+    run_probes(end_tod);
+
+    // Step backward in the middle of port 0's entry 1
+    case_name("tod step: backward by 54,567 ns");
+    step_at = base[0] + cycle_ns * $ceil((upcoming_tod() - base[0]) / cycle_ns) + 8000.0 + 4500.0;
+    wait_until_tod(step_at);
+    begin
+      real earlier;
+      real hold_end;
+      earlier = upcoming_tod();
+      step_tod(-54567.0);
+      hold_end = 0.0;
+      for (int p = 0; p < PORTS; p++) begin
+        model.schedules[p].hold_entry(earlier, upcoming_tod());
+        if (model.schedules[p].hold_until > hold_end) hold_end = model.schedules[p].hold_until;
+      end
+      $display("tod step: ports hold their entries until %0.0f ns, %0.0f ns after the step", hold_end, hold_end - upcoming_tod());
+
+      // Frames of both classes while the ports hold their entries
+      for (int p = 0; p < PORTS; p++) begin
+        send(make_frame(123, 8'(1 << p), 7, 200));
+        send(make_frame(123, 8'(1 << p), 6, 200));
+      end
+      end_tod = queue_step_probes(hold_end + cycle_ns, base, cycle_ns);
+    end
+    run_probes(end_tod);
+    end_gate_case();
+  endtask
+
+  // Gate lists rewritten by the host while the ports run
+  // The host first changes the gates of entries 2 and 3 (class 7 then opens for 18,000 ns
+  // instead of 12,000, class 6 moves to entry 3), then the intervals and gates of every entry.
+  // Until each port has passed the old entries, a class may follow the old or the new gates,
+  // and the bench allows either. After that only the new list counts.
+  task automatic test_gate_rewrite();
+    int intervals[];
+    bit [7:0] gates[];
+    real base[PORTS];
+    real first_base;
+    real end_tod;
+    real settle;
+    int cycle_ns;
+
+    case_name("gate rewrite: four 6,000 ns entries on every port");
+    intervals = '{6000, 6000, 6000, 6000};
+    gates = '{8'h80, 8'h80, 8'h40, 8'h00};
+    cycle_ns = 24000;
+    first_base = $floor(now_tod()) + 8 * 1500.0 + 8000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      separate_classes(p);
+      write_gate_list(p, 3, intervals, gates);
+      base[p] = first_base + 1300.0 * p;
+      start_gates(p, base[p], cycle_ns, 3, intervals, gates, 0);
+    end
+    end_tod = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      void'(add_probe(p, 7, 1200, base[p] - 4000.0, base[p], base[p] + 12000.0));
+      void'(add_probe(p, 6, 500, base[p] + 6000.0, base[p] + 12000.0, base[p] + 18000.0));
+      if (base[p] + cycle_ns > end_tod) end_tod = base[p] + cycle_ns;
+    end
+    run_probes(end_tod);
+
+    // Rewrite the gates of entries 2 and 3 while the ports run, with frames queued meanwhile
+    case_name("gate rewrite: gates of entries 2 and 3 changed while the ports run");
+    for (int p = 0; p < PORTS; p++) begin
+      send(make_frame(124, 8'(1 << p), 7, 64));
+      send(make_frame(124, 8'(1 << p), 6, 64));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write_task(16'h2000 + 16'(32 * p + 2), {8'h80, 24'd6000});
+      reg_write_task(16'h2000 + 16'(32 * p + 3), {8'h40, 24'd6000});
+    end
+    settle = now_tod() + 2 * cycle_ns + LAG_CYCLES * period_ns;
+    for (int p = 0; p < PORTS; p++) begin
+      model.schedules[p].rewrite(2, 8'h80, settle);
+      model.schedules[p].rewrite(3, 8'h40, settle);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(16'h2000 + 16'(32 * p + 2));
+      reg_check(16'h2000 + 16'(32 * p + 3));
+    end
+    end_tod = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real open;
+      open = base[p] + cycle_ns * $ceil((settle - base[p]) / cycle_ns);
+      void'(add_probe(p, 7, 1700, open - 5000.0, open, open + 18000.0));
+      void'(add_probe(p, 6, 500, open + 12000.0, open + 18000.0, open + 24000.0));
+      if (open + cycle_ns > end_tod) end_tod = open + cycle_ns;
+    end
+    run_probes(end_tod);
+
+    // Rewrite every entry, intervals too, and check the new list once the ports have passed the old one
+    case_name("gate rewrite: intervals and gates of every entry changed while the ports run");
+    intervals = '{4000, 4000, 10000, 6000};
+    gates = '{8'h40, 8'h80, 8'h80, 8'h80};
+    for (int p = 0; p < PORTS; p++) write_gate_list(p, 3, intervals, gates);
+    settle = now_tod() + 2 * cycle_ns + LAG_CYCLES * period_ns;
+    for (int p = 0; p < PORTS; p++) begin
+      model.schedules[p].set_list(base[p], cycle_ns, 3, intervals, gates);
+      model.schedules[p].from = settle;
+      for (int e = 0; e < 4; e++) reg_check(16'h2000 + 16'(32 * p + e));
+    end
+    end_tod = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real open;
+      open = base[p] + cycle_ns * $ceil((settle - base[p]) / cycle_ns);
+      void'(add_probe(p, 6, 300, open - 4000.0, open, open + 4000.0));
+      void'(add_probe(p, 7, 2047, open + 1000.0, open + 4000.0, open + 24000.0));
+      if (open + cycle_ns > end_tod) end_tod = open + cycle_ns;
+    end
+    run_probes(end_tod);
+    check_table_wait("after the rewrites");
+    end_gate_case();
+  endtask
+
   // Start every bench variable from a known value
   function void init_bench();
     drive_frame = null;
@@ -2513,16 +2990,6 @@ module vqm_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_beat[p] = 0;
       port_close[p] = NEVER;
-      gate_checked[p] = 0;
-      gate_from[p] = NEVER;
-      gate_until[p] = NEVER;
-      sched_base[p] = 0.0;
-      sched_cycle[p] = 1.0;
-      sched_last[p] = 0;
-      for (int e = 0; e < 32; e++) begin
-        sched_interval[p][e] = 0;
-        sched_gates[p][e] = 0;
-      end
     end
     flush_traffic();
   endfunction
@@ -2538,6 +3005,8 @@ module vqm_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
     if (test_name == "gates") tod_offset = 4294967296.0 - 20000.0;
     if (test_name == "schedules") tod_offset = 4294967296.0 - 300000.0;
+    if (test_name == "gate_wrap") tod_offset = 4294967296.0 - 120000.0;
+    if (test_name == "gate_cases") tod_offset = 4294967296.0 - 200000.0;
     $display("run %s: clock period %0.3f ns", test_name, period_ns);
     running = 1;
     #200.0;
@@ -2567,6 +3036,16 @@ module vqm_tb;
       "guard_overhead": test_guard_overhead();
       "refusal_flag": test_refusal_flag();
       "read_ahead": test_long_after_short(8'hff);
+      "short_entries": test_short_entries();
+      "gate_wrap": test_gate_wrap();
+      "tod_step": test_tod_step();
+      "gate_rewrite": test_gate_rewrite();
+      "gate_cases": begin
+        test_short_entries();
+        test_gate_wrap();
+        test_tod_step();
+        test_gate_rewrite();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     case_name("end: all frames sent and every cell free");
