@@ -346,7 +346,7 @@ package vqm_model_pkg;
       // Step forward to the window
       for (int i = 0; i < 4; i++) begin
         next_entry(entry, start, cycle_start);
-        if (start <= base) entered = from;
+        if (start < base) entered = from;
         else entered = (start - entered >= prompt_ns) ? start : start + lag_ns;
       end
 

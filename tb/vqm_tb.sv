@@ -176,6 +176,7 @@ module vqm_tb;
 
   // Frames queued for gate windows, and frames that no window of theirs fits
   vqm_probe probes[$];
+  vqm_probe cut_probe;
   vqm_frame held_frames[$];
   int held_ports[$];
 
@@ -2515,7 +2516,7 @@ module vqm_tb;
             held_ports.push_back(probe.port);
           end
         end
-        if (probe.sent && upcoming_tod() >= probe.close + 1000.0 && upcoming_tod() >= probe.due + 1000.0) begin
+        if (probe.sent && (probe.close >= NEVER || upcoming_tod() >= probe.close + 1000.0) && (probe.due >= NEVER || upcoming_tod() >= probe.due + 1000.0)) begin
           string text;
           probe.judged = 1;
           text = probe.fault(period_ns);
@@ -2557,8 +2558,11 @@ module vqm_tb;
   task automatic end_gate_case();
     check_held_frames();
     for (int p = 0; p < PORTS; p++) gates_off(p, 0);
-    for (int p = 0; p < PORTS; p++) reg_write_task(16'h0105 + 16'(16 * p), model.class_map_reset());
     wait_drained(40000);
+    for (int p = 0; p < PORTS; p++) reg_write_task(16'h0105 + 16'(16 * p), model.class_map_reset());
+
+    // Let the free walker return the cells of the long held frames, one cell a cycle
+    wait_cycles(400);
   endtask
 
   // Register access time in ns
@@ -2659,10 +2663,11 @@ module vqm_tb;
   // Port 0 and 6: the last entry's interval reads 0 and it lasts 8,000 ns to the cycle end.
   // Port 1: the cycle is the sum of the intervals. Port 2 and 7: a 10 ns last entry inside
   // a class 7 window. Port 3: one entry and a 1,000 ns cycle, so class 7 is open without end.
-  // Port 4: 2,000 ns entries before a 14,000 ns last entry. Port 5: enabled with GATE_BASE
-  // 17,500 ns in the past, inside its last entry, so the scan skips to it and cuts the
-  // class 7 window short at the cycle end.
-  task automatic test_gate_wrap();
+  // Port 4: 2,000 ns entries before a 14,000 ns last entry. Port 5 runs port 1's list, or
+  // alone in run past_base, is enabled with GATE_BASE 17,500 ns in the past, inside its
+  // last entry, so that the scan skips to that entry and cuts the class 7 window short
+  // at the cycle end.
+  task automatic test_gate_wrap(bit [7:0] ports, bit past_base);
     int intervals[];
     bit [7:0] gates[];
     int cycle_ns[PORTS];
@@ -2673,7 +2678,9 @@ module vqm_tb;
     real begin_time;
     int wrap_order[PORTS] = '{0, 1, 2, 3, 4, 6, 7, 5};
 
-    case_name("gate wrap: windows across the cycle restart");
+    cut_probe = null;
+    if (past_base) case_name("past base: port 5 enabled with GATE_BASE inside its last entry");
+    else case_name("gate wrap: windows across the cycle restart");
     intervals = new[4];
     gates = new[4];
     first_base = $floor(now_tod()) + 8 * 2000.0 + 8000.0;
@@ -2684,7 +2691,9 @@ module vqm_tb;
       int last;
       int kind;
       p = wrap_order[i];
+      if (!ports[p]) continue;
       kind = (p == 6) ? 0 : ((p == 7) ? 2 : p);
+      if (p == 5 && !past_base) kind = 1;
       separate_classes(p);
       base[p] = first_base + 1700.0 * p;
       case (kind)
@@ -2758,14 +2767,13 @@ module vqm_tb;
         end
         3: begin
           add_held(p, 6, 64);
-          void'(add_probe(p, 7, 1518, base[p] + 2000.0, base[p] + 6000.0, NEVER));
-          void'(add_probe(p, 7, 1518, base[p] + 26000.0, base[p] + 30000.0, NEVER));
+          void'(add_probe(p, 7, 1518, base[p] - 3000.0, base[p], NEVER));
         end
         4: begin
           for (int n = 0; n < 2; n++) begin
             real open;
             open = base[p] + n * cycle_ns[p] + 6000.0;
-            void'(add_probe(p, 7, 1518, open - 1500.0, open, open + 18000.0));
+            void'(add_probe(p, 7, 1518, open - 4000.0, open, open + 18000.0));
             end_tod = (open + cycle_ns[p] > end_tod) ? open + cycle_ns[p] : end_tod;
           end
         end
@@ -2776,6 +2784,7 @@ module vqm_tb;
           $display("gate wrap: port 5 enabled %0.0f ns into its cycle", model.schedules[p].from - base[p]);
           probe = add_probe(p, 7, 600, 0.0, cut, cut + 12000.0);
           probe.due = cut + (LAG_CYCLES + UPDATE_CYCLES + PICK_CYCLES) * period_ns;
+          cut_probe = probe;
           probe.sent = 1;
           probe.sent_tod = upcoming_tod();
           probe.sent_cycle = cycle;
@@ -2789,6 +2798,7 @@ module vqm_tb;
     for (int p = 0; p < PORTS; p += 6) begin
       vqm_probe probe;
       real open;
+      if (!ports[p]) continue;
       open = base[p] + 2 * cycle_ns[p] + 16000.0;
       probe = add_probe(p, 7, 2000, open - 23000.0, open, open + 16000.0);
       probe.held = 1;
@@ -2796,6 +2806,9 @@ module vqm_tb;
     end
     run_probes(end_tod);
     end_gate_case();
+    if (cut_probe != null)
+      $display("past base: the class 7 frame started %0.0f ns after the window end that the scan cut short",
+               cut_probe.frame.copies[5].sop_time - cut_probe.open);
   endtask
 
   // Class 7 and class 6 frames for two cycles of every port from a time on
@@ -2908,10 +2921,12 @@ module vqm_tb;
     intervals = '{6000, 6000, 6000, 6000};
     gates = '{8'h80, 8'h80, 8'h40, 8'h00};
     cycle_ns = 24000;
-    first_base = $floor(now_tod()) + 8 * 1500.0 + 8000.0;
     for (int p = 0; p < PORTS; p++) begin
       separate_classes(p);
       write_gate_list(p, 3, intervals, gates);
+    end
+    first_base = $floor(now_tod()) + 8 * 2000.0 + 8000.0;
+    for (int p = 0; p < PORTS; p++) begin
       base[p] = first_base + 1300.0 * p;
       start_gates(p, base[p], cycle_ns, 3, intervals, gates, 0);
     end
@@ -3037,12 +3052,13 @@ module vqm_tb;
       "refusal_flag": test_refusal_flag();
       "read_ahead": test_long_after_short(8'hff);
       "short_entries": test_short_entries();
-      "gate_wrap": test_gate_wrap();
+      "gate_wrap": test_gate_wrap(8'hff, 0);
+      "past_base": test_gate_wrap(8'h20, 1);
       "tod_step": test_tod_step();
       "gate_rewrite": test_gate_rewrite();
       "gate_cases": begin
         test_short_entries();
-        test_gate_wrap();
+        test_gate_wrap(8'hff, 0);
         test_tod_step();
         test_gate_rewrite();
       end
