@@ -5,8 +5,11 @@ include flow/flow.mk
 include tests/checks.mk
 include eco/eco.mk
 
-BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues guard_overhead refusal_flag
-BENCH_MISSES = read_ahead
+# design.json runs schedules, read_ahead and the gate cases in one run, since its bench list
+# holds twelve runs at most
+BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues guard_overhead refusal_flag \
+  read_ahead short_entries gate_wrap tod_step gate_rewrite
+BENCH_MISSES = past_base
 BENCH_BUILD = build/bench
 BENCH_THREADS = 4
 SIGNOFF = signoff
@@ -37,6 +40,10 @@ $(BENCH_BUILD)/Vvqm_tb: $(RTL_FILES) tb/vqm_tb.sv tb/vqm_model.sv tests/models/k
 	  --top-module vqm_tb -Mdir $(BENCH_BUILD) -j $(BENCH_THREADS) -f tests/cases/vqm_bench.f
 
 # Bench runs that fail on the frozen RTL, listed in signoff/pending
+ifeq ($(strip $(BENCH_MISSES)),)
+bench-misses:
+	@echo "bench misses: none listed, nothing to run"
+else
 bench-misses: $(BENCH_BUILD)/Vvqm_tb
 	status=0; for test in $(BENCH_MISSES); do \
 	  echo "bench miss: $$test"; \
@@ -44,6 +51,7 @@ bench-misses: $(BENCH_BUILD)/Vvqm_tb
 	  grep "^BENCH" $(BENCH_BUILD)/$$test.log | tail -1; \
 	  grep "^BENCH" $(BENCH_BUILD)/$$test.log | tail -1 | grep -qx "BENCH PASS" || status=1; \
 	done; exit $$status
+endif
 
 # Sign-off checks that need only the sources
 check-function:

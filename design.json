@@ -44,7 +44,7 @@
       "+test=registers",
       "+test=resets",
       "+test=bist",
-      "+test=schedules",
+      "+test=schedules,read_ahead,gate_cases",
       "+test=queues",
       "+test=guard_overhead",
       "+test=refusal_flag"

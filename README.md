@@ -66,7 +66,7 @@ Other targets:
 |---|---|
 | `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
 | `make bench` | every bench run in Verilator |
-| `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail) |
+| `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail, and says so and exits 0 when none is listed) |
 | `make respin-rtl` | the respin's RTL and bench: a copy of `rtl/` and `tb/` with the patches in `eco/`, and its design description, in `build/respin/` |
 | `make respin-bench` | every bench run on the respin, and the refusal flag's own testbench |
 | `make lint` | lint of the RTL |
