@@ -213,3 +213,99 @@ Found during the work
        hold no cells. The outline and the 53% rule are unchanged.
      - global and detailed route of every layout; runs ``route_first`` and
        ``floorplan_rows`` in ``runs/``
+
+Gate-control change review
+--------------------------
+
+The change that moves a port to the entry holding ``tod_ns`` in every scan
+(plan, "Gate control") was worked through with the cases below, each run on
+the RTL of commit 2963b30. Every run checks that no frame starts while its
+gate is closed, that no last bit leaves the wire after its gate closes, that
+each frame queued for a window starts by the latest time that the reference
+model derives from the lag bound (325 cycles to leave an ended entry, 293
+cycles for an on-time entry, 64 cycles of updates, 40 cycles for the pick),
+and that every cell is free at the end. On the RTL before the change, run
+``short_entries`` fails with all 24 of its class 7 frames held past that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Lists of 32 entries on all eight ports, 31 of them 0 or 1 ns long and
+       the last one running 12,000 ns to the cycle end with an interval that
+       reads 1 ns. Not broken: every class 7 frame started 516 to 562 ns
+       after its window opened, against 4,767 ns, and no frame of the short
+       windows left. Gate-list register reads took at most 760 ns against
+       344 ns for a plain register.
+     - none
+     - none needed
+     - ``short_entries: 31 entries of 0 or 1 ns before a long last entry,
+       on every port``
+   * - D2
+     - Windows across the cycle restart: a last entry whose interval reads
+       0 or 10 ns, a cycle equal to the sum of the intervals, one entry in a
+       1,000 ns cycle (open without end), and 2,000 ns entries before a
+       14,000 ns last entry. Not broken: frames that fit only across the
+       restart started 131 to 231 ns after their windows opened, and frames
+       that fit no window stayed queued.
+     - none
+     - none needed
+     - ``gate_wrap: windows across the cycle restart``
+   * - D3
+     - A port enabled with ``GATE_BASE`` 17,680 ns into a 20,000 ns cycle
+       skips to its last entry, and the scan sends class 7 open until the
+       cycle end, 12,000 ns short of the true window end. The next scan
+       finds the later end, but a class that stays open until a window end
+       is not sent again, so a 600-byte frame that fits the rest of the
+       window is held through all of it and starts 15,172 ns after the end
+       that the scan cut short, against 4,767 ns in the model. The interface allows 3,611 ns after
+       a window end that a scan cut short, and the plan allows the time
+       skipped, here up to a cycle. A forward step of ``tod_ns`` inside a
+       cycle can skip as much.
+     - medium
+     - Open. Either gate control sends a class again when a later scan
+       extends its window end, or the interface states that the hold lasts
+       up to the time skipped. Listed in ``signoff/pending``.
+     - ``past_base: port 5 enabled with GATE_BASE inside its last entry``
+       (fails, run by ``make bench-misses``)
+   * - D4
+     - A forward step of ``tod_ns`` by 1,003,123 ns, about 42 cycles, and
+       one of 9,000 ns, under 8,000 ns entries on all ports. Not broken: no
+       frame started in a closed gate or overran, and two cycles after each
+       step every frame started within 155 ns of its window.
+     - none
+     - none needed
+     - ``tod_step: forward by 1,003,123 ns``, ``tod_step: forward by 9,000
+       ns``
+   * - D5
+     - A backward step of ``tod_ns`` by 54,567 ns. Each port stays in its
+       entry for up to 62,062 ns after the step, as the plan states, and
+       sends frames of the classes open in that entry while the list at the
+       new time closes them. The interface also says that a class never
+       counts as open after the time at which the list closes it, which this
+       contradicts.
+     - low
+     - None in the RTL. The interface's sentence is to be limited to a
+       time of day without steps. The host clears and sets ``gate_on``
+       after a step.
+     - ``tod_step: backward by 54,567 ns`` (the model holds each port's
+       entry until the time of day reaches its end again)
+   * - D6
+     - Gate-list entries rewritten while the ports run, first the gates of
+       two entries, then every interval and gate. Not broken. After the
+       first rewrite the bench accepts the old or the new gates until each
+       port has passed them. After the second it judges no gate until the
+       ports have passed the old list, so a mixed list goes unchecked there.
+       Then only the new list counts, frames started within 190 ns of their
+       windows, and every entry read back as written.
+     - none
+     - none needed
+     - ``gate_rewrite: gates of entries 2 and 3 changed while the ports
+       run``, ``gate_rewrite: intervals and gates of every entry changed
+       while the ports run``
