@@ -2991,53 +2991,9 @@ module vqm_tb;
     end_gate_case();
   endtask
 
-  // Start every bench variable from a known value
-  function void init_bench();
-    drive_frame = null;
-    drive_beat = 0;
-    shown = 0;
-    ready_seen = 0;
-    generate_next = 0;
-    bus_cell_port = -1;
-    hold_seen = 0;
-    latency_count[0] = 0;
-    latency_count[1] = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      port_beat[p] = 0;
-      port_close[p] = NEVER;
-    end
-    flush_traffic();
-  endfunction
-
-  // Run
-  initial begin
-    bit [31:0] value;
-    int seed;
-    model = new();
-    for (int p = 0; p < PORTS; p++) macs[p] = new(p);
-    init_bench();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
-    if (test_name == "gates") tod_offset = 4294967296.0 - 20000.0;
-    if (test_name == "schedules") tod_offset = 4294967296.0 - 300000.0;
-    if (test_name == "gate_wrap") tod_offset = 4294967296.0 - 120000.0;
-    if (test_name == "gate_cases") tod_offset = 4294967296.0 - 200000.0;
-    $display("run %s: clock period %0.3f ns", test_name, period_ns);
-    running = 1;
-    #200.0;
-    reg_rst_n = 1;
-    core_reset_end();
-    wait_in_ready();
-
-    // Queues per port from the reset value of CLASS_MAP, and the model's revision in REVISION
-    reg_read(16'h0105, value);
-    model.set_queues(int'(value[23:21]) + 1);
-    for (int p = 0; p < PORTS; p++) model.class_map[p] = model.class_map_reset();
-    reg_read(16'h0000, value);
-    if (value[7:0] != 8'(model.revision)) fail($sformatf("REVISION reads revision %0d, the model is of revision %0d", value[7:0], model.revision));
-    $display("run %s: %0d queues per port, ring of %0d, revision %0d", test_name, model.queues_per_port, model.ring, model.revision);
-
-    case (test_name)
+  // Run one named test
+  task automatic run_named(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "multicast": test_multicast();
@@ -3062,8 +3018,78 @@ module vqm_tb;
         test_tod_step();
         test_gate_rewrite();
       end
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Start every bench variable from a known value
+  function void init_bench();
+    drive_frame = null;
+    drive_beat = 0;
+    shown = 0;
+    ready_seen = 0;
+    generate_next = 0;
+    bus_cell_port = -1;
+    hold_seen = 0;
+    latency_count[0] = 0;
+    latency_count[1] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_beat[p] = 0;
+      port_close[p] = NEVER;
+    end
+    flush_traffic();
+  endfunction
+
+  // Run
+  initial begin
+    bit [31:0] value;
+    int seed;
+    string first_name;
+    string names[$];
+    model = new();
+    for (int p = 0; p < PORTS; p++) macs[p] = new(p);
+    init_bench();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    first_name = test_name;
+    for (int k = 0; k < test_name.len(); k++) begin
+      if (test_name[k] == ",") begin
+        first_name = test_name.substr(0, k - 1);
+        break;
+      end
+    end
+    if (first_name == "gates") tod_offset = 4294967296.0 - 20000.0;
+    if (first_name == "schedules") tod_offset = 4294967296.0 - 300000.0;
+    if (first_name == "gate_wrap") tod_offset = 4294967296.0 - 120000.0;
+    if (first_name == "gate_cases") tod_offset = 4294967296.0 - 200000.0;
+    $display("run %s: clock period %0.3f ns", test_name, period_ns);
+    running = 1;
+    #200.0;
+    reg_rst_n = 1;
+    core_reset_end();
+    wait_in_ready();
+
+    // Queues per port from the reset value of CLASS_MAP, and the model's revision in REVISION
+    reg_read(16'h0105, value);
+    model.set_queues(int'(value[23:21]) + 1);
+    for (int p = 0; p < PORTS; p++) model.class_map[p] = model.class_map_reset();
+    reg_read(16'h0000, value);
+    if (value[7:0] != 8'(model.revision)) fail($sformatf("REVISION reads revision %0d, the model is of revision %0d", value[7:0], model.revision));
+    $display("run %s: %0d queues per port, ring of %0d, revision %0d", test_name, model.queues_per_port, model.ring, model.revision);
+
+    // Run each test of a comma-separated list in turn
+    names.delete();
+    begin
+      int from_char;
+      from_char = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          names.push_back(test_name.substr(from_char, k - 1));
+          from_char = k + 1;
+        end
+      end
+    end
+    foreach (names[k]) run_named(names[k]);
     case_name("end: all frames sent and every cell free");
     final_checks();
     finish();
