@@ -8,3 +8,7 @@ LAYOUT_TOOL_PATH = $(shell command -v $(LAYOUT_TOOL))
 
 # Simulation in four states
 SIM_TOOL ?= poppy
+
+# Detailed route of a metal-only ECO: antennas cured by metal bridges only, so no cell is added,
+# and no timing, since the ECO session loads no Liberty
+ECO_ROUTE_ARGS = -bridge_antennas -no_timing
