@@ -55,6 +55,15 @@ scratch copies and are not committed.
      - failed on both: ``out_valid`` unknown in reset and in every cycle
        after it (757 failures), and ``reg_ack`` unknown in reset and for
        three ``reg_clk`` cycles after it
+   * - ``make respin-xor`` (respin GDS against the base, every layer below
+       Metal1)
+     - the respin GDS with one ``sg13g2_inv_1`` moved 0.48 um east, written
+       by ``tests/cases/moved_cell.py`` (``make respin-xor-probe``)
+     - failed: Activ 4, GatPoly 2, Cont 22 and pSD 1 shapes of difference,
+       ``xor: FAIL, the respin differs from the base below Metal1``
+   * - ``make respin-spares`` (spare gates and flops of the respin)
+     - the respin layout held to a limit of 5 in place of 30
+     - failed: ``FAIL, 5 spare gates and flops, the limit is under 5``
 
 Layout checks
 -------------
