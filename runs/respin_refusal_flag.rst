@@ -108,6 +108,6 @@ What failed or went unchecked
 -----------------------------
 
 The fast corner was not timed here. A whole sign-off of the respin was not
-run; the parts run are listed in ``runs/respin_signoff.rst``. The refusal
+run; only ``frozen`` is recorded above. The refusal
 event crosses from the ingress at (1209, 1504) um to the group at
 (1164, 1865) um; its wire was not measured on its own.
