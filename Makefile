@@ -90,6 +90,7 @@ signoff-parts:
 	$(call signoff_part,respin-sign-off,$(SIGNOFF) run signoff/vqm_respin.toml $(SIGNOFF_ARGS))
 	$(call signoff_part,respin-checks,$(MAKE) --no-print-directory respin-checks ACCEPT_ROUTE_VIOLATIONS=1)
 
-# Run record from the last whole sign-off run
+# Run record from the last whole sign-off runs of both revisions
+RECORD_REPORTS = build/signoff/vqm/report.json build/signoff/vqm_respin/report.json
 record:
-	python3 tests/signoff_record.py build/signoff/vqm/report.json runs/signoff.csv
+	python3 tests/signoff_record.py runs/signoff.csv $(RECORD_REPORTS)

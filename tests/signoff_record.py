@@ -25,11 +25,7 @@ MAIN_FIGURES = [
 ]
 
 
-def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: signoff_record.py REPORT_JSON OUTPUT_CSV")
-    report_path, output_path = sys.argv[1], sys.argv[2]
-
+def read_rows(report_path):
     # Read the report of a whole run
     with open(report_path) as handle:
         report = json.load(handle)
@@ -42,15 +38,24 @@ def main():
     figures = report.get("figures", {})
     missing = [name for name in MAIN_FIGURES if not isinstance(figures.get(name), (int, float))]
     if missing:
-        sys.exit(f"record: the report has no figure for {', '.join(missing)}")
+        sys.exit(f"record: {report_path} has no figure for {', '.join(missing)}")
+    return [[report["name"], name, f"{figures[name]:g}"] for name in MAIN_FIGURES]
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: signoff_record.py OUTPUT_CSV REPORT_JSON...")
+    output_path = sys.argv[1]
+    rows = []
+    for report_path in sys.argv[2:]:
+        rows.extend(read_rows(report_path))
 
     # Write the table in the record check's format
     with open(output_path, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["name", "figure", "value"])
-        for name in MAIN_FIGURES:
-            writer.writerow([report["name"], name, f"{figures[name]:g}"])
-    print(f"record: wrote {len(MAIN_FIGURES)} figures to {output_path}")
+        writer.writerows(rows)
+    print(f"record: wrote {len(rows)} figures to {output_path}")
 
 
 if __name__ == "__main__":
