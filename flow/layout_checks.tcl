@@ -99,8 +99,8 @@ proc source_behind {net} {
   return "NULL"
 }
 
-# Outline: 1.3 to 1 at 53% of the core less macros and keep-out, by the cell area that the outline
-# derivation recorded, on the core that it recorded
+# Outline: 1.3 to 1 at 53% of the core less macros and keep-out, by the frozen cell area that the
+# outline derivation recorded, on the core that it recorded
 proc check_outline {record_file} {
   if { ![file readable $record_file] } {
     fault "no outline record $record_file"
@@ -144,6 +144,10 @@ proc check_outline {record_file} {
   set smaller [expr {$outline(cell_area_um2) / $smaller_room}]
   note [format "core %.2f x %.2f um, aspect %.3f, start utilization %.2f%% of %.0f um2, %.2f%% one row lower" \
     $core_width $core_height $aspect [expr {100 * $utilization}] $room [expr {100 * $smaller}]]
+  if { [info exists outline(present_cell_area_um2)] } {
+    note [format "start utilization %.2f%% at the present cell area of %.0f um2" \
+      [expr {100 * $outline(present_cell_area_um2) / $room}] $outline(present_cell_area_um2)]
+  }
   if { abs($aspect - 1.3) > 0.005 } {
     fault [format "aspect ratio %.3f, not 1.3" $aspect]
   }
