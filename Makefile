@@ -18,7 +18,7 @@ SIGNOFF_CONFIG = signoff/vqm.toml
 
 .PHONY: all lint bench bench-misses check check-function signoff signoff-parts record
 
-all: views
+all: views respin-views
 
 # Lint of the RTL with the kit's macro models
 lint:

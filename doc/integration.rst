@@ -142,6 +142,13 @@ With the respin a frame needs 20 more bytes of its gate window (160 ns at
 allow for the preamble, start delimiter and gap in their intervals or in
 ``GUARD_MARGIN`` can drop that allowance on the respin.
 
+``make`` writes the respin's hand-off views beside the base's, in
+``build/flow/views_respin/``: the GDS, the abstract LEF, Liberty at the slow,
+typical and fast corners, the netlist, the SPEF and the SDC. The respin's
+GDS matches the base's on every layer below Metal1, by the XOR of ``make
+respin-checks``, so the base's masks for active, poly, implants, wells and
+contacts serve both revisions.
+
 The respin's RTL and bench are the base sources with the patches in
 ``eco/``. ``make respin-rtl`` writes the patched copy and its design
 description to ``build/respin/``, and ``make respin-bench`` runs every bench

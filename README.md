@@ -64,11 +64,16 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
+| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC; the respin's in `build/flow/views_respin/` |
 | `make bench` | every bench run in Verilator |
 | `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail, and says so and exits 0 when none is listed) |
 | `make respin-rtl` | the respin's RTL and bench: a copy of `rtl/` and `tb/` with the patches in `eco/`, and its design description, in `build/respin/` |
 | `make respin-bench` | every bench run on the respin, and the refusal flag's own testbench |
+| `make respin` | both changes of the respin on the base's routed database, then its final report and GDS, in `build/flow/results/vqm/respin/` |
+| `make respin-views` | the respin's hand-off views, by the base's recipes, in `build/flow/views_respin/` |
+| `make respin-synth` | synthesis of the respin's RTL, the reference of its equivalence checks |
+| `make respin-checks` | the respin's XOR against the base on every layer below Metal1, and its count of spare gates (under 30) |
+| `make respin-timing` | slow-corner timing through each cell that the respin touches, on the base and on the respin |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
 | `make place` | floorplan and placement |
