@@ -50,16 +50,18 @@ if { $status_write eq "NULL" || [net_driver $status_write] eq "NULL" } {
   if { $cell eq "" } {
     utl::error FLW 992 "respin: no driver of u_regfile.status_write in $::env(RESPIN_SYNTH_NETLIST)"
   }
+  # An AND, OR or XNOR is built from its inverted spare and a spare inverter
   lassign $cell master name
-  if { ![regexp {^sg13g2_(nand2|nor2|xor2|inv)_1$} $master -> status_role] } {
+  if { ![regexp {^sg13g2_(nand2|nor2|xor2|inv|and2|or2|xnor2)_[0-9]+$} $master -> kind] } {
     utl::error FLW 993 "respin: u_regfile.status_write came from $master $name, which no spare can take"
   }
+  set status_roles [dict get {nand2 nand2 nor2 nor2 xor2 xor2 inv inv and2 {nand2 inv} or2 {nor2 inv} xnor2 {xor2 inv}} $kind]
   foreach {pin net} $pins {
     if { $net ne {\u_regfile.status_write} } {
       lappend status_inputs $pin [find_net $net]
     }
   }
-  puts "respin: u_regfile.status_write is rebuilt from spare $status_role, as $master $name with [join [lmap {pin net} $status_inputs {string cat $pin=[$net getName]}] { }]"
+  puts "respin: u_regfile.status_write is rebuilt from spare [join $status_roles { and }], as $master $name with [join [lmap {pin net} $status_inputs {string cat $pin=[$net getName]}] { }]"
 }
 
 # Pins that the flag's logic joins, for the choice of the spare group
@@ -78,11 +80,19 @@ set flag [[$flop findITerm Q] getNet]
 
 # Rebuild the status write strobe
 if { $status_write eq "NULL" } {
-  set status_gate [take_spare $status_role $pins]
-  set status_write [odb::dbNet_create $block u_regfile.status_write]
-  rewire [cell_output $status_gate] $status_write "status write strobe"
+  set status_gate [take_spare [lindex $status_roles 0] $pins]
   foreach {pin net} $status_inputs {
     rewire [$status_gate findITerm $pin] $net "status write strobe input"
+  }
+  set status_write [odb::dbNet_create $block u_regfile.status_write]
+  if { [llength $status_roles] == 1 } {
+    rewire [cell_output $status_gate] $status_write "status write strobe"
+  } else {
+    set inverted [odb::dbNet_create $block u_regfile.status_write_n]
+    rewire [cell_output $status_gate] $inverted "status write strobe, inverted"
+    set inverter [take_spare inv $pins]
+    rewire [$inverter findITerm A] $inverted "status write strobe"
+    rewire [cell_output $inverter] $status_write "status write strobe"
   }
 }
 
