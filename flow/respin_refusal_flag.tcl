@@ -75,10 +75,11 @@ foreach {pin net} $status_inputs {
 set flop [take_spare flop $pins]
 set clear_gate [take_spare nand2 $pins]
 set keep_gate [take_spare mux2 $pins]
-set next_gate [take_spare mux2 $pins]
+set set_gate [take_spare nor2 $pins]
+set next_gate [take_spare inv $pins]
 set flag [[$flop findITerm Q] getNet]
 
-# Rebuild the status write strobe
+# Rebuild the status write strobe from the next free spares
 if { $status_write eq "NULL" } {
   set status_gate [take_spare [lindex $status_roles 0] $pins]
   foreach {pin net} $status_inputs {
@@ -102,19 +103,21 @@ rewire [cell_output $clear_gate] $clear_n "clear, inverted"
 rewire [$clear_gate findITerm A] $status_write "clear"
 rewire [$clear_gate findITerm B] [$wdata getNet] "clear"
 
-# Keep the flag unless cleared: keep = clear_n ? flag : 0
+# Keep the flag unless cleared: keep = flag ? clear_n : 0
 set keep [odb::dbNet_create $block u_regfile.refused_keep]
 rewire [cell_output $keep_gate] $keep "keep"
-rewire [$keep_gate findITerm S] $clear_n "keep"
-rewire [$keep_gate findITerm A1] $flag "keep"
+rewire [$keep_gate findITerm S] $flag "keep"
+rewire [$keep_gate findITerm A1] $clear_n "keep"
 rewire [$keep_gate findITerm A0] [tie_net_near [$keep_gate findITerm A0] "" 0] "keep"
 
-# Set on a refusal: next = refused ? 1 : keep
+# Set on a refusal: next = ~(~(refused | keep))
+set next_n [odb::dbNet_create $block u_regfile.refused_next_n]
+rewire [cell_output $set_gate] $next_n "next state, inverted"
+rewire [$set_gate findITerm A] $refused "next state"
+rewire [$set_gate findITerm B] $keep "next state"
 set next [odb::dbNet_create $block u_regfile.refused_next]
+rewire [$next_gate findITerm A] $next_n "next state"
 rewire [cell_output $next_gate] $next "next state"
-rewire [$next_gate findITerm S] $refused "next state"
-rewire [$next_gate findITerm A0] $keep "next state"
-rewire [$next_gate findITerm A1] [tie_net_near [$next_gate findITerm A1] "" 1] "next state"
 
 # Load the flop, reset it with the register file and read it on bit 8
 # The reset is taken from the nearest leaf of the core reset tree with room for one more load; its
