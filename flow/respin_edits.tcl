@@ -279,3 +279,37 @@ proc reached_bits {iterm registers} {
   }
   return [lsort -unique -integer $bits]
 }
+
+# Return the copy of a net, through its buffers, whose driver lies nearest a point in microns
+# A new load on the net's far end would add its wire to the driver's load, so the nearest buffered
+# copy carries it.
+proc nearest_copy {net x y} {
+  set best $net
+  set nearest inf
+  set front [list $net]
+  while { $front ne {} } {
+    set next {}
+    foreach copy $front {
+      set driver [net_driver $copy]
+      if { $driver ne "NULL" } {
+        lassign [pin_place $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if { $distance < $nearest } {
+          set nearest $distance
+          set best $copy
+        }
+      }
+      foreach load [$copy getITerms] {
+        set cell [$load getInst]
+        if { [$load isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} [[$cell getMaster] getName]] } {
+          set output [cell_output $cell]
+          if { [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $best
+}

@@ -83,7 +83,8 @@ set flag [[$flop findITerm Q] getNet]
 if { $status_write eq "NULL" } {
   set status_gate [take_spare [lindex $status_roles 0] $pins]
   foreach {pin net} $status_inputs {
-    rewire [$status_gate findITerm $pin] $net "status write strobe input"
+    lassign [pin_place [$status_gate findITerm $pin]] x y
+    rewire [$status_gate findITerm $pin] [nearest_copy $net $x $y] "status write strobe input"
   }
   set status_write [odb::dbNet_create $block u_regfile.status_write]
   if { [llength $status_roles] == 1 } {
@@ -101,7 +102,8 @@ if { $status_write eq "NULL" } {
 set clear_n [odb::dbNet_create $block u_regfile.refused_clear_n]
 rewire [cell_output $clear_gate] $clear_n "clear, inverted"
 rewire [$clear_gate findITerm A] $status_write "clear"
-rewire [$clear_gate findITerm B] [$wdata getNet] "clear"
+lassign [pin_place [$clear_gate findITerm B]] x y
+rewire [$clear_gate findITerm B] [nearest_copy [$wdata getNet] $x $y] "clear"
 
 # Keep the flag unless cleared: keep = flag ? clear_n : 0
 set keep [odb::dbNet_create $block u_regfile.refused_keep]
@@ -113,7 +115,8 @@ rewire [$keep_gate findITerm A0] [tie_net_near [$keep_gate findITerm A0] "" 0] "
 # Set on a refusal: next = ~(~(refused | keep))
 set next_n [odb::dbNet_create $block u_regfile.refused_next_n]
 rewire [cell_output $set_gate] $next_n "next state, inverted"
-rewire [$set_gate findITerm A] $refused "next state"
+lassign [pin_place [$set_gate findITerm A]] x y
+rewire [$set_gate findITerm A] [nearest_copy $refused $x $y] "next state"
 rewire [$set_gate findITerm B] $keep "next state"
 set next [odb::dbNet_create $block u_regfile.refused_next]
 rewire [$next_gate findITerm A] $next_n "next state"
