@@ -37,7 +37,9 @@ violations.
 Results
 -------
 
-Slow corner, extracted wires of each final report, ``make respin-timing``:
+Slow corner, extracted wires of each final report (``make respin-timing``).
+The respin column is the finished respin, after both changes, since the first
+change alone gets no final report.
 
 .. list-table::
    :header-rows: 1
@@ -47,19 +49,19 @@ Slow corner, extracted wires of each final report, ``make respin-timing``:
      - Respin
    * - Worst setup slack, whole design
      - +0.198 ns
-     - +0.198 ns
+     - +0.097 ns
    * - Total negative slack
      - 0
      - 0
    * - Worst hold slack at the slow corner
      - +0.192 ns
-     - +0.192 ns
+     - +0.233 ns
    * - Setup slack through ``overhead_q[2]`` / ``overhead_q[4]``
      - +5.373 / +5.786 ns
-     - +5.381 / +5.785 ns
-   * - Setup slack through bit 0 / bit 1 entry gate
+     - +5.370 / +5.772 ns
+   * - Setup slack through the bit 0 / bit 1 entry gate
      - +3.105 / +3.080 ns
-     - +3.451 / +3.088 ns
+     - +3.367 / +3.011 ns
    * - Spare gates and flops used
      - 
      - 0 (one spare tie-high)
@@ -70,11 +72,20 @@ Slow corner, extracted wires of each final report, ``make respin-timing``:
      - 0
      - 0
 
+The whole-design loss of 0.101 ns is on ``u_regfile.access_rdata[0]``, the
+register read path that the base already misses at sign-off. The detailed
+router moved wires of nets that it was not given to make way for the second
+change's nets beside the register file (``runs/respin_refusal_flag.rst``).
+
+The same script ran on the routed layout of the split read multiplexer (RTL
+of ``ae48f3b``, a scratch build of the main line with the count-macro strip).
+There the constant's own tie-low lay more than 70 um from bit 0's pin, so
+that bit took the tie-low of spare group 242, and bit 1 took the buffered
+read select ``net21909``. The overhead took the tie-high of group 33.
+
 What was not checked
 --------------------
 
 The fast corner was not timed here. The equivalence with the patched RTL and
 the rest of the sign-off are judged on the whole respin, after the second
-change (``runs/respin_refusal_flag.rst``). The script was run on the base of
-commit ``9b7b661`` only; the base of the split read multiplexer has not been
-built with it yet.
+change (``runs/respin_refusal_flag.rst``).

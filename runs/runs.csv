@@ -72,5 +72,6 @@ gate_skip_synth,ae48f3b,synthesis,8,52888,0.07,,,,,1071380,gate-list scans skip 
 eco_extract,9b7b661,sign-off,4,,0.306,0.00,0.081,48833,,,slack and electrical only; post-route repair on LEF via resistance and slow-corner capacitance then the ECO stage; 1 slew and 9 capacitance misses at the count macro
 macroedge_margin,0649c6a working copy,final,4,,,,,48759,89,,count strip with SLEW_MARGIN and CAP_MARGIN of 15% in every repair; RTL of 2963b30; detailed route left 89 violations (80 Metal5 shorts at the north-row macro corners); not kept
 macroedge_main,0649c6a,final,4,,0.414,0.00,0.100,41980,0,1479940,main with the count strip; flow's extraction; sign-off electrical at slow 10 slew and 8 capacitance misses on register and east-column nets and none on a macro pin
-respin_overhead,9b7b661,respin,4,,0.198,0.000,0.192,,,,overhead 20 bytes and revision 0x02 by tie rewiring on the base routed layout; 0 spare gates; 6 nets routed again with 0 violations; flow's extraction at the slow corner
-respin_refusal_flag,9b7b661,respin,4,,0.198,0.000,0.192,,,,sticky refusal flag from 5 spare gates and flops of groups 141 and 235; 15 nets routed again with 0 violations; XOR below Metal1 0 of 237 layers differ; frozen PASS
+respin_overhead,9b7b661,respin,4,,0.097,0.000,0.233,,,,overhead 20 bytes and revision 0x02 by tie rewiring on the base routed layout; 0 spare gates; 6 nets routed again with 0 violations; slack of the finished respin by the flow's extraction at the slow corner
+respin_refusal_flag,9b7b661,respin,4,,0.097,0.000,0.233,,,,sticky refusal flag from 6 spare gates and flops of groups 141 and 235; 15 nets routed again with 0 violations; XOR 0 of 237 layers differ; sign-off equiv rtl frozen routing antenna PASS; slack -0.438 and electrical 14 slew 12 capacitance misses as in the base
+respin_newbase,ae48f3b,respin,4,,0.414,0.000,0.241,,,,both respin scripts on a scratch routed layout of the split read multiplexer; 7 spare gates and flops; sign-off equiv rtl frozen PASS; slack +0.445; electrical 10 slew 7 capacitance misses off the changed nets
