@@ -676,7 +676,10 @@ At 4 queues per port the synthesized cell area of the frozen RTL is
 1.060 mm2, the macros take 2.959 mm2 and the keep-out 0.154 mm2 of the core,
 so the core is 5.113 mm2. At 1.3:1, rounded up to whole rows (3.78 um) and
 sites (0.48 um), the core is 2,580.00 x 1,984.50 um, inside a die of
-2,595.36 x 1,999.62 um (5.190 mm2). The PLL keep-out covers x from 2,195.36
+2,595.36 x 1,999.62 um (5.190 mm2). The outline is frozen at that cell
+area. The gate-list and register-read changes made after the freeze add
+cells to 1.072 mm2, so the starting utilization on the frozen outline is
+53.4%. The PLL keep-out covers x from 2,195.36
 to 2,595.36 um and y from 0 to 400 um of the die.
 
 Macros keep a 40 um halo on their pin edges, and none on the other edges,
@@ -709,9 +712,8 @@ Macro                      Orient  Lower left (um)     Pins face
 
 The coordinates are those of the floorplan script at commit ``aa84247``,
 with the count macro's strip of run ``macroedge_count_strip``, at the
-synthesized cell area of 1.060 mm2: core 2,580.00 x 1,984.50 um,
-die 2,595.36 x 1,999.62 um. The script derives them from the outline, so
-they move with the cell area.
+frozen cell area of 1.060 mm2: core 2,580.00 x 1,984.50 um,
+die 2,595.36 x 1,999.62 um. The script derives them from the outline.
 
 Clocks and timing budgets
 -------------------------
