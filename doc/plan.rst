@@ -606,8 +606,14 @@ approval and the respin must read 0x02 with or without it.
 
 The first change is a rewiring of tie outputs and takes no gate. The
 overhead flops ``overhead_q[2]`` and ``overhead_q[4]`` move from the tie-low
-to the tie-high net, and revision bits 0 and 1 swap ties. The second change
-takes one spare group, the one nearest the register file:
+to a tie-high net, and revision bits 0 and 1 swap ties. Each pin takes the
+constant's own tie where that lies within 70 um, and otherwise the tie of the
+nearest spare group, because a kept tie without a load can be placed anywhere
+on the die. Where synthesis shares one gate between several revision bits
+(an AND of the read select with the tie-low), the bit that changes leaves the
+gate and takes what the gate gives with the other tie, the read select
+itself. The second change takes the spare group nearest, by summed distance,
+to the pins that the flag joins:
 
 ==============  ============================================================
 Spare cell      Connection
@@ -625,6 +631,15 @@ That is one flop and four gates, so the flag's next state is
 ``cell_refused | (flag & ~(status_write & wdata[8]))``. Bit 8 of the read
 takes the flop's output where it took the tie-low net of ``u_refused_flag``,
 so the read path gains no gate.
+
+The layout tool removes the gate of ``status_write`` at the floorplan,
+because the net has no load in the base. The second change then reads that
+gate from the base's synthesized netlist and builds it again from the next
+free spares on the same input nets: a NOR2 or NAND2 as it is, an OR2 or AND2
+as the inverted gate and an inverter. The scripts are
+``flow/respin_overhead.tcl`` and ``flow/respin_refusal_flag.tcl``; ``make
+respin`` runs them on the base's routed database, and the run records are
+``runs/respin_overhead.rst`` and ``runs/respin_refusal_flag.rst``.
 
 Floorplan
 ---------
