@@ -118,8 +118,15 @@ if { $link_west < $bank_west + $table_width + $pin_halo } {
 place_at u_filter.u_table.u_macro $bank_west $north_row R0
 set list_row [snap_y [expr {$north_row + $table_height + 2 * $row_height}]]
 place_at u_gate.u_list.u_macro $bank_west $list_row MX
-odb::dbBlockage_create $block [expr {round($bank_west * $dbu)}] [expr {round(($north_row + $table_height) * $dbu)}] \
-  [expr {round(($bank_west + $table_width) * $dbu)}] [expr {round($list_row * $dbu)}]
+
+# Block the gap between the table and the gate list, 2.4 um past the table's sides
+# The table draws N-well up to its top corners. A row in the gap cut flush with the table's side
+# would put the N-well of its end cell 1.79 um above the corner, against the 1.8 um of rule NW.b1.
+set gap_x0 [expr {max($core_x0, $bank_west - 2.4)}]
+set gap_x1 [expr {min($core_x1, $bank_west + $table_width + 2.4)}]
+odb::dbBlockage_create $block [expr {round($gap_x0 * $dbu)}] [expr {round(($north_row + $table_height) * $dbu)}] \
+  [expr {round($gap_x1 * $dbu)}] [expr {round($list_row * $dbu)}]
+
 place_at u_queue.u_link.u_macro $link_west $north_row R0
 place_at u_queue.u_free.u_macro $free_west $north_row R0
 
