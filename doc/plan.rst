@@ -702,7 +702,11 @@ since the rows around them hold cells. The halo reaches 2.4 um past the
 macro's sides, as far as the rows beside the macro stop. Each macro draws
 N-well 0.225 um beyond its pin edge, and a row cut flush with the macro's
 side would put the N-well of its end cell about 1.5 um from it, closer than
-rule NW.b1 of the SG13G2 Layout Rules (section 5.1) allows. The strips and channel are 60 um at
+rule NW.b1 of the SG13G2 Layout Rules (section 5.1) allows. The blockage in
+the gap between the stream table and the gate list reaches 2.4 um past the
+table's sides for the same reason, since the table draws N-well up to its top
+corners (run ``nwell_stream``). You can measure these spaces on a merged GDS
+with ``flow/check_nwell.py``. The strips and channel are 60 um at
 the west edge, 40 um at the north edge and 170 um between the bank rows.
 The channel holds the write registers and the whole read path up to the
 skid entries, which need about 90 um of rows between the two halos. At
