@@ -75,3 +75,4 @@ macroedge_main,0649c6a,final,4,,0.414,0.00,0.100,41980,0,1479940,main with the c
 respin_overhead,9b7b661,respin,4,,0.097,0.000,0.233,,,,overhead 20 bytes and revision 0x02 by tie rewiring on the base routed layout; 0 spare gates; 6 nets routed again with 0 violations; slack of the finished respin by the flow's extraction at the slow corner
 respin_refusal_flag,9b7b661,respin,4,,0.097,0.000,0.233,,,,sticky refusal flag from 6 spare gates and flops of groups 141 and 235; 15 nets routed again with 0 violations; XOR 0 of 237 layers differ; sign-off equiv rtl frozen routing antenna PASS; slack -0.438 and electrical 14 slew 12 capacitance misses as in the base
 respin_newbase,ae48f3b,respin,4,,0.414,0.000,0.241,,,,both respin scripts on a scratch routed layout of the split read multiplexer; 7 spare gates and flops; sign-off equiv rtl frozen PASS; slack +0.445; electrical 10 slew 7 capacitance misses off the changed nets
+nwell_stream,b6b436a,place,default,,,,,,0 NW.b1 places,,stream-table gap blockage 2.4 um past the table sides; check_nwell and check_row_ends find the marker at 852.20 1688.38 on the old outline and none with the fix; whole-die drc not run
