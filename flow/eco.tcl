@@ -171,6 +171,15 @@ foreach step $steps {
     incr tries
   }
 
+  # Take back a step whose route is not clean
+  # Extraction refuses a layout with shorts, so such a step is undone before it is timed.
+  if {[file size $drc_report] > 0 || [check_antennas]} {
+    end_trial -undo
+    lappend undone $step
+    utl::info FLW 984 "eco: step $number, $step, taken back (route clean 0)"
+    continue
+  }
+
   # Time the step on fresh parasitics and keep it only if it gains
   read_signoff_parasitics step$number
   set result [measure "step $number, $step"]
