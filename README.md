@@ -4,36 +4,72 @@ Vigevano-QM is the shared-buffer queue manager of an eight-port TSN Ethernet
 switch, in IHP SG13G2 at 90 MHz. Frames from the parser are stored in 64-byte
 cells across four SRAM banks, wait in per-port egress queues with gate-list
 scheduling and a guard band, and leave on a 128-bit bus to the transmit MACs
-on credit. The block is one flat level, `vqm`, with ten SRAM macros.
+on credit. The block is one flat level, `vqm`, with ten SRAM macros. It is
+delivered in two revisions: the base layout, and a metal-only respin of it
+that adds the 20-byte guard-band overhead and a sticky refusal flag
+(`doc/integration.rst`).
 
-<img src="runs/vqm_placed.png" alt="Placed layout of vqm" width="360">
+<img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
-The block is not signed off. The RTL is frozen at commit `a6ca47d`. At the
-outline of the 53% rule (die 2,595.36 x 1,999.62 um) the layout routes with
-no violation, and `make signoff` from a clean checkout gives SIGNOFF FAIL on
-two setup endpoints, the reference-count macro's pin limits, two DRC markers,
-reset-synchronizer crossing entries and the run record
-(`runs/signoff_rows.rst`, open items in `signoff/pending`). The picture is
-the placement of run `placed_q4_lane_selects`, with the earlier floorplan.
+The picture is the routed base layout of run `signoff_final`.
+
+## Status
+
+The base revision is signed off: `make signoff` on a clean checkout of
+commit `e312b69` gave SIGNOFF PASS for `vqm` in both modes (30 checks passed,
+4 not applicable), and the project's own checks (check-routed, scan-shift,
+fourstate) passed (run `signoff_final`). The block counts as signed off only
+because that run gave SIGNOFF PASS. The respin's sign-off in the same run
+had not given its verdict at this commit. Its layout was built, with 7 spare
+gates and flops for both changes and no cell added or moved, and its parts were judged on earlier
+layouts only (`runs/respin_overhead.rst`, `runs/respin_refusal_flag.rst`).
+
+Open items, each in `signoff/pending` or `doc/design_review.rst`:
+
+- A port enabled with `GATE_BASE` inside the last entry of its list, or a
+  forward step of `tod_ns` shorter than a cycle, can hold a class for most of
+  a cycle past the bound of 325 cycles (3,611 ns) that `doc/interface.rst`
+  states (review entry D3, bench run `past_base`, `make bench-misses`). The
+  proposed fix sends a class's state again when a later scan extends its
+  window end. It needs an RTL change and is not made.
+- After a backward step of `tod_ns` a port holds its entry for up to
+  62,062 ns, which the interface's wording contradicts (review entry D5).
+- The respin's record has no figures yet (`vqm_respin:record:*`).
 
 ## Targets and results
 
-| Target | Requirement | Measured | Run | Commit |
+Figures of the base come from run `signoff_final`, `make signoff` on a clean
+checkout of commit `e312b69` (`runs/signoff_final.rst`), unless the row
+names another run.
+
+| Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C | worst setup slack -0.428 ns at 2 of 30,532 endpoints, extracted | `signoff_rows` | 021af61 |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.029 ns | `signoff_rows` | 021af61 |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | bench `test=workload` | 021af61 |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | bench `test=latency` | 021af61 |
-| Size | about 31,000 cells | 51,982 cells at 4 queues per port | `signoff_rows` | 021af61 |
-| Outline | 1.3:1 at 53% utilization | core 2,580.00 x 1,984.50 um from the 53% rule | `signoff_rows` | 021af61 |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | `signoff_rows` | 021af61 |
-| Static IR drop | 3% per rail | 0.070% VDD, 0.084% VSS, fed from TopMetal2 straps at 300 um | `ir_feeds` | 9b7b661 |
-| DRC and LVS | clean | 2 NW.b1 markers; LVS clean | `signoff_rows` | 021af61 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, slack, electrical, drc, record | `signoff_rows` | 021af61 |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.515 ns (func, slow) | not yet signed off | `signoff_final` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.090 ns (func, fast); +0.117 ns in shift | not yet signed off | `signoff_final` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | every bench run passes on the patched RTL | `signoff_final`, `make respin-bench` |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | every bench run passes on the patched RTL | `signoff_final`, `make respin-bench` |
+| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | base cells, no instance added | `signoff_final` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_final` |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_final` |
+| Static IR drop | 3% per rail | 0.093%, fed from TopMetal2 straps 10 um wide at a 300 um pitch | not yet signed off | `signoff_final` |
+| Power | (reported) | 59.44 mW on the workload | not yet signed off | `signoff_final` |
+| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | XOR below Metal1: 0 of 237 layers differ on the respin of an earlier base | `respin_refusal_flag` |
+| Routing | no violation | 0 router violations; global-route overflow 338 tracks (limit 500) | 0 violations after the ECO routes | `signoff_final` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | not yet signed off | `signoff_final` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | not yet signed off | `signoff_final` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
 [signoff/pending](signoff/pending).
+
+## Size
+
+The synthesized netlist of commit `43cd2ff` has 52,211 cells besides the
+macros at 4 queues per port, 1.7 times the requirements' estimate of about
+31,000 (run `synth_units`). Most of the difference is the guard band's 32-bit
+window ends and deadlines, 5,120 flops that the estimate left out. The
+plan (`doc/plan.rst`, Size) splits the count by unit. The gate-list change
+that followed brings the netlist to 52,878 cells.
 
 ## Tools
 
