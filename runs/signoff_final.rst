@@ -76,13 +76,22 @@ Respin
 The respin was built on this run's routed base with both scripts: the
 overhead and revision moved tie connections only, and the refusal flag took
 7 spare gates and flops, with no cell added, removed or moved, and both ECO
-routes ended with 0 violations. The respin's whole sign-off had not given
-its verdict when this record was written.
+routes ended with 0 violations. Its sign-off gave::
+
+    SIGNOFF OPEN vqm_respin (not signed off): 30 passed; open: record; not applicable: rebuilt, levels, faults
+    error run: runs/signoff.csv has no row for vqm_respin
+
+Every check passed: equivalence of the respin netlist with the patched RTL,
+the frozen table against the base (base layers, placement, clock tree, pins
+and outline), slack (+0.515 ns setup, +0.090 ns hold), DRC and LVS. The
+record was open as listed, because no earlier whole run of the respin had
+given figures. ``make record`` then wrote both revisions' figures from this
+run into ``runs/signoff.csv``.
 
 What was not done
 -----------------
 
 The bench run ``past_base`` fails on this RTL (review entry D3) and stays
-out of the sign-off bench list as a listed miss. The record check passed
-against ``runs/signoff.csv`` of run ``signoff_whole1``. The figures of this
-run lie within its tolerance, and the table was not rewritten from it.
+out of the sign-off bench list as a listed miss. The base's record check passed
+against ``runs/signoff.csv`` of run ``signoff_whole1``. No later run has
+checked the respin's record against the table written from this one.

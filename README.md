@@ -19,10 +19,12 @@ The base revision is signed off: `make signoff` on a clean checkout of
 commit `e312b69` gave SIGNOFF PASS for `vqm` in both modes (30 checks passed,
 4 not applicable), and the project's own checks (check-routed, scan-shift,
 fourstate) passed (run `signoff_final`). The block counts as signed off only
-because that run gave SIGNOFF PASS. The respin's sign-off in the same run
-had not given its verdict at this commit. Its layout was built, with 7 spare
-gates and flops for both changes and no cell added or moved, and its parts were judged on earlier
-layouts only (`runs/respin_overhead.rst`, `runs/respin_refusal_flag.rst`).
+because that run gave SIGNOFF PASS. In the same run the respin gave SIGNOFF
+OPEN for `vqm_respin`: all 30 of its checks passed, equivalence with the
+patched RTL and the frozen base layers among them, and only the record was
+open, since `runs/signoff.csv` had no respin figures before that run. The
+table now holds them (`make record`), so the respin is not yet signed off
+until a run passes its record check.
 
 Open items, each in `signoff/pending` or `doc/design_review.rst`:
 
@@ -34,7 +36,7 @@ Open items, each in `signoff/pending` or `doc/design_review.rst`:
   window end. It needs an RTL change and is not made.
 - After a backward step of `tod_ns` a port holds its entry for up to
   62,062 ns, which the interface's wording contradicts (review entry D5).
-- The respin's record has no figures yet (`vqm_respin:record:*`).
+- The respin's sign-off awaits a run that passes its record check.
 
 ## Targets and results
 
@@ -44,19 +46,19 @@ names another run.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.515 ns (func, slow) | not yet signed off | `signoff_final` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.090 ns (func, fast); +0.117 ns in shift | not yet signed off | `signoff_final` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.515 ns (func, slow) | +0.515 ns | `signoff_final` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.090 ns (func, fast); +0.117 ns in shift | +0.090 ns; +0.117 ns in shift | `signoff_final` |
 | Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | every bench run passes on the patched RTL | `signoff_final`, `make respin-bench` |
 | Latency | at most 8 cycles | 7 cycles, both slot phases | every bench run passes on the patched RTL | `signoff_final`, `make respin-bench` |
 | Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | base cells, no instance added | `signoff_final` |
 | Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_final` |
 | Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_final` |
-| Static IR drop | 3% per rail | 0.093%, fed from TopMetal2 straps 10 um wide at a 300 um pitch | not yet signed off | `signoff_final` |
-| Power | (reported) | 59.44 mW on the workload | not yet signed off | `signoff_final` |
-| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | XOR below Metal1: 0 of 237 layers differ on the respin of an earlier base | `respin_refusal_flag` |
+| Static IR drop | 3% per rail | 0.093%, fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.093% | `signoff_final` |
+| Power | (reported) | 59.44 mW on the workload | 59.42 mW | `signoff_final` |
+| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean | `signoff_final` |
 | Routing | no violation | 0 router violations; global-route overflow 338 tracks (limit 500) | 0 violations after the ECO routes | `signoff_final` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | not yet signed off | `signoff_final` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | not yet signed off | `signoff_final` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_final` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (record only) | `signoff_final` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
