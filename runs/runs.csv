@@ -79,3 +79,4 @@ nwell_stream,b6b436a,place,default,,,,,,0 NW.b1 places,,stream-table gap blockag
 signoff_whole0,4b265e9,sign-off,4,51982,-0.428,-0.534,0.029,48833,2,1473880,whole sign-off of the frozen-RTL layout in the build folder; OPEN on drc (2 NW.b1) slack electrical (12 slew 12 capacitance at the count macro) and record; 54 min
 signoff_whole1,49a3ed7,sign-off,4,52878,0.533,0.000,0.096,228,1,1485700,whole sign-off after the read-ahead and read-split RTL with the count strip and corrected extraction; FAIL on die area 5.2092 mm2 (outline grew with the cells) and 1 NW.b1 at the stream-table corner; electrical clean; record stale
 signoff_final,e312b69,sign-off,8,52878,0.515,0.000,0.090,338,0,1485900,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed scan-shift fourstate PASS; IR 0.093%; power 59.44 mW; wire 6.51 m
+signoff_final_respin,e312b69,sign-off,8,52877,0.515,0.000,0.090,,0,1485900,respin in the same make signoff; SIGNOFF OPEN on record only (no respin row before); XOR 0 of 237 layers; 7 spare gates and flops

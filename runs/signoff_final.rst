@@ -15,7 +15,14 @@ Summary lines of the run::
 
     signoff summary: built         PASS, global-route overflow 338 tracks
     SIGNOFF PASS vqm: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    check-routed PASS, scan-shift PASS, fourstate PASS, respin-built PASS
+    signoff summary: check-routed  PASS
+    signoff summary: scan-shift    PASS
+    signoff summary: fourstate     PASS
+    signoff summary: respin built  PASS
+    signoff summary: respin        SIGNOFF OPEN vqm_respin (not signed off): 30 passed; open: record
+    signoff summary: respin-checks PASS
+    xor: 237 layers compared, 10 drawn, 227 empty in both, 0 differ
+    check respin spares: PASS, 7 spare gates and flops, under 30
 
 Base
 ----

@@ -55,7 +55,7 @@ names another run.
 | Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_final` |
 | Static IR drop | 3% per rail | 0.093%, fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.093% | `signoff_final` |
 | Power | (reported) | 59.44 mW on the workload | 59.42 mW | `signoff_final` |
-| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean | `signoff_final` |
+| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_final` |
 | Routing | no violation | 0 router violations; global-route overflow 338 tracks (limit 500) | 0 violations after the ECO routes | `signoff_final` |
 | Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_final` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (record only) | `signoff_final` |
