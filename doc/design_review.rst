@@ -269,9 +269,10 @@ and that every cell is free at the end. On the RTL before the change, run
        skipped, here up to a cycle. A forward step of ``tod_ns`` inside a
        cycle can skip as much.
      - medium
-     - Open. Either gate control sends a class again when a later scan
-       extends its window end, or the interface states that the hold lasts
-       up to the time skipped. Listed in ``signoff/pending``.
+     - Open in the RTL of both revisions. The fix is for gate control to
+       send a class again when a later scan extends its window end. The
+       interface states the hold and asks for a ``GATE_BASE`` outside the
+       last entry. Listed in ``signoff/pending``.
      - ``past_base: port 5 enabled with GATE_BASE inside its last entry``
        (fails, run by ``make bench-misses``)
    * - D4
@@ -291,9 +292,9 @@ and that every cell is free at the end. On the RTL before the change, run
        counts as open after the time at which the list closes it, which this
        contradicts.
      - low
-     - None in the RTL. The interface's sentence is to be limited to a
-       time of day without steps. The host clears and sets ``gate_on``
-       after a step.
+     - None in the RTL. The interface's sentence is limited to a time of
+       day without steps, and the host clears and sets ``gate_on`` after a
+       step.
      - ``tod_step: backward by 54,567 ns`` (the model holds each port's
        entry until the time of day reaches its end again)
    * - D6

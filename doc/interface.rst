@@ -376,8 +376,13 @@ after the entry ends, and this lag does not add up over entries. An entry
 starts without delay when the port entered the entry before it at least 293
 cycles (3,256 ns) earlier. Within the lag, and for the same time after a window
 end that a scan had to cut short, a class that the list opens can count as
-closed, so frames that would fit wait. A class never counts as open after the
-time at which the list closes it.
+closed, so frames that would fit wait. A port enabled with a ``GATE_BASE``
+inside the last entry of its list, or moved by a forward step of ``tod_ns``
+shorter than a cycle, can be given a window end at the cycle end where the
+window runs on into the next cycle. Frames of that class that need longer than
+the time left before the cycle end then wait for the class's next window, so
+keep ``GATE_BASE`` out of the last entry. While ``tod_ns`` runs without a step,
+a class never counts as open after the time at which the list closes it.
 
 The bound holds for a ``GATE_CYCLE`` of 3,611 ns or more. A ``GATE_BASE`` less
 than one cycle in the past starts the port in the entry that holds ``tod_ns``.
