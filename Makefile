@@ -16,7 +16,7 @@ BENCH_THREADS = 4
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/vqm.toml
 
-.PHONY: all lint bench bench-misses check check-function signoff signoff-parts record
+.PHONY: all lint bench bench-misses check check-function signoff signoff-parts
 
 all: views respin-views
 
@@ -67,6 +67,9 @@ check: check-function flow-ci scan-shift fourstate
 # parts before it gave. The summary lists them all and fails unless the build, the sign-off (SIGNOFF PASS)
 # and every own check pass.
 SIGNOFF_PARTS = build/signoff-parts
+
+# Give SIGNOFF_ARGS=--record after a change that moves the main figures, so that both revisions'
+# runs write their rows of runs/signoff.csv
 SIGNOFF_ARGS =
 signoff:
 	rm -rf $(SIGNOFF_PARTS) $(VIEWS)
@@ -89,8 +92,3 @@ signoff-parts:
 	$(call signoff_part,respin-built,rm -rf $(RESPIN_VIEWS) && $(MAKE) --no-print-directory respin-views respin-synth ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,respin-sign-off,$(SIGNOFF) run signoff/vqm_respin.toml $(SIGNOFF_ARGS))
 	$(call signoff_part,respin-checks,$(MAKE) --no-print-directory respin-checks ACCEPT_ROUTE_VIOLATIONS=1)
-
-# Run record from the last whole sign-off runs of both revisions
-RECORD_REPORTS = build/signoff/vqm/report.json build/signoff/vqm_respin/report.json
-record:
-	python3 tests/signoff_record.py runs/signoff.csv $(RECORD_REPORTS)

@@ -39,10 +39,6 @@ scratch copies and are not committed.
      - the same case on all eight ports at once (``runs/mutants.rst``)
      - failed: all 24 class 7 frames held through the entry that they fit,
        a weakness of the RTL
-   * - ``make record`` (run record from the sign-off report)
-     - the report of a run with ``--only lock,design``, which has no figures
-     - failed: ``record: build/so-lock/report.json is not a whole run
-       (verdict PARTIAL, ...)``, and no table was written
    * - ``make scan-shift`` (shift through the nine chains of the placed
        netlist)
      - a copy of the placed netlist with the scan inputs of two flops in
