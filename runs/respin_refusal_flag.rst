@@ -9,25 +9,26 @@ that bit. It follows ``eco/refusal_flag.patch``:
 
   cell_refused_flag <= cell_refused | (cell_refused_flag & ~(status_write & wdata[8]))
 
-with the flag reset by the core reset. ``flow/respin_refusal_flag.tcl`` ran on
-the layout of the first change (``runs/respin_overhead.rst``), base commit
-``9b7b661``, with ``make respin`` at 4 threads.
+with the flag reset by the core reset. The figures below are from run
+``signoff_release``: ``make signoff`` on a clean clone of commit ``eda8c32``,
+in which ``flow/respin_refusal_flag.tcl`` ran on the layout of the first change
+(``runs/respin_overhead.rst``) with 4 threads.
 
 Cause and fix
 -------------
 
 The base keeps ``u_regfile.status_write`` through synthesis, but the layout
-tool removed its NOR2 at the floorplan, since the net had no load
-(``Removed 1 unused instances and 1 unused nets``). The script reads that
-gate from the base's synthesized netlist, ``sg13g2_nor2_1 _075629_`` on the
-nets ``_002709_`` and ``_002688_``, which keep their names and drivers in the
-layout, and builds the strobe again from a spare NOR2 on the same nets.
+tool removes its gate at the floorplan, since the net has no load. The script
+reads that gate from the base's synthesized netlist (``sg13g2_and2_1
+_077230_`` on the nets ``_005853_`` and ``_002143_``, which keep their names
+and drivers in the layout) and builds the strobe again from a spare NAND2 and
+inverter on the same nets.
 
-The flag takes the free group nearest, by summed distance, to the pins that
-it joins: the read pin of bit 8, ``u_regfile.wdata[8]``, the refusal flop
-``u_ingress.cell_refused`` and the strobe's two drivers. Group 141 gave the
-flop and the four gates of the plan. Its NOR2 being taken, the strobe's NOR2
-came from group 235, 70 um away.
+The flag takes the free group nearest, by summed distance, to the pins that it
+joins: the read gate of bit 8, the buffered copy of ``u_regfile.wdata[8]``,
+the refusal flop ``u_ingress.cell_refused`` and the strobe's drivers. Group 184
+gave the flop and the four gates of the plan. Its NAND2 being taken, the
+strobe came from group 127.
 
 .. list-table::
    :header-rows: 1
@@ -35,46 +36,45 @@ came from group 235, 70 um away.
    * - Cell
      - Place (um)
      - Function
-   * - ``spare_235_nor2``
-     - 1159.20, 1865.43
-     - ``u_regfile.status_write``, built again
-   * - ``spare_141_nand2``
-     - 1143.36, 1801.17
-     - ``refused_clear_n = ~(status_write & wdata[8])``, ``wdata[8]`` from its
-       buffered copy ``net21975``
-   * - ``spare_141_mux2``
-     - 1150.08, 1801.17
-     - ``refused_keep = flag ? refused_clear_n : 0`` (0 from ``spare_141_low``)
-   * - ``spare_141_nor2``
-     - 1145.28, 1801.17
+   * - ``spare_127_nand2``
+     - 1143.36, 1619.73
+     - ``status_write_n``, the strobe built again, inverted
+   * - ``spare_127_inv``
+     - 1146.96, 1619.73
+     - ``u_regfile.status_write``
+   * - ``spare_184_nand2``
+     - 1208.16, 1521.45
+     - ``refused_clear_n = ~(status_write & wdata[8])``, ``wdata[8]`` from
+       its buffered copy ``net32442``
+   * - ``spare_184_mux2``
+     - 1214.88, 1521.45
+     - ``refused_keep = flag ? refused_clear_n : 0`` (0 from
+       ``spare_184_low``)
+   * - ``spare_184_nor2``
+     - 1210.08, 1521.45
      - ``refused_next_n = ~(cell_refused | refused_keep)``
-   * - ``spare_141_inv``
-     - 1146.96, 1801.17
+   * - ``spare_184_inv``
+     - 1211.76, 1521.45
      - ``refused_next``, into the flop
-   * - ``spare_141_flop``
-     - 1134.00, 1801.17
-     - the flag; its reset moves from the group's tie to ``net29580``, a
-       leaf of the core reset tree with room for one load
+   * - ``spare_184_flop``
+     - 1198.80, 1521.45
+     - the flag; its reset moves from the group's tie-high to ``net29533``,
+       a leaf of the core reset tree with room for one load
 
-The read gate ``_042441_`` of bit 8 moves from the ECO constant's tie-low to
-the flop's output, which also stays on its scan chain. Fifteen nets were
+The read gate ``_042990_`` of bit 8 moves from the ECO constant's tie-low to
+the flop's output, which also stays on its scan chain. Sixteen nets were
 routed again, among them the new nets ``u_regfile.status_write``,
-``refused_clear_n``, ``refused_keep``, ``refused_next_n`` and
-``refused_next``. The detailed route went from 63 violations to 0 and ended
-with 0 antenna violations, and no cell was added, removed or moved.
-
-A first form took ``wdata[8]`` from the flop's own net, whose far end lies
-about 1,000 um from group 141; sign-off then found that flop's output at
-309.8 fF against its limit of 300 fF. Each input of the flag's gates now comes
-from the buffered copy of its net whose driver lies nearest the gate, and the
-capacitance misses fell back to the 12 of the count macro and its
-neighbours.
+``status_write_n``, ``refused_clear_n``, ``refused_keep``,
+``refused_next_n`` and ``refused_next``. Their wires lie on Metal1 to Metal5
+(read from the respin's DEF). The detailed route went from 33 violations to
+0 and ended with 0 antenna violations. No cell was added, removed or moved,
+and 7 spare gates and flops were used.
 
 Results
 -------
 
-Slow corner, extracted wires, ``make respin-timing``; a spare gate has no
-timed path in the base.
+Slow corner, extracted wires of each final report (``make respin-timing``).
+A spare gate has no timed path in the base.
 
 .. list-table::
    :header-rows: 1
@@ -83,79 +83,80 @@ timed path in the base.
      - Base
      - Respin
    * - Worst setup slack, whole design
-     - +0.198 ns
-     - +0.097 ns
+     - +0.590 ns
+     - +0.590 ns
    * - Worst hold slack at the slow corner
-     - +0.192 ns
-     - +0.233 ns
+     - +0.211 ns
+     - +0.211 ns
+   * - Setup slack through the strobe's gates
+     - unconstrained
+     - +2.867 ns
    * - Setup slack through the flag's gates
      - unconstrained
-     - +3.732 ns
+     - +2.650 ns
    * - Setup / hold slack through the flag flop
-     - +9.976 / +0.410 ns
-     - +4.559 / +1.206 ns
+     - +9.786 / +0.456 ns
+     - +9.351 / +0.619 ns
    * - Setup slack through the read gate of bit 8
-     - +3.062 ns
-     - +2.989 ns
+     - +7.804 ns
+     - +7.801 ns
    * - Spare gates and flops used (``make respin-spares``)
-     - 
-     - 6, with 0 from the first change; under 30
+     -
+     - 7, with 0 from the first change; under 30
    * - Layers below Metal1 that differ (``make respin-xor``)
-     - 
+     -
      - 0 of 237 (10 drawn)
 
-The whole-design loss is on ``u_regfile.access_rdata[0]``: the router moved
-wires of nets that it was not given beside the register file, and the frozen
-check counts 234 nets with changed wires where 21 were given to the two
-changes. An earlier form of the flag (two mux2 cells, from the same groups)
-left the slack at +0.198 ns, so the figure moves with the router's choices
-and not with the logic.
+The final report's own slow-corner figure (+0.590 ns) reads better than the
+sign-off's, which times every corner with its own extraction.
 
-Sign-off parts of ``signoff/vqm_respin.toml`` on this respin:
+Sign-off of the respin
+----------------------
+
+``signoff run signoff/vqm_respin.toml`` in the same run::
+
+    SIGNOFF PASS vqm_respin: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Result (``build/so-respin-run4``, 4 threads)
-   * - ``equiv``, ``rtl``, ``structure``, ``crossings``
-     - PASS: the respin netlist equals the synthesized patched RTL and the
-       patched RTL itself
+   * - Check
+     - Result
+   * - ``rtl``, ``equiv``
+     - PASS: 236 outputs and 14,382 register next states of the respin
+       netlist proved equal to the patched RTL, and 14,374 to its
+       synthesized netlist
    * - ``frozen``
      - PASS: 0 cells added, removed, resized or moved; base layers,
        placement, clock tree, ports, pins, pin order, outline, TopMetal1,
-       TopVia1 and TopMetal2 unchanged; 234 nets with changed wires
+       TopVia1 and TopMetal2 unchanged; 70 nets with changed wires, where 22
+       were given to the two changes
    * - ``routing``, ``antenna``
-     - PASS: no router marker, open or short; no antenna violation
+     - PASS: 0 violations, opens or shorts; no antenna violation
    * - ``slack``
-     - FAIL: setup -0.438 ns at ``u_regfile.access_rdata[0]`` from
-       ``u_regfile.global_select[6]``, 2 of 30,533 endpoints, the base's
-       read path (-0.428 ns at ``021af61``); hold +0.029 ns
+     - PASS: setup +0.515 ns at ``out_data[50]``, hold +0.090 ns (func,
+       fast), +0.117 ns in shift
    * - ``electrical``
-     - FAIL: 14 slew and 12 capacitance misses at slow, worst
-       ``u_queue.u_count.u_macro/B_BM[14]`` 1.889 ns and ``B_DOUT[12]``
-       87.69 fF, the count-macro misses of the base layout of ``9b7b661``.
-       The first form of the respin (``build/so-respin-layout``) had the same
-       12 capacitance and 12 of the slew misses. The 2 new slew misses are
-       ``_042967_/Y`` and ``rebuffer23764/A`` on net ``_005591_``, 2.712 and
-       2.716 ns against 2.507, a net that the router moved and that the
-       changes do not use
+     - PASS: 0 slew, capacitance or fanout misses at any corner
+   * - ``drc``, ``lvs``
+     - PASS: 0 markers of 862 rules; LVS clean
+   * - ``ir``, ``power``
+     - PASS: 0.0925% on VSS; 59.42 mW on the workload
+   * - ``record``
+     - PASS: every main figure equal to the row of ``runs/signoff.csv``
 
-On the routed layout of the split read multiplexer (RTL of ``ae48f3b``, a
-scratch build of the main line), the base synthesized the strobe as
-``sg13g2_and2_1``, so the script built it from a spare NAND2 and inverter of
-group 127. The flag took group 183, 7 spare gates and flops in all, the route
-ended with 0 violations, and ``equiv``, ``rtl``, ``frozen`` and ``structure``
-passed there too (``build/so-nb3``). There ``slack`` passed at +0.445 ns
-(hold +0.084 ns), and ``electrical`` failed on 10 slew and 7 capacitance
-misses at slow, worst ``load_slew30357/A`` 2.916 ns and ``rebuffer21308/X``
-630.1 fF, none on a net of the changes; that base's own electrical run was
-not repeated here. The XOR found no difference below Metal1 on that respin
-either.
+Earlier forms
+-------------
 
-What failed or went unchecked
------------------------------
+On the base of commit ``9b7b661`` the flag took group 141 and the strobe a
+NOR2 of group 235. A first form there took ``wdata[8]`` from the flop's own
+net, whose far end lay about 1,000 um away, and sign-off found that flop's
+output at 309.8 fF against its limit of 300 fF. Each input of the flag's gates
+now comes from the buffered copy of its net whose driver lies nearest the
+gate.
 
-The fast corner was not timed by ``make respin-timing``. A whole sign-off of
-the respin was not run. The bench, coverage, mutants, gate-level simulation,
-power, IR drop, DRC and LVS of the respin were not run here.
+What was not checked
+--------------------
+
+The fast corner was not timed by ``make respin-timing``. The sign-off's slack
+check times every corner of both modes on the finished respin.

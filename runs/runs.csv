@@ -68,7 +68,7 @@ grt_reserve_zero,9b7b661,global route,4,,,,,44,,,no reserve since the router alr
 route_reserve_zero,9b7b661,detailed route,4,,,,,44,0,,detailed route of grt_reserve_zero; router cpu 387 s; wire 6.68 m
 grt_gate_bad,fdcc67d,global route,4,,,,,3677,,,floorplan of route_first (57402 violations at old reserves) through make grt with no reserve; stopped at the limit of 500 tracks
 ir_feeds,9b7b661,sign-off,4,,,,,,,,ir only; TopMetal2 straps 10 um at 300 um fed at 582 VDD and 503 VSS crossings; drop 0.070% VDD 0.084% VSS; 600 um gives 0.078% and 0.134%
-gate_skip_synth,ae48f3b,synthesis,8,52888,0.07,,,,,1071380,gate-list scans skip ended entries; slack is the synthesis estimate of the layout
+gate_skip_synth,ae48f3b,synthesis,4,52888,0.07,,,,,1071380,gate-list scans skip ended entries; slack is the synthesis estimate of the layout
 eco_extract,9b7b661,sign-off,4,,0.306,0.00,0.081,48833,,,slack and electrical only; post-route repair on LEF via resistance and slow-corner capacitance then the ECO stage; 1 slew and 9 capacitance misses at the count macro
 macroedge_margin,0649c6a working copy,final,4,,,,,48759,89,,count strip with SLEW_MARGIN and CAP_MARGIN of 15% in every repair; RTL of 2963b30; detailed route left 89 violations (80 Metal5 shorts at the north-row macro corners); not kept
 macroedge_main,0649c6a,final,4,,0.414,0.00,0.100,41980,0,1479940,main with the count strip; flow's extraction; sign-off electrical at slow 10 slew and 8 capacitance misses on register and east-column nets and none on a macro pin
@@ -78,5 +78,7 @@ respin_newbase,ae48f3b,respin,4,,0.414,0.000,0.241,,,,both respin scripts on a s
 nwell_stream,b6b436a,place,default,,,,,,0 NW.b1 places,,stream-table gap blockage 2.4 um past the table sides; check_nwell and check_row_ends find the marker at 852.20 1688.38 on the old outline and none with the fix; whole-die drc not run
 signoff_whole0,4b265e9,sign-off,4,51982,-0.428,-0.534,0.029,48833,2,1473880,whole sign-off of the frozen-RTL layout in the build folder; OPEN on drc (2 NW.b1) slack electrical (12 slew 12 capacitance at the count macro) and record; 54 min
 signoff_whole1,49a3ed7,sign-off,4,52878,0.533,0.000,0.096,228,1,1485700,whole sign-off after the read-ahead and read-split RTL with the count strip and corrected extraction; FAIL on die area 5.2092 mm2 (outline grew with the cells) and 1 NW.b1 at the stream-table corner; electrical clean; record stale
-signoff_final,e312b69,sign-off,8,52878,0.515,0.000,0.090,338,0,1485900,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed scan-shift fourstate PASS; IR 0.093%; power 59.44 mW; wire 6.51 m
-signoff_final_respin,e312b69,sign-off,8,52877,0.515,0.000,0.090,,0,1485900,respin in the same make signoff; SIGNOFF OPEN on record only (no respin row before); XOR 0 of 237 layers; 7 spare gates and flops
+signoff_final,e312b69,sign-off,4,52878,0.515,0.000,0.090,338,0,1485900,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed scan-shift fourstate PASS; IR 0.093%; power 59.44 mW; wire 6.51 m
+signoff_final_respin,e312b69,sign-off,4,52877,0.515,0.000,0.090,,0,1485900,respin in the same make signoff; SIGNOFF OPEN on record only (no respin row before); XOR 0 of 237 layers; 7 spare gates and flops
+signoff_release,eda8c32,sign-off,4,52878,0.515,0.000,0.090,338,0,1485900,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed scan-shift fourstate PASS; every main figure equal to signoff_final; 2 h 11 min
+signoff_release_respin,eda8c32,sign-off,4,52877,0.515,0.000,0.090,,0,1485900,respin in the same make signoff; SIGNOFF PASS (31 checks) with the record passed; XOR 0 of 237 layers; 7 spare gates and flops; 70 nets rerouted

@@ -11,54 +11,63 @@ that adds the 20-byte guard-band overhead and a sticky refusal flag
 
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
-The picture is the routed base layout of run `signoff_final`.
+The picture is the routed base layout of run `signoff_final`; run
+`signoff_release` rebuilt the same layout.
 
 ## Status
 
-The base revision is signed off: `make signoff` on a clean checkout of
-commit `e312b69` gave SIGNOFF PASS for `vqm` in both modes (30 checks passed,
-4 not applicable), and the project's own checks (check-routed, scan-shift,
-fourstate) passed (run `signoff_final`). The block counts as signed off only
-because that run gave SIGNOFF PASS. In the same run the respin gave SIGNOFF
-OPEN for `vqm_respin`: all 30 of its checks passed, equivalence with the
-patched RTL and the frozen base layers among them, and only the record was
-open, since `runs/signoff.csv` had no respin figures before that run. The
-table now holds them (`make record`), so the respin is not yet signed off
-until a run passes its record check.
+Both revisions are signed off. `make signoff` on a clean checkout of commit
+`eda8c32` gave SIGNOFF PASS for `vqm` in both modes (30 checks passed, 4 not
+applicable) and for the respin `vqm_respin` (31 checks passed, 3 not
+applicable), and the project's own checks passed: check-routed, scan-shift and
+fourstate on the base, the XOR below Metal1 and the spare count on the respin
+(run `signoff_release`, `runs/signoff_release.rst`). Every main figure equals
+that of run `signoff_final` on commit `e312b69`, whose sources are the same.
+Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
-Open items, each in `signoff/pending` or `doc/design_review.rst`:
+Closed for release 1.0:
 
-- A port enabled with `GATE_BASE` inside the last entry of its list, or a
-  forward step of `tod_ns` shorter than a cycle, can hold a class for most of
-  a cycle past the bound of 325 cycles (3,611 ns) that `doc/interface.rst`
-  states (review entry D3, bench run `past_base`, `make bench-misses`). The
-  proposed fix sends a class's state again when a later scan extends its
-  window end. It needs an RTL change and is not made.
-- After a backward step of `tod_ns` a port holds its entry for up to
-  62,062 ns, which the interface's wording contradicts (review entry D5).
-- The respin's sign-off awaits a run that passes its record check.
+- The base layout, closed at 90 MHz in the `func` and `shift` modes with no
+  DRC marker, LVS clean, no electrical miss and 0.093% IR drop.
+- The metal-only respin on that layout: the 20-byte guard-band overhead and
+  revision 0x02 by tie rewiring, and the sticky refusal flag in `STATUS[8]`
+  from 7 spare gates and flops, with no instance added or moved, proved equal
+  to the patched RTL (`eco/`, `runs/respin_overhead.rst`,
+  `runs/respin_refusal_flag.rst`).
+- Hand-off views of both revisions from `make`, and the integration notes of
+  both in `doc/integration.rst`.
+
+Open items, in `signoff/pending` or `doc/design_review.rst`:
+
+- A port enabled with `GATE_BASE` inside the last entry of its list, or moved
+  by a forward step of `tod_ns` shorter than a cycle, can be given a window
+  end at the cycle end where the window runs on into the next cycle, and
+  frames of that class that need longer wait for the class's next window
+  (review entry D3, bench run `past_base`, `make bench-misses`). Both
+  revisions have it. `doc/interface.rst` states it and asks for a `GATE_BASE`
+  outside the last entry. The fix, sending a class's state again when a later
+  scan extends its window end, needs an RTL change of the base.
 
 ## Targets and results
 
-Figures of the base come from run `signoff_final`, `make signoff` on a clean
-checkout of commit `e312b69` (`runs/signoff_final.rst`), unless the row
-names another run.
+Figures come from run `signoff_release`, `make signoff` on a clean checkout of
+commit `eda8c32`, for both revisions, unless the row names another run.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.515 ns (func, slow) | +0.515 ns | `signoff_final` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.090 ns (func, fast); +0.117 ns in shift | +0.090 ns; +0.117 ns in shift | `signoff_final` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | every bench run passes on the patched RTL | `signoff_final`, `make respin-bench` |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | every bench run passes on the patched RTL | `signoff_final`, `make respin-bench` |
-| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | base cells, no instance added | `signoff_final` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_final` |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_final` |
-| Static IR drop | 3% per rail | 0.093%, fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.093% | `signoff_final` |
-| Power | (reported) | 59.44 mW on the workload | 59.42 mW | `signoff_final` |
-| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_final` |
-| Routing | no violation | 0 router violations; global-route overflow 338 tracks (limit 500) | 0 violations after the ECO routes | `signoff_final` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_final` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (record only) | `signoff_final` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.515 ns (func, slow) | +0.515 ns | `signoff_release` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.090 ns (func, fast); +0.117 ns in shift | +0.090 ns; +0.117 ns in shift | `signoff_release` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | `signoff_release` |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | `signoff_release` |
+| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | `signoff_release` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_release` |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_release` |
+| Static IR drop | 3% per rail | 0.093%, fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.093% | `signoff_release` |
+| Power | (reported) | 59.44 mW on the workload | 59.42 mW | `signoff_release` |
+| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_release` |
+| Routing | no violation | 0 router violations; global-route overflow 338 tracks (limit 500) | 0 violations after the ECO routes | `signoff_release` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff_release` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
@@ -122,7 +131,7 @@ Other targets:
 | `make feed-points` | the feed points of the chip's TopMetal2 straps, for the `[power]` table of `signoff/vqm.toml` |
 | `make route` | detailed route and the repair on the routed layout, which stop on any violation that the router leaves |
 | `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database |
-| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run, `check-routed`, the scan shift of the routed netlist and the four-state simulation, with a summary line for each. It fails unless the build and the own checks pass and the sign-off gives SIGNOFF PASS. |
+| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist and the four-state simulation, then the respin, its whole sign-off run and its XOR and spare count, with a summary line for each. It fails unless the builds and the own checks pass and both sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes both revisions' main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them. |
 
 ## Contents
 
