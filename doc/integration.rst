@@ -7,7 +7,7 @@ registers are in ``doc/interface.rst``, the floorplan in ``doc/plan.rst``.
 Outline and pins
 ----------------
 
-The die is 2,600.16 x 2,003.40 um at 4 queues per port (``doc/plan.rst``,
+The die is 2,595.36 x 1,999.62 um at 4 queues per port (``doc/plan.rst``,
 Floorplan derivation). The 400 x 400 um square at the die's southeast corner
 is left empty on every layer for the chip's PLL.
 
@@ -92,6 +92,7 @@ adds to it.
 ==================================  ==========  ==========  ==============
 Feed                                VDD drop    VSS drop    Run
 ==================================  ==========  ==========  ==============
+TopMetal2 at 300 um, 10 um wide     0.047%      0.093%      ``signoff_release``
 TopMetal2 at 300 um, 10 um wide     0.070%      0.084%      ``ir_feeds``
 TopMetal2 at 600 um, 10 um wide     0.078%      0.134%      ``ir_feeds``
 TopMetal1 pins fed everywhere       0.066%      0.056%      ``ir_feeds``
@@ -99,8 +100,13 @@ TopMetal1 pins fed everywhere       0.066%      0.056%      ``ir_feeds``
 
 The drop is set by the block's own Metal1 rails and vias, not by the chip's
 pitch, because a TopMetal1 strap carries its 30 um column's current with
-little loss over a few hundred um. The worst VSS point lies at the southwest
-corner (64.3, 52.7 um), below the lowest VSS strap.
+little loss over a few hundred um. The layouts of run ``ir_feeds`` came
+before the final one, whose sign-off gives the first row. There the worst VSS
+point lies at (2,513.7, 401.0 um), at the south end of a TopMetal1 strap over
+the PLL keep-out, whose nearest VSS feed lies at y = 600 um.
+
+The block holds filler cells but no metal fill, and the sign-off's DRC does
+not check density, so the chip's fill must cover the block's area.
 
 Test
 ----
