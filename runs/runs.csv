@@ -82,3 +82,4 @@ signoff_final,e312b69,sign-off,4,52878,0.515,0.000,0.090,338,0,1485900,make sign
 signoff_final_respin,e312b69,sign-off,4,52877,0.515,0.000,0.090,,0,1485900,respin in the same make signoff; SIGNOFF OPEN on record only (no respin row before); XOR 0 of 237 layers; 7 spare gates and flops
 signoff_release,eda8c32,sign-off,4,52878,0.515,0.000,0.090,338,0,1485900,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed scan-shift fourstate PASS; every main figure equal to signoff_final; 2 h 11 min
 signoff_release_respin,eda8c32,sign-off,4,52877,0.515,0.000,0.090,,0,1485900,respin in the same make signoff; SIGNOFF PASS (31 checks) with the record passed; XOR 0 of 237 layers; 7 spare gates and flops; 70 nets rerouted
+signoff_release_bars,7c5485f,sign-off,4,52878,0.515,0.000,0.090,338,0,1485900,make signoff SIGNOFF_ARGS=--release on a clean clone; SIGNOFF PASS for vqm and vqm_respin under the release bars; own checks PASS; every figure equal to signoff_release; 1 h 20 min

@@ -64,3 +64,27 @@ What was not done
 The bench run ``past_base`` fails on this RTL (review entry D3) and stays out
 of the sign-off bench list as a listed miss. Survivors of the mutant draw are
 the five of ``runs/mutants.rst``.
+
+Release check
+-------------
+
+Run ``signoff_release_bars`` repeated ``make signoff`` on a clean clone of
+commit ``7c5485f``, which holds this record's first part, with
+``SIGNOFF_ARGS=--release``, in 1 hour 20 minutes. Under the release bars the
+sign-off leaves out the kit's extra DRC rules on a block of over 10,000 cells,
+which the first run had passed, and fails on any open item. Summary lines::
+
+    signoff summary: built         PASS, global-route overflow 338 tracks
+    signoff summary: sign-off      SIGNOFF PASS vqm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff summary: check-routed  PASS
+    signoff summary: scan-shift    PASS
+    signoff summary: fourstate     PASS
+    signoff summary: respin built  PASS
+    signoff summary: respin        SIGNOFF PASS vqm_respin: 31 passed; not applicable: rebuilt, levels, faults
+    signoff summary: respin-checks PASS
+    signoff summary: PASS
+
+Every figure of both reports equals that of run ``signoff_release`` but the
+bench's simulation time. Commit ``7c5485f`` is tagged ``v1.0``.
+
+Neither run checked metal density, which the sign-off's DRC leaves out.

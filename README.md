@@ -48,6 +48,15 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   outside the last entry. The fix, sending a class's state again when a later
   scan extends its window end, needs an RTL change of the base.
 
+## Release 1.0
+
+Release 1.0 is commit `7c5485f`, tagged `v1.0`. `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of it gave SIGNOFF PASS for both
+revisions under the release bars, with every figure equal to the table below
+(run `signoff_release_bars`, `runs/signoff_release.rst`). Later commits change
+only documents and run records: the integration notes' die size and IR table,
+and this section.
+
 ## Targets and results
 
 Figures come from run `signoff_release`, `make signoff` on a clean checkout of
