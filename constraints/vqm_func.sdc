@@ -25,6 +25,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# Limit every output's edge to 1.0 ns with that load
+# The chip's wire to the receivers comes on top of this edge, and the kit's inputs allow 2.51 ns at the
+# slow corner, so the block keeps more than half of that for the chip.
+set_max_transition 1.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Budgets from the mean clock arrival

@@ -65,6 +65,11 @@ time of day, 16 ns for the register port against ``reg_clk``, and 5.0 ns for
 BIST. ``reg_clk`` is asynchronous to ``clk``. In scan shift both clocks run at
 40 ns.
 
+Every output switches in at most 1.0 ns at the slow corner with the 10 fF
+load, driven by a buffer at its pin, and the constraints of both modes set
+that limit. Your wire from the pin to the receiving cells adds to this edge,
+and must keep it within the kit's 2.51 ns at their inputs at the slow corner.
+
 Power
 -----
 

@@ -764,6 +764,14 @@ Port group                  Budget     Placement
 ``scan_en``, ``scan_mode``  static     held by case analysis
 ==========================  =========  ==================================
 
+Every output switches in at most 1.0 ns at the slow corner with the 10 fF
+load of the constraints. The chip's wire to the receiving cells adds to that
+edge, and the kit's cell inputs allow 2.51 ns at the slow corner, so at least
+1.5 ns is left to the chip. The egress pins lie up to 2 mm from the capture
+flops, so each output is driven by a buffer placed at its pin, and the wire
+behind it is buffered by the repair. The constraints of both modes set this
+limit on every output.
+
 Sizing
 ------
 
