@@ -45,6 +45,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 
+# Resizing: output buffers moved to their pins, then the repair buffers the wires behind them
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
+
 # Clock tree: leaves within the kit's fanout limit of 8, repair in both modes after the constraints are read again
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
