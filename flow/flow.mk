@@ -61,7 +61,7 @@ synth-sizes:
 
 # Floorplan and placement, redone when a setting or hook changes
 FLOW_HOOKS = flow/config.mk flow/views.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
-  flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/scan_chains.tcl
+  flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/scan_chains.tcl flow/port_buffers.tcl
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -270,12 +270,22 @@ $(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/checks.sha256
 	touch $@
 
 # Layout targets of the routed design, run afresh every time
+# The output transition budget is the one that the constraints set on every output (doc/plan.rst),
+# read at the slow corner with the specified load on sign-off's extraction.
+OUTPUT_TRANSITION_BUDGET = 1.0
+KIT_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+KIT_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 check-routed: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(FLOW_CHECKS)
 	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb OUTLINE_FILE=$(FLOW_BUILD)/reports/vqm/base/outline.txt \
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_routed.tcl > $(FLOW_CHECKS)/routed.log 2>&1 \
 	  || { grep "check routed" $(FLOW_CHECKS)/routed.log | tail -40; exit 1; }
 	grep "check routed" $(FLOW_CHECKS)/routed.log
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(FLOW_ROOT)/constraints/vqm_func.sdc LIB_FILES="$(SLOW_LIBS)" \
+	  TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(KIT_RCX_RULES) CHECK_DIR=$(FLOW_CHECKS) TRANSITION_BUDGET=$(OUTPUT_TRANSITION_BUDGET) \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_output_transition.tcl > $(FLOW_CHECKS)/routed_transition.log 2>&1 \
+	  || { grep "check routed" $(FLOW_CHECKS)/routed_transition.log | tail -40; exit 1; }
+	grep "check routed" $(FLOW_CHECKS)/routed_transition.log
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(FLOW_CHECKS)/equivalence.ok
