@@ -178,16 +178,19 @@ gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(STOCK_FLOW) do-gds
 
-# Hand-off views: GDS, abstract LEF, Liberty of each corner, netlist, SPEF and constraints
-# Each corner's timing view is written in a session of its own, since with several corners loaded the
-# fast view takes the slow clock-to-output. The views' constraints leave out set_driving_cell, which
-# names the slow library and would count a driver into every arc of the model.
+# Hand-off views: GDS, abstract LEF, netlist, and the Liberty and SPEF of each corner, constraints of each mode
+# Each corner's SPEF is the final report's extraction with its capacitance scaled as sign-off scales it.
+# Each corner's timing view is written in a session of its own, from its own SPEF, since with several
+# corners loaded the fast view takes the slow clock-to-output.
 VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
-VIEW_FILES = $(addprefix $(VIEWS)/vqm,.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vqm_$(corner).spef)
+VIEW_FILES = $(addprefix $(VIEWS)/vqm,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 views: $(VIEW_FILES)
 
@@ -195,19 +198,37 @@ $(VIEWS)/vqm.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/vqm.v $(VIEWS)/vqm.spef $(VIEWS)/vqm.sdc: $(VIEWS)/vqm.%: $(FLOW_RESULTS)/6_final.def
+$(VIEWS)/vqm.v: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(VIEWS)
-	test -s $(FLOW_RESULTS)/6_final.$* || { echo "flow: the final report wrote no 6_final.$*"; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.$* $@
+	test -s $(FLOW_RESULTS)/6_final.v || { echo "flow: the final report wrote no 6_final.v"; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.v $@
 
-$(eval $(call stage_stamp,views,,flow/timing_view.tcl flow/abstract_view.tcl flow/views.mk))
+$(eval $(call stage_stamp,views,,flow/timing_view.tcl flow/abstract_view.tcl flow/views.mk flow/corner_parasitics.tcl flow/mode_constraints.tcl))
 
-$(FLOW_RESULTS)/6_views.sdc: $(VIEWS)/vqm.sdc
+$(VIEWS)/vqm_%.spef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
+	mkdir -p $(VIEWS)
+	test -s $(FLOW_RESULTS)/6_final.spef || { echo "flow: the final report wrote no 6_final.spef"; exit 1; }
+	SPEF_FILE=$(FLOW_RESULTS)/6_final.spef CORNER=$* VIEW_FILE=$@ tclsh flow/corner_parasitics.tcl || { rm -f $@; exit 1; }
+
+# Hand-off constraints of each mode, read on the routed layout behind the tree
+# vqm_func.sdc and vqm_shift.sdc are the files for the chip. The timing views are written from
+# 6_views.sdc, the functional file less its set_driving_cell lines, which name the slow library and
+# would count a driver into every arc of the model.
+$(VIEWS)/vqm_%.sdc: constraints/vqm_%.sdc $(VIEW_SPEFS) $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
+	@echo "flow: constraints of the $* mode"
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$< VIEW_FILE=$@ \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" TYP_LIB_FILES="$(TYP_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	  SLOW_SPEF=$(VIEWS)/vqm_slow.spef TYP_SPEF=$(VIEWS)/vqm_typ.spef FAST_SPEF=$(VIEWS)/vqm_fast.spef \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/mode_constraints.tcl > $(VIEWS)/vqm_$*_sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS)/vqm_$*_sdc.log; rm -f $@; exit 1; }
+	grep "mode constraints" $(VIEWS)/vqm_$*_sdc.log
+
+$(FLOW_RESULTS)/6_views.sdc: $(VIEWS)/vqm_func.sdc
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS)/vqm_%.lib: $(FLOW_RESULTS)/6_views.sdc $(VIEWS)/vqm.spef $(STAMPS)/views.sha256
+$(VIEWS)/vqm_%.lib: $(FLOW_RESULTS)/6_views.sdc $(VIEWS)/vqm_%.spef $(STAMPS)/views.sha256
 	@echo "flow: timing view at the $* corner"
-	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$< SPEF_FILE=$(VIEWS)/vqm.spef \
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$< SPEF_FILE=$(VIEWS)/vqm_$*.spef \
 	  LIB_FILES="$(VIEW_LIBS_$*)" CORNER=$* VIEW_FILE=$@ \
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/timing_view.tcl > $(VIEWS)/vqm_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/vqm_$*.log; rm -f $@; exit 1; }

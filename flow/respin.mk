@@ -78,10 +78,10 @@ respin-synth: respin-rtl
 
 # Hand-off views of the respin, by the base's recipes on the respin's results
 # The respin's final files are made above, so the inner make takes them as they are; the views are
-# made afresh whenever those change.
+# made afresh whenever those or the view scripts change.
 respin-views: $(RESPIN_VIEWS)/views.done
 
-$(RESPIN_VIEWS)/views.done: $(RESPIN_RESULTS)/6_final.def $(RESPIN_RESULTS)/6_final.gds
+$(RESPIN_VIEWS)/views.done: $(RESPIN_RESULTS)/6_final.def $(RESPIN_RESULTS)/6_final.gds $(STAMPS)/views.sha256
 	rm -rf $(RESPIN_VIEWS)
 	$(MAKE) --no-print-directory views FLOW_RESULTS=$(RESPIN_RESULTS) VIEWS=$(RESPIN_VIEWS) FLOW_THREADS=$(RESPIN_THREADS) \
 	  -o $(RESPIN_RESULTS)/6_final.def -o $(RESPIN_RESULTS)/6_final.gds

@@ -6,6 +6,7 @@ overflow_report=$2
 views=$3
 overflow_limit=$4
 failed=0
+view_files="vqm.gds vqm.lef vqm.v vqm_slow.lib vqm_typ.lib vqm_fast.lib vqm_slow.spef vqm_typ.spef vqm_fast.spef vqm_func.sdc vqm_shift.sdc"
 
 # Give a part's outcome from its recorded exit status; a part without one did not run
 outcome() {
@@ -30,7 +31,7 @@ else
   overflow="$overflow tracks"
 fi
 missed=""
-for view in vqm.gds vqm.lef vqm_slow.lib vqm_typ.lib vqm_fast.lib vqm.v vqm.spef vqm.sdc; do
+for view in $view_files; do
   [ -s "$views/$view" ] || missed="$missed $view"
 done
 echo "signoff summary: built         $built, global-route overflow $overflow${missed:+, views not made:$missed}"
@@ -56,7 +57,7 @@ done
 respin_views=${views}_respin
 built=$(outcome respin-built)
 missed=""
-for view in vqm.gds vqm.lef vqm_slow.lib vqm_typ.lib vqm_fast.lib vqm.v vqm.spef vqm.sdc; do
+for view in $view_files; do
   [ -s "$respin_views/$view" ] || missed="$missed $view"
 done
 [ -z "$missed" ] || built=FAIL
