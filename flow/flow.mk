@@ -19,7 +19,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco final gds views check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco final gds views view-transitions view-transitions-probe check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -240,6 +240,21 @@ $(VIEWS)/vqm.lef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/abstract_view.tcl > $(VIEWS)/vqm_lef.log 2>&1 \
 	  || { tail -20 $(VIEWS)/vqm_lef.log; rm -f $@; exit 1; }
 	grep "abstract view" $(VIEWS)/vqm_lef.log
+
+# Worst output transition of each port group in the three timing views, at the constraints' output load
+VIEW_OUTPUT_LOAD = 0.010
+view-transitions:
+	python3 flow/output_transitions.py $(VIEW_OUTPUT_LOAD) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vqm_$(corner).lib)
+
+# The same on a view that lacks one output's transition table, which it must refuse
+view-transitions-probe:
+	mkdir -p $(FLOW_CHECKS)
+	if python3 flow/output_transitions.py $(VIEW_OUTPUT_LOAD) tests/cases/missing_transition.lib \
+	  2> $(FLOW_CHECKS)/transitions_probe.log; then \
+	  echo "output transitions: passed a view without a transition table"; exit 1; \
+	fi
+	grep "reg_ack has no transition table" $(FLOW_CHECKS)/transitions_probe.log
+	@echo "output transitions: refused a view without a transition table, as it must"
 
 # Feed points of the chip's TopMetal2 straps on the block's TopMetal1 straps, for the sign-off's power sources
 # The chip's grid is stated in doc/integration.rst. Copy the written table into the [power] table of signoff/vqm.toml.
