@@ -30,29 +30,49 @@ Hand-off views
 
 ``make`` writes the views of the routed block into ``build/flow/views/``.
 
-==================  ======================================================
-File                Contents
-==================  ======================================================
-``vqm.gds``         layout, merged with the SRAMs' own GDS
-``vqm.lef``         abstract: the pins, and every layer that the block uses
-                    closed over the die except the PLL keep-out
-``vqm_slow.lib``    timing model at 1.08 V, 125 C
-``vqm_typ.lib``     timing model at 1.20 V, 25 C
-``vqm_fast.lib``    timing model at 1.32 V, -40 C (SRAMs at -55 C)
-``vqm.v``           routed netlist, without fill cells
-``vqm.spef``        parasitics extracted by the flow
-``vqm.sdc``         constraints of the routed layout in the ``func`` mode
-==================  ======================================================
+==================  ===================  ==============================================
+File                Corner or mode       Contents
+==================  ===================  ==============================================
+``vqm.gds``                              layout, merged with the SRAMs' own GDS
+``vqm.lef``                              abstract: the pins, and every layer that the
+                                         block uses closed over the die except the PLL
+                                         keep-out
+``vqm.v``                                routed netlist, without fill cells
+``vqm_slow.lib``    1.08 V, 125 C        timing model
+``vqm_typ.lib``     1.20 V, 25 C         timing model
+``vqm_fast.lib``    1.32 V, -40 C        timing model (SRAMs at -55 C)
+``vqm_slow.spef``   slow                 parasitics, capacitance x 1.12
+``vqm_typ.spef``    typical              parasitics as extracted
+``vqm_fast.spef``   fast                 parasitics, capacitance x 0.88
+``vqm_func.sdc``    ``func``             constraints of the routed layout
+``vqm_shift.sdc``   ``shift``            constraints of the routed layout
+==================  ===================  ==============================================
+
+The routed layout is extracted once, with the kit's extraction rules and the
+technology LEF's via resistance, as the sign-off extracts it. The slow and
+fast files scale every capacitance by 1.12 and 0.88 and keep the resistance,
+which gives the maximum and minimum RC that the sign-off times at those
+corners. The scale stands in the ``*C_UNIT`` line (``*C_UNIT 1.12 PF``), so
+make sure that your reader takes a unit other than 1.
 
 Each timing model is written in a session that holds only its corner, from
-the extracted parasitics, with clock delays counted from the block's clock
-pins. The constraints that the models are written from leave out the input
+that corner's SPEF, with clock delays counted from the block's clock pins.
+The models are written from the ``func`` constraints less their input
 drivers, so that no driver of the block's own choosing is counted into the
-model's arcs. The flow extracts one set of parasitics with the kit's rules,
-and the three models share it. ``make`` stops when the detailed route leaves
-violations. With ``ACCEPT_ROUTE_VIOLATIONS=1`` it goes on, and where
-extraction refuses a layout with shorts the SPEF and the three timing models
-are not written.
+model's arcs.
+
+The two constraint files are the committed constraints of each mode, read on
+the routed layout behind the clock tree with all three corners loaded. Each
+outside delay of `Timing`_ counts from the clock pin of one register of the
+block (``-reference_pin``), the one nearest the mean clock arrival at every
+corner. The files are plain SDC with the input drivers and output loads.
+Because they name inner pins, they time the routed netlist with one of the
+SPEF files, and the timing models are used without them.
+
+``make`` stops when the detailed route leaves violations. With
+``ACCEPT_ROUTE_VIOLATIONS=1`` it goes on, and where extraction refuses a
+layout with shorts, the SPEF files, the timing models and the constraint
+files are not written.
 
 Timing
 ------
@@ -64,6 +84,33 @@ block's registers, are those of ``doc/plan.rst`` (Clocks and timing budgets):
 time of day, 16 ns for the register port against ``reg_clk``, and 5.0 ns for
 BIST. ``reg_clk`` is asynchronous to ``clk``. In scan shift both clocks run at
 40 ns.
+
+Output transitions
+------------------
+
+The table gives the worst output transition, rise or fall, of each port
+group in each timing model at the 10 fF load of the constraints.
+``make view-transitions`` prints it from the three models of
+``build/flow/views/``. Each output pin of a model carries the capacitance of
+the block's own wire to that pin, and the timer adds it to your load, so the
+figures are those at the block's pin with 10 fF on it. They come from the
+release 1.0 layout.
+
+===============  ==================  =========  =========  =========
+Port group       Worst port          Slow (ns)  Typ (ns)   Fast (ns)
+===============  ==================  =========  =========  =========
+Egress bus       ``out_data[54]``    3.376      2.828      2.388
+Parser           ``in_ready``        0.091      0.058      0.037
+Register port    ``reg_rdata[9]``    0.457      0.269      0.157
+BIST             ``bist_rdata[15]``  1.984      1.419      1.080
+Scan             ``scan_out[6]``     0.104      0.071      0.048
+===============  ==================  =========  =========  =========
+
+The egress bus is driven from the channel between the banks, over wires to
+the east edge of up to 0.66 pF at the slow corner (the pin capacitance of
+``out_data[54]`` in ``vqm_slow.lib``). Its worst transition exceeds the
+2.507 ns limit that the models give every output at the slow and typical
+corners, so your timer will report those pins at those corners.
 
 Power
 -----
@@ -149,8 +196,10 @@ allow for the preamble, start delimiter and gap in their intervals or in
 ``GUARD_MARGIN`` can drop that allowance on the respin.
 
 ``make`` writes the respin's hand-off views beside the base's, in
-``build/flow/views_respin/``: the GDS, the abstract LEF, Liberty at the slow,
-typical and fast corners, the netlist, the SPEF and the SDC. The respin's
+``build/flow/views_respin/``: the GDS, the abstract LEF, the netlist, Liberty
+and SPEF at the slow, typical and fast corners, and the constraints of both
+modes. ``make view-transitions VIEWS=build/flow/views_respin`` prints the
+respin's output transitions. The respin's
 GDS matches the base's on every layer below Metal1, by the XOR of ``make
 respin-checks``, so the base's masks for active, poly, implants, wells and
 contacts serve both revisions.

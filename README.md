@@ -120,7 +120,8 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC; the respin's in `build/flow/views_respin/` |
+| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of the `func` and `shift` modes; the respin's in `build/flow/views_respin/` |
+| `make view-transitions` | the worst output transition of each port group in the three Liberty views at the 10 fF load (`VIEWS=build/flow/views_respin` for the respin's) |
 | `make bench` | every bench run in Verilator |
 | `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail, and says so and exits 0 when none is listed) |
 | `make respin-rtl` | the respin's RTL and bench: a copy of `rtl/` and `tb/` with the patches in `eco/`, and its design description, in `build/respin/` |
