@@ -48,12 +48,11 @@ File                Corner or mode       Contents
 ``vqm_shift.sdc``   ``shift``            constraints of the routed layout
 ==================  ===================  ==============================================
 
-The routed layout is extracted once, with the kit's extraction rules and the
-technology LEF's via resistance, as the sign-off extracts it. The slow and
-fast files scale every capacitance by 1.12 and 0.88 and keep the resistance,
-which gives the maximum and minimum RC that the sign-off times at those
-corners. The scale stands in the ``*C_UNIT`` line (``*C_UNIT 1.12 PF``), so
-make sure that your reader takes a unit other than 1.
+Each SPEF is extracted from the routed layout with the kit's extraction rules
+and the technology LEF's via resistance, as the sign-off extracts it. For the
+slow and fast files every capacitance of the rules is scaled by 1.12 and 0.88,
+with the resistance kept, which gives the maximum and minimum RC that the
+sign-off times at those corners.
 
 Each timing model is written in a session that holds only its corner, from
 that corner's SPEF, with clock delays counted from the block's clock pins.

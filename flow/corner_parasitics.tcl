@@ -1,10 +1,11 @@
 # Parasitics of one corner
 
+read_db $::env(DESIGN_ODB)
 source [file join [file dirname [info script]] extraction.tcl]
+set_lef_via_resistance $::env(TECH_LEF)
 
 # Take sign-off's capacitance factor of the corner
-# The final report extracts once with the kit's rules and the LEF's via resistance, which is the
-# typical corner as it stands.
+# The kit's rules give the typical corner as they stand.
 set corner $::env(CORNER)
 if { $corner eq "typ" } {
   set factor 1.0
@@ -14,6 +15,10 @@ if { $corner eq "typ" } {
   error "corner parasitics: no capacitance factor for corner $corner"
 }
 
-# Write the scaled copy
-write_corner_spef $::env(SPEF_FILE) $factor $::env(VIEW_FILE)
+# Extract with the rules scaled to the corner
+set rules [file rootname $::env(VIEW_FILE)].rules
+write_scaled_rules $::env(RCX_RULES) $factor $rules
+extract_parasitics -ext_model_file $rules
+write_spef $::env(VIEW_FILE)
+file delete $rules
 puts "corner parasitics: wrote $::env(VIEW_FILE), capacitance x $factor"

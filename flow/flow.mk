@@ -7,6 +7,8 @@ FLOW_NETLIST = $(FLOW_RESULTS)/1_synth.v
 FLOW_THREADS = 8
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 include flow/views.mk
+KIT_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+KIT_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 QUEUES_PER_PORT ?= default
 
@@ -179,7 +181,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(STOCK_FLOW) do-gds
 
 # Hand-off views: GDS, abstract LEF, netlist, and the Liberty and SPEF of each corner, constraints of each mode
-# Each corner's SPEF is the final report's extraction with its capacitance scaled as sign-off scales it.
+# Each corner's SPEF is extracted with the kit's rules, their capacitance scaled as sign-off scales it.
 # Each corner's timing view is written in a session of its own, from its own SPEF, since with several
 # corners loaded the fast view takes the slow clock-to-output.
 VIEWS = $(FLOW_BUILD)/views
@@ -206,9 +208,12 @@ $(VIEWS)/vqm.v: $(FLOW_RESULTS)/6_final.def
 $(eval $(call stage_stamp,views,,flow/timing_view.tcl flow/abstract_view.tcl flow/views.mk flow/corner_parasitics.tcl flow/mode_constraints.tcl))
 
 $(VIEWS)/vqm_%.spef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
+	@echo "flow: parasitics at the $* corner"
 	mkdir -p $(VIEWS)
-	test -s $(FLOW_RESULTS)/6_final.spef || { echo "flow: the final report wrote no 6_final.spef"; exit 1; }
-	SPEF_FILE=$(FLOW_RESULTS)/6_final.spef CORNER=$* VIEW_FILE=$@ tclsh flow/corner_parasitics.tcl || { rm -f $@; exit 1; }
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb CORNER=$* VIEW_FILE=$@ TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(KIT_RCX_RULES) \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/corner_parasitics.tcl > $(VIEWS)/vqm_$*_spef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/vqm_$*_spef.log; rm -f $@; exit 1; }
+	grep "corner parasitics" $(VIEWS)/vqm_$*_spef.log
 
 # Hand-off constraints of each mode, read on the routed layout behind the tree
 # vqm_func.sdc and vqm_shift.sdc are the files for the chip. The timing views are written from
@@ -309,8 +314,6 @@ $(FLOW_CHECKS)/floorplan.ok: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/checks.sha256
 # The output transition budget is the one that the constraints set on every output (doc/plan.rst),
 # read at the slow corner with the specified load on sign-off's extraction.
 OUTPUT_TRANSITION_BUDGET = 1.0
-KIT_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-KIT_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 check-routed: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(FLOW_CHECKS)
 	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb OUTLINE_FILE=$(FLOW_BUILD)/reports/vqm/base/outline.txt \
