@@ -1346,6 +1346,7 @@ module vqm_tb;
     gates_off(4, 0);
     reg_write_task(16'h0003, 200);
     test_classes_together();
+    test_staggered_ends();
     test_long_after_short(8'h08);
   endtask
 
@@ -1358,6 +1359,7 @@ module vqm_tb;
     vqm_frame low[PORTS];
     vqm_frame high[PORTS];
     int target[PORTS];
+    int highest[PORTS] = '{7, 2, 3, 4, 5, 6, 7, 2};
 
     case_name("gates: classes of a port opening together on ports stepping together");
     intervals = new[3];
@@ -1402,6 +1404,62 @@ module vqm_tb;
     if (upcoming_tod() > base + 46000.0) fail("bench: the window closed before the frames behind the credit left");
     check_class_pairs(low, high, "both open for a long time");
     for (int p = 0; p < PORTS; p++) gates_off(p, 0);
+
+    // Open classes 0 up to a highest class that differs between ports, so that the
+    // last gate update of a step is another class on each port
+    case_name("gates: classes opening together up to a different highest class on each port");
+    for (int p = 0; p < PORTS; p++) begin
+      gates[1] = 8'((1 << (highest[p] + 1)) - 1);
+      write_gate_list(p, 2, intervals, gates);
+    end
+    base = now_tod() + 30000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      gates[1] = 8'((1 << (highest[p] + 1)) - 1);
+      start_gates(p, base, 52000, 2, intervals, gates, 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      low[p] = make_frame(75, 8'(1 << p), 0, 64 + 40 * p);
+      high[p] = make_frame(76, 8'(1 << p), highest[p], 64 + 20 * p);
+      if (model.queue_of(p, 0) == model.queue_of(p, highest[p])) fail($sformatf("bench: classes 0 and %0d share a queue on port %0d", highest[p], p));
+    end
+    foreach (low[p]) send_now(low[p]);
+    foreach (high[p]) send_now(high[p]);
+    if (upcoming_tod() > base + 5000.0) fail("bench: the frames were not queued before their gates opened");
+    wait_until_tod(base + 6000.0 + 8000.0);
+    check_class_pairs(low, high, "whose gates opened at the same instant with fewer classes");
+    for (int p = 0; p < PORTS; p++) gates_off(p, 0);
+  endtask
+
+  // Class 4 windows of two lengths on ports that step one after the other
+  // Even ports open class 4 for 3,000 ns and odd ports for 16,000 ns, each port 400 ns after
+  // the one before, so that a port's scan finds its window end while its neighbours scan
+  // theirs. A class 4 frame of 1,000 bytes fits only the long windows.
+  task automatic test_staggered_ends();
+    int intervals[];
+    bit [7:0] gates[];
+    int window[PORTS];
+    real base;
+    vqm_probe probe;
+
+    case_name("gates: class 4 windows of two lengths on ports stepping one after the other");
+    gates = '{8'h00, 8'h10, 8'h00};
+    for (int p = 0; p < PORTS; p++) begin
+      window[p] = (p % 2 == 0) ? 3000 : 16000;
+      intervals = '{6000, window[p], 10000};
+      write_gate_list(p, 2, intervals, gates);
+    end
+    base = now_tod() + 8 * 3000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real open;
+      intervals = '{6000, window[p], 10000};
+      start_gates(p, base + 400.0 * p, 40000, 2, intervals, gates, 0);
+      open = base + 400.0 * p + 6000.0;
+      probe = add_probe(p, 4, 1000, open - 5000.0, open, open + window[p]);
+      probe.held = window[p] < probe.need;
+    end
+    if (upcoming_tod() > base) fail("bench: the ports were enabled after their base time");
+    run_probes(base + 40000.0 + 3000.0);
+    end_gate_case();
   endtask
 
   // A lower class and a higher class in another queue, for every port
