@@ -68,7 +68,8 @@ Survivors
        uncovered lines of ``gate_control``).
      - survives. The new case reaches the path 26 times, and the mutant's
        traces differ from the RTL's by single cycles there, but every check
-       of the specification passes on both.
+       of the specification passes on both. The interface allows both (see
+       the last section).
    * - 110 (control)
      - ``queue_engine``: the clock gate of gate-state entry 23 no longer runs
        during the core reset
@@ -137,15 +138,15 @@ logic, and five survivors:
    * - 10 (all)
      - ``clock_gate``: inverted clock at the gate of one window-end register
        of port 3
-     - not worked through
+     - survives, the specification allows it (see the last section)
    * - 23 (all)
      - ``gate_control``: a port's pending flag drops in the cycle in which
        its last update is on the bus
-     - not worked through
+     - caught by a new ``gates`` case (see the last section)
    * - 101 (control)
      - ``gate_control``: the window end of port 6, class 4, loads on every
        port's scan
-     - not worked through
+     - caught by a new ``gates`` case (see the last section)
 
 The ``drops`` run gained two steps in its "no cell" case. A one-beat frame
 sent right behind a refused frame finds no cell either and must count under
@@ -219,3 +220,155 @@ Simulation time of all ten runs    6.07 s          7.23 s
 
 The simulation times vary with the load of the machine. Every run also
 passes in the four-state simulator named in ``tools/``.
+
+Second-draw survivors and the late step
+---------------------------------------
+
+The three survivors of the second draw and survivor 106 of the fixed draw were
+worked through on the RTL of commit ``8e784c8``. On that RTL the second draw
+numbers the window-end mutant 106 instead of 101. Each mutant was built by
+hand into a copy of the RTL outside the repository, with the change that the
+check's mutant report gives, and run through all twelve runs of
+``design.json``. The trace of every output port and of ``reg_rdata`` and
+``bist_rdata`` was compared cycle by cycle against the unchanged RTL, first
+with the bench of ``8e784c8`` and then with the new cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 44 26
+
+   * - Mutant
+     - Change
+     - What it changes
+     - After
+   * - 10 (all, second draw)
+     - ``clock_gate``: the clock pin of the gate of the class 7 window-end
+       register of port 3 is inverted
+     - The register loads the same ``scan_time`` at the falling edge inside
+       the cycle instead of the rising edge that ends it. Its only reader is
+       the update register, so the mutant shows only when the port's scan
+       loads a new class 7 end in the cycle in which that class's waiting
+       update is sent. The update then carries the new end instead of the old
+       one. Without a skipped entry both scans find the same closing entry
+       and the two ends are equal. After a skip the new end belongs to a
+       candidate that the time of day has reached, the class is open from
+       there to that end, and the old end is equal or earlier. The mutant can
+       therefore only let a frame start inside a window that the list opens,
+       where the RTL may hold it, and the interface allows both (see 106
+       below). A copy of the RTL that prints such cycles showed that in the
+       twelve runs an update and a load of its class's end met in one cycle
+       15 times, every time with the state closed, whose end is not used, and
+       never on port 3, class 7.
+     - survives, traces equal in all twelve runs before and after the new
+       cases
+   * - 23 (all, second draw)
+     - ``gate_control``: ``gate_pending`` of port 1 leaves out the update of
+       class 2 in the cycle in which it is taken
+     - When class 2 is the last class of a step on port 1, the flag falls in
+       the cycle in which that update is on the bus, one cycle before the
+       queue engine's settling flag takes over. A lower class that opened
+       with class 2 and whose head is already judged can then start ahead of
+       it. Before the new case, port 1 ended a step with class 2 eight times,
+       all in the ``schedules,read_ahead,gate_cases`` run, and the traces
+       stayed equal.
+     - caught by the new case "classes opening together up to a different
+       highest class on each port" in ``gates``
+   * - 106 (control, second draw)
+     - ``gate_control``: the window end of port 6, class 4, loads on every
+       port's scan
+     - A scan of another port that finds a class 4 end overwrites port 6's
+       end between port 6's scan and its step, and port 6's class 4 update
+       then carries the other port's end. In the earlier cases the ports that
+       opened a class shared its ends, so the overwrite gave the same value.
+     - caught by the new case "class 4 windows of two lengths on ports
+       stepping one after the other" in ``gates``
+   * - 106 (control, fixed draw)
+     - ``gate_control``: ``OPEN_UNTIL`` reads as ``CLOSED`` in the late step
+       (``gate_control.sv`` line 338)
+     - A late port sends its classes that are open until a window end again
+       as open until the end that gate control holds, instead of closed until
+       it steps. That end was found for the current entry, or after a skip
+       for a candidate that the time of day has reached, and it is never
+       later than the list's close, so no frame can overrun. Frames that fit
+       can start during the lag instead of after it.
+     - survives, traces differ in ``gates`` and in
+       ``schedules,read_ahead,gate_cases``, every check passes on both
+
+The new cases follow rules of the specification. "Classes opening together
+up to a different highest class on each port" programs lists whose second
+entry opens classes 0 up to 2, 3, 4, 5, 6 or 7, different by port, so that
+the last update of a step is another class on each port. A class 0 frame and
+a frame of the highest class are queued before the window opens, and the
+higher class must leave first. The specification (section "Gate control")
+holds the port while an update is pending "so that a lower class never goes
+ahead of a higher class that opened with it", and the interface orders heads
+by class. On mutant 23, frame 385 of class 0 left 8 cycles before frame 386
+of class 2 on port 1.
+
+"Class 4 windows of two lengths on ports stepping one after the other" opens
+class 4 for 3,000 ns on even ports and 16,000 ns on odd ports, each port's
+base 400 ns after the one before. A 1,000-byte class 4 frame on each port
+needs 8,200 ns with the margin. It must start in the long windows within the
+model's bound and be held through the short ones, since the interface lets a
+frame start only when its end is at or before the gate's next close. On the
+RTL the four long-window frames started 141 ns after their window opened and
+the four others were held. On mutant 106 of the second draw, port 6 started
+its frame in a 3,000 ns window:
+
+::
+
+  ERROR 1432370.1 ns: port 6: frame 405 (1000 bytes, class 4) started at 4296375827 ns in a window from 4296375663 to 4296378663 ns that is 5200 ns too short for it
+  ERROR mac 6: last bit of frame 405 leaves the wire at 4296383924.3 ns, after its gate closed at 4296378663.3 ns
+
+Both cases failed on their mutant and passed on the RTL in Verilator and in
+the four-state simulator named in ``tools/``. They add 149 us of simulated
+time to the ``gates`` run, about 0.3 s. All twelve runs with the cases also
+pass in the four-state simulator, and the ``gates`` run passes on the respin's
+sources, made by ``eco/respin_sources.sh`` from the four patches, which still
+apply. Mutant 10 showed no difference in any run, so no case was written for
+it.
+
+Survivor 106 of the fixed draw is allowed by the interface, section "Schedule
+and guard band": "Within the lag, and for the same time after a window end
+that a scan had to cut short, a class that the list opens can count as
+closed, so frames that would fit wait." A class may count as closed during
+the lag, and it need not. The same section also states: "While ``tod_ns``
+runs without a step, a class never counts as open after the time at which the
+list closes it." Both meet it. The specification, section
+"Gate control", states that a late port's classes are "sent as closed until
+the port steps". That is the content of the update bus inside the block. At
+the ports it gives only a bound on the lag, not the cycle in which a port
+falls late, so a bench check of the ports cannot tell the two apart. The
+specification's own summary, "A late or cut-short window can only hold
+frames that would fit", also allows both.
+
+The figures before come from run ``signoff_release`` (fixed draw and
+coverage, on the same RTL and bench) and from ``signoff run signoff/vqm.toml
+--only mutants --seed 2 -j 4`` on commit ``8e784c8`` (second draw). The
+figures after come from ``signoff run signoff/vqm.toml --only
+lock,design,bench,coverage,mutants -j 4`` and the same second-draw command on
+commit ``1d98a71``, which adds the cases. All five
+checks passed. The CPU times are of the twelve runs one after the other in one
+Verilator build of each bench, and they vary by a few percent with the load of
+the machine.
+
+=========================================  ==================  ==================
+Figure                                     ``8e784c8``         ``1d98a71``
+=========================================  ==================  ==================
+Fixed draw, caught over all                28 of 30            28 of 30
+Fixed draw, caught in control logic        17 of 20            17 of 20
+Second draw, caught over all               28 of 30            29 of 30
+Second draw, caught in control logic       19 of 20            20 of 20
+Line coverage                              100%                100% of 1,480
+Branch coverage                            100%                100% of 483
+CPU time of the twelve runs                13.98 s             14.25 s
+CPU time of the ``gates`` run              2.70 s              2.99 s
+=========================================  ==================  ==================
+
+The fixed draw keeps its five survivors (13, 15, 97, 106 and 110), and the
+second draw keeps only mutant 10. In the sign-off run with the new cases the
+twelve runs took 14.7 s of wall time together, the longest
+(``schedules,read_ahead,gate_cases``) 5.2 s and ``gates`` 3.2 s. ``make
+bench`` passed every run, and ``make bench-misses`` still fails ``past_base``
+as listed in ``signoff/pending``. Building the bench with ``make bench`` took
+26 minutes, almost all of it in the compiler on one large generated file.
