@@ -1,31 +1,31 @@
 name,figure,value
 vqm,bench_latency_cycles,7
 vqm,bench_line_rate_pct,100
-vqm,cell_area_um2,1.48589e+06
+vqm,cell_area_um2,1.49794e+06
 vqm,core_area_um2,5.12001e+06
 vqm,die_area_um2,5.18973e+06
 vqm,excepted_endpoints,8124
 vqm,exceptions,16
-vqm,hold_slack_ns,0.090371
+vqm,hold_slack_ns,0.008699
 vqm,max_delays_ns,51.111
 vqm,period_ns,11.111
-vqm,power_mw,59.4415
-vqm,setup_slack_ns,0.515294
+vqm,power_mw,59.7617
+vqm,setup_slack_ns,0.314093
 vqm,synth_cells,52878
 vqm,timed_endpoints,68206
-vqm,wire_length_um,6.51302e+06
+vqm,wire_length_um,6.54575e+06
 vqm_respin,bench_latency_cycles,7
 vqm_respin,bench_line_rate_pct,100
-vqm_respin,cell_area_um2,1.48589e+06
+vqm_respin,cell_area_um2,1.49794e+06
 vqm_respin,core_area_um2,5.12001e+06
 vqm_respin,die_area_um2,5.18973e+06
 vqm_respin,excepted_endpoints,8126
 vqm_respin,exceptions,16
-vqm_respin,hold_slack_ns,0.09037
+vqm_respin,hold_slack_ns,0.008699
 vqm_respin,max_delays_ns,51.111
 vqm_respin,period_ns,11.111
-vqm_respin,power_mw,59.4248
-vqm_respin,setup_slack_ns,0.515341
+vqm_respin,power_mw,59.7443
+vqm_respin,setup_slack_ns,0.314108
 vqm_respin,synth_cells,52877
 vqm_respin,timed_endpoints,68210
-vqm_respin,wire_length_um,6.51405e+06
+vqm_respin,wire_length_um,6.54674e+06
