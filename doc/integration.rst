@@ -98,23 +98,21 @@ group in each timing model at the 10 fF load of the constraints.
 ``build/flow/views/``. Each output pin of a model carries the capacitance of
 the block's own wire to that pin, and the timer adds it to your load, so the
 figures are those at the block's pin with 10 fF on it. They come from the
-release 1.0 layout.
+base layout of run ``signoff_v11``, and the respin's models give the same.
 
 ===============  ==================  =========  =========  =========
 Port group       Worst port          Slow (ns)  Typ (ns)   Fast (ns)
 ===============  ==================  =========  =========  =========
-Egress bus       ``out_data[54]``    3.376      2.828      2.388
-Parser           ``in_ready``        0.091      0.058      0.037
-Register port    ``reg_rdata[9]``    0.457      0.269      0.157
-BIST             ``bist_rdata[15]``  1.984      1.419      1.080
-Scan             ``scan_out[6]``     0.104      0.071      0.048
+Egress bus       ``out_data[92]``    0.138      0.086      0.057
+Parser           ``in_ready``        0.083      0.053      0.034
+Register port    ``reg_rdata[12]``   0.123      0.076      0.048
+BIST             ``bist_rdata[13]``  0.142      0.090      0.059
+Scan             ``scan_out[7]``     0.110      0.076      0.051
 ===============  ==================  =========  =========  =========
 
-The egress bus is driven from the channel between the banks, over wires to
-the east edge of up to 0.66 pF at the slow corner (the pin capacitance of
-``out_data[54]`` in ``vqm_slow.lib``). Its worst transition exceeds the
-2.507 ns limit that the models give every output at the slow and typical
-corners, so your timer will report those pins at those corners.
+Every output is driven by a buffer at its pin, and the egress wires from the
+channel between the banks to the east edge are buffered every 450 um, so the
+edges at the pins stay well inside the 1.0 ns budget.
 
 Power
 -----
