@@ -10,9 +10,12 @@ that bit. It follows ``eco/refusal_flag.patch``:
   cell_refused_flag <= cell_refused | (cell_refused_flag & ~(status_write & wdata[8]))
 
 with the flag reset by the core reset. The figures below are from run
-``signoff_release``: ``make signoff`` on a clean clone of commit ``eda8c32``,
-in which ``flow/respin_refusal_flag.tcl`` ran on the layout of the first change
-(``runs/respin_overhead.rst``) with 4 threads.
+``signoff_v11``: ``make signoff`` on a clean clone of commit ``750472c``, in
+which ``flow/respin_refusal_flag.tcl`` ran on the layout of the first change
+(``runs/respin_overhead.rst``) with 4 threads. On the new base, with buffers
+at the output pins, the change takes the same spare groups and places as in
+release 1.0 (run ``signoff_release``); only the buffered nets that it taps
+have other names.
 
 Cause and fix
 -------------
@@ -45,7 +48,7 @@ strobe came from group 127.
    * - ``spare_184_nand2``
      - 1208.16, 1521.45
      - ``refused_clear_n = ~(status_write & wdata[8])``, ``wdata[8]`` from
-       its buffered copy ``net32442``
+       its buffered copy ``net22107``
    * - ``spare_184_mux2``
      - 1214.88, 1521.45
      - ``refused_keep = flag ? refused_clear_n : 0`` (0 from
@@ -58,7 +61,7 @@ strobe came from group 127.
      - ``refused_next``, into the flop
    * - ``spare_184_flop``
      - 1198.80, 1521.45
-     - the flag; its reset moves from the group's tie-high to ``net29533``,
+     - the flag; its reset moves from the group's tie-high to ``net29825``,
        a leaf of the core reset tree with room for one load
 
 The read gate ``_042990_`` of bit 8 moves from the ECO constant's tie-low to
@@ -66,7 +69,7 @@ the flop's output, which also stays on its scan chain. Sixteen nets were
 routed again, among them the new nets ``u_regfile.status_write``,
 ``status_write_n``, ``refused_clear_n``, ``refused_keep``,
 ``refused_next_n`` and ``refused_next``. Their wires lie on Metal1 to Metal5
-(read from the respin's DEF). The detailed route went from 33 violations to
+(read from the respin's DEF). The detailed route went from 20 violations to
 0 and ended with 0 antenna violations. No cell was added, removed or moved,
 and 7 spare gates and flops were used.
 
@@ -83,23 +86,23 @@ A spare gate has no timed path in the base.
      - Base
      - Respin
    * - Worst setup slack, whole design
-     - +0.590 ns
-     - +0.590 ns
+     - +0.597 ns
+     - +0.597 ns
    * - Worst hold slack at the slow corner
-     - +0.211 ns
-     - +0.211 ns
+     - +0.216 ns
+     - +0.216 ns
    * - Setup slack through the strobe's gates
      - unconstrained
-     - +2.867 ns
+     - +2.120 ns (release 1.0: +2.867 ns)
    * - Setup slack through the flag's gates
      - unconstrained
-     - +2.650 ns
+     - +2.120 ns (release 1.0: +2.650 ns)
    * - Setup / hold slack through the flag flop
-     - +9.786 / +0.456 ns
-     - +9.351 / +0.619 ns
+     - +10.091 / +0.486 ns
+     - +9.170 / +0.591 ns
    * - Setup slack through the read gate of bit 8
-     - +7.804 ns
-     - +7.801 ns
+     - +7.763 ns
+     - +7.763 ns
    * - Spare gates and flops used (``make respin-spares``)
      -
      - 7, with 0 from the first change; under 30
@@ -107,8 +110,10 @@ A spare gate has no timed path in the base.
      -
      - 0 of 237 (10 drawn)
 
-The final report's own slow-corner figure (+0.590 ns) reads better than the
-sign-off's, which times every corner with its own extraction.
+The final report's own slow-corner figure (+0.597 ns) reads better than the
+sign-off's (+0.314 ns), which scales the capacitance by 1.12 at the slow
+corner. The strobe and flag gates lie on one path, from ``u_regfile.addr``
+(bit 5) through the strobe into the flag flop, which is why they share one slack.
 
 Sign-off of the respin
 ----------------------

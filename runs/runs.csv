@@ -83,3 +83,9 @@ signoff_final_respin,e312b69,sign-off,4,52877,0.515,0.000,0.090,,0,1485900,respi
 signoff_release,eda8c32,sign-off,4,52878,0.515,0.000,0.090,338,0,1485900,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed scan-shift fourstate PASS; every main figure equal to signoff_final; 2 h 11 min
 signoff_release_respin,eda8c32,sign-off,4,52877,0.515,0.000,0.090,,0,1485900,respin in the same make signoff; SIGNOFF PASS (31 checks) with the record passed; XOR 0 of 237 layers; 7 spare gates and flops; 70 nets rerouted
 signoff_release_bars,7c5485f,sign-off,4,52878,0.515,0.000,0.090,338,0,1485900,make signoff SIGNOFF_ARGS=--release on a clean clone; SIGNOFF PASS for vqm and vqm_respin under the release bars; own checks PASS; every figure equal to signoff_release; 1 h 20 min
+port_pins_only,630be9b,sign-off slack and electrical,4,52878,0.329,0.000,0.089,296,,,output buffers moved to their pins before the repair; all outputs under 1.0 ns (worst 0.416 ns); egress paths +0.329 ns; runs/output_drive.rst
+port_wire_limit,630be9b,sign-off slack and electrical,4,52878,0.384,0.000,0.098,392,,,not committed: pin buffers and repair_design with a 400 um wire limit (6592 buffers); electrical FAIL (out_ready lost its buffer); runs/output_drive.rst
+port_eco_setup_margin,630be9b,ECO,4,52878,,,,,,,not committed: ECO setup margin 0.3 ns on the port_pins_only route; its one setup step added a slew miss and was taken back; runs/output_drive.rst
+port_repeaters_all,4bac3e7,global route,4,52878,,,,904,,,not committed: repeaters every 450 um on every output wire; overflow over the limit of 500 in the strip above the north macro row; runs/output_drive.rst
+port_repeaters,4bac3e7,sign-off slack and electrical,4,52878,0.314,0.000,0.009,224,,1497936,pin buffers and egress repeaters every 450 um (507); all outputs under 1.0 ns (worst 0.146 ns); egress paths +0.394 ns; runs/output_drive.rst
+port_eco_hold_003,4bac3e7,ECO,4,52878,,,,,,,not committed: ECO hold margin 0.03 ns on the port_repeaters route; 36 cells routed clean but setup fell to -0.109 ns on the ECO's timing with 36 slew misses; taken back; runs/output_drive.rst
