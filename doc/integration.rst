@@ -141,6 +141,7 @@ adds to it.
 ==================================  ==========  ==========  ==============
 Feed                                VDD drop    VSS drop    Run
 ==================================  ==========  ==========  ==============
+TopMetal2 at 300 um, 10 um wide     0.055%      0.090%      ``signoff_v11``
 TopMetal2 at 300 um, 10 um wide     0.047%      0.093%      ``signoff_release``
 TopMetal2 at 300 um, 10 um wide     0.070%      0.084%      ``ir_feeds``
 TopMetal2 at 600 um, 10 um wide     0.078%      0.134%      ``ir_feeds``
@@ -150,9 +151,11 @@ TopMetal1 pins fed everywhere       0.066%      0.056%      ``ir_feeds``
 The drop is set by the block's own Metal1 rails and vias, not by the chip's
 pitch, because a TopMetal1 strap carries its 30 um column's current with
 little loss over a few hundred um. The layouts of run ``ir_feeds`` came
-before the final one, whose sign-off gives the first row. There the worst VSS
-point lies at (2,513.7, 401.0 um), at the south end of a TopMetal1 strap over
-the PLL keep-out, whose nearest VSS feed lies at y = 600 um.
+before release 1.0 (run ``signoff_release``), and the first row is release
+1.1's. There the worst VSS point lies at (56.6, 37.5 um), in the block's
+southwest corner, 262 um below the lowest VSS feed at y = 300 um. In release
+1.0 it lay at (2,513.7, 401.0 um), at the south end of a TopMetal1 strap over
+the PLL keep-out.
 
 The block holds filler cells but no metal fill, and the sign-off's DRC does
 not check density, so the chip's fill must cover the block's area.

@@ -128,27 +128,27 @@ Sign-off of the respin
    * - Check
      - Result
    * - ``rtl``, ``equiv``
-     - PASS: 236 outputs and 14,382 register next states of the respin
-       netlist proved equal to the patched RTL, and 14,374 to its
-       synthesized netlist
+     - PASS: the respin netlist proved equal to the patched RTL and to its
+       synthesized netlist, with ``scan_en`` at 0 and the scan outputs left
+       out
    * - ``frozen``
      - PASS: 0 cells added, removed, resized or moved; base layers,
        placement, clock tree, ports, pins, pin order, outline, TopMetal1,
-       TopVia1 and TopMetal2 unchanged; 70 nets with changed wires, where 22
+       TopVia1 and TopMetal2 unchanged; 40 nets with changed wires, where 23
        were given to the two changes
    * - ``routing``, ``antenna``
      - PASS: 0 violations, opens or shorts; no antenna violation
    * - ``slack``
-     - PASS: setup +0.515 ns at ``out_data[50]``, hold +0.090 ns (func,
-       fast), +0.117 ns in shift
+     - PASS: setup +0.314 ns, hold +0.009 ns (func and shift, fast)
    * - ``electrical``
      - PASS: 0 slew, capacitance or fanout misses at any corner
    * - ``drc``, ``lvs``
-     - PASS: 0 markers of 862 rules; LVS clean
+     - PASS: 0 DRC markers; LVS clean
    * - ``ir``, ``power``
-     - PASS: 0.0925% on VSS; 59.42 mW on the workload
+     - PASS: 0.090% on VSS; 59.74 mW on the workload
    * - ``record``
-     - PASS: every main figure equal to the row of ``runs/signoff.csv``
+     - PASS: every main figure within its bar of the rows of
+       ``runs/signoff.csv``
 
 Earlier forms
 -------------

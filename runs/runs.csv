@@ -89,3 +89,5 @@ port_eco_setup_margin,630be9b,ECO,4,52878,,,,,,,not committed: ECO setup margin 
 port_repeaters_all,4bac3e7,global route,4,52878,,,,904,,,not committed: repeaters every 450 um on every output wire; overflow over the limit of 500 in the strip above the north macro row; runs/output_drive.rst
 port_repeaters,4bac3e7,sign-off slack and electrical,4,52878,0.314,0.000,0.009,224,,1497936,pin buffers and egress repeaters every 450 um (507); all outputs under 1.0 ns (worst 0.146 ns); egress paths +0.394 ns; runs/output_drive.rst
 port_eco_hold_003,4bac3e7,ECO,4,52878,,,,,,,not committed: ECO hold margin 0.03 ns on the port_repeaters route; 36 cells routed clean but setup fell to -0.109 ns on the ECO's timing with 36 slew misses; taken back; runs/output_drive.rst
+signoff_v11,750472c,sign-off,4,52878,0.314,0.000,0.009,224,0,1497936,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed (with the output transition check: worst 0.146 ns) scan-shift fourstate PASS; 2 h 36 min; runs/signoff_v11.rst
+signoff_v11_respin,750472c,sign-off,4,52877,0.314,0.000,0.009,,0,1497936,respin in the same make signoff; SIGNOFF PASS (31 checks) with the record passed; XOR 0 of 237 layers; 7 spare gates and flops; 40 nets rerouted

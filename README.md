@@ -11,31 +11,45 @@ that adds the 20-byte guard-band overhead and a sticky refusal flag
 
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
-The picture is the routed base layout of run `signoff_final`; run
-`signoff_release` rebuilt the same layout.
+The picture is the routed base layout of release 1.1 (run `signoff_v11`).
 
 ## Status
 
-Both revisions are signed off. `make signoff` on a clean checkout of commit
-`eda8c32` gave SIGNOFF PASS for `vqm` in both modes (30 checks passed, 4 not
-applicable) and for the respin `vqm_respin` (31 checks passed, 3 not
-applicable), and the project's own checks passed: check-routed, scan-shift and
-fourstate on the base, the XOR below Metal1 and the spare count on the respin
-(run `signoff_release`, `runs/signoff_release.rst`). Every main figure equals
-that of run `signoff_final` on commit `e312b69`, whose sources are the same.
-Only SIGNOFF PASS from the `signoff` command counts as signed off.
+Both revisions of release 1.1 are signed off. `make signoff` on a clean
+checkout of commit `750472c` gave SIGNOFF PASS for `vqm` in both modes (30
+checks passed, 4 not applicable) and for the respin `vqm_respin` (31 checks
+passed, 3 not applicable), and the project's own checks passed: check-routed
+with its new output transition check, scan-shift and fourstate on the base,
+the XOR below Metal1 and the spare count on the respin (run `signoff_v11`,
+`runs/signoff_v11.rst`). Only SIGNOFF PASS from the `signoff` command counts
+as signed off.
 
-Closed for release 1.0:
+Closed for release 1.1:
 
-- The base layout, closed at 90 MHz in the `func` and `shift` modes with no
-  DRC marker, LVS clean, no electrical miss and 0.093% IR drop.
-- The metal-only respin on that layout: the 20-byte guard-band overhead and
-  revision 0x02 by tie rewiring, and the sticky refusal flag in `STATUS[8]`
-  from 7 spare gates and flops, with no instance added or moved, proved equal
-  to the patched RTL (`eco/`, `runs/respin_overhead.rst`,
-  `runs/respin_refusal_flag.rst`).
-- Hand-off views of both revisions from `make`, and the integration notes of
-  both in `doc/integration.rst`.
+- Every output switches in at most 1.0 ns at the slow corner with the 10 fF
+  load (worst 0.146 ns, against 3.378 ns in release 1.0). Both modes'
+  constraints set the limit, each output is driven by a buffer at its pin,
+  and the egress wires are buffered every 450 um
+  (`runs/output_drive.rst`). `make check-routed` reads every output's
+  transition on the routed database and fails above the budget, as it did
+  on the release 1.0 layout (112 of 245 outputs over).
+- The hand-off views hold a timing model and a SPEF for each corner, each
+  model written from its own corner's extraction, and the constraints of
+  both modes (`doc/integration.rst`, Hand-off views and Output transitions).
+- The respin was built again on the new base by its own scripts, with the
+  same spare groups for the refusal flag and other spare ties for the
+  overhead (`runs/respin_overhead.rst`, `runs/respin_refusal_flag.rst`).
+- Two more mutant survivors of a second draw are caught by new `gates`
+  cases, and the other two have written reasons (`runs/mutants.rst`).
+
+Margins that release 1.1 gave up, both still met:
+
+- The worst egress path has +0.394 ns of setup slack, against +0.515 ns in
+  release 1.0, and the whole block +0.314 ns, on a BIST path into the
+  gate-list macro (`runs/output_drive.rst`).
+- Worst hold slack is +0.009 ns, on scan hops of the register port's chain
+  at the fast corner, against +0.090 ns. The ECO's hold step could not route
+  its cells clean and was taken back.
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
@@ -48,35 +62,40 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   outside the last entry. The fix, sending a class's state again when a later
   scan extends its window end, needs an RTL change of the base.
 
+## Release 1.1
+
+Release 1.1 is commit `750472c`, tagged `v1.1`, with the RTL of release 1.0.
+Later commits change only documents and run records.
+
 ## Release 1.0
 
-Release 1.0 is commit `7c5485f`, tagged `v1.0`. `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of it gave SIGNOFF PASS for both
-revisions under the release bars, with every figure equal to the table below
-(run `signoff_release_bars`, `runs/signoff_release.rst`). Later commits change
-only documents and run records: the integration notes' die size and IR table,
-and this section.
+Release 1.0 is commit `7c5485f`, tagged `v1.0`, and stays buildable from its
+tag. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of it gave
+SIGNOFF PASS for both revisions under the release bars (run
+`signoff_release_bars`, `runs/signoff_release.rst`), with setup +0.515 ns,
+hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures come from run `signoff_release`, `make signoff` on a clean checkout of
-commit `eda8c32`, for both revisions, unless the row names another run.
+Figures come from run `signoff_v11`, `make signoff` on a clean checkout of
+commit `750472c`, for both revisions, unless the row names another run.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.515 ns (func, slow) | +0.515 ns | `signoff_release` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.090 ns (func, fast); +0.117 ns in shift | +0.090 ns; +0.117 ns in shift | `signoff_release` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | `signoff_release` |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | `signoff_release` |
-| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | `signoff_release` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_release` |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_release` |
-| Static IR drop | 3% per rail | 0.093%, fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.093% | `signoff_release` |
-| Power | (reported) | 59.44 mW on the workload | 59.42 mW | `signoff_release` |
-| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_release` |
-| Routing | no violation | 0 router violations; global-route overflow 338 tracks (limit 500) | 0 violations after the ECO routes | `signoff_release` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_release` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff_release` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | `signoff_v11` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | `signoff_v11` |
+| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.146 ns at `out_data[92]`, 0 of 245 over (check-routed) | 0.138 ns in the respin's slow model | `signoff_v11` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | `signoff_v11` |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | `signoff_v11` |
+| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | `signoff_v11` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_v11` |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_v11` |
+| Static IR drop | 3% per rail | 0.090% (VSS), 0.055% (VDD), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.090% | `signoff_v11` |
+| Power | (reported) | 59.76 mW on the workload | 59.74 mW | `signoff_v11` |
+| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_v11` |
+| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | `signoff_v11` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_v11` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff_v11` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
@@ -140,7 +159,7 @@ Other targets:
 | `make track-blockage` | the routing tracks that the grid, via stacks, macros and keep-out close, by layer |
 | `make feed-points` | the feed points of the chip's TopMetal2 straps, for the `[power]` table of `signoff/vqm.toml` |
 | `make route` | detailed route and the repair on the routed layout, which stop on any violation that the router leaves |
-| `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database |
+| `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database, and every output's transition at the slow corner with the 10 fF load against the 1.0 ns budget |
 | `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist and the four-state simulation, then the respin, its whole sign-off run and its XOR and spare count, with a summary line for each. It fails unless the builds and the own checks pass and both sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes both revisions' main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them. |
 
 ## Contents
