@@ -21,7 +21,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco final gds views view-transitions view-transitions-probe check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco fill final gds views view-transitions view-transitions-probe path-groups check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -160,6 +160,23 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_repair.odb $(STAMPS)/ec
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Metal fill on Metal1 to TopMetal1 by the kit's fill rules, around the PLL keep-out
+# The fill lies in the database, so that the GDS is streamed from it and the routing trace sees it.
+# TopMetal2 stays the chip's.
+fill: $(FLOW_RESULTS)/6_1_fill.odb
+
+FILL_RULES = flow/fill_strips.json flow/fill_squares.json
+$(eval $(call stage_stamp,fill,,flow/metal_fill.tcl $(FILL_RULES)))
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/fill.sha256
+	@echo "flow: metal fill"
+	rm -f $@
+	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_RESULT=$@ \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/metal_fill.tcl > $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log; rm -f $@; exit 1; }
+	grep "metal fill" $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+
 # Final report with extraction, the final DEF and netlist, and the merged GDS
 # Extraction refuses a layout with shorts. With ACCEPT_ROUTE_VIOLATIONS=1 the build then goes on to the GDS
 # with the database, DEF and netlist that the report wrote ahead of extraction, and without a SPEF.
@@ -167,9 +184,9 @@ final: $(FLOW_RESULTS)/6_final.def
 
 $(eval $(call stage_stamp,final,,flow/final_names.tcl flow/extraction.tcl))
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha256
-	rm -f $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/6_1_*
-	$(STOCK_FLOW) do-finish || { test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 && test -s $(FLOW_RESULTS)/6_final.odb \
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_1_fill.odb $(STAMPS)/final.sha256
+	rm -f $(FLOW_RESULTS)/6_final.*
+	$(STOCK_FLOW) do-6_final.sdc do-6_report || { test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 && test -s $(FLOW_RESULTS)/6_final.odb \
 	  && test -s $@ && test -s $(FLOW_RESULTS)/6_final.v \
 	  && echo "flow: the final report failed after writing the layout, so there is no SPEF (ACCEPT_ROUTE_VIOLATIONS=1)"; }
 
@@ -177,8 +194,11 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.d
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+# The GDS carries no-fill marks over the die less the keep-out, so that the chip's fill leaves the
+# block's own fill and cells alone
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/nofill_marks.py
 	$(STOCK_FLOW) do-gds
+	$(PYTHON_EXE) flow/nofill_marks.py $@
 
 # Hand-off views: GDS, abstract LEF, netlist, and the Liberty and SPEF of each corner, constraints of each mode
 # Each corner's SPEF is extracted with the kit's rules, their capacitance scaled as sign-off scales it.
@@ -260,6 +280,23 @@ view-transitions-probe:
 	fi
 	grep "reg_ack has no transition table" $(FLOW_CHECKS)/transitions_probe.log
 	@echo "output transitions: refused a view without a transition table, as it must"
+
+# Worst setup and hold of each path group at every corner and mode, on the hand-off views
+# The views' parasitics come from the filled layout, so they count the metal fill.
+PATH_GROUP_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_CHECKS)/path_groups_$(mode)_$(corner).txt))
+PATH_GROUP_REPORT = $(FLOW_BUILD)/reports/vqm/base/path_groups.txt
+
+path-groups: $(PATH_GROUP_FILES)
+	cat $^ > $(PATH_GROUP_REPORT)
+	cat $(PATH_GROUP_REPORT)
+
+$(FLOW_CHECKS)/path_groups_%.txt: $(VIEW_FILES) flow/path_groups.tcl
+	mkdir -p $(FLOW_CHECKS)
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb LIB_FILES="$(VIEW_LIBS_$(word 2,$(subst _, ,$*)))" \
+	  SPEF_FILE=$(VIEWS)/vqm_$(word 2,$(subst _, ,$*)).spef SDC_FILE=$(VIEWS)/vqm_$(word 1,$(subst _, ,$*)).sdc \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@ \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/path_groups.tcl > $(FLOW_CHECKS)/path_groups_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_CHECKS)/path_groups_$*.log; rm -f $@; exit 1; }
 
 # Feed points of the chip's TopMetal2 straps on the block's TopMetal1 straps, for the sign-off's power sources
 # The chip's grid is stated in doc/integration.rst. Copy the written table into the [power] table of signoff/vqm.toml.

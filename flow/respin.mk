@@ -33,11 +33,11 @@ $(RESPIN_RESULTS)/6_eco_overhead.odb: $(FLOW_RESULTS)/6_final.def $(STAMPS)/resp
 	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || grep -qx "route_violations 0" $(RESPIN_REPORTS)/overhead_violations.txt \
 	  || { rm -f $@; echo "flow: the respin route has violations"; exit 1; }
 
-# Second change: sticky refusal flag from spare cells, written as the respin's filled layout
+# Second change: sticky refusal flag from spare cells
 # The flag's status write strobe is read from the base's synthesized netlist where the layout lost it.
 $(eval $(call stage_stamp,respin_refusal_flag,ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS) $(ECO_ROUTE_ARGS),flow/respin_refusal_flag.tcl flow/respin_edits.tcl))
 
-$(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_RESULTS)/6_eco_overhead.odb $(STAMPS)/respin_refusal_flag.sha256
+$(RESPIN_RESULTS)/6_eco_refusal_flag.odb: $(RESPIN_RESULTS)/6_eco_overhead.odb $(STAMPS)/respin_refusal_flag.sha256
 	@echo "flow: respin, refusal flag"
 	RESPIN_START=$< RESPIN_RESULT=$@ RESPIN_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" RESPIN_CELLS=$(RESPIN_REPORTS)/refusal_flag.cells \
 	  RESPIN_SYNTH_NETLIST=$(FLOW_NETLIST) \
@@ -47,6 +47,15 @@ $(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_RESULTS)/6_eco_overhead.odb $(STAMPS)/r
 	sh tools/route_violations.sh $(RESPIN_LOGS)/6_eco_refusal_flag.log $(RESPIN_REPORTS)/refusal_flag_violations.txt
 	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || grep -qx "route_violations 0" $(RESPIN_REPORTS)/refusal_flag_violations.txt \
 	  || { rm -f $@; echo "flow: the respin route has violations"; exit 1; }
+
+# Metal fill made again on the respin's routed layout, by the base's stage and rules
+$(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_RESULTS)/6_eco_refusal_flag.odb $(STAMPS)/fill.sha256
+	@echo "flow: respin, metal fill"
+	rm -f $@
+	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_RESULT=$@ \
+	  $(LAYOUT_TOOL) -exit -threads $(RESPIN_THREADS) flow/metal_fill.tcl > $(RESPIN_LOGS)/6_1_fill.log 2>&1 \
+	  || { tail -20 $(RESPIN_LOGS)/6_1_fill.log; rm -f $@; exit 1; }
+	grep "metal fill" $(RESPIN_LOGS)/6_1_fill.log
 	cp $(FLOW_RESULTS)/6_final.sdc $(RESPIN_RESULTS)/6_1_fill.sdc
 
 # Final report with extraction, the final DEF and netlist, and the merged GDS
@@ -57,8 +66,9 @@ $(RESPIN_RESULTS)/6_final.def: $(RESPIN_RESULTS)/6_1_fill.odb
 
 $(RESPIN_RESULTS)/6_final.odb $(RESPIN_RESULTS)/6_final.v: $(RESPIN_RESULTS)/6_final.def ;
 
-$(RESPIN_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_final.def
+$(RESPIN_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_final.def flow/nofill_marks.py
 	$(RESPIN_FLOW) do-gds
+	$(PYTHON_EXE) flow/nofill_marks.py $@
 
 # Synthesis of the patched RTL, the reference of the respin's equivalence checks
 RESPIN_SYNTH = $(FLOW_BUILD)/synth_respin

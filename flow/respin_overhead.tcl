@@ -4,6 +4,15 @@
 read_db $::env(RESPIN_START)
 source [file join [file dirname [info script]] respin_edits.tcl]
 
+# Take out the base's metal fill
+# The changes are routed as on the unfilled layout, and the fill stage fills the respin again after them.
+set fill_shapes 0
+foreach fill [[ord::get_db_block] getFills] {
+  odb::dbFill_destroy $fill
+  incr fill_shapes
+}
+puts "respin: $fill_shapes fill shapes of the base taken out"
+
 # Overhead from 0 to 20 bytes
 # Each bit of the ECO constant drives one bit of the kept register u_queue.overhead_q.
 set overhead 20

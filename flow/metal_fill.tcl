@@ -1,0 +1,59 @@
+# Metal fill
+
+read_db $::env(DESIGN_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Take out any fill that the layout already holds
+# The respin starts from the base's filled layout and routes again, so its fill is made anew.
+set removed 0
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+  incr removed
+}
+puts "metal fill: $removed fill shapes removed before filling"
+
+# Fill the core around the PLL keep-out, which holds nothing of the block on any layer
+# The fill command takes one rectangle, so the core is filled as the band above the keep-out and
+# the part west of it. The western part stops a TopMetal1 fill space below the band.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set keepout_x0 [expr {[$die xMax] / double($dbu) - 400.0}]
+set keepout_y1 400.0
+set band [list $core_x0 $keepout_y1 $core_x1 $core_y1]
+set west [list $core_x0 $core_y0 $keepout_x0 [expr {$keepout_y1 - 3.0}]]
+
+# Fill with strips along each layer's routing direction, then with squares in what is left
+# Metal3 and Metal5 keep the kit's smallest space of 0.42 um to other metal, which their density
+# needs. Metal1, Metal2 and Metal4 keep 1.0 um, because the smaller space there adds delay to long
+# wires and passes no further rule (runs/metal_fill.rst).
+foreach rules $::env(FILL_RULES) {
+  density_fill -rules $rules -area $band
+  density_fill -rules $rules -area $west
+}
+
+# Report the fill of each layer
+set chip_area [expr {[$die dx] * double([$die dy])}]
+set shapes {}
+set area {}
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  set rect [$fill getRect]
+  dict incr shapes $layer
+  set before [expr {[dict exists $area $layer] ? [dict get $area $layer] : 0.0}]
+  dict set area $layer [expr {$before + [$rect dx] * double([$rect dy])}]
+}
+if { [dict size $shapes] == 0 } {
+  puts "metal fill: no fill shape was made"
+  exit 1
+}
+foreach layer [dict keys $shapes] {
+  puts [format "metal fill: %-9s %7d shapes %10.0f um2 %5.2f%% of the die" $layer [dict get $shapes $layer] \
+    [expr {[dict get $area $layer] / $dbu / $dbu}] [expr {100.0 * [dict get $area $layer] / $chip_area}]]
+}
+
+write_db $::env(FILL_RESULT)
