@@ -111,6 +111,10 @@ modes = ["func"]
 from = ["u_core_reset.second", "u_side_reset.second"]
 reason = "a reset of either domain clears, through its reset synchronizer, the synchronizer on the other side that receives its handshake, so that neither side acts on a level from a domain in reset"
 
+# The kit's density rules on the filled layout
+[decks]
+density = true
+
 # Supply feeds where the chip's TopMetal2 straps cross the TopMetal1 straps (doc/integration.rst)
 # The sources below are written by flow/feed_points.tcl (make feed-points) from the floorplan.
 [power]
