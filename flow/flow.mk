@@ -21,7 +21,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco fill final gds views view-transitions view-transitions-probe path-groups check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco fill final gds views view-transitions view-transitions-probe density path-groups check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -280,6 +280,14 @@ view-transitions-probe:
 	fi
 	grep "reg_ack has no transition table" $(FLOW_CHECKS)/transitions_probe.log
 	@echo "output transitions: refused a view without a transition table, as it must"
+
+# Density of each layer of the GDS, over the block and in its 800 um windows, against the kit's limits
+# DENSITY_GDS=build/flow/results/vqm/respin/6_final.gds gives the respin's.
+DENSITY_GDS = $(FLOW_RESULTS)/6_final.gds
+density: $(DENSITY_GDS)
+	$(PYTHON_EXE) flow/density_table.py $(DENSITY_GDS) 4 > $(dir $(DENSITY_GDS))density.txt \
+	  || { cat $(dir $(DENSITY_GDS))density.txt; exit 1; }
+	cat $(dir $(DENSITY_GDS))density.txt
 
 # Worst setup and hold of each path group at every corner and mode, on the hand-off views
 # The views' parasitics come from the filled layout, so they count the metal fill.
