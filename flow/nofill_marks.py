@@ -5,9 +5,10 @@ import sys
 import klayout.db as db
 
 # Layers that the chip's fill must leave alone, as the kit's no-fill datatype
+# GatPoly takes no mark, since the kit allows GatPoly no-fill areas of 400 x 400 um at most (GFil.i).
+# Its fill stands on Activ fill, which the Activ mark keeps out.
 NOFILL = 23
-LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
-          "TopMetal1": 126}
+LAYERS = {"Activ": 1, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 KEEPOUT = 400.0
 
 gds = sys.argv[1]
