@@ -33,7 +33,8 @@ Hand-off views
 ==================  ===================  ==============================================
 File                Corner or mode       Contents
 ==================  ===================  ==============================================
-``vqm.gds``                              layout, merged with the SRAMs' own GDS
+``vqm.gds``                              layout with its metal fill and no-fill marks,
+                                         merged with the SRAMs' own GDS
 ``vqm.lef``                              abstract: the pins, and every layer that the
                                          block uses closed over the die except the PLL
                                          keep-out
@@ -48,8 +49,10 @@ File                Corner or mode       Contents
 ``vqm_shift.sdc``   ``shift``            constraints of the routed layout
 ==================  ===================  ==============================================
 
-Each SPEF is extracted from the routed layout with the kit's extraction rules
-and the technology LEF's via resistance, as the sign-off extracts it. For the
+Each SPEF is extracted from the routed and filled layout with the kit's
+extraction rules and the technology LEF's via resistance, as the sign-off
+extracts it, and counts the metal fill, which the sign-off leaves out (Metal
+fill and density). For the
 slow and fast files every capacitance of the rules is scaled by 1.12 and 0.88,
 with the resistance kept, which gives the maximum and minimum RC that the
 sign-off times at those corners.
@@ -157,8 +160,101 @@ southwest corner, 262 um below the lowest VSS feed at y = 300 um. In release
 1.0 it lay at (2,513.7, 401.0 um), at the south end of a TopMetal1 strap over
 the PLL keep-out.
 
-The block holds filler cells but no metal fill, and the sign-off's DRC does
-not check density, so the chip's fill must cover the block's area.
+Metal fill and density
+----------------------
+
+The block is handed over filled on Metal1 to Metal5 and TopMetal1, over the
+whole core except the PLL keep-out. The fill lies in the routed database and
+in the GDS, on each layer's fill datatype (22): strips along the layer's
+routing direction and squares, 1 um wide on Metal1 to Metal5, and 5 or 6 um
+wide between the TopMetal1 straps. It keeps 0.42 um from other metal on
+Metal3 and Metal5, 1.0 um on Metal1, Metal2 and Metal4, and 3 um on
+TopMetal1. The fill is floating. TopMetal2 over the block is the chip's and
+holds nothing of the block.
+
+The table gives each layer's share of the die with fill, and its lowest and
+highest 800 um window in steps of 400 um, against the kit's density rules
+(``make density``, run ``fill_metal35_042``, the same sources as release 1.2).
+
+==========  =======  ===========  ============  ===========  ==============
+Layer       Die      Lowest       Highest       Rule, die    Rule, window
+            (%)      window (%)   window (%)    (%)          (%)
+==========  =======  ===========  ============  ===========  ==============
+Activ       33.00    29.23        38.40         35 to 55     25 to 65
+GatPoly     16.91    12.42        18.50         15 or more   none
+Metal1      38.18    29.74        41.33         35 to 60     25 to 75
+Metal2      30.60    12.02        36.26         35 to 60     25 to 75
+Metal3      36.64    20.23        41.81         35 to 60     25 to 75
+Metal4      37.81    17.47        43.79         35 to 60     25 to 75
+Metal5      48.63    27.38        56.04         35 to 60     25 to 75
+TopMetal1   42.29    32.78        44.47         25 to 70     none
+TopMetal2   0.00     0.00         0.00          25 to 70     none
+==========  =======  ===========  ============  ===========  ==============
+
+Metal1, Metal5, TopMetal1 and GatPoly meet every density rule of the kit,
+and Metal3 and Metal4 meet their rules over the die. These rules are not met,
+and stand in ``signoff/pending``:
+
+- Metal2 covers 30.6% of the die against the global minimum of 35%. The
+  macros' own Metal2 takes no fill, and between the standard-cell area's
+  routes and via pads fill fits only in narrow gaps. Fill at the kit's
+  smallest width and spaces reached 33.7%.
+- The windows at the keep-out corner fall short on Metal2 to Metal4 (lowest
+  12.0% on Metal2), because the keep-out is a quarter of the corner window
+  and holds no metal of the block. The chip's own layout in the keep-out
+  counts toward these windows on the die.
+- Activ covers 33.0% against 35%, since the rows are full of cells and the
+  block's fill is metal only.
+- TopMetal2 reads 0% against 25%. It is the chip's, whose straps and fill
+  over the block decide the die's figure.
+
+Keep the chip's fill out of the block:
+
+- The abstract ``vqm.lef`` closes Metal1 to TopMetal1 over the die less the
+  keep-out, so the chip's router and fill see those layers as taken.
+- The GDS carries no-fill marks (datatype 23) on Activ and on Metal1 to
+  Metal5 and TopMetal1 over the die less the keep-out, which the kit's fill
+  scripts leave unfilled. GatPoly carries none, because the kit allows GatPoly
+  no-fill areas of at most 400 x 400 um (rule GFil.i), and its fill stands on
+  Activ fill, which the Activ mark keeps out.
+
+Fill TopMetal2 over the block, and every layer over the keep-out, with the
+chip's own fill.
+
+Fill and timing
+~~~~~~~~~~~~~~~
+
+The sign-off's extraction leaves the fill out: its parasitics of the filled
+layout equal those of the unfilled layout net by net, so the sign-off's slack
+is that of the unfilled block. The hand-off SPEFs are extracted from the
+filled database and count the fill's capacitance into each net's
+capacitance to ground, which is the pessimistic reading of floating fill. The
+fill adds 2.4% to the total wire capacitance, a median 0.9% to a net and up
+to 37% on a net with long runs beside fill.
+
+The table gives the fill's effect on the worst path of each group in the
+``func`` mode, in ns, from ``make path-groups`` on the hand-off views before
+and after the fill (run ``fill_metal35_042``). The ``shift`` mode's changes
+are the same for hold and at most 0.180 ns of setup slack over 20 ns. The
+egress rows also take the move of the hand-off constraints' reference
+register, which the filled extraction places 0.15 ns later; against the
+unfilled layout's constraints the fill takes 0.028 ns from the egress paths.
+
+=============  ============================  ============================
+Group          Setup change, slow/typ/fast   Hold change, slow/typ/fast
+=============  ============================  ============================
+Egress         -0.179/-0.131/-0.039          -0.057/-0.055/-0.031
+BIST           -0.210/-0.054/-0.039          -0.008/+0.007/+0.005
+Register port  -0.003/-0.001/+0.000          -0.005/+0.002/-0.005
+Core           -0.109/-0.013/-0.007          +0.001/+0.000/+0.001
+=============  ============================  ============================
+
+Taken from the sign-off's figures of the unfilled block (run
+``signoff_v11``), the fill leaves +0.314 - 0.210 = +0.104 ns of setup slack on
+the worst path, the BIST write into the gate-list macro, and +0.009 - 0.005 =
++0.004 ns of hold slack on the register port's scan hops at the fast corner.
+Time the block with the hand-off SPEFs, or keep 0.21 ns of setup margin on
+the sign-off's figures.
 
 Test
 ----

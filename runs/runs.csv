@@ -91,3 +91,15 @@ port_repeaters,4bac3e7,sign-off slack and electrical,4,52878,0.314,0.000,0.009,2
 port_eco_hold_003,4bac3e7,ECO,4,52878,,,,,,,not committed: ECO hold margin 0.03 ns on the port_repeaters route; 36 cells routed clean but setup fell to -0.109 ns on the ECO's timing with 36 slew misses; taken back; runs/output_drive.rst
 signoff_v11,750472c,sign-off,4,52878,0.314,0.000,0.009,224,0,1497936,make signoff on a clean clone; SIGNOFF PASS for vqm in func and shift; check-routed (with the output transition check: worst 0.146 ns) scan-shift fourstate PASS; 2 h 36 min; runs/signoff_v11.rst
 signoff_v11_respin,750472c,sign-off,4,52877,0.314,0.000,0.009,,0,1497936,respin in the same make signoff; SIGNOFF PASS (31 checks) with the record passed; XOR 0 of 237 layers; 7 spare gates and flops; 40 nets rerouted
+fill_unfilled,750472c,density rules,4,52878,,,,,,1497936,the kit's density deck on the release 1.1 GDS without metal fill: 12 rules below their minimum (AFil.g 33.0% M1.j 33.8% M2.j 27.8% M3.j 32.9% M4.j 33.6% M5.j 19.3% TM1.c 14.0% TM2.c 0.0% and windows of Metal2 to Metal5 down to 9.7%); runs/metal_fill.rst
+fill_platform_rules,750472c,metal fill,4,52878,,,,,,1497936,not kept: the flow platform's fill rules less TopMetal2 (2 x 5 um shapes with 1.2 um between fills and 1.0 um to metal) around the keep-out; fill adds Metal1 3.2% Metal2 1.2% Metal3 1.1% Metal4 2.3% Metal5 17.8% of the die and no TopMetal1 between the straps; runs/metal_fill.rst
+fill_squares_06,750472c,metal fill,4,52878,,,,,,1497936,not kept: 2 x 2 and 1 x 1 um squares with 0.6 um spaces; Metal1 4.5% Metal2 4.1% Metal3 2.8% Metal4 5.9% Metal5 23.5% TopMetal1 28.3% of the die; runs/metal_fill.rst
+fill_strips_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: 1 um strips along each layer's routing direction with the kit's 0.42 um spaces in one pass; Metal2 4.4% Metal3 3.2%; runs/metal_fill.rst
+fill_two_pass_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: strips then squares with the kit's 0.42 um spaces on every layer; Metal1 5.0% Metal2 5.9% Metal3 3.8% Metal4 7.4% Metal5 29.3% TopMetal1 28.3%; Metal2 still 33.7% against 35%; fill takes 0.315 ns from the worst setup path (BIST) and 0.141 ns from the core's; runs/metal_fill.rst
+fill_two_pass_10,750472c,metal fill,4,52878,,,,,,1497936,not kept: strips then squares 1.0 um from other metal on Metal1 to Metal5; Metal3 34.8% and Metal5 windows 21.7% fail; BIST setup -0.179 ns core -0.093 ns; runs/metal_fill.rst
+fill_two_pass_20,750472c,metal fill,4,52878,,,,,,1497936,not kept: 2.0 um from other metal; Metal2 1.0% Metal3 0.9% Metal4 1.6% Metal5 14.1% of the die; BIST setup -0.113 ns core -0.075 ns; runs/metal_fill.rst
+fill_low_layers,750472c,metal fill,4,52878,,,,,,1497936,diagnosis: 0.42 um fill on Metal1 to Metal4 only; BIST setup -0.194 ns core -0.049 ns; runs/metal_fill.rst
+fill_top_layers,750472c,metal fill,4,52878,,,,,,1497936,diagnosis: 0.42 um fill on Metal5 and TopMetal1 only; BIST setup -0.096 ns core -0.092 ns; runs/metal_fill.rst
+fill_metal3_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: 0.42 um on Metal3 and 1.0 um elsewhere; Metal5 window at the keep-out 21.7%; BIST setup -0.193 ns core -0.099 ns; runs/metal_fill.rst
+fill_metal345_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: 0.42 um on Metal3 to Metal5 and 1.0 um on Metal1 and Metal2; one more Metal4 window passes but BIST setup -0.270 ns core -0.123 ns; runs/metal_fill.rst
+fill_metal35_042,750472c,metal fill,4,52878,,,,,,1497936,kept: 0.42 um on Metal3 and Metal5 and 1.0 um on Metal1 Metal2 Metal4; fill adds Metal1 4.4% Metal2 2.8% Metal3 3.8% Metal4 4.3% Metal5 29.3% TopMetal1 28.3%; BIST setup -0.210 ns core -0.109 ns hold -0.005 ns on the flow's extraction; the sign-off's extraction gives the same parasitics as unfilled; runs/metal_fill.rst
