@@ -103,3 +103,4 @@ fill_top_layers,750472c,metal fill,4,52878,,,,,,1497936,diagnosis: 0.42 um fill 
 fill_metal3_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: 0.42 um on Metal3 and 1.0 um elsewhere; Metal5 window at the keep-out 21.7%; BIST setup -0.193 ns core -0.099 ns; runs/metal_fill.rst
 fill_metal345_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: 0.42 um on Metal3 to Metal5 and 1.0 um on Metal1 and Metal2; one more Metal4 window passes but BIST setup -0.270 ns core -0.123 ns; runs/metal_fill.rst
 fill_metal35_042,750472c,metal fill,4,52878,,,,,,1497936,kept: 0.42 um on Metal3 and Metal5 and 1.0 um on Metal1 Metal2 Metal4; fill adds Metal1 4.4% Metal2 2.8% Metal3 3.8% Metal4 4.3% Metal5 29.3% TopMetal1 28.3%; BIST setup -0.210 ns core -0.109 ns hold -0.005 ns on the flow's extraction; the sign-off's extraction gives the same parasitics as unfilled; runs/metal_fill.rst
+fill_drc_gatpoly_mark,76dd8b1,sign-off drc,4,52878,,,,,7,1497936,the sign-off's DRC with density rules on the filled layout with no-fill marks on every layer: 7 rules failed (AFil.g GFil.i M2.j M2Fil.h M3Fil.h M4Fil.h TM2.c); GFil.i came from the GatPoly no-fill mark over the die and was fixed by leaving GatPoly unmarked; runs/metal_fill.rst
