@@ -186,7 +186,7 @@ as on the unfilled layout, and the fill stage fills it again after its ECO
 routes: 51,405, 55,636, 63,075, 65,021, 316,030 and 26,427 shapes on Metal1
 to TopMetal1, against 51,405, 55,651, 63,077, 65,031, 316,033 and 26,427 in
 the base. The XOR against the base below Metal1 found 0 of 237 layers
-different, with the no-fill marks on Activ and GatPoly equal in both, and the
+different, with the no-fill mark on Activ equal in both, and the
 spare count stayed at 7.
 
 What was not checked
