@@ -34,3 +34,38 @@ respin-bench: $(RESPIN_BUILD)/bench/Vvqm_tb $(RESPIN_BUILD)/flag/Vrefusal_flag_t
 	echo "respin bench: refusal flag"
 	$(RESPIN_BUILD)/flag/Vrefusal_flag_tb > $(RESPIN_BUILD)/flag/refusal_flag.log 2>&1; \
 	  grep "^BENCH" $(RESPIN_BUILD)/flag/refusal_flag.log | tail -1 | grep -qx "BENCH PASS" || { tail -30 $(RESPIN_BUILD)/flag/refusal_flag.log; exit 1; }
+
+# Third stepping: the respin's sources with the resend of extended window ends
+REV3_BUILD = build/rev3
+REV3_RTL_PATCHES = $(RESPIN_PATCHES) eco/resend.patch
+REV3_DESIGN = $(REV3_BUILD)/design.json
+
+.PHONY: rev3-rtl rev3-bench rev3-synth
+
+# Patched copy of rtl/ and tb/, its bench list and design description
+rev3-rtl:
+	sh eco/respin_sources.sh $(REV3_BUILD) $(REV3_RTL_PATCHES)
+
+$(REV3_BUILD)/bench/Vvqm_tb: rev3-rtl
+	mkdir -p $(REV3_BUILD)/bench
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module vqm_tb -Mdir $(REV3_BUILD)/bench -j $(BENCH_THREADS) -f $(REV3_BUILD)/vqm_bench.f
+
+# Every bench run and every listed miss on the third stepping, each with its last verdict
+# The runs go on past a failure, so that one listing shows them all.
+rev3-bench: $(REV3_BUILD)/bench/Vvqm_tb
+	status=0; for test in $(BENCH_TESTS) $(BENCH_MISSES); do \
+	  $(REV3_BUILD)/bench/Vvqm_tb +test=$$test +period_ns=11.111 > $(REV3_BUILD)/bench/$$test.log 2>&1; \
+	  echo "rev3 bench: $$test: $$(grep "^BENCH" $(REV3_BUILD)/bench/$$test.log | tail -1)"; \
+	  grep "^BENCH" $(REV3_BUILD)/bench/$$test.log | tail -1 | grep -qx "BENCH PASS" || status=1; \
+	done; exit $$status
+
+# Synthesis of the third stepping's RTL, to compare with the respin's
+REV3_SYNTH = $(FLOW_BUILD)/synth_rev3
+rev3-synth: rev3-rtl
+	@echo "flow: synthesis of the third stepping's RTL"
+	mkdir -p $(FLOW_BUILD)
+	files=$$(python3 -c "import json; print(' '.join(json.load(open('$(REV3_DESIGN)'))['files']))"); \
+	FLOW_THREADS=$(RESPIN_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(REV3_SYNTH) $(QUEUES_PER_PORT) constraints/vqm_func.sdc $$files \
+	  > $(REV3_SYNTH).log 2>&1 || { tail -20 $(REV3_SYNTH).log; exit 1; }
+
