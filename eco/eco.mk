@@ -40,7 +40,7 @@ REV3_BUILD = build/rev3
 REV3_RTL_PATCHES = $(RESPIN_PATCHES) eco/resend.patch
 REV3_DESIGN = $(REV3_BUILD)/design.json
 
-.PHONY: rev3-rtl rev3-bench rev3-synth
+.PHONY: rev3-rtl rev3-bench rev3-synth rev3-spare-reach
 
 # Patched copy of rtl/ and tb/, its bench list and design description
 rev3-rtl:
@@ -69,3 +69,11 @@ rev3-synth: rev3-rtl
 	FLOW_THREADS=$(RESPIN_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(REV3_SYNTH) $(QUEUES_PER_PORT) constraints/vqm_func.sdc $$files \
 	  > $(REV3_SYNTH).log 2>&1 || { tail -20 $(REV3_SYNTH).log; exit 1; }
 
+# Free spare groups in reach of each port's logic on the respin layout, for the third stepping
+REV3_SPARE_REACH = 140
+rev3-spare-reach: $(RESPIN_RESULTS)/6_final.def
+	mkdir -p $(REV3_BUILD)
+	DESIGN_ODB=$(RESPIN_RESULTS)/6_final.odb SPARE_REACH=$(REV3_SPARE_REACH) REPORT_FILE=$(REV3_BUILD)/spare_reach.txt \
+	  $(LAYOUT_TOOL) -exit flow/rev3_spare_reach.tcl > $(REV3_BUILD)/spare_reach.log 2>&1 \
+	  || { tail -20 $(REV3_BUILD)/spare_reach.log; exit 1; }
+	grep "rev3 spares" $(REV3_BUILD)/spare_reach.log
