@@ -211,7 +211,8 @@ Global registers
 Address  Name              Access  Reset            Fields
 =======  ================  ======  ===============  ======================================
 0x0000   ``REVISION``      RO      0x5651_0001      [31:16] 0x5651, [7:0] revision: 0x01
-                                                    in the base, 0x02 after the respin
+                                                    in the base, 0x02 or 0x03 after a
+                                                    respin (see `Revisions`_)
 0x0001   ``STATUS``        RO,     0                [0] stream table sweep running (RO);
                            W1C                      [8] cell refused (W1C), see below
 0x0002   ``FREE_CELLS``    RO      1024             [10:0] free cells
@@ -254,14 +255,18 @@ the new refusal. To clear the flag, write ``0x100`` to ``STATUS``.
 Revisions
 ~~~~~~~~~
 
-Both revisions have the same ports and register map. They differ as follows.
+Every revision has the same ports and register map. They differ as follows.
 
-=================  ==================  ======================  ==================
-Revision           ``REVISION[7:0]``   Guard-band overhead     ``STATUS[8]``
-=================  ==================  ======================  ==================
-base               0x01                0 bytes                 reads 0
-respin             0x02                20 bytes                refusal flag
-=================  ==================  ======================  ==================
+===============  =================  ===================  ==============  =====================
+Revision         ``REVISION[7:0]``  Guard-band overhead  ``STATUS[8]``   Window end that a
+                                                                         later scan extends
+===============  =================  ===================  ==============  =====================
+base             0x01               0 bytes              reads 0         kept
+respin           0x02               20 bytes             refusal flag    kept
+third stepping   0x03               20 bytes             refusal flag    sent again
+===============  =================  ===================  ==============  =====================
+
+The last column is described in `Schedule and guard band`_.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -358,7 +363,7 @@ The block counts the end of a frame as
 
 where ``backlog`` is 64 bytes for each cell sent on the port and not credited
 back, plus 20 bytes for each frame whose last cell is among them, and
-``overhead`` is 0 in the base revision and 20 after the respin. The byte time
+``overhead`` is 0 in the base revision and 20 from revision 0x02 on. The byte time
 is 8 ns at 1 Gb/s, 80 ns at 100 Mb/s and 800 ns at 10 Mb/s. ``GUARD_MARGIN``
 must cover the block's own delay from the decision to the first beat on the
 bus (about 100 ns with ``out_ready`` high) and the MAC's delay from its buffer
@@ -376,13 +381,21 @@ after the entry ends, and this lag does not add up over entries. An entry
 starts without delay when the port entered the entry before it at least 293
 cycles (3,256 ns) earlier. Within the lag, and for the same time after a window
 end that a scan had to cut short, a class that the list opens can count as
-closed, so frames that would fit wait. A port enabled with a ``GATE_BASE``
-inside the last entry of its list, or moved by a forward step of ``tod_ns``
-shorter than a cycle, can be given a window end at the cycle end where the
-window runs on into the next cycle. Frames of that class that need longer than
-the time left before the cycle end then wait for the class's next window, so
-keep ``GATE_BASE`` out of the last entry. While ``tod_ns`` runs without a step,
+closed, so frames that would fit wait. While ``tod_ns`` runs without a step,
 a class never counts as open after the time at which the list closes it.
+
+A port enabled with a ``GATE_BASE`` inside the last entry of its list, or
+moved by a forward step of ``tod_ns`` shorter than a cycle, skips entries in
+its scan and can be given a window end that falls short of the true one. The
+end given is one cycle after the start of the first entry that the scan read
+(the cycle end, for a ``GATE_BASE`` inside the last entry), where the window
+runs on past it. In revision 0x03 the next scan finds the later end and the
+class is sent again, so a frame that fits the rest of the window starts within
+the bound above, counted from the end that was cut short. In revisions 0x01
+and 0x02 the class is not sent again, and frames of that class that need
+longer than the time left before the cut end wait for the class's next window.
+With those revisions, keep ``GATE_BASE`` out of the last entry, and expect
+this hold after a forward step of ``tod_ns`` shorter than a cycle.
 
 The bound holds for a ``GATE_CYCLE`` of 3,611 ns or more. A ``GATE_BASE`` less
 than one cycle in the past starts the port in the entry that holds ``tod_ns``.
@@ -423,6 +436,6 @@ Accesses that meet
    * - Register access and ``reg_rst_n``
      - See `Resets and clocks (north edge)`_.
    * - Refusal of a cell and a write of one to ``STATUS[8]`` in the same cycle
-     - The refusal flag is set (revision 0x02). See `Refusal flag`_.
+     - The refusal flag is set (revisions 0x02 and 0x03). See `Refusal flag`_.
    * - BIST and traffic
      - Not allowed. BIST wins the macro.
