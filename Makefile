@@ -10,7 +10,7 @@ include eco/eco.mk
 # holds twelve runs at most
 BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues guard_overhead refusal_flag \
   read_ahead short_entries gate_wrap tod_step gate_rewrite
-BENCH_MISSES = past_base
+BENCH_MISSES = past_base tod_step_inside
 BENCH_BUILD = build/bench
 BENCH_THREADS = 4
 SIGNOFF = signoff

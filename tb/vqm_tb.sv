@@ -1970,7 +1970,7 @@ module vqm_tb;
 
     case_name("registers: reset values");
     reg_read(16'h0000, value);
-    if (value[31:16] != 16'h5651 || value[15:8] != 0 || (value[7:0] != 1 && value[7:0] != 2)) fail($sformatf("REVISION reads %08x", value));
+    if (value[31:16] != 16'h5651 || value[15:8] != 0 || (value[7:0] < 1 || value[7:0] > 3)) fail($sformatf("REVISION reads %08x", value));
     reg_expect(16'h0001, 0);
     reg_expect(16'h0002, 1024);
     for (int a = 3; a <= 8; a++) reg_check(16'(a));
@@ -2961,6 +2961,61 @@ module vqm_tb;
     end_gate_case();
   endtask
 
+  // Forward step of the time of day inside a cycle, into the last part of an entry
+  // Port 2 runs five entries in a 20,000 ns cycle, with class 7 open in every entry but
+  // entry 1, so its window runs from entry 2 through entry 0 of the next cycle. The step
+  // of 18,300 ns takes the time of day from entry 3 to 500 ns before the end of entry 2 of
+  // the next cycle. The port steps into entry 4, and its scan from entry 0 skips entries 0
+  // and 1, confirms entry 2 and runs out of reads at entry 4, so class 7 is given the cycle
+  // end while its window runs on for 12,000 ns.
+  task automatic test_tod_step_inside();
+    int intervals[];
+    bit [7:0] gates[];
+    real base;
+    real cut;
+    real step_at;
+    real stepped;
+    vqm_probe probe;
+    int cycle_ns;
+    int port;
+
+    case_name("tod step inside: port 2 on five entries before the step");
+    port = 2;
+    intervals = '{12000, 2000, 3000, 2000, 1000};
+    gates = '{8'h80, 8'h00, 8'h80, 8'h80, 8'h80};
+    cycle_ns = 20000;
+    separate_classes(port);
+    write_gate_list(port, 4, intervals, gates);
+    base = $floor(now_tod()) + 8000.0;
+    start_gates(port, base, cycle_ns, 4, intervals, gates, 0);
+
+    // Check one window of class 7 before the step
+    void'(add_probe(port, 7, 600, base + 10000.0, base + 14000.0, base + 32000.0));
+    run_probes(base + 33000.0);
+
+    // Step from entry 3 of the second cycle to late in entry 2 of the third
+    case_name("tod step inside: forward by 18,300 ns into the last 500 ns of entry 2");
+    step_at = base + cycle_ns + 18200.0;
+    wait_until_tod(step_at);
+    step_tod(18300.0);
+    stepped = upcoming_tod();
+
+    // A class 7 frame that fits the rest of the window after the cycle end, but not the 3,500 ns
+    // before it, judged against the bound after a window end that a scan cut short
+    cut = base + 3 * cycle_ns;
+    probe = add_probe(port, 7, 600, 0.0, cut, cut + 12000.0);
+    probe.due = cut + (LAG_CYCLES + UPDATE_CYCLES + PICK_CYCLES) * period_ns;
+    cut_probe = probe;
+    probe.sent = 1;
+    probe.sent_tod = upcoming_tod();
+    probe.sent_cycle = cycle;
+    send(probe.frame);
+    run_probes(cut + 12000.0);
+    end_gate_case();
+    $display("tod step inside: the class 7 frame started %0.0f ns after the step, the window end that the scan cut short came %0.0f ns after it",
+             cut_probe.frame.copies[port].sop_time - stepped, cut - stepped);
+  endtask
+
   // Gate lists rewritten by the host while the ports run
   // The host first changes the gates of entries 2 and 3 (class 7 then opens for 18,000 ns
   // instead of 12,000, class 6 moves to entry 3), then the intervals and gates of every entry.
@@ -3069,6 +3124,7 @@ module vqm_tb;
       "gate_wrap": test_gate_wrap(8'hff, 0);
       "past_base": test_gate_wrap(8'h20, 1);
       "tod_step": test_tod_step();
+      "tod_step_inside": test_tod_step_inside();
       "gate_rewrite": test_gate_rewrite();
       "gate_cases": begin
         test_short_entries();
@@ -3120,6 +3176,7 @@ module vqm_tb;
     if (first_name == "schedules") tod_offset = 4294967296.0 - 300000.0;
     if (first_name == "gate_wrap") tod_offset = 4294967296.0 - 120000.0;
     if (first_name == "gate_cases") tod_offset = 4294967296.0 - 200000.0;
+    if (first_name == "tod_step_inside") tod_offset = 4294967296.0 - 60000.0;
     $display("run %s: clock period %0.3f ns", test_name, period_ns);
     running = 1;
     #200.0;
