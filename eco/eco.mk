@@ -6,7 +6,7 @@ RESPIN_PATCHES = eco/overhead.patch eco/refusal_flag.patch eco/overhead_bench.pa
 RESPIN_FLAG_SOURCES = tests/models/kit_cells.sv $(RESPIN_BUILD)/rtl/eco_const.sv $(RESPIN_BUILD)/rtl/clock_gate.sv \
   $(RESPIN_BUILD)/rtl/sync_bit.sv $(RESPIN_BUILD)/rtl/register_file.sv $(RESPIN_BUILD)/tb/refusal_flag_tb.sv
 
-.PHONY: respin-rtl respin-bench
+.PHONY: respin-rtl respin-bench respin-bench-misses rev3-rtl rev3-bench
 
 # Patched copy of rtl/ and tb/, its bench list and design description
 # Always redone, so that a patch that no longer applies to the base stops every respin target.
@@ -34,3 +34,44 @@ respin-bench: $(RESPIN_BUILD)/bench/Vvqm_tb $(RESPIN_BUILD)/flag/Vrefusal_flag_t
 	echo "respin bench: refusal flag"
 	$(RESPIN_BUILD)/flag/Vrefusal_flag_tb > $(RESPIN_BUILD)/flag/refusal_flag.log 2>&1; \
 	  grep "^BENCH" $(RESPIN_BUILD)/flag/refusal_flag.log | tail -1 | grep -qx "BENCH PASS" || { tail -30 $(RESPIN_BUILD)/flag/refusal_flag.log; exit 1; }
+
+# Bench misses of the base on the respin, which has them too (exits non-zero while they fail)
+respin-bench-misses: $(RESPIN_BUILD)/bench/Vvqm_tb
+	status=0; for test in $(BENCH_MISSES); do \
+	  echo "respin bench miss: $$test"; \
+	  $(RESPIN_BUILD)/bench/Vvqm_tb +test=$$test +period_ns=11.111 > $(RESPIN_BUILD)/bench/$$test.log 2>&1; \
+	  grep "^BENCH" $(RESPIN_BUILD)/bench/$$test.log | tail -1; \
+	  grep "^BENCH" $(RESPIN_BUILD)/bench/$$test.log | tail -1 | grep -qx "BENCH PASS" || status=1; \
+	done; exit $$status
+
+# Third stepping: the respin with the window end sent again when a later scan extends it
+REV3_BUILD = build/rev3
+REV3_PATCHES = $(RESPIN_PATCHES) eco/resend.patch eco/resend_bench.patch
+REV3_FLAG_SOURCES = tests/models/kit_cells.sv $(REV3_BUILD)/rtl/eco_const.sv $(REV3_BUILD)/rtl/clock_gate.sv \
+  $(REV3_BUILD)/rtl/sync_bit.sv $(REV3_BUILD)/rtl/register_file.sv $(REV3_BUILD)/tb/refusal_flag_tb.sv
+
+# Patched copy of rtl/ and tb/, its bench list and design description
+rev3-rtl:
+	sh eco/respin_sources.sh $(REV3_BUILD) $(REV3_PATCHES)
+
+$(REV3_BUILD)/bench/Vvqm_tb: rev3-rtl
+	mkdir -p $(REV3_BUILD)/bench
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module vqm_tb -Mdir $(REV3_BUILD)/bench -j $(BENCH_THREADS) -f $(REV3_BUILD)/vqm_bench.f
+
+$(REV3_BUILD)/flag/Vrefusal_flag_tb: rev3-rtl
+	mkdir -p $(REV3_BUILD)/flag
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module refusal_flag_tb -Mdir $(REV3_BUILD)/flag -j $(BENCH_THREADS) $(REV3_FLAG_SOURCES)
+
+# Every bench run and every bench miss of the base on the third stepping, then the refusal flag
+rev3-bench: $(REV3_BUILD)/bench/Vvqm_tb $(REV3_BUILD)/flag/Vrefusal_flag_tb
+	for test in $(BENCH_TESTS) $(BENCH_MISSES); do \
+	  echo "rev3 bench: $$test"; \
+	  $(REV3_BUILD)/bench/Vvqm_tb +test=$$test +period_ns=11.111 > $(REV3_BUILD)/bench/$$test.log 2>&1; \
+	  grep "^BENCH" $(REV3_BUILD)/bench/$$test.log | tail -1 | grep -qx "BENCH PASS" || { tail -20 $(REV3_BUILD)/bench/$$test.log; exit 1; }; \
+	  grep "^FIGURE" $(REV3_BUILD)/bench/$$test.log || true; \
+	done
+	echo "rev3 bench: refusal flag"
+	$(REV3_BUILD)/flag/Vrefusal_flag_tb > $(REV3_BUILD)/flag/refusal_flag.log 2>&1; \
+	  grep "^BENCH" $(REV3_BUILD)/flag/refusal_flag.log | tail -1 | grep -qx "BENCH PASS" || { tail -30 $(REV3_BUILD)/flag/refusal_flag.log; exit 1; }
