@@ -58,3 +58,14 @@ diff --git a/tb/vqm_tb.sv b/tb/vqm_tb.sv
      cut_probe = probe;
      probe.sent = 1;
      probe.sent_tod = upcoming_tod();
+@@ -3131,6 +3137,10 @@
+         test_gate_wrap(8'hff, 0);
+         test_tod_step();
+         test_gate_rewrite();
++
++        // Add the two cases that revisions 0x01 and 0x02 fail, so that the sign-off runs judge the resend
++        test_gate_wrap(8'h20, 1);
++        test_tod_step_inside();
+       end
+       default: fail($sformatf("unknown test %s", name));
+     endcase
