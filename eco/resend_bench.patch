@@ -38,6 +38,15 @@ diff --git a/tb/vqm_model.sv b/tb/vqm_model.sv
 diff --git a/tb/vqm_tb.sv b/tb/vqm_tb.sv
 --- a/tb/vqm_tb.sv
 +++ b/tb/vqm_tb.sv
+@@ -2581,7 +2581,7 @@
+           if (text != "") fail(text);
+           else if (probe.due < NEVER) $display("%s: port %0d frame %0d (class %0d) started %0.0f ns after its window opened, bound %0.0f ns",
+                                               test_name, probe.port, probe.frame.id, probe.frame.traffic_class,
+-                                              probe.frame.copies[probe.port].sop_time - probe.open, probe.due - probe.open);
++                                              probe.frame.copies[probe.port].sop_time - probe.earliest, probe.due - probe.earliest);
+         end
+       end
+     end while (busy);
 @@ -2842,6 +2842,9 @@
            $display("gate wrap: port 5 enabled %0.0f ns into its cycle", model.schedules[p].from - base[p]);
            probe = add_probe(p, 7, 600, 0.0, cut, cut + 12000.0);
