@@ -372,3 +372,93 @@ twelve runs took 14.7 s of wall time together, the longest
 bench`` passed every run, and ``make bench-misses`` still fails ``past_base``
 as listed in ``signoff/pending``. Building the bench with ``make bench`` took
 26 minutes, almost all of it in the compiler on one large generated file.
+
+Third stepping
+--------------
+
+The function checks of revision 0x03 were run on the sources that ``make
+rev3-rtl`` writes to ``build/rev3``: the four patches of the respin,
+``eco/resend.patch`` as of commit ``cd9d14e`` and ``eco/resend_bench.patch``.
+The bench patch gives the model revision 0x03 and adds ``past_base`` and
+``tod_step_inside`` to the ``gate_cases`` run, since no other of the twelve
+runs of ``design.json`` reaches a window end that a scan cut short. The
+command was ``signoff run signoff/vqm_rev3.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/rev3_function -j 4``,
+and all five checks passed:
+
+::
+
+  PASS  bench        16 of 16 items passed, 236 s
+  PASS  coverage     3 of 3 items passed, 229 s
+  PASS  mutants      2 of 2 items passed, 620 s
+  all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+  control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The fixed draw leaves the five survivors of the base, 13, 15, 97, 106 and
+110, at the lines to which the patch moves them. None of them lies in the
+change, and the reasons given above still apply, as read against the patched
+RTL. With mutant 106 a late port keeps its classes open until the end that
+gate control holds, and the step after the late step sends them again, which
+the interface allows as before. No mutant of the fixed draw lies on the
+three lines that the RTL patch changes (lines 185, 304 and 337 of the
+patched ``gate_control.sv``).
+
+The change itself was therefore mutated by hand, in copies of
+``build/rev3/rtl`` outside the repository, each built in Verilator and run
+through ``schedules,read_ahead,gate_cases``, ``past_base``,
+``tod_step_inside`` and ``gates``, the last one also through ``workload``
+and ``latency``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Result
+   * - ``resend`` stuck at 0 (line 185)
+     - caught: ``schedules,read_ahead,gate_cases`` fails once in each added
+       case, and ``past_base`` and ``tod_step_inside`` fail as on the base
+       (``was not started by ..., 4767 ns after its window ... opened``).
+       ``gates`` passes.
+   * - the mode after a step inverted, so that a step on time marks the next
+       step for the resend and a late step does not (line 337)
+     - caught by ``past_base`` and by ``schedules,read_ahead,gate_cases``.
+       ``tod_step_inside`` passes, because the two short entries after its cut
+       entry give a step on time, and so a resend, 2,000 ns before the cut end.
+   * - ``resend`` on every step, late or not (line 185)
+     - survives, all six runs pass. Every step then sends each class that is
+       open until a window end again, with the end that gate control holds for
+       the current entry, which never lies past the close that the list gives.
+       Only the update bus and the cycles in which the pick holds a port for a
+       pending update change, and the interface bounds those without fixing
+       them.
+
+The second finding is a weakness of ``tod_step_inside``: it does not tie the
+resend to the step after the late step. ``past_base`` does, since its cut
+entry lasts until the cut end. The third is a survivor that no check of the
+ports can tell from the RTL, for the reason given.
+
+A second draw, ``signoff run signoff/vqm_rev3.toml --only mutants --seed 2
+--out build/signoff/rev3_mutants_seed2 -j 4``, passed with 29 of 30 caught
+over all modules and 20 of 20 in control logic. Its only survivor is mutant
+10, the inverted clock of the class 7 window-end gate of port 3, as on the
+base, for the reason given above. No mutant of that draw lies on the changed
+lines either.
+
+=========================================  ==================  ==================
+Figure                                     base, ``1d98a71``   revision 0x03
+=========================================  ==================  ==================
+Fixed draw, caught over all                28 of 30            28 of 30
+Fixed draw, caught in control logic        17 of 20            17 of 20
+Second draw, caught over all               29 of 30            29 of 30
+Second draw, caught in control logic       20 of 20            20 of 20
+Line coverage                              100% of 1,480       100% of 1,486
+Branch coverage                            100% of 483         100% of 487
+Wall time of the twelve sign-off runs      14.7 s              15.5 s
+Longest run, ``gate_cases``                5.2 s               5.9 s
+=========================================  ==================  ==================
+
+The base figures are those of the section above. The times of revision 0x03
+are the sign-off's own (``rtl_simulation_s`` and the run's log), with the two
+added cases in ``gate_cases``, and both vary with the load of the machine.
+The four-state simulator was not run on revision 0x03.
