@@ -310,3 +310,99 @@ and that every cell is free at the end. On the RTL before the change, run
      - ``gate_rewrite: gates of entries 2 and 3 changed while the ports
        run``, ``gate_rewrite: intervals and gates of every entry changed
        while the ports run``
+
+Third-stepping review
+---------------------
+
+The resend of revision 0x03 (``eco/resend.patch``, plan, "Third stepping")
+was worked through by a reviewer who had no part in it and got only the
+interface, the plan and the patch. Port 0 of the cases runs at 1 Gb/s with a
+100,000 ns cycle whose last entry holds the last 12,000 ns and opens class 7,
+which the first entry keeps open for 20,000 ns more, and is enabled 8,000 ns
+before the cycle end T. The reviewer worked the cases by hand; the runs named
+below are the bench runs on revision 0x03 (``make rev3-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A window end extended twice within one cycle of the list. Not broken:
+       a scan cuts an end only when it skips entries, which makes the step
+       late and sets the resend, and the scan after it reads a whole list
+       from the candidate, so it reaches the entry that closes the window. A
+       second cut needs a second late step, which sets the resend again.
+     - none
+     - none needed
+     - none yet; a run with two forward steps of ``tod_ns`` between a late
+       step and the next step is not written
+   * - E2
+     - A backward step of ``tod_ns`` after an extension. Not broken: the
+       port stays in its entry until the time of day reaches its end again,
+       the resend then sends the later end, and until then the queue engine
+       holds the earlier end, which can hold a frame but never passes one
+       that does not fit.
+     - none
+     - none needed
+     - ``tod_step: backward by 54,567 ns`` for the hold of the entry; a run
+       that steps back between the late step and the resend is not written
+   * - E3
+     - A port switched off while its resend is pending, then on again. Not
+       broken: switching off clears the mode and sends every class open
+       without end, and switching on closes every class, so the first step
+       finds no class open until an end.
+     - none
+     - none needed
+     - none yet; a run that clears and sets ``gate_on`` while a resend is
+       pending is not written
+   * - E4
+     - All eight ports extended in the same cycle, against the update bus.
+       Not broken: each port resends at most eight classes, updates wait as
+       one pending bit per port and class and leave one per cycle, so every
+       port's last update leaves within the plan's 64 cycles, and a resent
+       end is never earlier than the end that the queue engine holds.
+     - none
+     - none needed
+     - ``short_entries`` for the 64-cycle update bound on all eight ports;
+       eight ports cut at once is not written
+   * - E5
+     - The resend keeps the state open until an end and changes only the
+       end. The plan marked a head stale only when its gate state or port
+       speed changed, so a head judged against the cut end would keep its
+       fail result and a 1,518-byte frame would wait a whole cycle, the D3
+       failure. The RTL marks every head of a port and class stale on every
+       update of that class, so the case is not broken in the RTL.
+     - low (the plan)
+     - The plan's Guard band section now says that every update of a class
+       marks its heads stale, whether its state or only its end changes.
+     - ``past_base`` and ``tod_step_inside`` on revision 0x03: the class 7
+       frame starts 126 ns after its window opened and 622 ns after the step
+   * - E6
+     - The interface gave only revisions 0x01 and 0x02 and described the
+       D3 hold without naming a revision.
+     - low
+     - The interface gives revision 0x03 in its revision table and keeps the
+       hold and the host rule for 0x01 and 0x02.
+     - ``registers: reset values``, with the model of each revision
+   * - E7
+     - The spare mapping builds the OR of the late step and the resend as an
+       XOR2. Not broken: a step needs the scan ready and a late step needs it
+       not ready, so the two are never high together and the XOR equals the
+       OR.
+     - none
+     - none needed
+     - the equivalence proof of the third stepping's routed netlist with its
+       RTL (not run yet)
+   * - E8
+     - A resend after a late step that cut nothing, which is common with
+       entries shorter than a scan. Not broken: it repeats unchanged ends
+       within the 64-cycle update bound.
+     - none
+     - none needed
+     - ``schedules,read_ahead,gate_cases`` on revision 0x03
+

@@ -316,8 +316,9 @@ that port, because the start time moves with each grant.
 
 A new head is judged by one guard unit shared by all queues. An enqueue into
 an empty queue is judged in the next cycle. A head loaded from the ring after
-a dequeue, and every head whose gate state or port speed changes, is marked
-stale and judged later, one queue per cycle. The queue engine tells the pick,
+a dequeue, every head of a class that gate control sends an update for
+(whether its state or only its window end changes), and every head whose port
+speed changes, is marked stale and judged later, one queue per cycle. The queue engine tells the pick,
 for each port, whether a queue of that port that holds frames has no
 registered result for its head yet: while the next head loads from the ring
 (about four cycles after the dequeue), while the head is stale, and in the
