@@ -79,14 +79,23 @@ rev3-bench: $(REV3_BUILD)/bench/Vvqm_tb $(REV3_BUILD)/flag/Vrefusal_flag_tb
 	$(REV3_BUILD)/flag/Vrefusal_flag_tb > $(REV3_BUILD)/flag/refusal_flag.log 2>&1; \
 	  grep "^BENCH" $(REV3_BUILD)/flag/refusal_flag.log | tail -1 | grep -qx "BENCH PASS" || { tail -30 $(REV3_BUILD)/flag/refusal_flag.log; exit 1; }
 
-# Synthesis of the third stepping's RTL, to compare with the respin's
+# Synthesis of the third stepping's RTL, the reference of its equivalence checks
 REV3_SYNTH = $(FLOW_BUILD)/synth_rev3
+REV3_SYNTH_RESULT = $(FLOW_BUILD)/results/vqm/rev3/1_synth.v
 rev3-synth: rev3-rtl
-	@echo "flow: synthesis of the third stepping's RTL"
-	mkdir -p $(FLOW_BUILD)
-	files=$$(python3 -c "import json; print(' '.join(json.load(open('$(REV3_DESIGN)'))['files']))"); \
-	FLOW_THREADS=$(RESPIN_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(REV3_SYNTH) $(QUEUES_PER_PORT) constraints/vqm_func.sdc $$files \
-	  > $(REV3_SYNTH).log 2>&1 || { tail -20 $(REV3_SYNTH).log; exit 1; }
+	@files=$$(python3 -c "import json; print(' '.join(json.load(open('$(REV3_DESIGN)'))['files']))"); \
+	{ echo "QUEUES_PER_PORT=$(QUEUES_PER_PORT) $(SYNTH_TOOL)"; sha256sum $$files constraints/vqm_func.sdc tools/synth.tcl; } \
+	  > $(REV3_SYNTH).sha256.new; \
+	if cmp -s $(REV3_SYNTH).sha256.new $(REV3_SYNTH).sha256 && test -s $(REV3_SYNTH_RESULT); then \
+	  rm $(REV3_SYNTH).sha256.new; echo "flow: synthesis of the third stepping is up to date"; \
+	else \
+	  echo "flow: synthesis of the third stepping's RTL"; \
+	  mkdir -p $(FLOW_BUILD); \
+	  FLOW_THREADS=$(RESPIN_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(REV3_SYNTH) $(QUEUES_PER_PORT) constraints/vqm_func.sdc $$files \
+	    > $(REV3_SYNTH).log 2>&1 || { tail -20 $(REV3_SYNTH).log; exit 1; }; \
+	  mkdir -p $(dir $(REV3_SYNTH_RESULT)); cp $(REV3_SYNTH)/vqm.v $(REV3_SYNTH_RESULT); \
+	  mv $(REV3_SYNTH).sha256.new $(REV3_SYNTH).sha256; \
+	fi
 
 # Free spare groups in reach of each port's logic on the respin layout, for the third stepping
 REV3_SPARE_REACH = 140
