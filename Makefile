@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/respin.mk
+include flow/rev3.mk
 include tests/checks.mk
 include eco/eco.mk
 
