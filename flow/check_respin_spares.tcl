@@ -32,6 +32,28 @@ foreach inst [$block getInsts] {
 }
 puts "check respin spares: [llength $used] of $spares spare gates and flops in use: [join $used { }]"
 
+# Leave out the spares of earlier changes, to count one change alone
+if { [info exists ::env(SPARE_EARLIER)] } {
+  set earlier {}
+  foreach list $::env(SPARE_EARLIER) {
+    set in [open $list]
+    while { [gets $in line] >= 0 } {
+      lassign $line name master x y role
+      if { $role ne "tie" } {
+        lappend earlier $name
+      }
+    }
+    close $in
+  }
+  set missing [lmap name $earlier {expr {$name in $used ? [continue] : $name}}]
+  if { $missing ne {} } {
+    puts "check respin spares: FAIL, spares of the earlier changes are not in use: [join $missing { }]"
+    exit 1
+  }
+  set used [lmap name $used {expr {$name in $earlier ? [continue] : $name}}]
+  puts "check respin spares: [llength $earlier] spares of the earlier changes left out, [llength $used] in use by this change"
+}
+
 # Compare with the lists that the changes wrote
 set listed {}
 foreach list $::env(SPARE_LISTS) {

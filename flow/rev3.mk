@@ -4,6 +4,9 @@ REV3_RESULTS = $(FLOW_BUILD)/results/vqm/rev3
 REV3_LOGS = $(FLOW_BUILD)/logs/vqm/rev3
 REV3_REPORTS = $(FLOW_BUILD)/reports/vqm/rev3
 REV3_VIEWS = $(FLOW_BUILD)/views_rev3
+REV3_SPARE_LIMIT = 30
+REV3_ALL_SPARE_LIMIT = 35
+REV3_SPARE_LISTS = $(RESPIN_REPORTS)/overhead.cells $(RESPIN_REPORTS)/refusal_flag.cells $(REV3_REPORTS)/resend.cells
 
 # Run the stock flow's final steps on the third stepping's variant
 REV3_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -11,7 +14,7 @@ REV3_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(REV3_RESULTS) LOG_DIR=$(REV3_LOGS) REPORTS_DIR=$(REV3_REPORTS) \
   OBJECTS_DIR=$(FLOW_BUILD)/objects/vqm/rev3 OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(RESPIN_THREADS)
 
-.PHONY: rev3 rev3-views
+.PHONY: rev3 rev3-views rev3-xor rev3-spares rev3-spares-probe rev3-checks rev3-timing
 
 rev3: $(REV3_RESULTS)/6_final.gds
 
@@ -60,3 +63,48 @@ $(REV3_VIEWS)/views.done: $(REV3_RESULTS)/6_final.def $(REV3_RESULTS)/6_final.gd
 	$(MAKE) --no-print-directory views FLOW_RESULTS=$(REV3_RESULTS) VIEWS=$(REV3_VIEWS) FLOW_THREADS=$(RESPIN_THREADS) \
 	  -o $(REV3_RESULTS)/6_final.def -o $(REV3_RESULTS)/6_final.gds
 	touch $@
+
+# Layer-by-layer XOR of the third stepping against the base below Metal1
+rev3-xor: $(REV3_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/check_respin_xor.py $(FLOW_RESULTS)/6_final.gds $(REV3_RESULTS)/6_final.gds $(KIT_LAYERS) \
+	  $(REV3_REPORTS)/xor.txt $(RESPIN_THREADS)
+
+# Spare gates and flops in use: the change alone, then all three changes together
+# The change alone leaves out the spares that the respin's lists hold. Its limit is the requirement's
+# bar for one stepping. All three together may use the respin's 7 and the 27 of the resend's mapping.
+rev3-spares: $(REV3_RESULTS)/6_final.def
+	DESIGN_ODB=$(REV3_RESULTS)/6_final.odb SPARE_LIMIT=$(REV3_SPARE_LIMIT) SPARE_LISTS=$(REV3_REPORTS)/resend.cells \
+	  SPARE_EARLIER="$(RESPIN_REPORTS)/overhead.cells $(RESPIN_REPORTS)/refusal_flag.cells" \
+	  $(LAYOUT_TOOL) -exit flow/check_respin_spares.tcl > $(REV3_LOGS)/spares.log 2>&1 \
+	  || { grep "check respin spares" $(REV3_LOGS)/spares.log; exit 1; }
+	grep "check respin spares" $(REV3_LOGS)/spares.log
+	DESIGN_ODB=$(REV3_RESULTS)/6_final.odb SPARE_LIMIT=$(REV3_ALL_SPARE_LIMIT) SPARE_LISTS="$(REV3_SPARE_LISTS)" \
+	  $(LAYOUT_TOOL) -exit flow/check_respin_spares.tcl > $(REV3_LOGS)/spares_all.log 2>&1 \
+	  || { grep "check respin spares" $(REV3_LOGS)/spares_all.log; exit 1; }
+	grep "check respin spares" $(REV3_LOGS)/spares_all.log
+
+# The change-alone count with one gate missing from the change's list, which it must fail
+rev3-spares-probe: $(REV3_RESULTS)/6_final.def
+	grep -v " tie$$" $(REV3_REPORTS)/resend.cells | sed '$$d' > $(REV3_REPORTS)/resend_short.cells
+	if DESIGN_ODB=$(REV3_RESULTS)/6_final.odb SPARE_LIMIT=$(REV3_SPARE_LIMIT) SPARE_LISTS=$(REV3_REPORTS)/resend_short.cells \
+	  SPARE_EARLIER="$(RESPIN_REPORTS)/overhead.cells $(RESPIN_REPORTS)/refusal_flag.cells" \
+	  $(LAYOUT_TOOL) -exit flow/check_respin_spares.tcl > $(REV3_LOGS)/spares_probe.log 2>&1; then \
+	  grep "check respin spares" $(REV3_LOGS)/spares_probe.log; echo "rev3: the spare count passed a list with a gate missing"; exit 1; \
+	fi
+	grep "check respin spares" $(REV3_LOGS)/spares_probe.log
+	@echo "rev3: the spare count fails on a list with a gate missing, as it must"
+
+# Every check of the third stepping of the project's own
+rev3-checks: rev3-xor rev3-spares
+
+# Slow-corner timing through every cell that the change touches, on the respin and on the third stepping
+rev3-timing: $(REV3_RESULTS)/6_final.def
+	sed -n 's#.*respin: \(.*\)/[A-Za-z0-9_]* from .*#\1#p' $(REV3_LOGS)/6_eco_resend.log | sort -u > $(REV3_REPORTS)/timing_cells.txt
+	for variant in respin rev3; do \
+	  DESIGN_ODB=$(FLOW_BUILD)/results/vqm/$$variant/6_final.odb SPEF_FILE=$(FLOW_BUILD)/results/vqm/$$variant/6_final.spef \
+	    SDC_FILE=$(FLOW_BUILD)/results/vqm/$$variant/6_final.sdc LIB_FILES="$(SLOW_LIBS)" \
+	    CELL_LIST=$(REV3_REPORTS)/timing_cells.txt REPORT_FILE=$(REV3_REPORTS)/timing_$$variant.txt \
+	    $(LAYOUT_TOOL) -exit -threads $(RESPIN_THREADS) flow/respin_timing.tcl > $(REV3_LOGS)/timing_$$variant.log 2>&1 \
+	    || { tail -20 $(REV3_LOGS)/timing_$$variant.log; exit 1; }; \
+	  echo "rev3 timing: $$variant"; cat $(REV3_REPORTS)/timing_$$variant.txt; \
+	done
