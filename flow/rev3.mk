@@ -5,7 +5,7 @@ REV3_LOGS = $(FLOW_BUILD)/logs/vqm/rev3
 REV3_REPORTS = $(FLOW_BUILD)/reports/vqm/rev3
 REV3_VIEWS = $(FLOW_BUILD)/views_rev3
 REV3_SPARE_LIMIT = 30
-REV3_ALL_SPARE_LIMIT = 35
+REV3_ALL_SPARE_LIMIT = 36
 REV3_SPARE_LISTS = $(RESPIN_REPORTS)/overhead.cells $(RESPIN_REPORTS)/refusal_flag.cells $(REV3_REPORTS)/resend.cells
 
 # Run the stock flow's final steps on the third stepping's variant
@@ -71,7 +71,7 @@ rev3-xor: $(REV3_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
 
 # Spare gates and flops in use: the change alone, then all three changes together
 # The change alone leaves out the spares that the respin's lists hold. Its limit is the requirement's
-# bar for one stepping. All three together may use the respin's 7 and the 27 of the resend's mapping.
+# bar for one stepping. All three together may use the respin's 7 and the resend's 28.
 rev3-spares: $(REV3_RESULTS)/6_final.def
 	DESIGN_ODB=$(REV3_RESULTS)/6_final.odb SPARE_LIMIT=$(REV3_SPARE_LIMIT) SPARE_LISTS=$(REV3_REPORTS)/resend.cells \
 	  SPARE_EARLIER="$(RESPIN_REPORTS)/overhead.cells $(RESPIN_REPORTS)/refusal_flag.cells" \

@@ -42,6 +42,71 @@ proc pin_driver {iterm} {
   return [$driver getInst]
 }
 
+# Return the copies of a net through buffers and inverters on either side, as a list of net and
+# polarity against the net
+proc net_copies {net} {
+  set root $net
+  set polarity 0
+  while { 1 } {
+    set driver [net_driver $root]
+    if { $driver eq "NULL" || ![regexp {^sg13g2_(buf_|inv_|dlygate)} [[[$driver getInst] getMaster] getName] -> kind] } {
+      break
+    }
+    set polarity [expr {$polarity ^ ($kind eq "inv_")}]
+    set root [[cell_pin [$driver getInst] A] getNet]
+  }
+  set copies {}
+  set front [list [list $root $polarity]]
+  while { $front ne {} } {
+    set next {}
+    foreach item $front {
+      lappend copies {*}$item
+      lassign $item copy inverted
+      foreach load [$copy getITerms] {
+        set cell [$load getInst]
+        if { [$load isInputSignal] && [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$cell getMaster] getName] -> kind] } {
+          set output [cell_output $cell]
+          if { [$output getNet] ne "NULL" } {
+            lappend next [list [$output getNet] [expr {$inverted ^ ($kind eq "inv_")}]]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $copies
+}
+
+# Return the loads that a net can still take under the kit's fanout limit of 8
+proc room {net} {
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  return [expr {max(0, 8 - $loads)}]
+}
+
+# Return the copy of a net of a polarity with room for one more load, whose driver lies nearest a point
+# in microns, or stop
+# The step nets of several ports already drive 8 loads, so a new load goes onto a sibling copy that the
+# buffer tree's root reaches through buffers and inverters.
+proc copy_with_room {net x y {polarity 0}} {
+  set best "NULL"
+  set nearest inf
+  foreach {copy inverted} [net_copies $net] {
+    set driver [net_driver $copy]
+    if { $inverted == $polarity && [room $copy] > 0 && $driver ne "NULL" } {
+      lassign [pin_place $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if { $distance < $nearest } {
+        set nearest $distance
+        set best $copy
+      }
+    }
+  }
+  if { $best eq "NULL" } {
+    utl::error FLW 1006 "rev3: no copy of [$net getName] of polarity $polarity has room for another load"
+  }
+  return $best
+}
+
 # Find each port's nets and the cells that the new gates join
 # The step is the select that sets mode bit 1, at input B1 of that bit's D logic. The go_late copies are
 # the gates that read the late flop, besides its own D logic and its scan successor, followed through
@@ -103,11 +168,25 @@ for {set port 0} {$port < 8} {incr port} {
     set needs($port) {mux2 nand2 inv xor2}
     set copy [lindex $true_copy 0]
   }
-  set port_nets($port) [dict create late $late mode_low $mode_low step $step old_mode [[cell_pin $mode_low D] getNet] \
+
+  # Give the step a local copy from a spare NOR2 where its copies cannot take both new loads
+  # The NOR2 inverts an inverted copy of the step, with its other input left on the group's tie-low.
+  set step_room 0
+  foreach {step_copy inverted_copy} [net_copies $step] {
+    if { !$inverted_copy } {
+      incr step_room [room $step_copy]
+    }
+  }
+  set local_step [expr {$step_room < 2}]
+  if { $local_step } {
+    lappend needs($port) nor2
+  }
+  set port_nets($port) [dict create late $late mode_low $mode_low step $step local_step $local_step old_mode [[cell_pin $mode_low D] getNet] \
     go_late [[cell_output $copy] getNet] inverted [expr {$inverted ne {}}] terms $terms]
   set joined($port) [lsort -unique [concat [list $step_cell $late $mode_logic $mode_low $copy] [lmap term $terms {$term getInst}]]]
   puts "rev3: port $port step [$step getName], old mode bit 0 D [[dict get $port_nets($port) old_mode] getName],\
-    go_late copy [[dict get $port_nets($port) go_late] getName] ([expr {$inverted ne {} ? "inverted" : "true"}]), [llength $terms] class gates"
+    go_late copy [[dict get $port_nets($port) go_late] getName] ([expr {$inverted ne {} ? "inverted" : "true"}]), [llength $terms] class gates,\
+    room for $step_room more loads on the step"
 }
 
 # Find the spare groups and their free cells
@@ -221,20 +300,36 @@ for {set port 0} {$port < 8} {incr port} {
   set nand [take_group_spare $group nand2 $port]
   set xor [take_group_spare $group xor2 $port]
 
+  # Build a local copy of the step where its copies are full
+  lassign [pin_place [cell_pin $mux S]] x y
+  if { [dict get $nets local_step] } {
+    set nor [take_group_spare $group nor2 $port]
+    set step_here [odb::dbNet_create $block u_gate.resend_step_$port]
+    rewire [cell_pin $nor A] [copy_with_room [dict get $nets step] $x $y 1] "port $port step, inverted"
+    rewire [cell_output $nor] $step_here "port $port step"
+  }
+
   # Select late into mode bit 0 at a step
   set mode_next [odb::dbNet_create $block u_gate.resend_mode_next_$port]
-  lassign [pin_place [cell_pin $mux S]] x y
-  rewire [cell_pin $mux S] [nearest_copy [dict get $nets step] $x $y] "port $port step"
-  rewire [cell_pin $mux A0] [dict get $nets old_mode] "port $port old mode bit 0"
-  rewire [cell_pin $mux A1] [nearest_copy [[cell_pin [dict get $nets late] Q] getNet] $x $y] "port $port late"
+  if { [dict get $nets local_step] } {
+    rewire [cell_pin $mux S] $step_here "port $port step"
+  } else {
+    rewire [cell_pin $mux S] [copy_with_room [dict get $nets step] $x $y] "port $port step"
+  }
+  rewire [cell_pin $mux A0] [copy_with_room [dict get $nets old_mode] $x $y] "port $port old mode bit 0"
+  rewire [cell_pin $mux A1] [copy_with_room [[cell_pin [dict get $nets late] Q] getNet] $x $y] "port $port late"
   rewire [cell_output $mux] $mode_next "port $port mode bit 0 next"
   rewire [cell_pin [dict get $nets mode_low] D] $mode_next "port $port mode bit 0 next"
 
   # Resend at a step after a late step
   set resend_n [odb::dbNet_create $block u_gate.resend_n_$port]
   lassign [pin_place [cell_pin $nand A]] x y
-  rewire [cell_pin $nand A] [nearest_copy [dict get $nets step] $x $y] "port $port step"
-  rewire [cell_pin $nand B] [nearest_copy [[cell_pin [dict get $nets mode_low] Q] getNet] $x $y] "port $port mode bit 0"
+  if { [dict get $nets local_step] } {
+    rewire [cell_pin $nand A] $step_here "port $port step"
+  } else {
+    rewire [cell_pin $nand A] [copy_with_room [dict get $nets step] $x $y] "port $port step"
+  }
+  rewire [cell_pin $nand B] [copy_with_room [[cell_pin [dict get $nets mode_low] Q] getNet] $x $y] "port $port mode bit 0"
   rewire [cell_output $nand] $resend_n "port $port resend, inverted"
 
   # Join the resend to go_late, turning the NAND2 around where only the true go_late exists
@@ -248,11 +343,12 @@ for {set port 0} {$port < 8} {incr port} {
     rewire [cell_output $inverter] $resend "port $port resend"
     rewire [cell_pin $xor A] $resend "port $port resend"
   }
-  rewire [cell_pin $xor B] [dict get $nets go_late] "port $port go_late"
   rewire [cell_output $xor] $sent "port $port go_late or resend"
   foreach term [dict get $nets terms] {
     rewire $term $sent "port $port class gate"
   }
+  lassign [pin_place [cell_pin $xor B]] x y
+  rewire [cell_pin $xor B] [copy_with_room [dict get $nets go_late] $x $y] "port $port go_late"
 }
 
 # Revision from 0x02 to 0x03
