@@ -120,9 +120,10 @@ for {set port 0} {$port < 8} {incr port} {
   set mode_low [register_flop u_gate.mode [expr {2 * $port}]]
   set mode_high [register_flop u_gate.mode [expr {2 * $port + 1}]]
   set late_logic [pin_driver [cell_pin $late D]]
-  set step [[cell_pin [pin_driver [cell_pin $mode_high D]] B1] getNet]
+  set step_pin [cell_pin [pin_driver [cell_pin $mode_high D]] B1]
+  set step [$step_pin getNet]
+  set step_cell [pin_driver $step_pin]
   set mode_logic [pin_driver [cell_pin $mode_low D]]
-  set step_cell [[net_driver $step] getInst]
 
   set inverted {}
   set true_copy {}
