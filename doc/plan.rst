@@ -664,10 +664,16 @@ The change adds no flop. Each port takes one spare group: a mux2 loads mode
 bit 0 with ``late`` at a step, a NAND2 forms ``step & mode[0]``, and an XOR2
 of that NAND2 with the inverted go_late drives the eight class gates that
 test go_late. Where the layout holds no inverted go_late (ports 3, 4 and 6),
-an inverter turns the NAND2 around and the XOR2 takes go_late itself. That is
-8 mux2, 8 NAND2, 8 XOR2 and 3 inverters, 27 spare gates in 8 groups, and the
-revision's bit 0 goes back to the tie-high. The count and the groups in reach
-of each port are in ``runs/rev3_spares.rst`` (``make rev3-spare-reach``).
+an inverter turns the NAND2 around and the XOR2 takes go_late itself. Each
+new input takes the nearest copy of its net that drives fewer than the cells'
+fanout limit of 8 loads. On port 6 every copy of the step already drives 8,
+so the group's NOR2 inverts the inverted step into a local step for the mux2
+and the NAND2. That is 8 mux2, 8 NAND2, 8 XOR2, 3 inverters and one NOR2, 28
+spare gates in 8 groups, and the revision's bit 0 goes back to the tie-high.
+The groups in reach of each port are in ``runs/rev3_spares.rst`` (``make
+rev3-spare-reach``). ``flow/rev3_resend.tcl`` makes the change on the
+respin's routed database (``make rev3``), and its run record is
+``runs/rev3_resend.rst``.
 
 Floorplan
 ---------

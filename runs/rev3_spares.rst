@@ -96,6 +96,11 @@ total      27      in 8 groups
 The change fits: every port has a free group in reach. Each group's mux2,
 NAND2 and XOR2 are used, so the groups are close to full.
 
+This count did not look at the loads of the nets that the gates join. On the
+layout, every copy of port 6's step already drives the fanout limit of 8, and
+port 6 takes its group's NOR2 as well, 28 gates in all
+(``runs/rev3_resend.rst``).
+
 A form with two mux2 per port, the second giving ``step ? mode[0] : go_late``,
 takes 16 gates. It needs 16 groups, and only 11 lie within the reach of the
 ports, so some of its gates would sit 180 to 350 um from the cells that they
