@@ -103,3 +103,5 @@ fill_top_layers,750472c,metal fill,4,52878,,,,,,1497936,diagnosis: 0.42 um fill 
 fill_metal3_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: 0.42 um on Metal3 and 1.0 um elsewhere; Metal5 window at the keep-out 21.7%; BIST setup -0.193 ns core -0.099 ns; runs/metal_fill.rst
 fill_metal345_042,750472c,metal fill,4,52878,,,,,,1497936,not kept: 0.42 um on Metal3 to Metal5 and 1.0 um on Metal1 and Metal2; one more Metal4 window passes but BIST setup -0.270 ns core -0.123 ns; runs/metal_fill.rst
 fill_metal35_042,750472c,metal fill,4,52878,,,,,,1497936,kept: 0.42 um on Metal3 and Metal5 and 1.0 um on Metal1 Metal2 Metal4; fill adds Metal1 4.4% Metal2 2.8% Metal3 3.8% Metal4 4.3% Metal5 29.3% TopMetal1 28.3%; BIST setup -0.210 ns core -0.109 ns hold -0.005 ns on the flow's extraction; the sign-off's extraction gives the same parasitics as unfilled; runs/metal_fill.rst
+rev3_resend_first,b12dc7c,rev3,4,,0.571,0.000,0.230,,,,window-end resend and revision 0x03 on the respin layout from 27 spare gates of groups 129 130 135 136 137 147 148 158; 90 nets routed again with 0 violations; equiv PASS; sign-off electrical FAIL with 7 step copies at 9 and 10 loads against a fanout limit of 8; slack and antenna PASS; slack of the finished layout by the flow's extraction at the slow corner; runs/rev3_resend.rst
+rev3_resend,11efd4e,rev3,4,,0.314,0.000,0.009,,8,,each input on a copy with room under the fanout limit and port 6's step from its group's NOR2; 28 spare gates (35 with the respin's); 91 nets routed again with 0 violations; XOR 0 of 237 layers; sign-off equiv frozen routing antenna slack electrical lvs PASS and drc OPEN on the 8 density markers of signoff/pending; slack and hold from the sign-off; runs/rev3_resend.rst

@@ -150,6 +150,11 @@ Other targets:
 | `make respin-synth` | synthesis of the respin's RTL, the reference of its equivalence checks |
 | `make respin-checks` | the respin's XOR against the base on every layer below Metal1, and its count of spare gates (under 30) |
 | `make respin-timing` | slow-corner timing through each cell that the respin touches, on the base and on the respin |
+| `make rev3` | the third stepping (revision 0x03) on the respin's routed database, then its fill, final report and GDS, in `build/flow/results/vqm/rev3/` |
+| `make rev3-views` | the third stepping's hand-off views in `build/flow/views_rev3/` |
+| `make rev3-synth` | synthesis of the third stepping's RTL, the reference of its equivalence checks |
+| `make rev3-checks` | the third stepping's XOR against the base below Metal1, and its spare count alone (under 30) and with the respin's (under 36) |
+| `make rev3-timing` | slow-corner timing through each cell that the third stepping touches, on the respin and on the third stepping |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
 | `make place` | floorplan and placement |
