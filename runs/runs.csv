@@ -106,3 +106,5 @@ fill_metal35_042,750472c,metal fill,4,52878,,,,,,1497936,kept: 0.42 um on Metal3
 fill_drc_gatpoly_mark,76dd8b1,sign-off drc,4,52878,,,,,7,1497936,the sign-off's DRC with density rules on the filled layout with no-fill marks on every layer: 7 rules failed (AFil.g GFil.i M2.j M2Fil.h M3Fil.h M4Fil.h TM2.c); GFil.i came from the GatPoly no-fill mark over the die and was fixed by leaving GatPoly unmarked; runs/metal_fill.rst
 rev3_resend_first,b12dc7c,rev3,4,,0.571,0.000,0.230,,,,window-end resend and revision 0x03 on the respin layout from 27 spare gates of groups 129 130 135 136 137 147 148 158; 90 nets routed again with 0 violations; equiv PASS; sign-off electrical FAIL with 7 step copies at 9 and 10 loads against a fanout limit of 8; slack and antenna PASS; slack of the finished layout by the flow's extraction at the slow corner; runs/rev3_resend.rst
 rev3_resend,11efd4e,rev3,4,,0.314,0.000,0.009,,8,,each input on a copy with room under the fanout limit and port 6's step from its group's NOR2; 28 spare gates (35 with the respin's); 91 nets routed again with 0 violations; XOR 0 of 237 layers; sign-off equiv frozen routing antenna slack electrical lvs PASS and drc OPEN on the 8 density markers of signoff/pending; slack and hold from the sign-off; runs/rev3_resend.rst
+signoff_v12,a392978,sign-off,4,52878,0.314,0.000,0.009,224,8,1497936,make signoff on a clean clone with metal fill and the density rules on; the base's sign-off was killed for want of memory while another run shared the machine and was run again alone on the same build: SIGNOFF OPEN (29 passed; drc open on the 6 density rules of signoff/pending); check-routed (output transition 0.147 ns) scan-shift fourstate PASS; 2 h 29 min plus 1 h 2 min; runs/signoff_v12.rst
+signoff_v12_respin,a392978,sign-off,4,52877,0.314,0.000,0.009,,8,1497936,respin in the same make signoff, filled again after its ECO routes; SIGNOFF OPEN (30 passed; drc open on the same 6 density rules); record passed; XOR 0 of 237 layers; 7 spare gates and flops

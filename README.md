@@ -12,60 +12,84 @@ that adds the 20-byte guard-band overhead and a sticky refusal flag
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
 The picture is the routed base layout of release 1.1 (run `signoff_v11`).
+Release 1.2 adds only metal fill, which the picture leaves out.
 
 ## Status
 
-Both revisions of release 1.1 are signed off. `make signoff` on a clean
-checkout of commit `750472c` gave SIGNOFF PASS for `vqm` in both modes (30
-checks passed, 4 not applicable) and for the respin `vqm_respin` (31 checks
-passed, 3 not applicable), and the project's own checks passed: check-routed
-with its new output transition check, scan-shift and fourstate on the base,
-the XOR below Metal1 and the spare count on the respin (run `signoff_v11`,
-`runs/signoff_v11.rst`). Only SIGNOFF PASS from the `signoff` command counts
-as signed off.
+Release 1.2 adds metal fill to both revisions and turns on the kit's density
+rules in their sign-off. It is not signed off: `make signoff` on a clean
+checkout of commit `a392978` gave SIGNOFF OPEN for `vqm` and
+SIGNOFF OPEN for `vqm_respin` (run `signoff_v12`, `runs/signoff_v12.rst`).
+Every failing item is a density rule listed in `signoff/pending`, and every
+other check passed, as did the project's own checks (check-routed,
+scan-shift, fourstate, the respin's XOR and spare count). The base's
+sign-off was killed for want of memory inside `make signoff` and run again
+alone on the same build. Release 1.1
+(commit `750472c`, run `signoff_v11`) is the last release with SIGNOFF PASS.
+Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
-Closed for release 1.1:
+Closed for release 1.2:
 
-- Every output switches in at most 1.0 ns at the slow corner with the 10 fF
-  load (worst 0.146 ns, against 3.378 ns in release 1.0). Both modes'
-  constraints set the limit, each output is driven by a buffer at its pin,
-  and the egress wires are buffered every 450 um
-  (`runs/output_drive.rst`). `make check-routed` reads every output's
-  transition on the routed database and fails above the budget, as it did
-  on the release 1.0 layout (112 of 245 outputs over).
-- The hand-off views hold a timing model and a SPEF for each corner, each
-  model written from its own corner's extraction, and the constraints of
-  both modes (`doc/integration.rst`, Hand-off views and Output transitions).
-- The respin was built again on the new base by its own scripts, with the
-  same spare groups for the refusal flag and other spare ties for the
-  overhead (`runs/respin_overhead.rst`, `runs/respin_refusal_flag.rst`).
-- Two more mutant survivors of a second draw are caught by new `gates`
-  cases, and the other two have written reasons (`runs/mutants.rst`).
-
-Margins that release 1.1 gave up, both still met:
-
-- The worst egress path has +0.394 ns of setup slack, against +0.515 ns in
-  release 1.0, and the whole block +0.314 ns, on a BIST path into the
-  gate-list macro (`runs/output_drive.rst`).
-- Worst hold slack is +0.009 ns, on scan hops of the register port's chain
-  at the fast corner, against +0.090 ns. The ECO's hold step could not route
-  its cells clean and was taken back.
+- Both revisions are filled on Metal1 to Metal5 and TopMetal1 by a stage on
+  the routed database, around the PLL keep-out, and their GDS is streamed
+  from the filled database with no-fill marks that keep the chip's fill out
+  (`runs/metal_fill.rst`, `doc/integration.rst`, Metal fill and density). The
+  respin is filled again by the same stage after its ECO routes; its XOR
+  against the base below Metal1 still finds 0 layers different.
+- The fill clears six of the twelve density rules that the unfilled block
+  failed: the global minimum of Metal1, Metal3, Metal4, Metal5 and TopMetal1,
+  and every Metal5 window.
+- The sign-off's extraction leaves the fill out, so its figures are those of
+  the unfilled block. The hand-off SPEFs count the fill, and `make
+  path-groups` times each path group on them: the fill takes 0.210 ns from
+  the worst setup path and 0.005 ns from the worst hold path, which leaves
+  +0.104 ns and +0.004 ns (`signoff/pending`, `fill_timing`).
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
-- A port enabled with `GATE_BASE` inside the last entry of its list, or moved
-  by a forward step of `tod_ns` shorter than a cycle, can be given a window
-  end at the cycle end where the window runs on into the next cycle, and
-  frames of that class that need longer wait for the class's next window
-  (review entry D3, bench run `past_base`, `make bench-misses`). Both
-  revisions have it. `doc/interface.rst` states it and asks for a `GATE_BASE`
-  outside the last entry. The fix, sending a class's state again when a later
-  scan extends its window end, needs an RTL change of the base.
+- Density rules that the filled block does not meet, each after three fill
+  settings (`runs/metal_fill.rst`): Metal2 over the die (30.6% against 35%),
+  the Metal2 to Metal4 windows at the keep-out corner (lowest 12.0%, 20.2%
+  and 17.5% against 25%), Activ over the die (33.0% against 35%, no Activ fill
+  in the block), and TopMetal2 over the die (0%, the chip's layer, which the
+  sign-off judges on the block alone; marked `tool:`).
+- The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
+- Review entry D3 stays open in both revisions: a port enabled with
+  `GATE_BASE` inside the last entry of its list, or moved by a forward step
+  of `tod_ns` shorter than a cycle, can be given a window end at the cycle
+  end where the window runs on into the next cycle, and frames of that class
+  that need longer wait for the class's next window (bench runs `past_base`
+  and `tod_step_inside`, `make bench-misses`, `make respin-bench-misses`).
+  `doc/interface.rst` states it and asks for a `GATE_BASE` outside the last
+  entry. A third stepping, revision 0x03, fixes it in metal only on the
+  respin's layout. Its RTL and bench patches pass every bench run and both
+  misses, its review is in `doc/design_review.rst` (E1 to E8), and `make
+  rev3` builds it from 28 spare gates in 8 spare groups, with its routed
+  netlist proved equal to its RTL and the layout checks of its sign-off
+  passing but for the listed density rules (`runs/rev3_spares.rst`,
+  `runs/rev3_resend.rst`). `make signoff` does not build it yet, and
+  release 1.3 is not cut.
+- `make signoff SIGNOFF_ARGS=--release` was not run on release 1.2, nor on
+  release 1.1. With the density rules in `signoff/pending` it would fail,
+  since the release bars allow no open item.
+
+## Release 1.2
+
+Release 1.2 is commit `a392978`, tagged `v1.2`, with the RTL of release 1.0
+and metal fill. Later commits add the third stepping's sources and scripts, a
+bench run listed as a miss of both released revisions, documents and run
+records; the base and the respin build as in release 1.2.
 
 ## Release 1.1
 
-Release 1.1 is commit `750472c`, tagged `v1.1`, with the RTL of release 1.0.
-Later commits change only documents and run records.
+Release 1.1 is commit `750472c`, tagged `v1.1`, with the RTL of release 1.0,
+and stays buildable from its tag. `make signoff` on a clean checkout of it
+gave SIGNOFF PASS for both revisions with every project check passing (run
+`signoff_v11`, `runs/signoff_v11.rst`). It put a buffer at every output pin
+and repeaters on the egress wires, so that every output switches in at most
+1.0 ns at the slow corner with 10 fF (worst 0.146 ns, against 3.378 ns in
+release 1.0), for setup slack of +0.314 ns (egress paths +0.394 ns) and hold
+slack of +0.009 ns (`runs/output_drive.rst`). It has no metal fill.
 
 ## Release 1.0
 
@@ -77,25 +101,30 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures come from run `signoff_v11`, `make signoff` on a clean checkout of
-commit `750472c`, for both revisions, unless the row names another run.
+Figures come from run `signoff_v12`, `make signoff` on a clean checkout of
+release 1.2 (commit `a392978`) for both revisions, with the base's sign-off
+run again alone on the same build (`runs/signoff_v12.rst`), unless the row
+names another run. The sign-off's timing, IR drop and power leave the metal
+fill out; the timing row with the fill comes from `make path-groups`.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | `signoff_v11` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | `signoff_v11` |
-| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.146 ns at `out_data[92]`, 0 of 245 over (check-routed) | 0.138 ns in the respin's slow model | `signoff_v11` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | `signoff_v11` |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | `signoff_v11` |
-| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | `signoff_v11` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_v11` |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_v11` |
-| Static IR drop | 3% per rail | 0.090% (VSS), 0.055% (VDD), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.090% | `signoff_v11` |
-| Power | (reported) | 59.76 mW on the workload | 59.74 mW | `signoff_v11` |
-| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_v11` |
-| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | `signoff_v11` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_v11` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff_v11` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | `signoff_v12` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | `signoff_v12` |
+| Timing with the fill | (the sign-off leaves the fill out) | setup +0.104 ns, hold +0.004 ns (the fill takes 0.210 and 0.005 ns) | same layout under the fill | `fill_metal35_042` |
+| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.147 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.138 ns in the respin's slow model (`signoff_v11`) | `signoff_v12` |
+| Metal density | the kit's density rules, filled on Metal1 to TopMetal1 | Metal1 38.2%, Metal2 30.6%, Metal3 36.6%, Metal4 37.8%, Metal5 48.6%, TopMetal1 42.3% of the die; 6 rules open (Metal2 over the die, Metal2 to Metal4 windows at the keep-out corner down to 12.0%, Activ 33.0%, TopMetal2 0%) | the same figures within 0.01%; the same 6 rules open | `signoff_v12`, `fill_metal35_042` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | `signoff_v12` |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | `signoff_v12` |
+| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | `signoff_v12` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_v12` |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_v12` |
+| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | passed | `signoff_v12` |
+| Power | (reported) | 59.76 mW on the workload | 59.74 mW | `signoff_v12` |
+| DRC and LVS | clean, no waiver | the kit's main and extra rules clean; 6 density rules open; LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_v12` |
+| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | `signoff_v12` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_v12` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc) | SIGNOFF OPEN (drc) | `signoff_v12` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
