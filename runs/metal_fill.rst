@@ -120,6 +120,13 @@ parasitics,slack,electrical``) equals that of the unfilled release 1.1
 layout on every one of 73,580 nets, and its slack figures are the same
 (setup +0.31409 ns, hold +0.008699 ns), so the sign-off leaves the fill out.
 
+Run ``fill_retry_16d`` tried again with version 1.6d of the sign-off command
+on a new build of the same layout. Its slack figures are again those of the
+unfilled layout (setup +0.31409 ns, hold +0.008699 ns), and the four nets
+below, to which the fill adds the most, read 0.81 of the median ratio between
+the sign-off's slow-corner capacitance and the flow's, where the fill's share
+is about 19% of their capacitance. The sign-off still leaves the fill out.
+
 The flow's own extraction, which the final report and the hand-off views
 use, counts it. Between the final SPEFs of the unfilled and the filled base,
 the total capacitance rises by 2.4%, a net's by a median 0.9% and by at most

@@ -108,3 +108,4 @@ rev3_resend_first,b12dc7c,rev3,4,,0.571,0.000,0.230,,,,window-end resend and rev
 rev3_resend,11efd4e,rev3,4,,0.314,0.000,0.009,,8,,each input on a copy with room under the fanout limit and port 6's step from its group's NOR2; 28 spare gates (35 with the respin's); 91 nets routed again with 0 violations; XOR 0 of 237 layers; sign-off equiv frozen routing antenna slack electrical lvs PASS and drc OPEN on the 8 density markers of signoff/pending; slack and hold from the sign-off; runs/rev3_resend.rst
 signoff_v12,a392978,sign-off,4,52878,0.314,0.000,0.009,224,8,1497936,make signoff on a clean clone with metal fill and the density rules on; the base's sign-off was killed for want of memory while another run shared the machine and was run again alone on the same build: SIGNOFF OPEN (29 passed; drc open on the 6 density rules of signoff/pending); check-routed (output transition 0.147 ns) scan-shift fourstate PASS; 2 h 29 min plus 1 h 2 min; runs/signoff_v12.rst
 signoff_v12_respin,a392978,sign-off,4,52877,0.314,0.000,0.009,,8,1497936,respin in the same make signoff, filled again after its ECO routes; SIGNOFF OPEN (30 passed; drc open on the same 6 density rules); record passed; XOR 0 of 237 layers; 7 spare gates and flops
+fill_retry_16d,dc3fa51,sign-off parasitics and slack,4,52878,0.314,,0.009,,,1497936,signoff 1.6d --only parasitics slack electrical on a new build of the filled base: setup +0.31409 and hold +0.008699 ns as on the unfilled layout; nets with the most fill read 0.81 of the median capacitance ratio against the flow's extraction; the sign-off still leaves the fill out; runs/metal_fill.rst
