@@ -19,7 +19,7 @@ SIGNOFF_CONFIG = signoff/vqm.toml
 
 .PHONY: all lint bench bench-misses check check-function signoff signoff-parts
 
-all: views respin-views
+all: views respin-views rev3-views
 
 # Lint of the RTL with the kit's macro models
 lint:
@@ -69,8 +69,8 @@ check: check-function flow-ci scan-shift fourstate
 # and every own check pass.
 SIGNOFF_PARTS = build/signoff-parts
 
-# Give SIGNOFF_ARGS=--record after a change that moves the main figures, so that both revisions'
-# runs write their rows of runs/signoff.csv
+# Give SIGNOFF_ARGS=--record after a change that moves the main figures, so that every revision's
+# run writes its rows of runs/signoff.csv
 SIGNOFF_ARGS =
 signoff:
 	rm -rf $(SIGNOFF_PARTS) $(VIEWS)
@@ -93,3 +93,6 @@ signoff-parts:
 	$(call signoff_part,respin-built,rm -rf $(RESPIN_VIEWS) && $(MAKE) --no-print-directory respin-views respin-synth ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,respin-sign-off,$(SIGNOFF) run signoff/vqm_respin.toml $(SIGNOFF_ARGS))
 	$(call signoff_part,respin-checks,$(MAKE) --no-print-directory respin-checks ACCEPT_ROUTE_VIOLATIONS=1)
+	$(call signoff_part,rev3-built,rm -rf $(REV3_VIEWS) && $(MAKE) --no-print-directory rev3-views rev3-synth ACCEPT_ROUTE_VIOLATIONS=1)
+	$(call signoff_part,rev3-sign-off,$(SIGNOFF) run signoff/vqm_rev3.toml $(SIGNOFF_ARGS))
+	$(call signoff_part,rev3-checks,$(MAKE) --no-print-directory rev3-checks ACCEPT_ROUTE_VIOLATIONS=1)

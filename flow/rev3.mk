@@ -14,7 +14,7 @@ REV3_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(REV3_RESULTS) LOG_DIR=$(REV3_LOGS) REPORTS_DIR=$(REV3_REPORTS) \
   OBJECTS_DIR=$(FLOW_BUILD)/objects/vqm/rev3 OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(RESPIN_THREADS)
 
-.PHONY: rev3 rev3-views rev3-xor rev3-spares rev3-spares-probe rev3-checks rev3-timing
+.PHONY: rev3 rev3-views rev3-xor rev3-spares rev3-spares-probe rev3-scan-shift rev3-fourstate rev3-checks rev3-timing
 
 rev3: $(REV3_RESULTS)/6_final.gds
 
@@ -94,8 +94,18 @@ rev3-spares-probe: $(REV3_RESULTS)/6_final.def
 	grep "check respin spares" $(REV3_LOGS)/spares_probe.log
 	@echo "rev3: the spare count fails on a list with a gate missing, as it must"
 
+# Shift through every chain of the third stepping's routed netlist
+rev3-scan-shift: $(REV3_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final FLOW_RESULTS=$(REV3_RESULTS) CHECKS_BUILD=build/scan_rev3 \
+	  -o $(REV3_RESULTS)/6_final.odb
+
+# Reset the third stepping's RTL from X
+rev3-fourstate: rev3-rtl
+	@files=$$(python3 -c "import json; print(' '.join(json.load(open('$(REV3_DESIGN)'))['files']))"); \
+	$(MAKE) --no-print-directory fourstate RTL_FILES="$$files" CHECKS_BUILD=build/scan_rev3 FOURSTATE_DEFINES=+define+VQM_REVISION=3
+
 # Every check of the third stepping of the project's own
-rev3-checks: rev3-xor rev3-spares
+rev3-checks: rev3-xor rev3-spares rev3-scan-shift rev3-fourstate
 
 # Slow-corner timing through every cell that the change touches, on the respin and on the third stepping
 rev3-timing: $(REV3_RESULTS)/6_final.def

@@ -24,8 +24,9 @@ scan-shift: $(SCAN_NETLIST) tests/scan/scan_shift.sh tests/scan/scan_shift_tb.sv
 SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+FOURSTATE_DEFINES =
 FOURSTATE_SOURCES = $(SRAM_MODELS) tests/models/kit_cells.sv $(RTL_FILES) tests/fourstate/fourstate_tb.sv
 
 # Reset the RTL from X and check that no control output stays unknown
 fourstate: $(FOURSTATE_SOURCES)
-	SIM_TOOL=$(SIM_TOOL) bash tools/fourstate.sh $(CHECKS_BUILD)/fourstate fourstate_tb $(CHECKS_THREADS) $(FOURSTATE_SOURCES)
+	SIM_TOOL=$(SIM_TOOL) bash tools/fourstate.sh $(CHECKS_BUILD)/fourstate fourstate_tb $(CHECKS_THREADS) $(FOURSTATE_DEFINES) $(FOURSTATE_SOURCES)

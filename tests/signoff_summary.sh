@@ -52,26 +52,27 @@ for part in check-routed scan-shift fourstate; do
   [ "$result" = PASS ] || failed=1
 done
 
-# Respin: its build and views, its sign-off verdict and its own checks
-# The respin's views lie beside the base's, in the folder of the same name with _respin.
-respin_views=${views}_respin
-built=$(outcome respin-built)
-missed=""
-for view in $view_files; do
-  [ -s "$respin_views/$view" ] || missed="$missed $view"
+# Each later stepping: its build and views, its sign-off verdict and its own checks
+# A stepping's views lie beside the base's, in the folder of the same name with _NAME.
+for stepping in respin rev3; do
+  built=$(outcome $stepping-built)
+  missed=""
+  for view in $view_files; do
+    [ -s "${views}_$stepping/$view" ] || missed="$missed $view"
+  done
+  [ -z "$missed" ] || built=FAIL
+  printf 'signoff summary: %-13s %s\n' "$stepping built" "$built${missed:+, views not made:$missed}"
+  [ "$built" = PASS ] || failed=1
+  verdict=$(grep "^SIGNOFF " "$parts/$stepping-sign-off.log" 2>/dev/null | tail -1)
+  printf 'signoff summary: %-13s %s\n' "$stepping" "${verdict:-no verdict}"
+  case "$verdict" in
+    "SIGNOFF PASS"*) ;;
+    *) failed=1 ;;
+  esac
+  result=$(outcome $stepping-checks)
+  printf 'signoff summary: %-13s %s\n' "$stepping-checks" "$result"
+  [ "$result" = PASS ] || failed=1
 done
-[ -z "$missed" ] || built=FAIL
-echo "signoff summary: respin built  $built${missed:+, views not made:$missed}"
-[ "$built" = PASS ] || failed=1
-verdict=$(grep "^SIGNOFF " "$parts/respin-sign-off.log" 2>/dev/null | tail -1)
-echo "signoff summary: respin        ${verdict:-no verdict}"
-case "$verdict" in
-  "SIGNOFF PASS"*) ;;
-  *) failed=1 ;;
-esac
-result=$(outcome respin-checks)
-echo "signoff summary: respin-checks $result"
-[ "$result" = PASS ] || failed=1
 
 # Verdict of the whole run
 if [ "$failed" -ne 0 ]; then

@@ -1,5 +1,10 @@
 // Four-state reset bench
 
+// Revision that the design under test reads back, 1 for the base
+`ifndef VQM_REVISION
+`define VQM_REVISION 1
+`endif
+
 module fourstate_tb;
 
   localparam real RESET_NS = 160.0;
@@ -220,7 +225,7 @@ module fourstate_tb;
     end
 
     // Access a few registers
-    expect_register(16'h0000, 32'h5651_0001);
+    expect_register(16'h0000, 32'h5651_0000 | `VQM_REVISION);
     expect_register(16'h0001, 32'h0000_0000);
     expect_register(16'h0002, 32'd1024);
     write_register(16'h0003, 32'h0000_0123);
