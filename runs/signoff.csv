@@ -29,3 +29,18 @@ vqm_respin,setup_slack_ns,0.314108
 vqm_respin,synth_cells,52877
 vqm_respin,timed_endpoints,68210
 vqm_respin,wire_length_um,6.54674e+06
+vqm_rev3,bench_latency_cycles,7
+vqm_rev3,bench_line_rate_pct,100
+vqm_rev3,cell_area_um2,1.49794e+06
+vqm_rev3,core_area_um2,5.12001e+06
+vqm_rev3,die_area_um2,5.18973e+06
+vqm_rev3,excepted_endpoints,8126
+vqm_rev3,exceptions,16
+vqm_rev3,hold_slack_ns,0.008699
+vqm_rev3,max_delays_ns,51.111
+vqm_rev3,period_ns,11.111
+vqm_rev3,power_mw,59.7472
+vqm_rev3,setup_slack_ns,0.314108
+vqm_rev3,synth_cells,52958
+vqm_rev3,timed_endpoints,68210
+vqm_rev3,wire_length_um,6.55124e+06
