@@ -67,7 +67,7 @@ diff --git a/tb/vqm_tb.sv b/tb/vqm_tb.sv
      cut_probe = probe;
      probe.sent = 1;
      probe.sent_tod = upcoming_tod();
-@@ -3131,6 +3137,10 @@
+@@ -3426,6 +3432,10 @@
          test_gate_wrap(8'hff, 0);
          test_tod_step();
          test_gate_rewrite();

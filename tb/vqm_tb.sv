@@ -3104,6 +3104,297 @@ module vqm_tb;
     end_gate_case();
   endtask
 
+  // Time of one register write, to aim an enable at a time of day
+  task automatic measure_write(output real write_ns);
+    real begin_time;
+    begin_time = $realtime;
+    reg_write_task(16'h0003, model.guard_margin);
+    write_ns = $realtime - begin_time;
+  endtask
+
+  // Set gate_on at about a time of day, after the three writes of start_gates before it
+  task automatic enable_at(int port, real at, real base, int cycle_ns, int last, int intervals[], bit [7:0] gates[], real write_ns);
+    wait_until_tod(at - 3.5 * write_ns);
+    start_gates(port, base, cycle_ns, last, intervals, gates, 0);
+    $display("%s: port %0d enabled at %0.0f ns, %0.0f ns after GATE_BASE", test_name, port, model.schedules[port].from,
+             model.schedules[port].from - base);
+  endtask
+
+  // Start of a probe's frame after a time, and whether it started inside its window
+  function real start_after(vqm_probe probe, real from_tod);
+    vqm_copy c;
+    c = probe.frame.copies[probe.port];
+    if (c == null || c.observed != SENT) return NEVER;
+    return c.sop_time - from_tod;
+  endfunction
+
+  function string window_note(vqm_probe probe);
+    vqm_copy c;
+    c = probe.frame.copies[probe.port];
+    if (c == null || c.observed != SENT) return " (it never started)";
+    if (c.sop_time >= probe.close) return " (after its window, once the gates were switched off)";
+    return "";
+  endfunction
+
+  // Window end extended twice within one cycle of the list
+  // Port 0 runs a 100,000 ns cycle. Class 7 is open in the last entry (12,000 ns) and in
+  // entries 0 and 1 (10,000 ns each). The port is enabled 8,000 ns before the cycle end T,
+  // so its scan skips to the last entry and cuts class 7 at T. Two forward steps of tod_ns
+  // come before its next step: 1,500 ns inside the last entry, then 99,000 ns to 4,000 ns
+  // before the next cycle end. The port steps into entry 0, and its scan from entry 1
+  // confirms the last entry with entry 0 as its last read, so class 7 is cut again, at
+  // T + 110,000 ns, while the window runs to T + 120,000 ns.
+  task automatic test_resend_twice();
+    int intervals[];
+    bit [7:0] gates[];
+    real base;
+    real cycle_end;
+    real next_end;
+    real write_ns;
+    vqm_probe probe;
+    int port;
+
+    case_name("resend twice: port 0 enabled 8,000 ns before its cycle end");
+    port = 0;
+    intervals = '{10000, 10000, 30000, 38000, 12000};
+    gates = '{8'h80, 8'h80, 8'h40, 8'h40, 8'h80};
+    separate_classes(port);
+    write_gate_list(port, 4, intervals, gates);
+    measure_write(write_ns);
+    cycle_end = $floor(now_tod()) + 20000.0;
+    base = cycle_end - 100000.0;
+    enable_at(port, cycle_end - 8000.0, base, 100000, 4, intervals, gates, write_ns);
+    add_held(port, 5, 64);
+
+    // Step twice before the port reaches the cut end
+    case_name("resend twice: forward by 1,500 ns, then by 99,000 ns, before the cut end");
+    wait_until_tod(cycle_end - 6000.0);
+    step_tod(1500.0);
+    wait_until_tod(cycle_end - 3000.0);
+    step_tod(99000.0);
+
+    // Queue a frame that fits the window from the next cycle end, but not the end cut at T + 110,000 ns
+    next_end = cycle_end + 100000.0;
+    probe = add_probe(port, 7, 1800, 0.0, next_end, next_end + 20000.0);
+    probe.due = next_end + (LAG_CYCLES + UPDATE_CYCLES + PICK_CYCLES) * period_ns;
+    probe.sent = 1;
+    probe.sent_tod = upcoming_tod();
+    probe.sent_cycle = cycle;
+    send(probe.frame);
+    run_probes(next_end + 20000.0);
+    end_gate_case();
+    $display("resend twice: the class 7 frame started %0.0f ns after the cycle end%s, the second scan cut its window at %0.0f ns after it",
+             start_after(probe, next_end), window_note(probe), 10000.0);
+    $display("FIGURE resend_twice_start_ns %0.0f", start_after(probe, next_end));
+  endtask
+
+  // Backward step of tod_ns between a late step and the resend
+  // Port 0 runs the list of run resend_twice and is enabled 3,000 ns before its cycle end T,
+  // so class 7 is cut at T and the next scan finds the end at T + 20,000 ns. 2,400 ns after
+  // the enable, tod_ns steps back by 12,000 ns into entry 3, which closes class 7, and the
+  // port holds its last entry until tod_ns reaches T again. A 600-byte frame then fits the
+  // cut end and passes against it. A 1,600-byte frame behind it fits only the window after
+  // T and waits for the resend.
+  task automatic test_resend_step_back();
+    int intervals[];
+    bit [7:0] gates[];
+    real base;
+    real cycle_end;
+    real write_ns;
+    real earlier;
+    real stepped;
+    vqm_frame short_frame;
+    vqm_copy c;
+    vqm_probe probe;
+    int port;
+
+    case_name("resend step back: port 0 enabled 3,000 ns before its cycle end");
+    port = 0;
+    intervals = '{10000, 10000, 30000, 38000, 12000};
+    gates = '{8'h80, 8'h80, 8'h40, 8'h40, 8'h80};
+    separate_classes(port);
+    write_gate_list(port, 4, intervals, gates);
+    measure_write(write_ns);
+    cycle_end = $floor(now_tod()) + 20000.0;
+    base = cycle_end - 100000.0;
+    enable_at(port, cycle_end - 3000.0, base, 100000, 4, intervals, gates, write_ns);
+
+    // Queue a frame that fits the cut end only after the step, and one that fits only the later end
+    short_frame = make_frame(110 + port, 8'(1 << port), 7, 600);
+    send(short_frame);
+    probe = add_probe(port, 7, 1600, 0.0, cycle_end, cycle_end + 20000.0);
+    probe.due = cycle_end + (LAG_CYCLES + UPDATE_CYCLES + PICK_CYCLES) * period_ns;
+    probe.sent = 1;
+    probe.sent_tod = upcoming_tod();
+    probe.sent_cycle = cycle;
+    send(probe.frame);
+    add_held(port, 5, 64);
+
+    // Step back into entry 3 while the resend waits
+    case_name("resend step back: backward by 12,000 ns, 600 ns before the cut end");
+    wait_until_tod(cycle_end - 600.0);
+    earlier = upcoming_tod();
+    step_tod(-12000.0);
+    stepped = upcoming_tod();
+    model.schedules[port].hold_entry(earlier, stepped);
+    $display("resend step back: port %0d holds its last entry until %0.0f ns, %0.0f ns after the step",
+             port, model.schedules[port].hold_until, model.schedules[port].hold_until - stepped);
+    run_probes(cycle_end + 20000.0);
+
+    // The short frame passed against the cut end during the hold
+    c = short_frame.copies[port];
+    if (c == null || c.observed != SENT || c.sop_time > cycle_end) begin
+      fail($sformatf("port %0d: frame %0d (600 bytes, class 7) did not start while the port held its last entry after the step", port, short_frame.id));
+    end else begin
+      if (c.sop_time < stepped)
+        fail($sformatf("port %0d: frame %0d started at %0.0f ns, before the step, although it does not fit the %0.0f ns left before the cut end",
+                       port, short_frame.id, c.sop_time, cycle_end - model.schedules[port].from));
+      if (c.sop_time + short_frame.length * macs[port].byte_ns > cycle_end)
+        fail($sformatf("port %0d: frame %0d started at %0.0f ns and runs past the cut end %0.0f ns that the queue engine holds",
+                       port, short_frame.id, c.sop_time, cycle_end));
+      $display("resend step back: the 600-byte frame started %0.0f ns after the step and ended on the bus %0.0f ns before the cut end",
+               c.sop_time - stepped, cycle_end - c.sop_time - short_frame.length * macs[port].byte_ns);
+    end
+    end_gate_case();
+    $display("resend step back: the 1,600-byte frame started %0.0f ns after the cut end%s", start_after(probe, cycle_end), window_note(probe));
+    $display("FIGURE resend_step_back_start_ns %0.0f", start_after(probe, cycle_end));
+  endtask
+
+  // Port switched off while its resend is pending, then on again
+  // Port 0 runs the list of run resend_twice. It is enabled 10,000 ns before its cycle end T,
+  // so class 7 is cut at T, switched off 1,000 ns later and switched on again with the same
+  // GATE_BASE, which cuts class 7 at T once more. A cycle later the port is again enabled
+  // inside its last entry, switched off, and switched on with the next cycle end as
+  // GATE_BASE, so its first step is on time and finds no class open until an end.
+  task automatic test_resend_port_off();
+    int intervals[];
+    bit [7:0] gates[];
+    real base;
+    real cycle_end;
+    real next_end;
+    real write_ns;
+    vqm_probe again_probe;
+    vqm_probe probe;
+    int port;
+
+    case_name("resend port off: off and on again with GATE_BASE inside the last entry");
+    port = 0;
+    intervals = '{10000, 10000, 30000, 38000, 12000};
+    gates = '{8'h80, 8'h80, 8'h40, 8'h40, 8'h80};
+    separate_classes(port);
+    write_gate_list(port, 4, intervals, gates);
+    measure_write(write_ns);
+    cycle_end = $floor(now_tod()) + 20000.0;
+    base = cycle_end - 100000.0;
+    enable_at(port, cycle_end - 10000.0, base, 100000, 4, intervals, gates, write_ns);
+    wait_until_tod(cycle_end - 9000.0);
+    gates_off(port, 0);
+    start_gates(port, base, 100000, 4, intervals, gates, 0);
+    $display("resend port off: port %0d on again %0.0f ns before its cycle end", port, cycle_end - model.schedules[port].from);
+
+    // Queue a frame that fits the window after T but not the time left before it
+    probe = add_probe(port, 7, 1000, 0.0, cycle_end, cycle_end + 20000.0);
+    probe.due = cycle_end + (LAG_CYCLES + UPDATE_CYCLES + PICK_CYCLES) * period_ns;
+    probe.sent = 1;
+    probe.sent_tod = upcoming_tod();
+    probe.sent_cycle = cycle;
+    send(probe.frame);
+    add_held(port, 5, 64);
+    run_probes(cycle_end + 20000.0);
+    again_probe = probe;
+
+    // The held frame leaves while the port is off below
+    check_held_frames();
+
+    // Switch the port off while a resend waits, and on with a GATE_BASE still to come
+    case_name("resend port off: off and on again with the next cycle end as GATE_BASE");
+    next_end = cycle_end + 100000.0;
+    wait_until_tod(next_end - 12000.0);
+    gates_off(port, 0);
+    enable_at(port, next_end - 10000.0, cycle_end, 100000, 4, intervals, gates, write_ns);
+    wait_until_tod(next_end - 9000.0);
+    gates_off(port, 0);
+    start_gates(port, next_end, 100000, 4, intervals, gates, 0);
+    $display("resend port off: port %0d on again %0.0f ns before GATE_BASE", port, next_end - model.schedules[port].from);
+    probe = add_probe(port, 7, 1000, 0.0, next_end, next_end + 20000.0);
+    probe.sent = 1;
+    probe.sent_tod = upcoming_tod();
+    probe.sent_cycle = cycle;
+    send(probe.frame);
+    add_held(port, 5, 64);
+    run_probes(next_end + 20000.0);
+    end_gate_case();
+    $display("resend port off: after the first switch the class 7 frame started %0.0f ns after the cut end%s",
+             start_after(again_probe, cycle_end), window_note(again_probe));
+    $display("resend port off: after the second switch the class 7 frame started %0.0f ns after GATE_BASE%s",
+             start_after(probe, next_end), window_note(probe));
+    $display("FIGURE resend_port_off_start_ns %0.0f", start_after(again_probe, cycle_end));
+  endtask
+
+  // All eight ports cut at once
+  // Every port runs one list from one base: 20,000 ns cycles of entries of 10,000, 2,000,
+  // 5,000, 2,000 and 1,000 ns, every class open in all but entry 1. Once every port holds
+  // its next scan, a forward step of 15,500 ns from entry 3 to 3,000 ns before the end of
+  // entry 2 of the next cycle makes every port step into entry 4 and scan from entry 0.
+  // Each scan confirms entry 2 and runs out of reads at entry 4, so every class of every
+  // port is cut at the cycle end, 10,000 ns short of its window end. The ports then step
+  // together at the end of entry 2 and send 64 window ends again, one per cycle on the
+  // update bus.
+  task automatic test_resend_all_ports();
+    int intervals[];
+    bit [7:0] gates[];
+    real base;
+    real resend_at;
+    real latest;
+    vqm_frame frame;
+    vqm_probe port_probe[PORTS];
+
+    case_name("resend all ports: eight ports on one list from one base");
+    intervals = '{10000, 2000, 5000, 2000, 1000};
+    gates = '{8'hff, 8'h00, 8'hff, 8'hff, 8'hff};
+    for (int p = 0; p < PORTS; p++) begin
+      separate_classes(p);
+      write_gate_list(p, 4, intervals, gates);
+    end
+    base = $floor(now_tod()) + 8 * 2000.0 + 8000.0;
+    for (int p = 0; p < PORTS; p++) start_gates(p, base, 20000, 4, intervals, gates, 0);
+
+    // Step every port from entry 3 to late in entry 2 of the next cycle
+    case_name("resend all ports: forward by 15,500 ns into the last 3,000 ns of entry 2");
+    wait_until_tod(base + 18500.0);
+    step_tod(15500.0);
+    resend_at = base + 37000.0;
+
+    // Queue one class 7 frame to every port, which fits the window after the resend but not the cut end
+    frame = make_frame(110, 8'hff, 7, 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      vqm_probe probe;
+      probe = new(frame, p, 0.0, resend_at, base + 50000.0, model.guard_margin + frame.length * macs[p].byte_ns);
+      probe.due = resend_at + (UPDATE_CYCLES + PICK_CYCLES) * period_ns;
+      probe.sent = 1;
+      probe.sent_tod = upcoming_tod();
+      probe.sent_cycle = cycle;
+      probes.push_back(probe);
+      port_probe[p] = probe;
+    end
+    send(frame);
+    run_probes(base + 50000.0);
+    end_gate_case();
+
+    // Report each port's start after the common step
+    latest = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real after;
+      after = start_after(port_probe[p], resend_at);
+      $display("resend all ports: port %0d started its class 7 frame %0.0f ns (%0.0f cycles) after the resend step%s",
+               p, after, after / period_ns, window_note(port_probe[p]));
+      if (after > latest) latest = after;
+    end
+    $display("resend all ports: the last port started %0.0f cycles after the resend step, bound %0d cycles",
+             latest / period_ns, UPDATE_CYCLES + PICK_CYCLES);
+    $display("FIGURE resend_all_ports_cycles %0.0f", $ceil(latest / period_ns));
+  endtask
+
   // Run one named test
   task automatic run_named(string name);
     case (name)
@@ -3126,6 +3417,10 @@ module vqm_tb;
       "tod_step": test_tod_step();
       "tod_step_inside": test_tod_step_inside();
       "gate_rewrite": test_gate_rewrite();
+      "resend_twice": test_resend_twice();
+      "resend_step_back": test_resend_step_back();
+      "resend_port_off": test_resend_port_off();
+      "resend_all_ports": test_resend_all_ports();
       "gate_cases": begin
         test_short_entries();
         test_gate_wrap(8'hff, 0);
@@ -3177,6 +3472,7 @@ module vqm_tb;
     if (first_name == "gate_wrap") tod_offset = 4294967296.0 - 120000.0;
     if (first_name == "gate_cases") tod_offset = 4294967296.0 - 200000.0;
     if (first_name == "tod_step_inside") tod_offset = 4294967296.0 - 60000.0;
+    if (first_name.substr(0, 6) == "resend_") tod_offset = 200000.0;
     $display("run %s: clock period %0.3f ns", test_name, period_ns);
     running = 1;
     #200.0;
