@@ -11,7 +11,7 @@ include eco/eco.mk
 # holds twelve runs at most
 BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues guard_overhead refusal_flag \
   read_ahead short_entries gate_wrap tod_step gate_rewrite
-BENCH_MISSES = past_base tod_step_inside
+BENCH_MISSES = past_base tod_step_inside resend_twice resend_step_back resend_port_off resend_all_ports
 BENCH_BUILD = build/bench
 BENCH_THREADS = 4
 SIGNOFF = signoff
