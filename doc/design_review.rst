@@ -320,7 +320,12 @@ interface, the plan and the patch. Port 0 of the cases runs at 1 Gb/s with a
 100,000 ns cycle whose last entry holds the last 12,000 ns and opens class 7,
 which the first entry keeps open for 20,000 ns more, and is enabled 8,000 ns
 before the cycle end T. The reviewer worked the cases by hand; the runs named
-below are the bench runs on revision 0x03 (``make rev3-bench``).
+below are the bench runs on revision 0x03 (``make rev3-bench``). Runs
+``resend_twice``, ``resend_step_back``, ``resend_port_off`` and
+``resend_all_ports`` were added for E1 to E4 and pass there. On revisions 0x01
+and 0x02 each of them fails with the hold of D3, so they are bench misses of
+those revisions, listed in ``signoff/pending`` and recorded in
+``runs/rev3_review_runs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +344,10 @@ below are the bench runs on revision 0x03 (``make rev3-bench``).
        second cut needs a second late step, which sets the resend again.
      - none
      - none needed
-     - none yet; a run with two forward steps of ``tod_ns`` between a late
-       step and the next step is not written
+     - ``resend_twice: forward by 1,500 ns, then by 99,000 ns, before the
+       cut end`` (class 7 is cut at T and again at T + 110,000 ns, and each
+       later end is sent at the step after the late step; the frame that
+       needs the second one starts 143 ns after that step, bound 4,767 ns)
    * - E2
      - A backward step of ``tod_ns`` after an extension. Not broken: the
        port stays in its entry until the time of day reaches its end again,
@@ -349,8 +356,10 @@ below are the bench runs on revision 0x03 (``make rev3-bench``).
        that does not fit.
      - none
      - none needed
-     - ``tod_step: backward by 54,567 ns`` for the hold of the entry; a run
-       that steps back between the late step and the resend is not written
+     - ``tod_step: backward by 54,567 ns`` for the hold of the entry;
+       ``resend_step_back: backward by 12,000 ns, 600 ns before the cut end``
+       (a 600-byte frame passes against the cut end during the hold, and the
+       1,600-byte frame behind it starts 133 ns after T)
    * - E3
      - A port switched off while its resend is pending, then on again. Not
        broken: switching off clears the mode and sends every class open
@@ -358,8 +367,9 @@ below are the bench runs on revision 0x03 (``make rev3-bench``).
        finds no class open until an end.
      - none
      - none needed
-     - none yet; a run that clears and sets ``gate_on`` while a resend is
-       pending is not written
+     - ``resend_port_off: off and on again with GATE_BASE inside the last
+       entry``, ``resend_port_off: off and on again with the next cycle end
+       as GATE_BASE``
    * - E4
      - All eight ports extended in the same cycle, against the update bus.
        Not broken: each port resends at most eight classes, updates wait as
@@ -369,7 +379,9 @@ below are the bench runs on revision 0x03 (``make rev3-bench``).
      - none
      - none needed
      - ``short_entries`` for the 64-cycle update bound on all eight ports;
-       eight ports cut at once is not written
+       ``resend_all_ports: forward by 15,500 ns into the last 3,000 ns of
+       entry 2`` (every port's class 7 frame starts within 97 cycles of the
+       common step, against 64 cycles of updates and 40 for the pick)
    * - E5
      - The resend keeps the state open until an end and changes only the
        end. The plan marked a head stale only when its gate state or port

@@ -59,16 +59,18 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   of `tod_ns` shorter than a cycle, can be given a window end at the cycle
   end where the window runs on into the next cycle, and frames of that class
   that need longer wait for the class's next window (bench runs `past_base`
-  and `tod_step_inside`, `make bench-misses`, `make respin-bench-misses`).
+  and `tod_step_inside`, and `resend_twice`, `resend_step_back`,
+  `resend_port_off` and `resend_all_ports` for review entries E1 to E4,
+  `make bench-misses`, `make respin-bench-misses`).
   `doc/interface.rst` states it and asks for a `GATE_BASE` outside the last
   entry. A third stepping, revision 0x03, fixes it in metal only on the
-  respin's layout. Its RTL and bench patches pass every bench run and both
-  misses, its review is in `doc/design_review.rst` (E1 to E8), and `make
-  rev3` builds it from 28 spare gates in 8 spare groups, with its routed
-  netlist proved equal to its RTL and the layout checks of its sign-off
-  passing but for the listed density rules (`runs/rev3_spares.rst`,
-  `runs/rev3_resend.rst`). `make signoff` does not build it yet, and
-  release 1.3 is not cut.
+  respin's layout. Its RTL and bench patches pass every bench run and all
+  six misses (`make rev3-bench`, `runs/rev3_review_runs.rst`), its review is
+  in `doc/design_review.rst` (E1 to E8), and `make rev3` builds it from 28
+  spare gates in 8 spare groups, with its routed netlist proved equal to its
+  RTL and the layout checks of its sign-off passing but for the listed
+  density rules (`runs/rev3_spares.rst`, `runs/rev3_resend.rst`). `make
+  signoff` does not build it yet, and release 1.3 is not cut.
 - `make signoff SIGNOFF_ARGS=--release` was not run on release 1.2, nor on
   release 1.1. With the density rules in `signoff/pending` it would fail,
   since the release bars allow no open item.
