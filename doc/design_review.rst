@@ -408,8 +408,8 @@ those revisions, listed in ``signoff/pending`` and recorded in
        OR.
      - none
      - none needed
-     - the equivalence proof of the third stepping's routed netlist with its
-       RTL (not run yet)
+     - the sign-off's equivalence check of the third stepping's routed
+       netlist with its RTL (run ``signoff_v13_rev3_record``, PASS)
    * - E8
      - A resend after a late step that cut nothing, which is common with
        entries shorter than a scan. Not broken: it repeats unchanged ends
@@ -417,4 +417,18 @@ those revisions, listed in ``signoff/pending`` and recorded in
      - none
      - none needed
      - ``schedules,read_ahead,gate_cases`` on revision 0x03
+   * - E9
+     - All eight ports sending every class at one step, as in E4. The plan
+       says that the updates of a step arrive at most 64 cycles after it. In
+       ``resend_all_ports`` the 64 updates were taken in the 64 cycles after
+       the step, and the last port's last update was on the bus 65 cycles
+       after it, one cycle past the plan's figure. Frames are not affected,
+       since the model's bound of 104 cycles for the first frame after a step
+       kept 7 cycles in hand.
+     - low (the plan)
+     - none made; the plan's figure counts the cycle in which an update is
+       taken, not the cycle in which it is on the bus
+     - ``resend_all_ports`` judges it only through the frame starts; the
+       count of 65 cycles came from a monitor in a copy of the bench outside
+       the repository (``runs/rev3_review_runs.rst``)
 
