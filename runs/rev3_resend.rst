@@ -260,12 +260,10 @@ What failed or went unchecked
 - ``make rev3-timing`` timed the slow corner only, on the flow's own
   extraction. The sign-off's ``slack`` check timed every corner of both
   modes on the finished layout.
-- The ``rtl`` check, which proves the synthesized netlist equal to the
-  patched RTL, was not run. The chain from the RTL to the routed netlist
-  rests on ``equiv`` and on the synthesis of ``make rev3-synth``.
-- The whole sign-off of the third stepping was not run. Lock, design, bench,
-  coverage and mutants of revision 0x03's RTL are recorded in
-  ``runs/mutants.rst``. Gate-level simulation, crossings, the grid, IR drop,
-  power and the figure record were not run on this layout.
-- The scan shift and four-state simulations were not run on the third
-  stepping's netlist.
+- In these runs the ``rtl`` check and the whole sign-off of the third
+  stepping were not run, nor the scan shift and four-state simulations.
+  Later runs made them: run ``signoff_v13_rev3_record`` ran the whole
+  sign-off (SIGNOFF OPEN with only the density rules open, ``rtl``, gate-level
+  simulation, crossings, the grid, IR drop and power passing), and ``make
+  rev3-checks`` passed the scan shift of the routed netlist and the four-state
+  simulation of the RTL (``runs/signoff_v13.rst``).

@@ -109,3 +109,8 @@ rev3_resend,11efd4e,rev3,4,,0.314,0.000,0.009,,8,,each input on a copy with room
 signoff_v12,a392978,sign-off,4,52878,0.314,0.000,0.009,224,8,1497936,make signoff on a clean clone with metal fill and the density rules on; the base's sign-off was killed for want of memory while another run shared the machine and was run again alone on the same build: SIGNOFF OPEN (29 passed; drc open on the 6 density rules of signoff/pending); check-routed (output transition 0.147 ns) scan-shift fourstate PASS; 2 h 29 min plus 1 h 2 min; runs/signoff_v12.rst
 signoff_v12_respin,a392978,sign-off,4,52877,0.314,0.000,0.009,,8,1497936,respin in the same make signoff, filled again after its ECO routes; SIGNOFF OPEN (30 passed; drc open on the same 6 density rules); record passed; XOR 0 of 237 layers; 7 spare gates and flops
 fill_retry_16d,dc3fa51,sign-off parasitics and slack,4,52878,0.314,,0.009,,,1497936,signoff 1.6d --only parasitics slack electrical on a new build of the filled base: setup +0.31409 and hold +0.008699 ns as on the unfilled layout; nets with the most fill read 0.81 of the median capacitance ratio against the flow's extraction; the sign-off still leaves the fill out; runs/metal_fill.rst
+signoff_v13_rev3_record,0b5364b,sign-off,4,52958,0.314,0.000,0.009,,8,1497936,signoff run signoff/vqm_rev3.toml --record on a build of the third stepping from an empty build folder: SIGNOFF OPEN (29 passed; drc open on the 6 density rules of signoff/pending); frozen equiv rtl bench mutants gatesim ir power PASS; 132 nets rerouted against the base; rev3-checks XOR 0 of 237 layers; spares 28 alone and 35 with the respin's; scan shift and four-state PASS; 1 h 2 min; runs/signoff_v13.rst
+rev3_views_check,0b5364b,views,4,52958,,,,,,1497936,the third stepping's views and GDS on the build of signoff_v13_rev3_record: density Metal1 38.18 Metal2 30.60 Metal3 36.64 Metal4 37.82 Metal5 48.62 TopMetal1 42.29% as in the base; slow-model output transition 0.143 ns at bist_rdata[13]; make path-groups equal to the filled base within 0.001 ns (BIST setup -0.093 ns and register hold -0.015 ns in the flow's timing); runs/signoff_v13.rst
+signoff_v13,51bade4,sign-off,4,52878,0.314,0.000,0.009,224,8,1497936,make signoff SIGNOFF_ARGS=--release on a clean clone of 0b5364b moved to 51bade4 (records only) before its sign-off runs: SIGNOFF FAIL under the release bars with only drc failing on the 6 density rules of signoff/pending; record passed; check-routed (0.147 ns) scan-shift fourstate PASS; base built from the same sources as release 1.2; 3 h 54 min; runs/signoff_v13.rst
+signoff_v13_respin,51bade4,sign-off,4,52877,0.314,0.000,0.009,,8,1497936,respin in the same make signoff: SIGNOFF FAIL under the release bars with only drc failing on the same 6 density rules; record passed; XOR 0 of 237 layers; 7 spare gates and flops
+signoff_v13_rev3,51bade4,sign-off,4,52958,0.314,0.000,0.009,,8,1497936,third stepping in the same make signoff: SIGNOFF FAIL under the release bars with only drc failing on the same 6 density rules; record passed against signoff_v13_rev3_record; XOR 0 of 237 layers; 28 spare gates alone and 35 with the respin's; scan shift and four-state PASS

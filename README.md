@@ -5,82 +5,105 @@ switch, in IHP SG13G2 at 90 MHz. Frames from the parser are stored in 64-byte
 cells across four SRAM banks, wait in per-port egress queues with gate-list
 scheduling and a guard band, and leave on a 128-bit bus to the transmit MACs
 on credit. The block is one flat level, `vqm`, with ten SRAM macros. It is
-delivered in two revisions: the base layout, and a metal-only respin of it
-that adds the 20-byte guard-band overhead and a sticky refusal flag
+delivered in three revisions: the base layout (0x01), a metal-only respin of
+it that adds the 20-byte guard-band overhead and a sticky refusal flag
+(0x02), and a third stepping (0x03), metal-only on the respin's layout, that
+sends a window end again when a late step cut it short
 (`doc/integration.rst`).
 
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
 The picture is the routed base layout of release 1.1 (run `signoff_v11`).
-Release 1.2 adds only metal fill, which the picture leaves out.
+Releases 1.2 and 1.3 add metal fill and metal-only changes, which the
+picture leaves out.
 
 ## Status
 
-Release 1.2 adds metal fill to both revisions and turns on the kit's density
-rules in their sign-off. It is not signed off: `make signoff` on a clean
-checkout of commit `a392978` gave SIGNOFF OPEN for `vqm` and
-SIGNOFF OPEN for `vqm_respin` (run `signoff_v12`, `runs/signoff_v12.rst`).
-Every failing item is a density rule listed in `signoff/pending`, and every
-other check passed, as did the project's own checks (check-routed,
-scan-shift, fourstate, the respin's XOR and spare count). The base's
-sign-off was killed for want of memory inside `make signoff` and run again
-alone on the same build. Release 1.1
+Release 1.3 adds the third stepping, revision 0x03, which fixes review entry
+D3 in metal only on the respin's layout. No revision is signed off. `make
+signoff SIGNOFF_ARGS=--release` on a clean clone (run `signoff_v13`,
+`runs/signoff_v13.rst`) built all three revisions and gave SIGNOFF FAIL for
+each of `vqm`, `vqm_respin` and `vqm_rev3` under the release bars, which
+allow no open item. In each the only failing check is the DRC, whose failing
+items are exactly the density rules listed in `signoff/pending`, and the
+project's own checks passed (check-routed, scan-shift, fourstate, and the
+XOR, spare count, scan shift and four-state checks of the steppings). Run
+`signoff_v13_rev3_record`, the third stepping's whole sign-off without the
+release bars, gave SIGNOFF OPEN with only those rules open. Release 1.1
 (commit `750472c`, run `signoff_v11`) is the last release with SIGNOFF PASS.
 Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
-Closed for release 1.2:
+Closed for release 1.3:
 
-- Both revisions are filled on Metal1 to Metal5 and TopMetal1 by a stage on
-  the routed database, around the PLL keep-out, and their GDS is streamed
-  from the filled database with no-fill marks that keep the chip's fill out
-  (`runs/metal_fill.rst`, `doc/integration.rst`, Metal fill and density). The
-  respin is filled again by the same stage after its ECO routes; its XOR
-  against the base below Metal1 still finds 0 layers different.
-- The fill clears six of the twelve density rules that the unfilled block
-  failed: the global minimum of Metal1, Metal3, Metal4, Metal5 and TopMetal1,
-  and every Metal5 window.
-- The sign-off's extraction leaves the fill out, so its figures are those of
-  the unfilled block. The hand-off SPEFs count the fill, and `make
-  path-groups` times each path group on them: the fill takes 0.210 ns from
-  the worst setup path and 0.005 ns from the worst hold path, which leaves
-  +0.104 ns and +0.004 ns (`signoff/pending`, `fill_timing`).
+- Revision 0x03 sends the ends of a port's classes again at the step after
+  a late step, so that a frame that fits the rest of a window that a scan
+  cut short is sent in it (`eco/resend.patch`, `doc/interface.rst`). The
+  model has the same change, and on 0x03 every bench run passes, with
+  `past_base`, `tod_step_inside` and the four runs of review entries E1 to
+  E4 (`make rev3-bench`, `runs/rev3_review_runs.rst`). Mutants on its RTL
+  kill 28 of 30 and 17 of 20, the base's five survivors.
+- The change takes 28 spare gates from 8 spare groups of the respin's layout
+  and adds or moves no instance (`make rev3`, `runs/rev3_resend.rst`). Its
+  GDS equals the base's on every layer below Metal1, the spare count is 28
+  for the change alone and 35 with the respin's, the routed netlist is equal
+  to its RTL by the sign-off's equivalence check, and its scan chains shift
+  and its RTL resets from X without unknown control outputs.
+- `make signoff` builds and signs off the third stepping after the respin,
+  with its own checks, and `runs/signoff.csv` holds its figures.
+- The release bars were run (`signoff_v13`). The base and the respin of
+  release 1.3 are built from the same sources as those of release 1.2, so
+  the run stands for release 1.2 as well.
+- The sign-off's extraction was tried again with version 1.6d of the
+  command, and still leaves the fill out (run `fill_retry_16d`).
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
 - Density rules that the filled block does not meet, each after three fill
-  settings (`runs/metal_fill.rst`): Metal2 over the die (30.6% against 35%),
-  the Metal2 to Metal4 windows at the keep-out corner (lowest 12.0%, 20.2%
-  and 17.5% against 25%), Activ over the die (33.0% against 35%, no Activ fill
-  in the block), and TopMetal2 over the die (0%, the chip's layer, which the
-  sign-off judges on the block alone; marked `tool:`).
+  settings (`runs/metal_fill.rst`), in all three revisions: Metal2 over the
+  die (30.6% against 35%), the Metal2 to Metal4 windows at the keep-out
+  corner (lowest 12.0%, 20.2% and 17.5% against 25%), Activ over the die
+  (33.0% against 35%, no Activ fill in the block), and TopMetal2 over the die
+  (0%, the chip's layer, which the sign-off judges on the block alone;
+  marked `tool:`).
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
-- Review entry D3 stays open in both revisions: a port enabled with
-  `GATE_BASE` inside the last entry of its list, or moved by a forward step
-  of `tod_ns` shorter than a cycle, can be given a window end at the cycle
-  end where the window runs on into the next cycle, and frames of that class
-  that need longer wait for the class's next window (bench runs `past_base`
-  and `tod_step_inside`, and `resend_twice`, `resend_step_back`,
-  `resend_port_off` and `resend_all_ports` for review entries E1 to E4,
-  `make bench-misses`, `make respin-bench-misses`).
-  `doc/interface.rst` states it and asks for a `GATE_BASE` outside the last
-  entry. A third stepping, revision 0x03, fixes it in metal only on the
-  respin's layout. Its RTL and bench patches pass every bench run and all
-  six misses (`make rev3-bench`, `runs/rev3_review_runs.rst`), its review is
-  in `doc/design_review.rst` (E1 to E8), and `make rev3` builds it from 28
-  spare gates in 8 spare groups, with its routed netlist proved equal to its
-  RTL and the layout checks of its sign-off passing but for the listed
-  density rules (`runs/rev3_spares.rst`, `runs/rev3_resend.rst`). `make
-  signoff` does not build it yet, and release 1.3 is not cut.
-- `make signoff SIGNOFF_ARGS=--release` was not run on release 1.2, nor on
-  release 1.1. With the density rules in `signoff/pending` it would fail,
-  since the release bars allow no open item.
+  The hand-off SPEFs count it, and `make path-groups` times each path group
+  on them: the fill takes 0.210 ns from the worst setup path and 0.005 ns
+  from the worst hold path, which leaves +0.104 ns and +0.004 ns, in the
+  base and the third stepping alike.
+- Review entry D3 stays open in revisions 0x01 and 0x02, which stay in the
+  field: a port enabled with `GATE_BASE` inside the last entry of its list,
+  or moved by a forward step of `tod_ns` shorter than a cycle, can be given a
+  window end at the cycle end where the window runs on into the next cycle,
+  and frames of that class that need longer wait for the class's next window
+  (bench runs `past_base` and `tod_step_inside`, and `resend_twice`,
+  `resend_step_back`, `resend_port_off` and `resend_all_ports` for review
+  entries E1 to E4, `make bench-misses`, `make respin-bench-misses`).
+  `doc/interface.rst` states it for those revisions and asks for a
+  `GATE_BASE` outside the last entry.
+- Review entry E9: with all eight ports sending every class at one step, the
+  last update is on the bus 65 cycles after the step, one more than the
+  plan's figure. The bench judges it only through the frame starts, which
+  keep 7 cycles of their bound in hand.
+- The runs of E1 to E4 are in no sign-off bench list, and came in after the
+  release commit.
+
+## Release 1.3
+
+Release 1.3 is commit `51bade4`, tagged `v1.3`. Its base has the RTL of
+release 1.0, and the respin and the third stepping add their patches from
+`eco/`. Later commits
+add the bench runs of review entries E1 to E4, which fail on 0x01 and 0x02
+as listed misses and pass on 0x03, review entry E9, and documents; the three
+revisions build as in release 1.3.
 
 ## Release 1.2
 
 Release 1.2 is commit `a392978`, tagged `v1.2`, with the RTL of release 1.0
-and metal fill. Later commits add the third stepping's sources and scripts, a
-bench run listed as a miss of both released revisions, documents and run
-records; the base and the respin build as in release 1.2.
+and metal fill. `make signoff` on a clean checkout gave SIGNOFF OPEN for both
+revisions, with only the density rules of `signoff/pending` open (run
+`signoff_v12`, `runs/signoff_v12.rst`), and the release bars, run on release
+1.3, whose base and respin are built from the same sources, fail on those
+rules alone (run `signoff_v13`).
 
 ## Release 1.1
 
@@ -103,30 +126,33 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures come from run `signoff_v12`, `make signoff` on a clean checkout of
-release 1.2 (commit `a392978`) for both revisions, with the base's sign-off
-run again alone on the same build (`runs/signoff_v12.rst`), unless the row
-names another run. The sign-off's timing, IR drop and power leave the metal
-fill out; the timing row with the fill comes from `make path-groups`.
+Figures of the base and the respin come from run `signoff_v12`, `make
+signoff` on a clean checkout of release 1.2 (commit `a392978`), with the
+base's sign-off run again alone on the same build (`runs/signoff_v12.rst`).
+Run `signoff_v13` gave the same figures for both under the release bars.
+Figures of the third stepping come from run `signoff_v13_rev3_record`, its
+whole sign-off (`runs/signoff_v13.rst`). A row that names another run comes
+from that run. The sign-off's timing, IR drop and power leave the metal fill
+out; the timing row with the fill comes from `make path-groups`.
 
-| Target | Requirement | Base | Respin | Run |
-|---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | `signoff_v12` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | `signoff_v12` |
-| Timing with the fill | (the sign-off leaves the fill out) | setup +0.104 ns, hold +0.004 ns (the fill takes 0.210 and 0.005 ns) | same layout under the fill | `fill_metal35_042` |
-| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.147 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.138 ns in the respin's slow model (`signoff_v11`) | `signoff_v12` |
-| Metal density | the kit's density rules, filled on Metal1 to TopMetal1 | Metal1 38.2%, Metal2 30.6%, Metal3 36.6%, Metal4 37.8%, Metal5 48.6%, TopMetal1 42.3% of the die; 6 rules open (Metal2 over the die, Metal2 to Metal4 windows at the keep-out corner down to 12.0%, Activ 33.0%, TopMetal2 0%) | the same figures within 0.01%; the same 6 rules open | `signoff_v12`, `fill_metal35_042` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | `signoff_v12` |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | `signoff_v12` |
-| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | `signoff_v12` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | `signoff_v12` |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | `signoff_v12` |
-| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | passed | `signoff_v12` |
-| Power | (reported) | 59.76 mW on the workload | 59.74 mW | `signoff_v12` |
-| DRC and LVS | clean, no waiver | the kit's main and extra rules clean; 6 density rules open; LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_v12` |
-| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | `signoff_v12` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | `signoff_v12` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc) | SIGNOFF OPEN (drc) | `signoff_v12` |
+| Target | Requirement | Base | Respin | Third stepping | Run |
+|---|---|---|---|---|---|
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | +0.314 ns | `signoff_v12`, `signoff_v13_rev3_record` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | +0.009 ns | `signoff_v12`, `signoff_v13_rev3_record` |
+| Timing with the fill | (the sign-off leaves the fill out) | setup +0.104 ns, hold +0.004 ns (the fill takes 0.210 and 0.005 ns) | same layout under the fill | the base's path-group figures within 0.001 ns | `fill_metal35_042`, `rev3_views_check` |
+| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.147 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.138 ns in the respin's slow model (`signoff_v11`) | 0.143 ns at `bist_rdata[13]` in its slow model | `signoff_v12`, `rev3_views_check` |
+| Metal density | the kit's density rules, filled on Metal1 to TopMetal1 | Metal1 38.2%, Metal2 30.6%, Metal3 36.6%, Metal4 37.8%, Metal5 48.6%, TopMetal1 42.3% of the die; 6 rules open (Metal2 over the die, Metal2 to Metal4 windows at the keep-out corner down to 12.0%, Activ 33.0%, TopMetal2 0%) | the same figures within 0.01%; the same 6 rules open | Metal1 38.2%, Metal2 30.6%, Metal3 36.6%, Metal4 37.8%, Metal5 48.6%, TopMetal1 42.3% of the die; the same 6 rules open | `signoff_v12`, `fill_metal35_042`, `rev3_views_check` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | `signoff_v12`, `signoff_v13_rev3_record` |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | 7 cycles | `signoff_v12`, `signoff_v13_rev3_record` |
+| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | 52,958 from synthesis of the patched RTL; no instance added | `signoff_v12`, `signoff_v13_rev3_record` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | same outline (frozen check) | `signoff_v12`, `signoff_v13_rev3_record` |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | 28 for the change alone, under 30; 35 with the respin's | `signoff_v12`, `signoff_v13_rev3_record` |
+| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | passed | 0.090% | `signoff_v12`, `signoff_v13_rev3_record` |
+| Power | (reported) | 59.76 mW on the workload | 59.74 mW | 59.75 mW | `signoff_v12`, `signoff_v13_rev3_record` |
+| DRC and LVS | clean, no waiver | the kit's main and extra rules clean; 6 density rules open; LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the same; XOR 0 of 237 layers | `signoff_v12`, `signoff_v13_rev3_record` |
+| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | 0 violations after its ECO route; 6.551 m of wire | `signoff_v12`, `signoff_v13_rev3_record` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | the same, on its RTL | `signoff_v12`, `signoff_v13_rev3_record` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc); under the release bars SIGNOFF FAIL (drc) | SIGNOFF OPEN (drc); under the release bars SIGNOFF FAIL (drc) | SIGNOFF OPEN (drc); under the release bars SIGNOFF FAIL (drc) | `signoff_v12`, `signoff_v13_rev3_record`, `signoff_v13` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
@@ -170,7 +196,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of the `func` and `shift` modes; the respin's in `build/flow/views_respin/` |
+| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of the `func` and `shift` modes; the respin's in `build/flow/views_respin/` and the third stepping's in `build/flow/views_rev3/` |
 | `make view-transitions` | the worst output transition of each port group in the three Liberty views at the 10 fF load (`VIEWS=build/flow/views_respin` for the respin's) |
 | `make bench` | every bench run in Verilator |
 | `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail, and says so and exits 0 when none is listed) |
@@ -181,10 +207,12 @@ Other targets:
 | `make respin-synth` | synthesis of the respin's RTL, the reference of its equivalence checks |
 | `make respin-checks` | the respin's XOR against the base on every layer below Metal1, and its count of spare gates (under 30) |
 | `make respin-timing` | slow-corner timing through each cell that the respin touches, on the base and on the respin |
+| `make rev3-rtl` | the third stepping's RTL and bench: the respin's patches and `eco/resend.patch` and `eco/resend_bench.patch` on a copy of `rtl/` and `tb/`, in `build/rev3/` |
+| `make rev3-bench` | every bench run and every bench miss on the third stepping, where the misses must pass, and the refusal flag's own testbench |
 | `make rev3` | the third stepping (revision 0x03) on the respin's routed database, then its fill, final report and GDS, in `build/flow/results/vqm/rev3/` |
 | `make rev3-views` | the third stepping's hand-off views in `build/flow/views_rev3/` |
 | `make rev3-synth` | synthesis of the third stepping's RTL, the reference of its equivalence checks |
-| `make rev3-checks` | the third stepping's XOR against the base below Metal1, and its spare count alone (under 30) and with the respin's (under 36) |
+| `make rev3-checks` | the third stepping's XOR against the base below Metal1, its spare count alone (under 30) and with the respin's (under 36), the scan shift of its routed netlist and the four-state simulation of its RTL |
 | `make rev3-timing` | slow-corner timing through each cell that the third stepping touches, on the respin and on the third stepping |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
@@ -196,7 +224,7 @@ Other targets:
 | `make feed-points` | the feed points of the chip's TopMetal2 straps, for the `[power]` table of `signoff/vqm.toml` |
 | `make route` | detailed route and the repair on the routed layout, which stop on any violation that the router leaves |
 | `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database, and every output's transition at the slow corner with the 10 fF load against the 1.0 ns budget |
-| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist and the four-state simulation, then the respin, its whole sign-off run and its XOR and spare count, with a summary line for each. It fails unless the builds and the own checks pass and both sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes both revisions' main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them. |
+| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist and the four-state simulation, then the respin and the third stepping, each with its whole sign-off run and its own checks, with a summary line for each. It fails unless the builds and the own checks pass and all three sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes every revision's main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them, and `SIGNOFF_ARGS=--release` holds every sign-off run to the release bars. |
 
 ## Contents
 
@@ -207,7 +235,7 @@ Other targets:
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow settings, floorplan, grid, scan, spare and check scripts |
 | `tools/` | tool-specific scripts and the make include |
-| `eco/` | patches of the metal-only respin and the script that applies them |
+| `eco/` | patches of the metal-only respin and third stepping, and the script that applies them |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout picture |
