@@ -80,8 +80,10 @@ is that of run ``fill_unfilled``.
 What was not done
 -----------------
 
-``make signoff SIGNOFF_ARGS=--release`` was not run on this commit; with six
-density rules open it would fail, since the release bars allow no open item.
+``make signoff SIGNOFF_ARGS=--release`` was not run on this commit. Run
+``signoff_v13`` ran it on release 1.3, whose base and respin are built from
+the same sources, and both failed only on the six density rules
+(``runs/signoff_v13.rst``).
 The bench run ``past_base`` fails on both revisions (review entry D3) and
 stays out of the sign-off bench list as a listed miss; later commits add
 ``tod_step_inside``, which fails on both too.
