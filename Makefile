@@ -90,6 +90,7 @@ signoff-parts:
 	$(call signoff_part,check-routed,$(MAKE) --no-print-directory check-routed ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,scan-shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,fourstate,$(MAKE) --no-print-directory fourstate)
+	$(call signoff_part,density,$(MAKE) --no-print-directory density ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,respin-built,rm -rf $(RESPIN_VIEWS) && $(MAKE) --no-print-directory respin-views respin-synth ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,respin-sign-off,$(SIGNOFF) run signoff/vqm_respin.toml $(SIGNOFF_ARGS))
 	$(call signoff_part,respin-checks,$(MAKE) --no-print-directory respin-checks ACCEPT_ROUTE_VIOLATIONS=1)

@@ -166,12 +166,13 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 fill: $(FLOW_RESULTS)/6_1_fill.odb
 
 FILL_RULES = flow/fill_strips.json flow/fill_squares.json
-$(eval $(call stage_stamp,fill,,flow/metal_fill.tcl $(FILL_RULES)))
+FILL_COLUMN_RULES = flow/fill_column_strips.json flow/fill_column_squares.json
+$(eval $(call stage_stamp,fill,,flow/metal_fill.tcl $(FILL_RULES) $(FILL_COLUMN_RULES)))
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/fill.sha256
 	@echo "flow: metal fill"
 	rm -f $@
-	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_RESULT=$@ \
+	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_COLUMN_RULES="$(FILL_COLUMN_RULES)" FILL_RESULT=$@ \
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/metal_fill.tcl > $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log; rm -f $@; exit 1; }
 	grep "metal fill" $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log
@@ -281,13 +282,21 @@ view-transitions-probe:
 	grep "reg_ack has no transition table" $(FLOW_CHECKS)/transitions_probe.log
 	@echo "output transitions: refused a view without a transition table, as it must"
 
-# Density of each layer of the GDS, over the block and in its 800 um windows, against the kit's limits
-# DENSITY_GDS=build/flow/results/vqm/respin/6_final.gds gives the respin's.
+# Density of each layer of the GDS over the die, and in 800 um windows over the block's own area
+# The first table holds the die to the kit's rules, which the chip's fill settles. The second gives
+# each window over the die less the keep-out in steps of 200 um, on the block's part of it alone, and
+# fails on any Metal1 to Metal5 window outside the kit's window limits, since the no-fill marks keep
+# the chip's fill off the block (doc/integration.rst). DENSITY_GDS gives another revision's GDS.
 DENSITY_GDS = $(FLOW_RESULTS)/6_final.gds
+DENSITY_THREADS = 4
+define density_table
+	$(PYTHON_EXE) flow/density_table.py $(1) $(DENSITY_THREADS) $(dir $(1))density_windows.json > $(dir $(1))density.txt \
+	  || { cat $(dir $(1))density.txt; exit 1; }
+	cat $(dir $(1))density.txt
+endef
+
 density: $(DENSITY_GDS)
-	$(PYTHON_EXE) flow/density_table.py $(DENSITY_GDS) 4 > $(dir $(DENSITY_GDS))density.txt \
-	  || { cat $(dir $(DENSITY_GDS))density.txt; exit 1; }
-	cat $(dir $(DENSITY_GDS))density.txt
+	$(call density_table,$(DENSITY_GDS))
 
 # Worst setup and hold of each path group at every corner and mode, on the hand-off views
 # The views' parasitics come from the filled layout, so they count the metal fill.

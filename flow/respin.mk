@@ -15,7 +15,7 @@ RESPIN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(RESPIN_RESULTS) LOG_DIR=$(RESPIN_LOGS) REPORTS_DIR=$(RESPIN_REPORTS) \
   OBJECTS_DIR=$(FLOW_BUILD)/objects/vqm/respin OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(RESPIN_THREADS)
 
-.PHONY: respin respin-synth respin-views respin-xor respin-xor-probe respin-spares respin-checks respin-timing
+.PHONY: respin respin-synth respin-views respin-xor respin-xor-probe respin-spares respin-density respin-checks respin-timing
 
 respin: $(RESPIN_RESULTS)/6_final.gds
 
@@ -52,7 +52,7 @@ $(RESPIN_RESULTS)/6_eco_refusal_flag.odb: $(RESPIN_RESULTS)/6_eco_overhead.odb $
 $(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_RESULTS)/6_eco_refusal_flag.odb $(STAMPS)/fill.sha256
 	@echo "flow: respin, metal fill"
 	rm -f $@
-	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_RESULT=$@ \
+	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_COLUMN_RULES="$(FILL_COLUMN_RULES)" FILL_RESULT=$@ \
 	  $(LAYOUT_TOOL) -exit -threads $(RESPIN_THREADS) flow/metal_fill.tcl > $(RESPIN_LOGS)/6_1_fill.log 2>&1 \
 	  || { tail -20 $(RESPIN_LOGS)/6_1_fill.log; rm -f $@; exit 1; }
 	grep "metal fill" $(RESPIN_LOGS)/6_1_fill.log
@@ -119,8 +119,12 @@ respin-spares: $(RESPIN_RESULTS)/6_final.def
 	  || { grep "check respin spares" $(RESPIN_LOGS)/spares.log; exit 1; }
 	grep "check respin spares" $(RESPIN_LOGS)/spares.log
 
+# Density over the respin's own area
+respin-density: $(RESPIN_RESULTS)/6_final.gds
+	$(call density_table,$<)
+
 # Every respin check of the project's own
-respin-checks: respin-xor respin-spares
+respin-checks: respin-xor respin-spares respin-density
 
 # Slow-corner timing through every cell that the changes touch, on the base and on the respin
 respin-timing: $(RESPIN_RESULTS)/6_final.def

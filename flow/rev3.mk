@@ -14,7 +14,7 @@ REV3_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(REV3_RESULTS) LOG_DIR=$(REV3_LOGS) REPORTS_DIR=$(REV3_REPORTS) \
   OBJECTS_DIR=$(FLOW_BUILD)/objects/vqm/rev3 OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(RESPIN_THREADS)
 
-.PHONY: rev3 rev3-views rev3-xor rev3-spares rev3-spares-probe rev3-scan-shift rev3-fourstate rev3-checks rev3-timing
+.PHONY: rev3 rev3-views rev3-xor rev3-spares rev3-spares-probe rev3-scan-shift rev3-fourstate rev3-density rev3-checks rev3-timing
 
 rev3: $(REV3_RESULTS)/6_final.gds
 
@@ -37,7 +37,7 @@ $(REV3_RESULTS)/6_eco_resend.odb: $(RESPIN_RESULTS)/6_final.def $(STAMPS)/rev3_r
 $(REV3_RESULTS)/6_1_fill.odb: $(REV3_RESULTS)/6_eco_resend.odb $(STAMPS)/fill.sha256
 	@echo "flow: third stepping, metal fill"
 	rm -f $@
-	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_RESULT=$@ \
+	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_COLUMN_RULES="$(FILL_COLUMN_RULES)" FILL_RESULT=$@ \
 	  $(LAYOUT_TOOL) -exit -threads $(RESPIN_THREADS) flow/metal_fill.tcl > $(REV3_LOGS)/6_1_fill.log 2>&1 \
 	  || { tail -20 $(REV3_LOGS)/6_1_fill.log; rm -f $@; exit 1; }
 	grep "metal fill" $(REV3_LOGS)/6_1_fill.log
@@ -104,8 +104,12 @@ rev3-fourstate: rev3-rtl
 	@files=$$(python3 -c "import json; print(' '.join(json.load(open('$(REV3_DESIGN)'))['files']))"); \
 	$(MAKE) --no-print-directory fourstate RTL_FILES="$$files" CHECKS_BUILD=build/scan_rev3 FOURSTATE_DEFINES=+define+VQM_REVISION=3
 
+# Density over the third stepping's own area
+rev3-density: $(REV3_RESULTS)/6_final.gds
+	$(call density_table,$<)
+
 # Every check of the third stepping of the project's own
-rev3-checks: rev3-xor rev3-spares rev3-scan-shift rev3-fourstate
+rev3-checks: rev3-xor rev3-spares rev3-scan-shift rev3-fourstate rev3-density
 
 # Slow-corner timing through every cell that the change touches, on the respin and on the third stepping
 rev3-timing: $(REV3_RESULTS)/6_final.def
