@@ -119,9 +119,14 @@ modes = ["func"]
 from = ["u_core_reset.second", "u_side_reset.second"]
 reason = "a reset of either domain clears, through its reset synchronizer, the synchronizer on the other side that receives its handshake, so that neither side acts on a level from a domain in reset"
 
-# The kit's density rules on the filled layout
+# The kit's density rules are the chip's, so the block is signed off without them
+# They set minima over the whole die and over any 800 um area of the chip. Judged on the block alone
+# they count the PLL keep-out, which the block leaves empty on every layer, and TopMetal2, which is the
+# chip's, as empty area, so TopMetal2 reads 0% however the block is filled. The kit's main and extra
+# rules still run on the filled GDS, and make density holds every 800 um window over the block's own
+# area to the kit's window limits, since the no-fill marks keep the chip's fill off the block.
 [decks]
-density = true
+density = false
 
 # Supply feeds where the chip's TopMetal2 straps cross the TopMetal1 straps (doc/integration.rst)
 # The sources below are written by flow/feed_points.tcl (make feed-points) from the floorplan.
