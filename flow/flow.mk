@@ -21,7 +21,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco fill final gds views view-transitions view-transitions-probe density path-groups check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco fill final gds views view-transitions view-transitions-probe density density-map path-groups check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -297,6 +297,13 @@ endef
 
 density: $(DENSITY_GDS)
 	$(call density_table,$(DENSITY_GDS))
+
+# Picture of Metal2 density near the keep-out corner in 25 um tiles, a panel for each GDS given
+DENSITY_MAP_GDS = $(FLOW_RESULTS)/6_final.gds
+DENSITY_MAP_AREA = 1195.36 0 2595.36 1000 25
+density-map: $(DENSITY_MAP_GDS)
+	$(PYTHON_EXE) flow/density_map.py 10/0 10/22 $(DENSITY_MAP_AREA) $(FLOW_BUILD)/metal2_corner.ppm $(DENSITY_MAP_GDS)
+	convert $(FLOW_BUILD)/metal2_corner.ppm $(FLOW_BUILD)/metal2_corner.png
 
 # Worst setup and hold of each path group at every corner and mode, on the hand-off views
 # The views' parasitics come from the filled layout, so they count the metal fill.
