@@ -169,44 +169,85 @@ in the GDS, on each layer's fill datatype (22): strips along the layer's
 routing direction and squares, 1 um wide on Metal1 to Metal5, and 5 or 6 um
 wide between the TopMetal1 straps. It keeps 0.42 um from other metal on
 Metal3 and Metal5, 1.0 um on Metal1, Metal2 and Metal4, and 3 um on
-TopMetal1. The fill is floating. TopMetal2 over the block is the chip's and
-holds nothing of the block.
+TopMetal1. The east column beside the keep-out, between the bank block and
+the descriptor macro, is filled first with Metal2 strips up to 3 um wide at
+0.42 um from other metal and Metal4 strips at 0.6 um, since its Metal2
+routing leaves only narrow gaps. The fill is floating. TopMetal2 over the
+block is the chip's and holds nothing of the block.
 
-The table gives each layer's share of the die with fill, and its lowest and
-highest 800 um window in steps of 400 um, against the kit's density rules
-(``make density``, run ``fill_metal35_042``, the same sources as release 1.2).
+Density over the block's own area
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========  =======  ===========  ============  ===========  ==============
-Layer       Die      Lowest       Highest       Rule, die    Rule, window
-            (%)      window (%)   window (%)    (%)          (%)
-==========  =======  ===========  ============  ===========  ==============
-Activ       33.00    29.23        38.40         35 to 55     25 to 65
-GatPoly     16.91    12.42        18.50         15 or more   none
-Metal1      38.18    29.74        41.33         35 to 60     25 to 75
-Metal2      30.60    12.02        36.26         35 to 60     25 to 75
-Metal3      36.64    20.23        41.81         35 to 60     25 to 75
-Metal4      37.81    17.47        43.79         35 to 60     25 to 75
-Metal5      48.63    27.38        56.04         35 to 60     25 to 75
-TopMetal1   42.29    32.78        44.47         25 to 70     none
-TopMetal2   0.00     0.00         0.00          25 to 70     none
-==========  =======  ===========  ============  ===========  ==============
+The GDS carries no-fill marks, so the chip's fill cannot mend a sparse area
+inside the block. The block therefore meets the kit's window rules over its
+own area by itself: every 800 um window over the die less the keep-out, in
+steps of 200 um, holds 25% to 75% of Metal1 to Metal5 over the block's part
+of the window. ``make density`` gives this table and fails on any window
+outside those limits. Your chip's 800 um grid will not line up with the
+block's, which is why the windows step at 200 um. The figures below come from
+run ``fill_column``.
 
-Metal1, Metal5, TopMetal1 and GatPoly meet every density rule of the kit,
-and Metal3 and Metal4 meet their rules over the die. These rules are not met,
-and stand in ``signoff/pending``:
+==========  ========  ===========  ============  ==============
+Layer       Own area  Lowest       Highest       Rule, window
+            (%)       window (%)   window (%)    (%)
+==========  ========  ===========  ============  ==============
+Activ       34.07     29.23        40.92         25 to 65
+GatPoly     17.45     15.87        18.83         none
+Metal1      39.42     38.62        41.39         25 to 75
+Metal2      32.92     26.32        36.26         25 to 75
+Metal3      37.80     26.98        41.97         25 to 75
+Metal4      40.23     33.57        44.33         25 to 75
+Metal5      50.17     36.51        56.11         25 to 75
+TopMetal1   43.64     43.06        44.48         none
+==========  ========  ===========  ============  ==============
 
-- Metal2 covers 30.6% of the die against the global minimum of 35%. The
-  macros' own Metal2 takes no fill, and between the standard-cell area's
-  routes and via pads fill fits only in narrow gaps. Fill at the kit's
-  smallest width and spaces reached 33.7%.
-- The windows at the keep-out corner fall short on Metal2 to Metal4 (lowest
-  12.0% on Metal2), because the keep-out is a quarter of the corner window
-  and holds no metal of the block. The chip's own layout in the keep-out
-  counts toward these windows on the die.
-- Activ covers 33.0% against 35%, since the rows are full of cells and the
-  block's fill is metal only.
-- TopMetal2 reads 0% against 25%. It is the chip's, whose straps and fill
-  over the block decide the die's figure.
+The own area is 5.0297 mm2 of the die's 5.1897 mm2. The lowest Metal2
+window lies along the north edge, at (400, 1199.62) um. The windows over the
+keep-out corner hold 26.58% Metal2, 26.98% Metal3 and 33.57% Metal4 over the
+block's part, against 16.03%, 26.98% and 23.30% before the east column was
+filled (run ``fill_column``). The table is the block's hand-off density. It
+does not replace the kit's density deck, which you run on the whole chip.
+
+Density over the die
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's density rules hold over the whole die and over any 800 um area of
+the chip. The table gives the block's figures over its own area and over the
+die, which counts the empty keep-out (``make density``, run ``fill_column``).
+
+==========  ========  ========  =================  ==============  ===============
+Layer       Own area  Die       Lowest die window  Rule, global    Kit rule
+            (%)       (%)       (%)                (%)
+==========  ========  ========  =================  ==============  ===============
+Activ       34.07     33.02     29.23              35 to 55        AFil.g, AFil.g1
+GatPoly     17.45     16.91     12.42              15 or more      GFil.g
+Metal1      39.42     38.20     29.74              35 to 60        M1.j, M1.k
+Metal2      32.92     31.91     19.93              35 to 60        M2.j, M2.k
+Metal3      37.80     36.64     20.23              35 to 60        M3.j, M3.k
+Metal4      40.23     38.99     25.18              35 to 60        M4.j, M4.k
+Metal5      50.17     48.63     27.38              35 to 60        M5.j, M5.k
+TopMetal1   43.64     42.29     32.78              25 to 70        TM1.c, TM1.d
+TopMetal2   0.00      0.00      0.00               25 to 70        TM2.c, TM2.d
+==========  ========  ========  =================  ==============  ===============
+
+The block's own area does not reach the global minimum of 35% on Metal2 and
+Activ, so the rest of your chip must make up the difference. With ``A`` the
+chip's area in mm2, the rest of the chip (keep-out included) must hold at
+least ``0.35 A - 1.6558`` mm2 of Metal2 and ``0.35 A - 1.7136`` mm2 of Activ,
+that is, a density over the rest of at least ``35% + 0.1046 / (A - 5.0297)``
+on Metal2 and ``35% + 0.0468 / (A - 5.0297)`` on Activ. For a 10 mm2 chip
+that is 37.1% and 35.9%. TopMetal2 over the block is yours to fill. The die
+windows at the keep-out corner count the keep-out as empty, and your own
+layout in the keep-out raises them.
+
+The kit's density deck (``run_drc.py --density_only``) was run once on the
+filled base GDS, on the block alone (run ``kit_density_column``, the layout of
+run ``fill_column``). It gave the die figures of the table above and failed
+five rules, each for the reasons above: AFil.g (33.02% Activ), M2.j (31.91%
+Metal2), M2Fil.h at the windows (1600, 0) and (1795.36, 0) um (24.34% and
+19.93%, counting the empty keep-out), M3Fil.h at (1795.36, 0) um (20.23%)
+and TM2.c (0% TopMetal2). Every other rule of the deck passed, M4Fil.h among
+them.
 
 Keep the chip's fill out of the block:
 
@@ -233,24 +274,26 @@ fill adds 2.4% to the total wire capacitance, a median 0.9% to a net and up
 to 37% on a net with long runs beside fill.
 
 The table gives the fill's effect on the worst path of each group in the
-``func`` mode, in ns, from ``make path-groups`` on the hand-off views before
-and after the fill (run ``fill_metal35_042``). The ``shift`` mode's changes
-are the same for hold and at most 0.180 ns of setup slack over 20 ns. The
-egress rows also take the move of the hand-off constraints' reference
-register, which the filled extraction places 0.15 ns later; against the
-unfilled layout's constraints the fill takes 0.028 ns from the egress paths.
+``func`` mode, in ns, from ``make path-groups`` on the hand-off views of the
+unfilled block (release 1.1) and of the filled block (run ``fill_column``).
+The ``shift`` mode's changes are the same for hold and at most 0.180 ns of
+setup slack over 20 ns. The egress rows also take the move of the hand-off
+constraints' reference register, which the filled extraction places 0.15 ns
+later; against the unfilled layout's constraints the fill takes 0.028 ns from
+the egress paths (run ``fill_metal35_042``). Filling the east column moved no
+group's worst slack by more than 0.003 ns.
 
 =============  ============================  ============================
 Group          Setup change, slow/typ/fast   Hold change, slow/typ/fast
 =============  ============================  ============================
-Egress         -0.179/-0.131/-0.039          -0.057/-0.055/-0.031
-BIST           -0.210/-0.054/-0.039          -0.008/+0.007/+0.005
+Egress         -0.179/-0.131/-0.040          -0.056/-0.056/-0.030
+BIST           -0.211/-0.056/-0.039          -0.008/+0.007/+0.005
 Register port  -0.003/-0.001/+0.000          -0.005/+0.002/-0.005
-Core           -0.109/-0.013/-0.007          +0.001/+0.000/+0.001
+Core           -0.109/-0.015/-0.008          +0.004/+0.000/+0.001
 =============  ============================  ============================
 
 Taken from the sign-off's figures of the unfilled block (run
-``signoff_v11``), the fill leaves +0.314 - 0.210 = +0.104 ns of setup slack on
+``signoff_v11``), the fill leaves +0.314 - 0.211 = +0.103 ns of setup slack on
 the worst path, the BIST write into the gate-list macro, and +0.009 - 0.005 =
 +0.004 ns of hold slack on the register port's scan hops at the fast corner.
 Time the block with the hand-off SPEFs, or keep 0.21 ns of setup margin on

@@ -114,3 +114,11 @@ rev3_views_check,0b5364b,views,4,52958,,,,,,1497936,the third stepping's views a
 signoff_v13,51bade4,sign-off,4,52878,0.314,0.000,0.009,224,8,1497936,make signoff SIGNOFF_ARGS=--release on a clean clone of 0b5364b moved to 51bade4 (records only) before its sign-off runs: SIGNOFF FAIL under the release bars with only drc failing on the 6 density rules of signoff/pending; record passed; check-routed (0.147 ns) scan-shift fourstate PASS; base built from the same sources as release 1.2; 3 h 54 min; runs/signoff_v13.rst
 signoff_v13_respin,51bade4,sign-off,4,52877,0.314,0.000,0.009,,8,1497936,respin in the same make signoff: SIGNOFF FAIL under the release bars with only drc failing on the same 6 density rules; record passed; XOR 0 of 237 layers; 7 spare gates and flops
 signoff_v13_rev3,51bade4,sign-off,4,52958,0.314,0.000,0.009,,8,1497936,third stepping in the same make signoff: SIGNOFF FAIL under the release bars with only drc failing on the same 6 density rules; record passed against signoff_v13_rev3_record; XOR 0 of 237 layers; 28 spare gates alone and 35 with the respin's; scan shift and four-state PASS
+density_v13,51bade4,density,4,52878,,,,,,1497936,own-area table of make density on the filled base GDS of signoff_v13: Metal2 16.03% and Metal4 23.30% over the block's part of window (1795.36 0) um and Metal2 down to 18.48% 21.91% 22.87% 23.24% in four more windows at the keep-out corner; 2 of 5 layers fail; runs/fill_own_area.rst
+fill_column_1um_042,7afc97a,metal fill,4,52878,,,,,,1497936,not kept: 1 um strips and squares 0.42 um from other metal on Metal2 and Metal4 east of x 1400 um below y 1000 um before the general fill; Metal2 24.4% and Metal4 32.9% over the block's part of window (1795.36 0) um; fill area added to the drawn metal of the signoff_v13 GDS; runs/fill_own_area.rst
+fill_column_wide_10,7afc97a,metal fill,4,52878,,,,,,1497936,not kept: strips up to 3 um wide 1.0 um from other metal on Metal2 and Metal4 in the east column; Metal2 16.5% Metal4 25.5% at (1795.36 0) um; runs/fill_own_area.rst
+fill_column_wide_06,7afc97a,metal fill,4,52878,,,,,,1497936,not kept: strips up to 3 um wide 0.6 um from other metal; Metal2 24.0% Metal4 34.7% at (1795.36 0) um; runs/fill_own_area.rst
+fill_column_wide_042,7afc97a,metal fill,4,52878,,,,,,1497936,not kept: strips up to 3 um wide 0.42 um from other metal on Metal2 and Metal4; Metal2 26.6% Metal4 37.9% at (1795.36 0) um; runs/fill_own_area.rst
+fill_column,1916ba3,views,4,52878,,,,,,1497936,kept: east column filled first with Metal2 strips up to 3 um wide at 0.42 um and Metal4 at 0.6 um on the signoff_v13 route; own-area windows pass (lowest Metal2 26.32% Metal3 26.98% Metal4 33.57%); Metal2 31.91% and Metal4 38.99% of the die; make path-groups within 0.003 ns of the release 1.3 fill (BIST setup -0.094 ns and register hold -0.015 ns in the flow's timing); fill takes 0.211 ns setup and 0.005 ns hold against unfilled; runs/fill_own_area.rst
+density_probe_v11,750472c,density,4,52878,,,,,,1497936,own-area table of make density on the unfilled release 1.1 GDS (tag v1.1 built on a copy of the signoff_v13 build): fails as it must on Metal2 12.90% Metal3 19.06% Metal4 11.55% and Metal5 18.12% windows; exit status 1; runs/fill_own_area.rst
+kit_density_column,1916ba3,density rules,4,52878,,,,,5,1497936,the kit's density deck (run_drc.py --density_only) once on the filled base GDS of fill_column judged as a whole chip: fails AFil.g 33.02% M2.j 31.91% M2Fil.h at (1600 0) 24.34% and (1795.36 0) 19.93% M3Fil.h at (1795.36 0) 20.23% TM2.c 0%; M4Fil.h passes; 1114 s; runs/fill_own_area.rst
