@@ -381,11 +381,37 @@ without end) differs from the one last sent is queued for an update. An update
 carries the window end that gate control holds for the class when the update is
 sent. A class that stays open until a window end is not sent again, so the
 queue engine keeps the end that it has, even when a later scan finds a later
-end. The update bus carries one update per cycle, taking the ports in turn, so
-the updates of one step can arrive several cycles apart, at most 64 cycles
-after the step. While an update of a port waits or is on the bus, the port's
-bit of ``gate_pending`` is set and the pick starts no new frame on that port,
-so that a lower class never goes ahead of a higher class that opened with it.
+end. In every cycle the update bus takes one queued update, the lowest class
+of the next port in turn that has one, and the update is on the bus in the
+following cycle, when the queue engine takes it. A port has at most eight
+updates queued, one per class, since a class queued again while its update
+waits adds none. The last update of a step is therefore on the bus at most 65
+cycles after the step:
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+The port's first update is taken after at most one update of
+each other port.                                                   8
+Each of its seven further updates is taken after at most one
+update of each other port (7 x 8).                                 56
+The last update is on the bus in the cycle after it is taken.      1
+Last update of a step on the bus, counted from the step            65
+=================================================================  ======
+
+The figure counts the cycle in which the update is on the bus, because the
+queue engine sees an update only then. The last update is taken one cycle
+earlier, 64 cycles after the step. The bound is reached when all eight ports
+step in the same cycle with every class changing and the port is the last in
+turn. It counts from the port's last step or other change that queued a class
+(going late, being enabled or switched off). A later change of the same port
+queues its classes again, and its lower classes then go ahead of the higher
+classes still waiting from the step. The RTL testbench checks the bound in
+every run with a monitor of the update bus (``tb/gate_update_monitor.sv``).
+
+While an update of a port waits or is on the bus, the port's bit of
+``gate_pending`` is set and the pick starts no new frame on that port, so that
+a lower class never goes ahead of a higher class that opened with it.
 
 A gate is never reported open beyond the time at which the list closes it.
 Every window end sent is the start of an entry that closes the class, or
@@ -415,10 +441,10 @@ next, because every scan skips each entry that has ended, on both sides of
 the list's wrap. During the lag the port's timed classes count as
 closed, so a class can be held for up to 3,611 ns of an entry that opens it,
 and a window end cut short by skipped entries holds it for at most that time
-as well. The updates then follow within 64 cycles. An entry starts without
-delay when the port stepped into the entry before it at least 293 cycles
-(3,256 ns) earlier, since the scan requested at that step ends within 293
-cycles. Bench run ``read_ahead`` runs all eight ports on lists of 40 to 600 ns
+as well. The updates then follow within the update bound above. An entry
+starts without delay when the port stepped into the entry before it at least
+293 cycles (3,256 ns) earlier, since the scan requested at that step ends
+within 293 cycles. Bench run ``read_ahead`` runs all eight ports on lists of 40 to 600 ns
 entries followed by a 6,000 ns entry, and checks that each class 7 frame that
 fits that entry is sent in it.
 

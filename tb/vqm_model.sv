@@ -17,12 +17,12 @@ package vqm_model_pkg;
 
   // Gate control bounds, in clk cycles
   // A port leaves an ended entry within LAG_CYCLES, and enters an entry on time when it
-  // entered the entry before it at least PROMPT_CYCLES earlier. The updates of one step
-  // reach the queue engine within UPDATE_CYCLES, and PICK_CYCLES cover the guard result,
-  // the pick and cells of other ports on the egress bus.
+  // entered the entry before it at least PROMPT_CYCLES earlier. The last update of a step
+  // is on the update bus UPDATE_CYCLES after the step at most, and PICK_CYCLES cover the guard
+  // result, the pick and cells of other ports on the egress bus.
   localparam int LAG_CYCLES = 325;
   localparam int PROMPT_CYCLES = 293;
-  localparam int UPDATE_CYCLES = 64;
+  localparam int UPDATE_CYCLES = 65;
   localparam int PICK_CYCLES = 40;
   localparam real SHORTEST_CYCLE_NS = 3611.0;
 

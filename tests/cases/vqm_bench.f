@@ -29,3 +29,4 @@ rtl/bist_access.sv
 rtl/vqm.sv
 tb/vqm_model.sv
 tb/vqm_tb.sv
+tb/gate_update_monitor.sv
