@@ -629,6 +629,9 @@ Patch                               Change
 ``eco/resend.patch``                third stepping: a class open until a window end
                                     is sent again at the step after a late step,
                                     revision 0x02 to 0x03
+``eco/resend_bench.patch``          model of revision 0x03, and the cases that
+                                    revisions 0x01 and 0x02 fail added to the
+                                    combined ``gate_cases`` run
 ==================================  ==============================================
 
 The revision goes with the overhead, because the flag waits on a customer's

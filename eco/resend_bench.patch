@@ -67,14 +67,18 @@ diff --git a/tb/vqm_tb.sv b/tb/vqm_tb.sv
      cut_probe = probe;
      probe.sent = 1;
      probe.sent_tod = upcoming_tod();
-@@ -3426,6 +3432,10 @@
+@@ -3426,6 +3432,14 @@
          test_gate_wrap(8'hff, 0);
          test_tod_step();
          test_gate_rewrite();
 +
-+        // Add the two cases that revisions 0x01 and 0x02 fail, so that the sign-off runs judge the resend
++        // Add the cases that revisions 0x01 and 0x02 fail, so that the sign-off runs judge the resend
 +        test_gate_wrap(8'h20, 1);
 +        test_tod_step_inside();
++        test_resend_twice();
++        test_resend_step_back();
++        test_resend_port_off();
++        test_resend_all_ports();
        end
        default: fail($sformatf("unknown test %s", name));
      endcase
