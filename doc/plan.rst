@@ -615,7 +615,9 @@ The base RTL, constraints and flow stay frozen, so that ``make`` rebuilds the
 base database. Each change of the respin is a patch in ``eco/``, which
 ``make respin-rtl`` applies without fuzz to a copy in ``build/respin/``. A
 patch that no longer applies stops every respin target, and is then written
-again against the base.
+again against the base. Each bench of a copy is compiled again only when its
+compiler options, the compiler's version or the content of a source that it
+reads has changed, as recorded in a content stamp beside the bench.
 
 ==================================  ==============================================
 Patch                               Change

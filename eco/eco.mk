@@ -13,15 +13,33 @@ RESPIN_FLAG_SOURCES = tests/models/kit_cells.sv $(RESPIN_BUILD)/rtl/eco_const.sv
 respin-rtl:
 	sh eco/respin_sources.sh $(RESPIN_BUILD) $(RESPIN_PATCHES)
 
-$(RESPIN_BUILD)/bench/Vvqm_tb: respin-rtl
-	mkdir -p $(RESPIN_BUILD)/bench
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module vqm_tb -Mdir $(RESPIN_BUILD)/bench -j $(BENCH_THREADS) -f $(RESPIN_BUILD)/vqm_bench.f
+# Compiler options of the patched benches
+ECO_BENCH_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-$(RESPIN_BUILD)/flag/Vrefusal_flag_tb: respin-rtl
-	mkdir -p $(RESPIN_BUILD)/flag
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module refusal_flag_tb -Mdir $(RESPIN_BUILD)/flag -j $(BENCH_THREADS) $(RESPIN_FLAG_SOURCES)
+# Stamp of a patched bench's inputs: its options, the compiler's version and the content of its sources
+# The stamp follows the patches on every call but is rewritten only when a line changes, so the bench
+# is compiled again only then, and a patch that no longer applies still stops the bench.
+# Arguments: stamp, step that writes the sources, options, source files
+define eco_bench_stamp
+$(1): $(2)
+	@mkdir -p $$(dir $$@)
+	@{ echo "$(3)"; verilator --version; sha256sum $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco: inputs of $$(@D) changed"; fi
+endef
+
+# Each bench reads the files that its bench list names, listed in bench_files by the sources script
+$(eval $(call eco_bench_stamp,$(RESPIN_BUILD)/bench/inputs.sha256,respin-rtl,$(ECO_BENCH_OPTIONS) --top-module vqm_tb,\
+  $(RESPIN_BUILD)/vqm_bench.f $$$$(cat $(RESPIN_BUILD)/bench_files)))
+$(eval $(call eco_bench_stamp,$(RESPIN_BUILD)/flag/inputs.sha256,respin-rtl,$(ECO_BENCH_OPTIONS) --top-module refusal_flag_tb,\
+  $(RESPIN_FLAG_SOURCES)))
+
+$(RESPIN_BUILD)/bench/Vvqm_tb: $(RESPIN_BUILD)/bench/inputs.sha256
+	verilator $(ECO_BENCH_OPTIONS) --top-module vqm_tb -Mdir $(RESPIN_BUILD)/bench -j $(BENCH_THREADS) \
+	  -f $(RESPIN_BUILD)/vqm_bench.f
+
+$(RESPIN_BUILD)/flag/Vrefusal_flag_tb: $(RESPIN_BUILD)/flag/inputs.sha256
+	verilator $(ECO_BENCH_OPTIONS) --top-module refusal_flag_tb -Mdir $(RESPIN_BUILD)/flag -j $(BENCH_THREADS) \
+	  $(RESPIN_FLAG_SOURCES)
 
 # Every bench run on the respin, then the refusal flag against clearing writes clock by clock
 respin-bench: $(RESPIN_BUILD)/bench/Vvqm_tb $(RESPIN_BUILD)/flag/Vrefusal_flag_tb
@@ -57,15 +75,18 @@ REV3_FLAG_SOURCES = tests/models/kit_cells.sv $(REV3_BUILD)/rtl/eco_const.sv $(R
 rev3-rtl:
 	sh eco/respin_sources.sh $(REV3_BUILD) $(REV3_PATCHES)
 
-$(REV3_BUILD)/bench/Vvqm_tb: rev3-rtl
-	mkdir -p $(REV3_BUILD)/bench
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module vqm_tb -Mdir $(REV3_BUILD)/bench -j $(BENCH_THREADS) -f $(REV3_BUILD)/vqm_bench.f
+$(eval $(call eco_bench_stamp,$(REV3_BUILD)/bench/inputs.sha256,rev3-rtl,$(ECO_BENCH_OPTIONS) --top-module vqm_tb,\
+  $(REV3_BUILD)/vqm_bench.f $$$$(cat $(REV3_BUILD)/bench_files)))
+$(eval $(call eco_bench_stamp,$(REV3_BUILD)/flag/inputs.sha256,rev3-rtl,$(ECO_BENCH_OPTIONS) --top-module refusal_flag_tb,\
+  $(REV3_FLAG_SOURCES)))
 
-$(REV3_BUILD)/flag/Vrefusal_flag_tb: rev3-rtl
-	mkdir -p $(REV3_BUILD)/flag
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module refusal_flag_tb -Mdir $(REV3_BUILD)/flag -j $(BENCH_THREADS) $(REV3_FLAG_SOURCES)
+$(REV3_BUILD)/bench/Vvqm_tb: $(REV3_BUILD)/bench/inputs.sha256
+	verilator $(ECO_BENCH_OPTIONS) --top-module vqm_tb -Mdir $(REV3_BUILD)/bench -j $(BENCH_THREADS) \
+	  -f $(REV3_BUILD)/vqm_bench.f
+
+$(REV3_BUILD)/flag/Vrefusal_flag_tb: $(REV3_BUILD)/flag/inputs.sha256
+	verilator $(ECO_BENCH_OPTIONS) --top-module refusal_flag_tb -Mdir $(REV3_BUILD)/flag -j $(BENCH_THREADS) \
+	  $(REV3_FLAG_SOURCES)
 
 # Every bench run and every bench miss of the base on the third stepping, then the refusal flag
 rev3-bench: $(REV3_BUILD)/bench/Vvqm_tb $(REV3_BUILD)/flag/Vrefusal_flag_tb

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Respin sources from the base and the ECO patches
 # Usage: eco/respin_sources.sh OUT PATCH...
-# Writes OUT/rtl, OUT/tb, OUT/vqm_bench.f and OUT/design.json. Stops on the first patch that does not
-# apply exactly, so that a patch written against an older base is never half applied.
+# Writes OUT/rtl, OUT/tb, OUT/vqm_bench.f, OUT/bench_files and OUT/design.json. Stops on the first
+# patch that does not apply exactly, so that a patch written against an older base is never half applied.
 set -eu
 
 out=$1
@@ -28,7 +28,7 @@ if find "$stage" -name '*.rej' -o -name '*.orig' | grep -q .; then
   exit 1
 fi
 
-# Keep the dates of unchanged files, so that the bench is rebuilt only on a change
+# Replace only the files whose content changed
 mkdir -p "$out/rtl" "$out/tb"
 rsync -rc --delete "$stage/rtl/" "$out/rtl/"
 rsync -rc --delete "$stage/tb/" "$out/tb/"
@@ -41,6 +41,9 @@ if cmp -s "$out/vqm_bench.f.new" "$out/vqm_bench.f"; then
 else
   mv "$out/vqm_bench.f.new" "$out/vqm_bench.f"
 fi
+
+# List the files that the bench list names, for the content stamp of the bench
+sed -e '/^\/\//d' -e '/^+/d' -e "s#^\$PDK_ROOT#$PDK_ROOT#" "$out/vqm_bench.f" > "$out/bench_files"
 
 # Point the design description at the copy
 python3 - "$out" <<'PYTHON'
