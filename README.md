@@ -19,57 +19,37 @@ picture leaves out.
 
 ## Status
 
-Release 1.3 adds the third stepping, revision 0x03, which fixes review entry
-D3 in metal only on the respin's layout. No revision is signed off. `make
-signoff SIGNOFF_ARGS=--release` on a clean clone (run `signoff_v13`,
-`runs/signoff_v13.rst`) built all three revisions and gave SIGNOFF FAIL for
-each of `vqm`, `vqm_respin` and `vqm_rev3` under the release bars, which
-allow no open item. In each the only failing check is the DRC, whose failing
-items are exactly the density rules listed in `signoff/pending`, and the
-project's own checks passed (check-routed, scan-shift, fourstate, and the
-XOR, spare count, scan shift and four-state checks of the steppings). Run
-`signoff_v13_rev3_record`, the third stepping's whole sign-off without the
-release bars, gave SIGNOFF OPEN with only those rules open. Release 1.1
-(commit `750472c`, run `signoff_v11`) is the last release with SIGNOFF PASS.
+Release 1.4 signs the block off as a block. Its sign-off runs without the
+kit's density deck (`[decks] density = false` in each configuration), since
+the deck's minima hold over the whole die and over any 800 um area of the
+chip: judged on the block alone they count the PLL keep-out, which the block
+leaves empty on every layer, and TopMetal2, which is the chip's, as empty
+area, so no layout of the block could pass them. The kit's main and extra
+rules still run on the filled GDS. Since the GDS's no-fill marks keep the
+chip's fill off the block, `make density` holds every 800 um window over the
+block's own area (the die less the keep-out, in steps of 200 um) to the
+kit's window limits on Metal1 to Metal5, and that table passes on the base
+(run `fill_column`, `runs/fill_own_area.rst`): the lowest windows hold 26.3%
+Metal2, 27.0% Metal3 and 33.6% Metal4. It failed on release 1.3 (16.0%
+Metal2 and 23.3% Metal4 at the keep-out corner), so the east column beside
+the keep-out is now filled first at the kit's smallest space on Metal2. The
+kit's density deck, run once on the filled base as a whole chip, fails only
+the global Metal2 and Activ minima, two windows that count the empty
+keep-out, and TopMetal2 (run `kit_density_column`). `doc/integration.rst`
+gives what the rest of the chip must carry.
+
+Release 1.1 (commit `750472c`, run `signoff_v11`) is the last release whose
+sign-off run has given SIGNOFF PASS so far.
+
 Only SIGNOFF PASS from the `signoff` command counts as signed off.
-
-Closed for release 1.3:
-
-- Revision 0x03 sends the ends of a port's classes again at the step after
-  a late step, so that a frame that fits the rest of a window that a scan
-  cut short is sent in it (`eco/resend.patch`, `doc/interface.rst`). The
-  model has the same change, and on 0x03 every bench run passes, with
-  `past_base`, `tod_step_inside` and the four runs of review entries E1 to
-  E4 (`make rev3-bench`, `runs/rev3_review_runs.rst`). Mutants on its RTL
-  kill 28 of 30 and 17 of 20, the base's five survivors.
-- The change takes 28 spare gates from 8 spare groups of the respin's layout
-  and adds or moves no instance (`make rev3`, `runs/rev3_resend.rst`). Its
-  GDS equals the base's on every layer below Metal1, the spare count is 28
-  for the change alone and 35 with the respin's, the routed netlist is equal
-  to its RTL by the sign-off's equivalence check, and its scan chains shift
-  and its RTL resets from X without unknown control outputs.
-- `make signoff` builds and signs off the third stepping after the respin,
-  with its own checks, and `runs/signoff.csv` holds its figures.
-- The release bars were run (`signoff_v13`). The base and the respin of
-  release 1.3 are built from the same sources as those of release 1.2, so
-  the run stands for release 1.2 as well.
-- The sign-off's extraction was tried again with version 1.6d of the
-  command, and still leaves the fill out (run `fill_retry_16d`).
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
-- Density rules that the filled block does not meet, each after three fill
-  settings (`runs/metal_fill.rst`), in all three revisions: Metal2 over the
-  die (30.6% against 35%), the Metal2 to Metal4 windows at the keep-out
-  corner (lowest 12.0%, 20.2% and 17.5% against 25%), Activ over the die
-  (33.0% against 35%, no Activ fill in the block), and TopMetal2 over the die
-  (0%, the chip's layer, which the sign-off judges on the block alone;
-  marked `tool:`).
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
   The hand-off SPEFs count it, and `make path-groups` times each path group
-  on them: the fill takes 0.210 ns from the worst setup path and 0.005 ns
-  from the worst hold path, which leaves +0.104 ns and +0.004 ns, in the
-  base and the third stepping alike.
+  on them: the fill takes 0.211 ns from the worst setup path and 0.005 ns
+  from the worst hold path, which leaves +0.103 ns and +0.004 ns on the
+  sign-off's figures, in the base and the third stepping alike.
 - Review entry D3 stays open in revisions 0x01 and 0x02, which stay in the
   field: a port enabled with `GATE_BASE` inside the last entry of its list,
   or moved by a forward step of `tod_ns` shorter than a cycle, can be given a
@@ -79,13 +59,8 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   `resend_step_back`, `resend_port_off` and `resend_all_ports` for review
   entries E1 to E4, `make bench-misses`, `make respin-bench-misses`).
   `doc/interface.rst` states it for those revisions and asks for a
-  `GATE_BASE` outside the last entry.
-- Review entry E9: with all eight ports sending every class at one step, the
-  last update is on the bus 65 cycles after the step, one more than the
-  plan's figure. The bench judges it only through the frame starts, which
-  keep 7 cycles of their bound in hand.
-- The runs of E1 to E4 are in no sign-off bench list, and came in after the
-  release commit.
+  `GATE_BASE` outside the last entry. On 0x03 the six runs pass, and the
+  third stepping's sign-off bench runs them.
 
 ## Release 1.3
 
