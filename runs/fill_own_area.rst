@@ -146,6 +146,13 @@ corner), which leaves +0.314 - 0.211 = +0.103 ns of setup and
 flow figures in the table are those of the flow's own timing, which is not
 the sign-off.
 
+The sign-off's DRC with the kit's main and extra rules, without the density
+deck, passed on the same GDS (``signoff run signoff/vqm.toml --only drc``,
+3,078 s, run ``drc_extra_column``)::
+
+    PASS  drc          3 of 3 items passed, 3078 s
+            note: density was not checked
+
 The kit's density deck
 ----------------------
 

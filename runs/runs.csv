@@ -122,3 +122,4 @@ fill_column_wide_042,7afc97a,metal fill,4,52878,,,,,,1497936,not kept: strips up
 fill_column,1916ba3,views,4,52878,,,,,,1497936,kept: east column filled first with Metal2 strips up to 3 um wide at 0.42 um and Metal4 at 0.6 um on the signoff_v13 route; own-area windows pass (lowest Metal2 26.32% Metal3 26.98% Metal4 33.57%); Metal2 31.91% and Metal4 38.99% of the die; make path-groups within 0.003 ns of the release 1.3 fill (BIST setup -0.094 ns and register hold -0.015 ns in the flow's timing); fill takes 0.211 ns setup and 0.005 ns hold against unfilled; runs/fill_own_area.rst
 density_probe_v11,750472c,density,4,52878,,,,,,1497936,own-area table of make density on the unfilled release 1.1 GDS (tag v1.1 built on a copy of the signoff_v13 build): fails as it must on Metal2 12.90% Metal3 19.06% Metal4 11.55% and Metal5 18.12% windows; exit status 1; runs/fill_own_area.rst
 kit_density_column,1916ba3,density rules,4,52878,,,,,5,1497936,the kit's density deck (run_drc.py --density_only) once on the filled base GDS of fill_column judged as a whole chip: fails AFil.g 33.02% M2.j 31.91% M2Fil.h at (1600 0) 24.34% and (1795.36 0) 19.93% M3Fil.h at (1795.36 0) 20.23% TM2.c 0%; M4Fil.h passes; 1114 s; runs/fill_own_area.rst
+drc_extra_column,e4a2ed2,sign-off drc,4,52878,,,,,0,1497936,signoff run signoff/vqm.toml --only drc (the kit's main and extra rules without the density deck) on the filled base of fill_column: 3 of 3 items passed in 3078 s; the east column's wider and closer fill breaks no rule; runs/fill_own_area.rst
