@@ -322,10 +322,11 @@ which the first entry keeps open for 20,000 ns more, and is enabled 8,000 ns
 before the cycle end T. The reviewer worked the cases by hand; the runs named
 below are the bench runs on revision 0x03 (``make rev3-bench``). Runs
 ``resend_twice``, ``resend_step_back``, ``resend_port_off`` and
-``resend_all_ports`` were added for E1 to E4 and pass there. On revisions 0x01
-and 0x02 each of them fails with the hold of D3, so they are bench misses of
-those revisions, listed in ``signoff/pending`` and recorded in
-``runs/rev3_review_runs.rst``.
+``resend_all_ports`` were added for E1 to E4 and pass there. On revision 0x03
+they also run in the sign-off's combined ``schedules,read_ahead,gate_cases``
+run (``signoff/vqm_rev3.toml``). On revisions 0x01 and 0x02 each of them fails
+with the hold of D3, so they are bench misses of those revisions, listed in
+``signoff/pending`` and recorded in ``runs/rev3_review_runs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +348,7 @@ those revisions, listed in ``signoff/pending`` and recorded in
      - ``resend_twice: forward by 1,500 ns, then by 99,000 ns, before the
        cut end`` (class 7 is cut at T and again at T + 110,000 ns, and each
        later end is sent at the step after the late step; the frame that
-       needs the second one starts 143 ns after that step, bound 4,767 ns)
+       needs the second one starts 143 ns after that step, bound 4,778 ns)
    * - E2
      - A backward step of ``tod_ns`` after an extension. Not broken: the
        port stays in its entry until the time of day reaches its end again,
@@ -374,14 +375,16 @@ those revisions, listed in ``signoff/pending`` and recorded in
      - All eight ports extended in the same cycle, against the update bus.
        Not broken: each port resends at most eight classes, updates wait as
        one pending bit per port and class and leave one per cycle, so every
-       port's last update leaves within the plan's 64 cycles, and a resent
-       end is never earlier than the end that the queue engine holds.
+       port's last update is taken within 64 cycles (on the bus within 65,
+       see E9), and a resent end is never earlier than the end that the
+       queue engine holds.
      - none
      - none needed
-     - ``short_entries`` for the 64-cycle update bound on all eight ports;
+     - the update-bus monitor of the RTL benches in every run (E9);
        ``resend_all_ports: forward by 15,500 ns into the last 3,000 ns of
        entry 2`` (every port's class 7 frame starts within 97 cycles of the
-       common step, against 64 cycles of updates and 40 for the pick)
+       common step, against 65 cycles of updates and 40 for the pick), also
+       in ``schedules,read_ahead,gate_cases`` on revision 0x03
    * - E5
      - The resend keeps the state open until an end and changes only the
        end. The plan marked a head stale only when its gate state or port
@@ -413,10 +416,11 @@ those revisions, listed in ``signoff/pending`` and recorded in
    * - E8
      - A resend after a late step that cut nothing, which is common with
        entries shorter than a scan. Not broken: it repeats unchanged ends
-       within the 64-cycle update bound.
+       within the 65-cycle update bound.
      - none
      - none needed
-     - ``schedules,read_ahead,gate_cases`` on revision 0x03
+     - ``schedules,read_ahead,gate_cases`` on revision 0x03, with the
+       update-bus monitor of E9
    * - E9
      - All eight ports sending every class at one step, as in E4. The plan
        says that the updates of a step arrive at most 64 cycles after it. In
@@ -426,9 +430,16 @@ those revisions, listed in ``signoff/pending`` and recorded in
        since the model's bound of 104 cycles for the first frame after a step
        kept 7 cycles in hand.
      - low (the plan)
-     - none made; the plan's figure counts the cycle in which an update is
-       taken, not the cycle in which it is on the bus
-     - ``resend_all_ports`` judges it only through the frame starts; the
-       count of 65 cycles came from a monitor in a copy of the bench outside
-       the repository (``runs/rev3_review_runs.rst``)
+     - The plan's figure counted the cycle in which the last update is taken,
+       not the cycle in which it is on the bus. The plan now gives 65 cycles
+       to the bus, derived from the round robin (plan, "Gate control"), and
+       the model's update bound is 65 too. The RTL is unchanged.
+     - a monitor of the update bus in every run of ``make bench``, ``make
+       respin-bench`` and ``make rev3-bench`` (``tb/gate_update_monitor.sv``):
+       ``gates`` and ``resend_all_ports`` reach 65 cycles with 64 updates
+       waiting, on all three revisions (runs ``bench14_base``,
+       ``bench14_respin`` and ``bench14_rev3``), and ``resend_all_ports``
+       with ``+update_cycles=64`` fails (run ``bench14_update_fail``,
+       ``runs/rev3_review_runs.rst``); not in the sign-off's bench or
+       gatesim, which cannot see inside the design
 
