@@ -36,7 +36,7 @@ bench: $(BENCH_BUILD)/Vvqm_tb
 	  grep "^FIGURE" $(BENCH_BUILD)/$$test.log || true; \
 	done
 
-$(BENCH_BUILD)/Vvqm_tb: $(RTL_FILES) tb/vqm_tb.sv tb/vqm_model.sv tests/models/kit_cells.sv tests/cases/vqm_bench.f
+$(BENCH_BUILD)/Vvqm_tb: $(RTL_FILES) tb/vqm_tb.sv tb/vqm_model.sv tb/gate_update_monitor.sv tests/models/kit_cells.sv tests/cases/vqm_bench.f
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module vqm_tb -Mdir $(BENCH_BUILD) -j $(BENCH_THREADS) -f tests/cases/vqm_bench.f

@@ -107,7 +107,7 @@ fill_drc_gatpoly_mark,76dd8b1,sign-off drc,4,52878,,,,,7,1497936,the sign-off's 
 rev3_resend_first,b12dc7c,rev3,4,,0.571,0.000,0.230,,,,window-end resend and revision 0x03 on the respin layout from 27 spare gates of groups 129 130 135 136 137 147 148 158; 90 nets routed again with 0 violations; equiv PASS; sign-off electrical FAIL with 7 step copies at 9 and 10 loads against a fanout limit of 8; slack and antenna PASS; slack of the finished layout by the flow's extraction at the slow corner; runs/rev3_resend.rst
 rev3_resend,11efd4e,rev3,4,,0.314,0.000,0.009,,8,,each input on a copy with room under the fanout limit and port 6's step from its group's NOR2; 28 spare gates (35 with the respin's); 91 nets routed again with 0 violations; XOR 0 of 237 layers; sign-off equiv frozen routing antenna slack electrical lvs PASS and drc OPEN on the 8 density markers of signoff/pending; slack and hold from the sign-off; runs/rev3_resend.rst
 signoff_v12,a392978,sign-off,4,52878,0.314,0.000,0.009,224,8,1497936,make signoff on a clean clone with metal fill and the density rules on; the base's sign-off was killed for want of memory while another run shared the machine and was run again alone on the same build: SIGNOFF OPEN (29 passed; drc open on the 6 density rules of signoff/pending); check-routed (output transition 0.147 ns) scan-shift fourstate PASS; 2 h 29 min plus 1 h 2 min; runs/signoff_v12.rst
-signoff_v12_respin,a392978,sign-off,4,52877,0.314,0.000,0.009,,8,1497936,respin in the same make signoff, filled again after its ECO routes; SIGNOFF OPEN (30 passed; drc open on the same 6 density rules); record passed; XOR 0 of 237 layers; 7 spare gates and flops
+signoff_v12_respin,a392978,sign-off,4,52877,0.314,0.000,0.009,,8,1497936,respin in the same make signoff and filled again after its ECO routes; SIGNOFF OPEN (30 passed; drc open on the same 6 density rules); record passed; XOR 0 of 237 layers; 7 spare gates and flops
 fill_retry_16d,dc3fa51,sign-off parasitics and slack,4,52878,0.314,,0.009,,,1497936,signoff 1.6d --only parasitics slack electrical on a new build of the filled base: setup +0.31409 and hold +0.008699 ns as on the unfilled layout; nets with the most fill read 0.81 of the median capacitance ratio against the flow's extraction; the sign-off still leaves the fill out; runs/metal_fill.rst
 signoff_v13_rev3_record,0b5364b,sign-off,4,52958,0.314,0.000,0.009,,8,1497936,signoff run signoff/vqm_rev3.toml --record on a build of the third stepping from an empty build folder: SIGNOFF OPEN (29 passed; drc open on the 6 density rules of signoff/pending); frozen equiv rtl bench mutants gatesim ir power PASS; 132 nets rerouted against the base; rev3-checks XOR 0 of 237 layers; spares 28 alone and 35 with the respin's; scan shift and four-state PASS; 1 h 2 min; runs/signoff_v13.rst
 rev3_views_check,0b5364b,views,4,52958,,,,,,1497936,the third stepping's views and GDS on the build of signoff_v13_rev3_record: density Metal1 38.18 Metal2 30.60 Metal3 36.64 Metal4 37.82 Metal5 48.62 TopMetal1 42.29% as in the base; slow-model output transition 0.143 ns at bist_rdata[13]; make path-groups equal to the filled base within 0.001 ns (BIST setup -0.093 ns and register hold -0.015 ns in the flow's timing); runs/signoff_v13.rst
@@ -123,3 +123,12 @@ fill_column,1916ba3,views,4,52878,,,,,,1497936,kept: east column filled first wi
 density_probe_v11,750472c,density,4,52878,,,,,,1497936,own-area table of make density on the unfilled release 1.1 GDS (tag v1.1 built on a copy of the signoff_v13 build): fails as it must on Metal2 12.90% Metal3 19.06% Metal4 11.55% and Metal5 18.12% windows; exit status 1; runs/fill_own_area.rst
 kit_density_column,1916ba3,density rules,4,52878,,,,,5,1497936,the kit's density deck (run_drc.py --density_only) once on the filled base GDS of fill_column judged as a whole chip: fails AFil.g 33.02% M2.j 31.91% M2Fil.h at (1600 0) 24.34% and (1795.36 0) 19.93% M3Fil.h at (1795.36 0) 20.23% TM2.c 0%; M4Fil.h passes; 1114 s; runs/fill_own_area.rst
 drc_extra_column,e4a2ed2,sign-off drc,4,52878,,,,,0,1497936,signoff run signoff/vqm.toml --only drc (the kit's main and extra rules without the density deck) on the filled base of fill_column: 3 of 3 items passed in 3078 s; the east column's wider and closer fill breaks no rule; runs/fill_own_area.rst
+bench14_base,8765014,bench,4,,,,,,,,make bench BENCH_THREADS=3: every run BENCH PASS; update_bus_cycles 65 in gates and resend_all_ports; make bench-misses fails only on the six listed misses (bounds 4778 ns and 105 cycles); 36 min 4 s with the compile
+bench14_respin,8765014,bench,4,,,,,,,,make respin-bench: every run and the refusal flag PASS; update_bus_cycles 65 in gates and resend_all_ports; make respin-bench-misses fails only on the six listed misses; 35 min 46 s with the compile
+bench14_rev3,8765014,bench,4,,,,,,,,make rev3-bench: every run and every miss of the base PASS and the refusal flag PASS; update_bus_cycles 65; combined schedules+read_ahead+gate_cases with E1 to E4 BENCH PASS in 5.4 s (2.58 ms simulated); 48 min 50 s with the compile
+bench14_update_fail,8765014,bench,4,,,,,,,,resend_all_ports +update_cycles=64 on 0x03: monitor error at 47398 ns (port 7 last update on the bus 65 cycles after it was queued); exit 1 and no BENCH line
+bench14_stamps,8765014,bench,4,,,,,,,,make rev3-bench again: no compile (15 s); after touch of patches and sources: no compile (18 s); refusal_flag_bench.patch line changed: flag bench alone compiled (17 s); spoiled resend_bench.patch stops at rev3-rtl
+bench14_so_base,8765014,bench,4,,,,,,,,signoff run signoff/vqm.toml --only lock+design+bench --out build/so_base -j 3: PASS; rtl_simulation_s 15.4; 1 min 32 s
+bench14_so_respin,8765014,bench,4,,,,,,,,signoff run signoff/vqm_respin.toml --only lock+design+bench --out build/so_respin -j 3 after make respin-rtl: PASS; rtl_simulation_s 14.8; 1 min 30 s
+bench14_so_rev3,8765014,bench,4,,,,,,,,signoff run signoff/vqm_rev3.toml --only lock+design+bench --out build/so_rev3 -j 3 after make rev3-rtl: PASS with E1 to E4 in gate_cases (figures 136 135 135 96); rtl_simulation_s 17.7; 1 min 52 s
+bench14_mutants_base,8765014,bench,4,,,,,,,,signoff run signoff/vqm.toml --only mutants --out build/so_base_mutants -j 3: PASS 28 of 30 and 17 of 20; survivors 13 15 97 106 110 as in runs/mutants.rst; 9 min 38 s
