@@ -31,6 +31,10 @@ vqm_respin,timed_endpoints,68210
 vqm_respin,wire_length_um,6.54674e+06
 vqm_rev3,bench_latency_cycles,7
 vqm_rev3,bench_line_rate_pct,100
+vqm_rev3,bench_resend_all_ports_cycles,96
+vqm_rev3,bench_resend_port_off_start_ns,135
+vqm_rev3,bench_resend_step_back_start_ns,135
+vqm_rev3,bench_resend_twice_start_ns,136
 vqm_rev3,cell_area_um2,1.49794e+06
 vqm_rev3,core_area_um2,5.12001e+06
 vqm_rev3,die_area_um2,5.18973e+06
