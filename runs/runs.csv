@@ -132,3 +132,9 @@ bench14_so_base,8765014,bench,4,,,,,,,,signoff run signoff/vqm.toml --only lock+
 bench14_so_respin,8765014,bench,4,,,,,,,,signoff run signoff/vqm_respin.toml --only lock+design+bench --out build/so_respin -j 3 after make respin-rtl: PASS; rtl_simulation_s 14.8; 1 min 30 s
 bench14_so_rev3,8765014,bench,4,,,,,,,,signoff run signoff/vqm_rev3.toml --only lock+design+bench --out build/so_rev3 -j 3 after make rev3-rtl: PASS with E1 to E4 in gate_cases (figures 136 135 135 96); rtl_simulation_s 17.7; 1 min 52 s
 bench14_mutants_base,8765014,bench,4,,,,,,,,signoff run signoff/vqm.toml --only mutants --out build/so_base_mutants -j 3: PASS 28 of 30 and 17 of 20; survivors 13 15 97 106 110 as in runs/mutants.rst; 9 min 38 s
+rev3_path_groups_v14,e4a2ed2,views,4,52958,,,,,,1497936,make path-groups on the third stepping's hand-off views of the signoff_v14 build: every group corner and mode within 0.007 ns of the base's fill_column figures (BIST setup -0.094 ns and register hold -0.015 ns in the flow's timing); runs/signoff_v14.rst
+signoff_v14,e4a2ed2,sign-off,4,52878,0.314,0.000,0.009,224,0,1497936,make signoff SIGNOFF_ARGS=--release on a clean clone (base routed at 7afc97a and moved to e4a2ed2 before make signoff): SIGNOFF PASS for vqm under the release bars without the density deck; check-routed (0.148 ns) scan-shift fourstate and own-area density PASS; 2 h 23 min; runs/signoff_v14.rst
+signoff_v14_respin,e4a2ed2,sign-off,4,52877,0.314,0.000,0.009,,0,1497936,respin in the same make signoff: SIGNOFF PASS under the release bars; XOR 0 of 237 layers; 7 spare gates and flops; own-area density PASS (lowest Metal2 26.33%)
+signoff_v14_rev3_first,e4a2ed2,sign-off,4,52958,0.314,0.000,0.009,,0,1497936,third stepping in the same make signoff: SIGNOFF FAIL under the release bars on record alone (4 figures of the E1 to E4 runs not in runs/signoff.csv); 30 other checks passed; XOR 0 of 237 layers; 28 and 35 spares; scan shift four-state and own-area density PASS
+signoff_v14_rev3_record,e4a2ed2,sign-off,4,52958,0.314,0.000,0.009,,0,1497936,signoff run signoff/vqm_rev3.toml --record on the signoff_v14 build: SIGNOFF PASS with record not applicable; the kit's extra DRC rules pass on the third stepping's fill; wrote its rows of runs/signoff.csv with the four figures of the E1 to E4 runs; runs/signoff_v14.rst
+signoff_v14_rev3,8b6d14b,sign-off,4,52958,0.314,0.000,0.009,,0,1497936,signoff run signoff/vqm_rev3.toml --release on the signoff_v14 build with the clone moved to the release commit 8b6d14b: SIGNOFF PASS under the release bars (31 passed; record 21 of 21); release 1.4; runs/signoff_v14.rst

@@ -14,7 +14,7 @@ sends a window end again when a late step cut it short
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
 The picture is the routed base layout of release 1.1 (run `signoff_v11`).
-Releases 1.2 and 1.3 add metal fill and metal-only changes, which the
+Releases 1.2 to 1.4 add metal fill and metal-only changes, which the
 picture leaves out.
 
 ## Status
@@ -38,8 +38,47 @@ the global Metal2 and Activ minima, two windows that count the empty
 keep-out, and TopMetal2 (run `kit_density_column`). `doc/integration.rst`
 gives what the rest of the chip must carry.
 
-Release 1.1 (commit `750472c`, run `signoff_v11`) is the last release whose
-sign-off run has given SIGNOFF PASS so far.
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit `e4a2ed2`
+(run `signoff_v14`, `runs/signoff_v14.rst`) gave SIGNOFF PASS under the
+release bars for `vqm` and `vqm_respin`, with every project check passing,
+the own-area density of all three revisions included. `vqm_rev3` passed every
+check but the record, since its sign-off bench now prints four figures of the
+runs of E1 to E4 that `runs/signoff.csv` did not hold. A whole run with
+`--record` wrote them (run `signoff_v14_rev3_record`), and the third
+stepping's sign-off under the release bars on the release commit then gave
+SIGNOFF PASS (run `signoff_v14_rev3`). Between `e4a2ed2` and the release commit `8b6d14b`
+only records, documents, the bench rule of make, the wording of the bench rows
+of `signoff/pending` and the third stepping's rows of `runs/signoff.csv`
+change, so the base's and the respin's runs stand for the release commit.
+
+Closed for release 1.4:
+
+- The sign-off's scope: the three configurations turn the density deck off,
+  with the reason in each, and the six density rows left `signoff/pending`.
+- `make density` gives each 800 um window over the block's own area, in
+  steps of 200 um, and fails on any Metal1 to Metal5 window outside the
+  kit's window limits or any shape in the keep-out. It failed as it must on
+  the unfilled release 1.1 GDS (run `density_probe_v11`). `make signoff`
+  runs it on all three revisions.
+- The fill fills the east column beside the keep-out first, with Metal2
+  strips up to 3 um wide at 0.42 um from other metal and Metal4 strips at
+  0.6 um, away from the worst setup paths (`runs/fill_own_area.rst`, with a
+  picture of Metal2 density at the keep-out corner). No path group's worst
+  slack moved by more than 0.003 ns in either mode at any corner, and the
+  sign-off's DRC with the kit's main and extra rules passed on it (run
+  `drc_extra_column`).
+- `doc/integration.rst` gives the density over the block's own area and over
+  the die, a formula for the Metal2 and Activ that the rest of the chip must
+  carry, and the kit's density deck run once on the filled base.
+- The runs of review entries E1 to E4 are part of the third stepping's
+  sign-off bench, in its combined `gate_cases` run.
+- Review entry E9 is closed: the plan's update bound is 65 cycles on the bus,
+  derived from the round robin of the update bus, and a monitor in make's RTL
+  benches checks it in every run on all three revisions (seen to fail with a
+  bound of 64, run `bench14_update_fail`). The model's bound follows, so the
+  frame bounds built on it grow by one cycle.
+- The respin's and third stepping's benches compile again only when the
+  content of their inputs changes (run `bench14_stamps`).
 
 Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
@@ -61,6 +100,15 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   `doc/interface.rst` states it for those revisions and asks for a
   `GATE_BASE` outside the last entry. On 0x03 the six runs pass, and the
   third stepping's sign-off bench runs them.
+
+## Release 1.4
+
+Release 1.4 is commit `8b6d14b`, tagged `v1.4`. Its base has the RTL of
+release 1.0, with the east column beside the keep-out filled first, and the
+respin and the third stepping add their patches from `eco/`. All three
+revisions are signed off under the release bars (runs `signoff_v14` and
+`signoff_v14_rev3`), without the kit's density deck, and their own-area
+density passes.
 
 ## Release 1.3
 
@@ -101,33 +149,30 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures of the base and the respin come from run `signoff_v12`, `make
-signoff` on a clean checkout of release 1.2 (commit `a392978`), with the
-base's sign-off run again alone on the same build (`runs/signoff_v12.rst`).
-Run `signoff_v13` gave the same figures for both under the release bars.
-Figures of the third stepping come from run `signoff_v13_rev3_record`, its
-whole sign-off (`runs/signoff_v13.rst`). A row that names another run comes
-from that run. The sign-off's timing, IR drop and power leave the metal fill
-out; the timing row with the fill comes from `make path-groups`.
+Figures come from run `signoff_v14`, `make signoff SIGNOFF_ARGS=--release`
+on a clean clone of commit `e4a2ed2` (`runs/signoff_v14.rst`), and for the
+third stepping's sign-off also from run `signoff_v14_rev3` on the release
+commit. A row that names another run comes from that run. The sign-off's
+timing, IR drop and power leave the metal fill out; the timing row with the fill comes from `make path-groups`.
 
 | Target | Requirement | Base | Respin | Third stepping | Run |
 |---|---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | +0.314 ns | `signoff_v12`, `signoff_v13_rev3_record` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | +0.009 ns | `signoff_v12`, `signoff_v13_rev3_record` |
-| Timing with the fill | (the sign-off leaves the fill out) | setup +0.104 ns, hold +0.004 ns (the fill takes 0.210 and 0.005 ns) | same layout under the fill | the base's path-group figures within 0.001 ns | `fill_metal35_042`, `rev3_views_check` |
-| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.147 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.138 ns in the respin's slow model (`signoff_v11`) | 0.143 ns at `bist_rdata[13]` in its slow model | `signoff_v12`, `rev3_views_check` |
-| Metal density | the kit's density rules, filled on Metal1 to TopMetal1 | Metal1 38.2%, Metal2 30.6%, Metal3 36.6%, Metal4 37.8%, Metal5 48.6%, TopMetal1 42.3% of the die; 6 rules open (Metal2 over the die, Metal2 to Metal4 windows at the keep-out corner down to 12.0%, Activ 33.0%, TopMetal2 0%) | the same figures within 0.01%; the same 6 rules open | Metal1 38.2%, Metal2 30.6%, Metal3 36.6%, Metal4 37.8%, Metal5 48.6%, TopMetal1 42.3% of the die; the same 6 rules open | `signoff_v12`, `fill_metal35_042`, `rev3_views_check` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | `signoff_v12`, `signoff_v13_rev3_record` |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | 7 cycles | `signoff_v12`, `signoff_v13_rev3_record` |
-| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | 52,958 from synthesis of the patched RTL; no instance added | `signoff_v12`, `signoff_v13_rev3_record` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | same outline (frozen check) | `signoff_v12`, `signoff_v13_rev3_record` |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | 28 for the change alone, under 30; 35 with the respin's | `signoff_v12`, `signoff_v13_rev3_record` |
-| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | passed | 0.090% | `signoff_v12`, `signoff_v13_rev3_record` |
-| Power | (reported) | 59.76 mW on the workload | 59.74 mW | 59.75 mW | `signoff_v12`, `signoff_v13_rev3_record` |
-| DRC and LVS | clean, no waiver | the kit's main and extra rules clean; 6 density rules open; LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the same; XOR 0 of 237 layers | `signoff_v12`, `signoff_v13_rev3_record` |
-| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | 0 violations after its ECO route; 6.551 m of wire | `signoff_v12`, `signoff_v13_rev3_record` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | the same, on its RTL | `signoff_v12`, `signoff_v13_rev3_record` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc); under the release bars SIGNOFF FAIL (drc) | SIGNOFF OPEN (drc); under the release bars SIGNOFF FAIL (drc) | SIGNOFF OPEN (drc); under the release bars SIGNOFF FAIL (drc) | `signoff_v12`, `signoff_v13_rev3_record`, `signoff_v13` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | +0.314 ns | `signoff_v14` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | +0.009 ns | `signoff_v14` |
+| Timing with the fill | (the sign-off leaves the fill out) | setup +0.103 ns, hold +0.004 ns (the fill takes 0.211 and 0.005 ns) | same layout under the fill | the base's path-group figures within 0.007 ns (`rev3_path_groups_v14`) | `fill_column`, `signoff_v14` |
+| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.148 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.138 ns in the respin's slow model (`signoff_v11`) | 0.143 ns at `bist_rdata[13]` in its slow model (`rev3_views_check`) | `signoff_v14` |
+| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 26.3%, Metal3 27.0%, Metal4 33.6%, make density PASS; die: Metal1 38.2%, Metal2 31.9%, Metal3 36.6%, Metal4 39.0%, Metal5 48.6%, TopMetal1 42.3% (Metal2 and Activ under 35% over the die, for the chip to make up) | the same within 0.01%; PASS | the same within 0.01%; PASS | `signoff_v14`, `fill_column`, `kit_density_column` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | `signoff_v14` |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | 7 cycles | `signoff_v14` |
+| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | 52,958 from synthesis of the patched RTL; no instance added | `signoff_v14` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | same outline (frozen check) | `signoff_v14` |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | 28 for the change alone, under 30; 35 with the respin's | `signoff_v14` |
+| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.090% | 0.090% | `signoff_v14` |
+| Power | (reported) | 59.76 mW on the workload | 59.74 mW | 59.75 mW | `signoff_v14` |
+| DRC and LVS | clean, no waiver | the kit's main rules clean under the release bars, main and extra rules clean on the fill (`drc_extra_column`); the density deck is the chip's (`doc/integration.rst`); LVS clean | the same without the extra rules; XOR against the base below Metal1: 0 of 237 layers differ | the same; XOR 0 of 237 layers | `signoff_v14` |
+| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | 0 violations after its ECO route; 6.551 m of wire | `signoff_v14` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | 100%; mutants 93% and 90% (control), the runs of E1 to E4 kill one more | `signoff_v14` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | `signoff_v14`, `signoff_v14_rev3` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
@@ -180,14 +225,14 @@ Other targets:
 | `make respin` | both changes of the respin on the base's routed database, then its final report and GDS, in `build/flow/results/vqm/respin/` |
 | `make respin-views` | the respin's hand-off views, by the base's recipes, in `build/flow/views_respin/` |
 | `make respin-synth` | synthesis of the respin's RTL, the reference of its equivalence checks |
-| `make respin-checks` | the respin's XOR against the base on every layer below Metal1, and its count of spare gates (under 30) |
+| `make respin-checks` | the respin's XOR against the base on every layer below Metal1, its count of spare gates (under 30), and its density over its own area (`make respin-density`) |
 | `make respin-timing` | slow-corner timing through each cell that the respin touches, on the base and on the respin |
 | `make rev3-rtl` | the third stepping's RTL and bench: the respin's patches and `eco/resend.patch` and `eco/resend_bench.patch` on a copy of `rtl/` and `tb/`, in `build/rev3/` |
 | `make rev3-bench` | every bench run and every bench miss on the third stepping, where the misses must pass, and the refusal flag's own testbench |
 | `make rev3` | the third stepping (revision 0x03) on the respin's routed database, then its fill, final report and GDS, in `build/flow/results/vqm/rev3/` |
 | `make rev3-views` | the third stepping's hand-off views in `build/flow/views_rev3/` |
 | `make rev3-synth` | synthesis of the third stepping's RTL, the reference of its equivalence checks |
-| `make rev3-checks` | the third stepping's XOR against the base below Metal1, its spare count alone (under 30) and with the respin's (under 36), the scan shift of its routed netlist and the four-state simulation of its RTL |
+| `make rev3-checks` | the third stepping's XOR against the base below Metal1, its spare count alone (under 30) and with the respin's (under 36), the scan shift of its routed netlist and the four-state simulation of its RTL, and its density over its own area (`make rev3-density`) |
 | `make rev3-timing` | slow-corner timing through each cell that the third stepping touches, on the respin and on the third stepping |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
@@ -199,7 +244,10 @@ Other targets:
 | `make feed-points` | the feed points of the chip's TopMetal2 straps, for the `[power]` table of `signoff/vqm.toml` |
 | `make route` | detailed route and the repair on the routed layout, which stop on any violation that the router leaves |
 | `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database, and every output's transition at the slow corner with the 10 fF load against the 1.0 ns budget |
-| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist and the four-state simulation, then the respin and the third stepping, each with its whole sign-off run and its own checks, with a summary line for each. It fails unless the builds and the own checks pass and all three sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes every revision's main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them, and `SIGNOFF_ARGS=--release` holds every sign-off run to the release bars. |
+| `make density` | the density of each layer of the GDS over the die and in 800 um windows, then in every 800 um window over the block's own area in steps of 200 um, which fails on any Metal1 to Metal5 window outside the kit's window limits or any shape in the keep-out (`DENSITY_GDS=` for another revision's GDS) |
+| `make density-map` | a picture of Metal2 density near the keep-out corner in 25 um tiles, a panel for each GDS in `DENSITY_MAP_GDS` |
+| `make path-groups` | the worst setup and hold of each path group at every corner and mode, on the hand-off views, whose parasitics count the fill |
+| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist, the four-state simulation and the density over the block's own area, then the respin and the third stepping, each with its whole sign-off run and its own checks, with a summary line for each. It fails unless the builds and the own checks pass and all three sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes every revision's main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them, and `SIGNOFF_ARGS=--release` holds every sign-off run to the release bars. |
 
 ## Contents
 
