@@ -12,3 +12,6 @@ SIM_TOOL ?= poppy
 # Detailed route of a metal-only ECO: antennas cured by metal bridges only, so no cell is added,
 # and no timing, since the ECO session loads no Liberty
 ECO_ROUTE_ARGS = -bridge_antennas -no_timing
+
+# Timer settings of the layout tool, which flow/timing_settings.tcl sources in every timing session
+export LAYOUT_TIMING_TCL = $(abspath tools/layout_timing.tcl)
