@@ -6,6 +6,7 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(DESIGN_ODB)
 read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] timing_settings.tcl]
 
 # Take the ports' driving cell from this corner's library
 # The hand-off constraints name the slow library, which only the slow session reads.
@@ -17,36 +18,21 @@ set corner_sdc [file rootname $::env(REPORT_FILE)].sdc
 set handle [open $corner_sdc w]
 puts $handle $constraints
 close $handle
+
+# Read the mode behind the built tree
+# The project's constraints then count each port budget from the register nearest the mean clock
+# arrival at this corner alone, as the sign-off does.
+set ::clock_tree_built 1
 read_sdc $corner_sdc
 set_propagated_clock [all_clocks]
+time_outputs_like_signoff
+
+# Read the parasitics again
+# A net whose reduced model was made while the constraints asked for arrivals keeps it until then.
+read_spef $::env(SPEF_FILE)
 
 # Name the group of a path by its ends
-# Egress paths end on an output of the egress bus. BIST paths start or end in the BIST unit, its
-# ports or a macro's BIST pins. Register-port paths start or end in the register port, on its ports
-# or in the reg_clk domain. The rest is the core.
-proc path_group {path_end} {
-  set end [get_full_name [$path_end endpoint]]
-  set start [get_full_name [$path_end startpoint]]
-  set target [$path_end target_clk]
-  set clock [expr {$target eq "NULL" || $target eq "" ? "" : [get_name $target]}]
-  if { [string match "out_*" $end] } {
-    return egress
-  }
-  foreach name [list $start $end] {
-    if { [string match "bist_*" $name] || [string match "u_bist.*" $name] || [string match "*/?_BIST*" $name] } {
-      return bist
-    }
-  }
-  if { $clock eq "reg_clk" } {
-    return register
-  }
-  foreach name [list $start $end] {
-    if { [string match "reg_*" $name] || [string match "u_regport.*" $name] } {
-      return register
-    }
-  }
-  return core
-}
+source [file join [file dirname [info script]] path_group_rule.tcl]
 
 # Take the worst path of every endpoint and keep the worst of each group
 set groups {egress bist register core}
