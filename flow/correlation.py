@@ -6,6 +6,7 @@ import sys
 
 GROUPS = ("egress", "bist", "register", "core")
 WORST_COUNT = 20
+LIMIT = 0.03
 
 
 class TableError(Exception):
@@ -94,9 +95,10 @@ def compare(mode, corner, check, side, signoff_path, flow_path):
     # Sum up every endpoint of the check
     everything = [flow[endpoint][0] - signoff[endpoint][0] for endpoint in signoff]
     worst = max(everything, key=abs)
-    print(f"  listed: {len(chosen)}, worst difference {max(differences, key=abs):+.3f}; "
+    print(f"  listed: {len(chosen)}, worst difference {max(differences, key=abs):+.3f}, "
+          f"{sum(abs(value) > LIMIT for value in differences)} over {LIMIT}; "
           f"all {len(everything)} endpoints: worst difference {worst:+.3f}, "
-          f"{sum(abs(value) > 0.03 for value in everything)} over 0.03")
+          f"{sum(abs(value) > LIMIT for value in everything)} over {LIMIT}")
     return differences
 
 
@@ -120,9 +122,10 @@ def main():
 
     # Judge the listed endpoints
     worst = max(differences, key=abs)
-    over = sum(abs(value) > (arguments.limit or 0.03) for value in differences)
+    limit = LIMIT if arguments.limit is None else arguments.limit
+    over = sum(abs(value) > limit for value in differences)
     print(f"\ncorrelation: {len(differences)} listed endpoints, worst difference {worst:+.3f} ns, "
-          f"{over} over {arguments.limit or 0.03} ns")
+          f"{over} over {limit} ns")
     if arguments.limit is not None and over:
         print(f"correlation: {over} listed endpoints differ by more than {arguments.limit} ns", file=sys.stderr)
         return 1
