@@ -49,13 +49,13 @@ File                Corner or mode       Contents
 ``vqm_shift.sdc``   ``shift``            constraints of the routed layout
 ==================  ===================  ==============================================
 
-Each SPEF is extracted from the routed and filled layout with the kit's
-extraction rules and the technology LEF's via resistance, as the sign-off
-extracts it, and counts the metal fill, which the sign-off leaves out (Metal
-fill and density). For the
-slow and fast files every capacitance of the rules is scaled by 1.12 and 0.88,
-with the resistance kept, which gives the maximum and minimum RC that the
-sign-off times at those corners.
+Each SPEF is extracted from the routed and filled layout by OpenROAD's
+extractor with the kit's extraction rules and the technology LEF's via
+resistance, as the sign-off extracts it, and counts the metal fill, which the
+sign-off leaves out (Metal fill and density). For the slow and fast files
+every capacitance is scaled by 1.12 and 0.88, with the resistance kept, which
+gives the maximum and minimum RC that the sign-off times at those corners.
+Without the fill, these files equal the sign-off's.
 
 Each timing model is written in a session that holds only its corner, from
 that corner's SPEF, with clock delays counted from the block's clock pins.
@@ -292,12 +292,56 @@ Register port  -0.003/-0.001/+0.000          -0.005/+0.002/-0.005
 Core           -0.109/-0.015/-0.008          +0.004/+0.000/+0.001
 =============  ============================  ============================
 
-Taken from the sign-off's figures of the unfilled block (run
-``signoff_v11``), the fill leaves +0.314 - 0.211 = +0.103 ns of setup slack on
-the worst path, the BIST write into the gate-list macro, and +0.009 - 0.005 =
-+0.004 ns of hold slack on the register port's scan hops at the fast corner.
-Time the block with the hand-off SPEFs, or keep 0.21 ns of setup margin on
-the sign-off's figures.
+The table comes from the layout tool's own extraction, which the views no
+longer use. The views' present extraction gives the fill shapes to the
+sign-off's extractor as grounded wires, and it reads the fill about 1.5 times
+as costly: 0.323 ns on the BIST write into the gate-list macro against 0.211
+ns, and 0.010 ns of hold on the register port's scan hops (runs
+``corr_filled`` and ``corr_layout_extraction_filled``). Taken from the
+sign-off's figures of the unfilled block (run ``signoff_v14``), that leaves
++0.314 - 0.323 = -0.009 ns of setup slack on the BIST write, which the views
+read as -0.013 ns, and -0.001 ns of hold on the scan hops. Both readings
+ground the fill, so the slack of the floating fill lies above them. Time the
+block with the hand-off SPEFs, or keep 0.33 ns of setup margin and 0.01 ns of
+hold margin on the sign-off's figures.
+
+Views and sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off times each mode at each corner in a session of its own, with the
+platform's cell Liberty and its own extraction, which leaves the fill out.
+Timed the same way, the views give the sign-off's slack within 0.004 ns on
+the 20 worst setup endpoints at the slow corner, the 20 worst hold endpoints
+at the fast corner and the worst endpoint of each path group, in both modes,
+once the fill is left out of their extraction (run ``corr_unfilled``). To
+time the views as the sign-off does:
+
+- Load one corner in each session, with that corner's SPEF.
+- Read the cells' timing from the platform's Liberty, the one of the
+  OpenROAD flow scripts. The kit's newer copy read core paths up to 0.28 ns
+  slower at the slow corner.
+- Count each output budget from the reference register's late clock arrival
+  for setup and its early arrival for hold, with no reconvergence credit, as
+  OpenSTA does. A timer that takes the other side read the outputs up to
+  0.19 ns low.
+- Use the constraints in ``vqm_func.sdc`` and ``vqm_shift.sdc`` as they
+  stand. They name one reference register for all corners, which sits
+  0.011 ns later than the register that the sign-off chooses at the slow
+  corner, so port paths read up to 0.011 ns differently.
+
+=========================================  ========  ==========  ==========
+Path (``func``)                            Sign-off  Views, no   Views, with
+                                                     fill        fill
+=========================================  ========  ==========  ==========
+BIST write into the gate-list macro, slow  +0.314    +0.310      -0.013
+Register-file read data, slow              +0.354    +0.355      +0.202
+Egress ``out_data[118]``, slow             +0.394    +0.391      +0.375
+Register-port scan hop, hold at fast       +0.009    +0.009      -0.001
+=========================================  ========  ==========  ==========
+
+``make correlation`` repeats the comparison on a layout and its sign-off
+output (``SIGNOFF_OUT``), and fails when the views without the fill differ
+from the sign-off by more than 0.03 ns on a listed endpoint.
 
 Test
 ----

@@ -138,3 +138,13 @@ signoff_v14_respin,e4a2ed2,sign-off,4,52877,0.314,0.000,0.009,,0,1497936,respin 
 signoff_v14_rev3_first,e4a2ed2,sign-off,4,52958,0.314,0.000,0.009,,0,1497936,third stepping in the same make signoff: SIGNOFF FAIL under the release bars on record alone (4 figures of the E1 to E4 runs not in runs/signoff.csv); 30 other checks passed; XOR 0 of 237 layers; 28 and 35 spares; scan shift four-state and own-area density PASS
 signoff_v14_rev3_record,e4a2ed2,sign-off,4,52958,0.314,0.000,0.009,,0,1497936,signoff run signoff/vqm_rev3.toml --record on the signoff_v14 build: SIGNOFF PASS with record not applicable; the kit's extra DRC rules pass on the third stepping's fill; wrote its rows of runs/signoff.csv with the four figures of the E1 to E4 runs; runs/signoff_v14.rst
 signoff_v14_rev3,8b6d14b,sign-off,4,52958,0.314,0.000,0.009,,0,1497936,signoff run signoff/vqm_rev3.toml --release on the signoff_v14 build with the clone moved to the release commit 8b6d14b: SIGNOFF PASS under the release bars (31 passed; record 21 of 21); release 1.4; runs/signoff_v14.rst
+corr_before_filled,8b6d14b,correlation,4,52878,-0.094,,-0.015,,,1497936,flow timing as of release 1.4 (kit cell Liberty; layout tool's extraction of the filled layout; hand-off constraints; layout tool defaults) on the signoff_v14 base against its sign-off: 90 listed endpoints worst difference -0.524 ns with 67 over 0.03; runs/correlation.rst
+corr_before_unfilled,8b6d14b,correlation,4,52878,0.117,,-0.010,,,1497936,as corr_before_filled with the fill taken out of the session's copy before extraction: worst difference -0.370 ns with 51 of 90 listed endpoints over 0.03; runs/correlation.rst
+corr_signoff_parasitics_kit_cells,8b6d14b,correlation,4,52878,0.143,,,,,1497936,func slow only: the sign-off's own SPEF and the project's constraints read at one corner with the kit's cell Liberty: core setup paths 0.16 to 0.28 ns below the sign-off (worst listed -0.281); runs/correlation.rst
+corr_signoff_parasitics,8b6d14b,correlation,4,52878,0.240,,0.009,,,1497936,func only: as corr_signoff_parasitics_kit_cells with the platform's cell Liberty: core and BIST within 0.004 ns; outputs -0.11 to -0.19 ns (setup) and -0.05 to -0.09 ns (hold fast) from the reference-pin reading; runs/correlation.rst
+corr_handoff_constraints,8b6d14b,correlation,4,52878,0.218,,0.009,,,1497936,func only: as corr_signoff_parasitics with the hand-off constraints: their reference register 0.011 ns later than the sign-off's at slow and 0.001 ns at fast; runs/correlation.rst
+corr_layout_extraction,5b6f38a,correlation,4,52878,0.239,,0.006,,,1497936,func only: the layout tool's extraction of the fill-free layout with the corrected timer: register-file paths -0.115 and -0.119 ns and BIST -0.040 ns; 18 of 44 listed over 0.03; 2.4% more capacitance than the sign-off's extractor; runs/correlation.rst
+corr_timer,5b6f38a,correlation,4,52878,0.310,,0.009,,,1497936,the sign-off's own SPEF with the platform's cell Liberty and the project's constraints at one corner and outputs counted as the sign-off counts them: 90 listed endpoints within 0.004 ns in both modes; runs/correlation.rst
+corr_unfilled,5b6f38a,correlation,4,52878,0.310,,0.009,,,1497936,make correlation without the fill (OpenROAD's extractor on a DEF of the layout; SPEF equal to the sign-off's): 90 listed endpoints worst difference -0.004 ns and 0 over 0.03; 2 of 34803 func setup endpoints +0.033 (SRAM A_MEN); runs/correlation.rst
+corr_filled,5b6f38a,correlation,4,52878,-0.013,,-0.001,,,1497936,make correlation with the fill as grounded wires as in the hand-off views: worst difference -0.327 ns (BIST write into the gate-list macro) and 21 listed over 0.03; all of it the fill; runs/correlation.rst
+corr_layout_extraction_filled,5b6f38a,correlation,4,52878,0.063,,0.001,,,1497936,func only: as corr_layout_extraction on the hand-off SPEF of signoff_v14 (the layout tool's extraction with the fill): the fill costs 0.211 ns on the BIST write into the gate-list macro against 0.323 ns in the reading of corr_filled; runs/correlation.rst
