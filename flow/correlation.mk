@@ -51,9 +51,12 @@ correlation: $(foreach reading,unfilled filled,$(foreach mode,func shift,$(forea
   $(CORRELATION)/slacks_$(reading)_$(mode)_$(corner).tsv)))
 	@echo "correlation: fill left out, as the sign-off extracts"
 	python3 flow/correlation.py --limit $(CORRELATION_LIMIT) $(call correlation_modes,unfilled) \
-	  | tee $(CORRELATION)/unfilled.txt
+	  > $(CORRELATION)/unfilled.txt || { cat $(CORRELATION)/unfilled.txt; exit 1; }
+	cat $(CORRELATION)/unfilled.txt
 	@echo "correlation: fill counted, as in the hand-off views"
-	python3 flow/correlation.py $(call correlation_modes,filled) | tee $(CORRELATION)/filled.txt
+	python3 flow/correlation.py $(call correlation_modes,filled) \
+	  > $(CORRELATION)/filled.txt || { cat $(CORRELATION)/filled.txt; exit 1; }
+	cat $(CORRELATION)/filled.txt
 
 # The same on a cut-short file and on a file that lacks an endpoint, which it must refuse
 correlation-probe:

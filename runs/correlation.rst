@@ -13,7 +13,15 @@ counted as in the hand-off views, and it fails when the first reading differs
 by more than 0.03 ns on a listed endpoint. ``flow/endpoint_slacks.tcl``
 writes the flow's slack of every endpoint in a session that holds one mode
 and one corner, and ``flow/correlation.py`` builds the table. It fails on a
-file that is cut short or that lacks an endpoint (``make correlation-probe``).
+file that is cut short or that lacks an endpoint, as ``make
+correlation-probe`` shows on two small files in ``tests/cases/``::
+
+    correlation: tests/cases/truncated_slacks.tsv: no end line, the file is cut short
+    correlation: func slow setup: 1 endpoints missing on the flow side, first out_data[118]
+    correlation: refused a cut-short file and a missing endpoint, as it must
+
+With ``--limit 0.03`` on the filled reading it failed as it must, with
+``correlation: 19 listed endpoints differ by more than 0.03 ns``.
 
 Every run below used release 1.4's routed base (``6_final.odb`` of run
 ``signoff_v14``) and the sign-off's own output of that run.
