@@ -9,15 +9,10 @@ read_db $::env(DESIGN_ODB)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Extract at the slow corner as the sign-off does
+# Extract at the slow corner as the sign-off does, with the metal fill counted
 source [file join [file dirname [info script]] extraction.tcl]
-set_lef_via_resistance $::env(TECH_LEF)
-set rules $::env(CHECK_DIR)/rcx_slow.rules
-write_scaled_rules $::env(RCX_RULES) [dict get $corner_capacitance slow] $rules
-extract_parasitics -ext_model_file $rules
-# Read the extraction back, since timing sees only the parasitics that a SPEF annotates
-write_spef $::env(CHECK_DIR)/slow.spef
-read_spef $::env(CHECK_DIR)/slow.spef
+extract_with_openroad $::env(CHECK_DIR)/parasitics {slow} 1
+read_spef $::env(CHECK_DIR)/parasitics_slow.spef
 with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
 
 # Read every output's rising and falling transition
