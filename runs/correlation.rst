@@ -149,8 +149,11 @@ What failed or was not checked
 ------------------------------
 
 - No setting of the layout tool's extraction reproduced the sign-off's, so
-  the flow's timing no longer uses it. The repair on the routed layout
-  (``flow/post_route.tcl``) and the output transition check still do.
+  the flow's timing no longer uses it. The output transition check reads
+  OpenROAD's extraction too (0.147 ns at ``out_data[92]`` on release 1.4,
+  against 0.148 ns before), but the repair on the routed layout
+  (``flow/post_route.tcl``) still uses the layout tool's own, since its
+  repair command extracts by itself.
 - The ECO was not run with these settings. A session of four scenes, each in
   a mode read from a file of ``flow/corner_constraints.tcl``, gave the same
   slack as the one-corner sessions on four endpoints, one in each scene. Two
