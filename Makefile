@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/correlation.mk
 include flow/respin.mk
 include flow/rev3.mk
 include tests/checks.mk

@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Extract at the slow corner as the sign-off does, with the metal fill counted
-source [file join [file dirname [info script]] extraction.tcl]
+source [file join [file dirname [info script]] rcx_extraction.tcl]
 extract_with_openroad $::env(CHECK_DIR)/parasitics {slow} 1
 read_spef $::env(CHECK_DIR)/parasitics_slow.spef
 with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }

@@ -1,7 +1,7 @@
 # Parasitics of one corner
 
 read_db $::env(DESIGN_ODB)
-source [file join [file dirname [info script]] extraction.tcl]
+source [file join [file dirname [info script]] rcx_extraction.tcl]
 
 # Count the metal fill unless asked to leave it out
 # The hand-off files count the fill. The sign-off's extraction leaves it out, and the comparison with

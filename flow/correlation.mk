@@ -8,19 +8,19 @@ CORRELATION_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CORRELATION = $(FLOW_BUILD)/correlation
 CORRELATION_THREADS = 4
 CORRELATION_LIMIT = 0.03
-CORRELATION_LIBS_slow = $(SLOW_LIBS)
-CORRELATION_LIBS_fast = $(FAST_LIBS)
+CORRELATION_LIBS_slow = $(VIEW_LIBS_slow)
+CORRELATION_LIBS_fast = $(VIEW_LIBS_fast)
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
 
 # Parasitics with the metal fill left out, as the sign-off extracts, and counted, as the hand-off views
-$(CORRELATION)/parasitics_unfilled_%.spef: $(CORRELATION_ODB) flow/corner_parasitics.tcl flow/rcx_parasitics.tcl flow/extraction.tcl
+$(CORRELATION)/parasitics_unfilled_%.spef: $(CORRELATION_ODB) flow/corner_parasitics.tcl $(TIMING_SCRIPTS)
 	mkdir -p $(CORRELATION)
 	DESIGN_ODB=$(CORRELATION_ODB) CORNER=$* VIEW_FILE=$(abspath $@) TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(KIT_RCX_RULES) LEAVE_OUT_FILL=1 \
 	  $(LAYOUT_TOOL) -exit -threads $(CORRELATION_THREADS) flow/corner_parasitics.tcl > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 
-$(CORRELATION)/parasitics_filled_%.spef: $(CORRELATION_ODB) flow/corner_parasitics.tcl flow/rcx_parasitics.tcl flow/extraction.tcl
+$(CORRELATION)/parasitics_filled_%.spef: $(CORRELATION_ODB) flow/corner_parasitics.tcl $(TIMING_SCRIPTS)
 	mkdir -p $(CORRELATION)
 	DESIGN_ODB=$(CORRELATION_ODB) CORNER=$* VIEW_FILE=$(abspath $@) TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(KIT_RCX_RULES) \
 	  $(LAYOUT_TOOL) -exit -threads $(CORRELATION_THREADS) flow/corner_parasitics.tcl > $(basename $@).log 2>&1 \

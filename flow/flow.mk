@@ -7,6 +7,15 @@ FLOW_NETLIST = $(FLOW_RESULTS)/1_synth.v
 FLOW_THREADS = 8
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 include flow/views.mk
+
+# Liberty and scripts of every timing of the routed layout
+# The sign-off times the standard cells with the platform's Liberty (revision 0.1.3), where the layout
+# up to the repair on the routed wires reads the kit's own copy (0.1.4). That copy reads core paths up
+# to 0.28 ns slower at the slow corner, which leaves the layout room. The ECO, the hand-off views and
+# every check of the routed layout take the sign-off's cells, and OpenROAD's extraction with the
+# sign-off's settings (runs/correlation.rst).
+SIGNOFF_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+TIMING_SCRIPTS = flow/timing_settings.tcl flow/rcx_extraction.tcl flow/rcx_parasitics.tcl flow/extraction.tcl tools/layout_timing.tcl
 KIT_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 KIT_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -208,9 +217,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/nofill_marks.py
 VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
-VIEW_LIBS_slow = $(SLOW_LIBS)
-VIEW_LIBS_typ = $(TYP_LIBS)
-VIEW_LIBS_fast = $(FAST_LIBS)
+VIEW_LIBS_slow = $(SIGNOFF_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
+VIEW_LIBS_typ = $(SIGNOFF_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(filter-out %/sg13g2_stdcell_typ_1p20V_25C.lib,$(TYP_LIBS))
+VIEW_LIBS_fast = $(SIGNOFF_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(FAST_LIBS))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vqm_$(corner).spef)
 VIEW_FILES = $(addprefix $(VIEWS)/vqm,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
@@ -226,7 +235,8 @@ $(VIEWS)/vqm.v: $(FLOW_RESULTS)/6_final.def
 	test -s $(FLOW_RESULTS)/6_final.v || { echo "flow: the final report wrote no 6_final.v"; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.v $@
 
-$(eval $(call stage_stamp,views,,flow/timing_view.tcl flow/abstract_view.tcl flow/views.mk flow/corner_parasitics.tcl flow/mode_constraints.tcl))
+$(eval $(call stage_stamp,views,$(SIGNOFF_CELL_LIB),flow/timing_view.tcl flow/abstract_view.tcl flow/views.mk flow/corner_parasitics.tcl \
+  flow/mode_constraints.tcl $(TIMING_SCRIPTS)))
 
 $(VIEWS)/vqm_%.spef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
 	@echo "flow: parasitics at the $* corner"
@@ -243,7 +253,7 @@ $(VIEWS)/vqm_%.spef: $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
 $(VIEWS)/vqm_%.sdc: constraints/vqm_%.sdc $(VIEW_SPEFS) $(FLOW_RESULTS)/6_final.def $(STAMPS)/views.sha256
 	@echo "flow: constraints of the $* mode"
 	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$< VIEW_FILE=$@ \
-	  SLOW_LIB_FILES="$(SLOW_LIBS)" TYP_LIB_FILES="$(TYP_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	  SLOW_LIB_FILES="$(VIEW_LIBS_slow)" TYP_LIB_FILES="$(VIEW_LIBS_typ)" FAST_LIB_FILES="$(VIEW_LIBS_fast)" \
 	  SLOW_SPEF=$(VIEWS)/vqm_slow.spef TYP_SPEF=$(VIEWS)/vqm_typ.spef FAST_SPEF=$(VIEWS)/vqm_fast.spef \
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/mode_constraints.tcl > $(VIEWS)/vqm_$*_sdc.log 2>&1 \
 	  || { tail -20 $(VIEWS)/vqm_$*_sdc.log; rm -f $@; exit 1; }
@@ -314,7 +324,7 @@ path-groups: $(PATH_GROUP_FILES)
 	cat $^ > $(PATH_GROUP_REPORT)
 	cat $(PATH_GROUP_REPORT)
 
-$(FLOW_CHECKS)/path_groups_%.txt: $(VIEW_FILES) flow/path_groups.tcl
+$(FLOW_CHECKS)/path_groups_%.txt: $(VIEW_FILES) flow/path_groups.tcl flow/path_group_rule.tcl $(TIMING_SCRIPTS)
 	mkdir -p $(FLOW_CHECKS)
 	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb LIB_FILES="$(VIEW_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  SPEF_FILE=$(VIEWS)/vqm_$(word 2,$(subst _, ,$*)).spef SDC_FILE=$(VIEWS)/vqm_$(word 1,$(subst _, ,$*)).sdc \
@@ -381,7 +391,7 @@ check-routed: $(FLOW_RESULTS)/6_final.def
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_routed.tcl > $(FLOW_CHECKS)/routed.log 2>&1 \
 	  || { grep "check routed" $(FLOW_CHECKS)/routed.log | tail -40; exit 1; }
 	grep "check routed" $(FLOW_CHECKS)/routed.log
-	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(FLOW_ROOT)/constraints/vqm_func.sdc LIB_FILES="$(SLOW_LIBS)" \
+	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(FLOW_ROOT)/constraints/vqm_func.sdc LIB_FILES="$(VIEW_LIBS_slow)" \
 	  TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(KIT_RCX_RULES) CHECK_DIR=$(FLOW_CHECKS) TRANSITION_BUDGET=$(OUTPUT_TRANSITION_BUDGET) \
 	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/check_output_transition.tcl > $(FLOW_CHECKS)/routed_transition.log 2>&1 \
 	  || { grep "check routed" $(FLOW_CHECKS)/routed_transition.log | tail -40; exit 1; }

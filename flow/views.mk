@@ -9,17 +9,12 @@ MACROS = RM_IHPSG13_1P_2048x64_c2_bm_bist \
 MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 MACRO_GDS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 
-# Standard cells as the sign-off times them
-# The sign-off reads the platform's cell Liberty (revision 0.1.3), and the kit's own copy (0.1.4)
-# gave paths up to 0.28 ns slower at the slow corner (runs/correlation.rst).
-CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-
 # Slow corner for setup, fast corner for hold
-SLOW_LIBS = $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-FAST_LIBS = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FAST_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # Typical corner for the hand-off timing views
-TYP_LIBS = $(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+TYP_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)

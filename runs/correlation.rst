@@ -35,8 +35,12 @@ Cell Liberty. The sign-off times the standard cells with the platform's
 Liberty (revision 0.1.3), and the flow read the kit's own copy (revision
 0.1.4). On the sign-off's own parasitics and constraints, the kit's copy read
 the core paths 0.16 to 0.28 ns lower at the slow corner (run
-``corr_signoff_parasitics_kit_cells``). The flow now takes the platform's
-Liberty for the cells (``flow/views.mk``).
+``corr_signoff_parasitics_kit_cells``). Every timing of the routed layout
+(the ECO, the hand-off views, the path groups and the routed checks) now
+takes the platform's Liberty for the cells (``SIGNOFF_CELL_LIB`` in
+``flow/flow.mk``). The layout up to the repair on the routed wires keeps the
+kit's copy, which reads slower and so leaves it room, and its route is the
+one of release 1.4.
 
 Output budgets. Each output delay counts from the clock arrival at a
 register's clock pin (``-reference_pin``). The sign-off's timer takes that
@@ -68,7 +72,7 @@ register-file paths (run ``corr_layout_extraction``). The flow now
 extracts with OpenROAD's extractor, from a DEF of the layout, with the
 platform's rules, the LEF's via resistances and the sign-off's capacitance
 factors of 1.12 and 0.88 on the typical extraction
-(``extract_with_openroad`` in ``flow/extraction.tcl``,
+(``extract_with_openroad`` in ``flow/rcx_extraction.tcl``,
 ``flow/rcx_parasitics.tcl``). With the fill left out its slow and fast SPEF
 files equal the sign-off's byte for byte but for the date. Scaling the
 capacitance unit of a typical file and scaling the rules gave the same timing,
@@ -78,8 +82,10 @@ Reference register. The hand-off constraints name one register for all three
 corners, the one that is nearest the mean clock arrival at every corner. The
 sign-off chooses at each corner. On the sign-off's parasitics the hand-off's
 register sits 0.011 ns later than the sign-off's at the slow corner and 0.001
-ns at the fast corner (run ``corr_handoff_constraints``). The flow's timing
-sessions now read the project's constraints at their own corner.
+ns at the fast corner (run ``corr_handoff_constraints``). The correlation
+and the ECO read the project's constraints at their own corner. ``make
+path-groups`` reads the hand-off constraints, as the chip will, so it stays
+up to 0.011 ns below the sign-off at the slow corner.
 
 Inputs of a gate. The layout tool times the inputs of a gate that carry one
 signal as switching together. Timing them one at a time, as the sign-off
