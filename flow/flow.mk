@@ -144,27 +144,10 @@ $(FLOW_RESULTS)/5_2_route_repair.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/rout
 	  || { rm -f $(FLOW_RESULTS)/5_2_route.odb; echo "flow: the detailed route has violations"; exit 1; }
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-# ECO on the routed layout, timed on sign-off's extraction at each corner, then fill cells
-# The ECO writes 5_2_route.odb, which the stock fill step reads, and it is held to no route
-# violation like the route above.
-eco: $(FLOW_RESULTS)/5_2_route.odb
-
-ECO_LOG = $(FLOW_BUILD)/logs/vqm/base/5_2_eco.log
-ECO_REPORT = $(FLOW_BUILD)/reports/vqm/base/eco.txt
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
-export ECO_HOLD_MARGIN ECO_ROUNDS
-ECO_HOLD_MARGIN = 0.06
-ECO_ROUNDS = 2
-$(eval $(call stage_stamp,eco,$(ECO_SETTINGS) ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS),flow/eco.tcl flow/extraction.tcl flow/config.mk constraints/vqm_func.sdc constraints/vqm_shift.sdc))
-
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_repair.odb $(STAMPS)/eco.sha256
-	@echo "flow: ECO on the routed layout"
-	rm -f $@ $(ECO_REPORT)
-	ECO_REPORT=$(ECO_REPORT) $(STOCK_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
-	test -s $@ || { tail -20 $(ECO_LOG); echo "flow: the ECO wrote no layout"; exit 1; }
-	grep "eco:" $(ECO_LOG)
-	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || grep -q "eco: route violations 0$$" $(ECO_LOG) \
-	  || { rm -f $@; echo "flow: the ECO route has violations"; exit 1; }
+# Fill cells in the routed layout
+# The repair on extracted wires is the last change before the metal fill, and the ECO follows the fill.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_repair.odb
+	cp $< $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -172,19 +155,82 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # Metal fill on Metal1 to TopMetal1 by the kit's fill rules, around the PLL keep-out
 # The fill lies in the database, so that the GDS is streamed from it and the routing trace sees it.
 # TopMetal2 stays the chip's.
-fill: $(FLOW_RESULTS)/6_1_fill.odb
+fill: $(FLOW_RESULTS)/6_0_fill.odb
 
 FILL_RULES = flow/fill_strips.json flow/fill_squares.json
 FILL_COLUMN_RULES = flow/fill_column_strips.json flow/fill_column_squares.json
-$(eval $(call stage_stamp,fill,,flow/metal_fill.tcl $(FILL_RULES) $(FILL_COLUMN_RULES)))
+FILL_SCRIPTS = flow/metal_fill.tcl flow/fill_layers.tcl
+export FILL_RULES FILL_COLUMN_RULES
+$(eval $(call stage_stamp,fill,,$(FILL_SCRIPTS) $(FILL_RULES) $(FILL_COLUMN_RULES)))
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/fill.sha256
+$(FLOW_RESULTS)/6_0_fill.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/fill.sha256
 	@echo "flow: metal fill"
 	rm -f $@
-	DESIGN_ODB=$< FILL_RULES="$(FILL_RULES)" FILL_COLUMN_RULES="$(FILL_COLUMN_RULES)" FILL_RESULT=$@ \
-	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/metal_fill.tcl > $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log; rm -f $@; exit 1; }
-	grep "metal fill" $(FLOW_BUILD)/logs/vqm/base/6_1_fill.log
+	DESIGN_ODB=$< FILL_RESULT=$@ \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/metal_fill.tcl > $(FLOW_BUILD)/logs/vqm/base/6_0_fill.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/vqm/base/6_0_fill.log; rm -f $@; exit 1; }
+	grep "metal fill" $(FLOW_BUILD)/logs/vqm/base/6_0_fill.log
+
+# ECO on the filled layout, timed as the sign-off times it but with the fill counted
+# The BIST distribution of a flop that keeps less than BIST_TREE_SLACK is built anew. Cells that drive
+# a pin within LIMIT_MARGIN percent of its slew or capacitance limit are made larger, so that the fill
+# laid again behind a later step cannot push such a pin over, and setup is repaired to ECO_SETUP_MARGIN
+# and hold to ECO_HOLD_MARGIN, in rounds. Hold takes one HOLD_DELAY_CELL on each late pin.
+# The margins leave room for the respin and the third stepping, whose changes moved no path group by
+# more than 0.007 ns. The ECO lays the fill again behind each step and is held to no route violation
+# like the route above.
+eco: $(FLOW_RESULTS)/6_1_fill.odb
+
+ECO_LOG = $(FLOW_BUILD)/logs/vqm/base/6_1_eco.log
+ECO_REPORT = $(FLOW_BUILD)/reports/vqm/base/eco.txt
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.01
+ECO_ROUNDS = 2
+BIST_TREE_SLACK = 1.0
+BIST_TRUNK_CELL = sg13g2_buf_16
+BIST_MACRO_CELL = sg13g2_buf_4
+BIST_GROUP_REACH = 600
+HOLD_DELAY_CELL = sg13g2_buf_1
+HOLD_SETUP_ROOM = 1.0
+FILL_REACH = 20
+LIMIT_MARGIN = 3
+ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+  BIST_TREE_SLACK=$(BIST_TREE_SLACK) BIST_TRUNK_CELL=$(BIST_TRUNK_CELL) BIST_MACRO_CELL=$(BIST_MACRO_CELL) BIST_GROUP_REACH=$(BIST_GROUP_REACH) \
+  HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) HOLD_SETUP_ROOM=$(HOLD_SETUP_ROOM) FILL_REACH=$(FILL_REACH) \
+  LIMIT_MARGIN=$(LIMIT_MARGIN)
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS BIST_TREE_SLACK BIST_TRUNK_CELL BIST_MACRO_CELL BIST_GROUP_REACH \
+  HOLD_DELAY_CELL HOLD_SETUP_ROOM FILL_REACH LIMIT_MARGIN
+$(eval $(call stage_stamp,eco,$(ECO_SETTINGS) ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS) $(SIGNOFF_CELL_LIB),flow/eco.tcl \
+  $(FILL_SCRIPTS) $(FILL_RULES) $(FILL_COLUMN_RULES) $(TIMING_SCRIPTS) flow/corner_parasitics.tcl flow/corner_constraints.tcl \
+  flow/config.mk constraints/vqm_func.sdc constraints/vqm_shift.sdc))
+
+# Constraints of each mode at one corner of the filled layout, for the ECO's scenes
+ECO_CONSTRAINTS = $(FLOW_BUILD)/objects/vqm/base/eco_constraints
+define eco_constraints
+	DESIGN_ODB=$(FLOW_RESULTS)/6_0_fill.odb CORNER=$(1) VIEW_FILE=$(ECO_CONSTRAINTS)/vqm_$(1).spef \
+	  TECH_LEF=$(KIT_TECH_LEF) RCX_RULES=$(KIT_RCX_RULES) \
+	  $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/corner_parasitics.tcl > $(ECO_CONSTRAINTS)/vqm_$(1)_spef.log 2>&1 \
+	  || { tail -20 $(ECO_CONSTRAINTS)/vqm_$(1)_spef.log; exit 1; }
+	for mode in func shift; do \
+	  DESIGN_ODB=$(FLOW_RESULTS)/6_0_fill.odb LIB_FILES="$(VIEW_LIBS_$(1))" SPEF_FILE=$(ECO_CONSTRAINTS)/vqm_$(1).spef \
+	    SDC_FILE=constraints/vqm_$$mode.sdc VIEW_FILE=$(ECO_CONSTRAINTS)/vqm_$${mode}_$(1).sdc \
+	    $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) flow/corner_constraints.tcl > $(ECO_CONSTRAINTS)/vqm_$${mode}_$(1).log 2>&1 \
+	    || { tail -20 $(ECO_CONSTRAINTS)/vqm_$${mode}_$(1).log; exit 1; }; \
+	done
+endef
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_fill.odb $(STAMPS)/eco.sha256
+	@echo "flow: ECO on the filled layout"
+	rm -rf $@ $(ECO_REPORT) $(ECO_CONSTRAINTS)
+	mkdir -p $(ECO_CONSTRAINTS)
+	$(call eco_constraints,slow)
+	$(call eco_constraints,fast)
+	ECO_REPORT=$(ECO_REPORT) ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) $(STOCK_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco SLOW_LIB_FILES="$(VIEW_LIBS_slow)" FAST_LIB_FILES="$(VIEW_LIBS_fast)" > /dev/null
+	test -s $@ || { tail -20 $(ECO_LOG); echo "flow: the ECO wrote no layout"; exit 1; }
+	grep "eco:" $(ECO_LOG)
+	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || grep -q "eco: route violations 0$$" $(ECO_LOG) \
+	  || { rm -f $@; echo "flow: the ECO route has violations"; exit 1; }
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 
 # Final report with extraction, the final DEF and netlist, and the merged GDS
