@@ -61,7 +61,7 @@ check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(BENCH_THREADS)
 
 # Every check of a landing
-check: check-function flow-ci scan-shift fourstate
+check: check-function flow-ci scan-shift fourstate path-groups-probe correlation-probe
 
 # The whole sign-off
 # The build goes through detailed-route violations, so that the sign-off's routing check judges the
@@ -92,6 +92,7 @@ signoff-parts:
 	$(call signoff_part,scan-shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,fourstate,$(MAKE) --no-print-directory fourstate)
 	$(call signoff_part,density,$(MAKE) --no-print-directory density ACCEPT_ROUTE_VIOLATIONS=1)
+	$(call signoff_part,path-groups,$(MAKE) --no-print-directory path-groups ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,respin-built,rm -rf $(RESPIN_VIEWS) && $(MAKE) --no-print-directory respin-views respin-synth ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,respin-sign-off,$(SIGNOFF) run signoff/vqm_respin.toml $(SIGNOFF_ARGS))
 	$(call signoff_part,respin-checks,$(MAKE) --no-print-directory respin-checks ACCEPT_ROUTE_VIOLATIONS=1)

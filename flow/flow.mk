@@ -30,7 +30,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco fill final gds views view-transitions view-transitions-probe density density-map path-groups check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
+.PHONY: synth synth-sizes floorplan place cts grt track-blockage feed-points route eco fill final gds views view-transitions view-transitions-probe density density-map path-groups path-groups-probe check-clock check-placed check-floorplan check-routed equivalence placed-timing placed-congestion placed-image routed-image early flow-ci
 
 # Content stamps of the stages
 # The build folder can outlive a checkout, so a stage is redone when the content of its inputs or its
@@ -362,13 +362,26 @@ density-map: $(DENSITY_MAP_GDS)
 	convert $(FLOW_BUILD)/metal2_corner.ppm $(FLOW_BUILD)/metal2_corner.png
 
 # Worst setup and hold of each path group at every corner and mode, on the hand-off views
-# The views' parasitics come from the filled layout, so they count the metal fill.
+# The views' parasitics come from the filled layout, so they count the metal fill. Each of the eight
+# lines of a corner and mode (setup and hold of four groups) must meet zero slack.
 PATH_GROUP_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_CHECKS)/path_groups_$(mode)_$(corner).txt))
 PATH_GROUP_REPORT = $(FLOW_BUILD)/reports/vqm/base/path_groups.txt
 
 path-groups: $(PATH_GROUP_FILES)
 	cat $^ > $(PATH_GROUP_REPORT)
 	cat $(PATH_GROUP_REPORT)
+	awk -v expected=$$(( 8 * $(words $(PATH_GROUP_FILES)) )) -f flow/check_path_groups.awk $(PATH_GROUP_REPORT)
+
+# The same check on a report with a miss and on one cut short, which it must fail
+# The report with a miss is release 1.4's at the slow corner in func, with the BIST write at -0.094 ns.
+path-groups-probe:
+	if awk -v expected=8 -f flow/check_path_groups.awk tests/cases/path_groups_miss.txt; then \
+	  echo "path groups: passed a report with a miss"; exit 1; \
+	fi
+	if head -5 tests/cases/path_groups_miss.txt | sed 's/-0.094/ 0.094/' | awk -v expected=8 -f flow/check_path_groups.awk; then \
+	  echo "path groups: passed a report cut short"; exit 1; \
+	fi
+	@echo "path groups: refused a miss and a report cut short, as it must"
 
 $(FLOW_CHECKS)/path_groups_%.txt: $(VIEW_FILES) flow/path_groups.tcl flow/path_group_rule.tcl $(TIMING_SCRIPTS)
 	mkdir -p $(FLOW_CHECKS)

@@ -15,7 +15,7 @@ RESPIN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(RESPIN_RESULTS) LOG_DIR=$(RESPIN_LOGS) REPORTS_DIR=$(RESPIN_REPORTS) \
   OBJECTS_DIR=$(FLOW_BUILD)/objects/vqm/respin OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(RESPIN_THREADS)
 
-.PHONY: respin respin-synth respin-views respin-xor respin-xor-probe respin-spares respin-density respin-checks respin-timing
+.PHONY: respin respin-synth respin-views respin-xor respin-xor-probe respin-spares respin-density respin-path-groups respin-checks respin-timing
 
 respin: $(RESPIN_RESULTS)/6_final.gds
 
@@ -123,8 +123,14 @@ respin-spares: $(RESPIN_RESULTS)/6_final.def
 respin-density: $(RESPIN_RESULTS)/6_final.gds
 	$(call density_table,$<)
 
+# Worst slack of each path group of the respin's views, at zero like the base's
+respin-path-groups: $(RESPIN_VIEWS)/views.done
+	$(MAKE) --no-print-directory path-groups FLOW_RESULTS=$(RESPIN_RESULTS) VIEWS=$(RESPIN_VIEWS) \
+	  FLOW_CHECKS=$(FLOW_BUILD)/checks_respin PATH_GROUP_REPORT=$(RESPIN_REPORTS)/path_groups.txt FLOW_THREADS=$(RESPIN_THREADS) \
+	  -o $(RESPIN_RESULTS)/6_final.def -o $(RESPIN_RESULTS)/6_final.gds
+
 # Every respin check of the project's own
-respin-checks: respin-xor respin-spares respin-density
+respin-checks: respin-xor respin-spares respin-density respin-path-groups
 
 # Slow-corner timing through every cell that the changes touch, on the base and on the respin
 respin-timing: $(RESPIN_RESULTS)/6_final.def

@@ -14,7 +14,7 @@ REV3_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(REV3_RESULTS) LOG_DIR=$(REV3_LOGS) REPORTS_DIR=$(REV3_REPORTS) \
   OBJECTS_DIR=$(FLOW_BUILD)/objects/vqm/rev3 OPENROAD_EXE=$(LAYOUT_TOOL_PATH) NUM_CORES=$(RESPIN_THREADS)
 
-.PHONY: rev3 rev3-views rev3-xor rev3-spares rev3-spares-probe rev3-scan-shift rev3-fourstate rev3-density rev3-checks rev3-timing
+.PHONY: rev3 rev3-views rev3-xor rev3-spares rev3-spares-probe rev3-scan-shift rev3-fourstate rev3-density rev3-path-groups rev3-checks rev3-timing
 
 rev3: $(REV3_RESULTS)/6_final.gds
 
@@ -108,8 +108,14 @@ rev3-fourstate: rev3-rtl
 rev3-density: $(REV3_RESULTS)/6_final.gds
 	$(call density_table,$<)
 
+# Worst slack of each path group of the third stepping's views, at zero like the base's
+rev3-path-groups: $(REV3_VIEWS)/views.done
+	$(MAKE) --no-print-directory path-groups FLOW_RESULTS=$(REV3_RESULTS) VIEWS=$(REV3_VIEWS) \
+	  FLOW_CHECKS=$(FLOW_BUILD)/checks_rev3 PATH_GROUP_REPORT=$(REV3_REPORTS)/path_groups.txt FLOW_THREADS=$(RESPIN_THREADS) \
+	  -o $(REV3_RESULTS)/6_final.def -o $(REV3_RESULTS)/6_final.gds
+
 # Every check of the third stepping of the project's own
-rev3-checks: rev3-xor rev3-spares rev3-scan-shift rev3-fourstate rev3-density
+rev3-checks: rev3-xor rev3-spares rev3-scan-shift rev3-fourstate rev3-density rev3-path-groups
 
 # Slow-corner timing through every cell that the change touches, on the respin and on the third stepping
 rev3-timing: $(REV3_RESULTS)/6_final.def

@@ -46,7 +46,7 @@ case "$verdict" in
 esac
 
 # Own checks
-for part in check-routed scan-shift fourstate density; do
+for part in check-routed scan-shift fourstate density path-groups; do
   result=$(outcome "$part")
   printf 'signoff summary: %-13s %s\n' "$part" "$result"
   [ "$result" = PASS ] || failed=1
