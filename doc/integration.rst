@@ -267,43 +267,34 @@ Fill and timing
 
 The sign-off's extraction leaves the fill out: its parasitics of the filled
 layout equal those of the unfilled layout net by net, so the sign-off's slack
-is that of the unfilled block. The hand-off SPEFs are extracted from the
-filled database and count the fill's capacitance into each net's
-capacitance to ground, which is the pessimistic reading of floating fill. The
-fill adds 2.4% to the total wire capacitance, a median 0.9% to a net and up
-to 37% on a net with long runs beside fill.
+is that of the unfilled block. The hand-off SPEFs count the fill. They are
+extracted with the sign-off's own extractor and settings, with the fill
+shapes given to it as grounded wires, which is the pessimistic reading of
+floating fill. The last repair of the block, the ECO on the filled layout
+(``runs/fill_eco.rst``), is timed the same way, so the views close on their
+own and need no margin on the sign-off's figures.
 
-The table gives the fill's effect on the worst path of each group in the
-``func`` mode, in ns, from ``make path-groups`` on the hand-off views of the
-unfilled block (release 1.1) and of the filled block (run ``fill_column``).
-The ``shift`` mode's changes are the same for hold and at most 0.180 ns of
-setup slack over 20 ns. The egress rows also take the move of the hand-off
-constraints' reference register, which the filled extraction places 0.15 ns
-later; against the unfilled layout's constraints the fill takes 0.028 ns from
-the egress paths (run ``fill_metal35_042``). Filling the east column moved no
-group's worst slack by more than 0.003 ns.
+``make path-groups`` times every path group of the views at every corner in
+both modes and fails on a negative slack. The table gives the worst slack of
+the views over all groups, corners and modes, beside the sign-off's figures
+of the same layout, which leave the fill out (runs ``path_groups_v15_base``,
+``path_groups_v15_respin``, ``path_groups_v15_rev3`` and
+``signoff_timing_v15_base``).
 
-=============  ============================  ============================
-Group          Setup change, slow/typ/fast   Hold change, slow/typ/fast
-=============  ============================  ============================
-Egress         -0.179/-0.131/-0.040          -0.056/-0.056/-0.030
-BIST           -0.211/-0.056/-0.039          -0.008/+0.007/+0.005
-Register port  -0.003/-0.001/+0.000          -0.005/+0.002/-0.005
-Core           -0.109/-0.015/-0.008          +0.004/+0.000/+0.001
-=============  ============================  ============================
+============  =================  =================  ===================
+Revision      Views setup (ns)   Views hold (ns)    Sign-off setup/hold
+============  =================  =================  ===================
+Base (0x01)   +0.237             +0.013             +0.391 / +0.022
+Respin        +0.236             +0.013             see ``runs.csv``
+Third         +0.236             +0.013             see ``runs.csv``
+============  =================  =================  ===================
 
-The table comes from the layout tool's own extraction, which the views no
-longer use. The views' present extraction gives the fill shapes to the
-sign-off's extractor as grounded wires, and it reads the fill about 1.5 times
-as costly: 0.323 ns on the BIST write into the gate-list macro against 0.211
-ns, and 0.010 ns of hold on the register port's scan hops (runs
-``corr_filled`` and ``corr_layout_extraction_filled``). Taken from the
-sign-off's figures of the unfilled block (run ``signoff_v14``), that leaves
-+0.314 - 0.323 = -0.009 ns of setup slack on the BIST write, which the views
-read as -0.013 ns, and -0.001 ns of hold on the scan hops. Both readings
-ground the fill, so the slack of the floating fill lies above them. Time the
-block with the hand-off SPEFs, or keep 0.33 ns of setup margin and 0.01 ns of
-hold margin on the sign-off's figures.
+The worst setup path of the views is the register file's read data
+(``u_regfile.write`` into ``u_regfile.access_rdata[21]``, ``func``, slow),
+and the worst hold path a scan hop of chain 8 in the register port
+(``u_regport.read_data[10]`` into the done synchroniser, fast, both modes).
+The fill costs 0.154 ns of setup slack and 0.009 ns of hold slack on the
+worst paths.
 
 Views and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,8 +304,9 @@ platform's cell Liberty and its own extraction, which leaves the fill out.
 Timed the same way, the views give the sign-off's slack within 0.004 ns on
 the 20 worst setup endpoints at the slow corner, the 20 worst hold endpoints
 at the fast corner and the worst endpoint of each path group, in both modes,
-once the fill is left out of their extraction (run ``corr_unfilled``). To
-time the views as the sign-off does:
+once the fill is left out of their extraction: within 0.004 ns on release
+1.4's layout (run ``corr_unfilled``) and 0.002 ns on this release's (run
+``corr_v15``). To time the views as the sign-off does:
 
 - Load one corner in each session, with that corner's SPEF.
 - Read the cells' timing from the platform's Liberty, the one of the
@@ -333,11 +325,13 @@ time the views as the sign-off does:
 Path (``func``)                            Sign-off  Views, no   Views, with
                                                      fill        fill
 =========================================  ========  ==========  ==========
-BIST write into the gate-list macro, slow  +0.314    +0.310      -0.013
-Register-file read data, slow              +0.354    +0.355      +0.202
-Egress ``out_data[118]``, slow             +0.394    +0.391      +0.375
-Register-port scan hop, hold at fast       +0.009    +0.009      -0.001
+Register-file read data, slow              +0.391    +0.391      +0.237
+Egress ``out_data[118]``, slow             +0.395    +0.393      +0.376
+BIST read data ``bist_rdata[29]``, slow    +0.975    +0.977      +0.769
+Register-port scan hop, hold at fast       +0.022    +0.022      +0.013
 =========================================  ========  ==========  ==========
+
+The figures are those of the base of this release (run ``corr_v15``).
 
 ``make correlation`` repeats the comparison on a layout and its sign-off
 output (``SIGNOFF_OUT``), and fails when the views without the fill differ

@@ -148,3 +148,18 @@ corr_timer,5b6f38a,correlation,4,52878,0.310,,0.009,,,1497936,the sign-off's own
 corr_unfilled,5b6f38a,correlation,4,52878,0.310,,0.009,,,1497936,make correlation without the fill (OpenROAD's extractor on a DEF of the layout; SPEF equal to the sign-off's): 90 listed endpoints worst difference -0.004 ns and 0 over 0.03; 2 of 34803 func setup endpoints +0.033 (SRAM A_MEN); runs/correlation.rst
 corr_filled,5b6f38a,correlation,4,52878,-0.013,,-0.001,,,1497936,make correlation with the fill as grounded wires as in the hand-off views: worst difference -0.327 ns (BIST write into the gate-list macro) and 21 listed over 0.03; all of it the fill; runs/correlation.rst
 corr_layout_extraction_filled,5b6f38a,correlation,4,52878,0.063,,0.001,,,1497936,func only: as corr_layout_extraction on the hand-off SPEF of signoff_v14 (the layout tool's extraction with the fill): the fill costs 0.211 ns on the BIST write into the gate-list macro against 0.323 ns in the reading of corr_filled; runs/correlation.rst
+eco_fill_star,44927c7,eco,4,,-0.094,,-0.015,,,,ECO after the fill on the release 1.4 layout (layout tool's extraction and the kit's Liberty; not committed): BIST bit 1 from one buf_16 to ten macro buffers gained +0.021 ns but added a slew miss and was taken back; the repair command's hold fix (43 buffers and 20 resizes for 22 endpoints at 0.03 ns) still had 20 route violations after 12 minutes and the run was stopped; runs/fill_eco.rst
+eco_fill_hubs,44927c7,eco,4,,0.179,,-0.015,,,,as eco_fill_star with the BIST trunk through three hubs (kept) and a setup step; delay cells went in twice per pin (once for each fast scene) and their route reached 1015 violations; stopped; runs/fill_eco.rst
+eco_fill_rcx,83d8c93,eco,4,,0.203,,-0.001,,0,,ECO with the correlated timing (OpenROAD extraction with the fill and each mode at its own corner; not committed): before -0.013 ns setup and -0.001 ns hold with 3 limit misses; BIST kept; nine delay cells gave +0.035 ns hold but 5 more limit misses and were taken back; the repair command's limits step cost 1.8 ns of setup and was taken back; runs/fill_eco.rst
+eco_fill_limits,83d8c93,eco,4,,0.247,,-0.002,,0,,drivers of pins near their limits made larger (not committed): 10% with every mode's limits tightened caught 606 pins and took setup to -0.905 ns (taken back); 3% per pin caught 10 pins and was kept (3 limit misses to 2); nine delay cells landed 430 to 670 um away and were taken back; runs/fill_eco.rst
+eco_fill,12947fe,eco,4,,0.237,,0.013,,0,,make eco as committed on the release 1.4 route: BIST bit 1 rebuilt (17 cells out and 14 in); 6 drivers made larger in two rounds; three buf_1 on hold pins within 27 um; limit misses 3 to 0; route violations 0; fill shapes 30795 removed and 31390 added of 610691; runs/fill_eco.rst
+path_groups_v15_base,a304bd3,views,4,,0.237,,0.013,,,,make path-groups on the views of the eco_fill base: every group meets setup and hold at zero at slow typ and fast in func and shift; worst setup u_regfile.access_rdata[21] (func slow) and hold u_regport.u_done_sync.q scan hop (fast); BIST +0.769 ns; egress +0.377 ns; runs/fill_eco.rst
+check_routed_v15,a304bd3,routed checks,4,,,,,,,,make check-routed on the eco_fill base: PASS; worst output transition 0.147 ns at out_data[92] at the slow corner with the fill counted (0 of 245 over 1.0 ns)
+density_v15,a304bd3,density,4,,,,,,,,make density on the eco_fill base: own area PASS with lowest windows Metal2 26.32% Metal3 26.98% Metal4 33.57% (as before the ECO)
+signoff_timing_v15_base,a304bd3,sign-off,4,,0.391,,0.022,,,,signoff run signoff/vqm.toml --only timing on the eco_fill base: 8 passed (PARTIAL); setup +0.391 ns and hold +0.022 ns without the fill
+corr_v15,a304bd3,correlation,4,,0.391,,0.022,,,,make correlation on the eco_fill base against signoff_timing_v15_base: without the fill 91 listed endpoints within 0.002 ns (2 of 34803 endpoints over 0.03 ns at +0.033 ns); with the fill worst difference -0.237 ns (the fill)
+path_groups_v15_respin,a304bd3,views,4,,0.236,,0.013,,,,make respin-path-groups on the respin rebuilt on the eco_fill base: every group meets zero; within 0.001 ns of the base
+respin_checks_v15,a304bd3,respin checks,4,,,,,,,,make respin-checks on the respin rebuilt on the eco_fill base: XOR 0 of 237 layers below Metal1; 7 spares under 30; own-area density PASS; path groups PASS
+path_groups_v15_rev3,a304bd3,views,4,,0.236,,0.013,,,,make rev3-path-groups on the third stepping rebuilt on the eco_fill base: every group meets zero; within 0.001 ns of the base
+rev3_checks_v15,a304bd3,rev3 checks,4,,,,,,,,make rev3-checks on the third stepping rebuilt on the eco_fill base: XOR 0 of 237 layers below Metal1; 28 spares alone under 30 and 35 with the respin's under 36; SCAN SHIFT PASS; FOURSTATE PASS; own-area density PASS; path groups PASS
+routed_image_v15,a304bd3,picture,4,,,,,,,,make routed-image on the eco_fill base: runs/vqm_routed.png with the wires and the metal fill

@@ -13,82 +13,65 @@ sends a window end again when a late step cut it short
 
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
-The picture is the routed base layout of release 1.1 (run `signoff_v11`).
-Releases 1.2 to 1.4 add metal fill and metal-only changes, which the
-picture leaves out.
+The picture is the routed base layout of release 1.5 with its wires and
+metal fill (run `routed_image_v15`).
 
 ## Status
 
-Release 1.4 signs the block off as a block. Its sign-off runs without the
-kit's density deck (`[decks] density = false` in each configuration), since
-the deck's minima hold over the whole die and over any 800 um area of the
-chip: judged on the block alone they count the PLL keep-out, which the block
-leaves empty on every layer, and TopMetal2, which is the chip's, as empty
-area, so no layout of the block could pass them. The kit's main and extra
-rules still run on the filled GDS. Since the GDS's no-fill marks keep the
-chip's fill off the block, `make density` holds every 800 um window over the
-block's own area (the die less the keep-out, in steps of 200 um) to the
-kit's window limits on Metal1 to Metal5, and that table passes on the base
-(run `fill_column`, `runs/fill_own_area.rst`): the lowest windows hold 26.3%
-Metal2, 27.0% Metal3 and 33.6% Metal4. It failed on release 1.3 (16.0%
-Metal2 and 23.3% Metal4 at the keep-out corner), so the east column beside
-the keep-out is now filled first at the kit's smallest space on Metal2. The
-kit's density deck, run once on the filled base as a whole chip, fails only
-the global Metal2 and Activ minima, two windows that count the empty
-keep-out, and TopMetal2 (run `kit_density_column`). `doc/integration.rst`
-gives what the rest of the chip must carry.
+Release 1.4 (commit `8b6d14b`, tag `v1.4`) is signed off as a block. Release
+1.5 is in preparation on `main`: the hand-off views, whose parasitics count
+the metal fill, now time clean at every corner in both modes in all three
+revisions, and the flow's timing agrees with the sign-off's. Its sign-off
+runs with `--record` and the release-bars run on a clean checkout are the
+remaining steps of the release.
 
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit `e4a2ed2`
-(run `signoff_v14`, `runs/signoff_v14.rst`) gave SIGNOFF PASS under the
-release bars for `vqm` and `vqm_respin`, with every project check passing,
-the own-area density of all three revisions included. `vqm_rev3` passed every
-check but the record, since its sign-off bench now prints four figures of the
-runs of E1 to E4 that `runs/signoff.csv` did not hold. A whole run with
-`--record` wrote them (run `signoff_v14_rev3_record`), and the third
-stepping's sign-off under the release bars on the release commit then gave
-SIGNOFF PASS (run `signoff_v14_rev3`). Between `e4a2ed2` and the release commit `8b6d14b`
-only records, documents, the bench rule of make, the wording of the bench rows
-of `signoff/pending` and the third stepping's rows of `runs/signoff.csv`
-change, so the base's and the respin's runs stand for the release commit.
+Closed for release 1.5:
 
-Closed for release 1.4:
-
-- The sign-off's scope: the three configurations turn the density deck off,
-  with the reason in each, and the six density rows left `signoff/pending`.
-- `make density` gives each 800 um window over the block's own area, in
-  steps of 200 um, and fails on any Metal1 to Metal5 window outside the
-  kit's window limits or any shape in the keep-out. It failed as it must on
-  the unfilled release 1.1 GDS (run `density_probe_v11`). `make signoff`
-  runs it on all three revisions.
-- The fill fills the east column beside the keep-out first, with Metal2
-  strips up to 3 um wide at 0.42 um from other metal and Metal4 strips at
-  0.6 um, away from the worst setup paths (`runs/fill_own_area.rst`, with a
-  picture of Metal2 density at the keep-out corner). No path group's worst
-  slack moved by more than 0.003 ns in either mode at any corner, and the
-  sign-off's DRC with the kit's main and extra rules passed on it (run
-  `drc_extra_column`).
-- `doc/integration.rst` gives the density over the block's own area and over
-  the die, a formula for the Metal2 and Activ that the rest of the chip must
-  carry, and the kit's density deck run once on the filled base.
-- The runs of review entries E1 to E4 are part of the third stepping's
-  sign-off bench, in its combined `gate_cases` run.
-- Review entry E9 is closed: the plan's update bound is 65 cycles on the bus,
-  derived from the round robin of the update bus, and a monitor in make's RTL
-  benches checks it in every run on all three revisions (seen to fail with a
-  bound of 64, run `bench14_update_fail`). The model's bound follows, so the
-  frame bounds built on it grow by one cycle.
-- The respin's and third stepping's benches compile again only when the
-  content of their inputs changes (run `bench14_stamps`).
+- The flow's timing of the routed layout is correlated with the sign-off's
+  (`runs/correlation.rst`). Four causes made the flow read up to 0.52 ns low:
+  the kit's newer cell Liberty (the sign-off reads the platform's), the
+  layout tool's own extraction, output budgets counted from the other side of
+  the reference register's clock, and one reference register for several
+  corners. The ECO, the hand-off views, the path groups and the routed
+  checks now read the sign-off's cell Liberty, extract with the sign-off's
+  extractor and settings, and time one corner of each mode at a time. Without
+  the fill they agree with the sign-off within 0.002 ns on the 20 worst setup
+  and hold endpoints of each mode and the worst of each path group (run
+  `corr_v15`). `make correlation` makes that table for any layout and its
+  sign-off output and fails over 0.03 ns; `make correlation-probe` shows it
+  refusing a cut-short file and a missing endpoint. The layout up to the
+  routed repair keeps the kit's Liberty, so its route is that of release 1.4.
+- The ECO runs on the filled layout and times every step with the fill
+  counted (`runs/fill_eco.rst`). It rebuilds the BIST write distribution of
+  bit 1 from where the ten macros sit (a trunk of large buffers through one
+  hub in each group of macros, and a buffer at each macro), makes the drivers
+  of pins within 3% of a slew or capacitance limit larger, and puts one
+  buffer on each register-port scan hop that keeps less than 0.01 ns of hold.
+  Each step lays the fill again with the fill stage's script.
+- `make path-groups` fails on a negative slack (seen to fail on release
+  1.4's report, `make path-groups-probe`), and runs for all three revisions
+  in `make signoff` (`respin-path-groups` and `rev3-path-groups` in their
+  checks). Views with the fill, worst over all groups, corners and modes:
+  setup +0.237 ns and hold +0.013 ns in the base, +0.236 and +0.013 ns in
+  the respin and the third stepping (runs `path_groups_v15_base`,
+  `path_groups_v15_respin`, `path_groups_v15_rev3`), against -0.094 and
+  -0.015 ns in release 1.4.
+- The respin and the third stepping are rebuilt by their scripts on the new
+  base: XOR 0 of 237 layers below Metal1, 7 spares for the respin, 28 for the
+  third stepping alone and 35 with the respin's, own-area density, scan shift
+  and four-state simulation pass (runs `respin_checks_v15`, `rev3_checks_v15`).
+- `doc/integration.rst` no longer asks the chip for setup or hold margin on
+  the sign-off's figures, and says how the views' timing relates to the
+  sign-off's.
 
 Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
-  The hand-off SPEFs count it, and `make path-groups` times each path group
-  on them: the fill takes 0.211 ns from the worst setup path and 0.005 ns
-  from the worst hold path, which leaves +0.103 ns and +0.004 ns on the
-  sign-off's figures, in the base and the third stepping alike.
+  The sign-off reads setup +0.391 ns and hold +0.022 ns on the base without
+  the fill (run `signoff_timing_v15_base`), and `make path-groups` stands in
+  for the fill as above.
 - Review entry D3 stays open in revisions 0x01 and 0x02, which stay in the
   field: a port enabled with `GATE_BASE` inside the last entry of its list,
   or moved by a forward step of `tod_ns` shorter than a cycle, can be given a
@@ -100,6 +83,8 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   `doc/interface.rst` states it for those revisions and asks for a
   `GATE_BASE` outside the last entry. On 0x03 the six runs pass, and the
   third stepping's sign-off bench runs them.
+- The fill's cost is read with the fill grounded, the pessimistic reading of
+  floating fill. Synthesis still reads the kit's cell Liberty.
 
 ## Release 1.4
 
@@ -107,8 +92,15 @@ Release 1.4 is commit `8b6d14b`, tagged `v1.4`. Its base has the RTL of
 release 1.0, with the east column beside the keep-out filled first, and the
 respin and the third stepping add their patches from `eco/`. All three
 revisions are signed off under the release bars (runs `signoff_v14` and
-`signoff_v14_rev3`), without the kit's density deck, and their own-area
-density passes.
+`signoff_v14_rev3`, `runs/signoff_v14.rst`), without the kit's density deck,
+whose minima hold over the whole die and over any 800 um area of the chip
+and so count the PLL keep-out and TopMetal2, which are the chip's. `make
+density` holds every 800 um window over the block's own area to the kit's
+window limits instead (`runs/fill_own_area.rst`), and the kit's density deck
+run once on the filled base fails only the global Metal2 and Activ minima,
+two windows that count the empty keep-out, and TopMetal2 (run
+`kit_density_column`). The hand-off views with the fill missed by 0.094 ns
+of setup and 0.015 ns of hold, which release 1.5 closes.
 
 ## Release 1.3
 
@@ -152,14 +144,16 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 Figures come from run `signoff_v14`, `make signoff SIGNOFF_ARGS=--release`
 on a clean clone of commit `e4a2ed2` (`runs/signoff_v14.rst`), and for the
 third stepping's sign-off also from run `signoff_v14_rev3` on the release
-commit. A row that names another run comes from that run. The sign-off's
-timing, IR drop and power leave the metal fill out; the timing row with the fill comes from `make path-groups`.
+commit, except the row of timing with the fill, which is release 1.5's. A
+row that names another run comes from that run. The sign-off's timing, IR
+drop and power leave the metal fill out; the timing row with the fill comes
+from `make path-groups`.
 
 | Target | Requirement | Base | Respin | Third stepping | Run |
 |---|---|---|---|---|---|
 | Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | +0.314 ns | `signoff_v14` |
 | Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | +0.009 ns | `signoff_v14` |
-| Timing with the fill | (the sign-off leaves the fill out) | setup +0.103 ns, hold +0.004 ns (the fill takes 0.211 and 0.005 ns) | same layout under the fill | the base's path-group figures within 0.007 ns (`rev3_path_groups_v14`) | `fill_column`, `signoff_v14` |
+| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.237 ns, hold +0.013 ns (the sign-off without the fill: +0.391 and +0.022 ns, `signoff_timing_v15_base`) | setup +0.236 ns, hold +0.013 ns | setup +0.236 ns, hold +0.013 ns | `path_groups_v15_base`, `path_groups_v15_respin`, `path_groups_v15_rev3` |
 | Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.148 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.138 ns in the respin's slow model (`signoff_v11`) | 0.143 ns at `bist_rdata[13]` in its slow model (`rev3_views_check`) | `signoff_v14` |
 | Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 26.3%, Metal3 27.0%, Metal4 33.6%, make density PASS; die: Metal1 38.2%, Metal2 31.9%, Metal3 36.6%, Metal4 39.0%, Metal5 48.6%, TopMetal1 42.3% (Metal2 and Activ under 35% over the die, for the chip to make up) | the same within 0.01%; PASS | the same within 0.01%; PASS | `signoff_v14`, `fill_column`, `kit_density_column` |
 | Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | `signoff_v14` |
@@ -196,7 +190,7 @@ The project needs these commands on the path:
 - The synthesis, layout, equivalence and simulation tools named in
   [tools/README.rst](tools/README.rst), with their versions and the steps
   that each runs.
-- Verilator, OpenROAD (layout pictures) and Python 3.
+- Verilator, OpenROAD (the extraction behind the flow's timing of the routed layout, and layout pictures) and Python 3.
 - OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in
   `$PDK_ROOT`.
 
@@ -209,8 +203,10 @@ make check
 runs the sign-off checks that need only the sources (lock, design, bench,
 mutants), then synthesis, floorplan and placement with the checks of the
 placed design: constraints and supplies, the floorplan and scan targets,
-equivalence of the placed netlist with the RTL, and the early sign-off run on
-the placed DEF. Continuous integration runs `.ci/run`, which calls it.
+equivalence of the placed netlist with the RTL, the early sign-off run on
+the placed DEF, the scan shift and the four-state simulation, and the
+probes of the path-group and correlation checks on bad inputs. Continuous
+integration runs `.ci/run`, which calls it.
 
 Other targets:
 
@@ -225,14 +221,14 @@ Other targets:
 | `make respin` | both changes of the respin on the base's routed database, then its final report and GDS, in `build/flow/results/vqm/respin/` |
 | `make respin-views` | the respin's hand-off views, by the base's recipes, in `build/flow/views_respin/` |
 | `make respin-synth` | synthesis of the respin's RTL, the reference of its equivalence checks |
-| `make respin-checks` | the respin's XOR against the base on every layer below Metal1, its count of spare gates (under 30), and its density over its own area (`make respin-density`) |
+| `make respin-checks` | the respin's XOR against the base on every layer below Metal1, its count of spare gates (under 30), its density over its own area (`make respin-density`) and its path groups |
 | `make respin-timing` | slow-corner timing through each cell that the respin touches, on the base and on the respin |
 | `make rev3-rtl` | the third stepping's RTL and bench: the respin's patches and `eco/resend.patch` and `eco/resend_bench.patch` on a copy of `rtl/` and `tb/`, in `build/rev3/` |
 | `make rev3-bench` | every bench run and every bench miss on the third stepping, where the misses must pass, and the refusal flag's own testbench |
 | `make rev3` | the third stepping (revision 0x03) on the respin's routed database, then its fill, final report and GDS, in `build/flow/results/vqm/rev3/` |
 | `make rev3-views` | the third stepping's hand-off views in `build/flow/views_rev3/` |
 | `make rev3-synth` | synthesis of the third stepping's RTL, the reference of its equivalence checks |
-| `make rev3-checks` | the third stepping's XOR against the base below Metal1, its spare count alone (under 30) and with the respin's (under 36), the scan shift of its routed netlist and the four-state simulation of its RTL, and its density over its own area (`make rev3-density`) |
+| `make rev3-checks` | the third stepping's XOR against the base below Metal1, its spare count alone (under 30) and with the respin's (under 36), the scan shift of its routed netlist and the four-state simulation of its RTL, its density over its own area (`make rev3-density`) and its path groups |
 | `make rev3-timing` | slow-corner timing through each cell that the third stepping touches, on the respin and on the third stepping |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
@@ -246,8 +242,10 @@ Other targets:
 | `make check-routed` | the layout targets that the sign-off command does not measure, on the routed database, and every output's transition at the slow corner with the 10 fF load against the 1.0 ns budget |
 | `make density` | the density of each layer of the GDS over the die and in 800 um windows, then in every 800 um window over the block's own area in steps of 200 um, which fails on any Metal1 to Metal5 window outside the kit's window limits or any shape in the keep-out (`DENSITY_GDS=` for another revision's GDS) |
 | `make density-map` | a picture of Metal2 density near the keep-out corner in 25 um tiles, a panel for each GDS in `DENSITY_MAP_GDS` |
-| `make path-groups` | the worst setup and hold of each path group at every corner and mode, on the hand-off views, whose parasitics count the fill |
-| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist, the four-state simulation and the density over the block's own area, then the respin and the third stepping, each with its whole sign-off run and its own checks, with a summary line for each. It fails unless the builds and the own checks pass and all three sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes every revision's main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them, and `SIGNOFF_ARGS=--release` holds every sign-off run to the release bars. |
+| `make eco` | the ECO on the filled layout, timed with the fill counted: the BIST distribution, the drivers near their limits, setup and hold (`runs/fill_eco.rst`) |
+| `make path-groups` | the worst setup and hold of each path group at every corner and mode, on the hand-off views, whose parasitics count the fill; fails on a negative slack (`make respin-path-groups` and `make rev3-path-groups` for the other revisions, `make path-groups-probe` for the check on a report with a miss) |
+| `make correlation` | the flow's slack against the sign-off's on the worst endpoints of each mode, with the fill left out and counted (`SIGNOFF_OUT=` the sign-off's output folder, default `build/signoff/vqm`); fails when the flow without the fill differs by more than 0.03 ns (`make correlation-probe` for the check on a bad file) |
+| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist, the four-state simulation, the density over the block's own area and the path groups, then the respin and the third stepping, each with its whole sign-off run and its own checks, with a summary line for each. It fails unless the builds and the own checks pass and all three sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes every revision's main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them, and `SIGNOFF_ARGS=--release` holds every sign-off run to the release bars. |
 
 ## Contents
 
