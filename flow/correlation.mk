@@ -30,7 +30,7 @@ $(CORRELATION)/parasitics_filled_%.spef: $(CORRELATION_ODB) flow/corner_parasiti
 # Each session holds one corner and reads the project's constraints, as the sign-off does.
 define correlation_slacks
 $(CORRELATION)/slacks_$(1)_$(2)_$(3).tsv: $(CORRELATION)/parasitics_$(1)_$(3).spef constraints/vqm_$(2).sdc \
-  flow/endpoint_slacks.tcl flow/timing_settings.tcl flow/path_group_rule.tcl tools/layout_timing.tcl
+  flow/endpoint_slacks.tcl flow/corner_timing.tcl flow/timing_settings.tcl flow/path_group_rule.tcl tools/layout_timing.tcl
 	DESIGN_ODB=$(CORRELATION_ODB) LIB_FILES="$(CORRELATION_LIBS_$(3))" SPEF_FILE=$$< SDC_FILE=constraints/vqm_$(2).sdc \
 	  REPORT_FILE=$$@ $(LAYOUT_TOOL) -exit -threads $(CORRELATION_THREADS) flow/endpoint_slacks.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }

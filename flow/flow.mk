@@ -383,7 +383,7 @@ path-groups-probe:
 	fi
 	@echo "path groups: refused a miss and a report cut short, as it must"
 
-$(FLOW_CHECKS)/path_groups_%.txt: $(VIEW_FILES) flow/path_groups.tcl flow/path_group_rule.tcl $(TIMING_SCRIPTS)
+$(FLOW_CHECKS)/path_groups_%.txt: $(VIEW_FILES) flow/path_groups.tcl flow/corner_timing.tcl flow/path_group_rule.tcl $(TIMING_SCRIPTS)
 	mkdir -p $(FLOW_CHECKS)
 	DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb LIB_FILES="$(VIEW_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  SPEF_FILE=$(VIEWS)/vqm_$(word 2,$(subst _, ,$*)).spef SDC_FILE=$(VIEWS)/vqm_$(word 1,$(subst _, ,$*)).sdc \
