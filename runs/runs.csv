@@ -163,3 +163,4 @@ respin_checks_v15,a304bd3,respin checks,4,,,,,,,,make respin-checks on the respi
 path_groups_v15_rev3,a304bd3,views,4,,0.236,,0.013,,,,make rev3-path-groups on the third stepping rebuilt on the eco_fill base: every group meets zero; within 0.001 ns of the base
 rev3_checks_v15,a304bd3,rev3 checks,4,,,,,,,,make rev3-checks on the third stepping rebuilt on the eco_fill base: XOR 0 of 237 layers below Metal1; 28 spares alone under 30 and 35 with the respin's under 36; SCAN SHIFT PASS; FOURSTATE PASS; own-area density PASS; path groups PASS
 routed_image_v15,a304bd3,picture,4,,,,,,,,make routed-image on the eco_fill base: runs/vqm_routed.png with the wires and the metal fill
+signoff_v15_record,f2d33c8,sign-off,4,52878,0.391,0.000,0.022,,0,1498152,signoff run signoff/vqm.toml --record on the eco_fill base: SIGNOFF PASS (29 passed; record not applicable); the kit's main and extra DRC rules clean on the filled GDS; IR drop 0.090%; 59.77 mW; wire capacitance 1388.116 pF at the slow corner (the fill still left out); wrote the base's rows of runs/signoff.csv

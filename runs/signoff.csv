@@ -1,19 +1,19 @@
 name,figure,value
 vqm,bench_latency_cycles,7
 vqm,bench_line_rate_pct,100
-vqm,cell_area_um2,1.49794e+06
+vqm,cell_area_um2,1.49815e+06
 vqm,core_area_um2,5.12001e+06
 vqm,die_area_um2,5.18973e+06
 vqm,excepted_endpoints,8124
 vqm,exceptions,16
-vqm,hold_slack_ns,0.008699
+vqm,hold_slack_ns,0.021874
 vqm,max_delays_ns,51.111
 vqm,period_ns,11.111
-vqm,power_mw,59.7617
-vqm,setup_slack_ns,0.314093
+vqm,power_mw,59.7652
+vqm,setup_slack_ns,0.390871
 vqm,synth_cells,52878
 vqm,timed_endpoints,68206
-vqm,wire_length_um,6.54575e+06
+vqm,wire_length_um,6.54454e+06
 vqm_respin,bench_latency_cycles,7
 vqm_respin,bench_line_rate_pct,100
 vqm_respin,cell_area_um2,1.49794e+06
