@@ -164,3 +164,4 @@ path_groups_v15_rev3,a304bd3,views,4,,0.236,,0.013,,,,make rev3-path-groups on t
 rev3_checks_v15,a304bd3,rev3 checks,4,,,,,,,,make rev3-checks on the third stepping rebuilt on the eco_fill base: XOR 0 of 237 layers below Metal1; 28 spares alone under 30 and 35 with the respin's under 36; SCAN SHIFT PASS; FOURSTATE PASS; own-area density PASS; path groups PASS
 routed_image_v15,a304bd3,picture,4,,,,,,,,make routed-image on the eco_fill base: runs/vqm_routed.png with the wires and the metal fill
 signoff_v15_record,f2d33c8,sign-off,4,52878,0.391,0.000,0.022,,0,1498152,signoff run signoff/vqm.toml --record on the eco_fill base: SIGNOFF PASS (29 passed; record not applicable); the kit's main and extra DRC rules clean on the filled GDS; IR drop 0.090%; 59.77 mW; wire capacitance 1388.116 pF at the slow corner (the fill still left out); wrote the base's rows of runs/signoff.csv
+signoff_v15_respin_record,f198eee,sign-off,4,52877,0.390,0.000,0.022,,0,1498152,signoff run signoff/vqm_respin.toml --record on the respin rebuilt on the eco_fill base: SIGNOFF PASS (30 passed; record not applicable); frozen and equivalence PASS; without the release bars so the kit's extra DRC rules ran on the respin's filled GDS and passed; IR drop 0.090%; 59.75 mW; wrote the respin's rows of runs/signoff.csv
