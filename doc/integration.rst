@@ -278,15 +278,15 @@ own and need no margin on the sign-off's figures.
 both modes and fails on a negative slack. The table gives the worst slack of
 the views over all groups, corners and modes, beside the sign-off's figures
 of the same layout, which leave the fill out (runs ``path_groups_v15_base``,
-``path_groups_v15_respin``, ``path_groups_v15_rev3`` and
-``signoff_timing_v15_base``).
+``path_groups_v15_respin``, ``path_groups_v15_rev3``, ``signoff_v15_record``,
+``signoff_v15_respin_record`` and ``signoff_v15_rev3_record``).
 
 ============  =================  =================  ===================
 Revision      Views setup (ns)   Views hold (ns)    Sign-off setup/hold
 ============  =================  =================  ===================
 Base (0x01)   +0.237             +0.013             +0.391 / +0.022
-Respin        +0.236             +0.013             see ``runs.csv``
-Third         +0.236             +0.013             see ``runs.csv``
+Respin        +0.236             +0.013             +0.390 / +0.022
+Third         +0.236             +0.013             +0.390 / +0.022
 ============  =================  =================  ===================
 
 The worst setup path of the views is the register file's read data

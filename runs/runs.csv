@@ -165,3 +165,5 @@ rev3_checks_v15,a304bd3,rev3 checks,4,,,,,,,,make rev3-checks on the third stepp
 routed_image_v15,a304bd3,picture,4,,,,,,,,make routed-image on the eco_fill base: runs/vqm_routed.png with the wires and the metal fill
 signoff_v15_record,f2d33c8,sign-off,4,52878,0.391,0.000,0.022,,0,1498152,signoff run signoff/vqm.toml --record on the eco_fill base: SIGNOFF PASS (29 passed; record not applicable); the kit's main and extra DRC rules clean on the filled GDS; IR drop 0.090%; 59.77 mW; wire capacitance 1388.116 pF at the slow corner (the fill still left out); wrote the base's rows of runs/signoff.csv
 signoff_v15_respin_record,f198eee,sign-off,4,52877,0.390,0.000,0.022,,0,1498152,signoff run signoff/vqm_respin.toml --record on the respin rebuilt on the eco_fill base: SIGNOFF PASS (30 passed; record not applicable); frozen and equivalence PASS; without the release bars so the kit's extra DRC rules ran on the respin's filled GDS and passed; IR drop 0.090%; 59.75 mW; wrote the respin's rows of runs/signoff.csv
+view_transitions_v15,f198eee,views,4,,,,,,,,make view-transitions on the views of the respin and the third stepping rebuilt on the eco_fill base: worst output transition 0.143 ns at bist_rdata[13] in both slow models at 10 fF (egress 0.138 ns at out_data[92])
+signoff_v15_rev3_record,f198eee,sign-off,4,52958,0.390,0.000,0.022,,0,1498152,signoff run signoff/vqm_rev3.toml --record on the third stepping rebuilt on the eco_fill base: SIGNOFF PASS (30 passed; record not applicable); frozen and equivalence PASS; the kit's extra DRC rules clean; IR drop 0.090%; 59.75 mW; wrote the third stepping's rows of runs/signoff.csv

@@ -35,16 +35,16 @@ vqm_rev3,bench_resend_all_ports_cycles,96
 vqm_rev3,bench_resend_port_off_start_ns,135
 vqm_rev3,bench_resend_step_back_start_ns,135
 vqm_rev3,bench_resend_twice_start_ns,136
-vqm_rev3,cell_area_um2,1.49794e+06
+vqm_rev3,cell_area_um2,1.49815e+06
 vqm_rev3,core_area_um2,5.12001e+06
 vqm_rev3,die_area_um2,5.18973e+06
 vqm_rev3,excepted_endpoints,8126
 vqm_rev3,exceptions,16
-vqm_rev3,hold_slack_ns,0.008699
+vqm_rev3,hold_slack_ns,0.021863
 vqm_rev3,max_delays_ns,51.111
 vqm_rev3,period_ns,11.111
-vqm_rev3,power_mw,59.7472
-vqm_rev3,setup_slack_ns,0.314108
+vqm_rev3,power_mw,59.7506
+vqm_rev3,setup_slack_ns,0.390478
 vqm_rev3,synth_cells,52958
 vqm_rev3,timed_endpoints,68210
-vqm_rev3,wire_length_um,6.55124e+06
+vqm_rev3,wire_length_um,6.54998e+06

@@ -21,9 +21,13 @@ metal fill (run `routed_image_v15`).
 Release 1.4 (commit `8b6d14b`, tag `v1.4`) is signed off as a block. Release
 1.5 is in preparation on `main`: the hand-off views, whose parasitics count
 the metal fill, now time clean at every corner in both modes in all three
-revisions, and the flow's timing agrees with the sign-off's. Its sign-off
-runs with `--record` and the release-bars run on a clean checkout are the
-remaining steps of the release.
+revisions, and the flow's timing agrees with the sign-off's. The sign-off
+runs of all three revisions with `--record` gave SIGNOFF PASS on this layout,
+with the kit's extra DRC rules (runs `signoff_v15_record`,
+`signoff_v15_respin_record`, `signoff_v15_rev3_record`), and
+`runs/signoff.csv` holds their figures. The release-bars run of `make signoff`
+on a clean checkout and the tag `v1.5` are the remaining steps of the
+release.
 
 Closed for release 1.5:
 
@@ -59,7 +63,10 @@ Closed for release 1.5:
 - The respin and the third stepping are rebuilt by their scripts on the new
   base: XOR 0 of 237 layers below Metal1, 7 spares for the respin, 28 for the
   third stepping alone and 35 with the respin's, own-area density, scan shift
-  and four-state simulation pass (runs `respin_checks_v15`, `rev3_checks_v15`).
+  and four-state simulation pass (runs `respin_checks_v15`, `rev3_checks_v15`),
+  and their sign-off runs pass equivalence and the frozen check. The kit's
+  extra DRC rules passed on the respin's filled GDS, in its run without the
+  release bars.
 - `doc/integration.rst` no longer asks the chip for setup or hold margin on
   the sign-off's figures, and says how the views' timing relates to the
   sign-off's.
@@ -70,8 +77,9 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
 
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
   The sign-off reads setup +0.391 ns and hold +0.022 ns on the base without
-  the fill (run `signoff_timing_v15_base`), and `make path-groups` stands in
-  for the fill as above.
+  the fill, and +0.390 and +0.022 ns on the respin and the third stepping,
+  and `make path-groups` stands in for the fill as above.
+- The release-bars run of release 1.5 on a clean checkout has not been made.
 - Review entry D3 stays open in revisions 0x01 and 0x02, which stay in the
   field: a port enabled with `GATE_BASE` inside the last entry of its list,
   or moved by a forward step of `tod_ns` shorter than a cycle, can be given a
@@ -141,32 +149,33 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures come from run `signoff_v14`, `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of commit `e4a2ed2` (`runs/signoff_v14.rst`), and for the
-third stepping's sign-off also from run `signoff_v14_rev3` on the release
-commit, except the row of timing with the fill, which is release 1.5's. A
-row that names another run comes from that run. The sign-off's timing, IR
-drop and power leave the metal fill out; the timing row with the fill comes
-from `make path-groups`.
+Figures come from the sign-off runs with `--record` of the three revisions
+on this layout (runs `signoff_v15_record`, `signoff_v15_respin_record` and
+`signoff_v15_rev3_record`), which ran without the release bars, so their
+DRC ran the kit's extra rules too. A row that names another run comes from
+that run. The sign-off's timing, IR drop and power leave the metal fill out;
+the timing row with the fill comes from `make path-groups` on the hand-off
+views. The release-bars run of release 1.5 on a clean checkout has not been
+made yet.
 
 | Target | Requirement | Base | Respin | Third stepping | Run |
 |---|---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.314 ns (func, slow); egress paths +0.394 ns | +0.314 ns | +0.314 ns | `signoff_v14` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.009 ns (func and shift, fast) | +0.009 ns | +0.009 ns | `signoff_v14` |
-| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.237 ns, hold +0.013 ns (the sign-off without the fill: +0.391 and +0.022 ns, `signoff_timing_v15_base`) | setup +0.236 ns, hold +0.013 ns | setup +0.236 ns, hold +0.013 ns | `path_groups_v15_base`, `path_groups_v15_respin`, `path_groups_v15_rev3` |
-| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.148 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.138 ns in the respin's slow model (`signoff_v11`) | 0.143 ns at `bist_rdata[13]` in its slow model (`rev3_views_check`) | `signoff_v14` |
-| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 26.3%, Metal3 27.0%, Metal4 33.6%, make density PASS; die: Metal1 38.2%, Metal2 31.9%, Metal3 36.6%, Metal4 39.0%, Metal5 48.6%, TopMetal1 42.3% (Metal2 and Activ under 35% over the die, for the chip to make up) | the same within 0.01%; PASS | the same within 0.01%; PASS | `signoff_v14`, `fill_column`, `kit_density_column` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | `signoff_v14` |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | 7 cycles | `signoff_v14` |
-| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL; no instance added | 52,958 from synthesis of the patched RTL; no instance added | `signoff_v14` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | same outline (frozen check) | `signoff_v14` |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | 28 for the change alone, under 30; 35 with the respin's | `signoff_v14` |
-| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.090% | 0.090% | `signoff_v14` |
-| Power | (reported) | 59.76 mW on the workload | 59.74 mW | 59.75 mW | `signoff_v14` |
-| DRC and LVS | clean, no waiver | the kit's main rules clean under the release bars, main and extra rules clean on the fill (`drc_extra_column`); the density deck is the chip's (`doc/integration.rst`); LVS clean | the same without the extra rules; XOR against the base below Metal1: 0 of 237 layers differ | the same; XOR 0 of 237 layers | `signoff_v14` |
-| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | 0 violations after its ECO route; 6.551 m of wire | `signoff_v14` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | 100%; mutants 93% and 90% (control), the runs of E1 to E4 kill one more | `signoff_v14` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | `signoff_v14`, `signoff_v14_rev3` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.391 ns (func, slow), without the fill | +0.390 ns | +0.390 ns | `signoff_v15_record`, `signoff_v15_respin_record`, `signoff_v15_rev3_record` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.022 ns (func and shift, fast), without the fill | +0.022 ns | +0.022 ns | the same |
+| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.237 ns, hold +0.013 ns | setup +0.236 ns, hold +0.013 ns | setup +0.236 ns, hold +0.013 ns | `path_groups_v15_base`, `path_groups_v15_respin`, `path_groups_v15_rev3` |
+| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.147 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.143 ns at `bist_rdata[13]` in its slow model | 0.143 ns at `bist_rdata[13]` in its slow model | `check_routed_v15`, `view_transitions_v15` |
+| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 26.3%, Metal3 27.0%, Metal4 33.6%, make density PASS; die: Metal1 38.2%, Metal2 31.9%, Metal3 36.6%, Metal4 39.0%, Metal5 48.6%, TopMetal1 42.3% (Metal2 and Activ under 35% over the die, for the chip to make up) | own area PASS | own area PASS | `density_v15`, `respin_checks_v15`, `rev3_checks_v15`, `kit_density_column` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | the sign-off runs |
+| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | 7 cycles | the sign-off runs |
+| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL | 52,958 from synthesis of the patched RTL | the sign-off runs |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | same outline (frozen check) | the sign-off runs |
+| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | 28 for the change alone, under 30; 35 with the respin's | `respin_checks_v15`, `rev3_checks_v15` |
+| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.090% | 0.090% | the sign-off runs |
+| Power | (reported) | 59.77 mW on the workload | 59.75 mW | 59.75 mW | the sign-off runs |
+| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the same; XOR 0 of 237 layers | the sign-off runs, `respin_checks_v15`, `rev3_checks_v15` |
+| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | 0 violations after its ECO route | the sign-off runs |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | 100%; mutants 93% and 90% (control) | the sign-off runs |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars | SIGNOFF PASS without the release bars | SIGNOFF PASS without the release bars | the sign-off runs |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
