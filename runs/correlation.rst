@@ -160,13 +160,15 @@ What failed or was not checked
   against 0.148 ns before), but the repair on the routed layout
   (``flow/post_route.tcl``) still uses the layout tool's own, since its
   repair command extracts by itself.
-- The ECO was not run with these settings. A session of four scenes, each in
-  a mode read from a file of ``flow/corner_constraints.tcl``, gave the same
-  slack as the one-corner sessions on four endpoints, one in each scene. Two
-  scenes in one mode with the project's constraints, as the ECO reads them,
-  put ``out_data[118]`` at +0.288 ns against the sign-off's +0.394 ns.
-- The hand-off views were not built again, and the typical corner, the respin
-  and the third stepping were not compared.
+- The ECO now times with these settings, each mode at each corner in a mode
+  of its own read from a file of ``flow/corner_constraints.tcl``
+  (``runs/fill_eco.rst``). Two scenes in one mode with the project's
+  constraints, as the ECO read them before, put ``out_data[118]`` at
+  +0.288 ns against the sign-off's +0.394 ns.
+- On the base of the ECO on the filled layout the comparison was made again
+  against that layout's own sign-off output (run ``corr_v15``): 91 listed
+  endpoints within 0.002 ns without the fill. The typical corner, the respin
+  and the third stepping were not compared endpoint by endpoint.
 - Synthesis still reads the kit's cell Liberty.
 - The two SRAM enable pins that differ by 0.033 ns were not looked into.
 - Both readings of the fill ground it. The true cost of floating fill lies
