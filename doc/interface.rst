@@ -28,10 +28,11 @@ Port               Dir    Width  Meaning
 A frame is a run of beats from one with ``in_sop`` to one with ``in_eop``;
 both are set on a one-beat frame. ``in_bytes`` is read only with ``in_eop``.
 The payload of a beat without ``in_eop`` is 16 bytes. ``in_valid`` may fall
-between beats. ``in_ready`` may fall at any beat, and falls:
+between beats. Once ``in_valid`` is high, it stays high and the beat is held
+until the beat is taken. ``in_ready`` may fall at any beat, and falls:
 
-* while the core is in reset, and for 256 cycles after ``rst_n`` rises while
-  the stream table is initialized;
+* while the core is in reset, and until 259 cycles after ``rst_n`` rises (the
+  reset synchronizer and the 256-cycle sweep);
 * when the two-entry input buffer is full;
 * when the enqueue or free-walker queues inside the block are nearly full.
 
@@ -41,7 +42,8 @@ that applies: size (shorter than 64 bytes, longer than its stream's
 ``max_size`` or longer than 2,047 bytes), no free cell, meter. Then each
 destination is kept when its queue has room and the port's charged cells plus
 the frame's cells are within the port's ``CELL_LIMIT``. A frame with no kept
-destination is dropped.
+destination is dropped. A frame with ``in_dest`` 0 that passes these checks
+is dropped without a count.
 
 Egress bus (east edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,11 +78,14 @@ MAC credits (east edge, ``clk``)
 =================  =====  =====  ================================================
 Port               Dir    Width  Meaning
 =================  =====  =====  ================================================
-``credit_return``  in     8      one pulse returns one 64-byte cell of MAC
-                                 buffer to that port
+``credit_return``  in     8      credit of MAC buffer, one bit for each
+                                 port
 =================  =====  =====  ================================================
 
-Each port starts with four cells of credit after the core reset. A cell is
+Every cycle in which ``credit_return[p]`` is high returns one cell, also in
+consecutive cycles. Each port starts with four cells of credit after the core
+reset. Reset the MACs with ``rst_n``. After ``rst_n`` falls, a MAC returns no
+credit for a cell that it received before. A cell is
 sent on a port only with credit, and every cell sent costs one credit. The MAC
 must hold at least four cells of each port, return one credit for each cell
 once that cell's bytes have left its buffer, and return them in the order in
@@ -116,8 +121,10 @@ Port               Dir    Width  Meaning
 
 The host raises ``reg_req`` with the other inputs stable, waits for
 ``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` to fall before the
-next request. An access takes about 12 ``reg_clk`` cycles, more when it
-reaches a table that traffic is using. ``reg_ack`` stays high as long as
+next request. An access to a register takes at most 5 ``reg_clk`` cycles from
+the edge that samples ``reg_req`` to ``reg_ack``. An access to a table takes
+one cycle more, and in addition the table's wait given in `Accesses that
+meet`_. ``reg_ack`` stays high as long as
 ``reg_req`` does, across a core reset too.
 
 Resets and clocks (north edge)
@@ -143,6 +150,9 @@ Event                        Outcome
                              cell is free, every register of the core and every
                              counter is at its reset value afterwards. ``in_ready``
                              and ``out_valid`` are low. ``reg_ack`` does not rise.
+                             A frame cut by ``rst_n`` is lost. After the reset the
+                             parser starts with a first beat (``in_sop``) and does
+                             not offer the rest of the cut frame.
 ``rst_n`` during a register  An access not yet acknowledged is served after the core
 access                       leaves reset, and then acknowledged. An acknowledged one
                              keeps ``reg_ack`` high until ``reg_req`` falls, and is
@@ -171,7 +181,9 @@ Port               Dir    Width  Meaning
 
 Select 0 to 3 names banks 0 to 3, 4 the stream table, 5 the gate lists, 6 the
 cell links, 7 the free-cell FIFO, 8 the descriptor rings and 9 the reference
-counts. Other values select nothing. The ports are registered at the edge, so
+counts. Other values select nothing. An access is presented in the cycle that
+ends with the ``clk`` edge at which ``bist_read`` or ``bist_write`` is sampled
+high. The ports are registered at the edge, so
 a write or read takes effect two cycles after it is presented, and the read
 data appears on ``bist_rdata`` four cycles after the read is presented. Data
 and addresses narrower than the ports use their low bits, and ``bist_rdata``
@@ -293,9 +305,13 @@ Change ``GATE_BASE``, ``GATE_CYCLE``, ``GATE_LAST`` and the port's gate list
 only while ``gate_on`` is 0. Setting ``gate_on`` starts the schedule: every
 class of the port is closed until ``GATE_BASE`` is reached, then entry 0
 starts. Clearing ``gate_on`` opens every class of the port without a guard
-band at once. ``speed`` sets the guard band's byte time and takes effect in
-the next cycle. A change of ``CLASS_MAP`` applies to frames whose verdict
-comes later. Copies already queued stay in their queue.
+band within 65 cycles. ``speed`` sets the guard band's byte time. After a
+write of ``speed`` the port starts no new frame until every head of the port
+is judged at the new speed, within ``QUEUES_PER_PORT`` + 3 cycles (11 at eight
+queues a port). Each enqueue into an empty queue, and each head of a
+lower-numbered queue that waits to be judged, adds one cycle. A change of
+``CLASS_MAP`` applies to frames whose verdict comes later. Copies already
+queued stay in their queue.
 
 Tables
 ~~~~~~
@@ -322,7 +338,8 @@ Bits     Field           Meaning
 =======  ==============  =============================================
 
 After every core reset each entry holds ``max_size`` = 2,047 and zero
-elsewhere. A frame of stream s in tick t sees
+elsewhere. A core reset keeps the gate lists. A frame of stream s in tick t
+sees
 
 ``refill = min(burst, tokens + rate x ((t - stamp) mod 2^14))``
 
@@ -416,8 +433,12 @@ Accesses that meet
    * - Requests
      - Outcome
    * - Register access to a table and traffic on that table
-     - Traffic goes first. The access waits for a free cycle, at most about
-       300 cycles on the gate lists and a few cycles on the stream table.
+     - Traffic goes first. The access waits for a free cycle, at most 288
+       ``clk`` cycles on the gate lists (one 36-cycle scan of each port) and
+       2 on the stream table. The stream-table bound holds while every frame
+       on the parser bus has at least four beats, since the first beat of each
+       frame reads the table. After a core reset the stream table is also
+       held by the sweep.
    * - Gate-list write while the port steps its list
      - Allowed only with ``gate_on`` at 0. With it set, every scan after the
        write reads the new entry, and states and window ends found from the old

@@ -166,7 +166,7 @@ made yet.
 | Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.147 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.143 ns at `bist_rdata[13]` in its slow model | 0.143 ns at `bist_rdata[13]` in its slow model | `check_routed_v15`, `view_transitions_v15` |
 | Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 26.3%, Metal3 27.0%, Metal4 33.6%, make density PASS; die: Metal1 38.2%, Metal2 31.9%, Metal3 36.6%, Metal4 39.0%, Metal5 48.6%, TopMetal1 42.3% (Metal2 and Activ under 35% over the die, for the chip to make up) | own area PASS | own area PASS | `density_v15`, `respin_checks_v15`, `rev3_checks_v15`, `kit_density_column` |
 | Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | the sign-off runs |
-| Latency | at most 8 cycles | 7 cycles, both slot phases | 7 cycles | 7 cycles | the sign-off runs |
+| Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | the sign-off runs |
 | Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL | 52,958 from synthesis of the patched RTL | the sign-off runs |
 | Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | same outline (frozen check) | the sign-off runs |
 | Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | 28 for the change alone, under 30; 35 with the respin's | `respin_checks_v15`, `rev3_checks_v15` |
