@@ -4,7 +4,6 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/correlation.mk
 include flow/respin.mk
-include flow/rev3.mk
 include tests/checks.mk
 include eco/eco.mk
 
@@ -20,7 +19,7 @@ SIGNOFF_CONFIG = signoff/vqm.toml
 
 .PHONY: all lint bench bench-misses check check-function signoff signoff-parts
 
-all: views respin-views rev3-views
+all: views respin-views
 
 # Lint of the RTL with the kit's macro models
 lint:
@@ -96,6 +95,3 @@ signoff-parts:
 	$(call signoff_part,respin-built,rm -rf $(RESPIN_VIEWS) && $(MAKE) --no-print-directory respin-views respin-synth ACCEPT_ROUTE_VIOLATIONS=1)
 	$(call signoff_part,respin-sign-off,$(SIGNOFF) run signoff/vqm_respin.toml $(SIGNOFF_ARGS))
 	$(call signoff_part,respin-checks,$(MAKE) --no-print-directory respin-checks ACCEPT_ROUTE_VIOLATIONS=1)
-	$(call signoff_part,rev3-built,rm -rf $(REV3_VIEWS) && $(MAKE) --no-print-directory rev3-views rev3-synth ACCEPT_ROUTE_VIOLATIONS=1)
-	$(call signoff_part,rev3-sign-off,$(SIGNOFF) run signoff/vqm_rev3.toml $(SIGNOFF_ARGS))
-	$(call signoff_part,rev3-checks,$(MAKE) --no-print-directory rev3-checks ACCEPT_ROUTE_VIOLATIONS=1)

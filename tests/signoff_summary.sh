@@ -54,7 +54,7 @@ done
 
 # Each later stepping: its build and views, its sign-off verdict and its own checks
 # A stepping's views lie beside the base's, in the folder of the same name with _NAME.
-for stepping in respin rev3; do
+for stepping in respin; do
   built=$(outcome $stepping-built)
   missed=""
   for view in $view_files; do
