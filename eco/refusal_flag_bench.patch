@@ -3,13 +3,12 @@ new file mode 100644
 index 0000000..852d643
 --- /dev/null
 +++ b/tb/refusal_flag_tb.sv
-@@ -0,0 +1,213 @@
+@@ -0,0 +1,210 @@
 +// Refusal flag testbench of the register file
 +module refusal_flag_tb;
 +
 +  logic clk = 0;
 +  logic rst_n = 0;
-+  logic reg_rst_n = 0;
 +  logic access_request = 0;
 +  logic access_write = 0;
 +  logic [15:0] access_addr = 0;
@@ -27,7 +26,6 @@ index 0000000..852d643
 +  ) dut (
 +    .clk              (clk),
 +    .rst_n            (rst_n),
-+    .reg_rst_n        (reg_rst_n),
 +    .scan_mode        (1'b0),
 +    .access_request   (access_request),
 +    .access_write     (access_write),
@@ -144,7 +142,6 @@ index 0000000..852d643
 +    longint strobe_cycle;
 +
 +    #30.0;
-+    reg_rst_n = 1;
 +    @(negedge clk);
 +    rst_n = 1;
 +    repeat (4) @(negedge clk);

@@ -5,7 +5,6 @@ module register_file #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             reg_rst_n,
   input  logic             scan_mode,
 
   input  logic             access_request,
@@ -108,10 +107,12 @@ module register_file #(
   logic [COUNTERS-1:0][31:0]  counter;
   logic [COUNTERS-1:0][3:0]   count_step;
 
-  // Receive the request level; only the register-side reset clears it
+  // Receive the request level
+  // Reset it with the core. A register-side reset drops the request at its source, and the fall
+  // arrives through both stages, so no register here samples a level that reg_rst_n clears at once.
   sync_bit u_request_sync (
     .clk   (clk),
-    .rst_n (reg_rst_n),
+    .rst_n (rst_n),
     .d     (access_request),
     .q     (request)
   );

@@ -26,8 +26,9 @@ module register_port (
   logic [15:0] addr_in;
   logic [31:0] wdata_in;
   logic        done;
-  logic        acknowledged;
+  logic        done_valid;
   logic        idle;
+  logic        waiting;
   logic        finish;
   logic        hold_clk;
   logic        read_clk;
@@ -48,16 +49,28 @@ module register_port (
     wdata_in <= reg_wdata;
   end
 
-  // Receive the core's done level; only the core reset clears it
+  // Receive the core's done level
   sync_bit u_done_sync (
     .clk   (reg_clk),
-    .rst_n (core_rst_n),
+    .rst_n (reg_rst_n),
     .d     (access_done),
     .q     (done)
   );
 
+  // Receive it again for the acknowledge alone
+  // The core reset clears this copy at once, so that no acknowledge rises once rst_n has fallen.
+  // Only reg_ack samples it, and the other registers take reg_ack or the first copy, so a reset
+  // that meets a reg_clk edge decides the acknowledge in one register.
+  sync_bit u_valid_done_sync (
+    .clk   (reg_clk),
+    .rst_n (core_rst_n),
+    .d     (access_done),
+    .q     (done_valid)
+  );
+
   assign idle = ~access_request & ~done;
-  assign finish = access_request & done;
+  assign waiting = access_request & done & ~reg_ack;
+  assign finish = waiting & done_valid;
 
   // Hold the access while the handshake runs
   clock_gate u_hold_gate (
@@ -73,10 +86,10 @@ module register_port (
     access_wdata <= wdata_in;
   end
 
-  // Capture the read data with the done level
+  // Capture the read data until the acknowledge rises
   clock_gate u_read_gate (
     .clk       (reg_clk),
-    .enable    (finish),
+    .enable    (waiting),
     .scan_mode (scan_mode),
     .gclk      (read_clk)
   );
@@ -90,22 +103,23 @@ module register_port (
     if (!reg_rst_n) begin
       access_request <= 1'b0;
       reg_ack <= 1'b0;
-      acknowledged <= 1'b0;
     end else begin
-      if (idle && request_in && !acknowledged) begin
+      if (idle && request_in && !reg_ack) begin
         access_request <= 1'b1;
       end
 
-      if (finish) begin
+      // Drop the request in the edge after the acknowledge
+      if (reg_ack) begin
         access_request <= 1'b0;
+      end
+
+      if (finish) begin
         reg_ack <= 1'b1;
-        acknowledged <= 1'b1;
       end
 
       // Keep the acknowledge until the host drops its request
       if (!request_in) begin
         reg_ack <= 1'b0;
-        acknowledged <= 1'b0;
       end
     end
   end

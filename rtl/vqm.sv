@@ -496,7 +496,6 @@ module vqm #(
   ) u_regfile (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .reg_rst_n        (side_rst_n),
     .scan_mode        (scan_mode),
     .access_request   (access_request),
     .access_write     (access_write),

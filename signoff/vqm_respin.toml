@@ -112,12 +112,13 @@ from = ["rst_n", "reg_rst_n"]
 to = ["u_core_reset.first", "u_core_reset.second", "u_side_reset.first", "u_side_reset.second"]
 reason = "each raw reset clears both stages of its reset synchronizer at once and is released into its clock through them; in func mode it reaches no other register, and the clock gates' reset enables come from the synchronized reset"
 
-# Each domain's reset clearing the other side's handshake synchronizer
+# The core reset withdrawing the done level that the acknowledge takes
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_core_reset.second", "u_side_reset.second"]
-reason = "a reset of either domain clears, through its reset synchronizer, the synchronizer on the other side that receives its handshake, so that neither side acts on a level from a domain in reset"
+from = ["u_core_reset.second"]
+to = ["u_regport.u_valid_done_sync.first", "u_regport.u_valid_done_sync.q"]
+reason = "the core reset clears this second synchronizer of the done level at once, so that no acknowledge rises once rst_n has fallen; its output is read only by reg_ack, and the request level, the read data capture and the hold registers follow reg_ack or the first synchronizer of the done level, which only reg_rst_n resets, so a reset that meets a reg_clk edge decides the acknowledge in one register and no two registers can take different values of it"
 
 # The kit's density rules are the chip's, so the block is signed off without them
 # They set minima over the whole die and over any 800 um area of the chip. Judged on the block alone
