@@ -80,11 +80,17 @@ Architecture review
        the read data acknowledged the host with bad data. A register-side
        reset changed the address under a request that the core held.
      - high
-     - Each reset clears the other side's receiving synchronizer. Holding
-       registers load only while idle. A cut-off access is served after the
-       core reset.
+     - The done level reaches ``reg_clk`` through two synchronizers: one
+       that only ``reg_rst_n`` resets, for the idle test and the read data,
+       and one that the core reset clears at once, read only by
+       ``reg_ack``. The request level's synchronizer is reset by the core.
+       Holding registers load only while idle. A cut-off access is served
+       after the core reset.
      - ``resets: rst_n in each cycle of a transfer``, ``resets: reg_rst_n in
-       mid-transfer``, ``resets: access in the first cycle after each reset``
+       mid-transfer``, ``resets: access in the first cycle after each
+       reset``; the sign-off's crossings check, whose one reset crossing
+       between the clocks names only that second synchronizer
+       (``runs/regport_resets.rst``)
    * - A9
      - The link and free-cell macros as first placed needed 118 um more
        height than the core has.
@@ -269,12 +275,15 @@ and that every cell is free at the end. On the RTL before the change, run
        skipped, here up to a cycle. A forward step of ``tod_ns`` inside a
        cycle can skip as much.
      - medium
-     - Open in the RTL of both revisions. The fix is for gate control to
-       send a class again when a later scan extends its window end. The
-       interface states the hold and asks for a ``GATE_BASE`` outside the
-       last entry. Listed in ``signoff/pending``.
+     - Fixed in the base RTL, so in revisions 0x01 and 0x02 too: the step
+       after a late step queues every class that was open until a window
+       end again, and the update carries the later end that the next scan
+       finds (plan, "Gate control").
      - ``past_base: port 5 enabled with GATE_BASE inside its last entry``
-       (fails, run by ``make bench-misses``)
+       (passes on the base RTL, the frame starts 126 ns after the cut end,
+       run ``resend_base``, ``runs/resend_base.rst``). ``tod_step_inside``
+       fails there on a start 2,873 ns before the cut end, which its probe
+       takes as the window's opening.
    * - D4
      - A forward step of ``tod_ns`` by 1,003,123 ns, about 42 cycles, and
        one of 9,000 ns, under 8,000 ns entries on all ports. Not broken: no
@@ -324,9 +333,8 @@ below are the bench runs on revision 0x03 (``make rev3-bench``). Runs
 ``resend_twice``, ``resend_step_back``, ``resend_port_off`` and
 ``resend_all_ports`` were added for E1 to E4 and pass there. On revision 0x03
 they also run in the sign-off's combined ``schedules,read_ahead,gate_cases``
-run (``signoff/vqm_rev3.toml``). On revisions 0x01 and 0x02 each of them fails
-with the hold of D3, so they are bench misses of those revisions, listed in
-``signoff/pending`` and recorded in ``runs/rev3_review_runs.rst``.
+run (``signoff/vqm_rev3.toml``). The base RTL carries the same change, and
+each of the four passes on it (run ``resend_base``, ``runs/resend_base.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +356,8 @@ with the hold of D3, so they are bench misses of those revisions, listed in
      - ``resend_twice: forward by 1,500 ns, then by 99,000 ns, before the
        cut end`` (class 7 is cut at T and again at T + 110,000 ns, and each
        later end is sent at the step after the late step; the frame that
-       needs the second one starts 143 ns after that step, bound 4,778 ns)
+       needs the second one starts 143 ns after that step, bound 4,778 ns),
+       also on the base RTL (run ``resend_base``)
    * - E2
      - A backward step of ``tod_ns`` after an extension. Not broken: the
        port stays in its entry until the time of day reaches its end again,
@@ -360,7 +369,8 @@ with the hold of D3, so they are bench misses of those revisions, listed in
      - ``tod_step: backward by 54,567 ns`` for the hold of the entry;
        ``resend_step_back: backward by 12,000 ns, 600 ns before the cut end``
        (a 600-byte frame passes against the cut end during the hold, and the
-       1,600-byte frame behind it starts 133 ns after T)
+       1,600-byte frame behind it starts 133 ns after T), also on the base
+       RTL (run ``resend_base``)
    * - E3
      - A port switched off while its resend is pending, then on again. Not
        broken: switching off clears the mode and sends every class open
@@ -370,7 +380,8 @@ with the hold of D3, so they are bench misses of those revisions, listed in
      - none needed
      - ``resend_port_off: off and on again with GATE_BASE inside the last
        entry``, ``resend_port_off: off and on again with the next cycle end
-       as GATE_BASE``
+       as GATE_BASE``, also on the base RTL (run ``resend_base``: 132 ns
+       after the cut end and 140 ns after ``GATE_BASE``)
    * - E4
      - All eight ports extended in the same cycle, against the update bus.
        Not broken: each port resends at most eight classes, updates wait as
@@ -384,7 +395,8 @@ with the hold of D3, so they are bench misses of those revisions, listed in
        ``resend_all_ports: forward by 15,500 ns into the last 3,000 ns of
        entry 2`` (every port's class 7 frame starts within 97 cycles of the
        common step, against 65 cycles of updates and 40 for the pick), also
-       in ``schedules,read_ahead,gate_cases`` on revision 0x03
+       in ``schedules,read_ahead,gate_cases`` on revision 0x03, and on the
+       base RTL with the same 97 cycles (run ``resend_base``)
    * - E5
      - The resend keeps the state open until an end and changes only the
        end. The plan marked a head stale only when its gate state or port
@@ -401,8 +413,9 @@ with the hold of D3, so they are bench misses of those revisions, listed in
      - The interface gave only revisions 0x01 and 0x02 and described the
        D3 hold without naming a revision.
      - low
-     - The interface gives revision 0x03 in its revision table and keeps the
-       hold and the host rule for 0x01 and 0x02.
+     - The interface gives revision 0x03 in its revision table. Since the
+       base RTL sends the later end, it states no hold and no host rule for
+       any revision.
      - ``registers: reset values``, with the model of each revision
    * - E7
      - The spare mapping builds the OR of the late step and the resend as an

@@ -370,9 +370,6 @@ Ports                          as listed            unchanged            unchang
 Guard-band overhead            0 bytes              20 bytes             20 bytes
 ``STATUS[8]``                  reads 0, writes      refusal flag, write  refusal flag, write
                                have no effect       one to clear         one to clear
-Window end cut by a late step  held until the       held until the       sent again when the
-                               next window end      next window end      next scan finds the
-                                                                         later end
 Other registers                as listed            unchanged            unchanged
 =============================  ===================  ===================  ===================
 
@@ -401,10 +398,12 @@ Third stepping
 The third stepping is a metal-only change of the respin's layout. When a
 port's step is late, because ``GATE_BASE`` enables it inside the last entry
 of its list or ``tod_ns`` steps forward, its scan skips entries and can send
-a class open until a window end that is too early. Revision 0x03 sends the
+a class open until a window end that is too early. Every revision sends the
 ends of that port's classes again at its next step, so a frame that fits the
-rest of the true window is sent in it. With revisions 0x01 and 0x02 keep to
-the host rule in ``doc/interface.rst`` (Schedule and guard band).
+rest of the true window is sent in it. The base RTL carries this logic. The
+third stepping's patch ``eco/resend.patch`` was written against the earlier
+base RTL and no longer applies, so ``make rev3-rtl`` and the targets that
+need it stop until the patch is written again.
 
 The change takes 28 spare gates from eight spare groups and adds no
 instance. ``make`` writes its hand-off views in ``build/flow/views_rev3/``,
@@ -414,5 +413,5 @@ alone and with the respin's, shifts through every scan chain of its routed
 netlist and resets its RTL from X. The third stepping's RTL and bench are
 the respin's sources with ``eco/resend.patch`` and ``eco/resend_bench.patch``
 on top. ``make rev3-rtl`` writes them to ``build/rev3/``, and ``make
-rev3-bench`` runs every bench run on them, the two runs that fail on 0x01
-and 0x02 among them.
+rev3-bench`` runs every bench run on them, the cases of review entries D3 and
+E1 to E4 among them.

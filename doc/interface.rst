@@ -142,11 +142,22 @@ Event                        Outcome
 ``rst_n`` low                Frames in the block are lost. Every queue is empty, every
                              cell is free, every register of the core and every
                              counter is at its reset value afterwards. ``in_ready``
-                             and ``out_valid`` are low. ``reg_ack`` does not rise.
+                             and ``out_valid`` are low. ``reg_ack`` does not rise,
+                             except at a ``reg_clk`` edge that the fall of ``rst_n``
+                             meets (see below).
 ``rst_n`` during a register  An access not yet acknowledged is served after the core
 access                       leaves reset, and then acknowledged. An acknowledged one
                              keeps ``reg_ack`` high until ``reg_req`` falls, and is
                              not served again.
+``rst_n`` while the done     The core has served the access, and its done level has
+level of an access is on     not yet raised ``reg_ack``. The access is served again
+its way                      after the core leaves reset, and then acknowledged.
+                             Only when the fall of ``rst_n`` meets the ``reg_clk``
+                             edge at which ``reg_ack`` would rise can ``reg_ack``
+                             still rise at that edge, with the read data served
+                             before the reset. That access is not served again, so
+                             a register that it wrote holds its reset value
+                             afterwards.
 ``reg_rst_n`` low            ``reg_ack`` is low. A request is ignored. The core keeps
                              forwarding traffic and keeps its registers.
 ``reg_rst_n`` during an      The access may or may not have been served by the core.
@@ -257,16 +268,13 @@ Revisions
 
 Every revision has the same ports and register map. They differ as follows.
 
-===============  =================  ===================  ==============  =====================
-Revision         ``REVISION[7:0]``  Guard-band overhead  ``STATUS[8]``   Window end that a
-                                                                         later scan extends
-===============  =================  ===================  ==============  =====================
-base             0x01               0 bytes              reads 0         kept
-respin           0x02               20 bytes             refusal flag    kept
-third stepping   0x03               20 bytes             refusal flag    sent again
-===============  =================  ===================  ==============  =====================
-
-The last column is described in `Schedule and guard band`_.
+===============  =================  ===================  ==============
+Revision         ``REVISION[7:0]``  Guard-band overhead  ``STATUS[8]``
+===============  =================  ===================  ==============
+base             0x01               0 bytes              reads 0
+respin           0x02               20 bytes             refusal flag
+third stepping   0x03               20 bytes             refusal flag
+===============  =================  ===================  ==============
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -389,13 +397,9 @@ moved by a forward step of ``tod_ns`` shorter than a cycle, skips entries in
 its scan and can be given a window end that falls short of the true one. The
 end given is one cycle after the start of the first entry that the scan read
 (the cycle end, for a ``GATE_BASE`` inside the last entry), where the window
-runs on past it. In revision 0x03 the next scan finds the later end and the
-class is sent again, so a frame that fits the rest of the window starts within
-the bound above, counted from the end that was cut short. In revisions 0x01
-and 0x02 the class is not sent again, and frames of that class that need
-longer than the time left before the cut end wait for the class's next window.
-With those revisions, keep ``GATE_BASE`` out of the last entry, and expect
-this hold after a forward step of ``tod_ns`` shorter than a cycle.
+runs on past it. The next scan finds the later end and the class is sent
+again, so a frame that fits the rest of the window starts within the bound
+above, counted from the end that was cut short.
 
 The bound holds for a ``GATE_CYCLE`` of 3,611 ns or more. A ``GATE_BASE`` less
 than one cycle in the past starts the port in the entry that holds ``tod_ns``.

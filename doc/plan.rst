@@ -377,16 +377,19 @@ is open until a window end is then sent as closed until the port steps, and a
 class open without end stays open.
 
 At a step, each class whose state (closed, open until a window end, open
-without end) differs from the one last sent is queued for an update. An update
-carries the window end that gate control holds for the class when the update is
-sent. A class that stays open until a window end is not sent again, so the
-queue engine keeps the end that it has, even when a later scan finds a later
-end. In every cycle the update bus takes one queued update, the lowest class
-of the next port in turn that has one, and the update is on the bus in the
-following cycle, when the queue engine takes it. A port has at most eight
-updates queued, one per class, since a class queued again while its update
-waits adds none. The last update of a step is therefore on the bus at most 65
-cycles after the step:
+without end) differs from the one last sent is queued for an update. Bit 0 of
+the port's mode, unused while the port runs, records that the step was late.
+The step after a late step also queues every class that was open until a window
+end, because the late step's scan may have skipped entries and cut that end
+short, and the scan after it finds the later end. Otherwise a class that stays
+open until a window end is not sent again, and the queue engine keeps the end
+that it has. An update carries the window end that gate control holds for the
+class when the update is sent. In every cycle the update bus takes one queued
+update, the lowest class of the next port in turn that has one, and the update
+is on the bus in the following cycle, when the queue engine takes it. A port
+has at most eight updates queued, one per class, since a class queued again
+while its update waits adds none. The last update of a step is therefore on the
+bus at most 65 cycles after the step:
 
 =================================================================  ======
 Step                                                               Cycles
@@ -525,11 +528,10 @@ Register port and crossings
 data and direction into holding registers without reset and raises a request
 level. The core side synchronizes the level with two flops, serves the access
 and raises a done level, which two flops synchronize back into ``reg_clk``.
-The register side then captures the read data, raises ``reg_ack`` and drops
-its request level. ``reg_ack`` stays high until ``reg_req`` falls. A flag in
-the ``reg_clk`` domain records that the access was acknowledged. It masks
-``reg_req`` until it falls, and no core reset clears it, so an acknowledged
-access is never served twice.
+The register side then captures the read data and raises ``reg_ack`` in the
+same edge, and drops its request level in the next. ``reg_ack`` stays high
+until ``reg_req`` falls. It masks ``reg_req`` until then, and no core reset
+clears it, so an acknowledged access is never served twice.
 
 The core serves a register access in four core cycles, counted from the cycle
 in which it sees the synchronized request:
@@ -557,29 +559,47 @@ in the clock edge at which done rises (or would rise, for an access whose
 request fell meanwhile), and holds its value until the request has fallen and
 the next access reaches that edge.
 
-A reset of either domain clears, through that domain's reset synchronizer, the
-synchronizer on the other side that receives its handshake.
+The request level is received in ``clk`` by a synchronizer that ``rst_n``
+resets. The done level is received in ``reg_clk`` by two synchronizers. The
+first, which ``reg_rst_n`` resets, drives the idle test, the holding registers
+and the read data capture. The second is cleared at once by the core reset and
+is read only by ``reg_ack``, so no acknowledge rises once ``rst_n`` has fallen.
+A fall of ``rst_n`` that meets a ``reg_clk`` edge is decided in that one
+register, and the request level follows it in the next edge. No other register
+samples a level that the other domain's reset clears asynchronously.
 
 ==================  =====================================================
 Reset               Effect
 ==================  =====================================================
-``rst_n`` alone     Clears the core and the ``reg_clk`` synchronizer of the
-                    done level. An access not yet acknowledged is served
-                    after the core leaves reset, and then acknowledged. An
-                    acknowledged access stays acknowledged until
-                    ``reg_req`` falls.
-``reg_rst_n``       Clears the register side, ``reg_ack`` and the core's
-alone               synchronizer of the request level. The core finishes or
-                    drops its access and clears its done level. The core's
-                    traffic is not affected.
+``rst_n`` alone     Clears the core, its done level and the second
+                    synchronizer of the done level. An access not yet
+                    acknowledged is served after the core leaves reset, and
+                    then acknowledged. An acknowledged access stays
+                    acknowledged until ``reg_req`` falls.
+``rst_n`` while a   The cleared second synchronizer keeps ``reg_ack`` low,
+done level is on    the request level stays up, and the core serves the
+its way             access again after it leaves reset. When the fall of
+                    ``rst_n`` meets the ``reg_clk`` edge at which ``reg_ack``
+                    would rise, ``reg_ack`` either stays low, with the same
+                    outcome, or rises with the read data served before the
+                    reset. The request level then drops in the next edge,
+                    before the core leaves reset, and the access is not
+                    served again.
+``reg_rst_n``       Clears the register side, ``reg_ack`` and the request
+alone               level. The core sees the request fall two cycles later,
+                    finishes or drops its access and clears its done level.
+                    The core's traffic is not affected.
 ==================  =====================================================
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own clock. The minimum length of each reset is four
 cycles of ``reg_clk`` (160 ns), which covers both synchronizers and one
-handshake step in either clock. After ``rst_n`` rises the stream-table sweep
-keeps ``in_ready`` low for 256 cycles, and register accesses to the stream
-table wait for it.
+handshake step in either clock. For ``rst_n`` it also covers an acknowledge
+that rises at the edge that the fall meets: the request level drops one
+``reg_clk`` cycle (40 ns) later, before the core's synchronizer of the request
+level leaves reset. After ``rst_n`` rises the stream-table sweep keeps
+``in_ready`` low for 256 cycles, and register accesses to the stream table wait
+for it.
 
 Test
 ----
@@ -631,8 +651,8 @@ Patch                               Change
 ``eco/resend.patch``                third stepping: a class open until a window end
                                     is sent again at the step after a late step,
                                     revision 0x02 to 0x03
-``eco/resend_bench.patch``          model of revision 0x03, and the cases that
-                                    revisions 0x01 and 0x02 fail added to the
+``eco/resend_bench.patch``          model of revision 0x03, and the cases of
+                                    review entries D3 and E1 to E4 added to the
                                     combined ``gate_cases`` run
 ==================================  ==============================================
 
@@ -691,6 +711,11 @@ that was open until a window end once more. The update then carries the later
 end, so a frame that fits the rest of the window starts within the lag of
 `Gate control`_ after the cut end. The extra updates come only after late
 steps, one per open class, over the same update bus.
+
+The base RTL carries the same logic, so revisions 0x01 and 0x02 send the
+later end as well. ``eco/resend.patch`` was written against the earlier base and
+no longer applies, so ``make rev3-rtl`` and the third stepping's targets stop
+until the patch is written again against the base.
 
 The change adds no flop. Each port takes one spare group: a mux2 loads mode
 bit 0 with ``late`` at a step, a NAND2 forms ``step & mode[0]``, and an XOR2
@@ -908,7 +933,8 @@ Unit boundaries
 
 Every unit has ``clk``, ``rst_n`` (the synchronized core reset, active low)
 and ``scan_mode``. ``register_port`` has ``reg_clk`` and ``reg_rst_n`` in
-their place. Units that depend on the queue count take the parameter
+their place, and also takes the synchronized core reset, which clears its
+second synchronizer of the done level. Units that depend on the queue count take the parameter
 ``QUEUES_PER_PORT`` and derive ``NQ = 8 x QUEUES_PER_PORT``. Buses that carry
 one field per port or queue put element i at bits ``W x i + W - 1`` to
 ``W x i``. "Registered" means driven straight from a flop; "same cycle" means
