@@ -7,11 +7,11 @@ include flow/respin.mk
 include tests/checks.mk
 include eco/eco.mk
 
-# design.json runs schedules, read_ahead and the gate cases in one run, since its bench list
-# holds twelve runs at most
+# design.json runs schedules, read_ahead, the gate cases and the cut window ends in one run, since its
+# bench list holds twelve runs at most
 BENCH_TESTS = workload latency multicast drops gates registers resets bist schedules queues guard_overhead refusal_flag \
-  read_ahead short_entries gate_wrap tod_step gate_rewrite
-BENCH_MISSES = past_base tod_step_inside resend_twice resend_step_back resend_port_off resend_all_ports
+  read_ahead short_entries gate_wrap tod_step gate_rewrite past_base resend_twice resend_step_back resend_port_off resend_all_ports
+BENCH_MISSES = tod_step_inside
 BENCH_BUILD = build/bench
 BENCH_THREADS = 4
 SIGNOFF = signoff

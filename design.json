@@ -44,7 +44,7 @@
       "+test=registers",
       "+test=resets",
       "+test=bist",
-      "+test=schedules,read_ahead,gate_cases",
+      "+test=schedules,read_ahead,gate_cases,past_base,resend_twice,resend_step_back,resend_port_off,resend_all_ports",
       "+test=queues",
       "+test=guard_overhead",
       "+test=refusal_flag"
