@@ -30,3 +30,27 @@ FOURSTATE_SOURCES = $(SRAM_MODELS) tests/models/kit_cells.sv $(RTL_FILES) tests/
 # Reset the RTL from X and check that no control output stays unknown
 fourstate: $(FOURSTATE_SOURCES)
 	SIM_TOOL=$(SIM_TOOL) bash tools/fourstate.sh $(CHECKS_BUILD)/fourstate fourstate_tb $(CHECKS_THREADS) $(FOURSTATE_DEFINES) $(FOURSTATE_SOURCES)
+
+# Traffic bench on the RTL of design.json, or on another tree's files (TRAFFIC_RTL="..")
+TRAFFIC_RTL = $(RTL_FILES)
+TRAFFIC_CASES = free_cells random cut_window
+TRAFFIC_BUILD = build/traffic
+TRAFFIC_SOURCES = $(SRAM_MODELS) tests/models/kit_cells.sv $(TRAFFIC_RTL) tests/traffic/traffic_tb.sv
+
+.PHONY: traffic traffic-verilator
+
+# Run each traffic case in the simulator
+traffic: $(TRAFFIC_SOURCES) tests/traffic/run_traffic.sh tools/simulate.sh
+	SIM_TOOL=$(SIM_TOOL) bash tests/traffic/run_traffic.sh $(TRAFFIC_BUILD) $(CHECKS_THREADS) "$(TRAFFIC_CASES)" $(TRAFFIC_SOURCES)
+
+# Build the traffic bench in Verilator and run each case
+traffic-verilator: $(TRAFFIC_SOURCES)
+	mkdir -p $(TRAFFIC_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  --top-module traffic_tb -Mdir $(TRAFFIC_BUILD)/verilator -j $(CHECKS_THREADS) $(TRAFFIC_SOURCES) \
+	  > $(TRAFFIC_BUILD)/verilator/build.log 2>&1 || { tail -20 $(TRAFFIC_BUILD)/verilator/build.log; exit 1; }
+	status=0; for name in $(TRAFFIC_CASES); do \
+	  $(TRAFFIC_BUILD)/verilator/Vtraffic_tb +case=$$name > $(TRAFFIC_BUILD)/verilator/$$name.log 2>&1; \
+	  grep -m 10 "FAIL" $(TRAFFIC_BUILD)/verilator/$$name.log; \
+	  grep -qx "TRAFFIC PASS $$name" $(TRAFFIC_BUILD)/verilator/$$name.log && echo "traffic: case $$name passed" || { echo "traffic: case $$name failed"; status=1; }; \
+	done; exit $$status
