@@ -61,7 +61,7 @@ check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(BENCH_THREADS)
 
 # Every check of a landing
-check: check-function flow-ci scan-shift fourstate path-groups-probe correlation-probe
+check: check-function flow-ci scan-shift fourstate traffic path-groups-probe correlation-probe
 
 # The whole sign-off
 # The build goes through detailed-route violations, so that the sign-off's routing check judges the
