@@ -361,17 +361,16 @@ Every revision has the same pins, abstract, timing constraints and register
 map. Read ``REVISION[7:0]`` to tell them apart, and let software follow the
 table below.
 
-=============================  ===================  ===================  ===================
-Item                           Base (0x01)          Respin (0x02)        Third stepping
-                                                                         (0x03)
-=============================  ===================  ===================  ===================
-Ports                          as listed            unchanged            unchanged
-``REVISION``                   0x5651_0001          0x5651_0002          0x5651_0003
-Guard-band overhead            0 bytes              20 bytes             20 bytes
-``STATUS[8]``                  reads 0, writes      refusal flag, write  refusal flag, write
-                               have no effect       one to clear         one to clear
-Other registers                as listed            unchanged            unchanged
-=============================  ===================  ===================  ===================
+=============================  ===================  ===================
+Item                           Base (0x01)          Respin (0x02)
+=============================  ===================  ===================
+Ports                          as listed            unchanged
+``REVISION``                   0x5651_0001          0x5651_0002
+Guard-band overhead            0 bytes              20 bytes
+``STATUS[8]``                  reads 0, writes      refusal flag, write
+                               have no effect       one to clear
+Other registers                as listed            unchanged
+=============================  ===================  ===================
 
 With the respin a frame needs 20 more bytes of its gate window (160 ns at
 1 Gb/s, 1,600 ns at 100 Mb/s). Schedules made for the base that already
@@ -391,27 +390,3 @@ The respin's RTL and bench are the base sources with the patches in
 ``eco/``. ``make respin-rtl`` writes the patched copy and its design
 description to ``build/respin/``, and ``make respin-bench`` runs every bench
 run on it, together with a clock-by-clock test of the refusal flag.
-
-Third stepping
---------------
-
-The third stepping is a metal-only change of the respin's layout. When a
-port's step is late, because ``GATE_BASE`` enables it inside the last entry
-of its list or ``tod_ns`` steps forward, its scan skips entries and can send
-a class open until a window end that is too early. Every revision sends the
-ends of that port's classes again at its next step, so a frame that fits the
-rest of the true window is sent in it. The base RTL carries this logic. The
-third stepping's patch ``eco/resend.patch`` was written against the earlier
-base RTL and no longer applies, so ``make rev3-rtl`` and the targets that
-need it stop until the patch is written again.
-
-The change takes 28 spare gates from eight spare groups and adds no
-instance. ``make`` writes its hand-off views in ``build/flow/views_rev3/``,
-with the same files as the base. ``make rev3-checks`` holds its GDS to the
-base's below Metal1 by XOR, counts the spare gates that the change uses
-alone and with the respin's, shifts through every scan chain of its routed
-netlist and resets its RTL from X. The third stepping's RTL and bench are
-the respin's sources with ``eco/resend.patch`` and ``eco/resend_bench.patch``
-on top. ``make rev3-rtl`` writes them to ``build/rev3/``, and ``make
-rev3-bench`` runs every bench run on them, the cases of review entries D3 and
-E1 to E4 among them.

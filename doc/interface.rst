@@ -234,7 +234,7 @@ Global registers
 Address  Name              Access  Reset            Fields
 =======  ================  ======  ===============  ======================================
 0x0000   ``REVISION``      RO      0x5651_0001      [31:16] 0x5651, [7:0] revision: 0x01
-                                                    in the base, 0x02 or 0x03 after a
+                                                    in the base, 0x02 after the
                                                     respin (see `Revisions`_)
 0x0001   ``STATUS``        RO,     0                [0] stream table sweep running (RO);
                            W1C                      [8] cell refused (W1C), see below
@@ -285,7 +285,6 @@ Revision         ``REVISION[7:0]``  Guard-band overhead  ``STATUS[8]``
 ===============  =================  ===================  ==============
 base             0x01               0 bytes              reads 0
 respin           0x02               20 bytes             refusal flag
-third stepping   0x03               20 bytes             refusal flag
 ===============  =================  ===================  ==============
 
 Port registers
@@ -461,6 +460,6 @@ Accesses that meet
    * - Register access and ``reg_rst_n``
      - See `Resets and clocks (north edge)`_.
    * - Refusal of a cell and a write of one to ``STATUS[8]`` in the same cycle
-     - The refusal flag is set (revisions 0x02 and 0x03). See `Refusal flag`_.
+     - The refusal flag is set (revision 0x02). See `Refusal flag`_.
    * - BIST and traffic
      - Not allowed. BIST wins the macro.

@@ -648,12 +648,6 @@ Patch                               Change
 ``eco/overhead_bench.patch``           model of revision 0x02 with an overhead of 20
 ``eco/refusal_flag_bench.patch``    register-file testbench of the flag against a
                                     clearing write, clock by clock
-``eco/resend.patch``                third stepping: a class open until a window end
-                                    is sent again at the step after a late step,
-                                    revision 0x02 to 0x03
-``eco/resend_bench.patch``          model of revision 0x03, and the cases of
-                                    review entries D3 and E1 to E4 added to the
-                                    combined ``gate_cases`` run
 ==================================  ==============================================
 
 The revision goes with the overhead, because the flag waits on a customer's
@@ -695,42 +689,6 @@ as the inverted gate and an inverter. The scripts are
 ``flow/respin_overhead.tcl`` and ``flow/respin_refusal_flag.tcl``; ``make
 respin`` runs them on the base's routed database, and the run records are
 ``runs/respin_overhead.rst`` and ``runs/respin_refusal_flag.rst``.
-
-Third stepping
-~~~~~~~~~~~~~~
-
-A third stepping, revision 0x03, is made in metal only on the respin's routed
-layout from ``eco/resend.patch``, applied after the respin's patches (``make
-rev3-rtl`` writes the copy to ``build/rev3/``). It fixes review entry D3. A
-port that steps late can enter an entry with a window end that its scan cut
-short, because the scan skipped entries and ran out of reads. The scan after
-that step finds the later end, but a class that stays open until a window end
-was not sent again. Bit 0 of each port's mode, unused while the port runs,
-now records that the last step was late, and the next step queues every class
-that was open until a window end once more. The update then carries the later
-end, so a frame that fits the rest of the window starts within the lag of
-`Gate control`_ after the cut end. The extra updates come only after late
-steps, one per open class, over the same update bus.
-
-The base RTL carries the same logic, so revisions 0x01 and 0x02 send the
-later end as well. ``eco/resend.patch`` was written against the earlier base and
-no longer applies, so ``make rev3-rtl`` and the third stepping's targets stop
-until the patch is written again against the base.
-
-The change adds no flop. Each port takes one spare group: a mux2 loads mode
-bit 0 with ``late`` at a step, a NAND2 forms ``step & mode[0]``, and an XOR2
-of that NAND2 with the inverted go_late drives the eight class gates that
-test go_late. Where the layout holds no inverted go_late (ports 3, 4 and 6),
-an inverter turns the NAND2 around and the XOR2 takes go_late itself. Each
-new input takes the nearest copy of its net that drives fewer than the cells'
-fanout limit of 8 loads. On port 6 every copy of the step already drives 8,
-so the group's NOR2 inverts the inverted step into a local step for the mux2
-and the NAND2. That is 8 mux2, 8 NAND2, 8 XOR2, 3 inverters and one NOR2, 28
-spare gates in 8 groups, and the revision's bit 0 goes back to the tie-high.
-The groups in reach of each port are in ``runs/rev3_spares.rst`` (``make
-rev3-spare-reach``). ``flow/rev3_resend.tcl`` makes the change on the
-respin's routed database (``make rev3``), and its run record is
-``runs/rev3_resend.rst``.
 
 Floorplan
 ---------
