@@ -16,6 +16,7 @@ module egress_pick #(
   input  logic [24*QUEUES_PER_PORT-1:0]    queue_class,
   input  logic [7:0]                       port_settling,
   input  logic [7:0]                       gate_pending,
+  input  logic                             copy_hold,
   output logic                             deq_valid,
   output logic [5:0]                       deq_queue,
   input  logic [9:0]                       deq_cell,
@@ -191,6 +192,13 @@ module egress_pick #(
     end
   end
 
+  // Grant only with credit, so that a MAC never holds more than the four cells tracked
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      assert (outstanding_next[port] <= 3'd4);
+    end
+  end
+
   // Register each port's guard-band start time
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
@@ -273,7 +281,9 @@ module egress_pick #(
   logic [2:0] last_served;
 
   // Start no new frame on a port while a gate update or a queue result of the port is due
-  assign eligible = credit_ok & ((in_frame & next_known) | (~in_frame & ~port_settling & ~gate_pending & any_ready));
+  // Grant nothing while the queue of finished copies is nearly full, so that every copy has an entry.
+  assign eligible = credit_ok & {8{~copy_hold}}
+                  & ((in_frame & next_known) | (~in_frame & ~port_settling & ~gate_pending & any_ready));
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin

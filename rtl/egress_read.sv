@@ -245,6 +245,13 @@ module egress_read (
     end
   end
 
+  // Store an arriving beat only into a free entry
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      assert (write_pointer_next - read_pointer_next <= 3'd4);
+    end
+  end
+
   // Decode next cycle's output source: a stored entry, or the arriving beat's low or high pair
   always_comb begin
     for (int i = 0; i < 4; i++) begin

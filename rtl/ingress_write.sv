@@ -140,6 +140,13 @@ module ingress_write (
     end
   end
 
+  // Accept a beat only into a free entry
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      assert (!entry_valid[write_slot]);
+    end
+  end
+
   // Frame start for the stream table
 
   always_ff @(posedge clk) begin

@@ -30,6 +30,7 @@ module queue_engine #(
   output logic [8*QUEUES_PER_PORT-1:0]     queue_ready,
   output logic [24*QUEUES_PER_PORT-1:0]    queue_class,
   output logic [7:0]                       port_settling,
+  output logic                             copy_hold,
   input  logic                             deq_valid,
   input  logic [5:0]                       deq_queue,
   output logic [9:0]                       deq_cell,
@@ -216,6 +217,13 @@ module queue_engine #(
         fifo_read <= fifo_read + 3'd1;
       end
       fifo_fill <= fifo_fill_next;
+    end
+  end
+
+  // Push only into a free entry
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      assert (fifo_fill_next <= 4'd8);
     end
   end
 
@@ -406,6 +414,13 @@ module queue_engine #(
           read_q <= read_q + RING_BITS'(1);
         end
         valid_q <= to_head[q] | refill_hit[q] | (valid_q & ~deq_hit[q]);
+      end
+    end
+
+    // Admit a copy only into a ring with room
+    always_ff @(posedge clk) begin
+      if (adm_hit[q]) begin
+        assert (occupancy_next <= COUNT_BITS'(RING));
       end
     end
 
@@ -823,11 +838,13 @@ module queue_engine #(
   // Reference counts
   // ---------------------------------------------------------------------
 
-  logic [9:0]  done_cell [4];
-  logic [5:0]  done_ncells [4];
-  logic [1:0]  done_write;
-  logic [1:0]  done_read;
-  logic [2:0]  done_fill;
+  logic [9:0]  done_cell [8];
+  logic [5:0]  done_ncells [8];
+  logic [2:0]  done_write;
+  logic [2:0]  done_read;
+  logic [3:0]  done_fill;
+  logic [3:0]  done_fill_next;
+  logic        walk_hold;
 
   logic        init_valid;
   logic [9:0]  init_cell;
@@ -872,6 +889,8 @@ module queue_engine #(
   end
 
   // Queue the finished copies
+  assign done_fill_next = done_fill + 4'(copy_done_valid) - 4'(dec_issue);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_write <= '0;
@@ -879,12 +898,30 @@ module queue_engine #(
       done_fill <= '0;
     end else begin
       if (copy_done_valid) begin
-        done_write <= done_write + 2'd1;
+        done_write <= done_write + 3'd1;
       end
       if (dec_issue) begin
-        done_read <= done_read + 2'd1;
+        done_read <= done_read + 3'd1;
       end
-      done_fill <= done_fill + 3'(copy_done_valid) - 3'(dec_issue);
+      done_fill <= done_fill_next;
+    end
+  end
+
+  // Stop new grants above five finished copies
+  // Three more copies can finish once the hold is set: the cell being read, and the cells granted
+  // in the two cycles before the registered hold reaches the pick.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_hold <= 1'b0;
+    end else begin
+      copy_hold <= done_fill_next > 4'd5;
+    end
+  end
+
+  // Push only into a free entry
+  always_ff @(posedge clk) begin
+    if (copy_done_valid) begin
+      assert (done_fill_next <= 4'd8);
     end
   end
 
@@ -926,7 +963,9 @@ module queue_engine #(
   end
 
   // Read only when port A does not write the same word, and leave a slot for a waiting new count
-  assign dec_issue = (done_fill != 3'd0) & ~init_valid & ~(next_wr_en & (next_wr_addr == done_cell[done_read][9:2]));
+  // Hold the decrements while the free walker's queue could not take every count that reaches zero.
+  assign dec_issue = (done_fill != 4'd0) & ~init_valid & ~walk_hold
+                   & ~(next_wr_en & (next_wr_addr == done_cell[done_read][9:2]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -945,6 +984,14 @@ module queue_engine #(
       dec_stage[0] <= dec_issue;
       dec_stage[1] <= dec_stage[0];
       dec_stage[2] <= dec_stage[1];
+    end
+  end
+
+  // Take a new count only once the waiting one is written
+  // It waits for at most three decrements, fewer cycles than admitted frames are apart.
+  always_ff @(posedge clk) begin
+    if (adm_valid) begin
+      assert (!init_valid || !dec_stage[2]);
     end
   end
 
@@ -994,12 +1041,12 @@ module queue_engine #(
   // Free walker
   // ---------------------------------------------------------------------
 
-  logic [9:0]  walk_cell [8];
-  logic [5:0]  walk_ncells [8];
-  logic [2:0]  walk_write;
-  logic [2:0]  walk_read;
-  logic [3:0]  walk_fill;
-  logic [3:0]  walk_fill_next;
+  logic [9:0]  walk_cell [16];
+  logic [5:0]  walk_ncells [16];
+  logic [3:0]  walk_write;
+  logic [3:0]  walk_read;
+  logic [4:0]  walk_fill;
+  logic [4:0]  walk_fill_next;
   logic        walk_pop;
   logic [1:0]  walk_pushes;
 
@@ -1018,8 +1065,8 @@ module queue_engine #(
 
   // Take dropped frames and frames whose count reached zero
   assign walk_pushes = 2'(drop_valid) + 2'(count_zero);
-  assign walk_pop = (walk_fill != 4'd0) & (~walker_active | (walker_go & (walker_left == 6'd1)));
-  assign walk_fill_next = walk_fill + 4'(walk_pushes) - 4'(walk_pop);
+  assign walk_pop = (walk_fill != 5'd0) & (~walker_active | (walker_go & (walker_left == 6'd1)));
+  assign walk_fill_next = walk_fill + 5'(walk_pushes) - 5'(walk_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1027,11 +1074,29 @@ module queue_engine #(
       walk_read <= '0;
       walk_fill <= '0;
     end else begin
-      walk_write <= walk_write + 3'(walk_pushes);
+      walk_write <= walk_write + 4'(walk_pushes);
       if (walk_pop) begin
-        walk_read <= walk_read + 3'd1;
+        walk_read <= walk_read + 4'd1;
       end
       walk_fill <= walk_fill_next;
+    end
+  end
+
+  // Push only into free entries
+  always_ff @(posedge clk) begin
+    if (walk_pushes != 2'd0) begin
+      assert (walk_fill_next <= 5'd16);
+    end
+  end
+
+  // Hold the decrements above eight frames
+  // Eight more frames can still arrive: four counts read before the registered hold stops the
+  // reads, and four dropped frames from beats that the input buffer holds or takes before in_ready falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_hold <= 1'b0;
+    end else begin
+      walk_hold <= walk_fill_next > 5'd8;
     end
   end
 
@@ -1041,8 +1106,8 @@ module queue_engine #(
       walk_ncells[walk_write] <= drop_ncells;
     end
     if (count_zero) begin
-      walk_cell[walk_write + 3'(drop_valid)] <= dec_cell[2];
-      walk_ncells[walk_write + 3'(drop_valid)] <= dec_ncells[2];
+      walk_cell[walk_write + 4'(drop_valid)] <= dec_cell[2];
+      walk_ncells[walk_write + 4'(drop_valid)] <= dec_ncells[2];
     end
   end
 
@@ -1210,6 +1275,17 @@ module queue_engine #(
     end
   end
 
+  // Fill the prefetch only into a free slot, and free no cell twice
+  always_ff @(posedge clk) begin
+    if (push) begin
+      assert (prefetch_fill_next <= 3'd4);
+    end
+    if (walker_go) begin
+      assert (free_fill + 11'd1 - 11'(fetch_issue) <= 11'd1024);
+      assert (free_cells + 11'd1 - 11'(take) <= 11'd1024);
+    end
+  end
+
   // Shift the prefetch on a take and fill the first free slot
   always_ff @(posedge clk) begin
     free_wr_addr <= free_tail;
@@ -1256,7 +1332,7 @@ module queue_engine #(
     if (!rst_n) begin
       ingress_hold <= 1'b0;
     end else begin
-      ingress_hold <= (fifo_fill_next > 4'd6) | (walk_fill_next > 4'd6);
+      ingress_hold <= (fifo_fill_next > 4'd6) | (walk_fill_next > 5'd8);
     end
   end
 

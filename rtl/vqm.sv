@@ -102,6 +102,7 @@ module vqm #(
   logic [NQ-1:0]   queue_ready;
   logic [3*NQ-1:0] queue_class;
   logic [7:0]   port_settling;
+  logic         copy_hold;
   logic         deq_valid;
   logic [5:0]   deq_queue;
   logic [9:0]   deq_cell;
@@ -341,6 +342,7 @@ module vqm #(
     .queue_ready      (queue_ready),
     .queue_class      (queue_class),
     .port_settling    (port_settling),
+    .copy_hold        (copy_hold),
     .deq_valid        (deq_valid),
     .deq_queue        (deq_queue),
     .deq_cell         (deq_cell),
@@ -419,6 +421,7 @@ module vqm #(
     .queue_class   (queue_class),
     .port_settling (port_settling),
     .gate_pending  (gate_pending),
+    .copy_hold     (copy_hold),
     .deq_valid     (deq_valid),
     .deq_queue     (deq_queue),
     .deq_cell      (deq_cell),
