@@ -59,7 +59,9 @@ Port               Dir    Width  Meaning
 =================  =====  =====  ================================================
 
 Beats of different ports interleave at cell boundaries: a port's cell (up to
-four beats) is sent without another port's beat in between. While
+four beats) is sent without another port's beat in between. The egress bus
+can pause while the block frees the cells of earlier frames, when many short
+frames finish behind long frames that finished or were dropped together. While
 ``out_valid`` is high and ``out_ready`` low, every output holds. The bytes
 of each frame leave exactly as they arrived. ``out_bytes`` is 0 on beats
 without ``out_eop``.
@@ -225,7 +227,11 @@ Address  Name              Access  Reset            Fields
 =======  ================  ======  ===============  ======================================
 
 The counters are 32 bits and wrap. ``FREE_CELLS`` is 1024 whenever the block
-holds no frame.
+holds no frame. A frame's cells are freed after it has left every port or been
+dropped, at about one cell every two cycles. Once the last frame has left the
+egress bus or been dropped, ``FREE_CELLS`` reads 1024 within 2 x C + 24 ``clk``
+cycles, where C is 1024 minus the value that ``FREE_CELLS`` held at that time.
+With the whole buffer held this is 2,072 cycles (23.0 us at 90 MHz).
 
 Refusal flag
 ~~~~~~~~~~~~

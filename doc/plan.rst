@@ -170,8 +170,8 @@ Ingress write
 The parser bus is registered at the west edge in a two-entry skid buffer.
 ``in_ready`` is a register: it is low while the skid buffer is full, during
 the core reset and the stream-table sweep, and while the queue engine asks
-for a pause (``ingress_hold``, raised when fewer than two entries are free in
-the enqueue or free-walker FIFOs).
+for a pause (``ingress_hold``, raised when the enqueue FIFO holds more than six
+frames or the free walker's queue more than eight, see `Queue bounds`_).
 
 Frame accounting is done when a beat is accepted, not when it reaches its
 bank. At beats 0, 4, 8 and so on a cell is taken from the free-cell prefetch,
@@ -255,18 +255,32 @@ One enqueue and one dequeue are accepted in every cycle, on any queues.
 
 The reference count of an admitted frame is written with its number of kept
 destinations before its first copy is enqueued. When a copy's last beat has
-been read from the banks, ``egress_read`` reports the copy done, and its
-count is decremented: port B reads the word and port A writes it back two
-cycles later. Every count write still in flight is forwarded, by word and
-nibble, into each read of that word, and the two ports never read and write
-one word in the same cycle. The copy that brings a count to zero hands the
-frame to the free walker.
+been read from the banks, ``egress_read`` reports the copy done, and the copy
+enters an eight-entry queue of finished copies. Its count is then decremented:
+port B reads the word and port A writes it back two cycles later. Every count
+write still in flight is forwarded, by word and nibble, into each read of that
+word, and the two ports never read and write one word in the same cycle. The
+copy that brings a count to zero hands the frame to the free walker.
 
-The free walker takes frames (first cell, number of cells) from an eight-entry
-FIFO fed by the counts and by dropped frames. For each cell it pushes the cell
+The free walker takes frames (first cell, number of cells) from a 16-entry
+queue fed by the counts and by dropped frames. For each cell it pushes the cell
 into the free-cell FIFO on port A and reads the cell's link word on port B in
 the same cycle. The walker reads links only in cycles that the pick does not
 use.
+
+The walker frees a frame of n cells in 2n - 1 cycles: each cell but the last
+takes one cycle for its push and link read and one cycle for the link word to
+arrive, and the last cell needs no link. It takes the next frame in the cycle
+in which it pushes the last cell, or one cycle after the frame arrives when it
+is idle. Each link read of the pick costs it one more cycle. A frame of 32
+cells therefore takes 63 cycles or more, while the egress can finish a copy of
+one cell every four cycles, so short copies that finish behind long frames wait
+in the walker's queue. Over any stretch the walker keeps up with the egress:
+a copy of n cells needs at least 4n - 3 bank reads (four for one cell), and
+its 2n - 1 walker cycles plus the pick's link reads (one for each cell but the
+last, one for a frame of one cell) come to at most 0.8 cycles per bank read.
+The queue absorbs the bursts, and holds keep it and the queue of finished
+copies within their entries (`Queue bounds`_).
 
 The free-cell FIFO starts full after reset without a sweep: a counter hands
 out cells 0 to 1,023 once, and after that the FIFO is read. A prefetch of four
@@ -274,6 +288,138 @@ cells in flops hides the 7.4 ns read.
 
 Each port is charged the cells of every copy admitted for it, from the verdict
 until that copy is done. ``FREE_CELLS`` and the charges are readable.
+
+Once the last frame has left or been dropped, ``FREE_CELLS`` reaches 1024
+within 2 x C + 24 cycles, where C is the number of cells not yet free at that
+time. The finished copies still queued (at most eight) are read within two
+cycles each, a read of a word that is being written waiting for the write, and
+the last count reaches zero three cycles after its read, 19 cycles in all. The
+walker then needs at most 2 x C - 1 cycles for the cells, since no link read of
+the pick takes its cycles, one cycle to start, and one cycle to register the
+count.
+
+Queue bounds
+~~~~~~~~~~~~
+
+Every queue inside the block either has a writer that is held before the queue
+is full, or a depth derived from the worst case. An immediate assertion checks
+each bound at every push, and the bench runs them in Verilator and in the
+simulator. The gate updates of a port are a set of flags, which cannot
+overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 17 40 16
+
+   * - Queue
+     - Entries
+     - Writer
+     - Hold or depth
+     - Assertion
+   * - Input buffer (``ingress_write``)
+     - 2 beats
+     - parser bus
+     - ``in_ready`` is registered low when both entries will be full
+     - a beat is accepted only into a free entry
+   * - Enqueue FIFO (``fifo_fill``)
+     - 8 frames
+     - verdict (``adm_valid``)
+     - ``ingress_hold`` above 6, see below
+     - fill at most 8 at a push
+   * - Descriptor ring of a queue
+     - R frames
+     - enqueue
+     - room test at the verdict counts copies admitted and not yet enqueued
+     - occupancy at most R at an admission
+   * - Waiting new count (``init_valid``)
+     - 1 count
+     - verdict
+     - waits at most three cycles for decrements in flight, and admitted frames
+       are at least four cycles apart
+     - no new count while one waits and a decrement writes
+   * - Finished copies (``done_fill``)
+     - 8 copies
+     - ``copy_done_valid`` from ``egress_read``
+     - ``copy_hold`` above 5 stops the pick's grants, see below
+     - fill at most 8 at a push
+   * - Free walker's queue (``walk_fill``)
+     - 16 frames
+     - dropped frames and counts reaching zero
+     - ``walk_hold`` above 8 stops the decrements, and ``ingress_hold`` the
+       parser bus, see below
+     - fill at most 16 at a push
+   * - Free-cell FIFO (macro)
+     - 1,024 cells
+     - free walker
+     - depth: each of the 1,024 cells is free, in the prefetch or held by
+       exactly one frame
+     - fill and ``FREE_CELLS`` at most 1,024 at a push
+   * - Free-cell prefetch
+     - 4 cells
+     - cell counter or FIFO read
+     - a cell is fetched only while the prefetch and the reads in flight hold
+       fewer than four
+     - fill at most 4 at a push
+   * - Cells held by a MAC (``outstanding``)
+     - 4 cells per port
+     - grant
+     - a cell is granted only with credit, at most four cells outstanding
+     - at most 4 at a grant
+   * - Output skid buffer (``egress_read``)
+     - 4 beats
+     - bank reads
+     - a read is issued only while the beats in flight, this read included,
+       number at most four
+     - at most 4 stored at an arrival
+   * - Gate updates of a port (``gate_control``)
+     - 8 classes
+     - steps and mode changes
+     - depth: one flag per class, so a class queued again while its update
+       waits adds none
+     - none, the bench's update-bus monitor checks the 65-cycle bound
+   * - Meter write-back (``stream_filter``)
+     - 1 entry
+     - admitted metered frame
+     - written in the first cycle without a frame start, before the next
+       admitted frame's verdict
+     - a write-back is written before the next one is formed
+
+The holds are registered, so each takes effect one cycle after the fill that
+raises it, and the writers can still push what is already in flight:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 56 14
+
+   * - Queue
+     - Hold above
+     - Pushes after the last fill at or below the threshold
+     - Most held
+   * - Enqueue FIFO
+     - 6
+     - one admitted frame, since the input buffer holds or still takes four
+       beats and an admitted frame has at least four
+     - 7 of 8
+   * - Finished copies
+     - 5
+     - three copies: the cell being read and the cells granted in the two
+       cycles before the hold reaches the pick, since the read path takes a new
+       cell only while it reads the last beat of the one before
+     - 8 of 8
+   * - Free walker's queue
+     - 8
+     - four counts read before the decrements stop, and four dropped frames
+       from the four beats that the input buffer holds or still takes, each of
+       which can end a frame of one cell
+     - 16 of 16
+
+A hold on the finished copies stops every grant, so no copy can finish without
+an entry. The decrements resume as the walker takes frames, and the grants as
+the decrements take finished copies. The holds do not engage in traffic of one
+frame size on every port, because at most eight frames finish together, one per
+port, and the walker takes the first at once. They engage when short copies
+finish behind several long frames that were dropped or finished together, and
+then pace the egress and the parser bus to the walker.
 
 Guard band
 ~~~~~~~~~~
@@ -998,6 +1144,8 @@ Signal                       Width  Timing      Meaning
 ``queue_class``              3xNQ   registered  class of each head
 ``port_settling``            8      registered  a queue of the port holds frames and its
                                                 head has no result yet
+``copy_hold``                1      registered  grant nothing: the finished copies are
+                                                above five
 ``deq_valid``                1      same cycle  dequeue the head of ``deq_queue``
 ``deq_queue``                6      same cycle
 ``deq_cell``                 10     same cycle  head copy of ``deq_queue``: first cell
