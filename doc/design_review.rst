@@ -456,3 +456,38 @@ each of the four passes on it (run ``resend_base``, ``runs/resend_base.rst``).
        ``runs/rev3_review_runs.rst``); not in the sign-off's bench or
        gatesim, which cannot see inside the design
 
+
+Queue bounds
+------------
+
+The queues inside the block were checked for a writer that is not held when
+the queue is full, with the traffic of the cases below. F1 changed the
+architecture, and the review of that change is added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - 32 frames of 2,047 bytes use every cell once. With ``out_ready`` low,
+       16 frames of 64 bytes are queued, and a 2,100-byte frame is dropped
+       for size, handing its 32 cells to the free walker. When ``out_ready``
+       rises, a short copy finishes every four cycles while the walker
+       spends about 63 cycles on the chain. The walker's queue of eight
+       frames reaches 13, five cells are never freed and five are freed
+       twice, and a later 2,047-byte frame leaves with a cell of another
+       frame.
+     - high
+     - The walker's queue holds 16 frames, and above 8 a registered hold
+       stops the count decrements and pauses the parser bus. The queue of
+       finished copies holds 8, and above 5 a registered hold stops every
+       grant of the pick. Every queue of the block has its bound derived
+       and asserted at every push (plan, "Queue bounds").
+     - ``make traffic``: ``free_cells`` (fails before the fix, passes
+       after it, ``runs/traffic_bench.rst``); the queue assertions in every
+       bench run; ``runs/free_walker.rst``

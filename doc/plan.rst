@@ -882,14 +882,13 @@ the PLL keep-out. The outline is a 1.3:1 rectangle at 53%:
 
 ``core area = macro area + keep-out + cell area / 0.53``
 
-At 4 queues per port the synthesized cell area of the frozen RTL is
-1.060 mm2, the macros take 2.959 mm2 and the keep-out 0.154 mm2 of the core,
+At 4 queues per port the synthesized cell area of the RTL was 1.060 mm2 when
+the outline was frozen, the macros take 2.959 mm2 and the keep-out 0.154 mm2 of the core,
 so the core is 5.113 mm2. At 1.3:1, rounded up to whole rows (3.78 um) and
 sites (0.48 um), the core is 2,580.00 x 1,984.50 um, inside a die of
 2,595.36 x 1,999.62 um (5.190 mm2). The outline is frozen at that cell
-area. The gate-list and register-read changes made after the freeze add
-cells to 1.072 mm2, so the starting utilization on the frozen outline is
-53.4%. The PLL keep-out covers x from 2,195.36
+area. The RTL of the present base has 1.094 mm2 of cells, so the starting
+utilization on the frozen outline is 54.5%. The PLL keep-out covers x from 2,195.36
 to 2,595.36 um and y from 0 to 400 um of the die.
 
 Macros keep a 40 um halo on their pin edges, and none on the other edges,
@@ -1028,7 +1027,7 @@ buffers for fan-out.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a6ca47d``, the last change to ``rtl/``. Later
+The RTL is frozen at commit ``4ac39df``, the last change to ``rtl/``. Later
 changes go in as ECOs on the routed layout of that RTL. The final outline is
 the one of `Floorplan derivation`_: die 2,595.36 x 1,999.62 um (5.190 mm2).
 

@@ -77,3 +77,16 @@ three-entry list. With three entries, a step shorter than the cycle that
 lands late in an open entry leaves the scan, by the plan's scan rules, enough
 reads to find the true end, and in a trial run with a step from entry 0 into
 the last 1,487 ns of entry 2 the frame started 370 ns before the cycle end.
+
+After the fixes
+---------------
+
+On the RTL that sends a cut window end again and holds the free walker's and
+the finished-copy queues (merge of both fixes, run ``traffic_fixed``), all
+three cases pass: ``free_cells`` reads 1024 after every step, the frame of
+``cut_window`` starts 141 ns after the cut end after the enable and 362 ns
+before it after the forward step, and ``random`` passes. With 600 or 1,500
+frames a part instead of 150, ``random`` fails on the RTL before and after
+the fixes alike, with the same count of frames sent (698 of 1,200) and
+``DROP_SIZE`` below the bench's count of oversize frames. The bench's
+accounting at that length was not traced, so those longer runs are not used.

@@ -1,0 +1,76 @@
+Free walker and finished-copy queues
+====================================
+
+The free walker's queue held 8 frames and its fill counted to 15. It was fed
+by dropped frames and by every reference count that reached zero, and only
+the parser bus was paused when it filled. The copies that the egress
+finished kept coming, so the queue overflowed whenever the walker spent long
+on one chain while short copies finished behind it. Holding the decrements
+alone would have moved the overflow into the four-entry queue of finished
+copies, whose writer, the egress, had no hold either.
+
+Cause and fix
+-------------
+
+The walker frees a chain of n cells in 2n - 1 cycles, plus one cycle for each
+link read of the pick, while a one-cell copy can finish every four cycles. A
+dropped 2,100-byte frame (32 cells) therefore keeps the walker about 63
+cycles, in which 16 short copies finish. Every queue now has a registered
+hold that reaches its writer and a depth that covers what can still arrive
+after the hold:
+
+=====================  ========  ==========================  ================================
+Queue                  Depth     Hold                        Pushes after the hold, at most
+=====================  ========  ==========================  ================================
+free walker            16        above 8: the decrements     8 (4 counts already read, 4
+                                 stop and the parser bus     drops of beats already taken)
+                                 pauses
+finished copies        8         above 5: the pick grants    3 (the cell being read and the
+                                 nothing                     grants of the two cycles before
+                                                             the hold reaches the pick)
+=====================  ========  ==========================  ================================
+
+Each bound, and that of every other queue of the block (plan, "Queue
+bounds"), is an immediate assertion at every push. Both new assertions
+failed in the simulator on a copy of the RTL with the holds taken out and the
+old depths as the bounds.
+
+Runs
+----
+
+The runs used a directed testbench in the build folder, which is not kept,
+and the sign-off's bench (run ``walker_fix``).
+
+=========================================  ===============================  ===============================
+Case                                       Before                           After
+=========================================  ===============================  ===============================
+failing input of the defect (32 long       walker queue at 13 of 8, wrong  walker queue at most 9, finished
+frames, 16 short frames behind a stopped   bytes on port 6, ``FREE_CELLS``  copies at most 5, every byte
+egress, one 2,100-byte drop)               889 at the end                   correct, ``FREE_CELLS`` 1024
+8 long frames finishing together with 96   overflow, run never finished     every hold engaged (grants held
+short frames queued behind                                                  392 cycles), walker queue at
+                                                                            most 12, finished copies 7
+random mixes of long and 64-byte frames,   seed 1: overflow, 19 byte        pass, the walker's hold engaged
+30% oversize frames, multicast, seeds 1    errors                           for 7 cycles on seed 2
+and 2
+sign-off bench, 12 runs                    line rate 100%, latency 7        16 of 16 items, line rate 100%,
+                                                                            latency 7, no hold engaged in
+                                                                            the workload (walker queue at
+                                                                            most 3)
+``FREE_CELLS`` settling, 244 cells held    no bound stated                  481 cycles against the bound of
+                                                                            2 x 244 + 24 = 512
+=========================================  ===============================  ===============================
+
+The project's traffic bench (``make traffic``, ``runs/traffic_bench.rst``)
+fails ``free_cells`` before the fix and passes all three cases after it.
+
+Not checked
+-----------
+
+The directed testbench's own model of the buffer predicted some frames as
+admitted that the block refused for want of a cell, with about 8,000 bytes
+queued on every port, and reported that some frames left before others that
+were accepted earlier. Both showed on the RTL before and after the fix and
+were not traced to the block or to the model. Timing of the new paths
+(``copy_hold`` into the pick, ``walk_hold`` into the decrements) is judged by
+the layout of this RTL, not here.
