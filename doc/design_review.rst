@@ -491,3 +491,35 @@ architecture, and the review of that change is added to this table.
      - ``make traffic``: ``free_cells`` (fails before the fix, passes
        after it, ``runs/traffic_bench.rst``); the queue assertions in every
        bench run; ``runs/free_walker.rst``
+   * - F2
+     - Ports 0 to 3 send frames of 2,047, 2,010, 1,973 and 1,936 bytes and
+       ports 4 to 7 frames of 64 bytes, all at 1 Gb/s without drops. The
+       long frames drift into line and finish together, and the walker's
+       hold pauses the parser bus for 120 cycles in 62,000, up to 328 cycles
+       in other mixes. The interface gave no bound on that pause, so a
+       parser could not size its buffer.
+     - low
+     - The interface bounds the pause at 680 cycles at a time, derived in
+       the plan (eight frames of 32 cells at 84 cycles each).
+     - review runs of mixed frame sizes (not kept); no bench run measures
+       the pause
+   * - F3
+     - While the finished-copy hold stops the pick's grants (34 cycles in a
+       run with dropped long frames and 64 copies released at once), a
+       frame whose queue is empty and whose gate is open waits past the
+       8-cycle latency bound.
+     - low
+     - The plan's latency bound names the condition that the pick is not
+       held, beside an empty queue, an open gate and credit.
+     - ``latency`` (no hold engages in it); no bench run measures latency
+       while a hold is set
+   * - F4
+     - The traffic bench's MAC model returns a credit 512 ns after each
+       cell reaches the wire, however few bytes the cell holds, so a 65-byte
+       frame costs 1,024 ns against 680 ns on the wire, and a run of long
+       frames among 65-byte frames lost 1,196 of 4,059 frames to queue-full
+       drops in the bench alone.
+     - low (testbench)
+     - None yet. ``make traffic`` keeps the model, whose cases do not
+       depend on line rate.
+     - none

@@ -35,6 +35,8 @@ until the beat is taken. ``in_ready`` may fall at any beat, and falls:
   reset synchronizer and the 256-cycle sweep);
 * when the two-entry input buffer is full;
 * when the enqueue or free-walker queues inside the block are nearly full.
+  The free walker's pause lasts at most 680 cycles at a time, the time to free
+  eight frames of 32 cells while the egress reads links.
 
 Every frame that is accepted is either sent on every port that it is admitted
 to, or dropped and counted. A frame is dropped for the first of these reasons

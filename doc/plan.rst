@@ -418,8 +418,13 @@ an entry. The decrements resume as the walker takes frames, and the grants as
 the decrements take finished copies. The holds do not engage in traffic of one
 frame size on every port, because at most eight frames finish together, one per
 port, and the walker takes the first at once. They engage when short copies
-finish behind several long frames that were dropped or finished together, and
-then pace the egress and the parser bus to the walker.
+finish behind several long frames that were dropped or finished together, also
+in mixes of long and short frames without drops, and then pace the egress and
+the parser bus to the walker. The walker's pause of the parser bus lasts at
+most 680 cycles at a time. From 16 frames to 8 the walker frees eight frames
+of at most 32 cells, 63 cycles each and one cycle in four more for the pick's
+link reads, 84 cycles, and the hold and ``in_ready`` add a register each. While
+the pick is held, a frame waits longer than the latency bound below.
 
 Guard band
 ~~~~~~~~~~
@@ -639,8 +644,9 @@ Latency
 ~~~~~~~
 
 From the cycle in which a frame's last beat is accepted (cycle 0) to the cycle
-in which its first beat is offered, with its queue empty, its gate open and
-credit available, the latency is at most 8 cycles:
+in which its first beat is offered, with its queue empty, its gate open,
+credit available and the pick not held for the finished-copy queue (`Queue
+bounds`_), the latency is at most 8 cycles:
 
 =====  ==========================================================
 Cycle  Step
