@@ -520,6 +520,7 @@ architecture, and the review of that change is added to this table.
        frames among 65-byte frames lost 1,196 of 4,059 frames to queue-full
        drops in the bench alone.
      - low (testbench)
-     - None yet. ``make traffic`` keeps the model, whose cases do not
-       depend on line rate.
-     - none
+     - The MAC model sends each cell's bytes at 8 ns a byte, with 20 bytes
+       after a frame's last cell, and returns the credit then.
+     - ``make traffic``: every case, which still fails ``free_cells`` and
+       ``cut_window`` on the RTL before the fixes (run ``traffic_mac_bytes``)

@@ -20,7 +20,9 @@ equal the number of frames of a size to drop, and ``FREE_CELLS`` must read
 1024 within 2,000 cycles of the last beat out. The interface gives no time for
 the count to settle, so the 2,000 cycles are the bench's own allowance. The
 MAC model returns one credit for each cell 512 ns after the cell reaches the
-wire, one cell after the other.
+wire, one cell after the other. After the fixes the model sends each cell's
+bytes at 8 ns a byte and 20 bytes more after a frame's last cell (review entry
+F4).
 
 Results
 -------

@@ -7,7 +7,8 @@ module traffic_tb;
   localparam int CELLS = 1024;
   localparam int LONGEST = 2047;
   localparam real RESET_NS = 400.0;
-  localparam real CELL_WIRE_NS = 512.0;
+  localparam real BYTE_NS = 8.0;
+  localparam int GAP_BYTES = 20;
   localparam int MAC_CREDITS = 4;
   localparam int ACCESS_LIMIT = 400;
   localparam int REPORT_LIMIT = 30;
@@ -143,6 +144,7 @@ module traffic_tb;
   // MAC of each port
   int credits[PORTS];
   real wire_free_ns[PORTS];
+  int cell_bytes[PORTS];
   real cell_done_ns[PORTS][$];
   int credit_owed[PORTS];
   bit mac_hold = 0;
@@ -238,7 +240,7 @@ module traffic_tb;
     end
   end
 
-  // MACs: one cell every 512 ns on the wire, one credit once it has left
+  // MACs: each cell on the wire at 8 ns a byte, one credit once it has left
   function automatic void mac_step();
     for (int p = 0; p < PORTS; p++) begin
       while (cell_done_ns[p].size() > 0 && cell_done_ns[p][0] <= $realtime) begin
@@ -256,10 +258,10 @@ module traffic_tb;
     end
   endfunction
 
-  function automatic void mac_cell(int port);
+  function automatic void mac_cell(int port, int bytes);
     real start;
     start = wire_free_ns[port] > $realtime ? wire_free_ns[port] : $realtime;
-    wire_free_ns[port] = start + CELL_WIRE_NS;
+    wire_free_ns[port] = start + bytes * BYTE_NS;
     cell_done_ns[port].push_back(wire_free_ns[port]);
   endfunction
 
@@ -358,9 +360,11 @@ module traffic_tb;
       fail($sformatf("port %0d: out_bytes %0d without out_eop", p, out_bytes));
     end
 
-    // Close the cell and the frame
+    // Close the cell and the frame, with the preamble, delimiter and gap after a frame's last cell
+    cell_bytes[p] += (out_eop && out_bytes != 0) ? int'(out_bytes) : 16;
     if (beat % 4 == 3 || out_eop) begin
-      mac_cell(p);
+      mac_cell(p, cell_bytes[p] + (out_eop ? GAP_BYTES : 0));
+      cell_bytes[p] = 0;
       cell_owner = -1;
     end else begin
       cell_owner = p;
@@ -461,6 +465,7 @@ module traffic_tb;
       port_last_frame[p] = -1;
       credits[p] = MAC_CREDITS;
       wire_free_ns[p] = 0.0;
+      cell_bytes[p] = 0;
       cell_done_ns[p].delete();
       credit_owed[p] = 0;
     end
