@@ -462,3 +462,28 @@ The base figures are those of the section above. The times of revision 0x03
 are the sign-off's own (``rtl_simulation_s`` and the run's log), with the two
 added cases in ``gate_cases``, and both vary with the load of the machine.
 The four-state simulator was not run on revision 0x03.
+
+Base RTL with the queue holds, the register-port resets and the resend
+-----------------------------------------------------------------------
+
+On the RTL of commit ``4ac39df`` and the bench with the cut-window runs in
+its combined ``schedules`` run, ``make check-function`` (run
+``check_function_v16``) passed with 28 of 30 caught over all modules and 18
+of 20 in control logic, 100% of 1,519 lines and 100% of 511 branches. The
+four survivors are those of the base above, under new numbers:
+
+==========  ==================================================================
+Mutant      Survivor above
+==========  ==================================================================
+13 (all)    15: the first stage of the done synchronizer that the core reset
+            clears has no reset (now ``u_valid_done_sync``, which the same
+            core reset holds low for at least four ``reg_clk`` cycles)
+14 (all)    13: the gate-list macro's read enable stays high during a write
+106         106: a port that steps late keeps its classes open until their
+(control)   window ends instead of counting them closed until it steps
+110         110: the clock gate of gate-state entry 23 does not run during
+(control)   the core reset
+==========  ==================================================================
+
+Survivor 97 of the base is caught now. No survivor lies in the queue holds of
+the free walker or the finished copies.
