@@ -167,3 +167,16 @@ signoff_v15_record,f2d33c8,sign-off,4,52878,0.391,0.000,0.022,,0,1498152,signoff
 signoff_v15_respin_record,f198eee,sign-off,4,52877,0.390,0.000,0.022,,0,1498152,signoff run signoff/vqm_respin.toml --record on the respin rebuilt on the eco_fill base: SIGNOFF PASS (30 passed; record not applicable); frozen and equivalence PASS; without the release bars so the kit's extra DRC rules ran on the respin's filled GDS and passed; IR drop 0.090%; 59.75 mW; wrote the respin's rows of runs/signoff.csv
 view_transitions_v15,f198eee,views,4,,,,,,,,make view-transitions on the views of the respin and the third stepping rebuilt on the eco_fill base: worst output transition 0.143 ns at bist_rdata[13] in both slow models at 10 fF (egress 0.138 ns at out_data[92])
 signoff_v15_rev3_record,f198eee,sign-off,4,52958,0.390,0.000,0.022,,0,1498152,signoff run signoff/vqm_rev3.toml --record on the third stepping rebuilt on the eco_fill base: SIGNOFF PASS (30 passed; record not applicable); frozen and equivalence PASS; the kit's extra DRC rules clean; IR drop 0.090%; 59.75 mW; wrote the third stepping's rows of runs/signoff.csv
+regport_timing,edc72fc,rtl-sim,4,,,,,,,,simulator run of register reads at several phases of reg_clk to clk: reg_ack rises at the fifth reg_clk edge after the edge that samples reg_req for a register and at the sixth for an uncontended table access
+cdc_regport,3cec336,sign-off,4,,,,,,,,signoff run --only crossings on floorplan DEFs with the narrowed reset entry: RTL before the register-port fix FAIL 5 of 7 (4 unlisted reset crossings into u_done_sync and u_request_sync); RTL after PASS 7 of 7
+bench_regport,3cec336,rtl-sim,4,,,,,,,,signoff run --only lock design bench on the register-port fix: 12 runs pass including resets
+resend_base,d586b7c,rtl-sim,4,,,,,,,,the six former bench misses on the base RTL with the resend: past_base and the four resend runs pass; tod_step_inside fails on a start 2873 ns before the cut end that its probe takes as the window opening
+traffic_base,7ac502b,rtl-sim,4,,,,,,,,make traffic on the RTL before the fixes: free_cells FAIL (frame 111 carries its own cell 25 in place of cell 17) and cut_window FAIL (30140 ns after the cut end against 4333 ns); random PASS
+walker_fix,dc3e3fe,rtl-sim,4,,,,,,,,free walker queue 16 with hold above 8 and finished copies 8 with hold above 5: signoff --only lock design bench 16 of 16 with line rate 100% and latency 7; the directed failing input passes with the walker queue at most 9
+bench_merge,d7876e0,rtl-sim,4,,,,,,,,signoff run --only lock design bench with past_base and the resend runs in the combined schedules run: 16 of 16 items; line rate 100%; latency 7
+traffic_fixed,4ac39df,rtl-sim,4,,,,,,,,make traffic on the merged fixes: free_cells random and cut_window PASS
+traffic_mac_bytes,93a1dfc,rtl-sim,4,,,,,,,,make traffic with the MAC model at 8 ns a byte: all cases PASS on 4ac39df; free_cells and cut_window still FAIL on 7ac502b
+grt_fixes_trial,7af5d41,global route,4,53200,,,,1285,,1074574,global route of the RTL with the register-port and resend fixes only: overflow over the limit of 500 in the north strip above the link and free-cell macros; not routed
+grt_old_repro,7ac502b,global route,4,52878,,,,224,,1071380,global route of the RTL of release 1.4 on this machine: reproduces the overflow of 224 tracks of the release
+grt_v16,4ac39df,global route,4,54327,,,,433,,1093776,global route of the RTL with the three fixes: overflow 433 tracks within the limit of 500; the most in the north strip
+check_function_v16,abd5e39,sign-off,4,,,,,,,,make check-function: lock design bench coverage mutants PASS; 100% of 1519 lines and 511 branches; mutants 28 of 30 and 18 of 20 caught; survivors 13 14 106 110 as before
