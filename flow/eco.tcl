@@ -51,7 +51,7 @@ proc measure {stage} {
   set line "eco: $stage"
   set setup ""
   set hold ""
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach scene $::timing_scenes {
     foreach {side name} {max setup min hold} {
       with_output_to_variable text { report_checks -path_delay $side -scenes $scene -format slack_only -digits 3 }
       set worst ""
@@ -288,7 +288,7 @@ proc plan_bist_tree {flop} {
 proc late_hold_pins {} {
   set pins [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 10000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      -endpoint_path_count 1 -unique_paths_to_endpoint -scenes $::timing_scenes] {
     set pin [$path_end endpoint]
     set setup [get_property $pin slack_max]
     if {[string is double -strict $setup] && $setup > $::env(HOLD_SETUP_ROOM)} {
@@ -399,6 +399,22 @@ foreach mode {func shift} {
     dict set scene_corners $scene $corner
   }
 }
+set timing_scenes [dict keys $scene_corners]
+
+# Judge the limits also on nets that a mode holds constant
+# Case analysis stops the timer at scan_en and scan_mode, so their buffer trees get no slew in either
+# mode, while the sign-off holds every pin to its limit. A scene of the functional constraints without
+# case analysis counts those pins among the limits, and no step times setup or hold in it.
+set free_sdc $folder/vqm_limits_slow.sdc
+set stream [open $::env(ECO_CONSTRAINTS)/vqm_func_slow.sdc]
+set lines [split [read $stream] \n]
+close $stream
+set stream [open $free_sdc w]
+puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s}] \n]
+close $stream
+read_sdc -mode limits_slow $free_sdc
+define_scene limits_slow -mode limits_slow -liberty $::env(SLOW_LIB_FILES)
+dict set scene_corners limits_slow slow
 read_signoff_parasitics step0
 set figures [measure before]
 
