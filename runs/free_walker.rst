@@ -41,25 +41,28 @@ Runs
 The runs used a directed testbench in the build folder, which is not kept,
 and the sign-off's bench (run ``walker_fix``).
 
-=========================================  ===============================  ===============================
-Case                                       Before                           After
-=========================================  ===============================  ===============================
-failing input of the defect (32 long       walker queue at 13 of 8, wrong  walker queue at most 9, finished
-frames, 16 short frames behind a stopped   bytes on port 6, ``FREE_CELLS``  copies at most 5, every byte
-egress, one 2,100-byte drop)               889 at the end                   correct, ``FREE_CELLS`` 1024
-8 long frames finishing together with 96   overflow, run never finished     every hold engaged (grants held
-short frames queued behind                                                  392 cycles), walker queue at
-                                                                            most 12, finished copies 7
-random mixes of long and 64-byte frames,   seed 1: overflow, 19 byte        pass, the walker's hold engaged
-30% oversize frames, multicast, seeds 1    errors                           for 7 cycles on seed 2
-and 2
-sign-off bench, 12 runs                    line rate 100%, latency 7        16 of 16 items, line rate 100%,
-                                                                            latency 7, no hold engaged in
-                                                                            the workload (walker queue at
-                                                                            most 3)
-``FREE_CELLS`` settling, 244 cells held    no bound stated                  481 cycles against the bound of
-                                                                            2 x 244 + 24 = 512
-=========================================  ===============================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Case
+     - Before
+     - After
+   * - failing input of the defect (32 long frames, 16 short frames behind a stopped egress, one 2,100-byte drop)
+     - walker queue at 13 of 8, wrong bytes on port 6, ``FREE_CELLS`` 889 at the end
+     - walker queue at most 9, finished copies at most 5, every byte correct, ``FREE_CELLS`` 1024
+   * - 8 long frames finishing together with 96 short frames queued behind
+     - overflow, run never finished
+     - every hold engaged (grants held 392 cycles), walker queue at most 12, finished copies 7
+   * - random mixes of long and 64-byte frames, 30% oversize frames, multicast, seeds 1 and 2
+     - seed 1: overflow, 19 byte errors
+     - pass, the walker's hold engaged for 7 cycles on seed 2
+   * - sign-off bench, 12 runs
+     - line rate 100%, latency 7
+     - 16 of 16 items, line rate 100%, latency 7, no hold engaged in the workload (walker queue at most 3)
+   * - ``FREE_CELLS`` settling, 244 cells held
+     - no bound stated
+     - 481 cycles against the bound of 2 x 244 + 24 = 512
 
 The project's traffic bench (``make traffic``, ``runs/traffic_bench.rst``)
 fails ``free_cells`` before the fix and passes all three cases after it.

@@ -1,0 +1,72 @@
+Layout of the fixed RTL
+=======================
+
+The three fixes of the RTL (commit ``4ac39df``) change the base netlist, so
+the base was laid out again by the flow on the frozen outline, and the respin
+was made again by its scripts on the new base. Synthesis gives 54,327 cells,
+1.094 mm2, 54.5% of the outline against 53.4% before.
+
+Global route
+------------
+
+The global-route overflow moves with small changes of the netlist. Every run
+below overflows in the same place, the 50 um strip between the north row of
+macros and the north edge, above the link and free-cell macros (x from 1,000
+to 2,600 um), where the register port's and register file's cells, the edge
+registers of the BIST and time-of-day ports and part of gate control sit at
+about 70% density and route east and west along the strip.
+
+======================  =======  ========  ====================================
+RTL                     Cells    Overflow  Result
+======================  =======  ========  ====================================
+``7ac502b`` (release    52,878   224       reproduces the release's figure
+1.4's RTL)
+register port and       53,200   1,285     over the limit of 500; gate-control
+resend fixes only                          cells spread east along the strip
+all three fixes         54,327   433       within the limit; routed
+======================  =======  ========  ====================================
+
+Detailed route and repair
+-------------------------
+
+The detailed route of the 433-track overflow ended with 0 violations, and
+the repair on the routed wires left 0 violations after 19 rounds, with setup
++0.072 ns and hold +0.100 ns at the kit's Liberty (run ``route_v16``). The
+whole flow from synthesis to the hand-off views took 57 minutes at 14 threads.
+
+ECO on the filled layout
+------------------------
+
+The first sign-off run of this layout (``signoff_v16_record``, stopped after
+its timing checks) failed electrical on two pins only:
+
+::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst u_read.bank_capture[160]$_DFF_P_/SCE 2.514 ns (at most 2.507), u_read.bank_capture[33]$_DFF_P_/SCE 2.51 ns (at most 2.507)
+
+The two pins are scan enables of bank capture flops, at the end of a 0.54 pF
+branch of the ``scan_en`` tree driven by a ``sg13g2_buf_2`` (2.52 ns at the
+far pin, 1.61 ns at the driver). Both modes hold ``scan_en`` by case analysis,
+so the timer gave the tree no slew, and neither the repair nor the ECO saw
+it. The ECO now judges the limits in one more scene, the functional
+constraints without case analysis at the slow corner, which it does not use
+for setup or hold. With the fill counted, that scene showed 3 slew and 5
+capacitance misses, all on the scan-enable and scan-mode trees and the long
+net that missed before. Two rounds of the limits step made 9 drivers larger:
+
+==========================  ================  ================
+ECO, fill counted           Before the ECO    After the ECO
+==========================  ================  ================
+worst setup (func, slow)    +0.111 ns         +0.110 ns
+worst hold (func, fast)     +0.105 ns         +0.105 ns
+slew misses                 3                 0
+capacitance misses          5                 1
+route violations                              0
+==========================  ================  ================
+
+The one capacitance miss left is ``_062855_/Y``, a ``sg13g2_nor2_2`` that
+drives the enable of a window-end clock gate of port 0 at 0.30 pF against
+0.30 pF with the fill. The next larger cell found no place within the rows
+near it and landed 58 um away, which the step took back. The sign-off, which
+leaves the fill out, passes the pin. The BIST step built the tree of
+``macro_wdata[26]`` anew and lost 7 ps of setup, so it was taken back.
