@@ -56,8 +56,10 @@ bench-misses: $(BENCH_BUILD)/Vvqm_tb
 endif
 
 # Sign-off checks that need only the sources
+# The mutants rerun the bench for each mutant, so they get more jobs than a bench build.
+FUNCTION_JOBS = 8
 check-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(BENCH_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
 
 # Every check of a landing
 check: check-function flow-ci scan-shift fourstate traffic path-groups-probe correlation-probe
