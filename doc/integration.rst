@@ -277,24 +277,21 @@ own and need no margin on the sign-off's figures.
 ``make path-groups`` times every path group of the views at every corner in
 both modes and fails on a negative slack. The table gives the worst slack of
 the views over all groups, corners and modes, beside the sign-off's figures
-of the same layout, which leave the fill out (runs ``path_groups_v15_base``,
-``path_groups_v15_respin``, ``path_groups_v15_rev3``, ``signoff_v15_record``,
-``signoff_v15_respin_record`` and ``signoff_v15_rev3_record``).
+of the same layout, which leave the fill out (runs ``path_groups_v16_base``,
+``respin_checks_v16``, ``signoff_v16_record`` and
+``signoff_v16_respin_record``).
 
 ============  =================  =================  ===================
 Revision      Views setup (ns)   Views hold (ns)    Sign-off setup/hold
 ============  =================  =================  ===================
-Base (0x01)   +0.237             +0.013             +0.391 / +0.022
-Respin        +0.236             +0.013             +0.390 / +0.022
-Third         +0.236             +0.013             +0.390 / +0.022
+Base (0x01)   +0.108             +0.105             +0.188 / +0.094
+Respin        +0.108             +0.105             not recorded
 ============  =================  =================  ===================
 
-The worst setup path of the views is the register file's read data
-(``u_regfile.write`` into ``u_regfile.access_rdata[21]``, ``func``, slow),
-and the worst hold path a scan hop of chain 8 in the register port
-(``u_regport.read_data[10]`` into the done synchroniser, fast, both modes).
-The fill costs 0.154 ns of setup slack and 0.009 ns of hold slack on the
-worst paths.
+The worst setup path of the views is the egress output ``out_data[92]``
+(``func``, slow), and the worst hold path the write data of bank 2
+(``u_ingress.pair_data[141]`` into the macro's ``A_DIN[13]``, fast). The
+fill costs 0.080 ns of setup slack on the worst path.
 
 Views and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,8 +302,8 @@ Timed the same way, the views give the sign-off's slack within 0.004 ns on
 the 20 worst setup endpoints at the slow corner, the 20 worst hold endpoints
 at the fast corner and the worst endpoint of each path group, in both modes,
 once the fill is left out of their extraction: within 0.004 ns on release
-1.4's layout (run ``corr_unfilled``) and 0.002 ns on this release's (run
-``corr_v15``). To time the views as the sign-off does:
+1.4's layout (run ``corr_unfilled``) and on the present layout (run
+``corr_v16``). To time the views as the sign-off does:
 
 - Load one corner in each session, with that corner's SPEF.
 - Read the cells' timing from the platform's Liberty, the one of the
@@ -322,16 +319,16 @@ once the fill is left out of their extraction: within 0.004 ns on release
   corner, so port paths read up to 0.011 ns differently.
 
 =========================================  ========  ==========  ==========
-Path (``func``)                            Sign-off  Views, no   Views, with
+Path                                       Sign-off  Views, no   Views, with
                                                      fill        fill
 =========================================  ========  ==========  ==========
-Register-file read data, slow              +0.391    +0.391      +0.237
-Egress ``out_data[118]``, slow             +0.395    +0.393      +0.376
-BIST read data ``bist_rdata[29]``, slow    +0.975    +0.977      +0.769
-Register-port scan hop, hold at fast       +0.022    +0.022      +0.013
+Egress ``out_data[92]``, slow              +0.188    +0.188      +0.111
+Queue engine ``unit_end[15]``, slow        +0.367    +0.365      +0.223
+Window-end clock gate of port 6, slow      +0.380    +0.380      +0.195
+Bank 2 write data, hold at fast            +0.094    +0.094      +0.105
 =========================================  ========  ==========  ==========
 
-The figures are those of the base of this release (run ``corr_v15``).
+The figures are those of the present base (run ``corr_v16``).
 
 ``make correlation`` repeats the comparison on a layout and its sign-off
 output (``SIGNOFF_OUT``), and fails when the views without the fill differ

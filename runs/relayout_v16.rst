@@ -37,7 +37,7 @@ whole flow from synthesis to the hand-off views took 57 minutes at 14 threads.
 ECO on the filled layout
 ------------------------
 
-The first sign-off run of this layout (``signoff_v16_record``, stopped after
+The first sign-off run of this layout (``signoff_v16_first``, stopped after
 its timing checks) failed electrical on two pins only:
 
 ::
@@ -70,3 +70,33 @@ drives the enable of a window-end clock gate of port 0 at 0.30 pF against
 near it and landed 58 um away, which the step took back. The sign-off, which
 leaves the fill out, passes the pin. The BIST step built the tree of
 ``macro_wdata[26]`` anew and lost 7 ps of setup, so it was taken back.
+
+Sign-off
+--------
+
+The whole sign-off run with ``--record`` on the layout after the ECO (run
+``signoff_v16_record``) gave SIGNOFF PASS, 29 checks passed, electrical 19 of
+19, in 109 minutes, of which the kit's extra DRC rules took most:
+
+=============================  ==================  ==================
+Figure                         Release 1.4's RTL   This RTL
+                               (``signoff_v15_``   (``signoff_v16_``
+                               ``record``)         ``record``)
+=============================  ==================  ==================
+setup slack (func, slow)       +0.391 ns           +0.188 ns
+hold slack (func, fast)        +0.022 ns           +0.094 ns
+synthesized cells              52,878              54,327
+wire length                    6.54 m              7.06 m
+power on the workload          59.77 mW            61.61 mW
+IR drop                        0.090%              0.088%
+=============================  ==================  ==================
+
+The worst setup path is the egress output ``out_data[92]`` from its bank
+capture flop, +0.188 ns without the fill and +0.108 ns in the hand-off views
+with it. The own checks passed on this layout: check-routed (worst output
+transition 0.198 ns), the scan shift of the routed netlist through all nine
+chains, the four-state simulation, the density over the block's own area
+(lowest window Metal2 25.8%) and the path groups of the views (setup
++0.108 ns, hold +0.105 ns). ``make correlation`` agrees with the sign-off
+within 0.004 ns on the 90 listed endpoints without the fill (run
+``corr_v16``).

@@ -180,3 +180,18 @@ grt_fixes_trial,7af5d41,global route,4,53200,,,,1285,,1074574,global route of th
 grt_old_repro,7ac502b,global route,4,52878,,,,224,,1071380,global route of the RTL of release 1.4 on this machine: reproduces the overflow of 224 tracks of the release
 grt_v16,4ac39df,global route,4,54327,,,,433,,1093776,global route of the RTL with the three fixes: overflow 433 tracks within the limit of 500; the most in the north strip
 check_function_v16,abd5e39,sign-off,4,,,,,,,,make check-function: lock design bench coverage mutants PASS; 100% of 1519 lines and 511 branches; mutants 28 of 30 and 18 of 20 caught; survivors 13 14 106 110 as before
+route_v16,4ac39df,detailed route,4,54327,0.072,0.000,0.100,433,0,,detailed route and the repair on the routed wires at the kit's Liberty: 0 violations after 19 rounds; flow from synthesis to views in 57 minutes at 14 threads
+eco_fill_v16,4ac39df,eco,4,54327,0.110,0.000,0.105,,0,,first ECO on the filled layout: 5 drivers made larger; 1 capacitance pin at its limit with the fill; figures with the fill counted
+signoff_v16_first,4ac39df,sign-off,4,54327,0.188,0.000,0.094,,,1498150,signoff run --record on the layout of eco_fill_v16 stopped after its timing checks: electrical FAIL on two scan-enable pins of bank capture flops at 2.514 ns against 2.507 ns in both modes; the other checks that ran passed
+eco_fill_v16b,1e67620,eco,4,54327,0.110,0.000,0.105,,0,,ECO with the limits also judged in a scene without case analysis: 3 slew and 5 capacitance misses with the fill on the scan-enable and scan-mode trees; 9 drivers made larger in two rounds; 0 slew misses and 1 capacitance pin at its limit left; route 0 violations
+signoff_v16_record,1e67620,sign-off,4,54327,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm.toml --record -j 10: SIGNOFF PASS (29 passed); electrical 19 of 19; the kit's extra DRC rules clean; LVS clean; IR drop 0.088%; 61.61 mW; mutants 93% and 90%; 109 minutes; wrote the base's rows of runs/signoff.csv
+check_routed_v16,1e67620,routed checks,4,,,,,,,,make check-routed: PASS; worst output transition 0.198 ns at bist_rdata[15] with the fill; spares 2.48% in 288 groups and 65.6 um reach
+scan_shift_v16,1e67620,routed checks,4,,,,,,,,make scan-shift SCAN_STAGE=6_final: SCAN SHIFT PASS through all nine chains
+density_v16,1e67620,routed checks,4,,,,,,,,make density: own area PASS; lowest windows Metal2 25.81% Metal3 26.09% Metal4 28.45%; die Activ Metal2 Metal3 Metal4 and TopMetal2 under the kit's global minima for the chip to settle
+path_groups_v16_base,1e67620,views,4,,0.108,,0.105,,,,make path-groups on the base views with the fill: every group meets setup and hold at every corner and mode; worst setup out_data[92] func slow; worst hold bank 2 A_DIN[13] func fast
+respin_checks_v16,1e67620,respin checks,4,,0.108,,0.105,,,,make respin-checks on the respin rebuilt on the new base: XOR 0 layers below Metal1; 7 spares; own-area density PASS; path groups +0.108 and +0.105 ns
+corr_v16,1e67620,views,4,,,,,,,,make correlation against signoff_v16_record: 90 listed endpoints within 0.004 ns without the fill; with the fill the difference is the fill's cost (worst -0.268 ns)
+routed_image_v16,1e67620,picture,4,,,,,,,,make routed-image on the base after the ECO; runs/vqm_routed.png
+fourstate_v16,1e67620,rtl-sim,4,,,,,,,,make fourstate: FOURSTATE PASS; 756 cycles checked
+respin_v16,1e67620,respin,4,,,,,,0,,make respin-views respin-synth on the new base: overhead and refusal flag by the respin's scripts; 0 cells added or moved; 7 spares; ECO route clean; 12 minutes
+ci_v16,bf1c3f1,ci,4,,,,,,,,.ci/run on a clean clone with an empty HOME beside a sign-off run: passed in 20 minutes 4 seconds of which the mutant check took 10.6 minutes at 4 jobs

@@ -5,94 +5,115 @@ switch, in IHP SG13G2 at 90 MHz. Frames from the parser are stored in 64-byte
 cells across four SRAM banks, wait in per-port egress queues with gate-list
 scheduling and a guard band, and leave on a 128-bit bus to the transmit MACs
 on credit. The block is one flat level, `vqm`, with ten SRAM macros. It is
-delivered in three revisions: the base layout (0x01), a metal-only respin of
-it that adds the 20-byte guard-band overhead and a sticky refusal flag
-(0x02), and a third stepping (0x03), metal-only on the respin's layout, that
-sends a window end again when a late step cut it short
-(`doc/integration.rst`).
+delivered in two revisions: the base layout (0x01) and a metal-only respin
+of it that adds the 20-byte guard-band overhead and a sticky refusal flag
+(0x02) (`doc/integration.rst`).
 
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
-The picture is the routed base layout of release 1.5 with its wires and
-metal fill (run `routed_image_v15`).
+The picture is the routed base layout of commit `1e67620` with its wires
+and metal fill (run `routed_image_v16`).
 
 ## Status
 
-Release 1.4 (commit `8b6d14b`, tag `v1.4`) is signed off as a block. Release
-1.5 is in preparation on `main`: the hand-off views, whose parasitics count
-the metal fill, now time clean at every corner in both modes in all three
-revisions, and the flow's timing agrees with the sign-off's. The sign-off
-runs of all three revisions with `--record` gave SIGNOFF PASS on this layout,
-with the kit's extra DRC rules (runs `signoff_v15_record`,
-`signoff_v15_respin_record`, `signoff_v15_rev3_record`), and
-`runs/signoff.csv` holds their figures. The release-bars run of `make signoff`
-on a clean checkout and the tag `v1.5` are the remaining steps of the
-release.
+The base RTL mends three defects of the RTL of release 1.4, and the base is
+laid out again from it on the same outline, with the respin rebuilt on the
+new base. The base's whole sign-off run with `--record` gave SIGNOFF PASS on
+this layout (run `signoff_v16_record`). The respin's whole sign-off run on
+this layout (`signoff_v16_respin_record`) was not finished: every check that
+it reached passed, among them equivalence, crossings, electrical, slack and
+gate-level simulation, and its DRC, LVS, IR drop, mutants and record checks
+were not reached. Every own check of both revisions passed: check-routed,
+the scan shift of the routed netlist, the four-state simulation, the density
+over the block's own area, the path groups of the hand-off views with the
+fill, and the respin's XOR and spare count (runs `check_routed_v16`,
+`scan_shift_v16`, `fourstate_v16`, `density_v16`, `path_groups_v16_base`,
+`respin_checks_v16`).
 
-Closed for release 1.5:
+Mended in the RTL (commit `4ac39df`):
 
-- The flow's timing of the routed layout is correlated with the sign-off's
-  (`runs/correlation.rst`). Four causes made the flow read up to 0.52 ns low:
-  the kit's newer cell Liberty (the sign-off reads the platform's), the
-  layout tool's own extraction, output budgets counted from the other side of
-  the reference register's clock, and one reference register for several
-  corners. The ECO, the hand-off views, the path groups and the routed
-  checks now read the sign-off's cell Liberty, extract with the sign-off's
-  extractor and settings, and time one corner of each mode at a time. Without
-  the fill they agree with the sign-off within 0.002 ns on the 20 worst setup
-  and hold endpoints of each mode and the worst of each path group (run
-  `corr_v15`). `make correlation` makes that table for any layout and its
-  sign-off output and fails over 0.03 ns; `make correlation-probe` shows it
-  refusing a cut-short file and a missing endpoint. The layout up to the
-  routed repair keeps the kit's Liberty, so its route is that of release 1.4.
-- The ECO runs on the filled layout and times every step with the fill
-  counted (`runs/fill_eco.rst`). It rebuilds the BIST write distribution of
-  bit 1 from where the ten macros sit (a trunk of large buffers through one
-  hub in each group of macros, and a buffer at each macro), makes the drivers
-  of pins within 3% of a slew or capacitance limit larger, and puts one
-  buffer on each register-port scan hop that keeps less than 0.01 ns of hold.
-  Each step lays the fill again with the fill stage's script.
-- `make path-groups` fails on a negative slack (seen to fail on release
-  1.4's report, `make path-groups-probe`), and runs for all three revisions
-  in `make signoff` (`respin-path-groups` and `rev3-path-groups` in their
-  checks). Views with the fill, worst over all groups, corners and modes:
-  setup +0.237 ns and hold +0.013 ns in the base, +0.236 and +0.013 ns in
-  the respin and the third stepping (runs `path_groups_v15_base`,
-  `path_groups_v15_respin`, `path_groups_v15_rev3`), against -0.094 and
-  -0.015 ns in release 1.4.
-- The respin and the third stepping are rebuilt by their scripts on the new
-  base: XOR 0 of 237 layers below Metal1, 7 spares for the respin, 28 for the
-  third stepping alone and 35 with the respin's, own-area density, scan shift
-  and four-state simulation pass (runs `respin_checks_v15`, `rev3_checks_v15`),
-  and their sign-off runs pass equivalence and the frozen check. The kit's
-  extra DRC rules passed on the respin's filled GDS, in its run without the
-  release bars.
-- `doc/integration.rst` no longer asks the chip for setup or hold margin on
-  the sign-off's figures, and says how the views' timing relates to the
-  sign-off's.
+- The free walker's queue of eight frames overflowed when short copies
+  finished while the walker freed a long chain, so cells were freed twice or
+  never and frames left with other frames' bytes. The walker's queue now
+  holds 16 frames and the queue of finished copies 8, each with a registered
+  hold that reaches its writer: the count decrements and the parser bus for
+  the walker, and the pick's grants for the finished copies. Every queue of
+  the block has its bound derived in the plan ("Queue bounds") and asserted
+  at every push, and `doc/interface.rst` states when `FREE_CELLS` reads 1024
+  again (2 x C + 24 cycles after the last frame leaves or is dropped, C the
+  cells not yet free). `make traffic` fails on the RTL before the fix and
+  passes after it (`runs/free_walker.rst`, `runs/traffic_bench.rst`, review
+  entries F1 to F4).
+- The core reset cleared the register port's done synchronizer, whose output
+  several `reg_clk` registers sampled. The register-side reset now clears
+  that synchronizer, the core reset clears a second one that only `reg_ack`
+  reads, so that no acknowledge rises once `rst_n` has fallen, and the core
+  reset clears the request synchronizer in the core. The sign-off's
+  crossing entry for the reset names only the second synchronizer's stages,
+  and the crossings check fails on the RTL before the fix
+  (`runs/regport_resets.rst`, review entry A8).
+- A class left open until a window end that a late step cut short was not
+  sent again, so its frames waited for the next window (review entry D3).
+  Gate control in the base now sends it again at the next step, so both
+  revisions do. The runs `past_base`, `resend_twice`, `resend_step_back`,
+  `resend_port_off` and `resend_all_ports` pass and run in the sign-off's
+  bench, and the traffic bench's `cut_window` fails before the fix and passes
+  after it (`runs/resend_base.rst`).
+
+The third stepping (0x03) of release 1.4 was a metal-only change that sent
+the cut window end again. The base does this now, so the third stepping is
+not built. Its patches and scripts (`eco/resend.patch`,
+`eco/resend_bench.patch`, `eco/rev3.mk`, `flow/rev3.mk`,
+`flow/rev3_resend.tcl`, `flow/rev3_spare_reach.tcl` and
+`signoff/vqm_rev3.toml`) stay in the tree for the layout of the earlier RTL
+and run at commit `7ac502b`.
 
 Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
-  The sign-off reads setup +0.391 ns and hold +0.022 ns on the base without
-  the fill, and +0.390 and +0.022 ns on the respin and the third stepping,
-  and `make path-groups` stands in for the fill as above.
-- The release-bars run of release 1.5 on a clean checkout has not been made.
-- Review entry D3 stays open in revisions 0x01 and 0x02, which stay in the
-  field: a port enabled with `GATE_BASE` inside the last entry of its list,
-  or moved by a forward step of `tod_ns` shorter than a cycle, can be given a
-  window end at the cycle end where the window runs on into the next cycle,
-  and frames of that class that need longer wait for the class's next window
-  (bench runs `past_base` and `tod_step_inside`, and `resend_twice`,
-  `resend_step_back`, `resend_port_off` and `resend_all_ports` for review
-  entries E1 to E4, `make bench-misses`, `make respin-bench-misses`).
-  `doc/interface.rst` states it for those revisions and asks for a
-  `GATE_BASE` outside the last entry. On 0x03 the six runs pass, and the
-  third stepping's sign-off bench runs them.
-- The fill's cost is read with the fill grounded, the pessimistic reading of
-  floating fill. Synthesis still reads the kit's cell Liberty.
+  `make path-groups` stands in and gives setup +0.108 ns and hold +0.105 ns
+  with the fill in both revisions, against the sign-off's +0.188 ns and
+  +0.094 ns in the base without it.
+- Bench run `tod_step_inside` stays a listed miss (`make bench-misses`). Its
+  frame now leaves inside the open window, 2,873 ns before the window end
+  that the scan cut short, and the locked testbench's probe counts that end
+  as the window's opening.
+- `reg_ack` samples the copy of the done level that the core reset clears at
+  once. It is the only register of the register port that does, because the
+  interface requires that no acknowledge rise once `rst_n` has fallen, and a
+  copy of the core reset synchronized into `reg_clk` comes two edges too late
+  for that (the testbench's `resets` run failed 30 times with it). A reset
+  that meets that edge is decided in that one register.
+- With the fill counted, one pin of the hand-off views stays at its
+  capacitance limit: `_062855_/Y`, a NOR2 that drives the enable of a
+  window-end clock gate of port 0, at 0.30 pF against 0.30 pF
+  (`runs/relayout_v16.rst`). The sign-off, which leaves the fill out, passes
+  it.
+- The global-route overflow moves with small netlist changes: 224 tracks for
+  the RTL of release 1.4, 1,285 with two of the three fixes and 433 with all
+  three, always in the strip between the north row of macros and the north
+  edge (`runs/relayout_v16.rst`). The limit is 500 tracks.
+- The traffic bench's `random` case fails with 600 or more frames a part, on
+  the RTL before and after the fixes alike, and that was not traced to the
+  block or the bench. The directed runs of the walker's fix reported frames
+  that left before frames accepted earlier, on both RTLs, which were not
+  traced either (`runs/free_walker.rst`).
+- The respin's whole sign-off run on this layout was not finished, so
+  `runs/signoff.csv` still holds the respin's figures of the earlier layout,
+  and its next sign-off run needs `--record`.
+- No release-bars run of `make signoff` was made on this layout.
+
+## Release 1.5
+
+Release 1.5 was not cut. Its changes to the flow, the correlation of the
+flow's timing with the sign-off's (`runs/correlation.rst`) and the ECO on the
+filled layout timed with the fill counted (`runs/fill_eco.rst`), are part of
+the present flow. On the layout of the earlier RTL its sign-off runs with
+`--record` gave SIGNOFF PASS for all three revisions (runs
+`signoff_v15_record`, `signoff_v15_respin_record`, `signoff_v15_rev3_record`),
+and no release-bars run was made.
 
 ## Release 1.4
 
@@ -149,33 +170,32 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures come from the sign-off runs with `--record` of the three revisions
-on this layout (runs `signoff_v15_record`, `signoff_v15_respin_record` and
-`signoff_v15_rev3_record`), which ran without the release bars, so their
-DRC ran the kit's extra rules too. A row that names another run comes from
+Figures come from the base's sign-off run with `--record` on the layout of
+commit `1e67620` (run `signoff_v16_record`), which ran without the release
+bars, so its DRC ran the kit's extra rules too. The respin's run on that
+layout was not finished, and its column gives the project's own checks. A row that names another run comes from
 that run. The sign-off's timing, IR drop and power leave the metal fill out;
 the timing row with the fill comes from `make path-groups` on the hand-off
-views. The release-bars run of release 1.5 on a clean checkout has not been
-made yet.
+views.
 
-| Target | Requirement | Base | Respin | Third stepping | Run |
-|---|---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.391 ns (func, slow), without the fill | +0.390 ns | +0.390 ns | `signoff_v15_record`, `signoff_v15_respin_record`, `signoff_v15_rev3_record` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.022 ns (func and shift, fast), without the fill | +0.022 ns | +0.022 ns | the same |
-| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.237 ns, hold +0.013 ns | setup +0.236 ns, hold +0.013 ns | setup +0.236 ns, hold +0.013 ns | `path_groups_v15_base`, `path_groups_v15_respin`, `path_groups_v15_rev3` |
-| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.147 ns at `out_data[92]`, 0 of 245 over (check-routed, fill counted) | 0.143 ns at `bist_rdata[13]` in its slow model | 0.143 ns at `bist_rdata[13]` in its slow model | `check_routed_v15`, `view_transitions_v15` |
-| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 26.3%, Metal3 27.0%, Metal4 33.6%, make density PASS; die: Metal1 38.2%, Metal2 31.9%, Metal3 36.6%, Metal4 39.0%, Metal5 48.6%, TopMetal1 42.3% (Metal2 and Activ under 35% over the die, for the chip to make up) | own area PASS | own area PASS | `density_v15`, `respin_checks_v15`, `rev3_checks_v15`, `kit_density_column` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | 100% | the sign-off runs |
-| Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | the sign-off runs |
-| Size | about 31,000 cells (estimate) | 52,878 cells at 4 queues per port | 52,877 from synthesis of the patched RTL | 52,958 from synthesis of the patched RTL | the sign-off runs |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 53.4% at the present cell area | same outline (frozen check) | same outline (frozen check) | the sign-off runs |
-| Spare cells | 2% of cell area, 70 um reach | check-routed PASS | 7 spare gates and flops for both changes, under 30 | 28 for the change alone, under 30; 35 with the respin's | `respin_checks_v15`, `rev3_checks_v15` |
-| Static IR drop | 3% per rail | 0.090% (VSS), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.090% | 0.090% | the sign-off runs |
-| Power | (reported) | 59.77 mW on the workload | 59.75 mW | 59.75 mW | the sign-off runs |
-| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the same; XOR 0 of 237 layers | the sign-off runs, `respin_checks_v15`, `rev3_checks_v15` |
-| Routing | no violation | 0 router violations; global-route overflow 224 tracks (limit 500) | 0 violations after the ECO routes | 0 violations after its ECO route | the sign-off runs |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 85% (control) | the same, on the patched RTL | 100%; mutants 93% and 90% (control) | the sign-off runs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars | SIGNOFF PASS without the release bars | SIGNOFF PASS without the release bars | the sign-off runs |
+| Target | Requirement | Base | Respin | Run |
+|---|---|---|---|---|
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.188 ns (func, slow), without the fill | timing checks passed, figures not recorded (run not finished) | `signoff_v16_record`, `signoff_v16_respin_record` (not finished) |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.094 ns (func, fast), without the fill | the same | the same |
+| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.108 ns (egress, func, slow), hold +0.105 ns (core, func, fast) | setup +0.108 ns, hold +0.105 ns | `path_groups_v16_base`, `respin_checks_v16` |
+| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.198 ns at `bist_rdata[15]`, 0 of 245 over (check-routed, fill counted) | the same pins and metal below the respin's edits | `check_routed_v16` |
+| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 25.8%, Metal3 26.1%, Metal4 28.5%, make density PASS; die: Metal1 38.3%, Metal2 31.8%, Metal3 36.6%, Metal4 38.3%, Metal5 47.2%, TopMetal1 42.3% (Activ, Metal2 to Metal4 under 35% over the die, for the chip to make up) | own area PASS, the same lowest windows | `density_v16`, `respin_checks_v16` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | the sign-off runs |
+| Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | the sign-off runs |
+| Size | about 31,000 cells (estimate) | 54,327 cells at 4 queues per port | not recorded | the sign-off runs |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 54.5% at the present cell area | same outline (frozen check) | the sign-off runs |
+| Spare cells | 2% of cell area, 70 um reach | 2.48% in 288 groups, farthest row point 65.6 um (check-routed PASS) | 7 spare gates and flops for both changes, under 30 | `check_routed_v16`, `respin_checks_v16` |
+| Static IR drop | 3% per rail | 0.088% (1.05 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | not reached | the sign-off runs |
+| Power | (reported) | 61.61 mW on the workload | not reached | the sign-off runs |
+| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | not reached in the sign-off run; XOR against the base below Metal1: 0 of 237 layers differ | the sign-off runs, `respin_checks_v16` |
+| Routing | no violation | 0 router violations; global-route overflow 433 tracks (limit 500) | 0 violations after the ECO routes | the sign-off runs, `grt_v16` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control) | the same, on the patched RTL | the sign-off runs |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars | not finished | the sign-off runs |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
@@ -183,12 +203,14 @@ decisive run). Open items of the sign-off are listed in
 
 ## Size
 
-The synthesized netlist of commit `43cd2ff` has 52,211 cells besides the
+The synthesized netlist of commit `43cd2ff` had 52,211 cells besides the
 macros at 4 queues per port, 1.7 times the requirements' estimate of about
 31,000 (run `synth_units`). Most of the difference is the guard band's 32-bit
 window ends and deadlines, 5,120 flops that the estimate left out. The
-plan (`doc/plan.rst`, Size) splits the count by unit. The gate-list change
-that followed brings the netlist to 52,878 cells.
+plan (`doc/plan.rst`, Size) splits the count by unit. The RTL of the present
+base synthesizes to 54,327 cells (run `grt_v16`): the gate-list change, the
+deeper queues and holds of the free walker and the finished copies, the
+second done synchronizer and the resend of cut window ends.
 
 ## Tools
 
@@ -221,10 +243,11 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of the `func` and `shift` modes; the respin's in `build/flow/views_respin/` and the third stepping's in `build/flow/views_rev3/` |
+| `make` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of the `func` and `shift` modes, and the respin's in `build/flow/views_respin/` |
 | `make view-transitions` | the worst output transition of each port group in the three Liberty views at the 10 fF load (`VIEWS=build/flow/views_respin` for the respin's) |
 | `make bench` | every bench run in Verilator |
 | `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail, and says so and exits 0 when none is listed) |
+| `make traffic` | the traffic bench in the simulator: free-cell accounting around a frame dropped while the egress is stopped, random traffic with oversize frames, and a frame after a cut window end (`TRAFFIC_RTL=` for another tree's RTL, `make traffic-verilator` for the same bench in Verilator) |
 | `make respin-rtl` | the respin's RTL and bench: a copy of `rtl/` and `tb/` with the patches in `eco/`, and its design description, in `build/respin/` |
 | `make respin-bench` | every bench run on the respin, and the refusal flag's own testbench |
 | `make respin` | both changes of the respin on the base's routed database, then its final report and GDS, in `build/flow/results/vqm/respin/` |
@@ -232,13 +255,6 @@ Other targets:
 | `make respin-synth` | synthesis of the respin's RTL, the reference of its equivalence checks |
 | `make respin-checks` | the respin's XOR against the base on every layer below Metal1, its count of spare gates (under 30), its density over its own area (`make respin-density`) and its path groups |
 | `make respin-timing` | slow-corner timing through each cell that the respin touches, on the base and on the respin |
-| `make rev3-rtl` | the third stepping's RTL and bench: the respin's patches and `eco/resend.patch` and `eco/resend_bench.patch` on a copy of `rtl/` and `tb/`, in `build/rev3/` |
-| `make rev3-bench` | every bench run and every bench miss on the third stepping, where the misses must pass, and the refusal flag's own testbench |
-| `make rev3` | the third stepping (revision 0x03) on the respin's routed database, then its fill, final report and GDS, in `build/flow/results/vqm/rev3/` |
-| `make rev3-views` | the third stepping's hand-off views in `build/flow/views_rev3/` |
-| `make rev3-synth` | synthesis of the third stepping's RTL, the reference of its equivalence checks |
-| `make rev3-checks` | the third stepping's XOR against the base below Metal1, its spare count alone (under 30) and with the respin's (under 36), the scan shift of its routed netlist and the four-state simulation of its RTL, its density over its own area (`make rev3-density`) and its path groups |
-| `make rev3-timing` | slow-corner timing through each cell that the third stepping touches, on the respin and on the third stepping |
 | `make lint` | lint of the RTL |
 | `make synth` | synthesis (`QUEUES_PER_PORT=N` for another queue count) |
 | `make place` | floorplan and placement |
@@ -252,9 +268,9 @@ Other targets:
 | `make density` | the density of each layer of the GDS over the die and in 800 um windows, then in every 800 um window over the block's own area in steps of 200 um, which fails on any Metal1 to Metal5 window outside the kit's window limits or any shape in the keep-out (`DENSITY_GDS=` for another revision's GDS) |
 | `make density-map` | a picture of Metal2 density near the keep-out corner in 25 um tiles, a panel for each GDS in `DENSITY_MAP_GDS` |
 | `make eco` | the ECO on the filled layout, timed with the fill counted: the BIST distribution, the drivers near their limits, setup and hold (`runs/fill_eco.rst`) |
-| `make path-groups` | the worst setup and hold of each path group at every corner and mode, on the hand-off views, whose parasitics count the fill; fails on a negative slack (`make respin-path-groups` and `make rev3-path-groups` for the other revisions, `make path-groups-probe` for the check on a report with a miss) |
+| `make path-groups` | the worst setup and hold of each path group at every corner and mode, on the hand-off views, whose parasitics count the fill; fails on a negative slack (`make respin-path-groups` for the respin, `make path-groups-probe` for the check on a report with a miss) |
 | `make correlation` | the flow's slack against the sign-off's on the worst endpoints of each mode, with the fill left out and counted (`SIGNOFF_OUT=` the sign-off's output folder, default `build/signoff/vqm`); fails when the flow without the fill differs by more than 0.03 ns (`make correlation-probe` for the check on a bad file) |
-| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist, the four-state simulation, the density over the block's own area and the path groups, then the respin and the third stepping, each with its whole sign-off run and its own checks, with a summary line for each. It fails unless the builds and the own checks pass and all three sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes every revision's main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them, and `SIGNOFF_ARGS=--release` holds every sign-off run to the release bars. |
+| `make signoff` | the build to GDS and views through any global-route overflow (judged against its limit in the summary), the whole sign-off run of the base, `check-routed`, the scan shift of the routed netlist, the four-state simulation, the density over the block's own area and the path groups, then the respin, with its whole sign-off run and its own checks, with a summary line for each. It fails unless the builds and the own checks pass and both sign-off runs give SIGNOFF PASS. `make signoff SIGNOFF_ARGS=--record` writes every revision's main figures to `runs/signoff.csv` instead of comparing them, after a change that moves them, and `SIGNOFF_ARGS=--release` holds every sign-off run to the release bars. |
 
 ## Contents
 
@@ -265,7 +281,7 @@ Other targets:
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow settings, floorplan, grid, scan, spare and check scripts |
 | `tools/` | tool-specific scripts and the make include |
-| `eco/` | patches of the metal-only respin and third stepping, and the script that applies them |
+| `eco/` | patches of the metal-only respin, and the script that applies them; the third stepping's patches and rules, which run at commit `7ac502b` |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout picture |
