@@ -173,10 +173,10 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 Figures come from the base's sign-off run with `--record` on the layout of
 commit `1e67620` (run `signoff_v16_record`), which ran without the release
 bars, so its DRC ran the kit's extra rules too. The respin's run on that
-layout was not finished, and its column gives the project's own checks. A row that names another run comes from
-that run. The sign-off's timing, IR drop and power leave the metal fill out;
-the timing row with the fill comes from `make path-groups` on the hand-off
-views.
+layout was not finished, and its column gives the project's own checks. A
+row that names another run comes from that run. The sign-off's timing, IR
+drop and power leave the metal fill out; the timing row with the fill comes
+from `make path-groups` on the hand-off views.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
