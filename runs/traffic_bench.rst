@@ -88,7 +88,10 @@ the finished-copy queues (merge of both fixes, run ``traffic_fixed``), all
 three cases pass: ``free_cells`` reads 1024 after every step, the frame of
 ``cut_window`` starts 141 ns after the cut end after the enable and 362 ns
 before it after the forward step, and ``random`` passes. With 600 or 1,500
-frames a part instead of 150, ``random`` fails on the RTL before and after
-the fixes alike, with the same count of frames sent (698 of 1,200) and
-``DROP_SIZE`` below the bench's count of oversize frames. The bench's
-accounting at that length was not traced, so those longer runs are not used.
+frames a part instead of 150, ``random`` failed on the RTL before and after
+the fixes alike, because the bench kept the frames in tables of 1,024 entries
+and dropped the later ones without a word. The tables now hold 4,096 frames
+and a run that needs more stops with an error. With them, ``random`` passes
+with 600 and 1,500 frames a part on the fixed RTL and on the RTL before the
+fixes (run ``traffic_frames``), so it does not show the free walker's
+overflow, which ``free_cells`` does.

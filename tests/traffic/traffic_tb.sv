@@ -3,7 +3,7 @@
 module traffic_tb;
 
   localparam int PORTS = 8;
-  localparam int MAX_FRAMES = 1024;
+  localparam int MAX_FRAMES = 4096;
   localparam int CELLS = 1024;
   localparam int LONGEST = 2047;
   localparam real RESET_NS = 400.0;
@@ -215,6 +215,9 @@ module traffic_tb;
 
   function automatic int new_frame(int length, int port);
     int id;
+    if (frame_count >= MAX_FRAMES) begin
+      $fatal(1, "traffic: more than %0d frames in one run", MAX_FRAMES);
+    end
     id = frame_count;
     frame_count++;
     frame_length[id] = length;

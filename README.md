@@ -95,11 +95,11 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   the RTL of release 1.4, 1,285 with two of the three fixes and 433 with all
   three, always in the strip between the north row of macros and the north
   edge (`runs/relayout_v16.rst`). The limit is 500 tracks.
-- The traffic bench's `random` case fails with 600 or more frames a part, on
-  the RTL before and after the fixes alike, and that was not traced to the
-  block or the bench. The directed runs of the walker's fix reported frames
-  that left before frames accepted earlier, on both RTLs, which were not
-  traced either (`runs/free_walker.rst`).
+- The traffic bench's `random` case passes on the RTL before the fixes too,
+  also with 1,500 frames a part (run `traffic_frames`), so only `free_cells`
+  shows the free walker's overflow. The directed runs of the walker's fix
+  reported frames that left before frames accepted earlier, on both RTLs,
+  which were not traced (`runs/free_walker.rst`).
 - The respin's whole sign-off run on this layout was not finished, so
   `runs/signoff.csv` still holds the respin's figures of the earlier layout,
   and its next sign-off run needs `--record`.
