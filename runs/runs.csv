@@ -196,3 +196,4 @@ fourstate_v16,1e67620,rtl-sim,4,,,,,,,,make fourstate: FOURSTATE PASS; 756 cycle
 respin_v16,1e67620,respin,4,,,,,,0,,make respin-views respin-synth on the new base: overhead and refusal flag by the respin's scripts; 0 cells added or moved; 7 spares; ECO route clean; 12 minutes
 ci_v16,bf1c3f1,ci,4,,,,,,,,.ci/run on a clean clone with an empty HOME beside a sign-off run: passed in 20 minutes 4 seconds of which the mutant check took 10.6 minutes at 4 jobs
 traffic_frames,e76cbdf,rtl-sim,4,,,,,,,,make traffic random case with +frames=600 and 1500 after the frame tables grew to 4096: PASS on 4ac39df and on 7ac502b; a run of more than 4096 frames stops with an error
+check_function_j8,7819664,sign-off,4,,,,,,,,make check-function with 8 jobs beside a sign-off run: lock design bench coverage mutants PASS in 10.6 minutes; mutants 28 of 30 and 18 of 20
