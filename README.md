@@ -235,8 +235,8 @@ runs the sign-off checks that need only the sources (lock, design, bench,
 mutants), then synthesis, floorplan and placement with the checks of the
 placed design: constraints and supplies, the floorplan and scan targets,
 equivalence of the placed netlist with the RTL, the early sign-off run on
-the placed DEF, the scan shift and the four-state simulation, and the
-probes of the path-group and correlation checks on bad inputs. Continuous
+the placed DEF, the scan shift, the four-state simulation and the traffic
+bench, and the probes of the path-group and correlation checks on bad inputs. Continuous
 integration runs `.ci/run`, which calls it.
 
 Other targets:
