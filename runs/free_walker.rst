@@ -73,7 +73,15 @@ Not checked
 The directed testbench's own model of the buffer predicted some frames as
 admitted that the block refused for want of a cell, with about 8,000 bytes
 queued on every port, and reported that some frames left before others that
-were accepted earlier. Both showed on the RTL before and after the fix and
-were not traced to the block or to the model. Timing of the new paths
+were accepted earlier. In the directed runs whose logs were kept, such
+reports stand only in the runs of the RTL before the fix and of a copy of the
+fixed RTL with its holds taken out, beside the overflow; the eight kept runs
+of the fixed RTL (bursts, drops, multicast, the overflow cases, random mixes
+with seeds 1 and 2, the workload) passed with every admitted frame sent and
+none out of order. Whether earlier runs, whose logs were not kept, showed
+them on the fixed RTL is not known, and the reports were not traced to the
+block or to the model. The traffic bench checks that each port sends its frames in the
+order they were accepted, and its random case passed with 1,500 frames a
+part on the fixed RTL (run ``traffic_frames``). Timing of the new paths
 (``copy_hold`` into the pick, ``walk_hold`` into the decrements) is judged by
 the layout of this RTL, not here.

@@ -98,8 +98,9 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
 - The traffic bench's `random` case passes on the RTL before the fixes too,
   also with 1,500 frames a part (run `traffic_frames`), so only `free_cells`
   shows the free walker's overflow. The directed runs of the walker's fix
-  reported frames that left before frames accepted earlier, on both RTLs,
-  which were not traced (`runs/free_walker.rst`).
+  reported frames that left before frames accepted earlier; the kept logs
+  show this only on RTL with the overflow, and the reports were not traced
+  (`runs/free_walker.rst`).
 - The respin's whole sign-off run on this layout was not finished, so
   `runs/signoff.csv` still holds the respin's figures of the earlier layout,
   and its next sign-off run needs `--record`.
