@@ -285,7 +285,7 @@ of the same layout, which leave the fill out (runs ``path_groups_v16_base``,
 Revision      Views setup (ns)   Views hold (ns)    Sign-off setup/hold
 ============  =================  =================  ===================
 Base (0x01)   +0.108             +0.105             +0.188 / +0.094
-Respin        +0.108             +0.105             not recorded
+Respin        +0.108             +0.105             +0.188 / +0.094
 ============  =================  =================  ===================
 
 The worst setup path of the views is the egress output ``out_data[92]``

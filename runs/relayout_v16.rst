@@ -100,3 +100,12 @@ chains, the four-state simulation, the density over the block's own area
 +0.108 ns, hold +0.105 ns). ``make correlation`` agrees with the sign-off
 within 0.004 ns on the 90 listed endpoints without the fill (run
 ``corr_v16``).
+
+The respin's whole sign-off run with ``--record`` on the respin rebuilt on
+this base (run ``signoff_v16_respin_record``) gave SIGNOFF PASS, 30 checks
+passed, in 120 minutes. Its frozen check found no cell added, removed,
+resized or moved and 108 nets routed again. Its setup (+0.188 ns) and hold
+(+0.094 ns) equal the base's, its patched RTL synthesizes to 54,207 cells,
+and it draws 61.59 mW with an IR drop of 0.088%. DRC with the kit's extra
+rules and LVS are clean, and its mutants (93% and 90%) leave the base's four
+survivors.

@@ -20,16 +20,20 @@ vqm,timed_endpoints,69028
 vqm,wire_length_um,7.06113e+06
 vqm_respin,bench_latency_cycles,7
 vqm_respin,bench_line_rate_pct,100
-vqm_respin,cell_area_um2,1.49815e+06
+vqm_respin,bench_resend_all_ports_cycles,97
+vqm_respin,bench_resend_port_off_start_ns,124
+vqm_respin,bench_resend_step_back_start_ns,124
+vqm_respin,bench_resend_twice_start_ns,126
+vqm_respin,cell_area_um2,1.51681e+06
 vqm_respin,core_area_um2,5.12001e+06
 vqm_respin,die_area_um2,5.18973e+06
-vqm_respin,excepted_endpoints,8126
+vqm_respin,excepted_endpoints,8142
 vqm_respin,exceptions,16
-vqm_respin,hold_slack_ns,0.021874
+vqm_respin,hold_slack_ns,0.094416
 vqm_respin,max_delays_ns,51.111
 vqm_respin,period_ns,11.111
-vqm_respin,power_mw,59.7477
-vqm_respin,setup_slack_ns,0.390481
-vqm_respin,synth_cells,52877
-vqm_respin,timed_endpoints,68210
-vqm_respin,wire_length_um,6.54548e+06
+vqm_respin,power_mw,61.5942
+vqm_respin,setup_slack_ns,0.188268
+vqm_respin,synth_cells,54207
+vqm_respin,timed_endpoints,69032
+vqm_respin,wire_length_um,7.06242e+06

@@ -19,16 +19,14 @@ and metal fill (run `routed_image_v16`).
 The base RTL mends three defects of the RTL of release 1.4, and the base is
 laid out again from it on the same outline, with the respin rebuilt on the
 new base. The base's whole sign-off run with `--record` gave SIGNOFF PASS on
-this layout (run `signoff_v16_record`). The respin's whole sign-off run on
-this layout (`signoff_v16_respin_record`) was not finished: every check that
-it reached passed, among them equivalence, crossings, electrical, slack and
-gate-level simulation, and its DRC, LVS, IR drop, mutants and record checks
-were not reached. Every own check of both revisions passed: check-routed,
-the scan shift of the routed netlist, the four-state simulation, the density
-over the block's own area, the path groups of the hand-off views with the
-fill, and the respin's XOR and spare count (runs `check_routed_v16`,
-`scan_shift_v16`, `fourstate_v16`, `density_v16`, `path_groups_v16_base`,
-`respin_checks_v16`).
+this layout (run `signoff_v16_record`). The respin's whole sign-off run with
+`--record` gave SIGNOFF PASS on it as well (run
+`signoff_v16_respin_record`). Every own check of both revisions passed:
+check-routed, the scan shift of the routed netlist, the four-state
+simulation, the density over the block's own area, the path groups of the
+hand-off views with the fill, and the respin's XOR and spare count (runs
+`check_routed_v16`, `scan_shift_v16`, `fourstate_v16`, `density_v16`,
+`path_groups_v16_base`, `respin_checks_v16`).
 
 Mended in the RTL (commit `4ac39df`):
 
@@ -75,7 +73,8 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
   `make path-groups` stands in and gives setup +0.108 ns and hold +0.105 ns
   with the fill in both revisions, against the sign-off's +0.188 ns and
-  +0.094 ns in the base without it.
+  +0.094 ns without it, also in both revisions. The respin's sign-off run on
+  this layout, with the same sign-off version, again left the fill out.
 - Bench run `tod_step_inside` stays a listed miss (`make bench-misses`). Its
   frame now leaves inside the open window, 2,873 ns before the window end
   that the scan cut short, and the locked testbench's probe counts that end
@@ -101,9 +100,6 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   reported frames that left before frames accepted earlier; the kept logs
   show this only on RTL with the overflow, and the reports were not traced
   (`runs/free_walker.rst`).
-- The respin's whole sign-off run on this layout was not finished, so
-  `runs/signoff.csv` still holds the respin's figures of the earlier layout,
-  and its next sign-off run needs `--record`.
 - No release-bars run of `make signoff` was made on this layout.
 
 ## Release 1.5
@@ -171,32 +167,32 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures come from the base's sign-off run with `--record` on the layout of
-commit `1e67620` (run `signoff_v16_record`), which ran without the release
-bars, so its DRC ran the kit's extra rules too. The respin's run on that
-layout was not finished, and its column gives the project's own checks. A
-row that names another run comes from that run. The sign-off's timing, IR
-drop and power leave the metal fill out; the timing row with the fill comes
-from `make path-groups` on the hand-off views.
+Figures come from the sign-off runs with `--record` of both revisions on the
+layout of commit `1e67620` (runs `signoff_v16_record` and
+`signoff_v16_respin_record`), which ran without the release bars, so their
+DRC ran the kit's extra rules too. A row that names another run comes from
+that run. The sign-off's timing, IR drop and power leave the metal fill out;
+the timing row with the fill comes from `make path-groups` on the hand-off
+views.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.188 ns (func, slow), without the fill | timing checks passed, figures not recorded (run not finished) | `signoff_v16_record`, `signoff_v16_respin_record` (not finished) |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.094 ns (func, fast), without the fill | the same | the same |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.188 ns (func, slow), without the fill | +0.188 ns | `signoff_v16_record`, `signoff_v16_respin_record` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.094 ns (func, fast), without the fill | +0.094 ns | the same |
 | Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.108 ns (egress, func, slow), hold +0.105 ns (core, func, fast) | setup +0.108 ns, hold +0.105 ns | `path_groups_v16_base`, `respin_checks_v16` |
 | Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.198 ns at `bist_rdata[15]`, 0 of 245 over (check-routed, fill counted) | the same pins and metal below the respin's edits | `check_routed_v16` |
 | Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 25.8%, Metal3 26.1%, Metal4 28.5%, make density PASS; die: Metal1 38.3%, Metal2 31.8%, Metal3 36.6%, Metal4 38.3%, Metal5 47.2%, TopMetal1 42.3% (Activ, Metal2 to Metal4 under 35% over the die, for the chip to make up) | own area PASS, the same lowest windows | `density_v16`, `respin_checks_v16` |
 | Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | the sign-off runs |
 | Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | the sign-off runs |
-| Size | about 31,000 cells (estimate) | 54,327 cells at 4 queues per port | not recorded | the sign-off runs |
+| Size | about 31,000 cells (estimate) | 54,327 cells at 4 queues per port | 54,207 from synthesis of the patched RTL | the sign-off runs |
 | Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 54.5% at the present cell area | same outline (frozen check) | the sign-off runs |
 | Spare cells | 2% of cell area, 70 um reach | 2.48% in 288 groups, farthest row point 65.6 um (check-routed PASS) | 7 spare gates and flops for both changes, under 30 | `check_routed_v16`, `respin_checks_v16` |
-| Static IR drop | 3% per rail | 0.088% (1.05 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | not reached | the sign-off runs |
-| Power | (reported) | 61.61 mW on the workload | not reached | the sign-off runs |
-| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | not reached in the sign-off run; XOR against the base below Metal1: 0 of 237 layers differ | the sign-off runs, `respin_checks_v16` |
+| Static IR drop | 3% per rail | 0.088% (1.05 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.088% (1.05 mV) | the sign-off runs |
+| Power | (reported) | 61.61 mW on the workload | 61.59 mW | the sign-off runs |
+| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the sign-off runs, `respin_checks_v16` |
 | Routing | no violation | 0 router violations; global-route overflow 433 tracks (limit 500) | 0 violations after the ECO routes | the sign-off runs, `grt_v16` |
 | Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control) | the same, on the patched RTL | the sign-off runs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars | not finished | the sign-off runs |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars | SIGNOFF PASS without the release bars | the sign-off runs |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
