@@ -109,3 +109,39 @@ resized or moved and 108 nets routed again. Its setup (+0.188 ns) and hold
 and it draws 61.59 mW with an IR drop of 0.088%. DRC with the kit's extra
 rules and LVS are clean, and its mutants (93% and 90%) leave the base's four
 survivors.
+
+Release bars
+------------
+
+The sign-off was then run under the release bars on the same build, with
+``signoff run signoff/vqm.toml --release`` and ``signoff run
+signoff/vqm_respin.toml --release``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 26 10 10
+
+   * - Revision
+     - Run
+     - Verdict
+     - Record
+     - Time
+   * - Base (0x01)
+     - ``signoff_v16_release``
+     - SIGNOFF PASS, 30 passed
+     - 21 of 21
+     - 69 min
+   * - Respin (0x02)
+     - ``signoff_v16_respin_release``
+     - SIGNOFF PASS, 31 passed
+     - 21 of 21
+     - 63 min
+
+The record check compared 21 figures of each revision with those that the
+runs with ``--record`` wrote to ``runs/signoff.csv`` and passed all 21. The release bars leave the kit's extra DRC rules
+out on a block of over 10,000 cells; they ran and passed in the runs with
+``--record``. ``make signoff`` as one command was not run on this layout:
+its own checks (check-routed, scan shift, four-state, density and the
+respin's checks) ran on their own (runs ``check_routed_v16``,
+``scan_shift_v16``, ``fourstate_v16``, ``density_v16``,
+``respin_checks_v16``).

@@ -199,3 +199,5 @@ traffic_frames,e76cbdf,rtl-sim,4,,,,,,,,make traffic random case with +frames=60
 check_function_j8,7819664,sign-off,4,,,,,,,,make check-function with 8 jobs beside a sign-off run: lock design bench coverage mutants PASS in 10.6 minutes; mutants 28 of 30 and 18 of 20
 signoff_v16_respin_record,1e67620,sign-off,4,54207,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm_respin.toml --record -j 12 on the respin rebuilt on the base of signoff_v16_record: SIGNOFF PASS (30 passed); frozen PASS with 0 cells added removed resized or moved and 108 nets rerouted; the kit's extra DRC rules clean; LVS clean; IR drop 0.088%; 61.59 mW; mutants 93% and 90%; 120 minutes; wrote the respin's rows of runs/signoff.csv
 ci_v16b,f14068c,ci,4,,,,,,,,.ci/run on a clean clone with an empty HOME beside a sign-off run: passed in 15 minutes 56 seconds
+signoff_v16_release,1e67620,sign-off,4,54327,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm.toml --release -j 12 on the build of signoff_v16_record: SIGNOFF PASS (30 passed); record 21 of 21 figures matched; the kit's extra DRC rules left out by the release bars; 69 minutes
+signoff_v16_respin_release,1e67620,sign-off,4,54207,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm_respin.toml --release -j 12 on the build of signoff_v16_respin_record: SIGNOFF PASS (31 passed); frozen PASS; record 21 of 21 figures matched; the kit's extra DRC rules left out by the release bars; 63 minutes

@@ -21,12 +21,15 @@ laid out again from it on the same outline, with the respin rebuilt on the
 new base. The base's whole sign-off run with `--record` gave SIGNOFF PASS on
 this layout (run `signoff_v16_record`). The respin's whole sign-off run with
 `--record` gave SIGNOFF PASS on it as well (run
-`signoff_v16_respin_record`). Every own check of both revisions passed:
-check-routed, the scan shift of the routed netlist, the four-state
-simulation, the density over the block's own area, the path groups of the
-hand-off views with the fill, and the respin's XOR and spare count (runs
-`check_routed_v16`, `scan_shift_v16`, `fourstate_v16`, `density_v16`,
-`path_groups_v16_base`, `respin_checks_v16`).
+`signoff_v16_respin_record`). Both revisions also gave SIGNOFF PASS under
+the release bars (runs `signoff_v16_release` and
+`signoff_v16_respin_release`), whose record checks matched the recorded
+figures. Every own check of both revisions passed: check-routed, the scan
+shift of the routed netlist, the four-state simulation, the density over the
+block's own area, the path groups of the hand-off views with the fill, and
+the respin's XOR and spare count (runs `check_routed_v16`, `scan_shift_v16`,
+`fourstate_v16`, `density_v16`, `path_groups_v16_base`,
+`respin_checks_v16`).
 
 Mended in the RTL (commit `4ac39df`):
 
@@ -100,7 +103,9 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   reported frames that left before frames accepted earlier; the kept logs
   show this only on RTL with the overflow, and the reports were not traced
   (`runs/free_walker.rst`).
-- No release-bars run of `make signoff` was made on this layout.
+- `make signoff` as one command was not run on this layout. Its sign-off
+  runs, with and without the release bars, and its own checks were run one
+  by one (`runs/relayout_v16.rst`).
 
 ## Release 1.5
 
@@ -192,7 +197,7 @@ views.
 | DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the sign-off runs, `respin_checks_v16` |
 | Routing | no violation | 0 router violations; global-route overflow 433 tracks (limit 500) | 0 violations after the ECO routes | the sign-off runs, `grt_v16` |
 | Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control) | the same, on the patched RTL | the sign-off runs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars | SIGNOFF PASS without the release bars | the sign-off runs |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with and without the release bars | SIGNOFF PASS, with and without the release bars | the sign-off runs, `signoff_v16_release`, `signoff_v16_respin_release` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
