@@ -201,3 +201,4 @@ signoff_v16_respin_record,1e67620,sign-off,4,54207,0.188,0.000,0.094,,0,1516806,
 ci_v16b,f14068c,ci,4,,,,,,,,.ci/run on a clean clone with an empty HOME beside a sign-off run: passed in 15 minutes 56 seconds
 signoff_v16_release,1e67620,sign-off,4,54327,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm.toml --release -j 12 on the build of signoff_v16_record: SIGNOFF PASS (30 passed); record 21 of 21 figures matched; the kit's extra DRC rules left out by the release bars; 69 minutes
 signoff_v16_respin_release,1e67620,sign-off,4,54207,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm_respin.toml --release -j 12 on the build of signoff_v16_respin_record: SIGNOFF PASS (31 passed); frozen PASS; record 21 of 21 figures matched; the kit's extra DRC rules left out by the release bars; 63 minutes
+ci_v16c,747ad08,ci,4,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 17 minutes 26 seconds
