@@ -33,7 +33,7 @@ fourstate: $(FOURSTATE_SOURCES)
 
 # Traffic bench on the RTL of design.json, or on another tree's files (TRAFFIC_RTL="..")
 TRAFFIC_RTL = $(RTL_FILES)
-TRAFFIC_CASES = free_cells random cut_window
+TRAFFIC_CASES = free_cells random cut_window line_rate_mix
 TRAFFIC_BUILD = build/traffic
 TRAFFIC_SOURCES = $(SRAM_MODELS) tests/models/kit_cells.sv $(TRAFFIC_RTL) tests/traffic/traffic_tb.sv
 

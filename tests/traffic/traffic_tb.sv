@@ -12,6 +12,10 @@ module traffic_tb;
   localparam int MAC_CREDITS = 4;
   localparam int ACCESS_LIMIT = 400;
   localparam int REPORT_LIMIT = 30;
+  localparam int CLASSES = 8;
+
+  // Wire misses shown for each port and kind, so that every port gets a line within the report limit
+  localparam int WIRE_SHOWN = 2;
 
   // No drain time is stated for the free-cell count, so allow this long after the last beat out
   localparam int FREE_WAIT_CYCLES = 2000;
@@ -32,6 +36,7 @@ module traffic_tb;
   localparam bit [15:0] GATE_BASE = 16'h1;
   localparam bit [15:0] GATE_CYCLE = 16'h2;
   localparam bit [15:0] GATE_LAST = 16'h3;
+  localparam bit [15:0] CLASS_MAP = 16'h5;
   localparam bit [15:0] GATE_LIST = 16'h2000;
 
   // Port of the cut window end
@@ -130,13 +135,16 @@ module traffic_tb;
   bit frame_sent[MAX_FRAMES];
   bit frame_bad[MAX_FRAMES];
   real frame_start_ns[MAX_FRAMES];
+  int frame_class[MAX_FRAMES];
   int accepted_count = 0;
   int sent_count = 0;
 
   // Egress state of each port
   int port_frame[PORTS];
   int port_beat[PORTS];
-  int port_last_frame[PORTS];
+  int queue_last_frame[PORTS][CLASSES];
+  int class_queue[PORTS][CLASSES];
+  bit priority_check = 0;
   int cell_owner = -1;
   real last_beat_ns = 0.0;
   real last_activity_ns = 0.0;
@@ -148,6 +156,17 @@ module traffic_tb;
   real cell_done_ns[PORTS][$];
   int credit_owed[PORTS];
   bit mac_hold = 0;
+  bit wire_hold = 0;
+  int held_bytes[PORTS][$];
+
+  // Wire of each port from the moment the wires start
+  bit wire_check = 0;
+  real wires_start_ns = 0.0;
+  real wire_busy_ns[PORTS];
+  int idle_count[PORTS];
+  int dry_count[PORTS];
+  real idle_longest_ns[PORTS];
+  real dry_longest_ns[PORTS];
 
   // Verdict
   string case_name = "free_cells";
@@ -226,6 +245,7 @@ module traffic_tb;
     frame_sent[id] = 0;
     frame_bad[id] = 0;
     frame_start_ns[id] = -1.0;
+    frame_class[id] = 0;
     return id;
   endfunction
 
@@ -261,11 +281,75 @@ module traffic_tb;
     end
   endfunction
 
+  // Keep the cell in the MAC while its wire is stopped
   function automatic void mac_cell(int port, int bytes);
     real start;
+    if (wire_hold) begin
+      held_bytes[port].push_back(bytes);
+      return;
+    end
     start = wire_free_ns[port] > $realtime ? wire_free_ns[port] : $realtime;
     wire_free_ns[port] = start + bytes * BYTE_NS;
     cell_done_ns[port].push_back(wire_free_ns[port]);
+    wire_busy_ns[port] += bytes * BYTE_NS;
+  endfunction
+
+  function automatic int frame_queue(int id);
+    return class_queue[frame_port[id]][frame_class[id]];
+  endfunction
+
+  // Count a wire miss and show the first few of each port
+  function automatic void wire_miss(int shown, string message);
+    if (shown <= WIRE_SHOWN) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  // Check that a cell reaches the MAC before its wire runs out
+  // Every frame of the case is queued before the wires start, so a wire that waits for a first cell idles with frames in the block.
+  function automatic void check_wire(int p, int id, int cell_index);
+    real stretch;
+    stretch = $realtime - wire_free_ns[p];
+    if (stretch <= 0.0) begin
+      return;
+    end
+    if (cell_index == 0) begin
+      idle_count[p]++;
+      if (stretch > idle_longest_ns[p]) idle_longest_ns[p] = stretch;
+      wire_miss(idle_count[p], $sformatf("port %0d frame %0d: wire idle %0.0f ns between frames, from %0.1f ns, with frames queued",
+                                         p, id, stretch, wire_free_ns[p]));
+    end else begin
+      dry_count[p]++;
+      if (stretch > dry_longest_ns[p]) dry_longest_ns[p] = stretch;
+      wire_miss(dry_count[p], $sformatf("port %0d frame %0d cell %0d of %0d: wire dry %0.0f ns inside the frame, from %0.1f ns",
+                                        p, id, cell_index, (frame_length[id] + 63) / 64, stretch, wire_free_ns[p]));
+    end
+  endfunction
+
+  // Check that a new frame heads its queue and that no head of a higher class, or of a higher queue in the same class, waits
+  function automatic void check_pick(int p, int id);
+    int head[CLASSES];
+    int best;
+    int queue;
+    for (int q = 0; q < CLASSES; q++) begin
+      head[q] = -1;
+    end
+    for (int other = 0; other < frame_count; other++) begin
+      if (frame_port[other] == p && frame_accepted[other] && frame_start_ns[other] < 0.0) begin
+        queue = frame_queue(other);
+        if (head[queue] < 0) head[queue] = other;
+      end
+    end
+    best = -1;
+    for (int q = 0; q < CLASSES; q++) begin
+      if (head[q] >= 0 && (best < 0 || frame_class[head[q]] >= frame_class[best])) best = head[q];
+    end
+    if (best != id) begin
+      fail($sformatf("port %0d starts frame %0d (class %0d, queue %0d) while frame %0d (class %0d, queue %0d) heads its queue",
+                     p, id, frame_class[id], frame_queue(id), best, best < 0 ? -1 : frame_class[best], best < 0 ? -1 : frame_queue(best)));
+    end
   endfunction
 
   // Check one beat on the egress bus against the frame that it names
@@ -299,12 +383,14 @@ module traffic_tb;
         fail($sformatf("port %0d sends frame %0d twice", p, id));
       end else if (size_drop(id)) begin
         fail($sformatf("port %0d sends frame %0d of %0d bytes, which is dropped for size", p, id, frame_length[id]));
-      end else if (id < port_last_frame[p]) begin
-        fail($sformatf("port %0d sends frame %0d after frame %0d", p, id, port_last_frame[p]));
+      end else if (id < queue_last_frame[p][frame_queue(id)]) begin
+        fail($sformatf("port %0d queue %0d sends frame %0d after frame %0d", p, frame_queue(id), id, queue_last_frame[p][frame_queue(id)]));
+      end else if (priority_check) begin
+        check_pick(p, id);
       end
       if (id >= 0) begin
         frame_start_ns[id] = now_tod();
-        port_last_frame[p] = id;
+        queue_last_frame[p][frame_queue(id)] = id;
       end
       port_frame[p] = id;
       port_beat[p] = 0;
@@ -366,6 +452,9 @@ module traffic_tb;
     // Close the cell and the frame, with the preamble, delimiter and gap after a frame's last cell
     cell_bytes[p] += (out_eop && out_bytes != 0) ? int'(out_bytes) : 16;
     if (beat % 4 == 3 || out_eop) begin
+      if (wire_check && !wire_hold && id >= 0) begin
+        check_wire(p, id, beat / 4);
+      end
       mac_cell(p, cell_bytes[p] + (out_eop ? GAP_BYTES : 0));
       cell_bytes[p] = 0;
       cell_owner = -1;
@@ -388,6 +477,7 @@ module traffic_tb;
     int beats;
     bit taken;
     beats = frame_beats(id);
+    frame_class[id] = traffic_class;
     for (int beat = 0; beat < beats; beat++) begin
       in_valid = 1;
       in_data = beat_data(id, beat);
@@ -458,6 +548,9 @@ module traffic_tb;
     in_valid = 0;
     out_ready = 1;
     mac_hold = 0;
+    wire_hold = 0;
+    wire_check = 0;
+    priority_check = 0;
     frame_count = 0;
     accepted_count = 0;
     sent_count = 0;
@@ -465,12 +558,23 @@ module traffic_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_frame[p] = -1;
       port_beat[p] = 0;
-      port_last_frame[p] = -1;
+
+      // Order every frame of a port as one queue until a case reads the class maps
+      for (int q = 0; q < CLASSES; q++) begin
+        queue_last_frame[p][q] = -1;
+        class_queue[p][q] = 0;
+      end
       credits[p] = MAC_CREDITS;
       wire_free_ns[p] = 0.0;
       cell_bytes[p] = 0;
       cell_done_ns[p].delete();
       credit_owed[p] = 0;
+      held_bytes[p].delete();
+      wire_busy_ns[p] = 0.0;
+      idle_count[p] = 0;
+      dry_count[p] = 0;
+      idle_longest_ns[p] = 0.0;
+      dry_longest_ns[p] = 0.0;
     end
     #(RESET_NS);
     rst_n = 1;
@@ -749,6 +853,86 @@ module traffic_tb;
     expect_all_free("cut window");
   endtask
 
+  // Line rate on every port once a paused link starts, with long frames ahead of short frames of six classes
+  task automatic run_line_rate_mix();
+    int id;
+    int cells;
+    real span;
+    bit [31:0] value;
+    string maps;
+
+    // Read the class map of each port
+    maps = "";
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(PORT_BASE + 16 * p + CLASS_MAP, value);
+      for (int c = 0; c < CLASSES; c++) begin
+        class_queue[p][c] = int'(value[3 * c +: 3]);
+      end
+      maps = {maps, $sformatf(" %06h", value[23:0])};
+    end
+    $display("traffic: class maps of ports 0 to 7:%s", maps);
+
+    // Stop every wire, so that each MAC takes four cells and returns no credit
+    wire_hold = 1;
+
+    // Offer a long frame in class 7 to every port, and a second one to ports 6 and 7
+    $display("traffic: step 1, frames of 2,047 bytes in class 7 with every wire stopped");
+    cells = 0;
+    for (int p = 0; p < PORTS + 2; p++) begin
+      id = new_frame(2047, p < PORTS ? p : p - 2);
+      send_frame(id, 0, 7);
+      cells += (frame_length[id] + 63) / 64;
+    end
+
+    // Offer 60 short frames to every port, frame i in class i mod 6
+    $display("traffic: step 1, 60 frames of 64 bytes on each port in classes 0 to 5");
+    for (int i = 0; i < 60; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        id = new_frame(64, p);
+        send_frame(id, 0, i % 6);
+        cells += (frame_length[id] + 63) / 64;
+      end
+    end
+
+    // Check that every frame is held and that each MAC has its four cells
+    repeat (50) @(negedge clk);
+    read_register(FREE_CELLS, value);
+    $display("traffic: step 1, %0d frames of %0d cells offered by %0.1f ns, FREE_CELLS reads %0d", frame_count, cells, $realtime, value[10:0]);
+    if (value[10:0] != CELLS - cells) begin
+      fail($sformatf("step 1: FREE_CELLS reads %0d with %0d cells queued, expected %0d", value[10:0], cells, CELLS - cells));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (held_bytes[p].size() != MAC_CREDITS) begin
+        fail($sformatf("step 1: port %0d sent %0d cells to its stopped MAC, expected %0d", p, held_bytes[p].size(), MAC_CREDITS));
+      end
+    end
+
+    // Start every wire at one moment with the cells that its MAC holds
+    wires_start_ns = $realtime;
+    wire_hold = 0;
+    wire_check = 1;
+    priority_check = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      while (held_bytes[p].size() > 0) begin
+        mac_cell(p, held_bytes[p].pop_front());
+      end
+    end
+    $display("traffic: step 2, every wire starts at %0.1f ns", wires_start_ns);
+    wait_sent(0, frame_count - 1, 200000.0);
+    wait_idle(200, 20000.0);
+
+    // Show each port's wire from the start to its last frame
+    for (int p = 0; p < PORTS; p++) begin
+      span = wire_free_ns[p] - wires_start_ns;
+      $display("traffic: port %0d wire busy %0.1f%% of %0.1f us, idle between frames %0d times (longest %0.0f ns), dry inside a frame %0d times (longest %0.0f ns)",
+               p, span > 0.0 ? 100.0 * wire_busy_ns[p] / span : 0.0, span / 1000.0,
+               idle_count[p], idle_longest_ns[p], dry_count[p], dry_longest_ns[p]);
+    end
+    wire_check = 0;
+    expect_all_free("line rate mix");
+    check_accounting(1);
+  endtask
+
   // Stop a run that hangs
   initial begin
     #5ms;
@@ -769,6 +953,7 @@ module traffic_tb;
     case (case_name)
       "free_cells": run_free_cells();
       "random": run_random(frames);
+      "line_rate_mix": run_line_rate_mix();
       "cut_window": begin
         run_cut_window(0);
         reset_block();
