@@ -483,11 +483,10 @@ architecture, and the review of that change is added to this table.
        twice, and a later 2,047-byte frame leaves with a cell of another
        frame.
      - high
-     - The walker's queue holds 16 frames, and above 8 a registered hold
-       stops the count decrements and pauses the parser bus. The queue of
-       finished copies holds 8, and above 5 a registered hold stops every
-       grant of the pick. Every queue of the block has its bound derived
-       and asserted at every push (plan, "Queue bounds").
+     - The walker frees a walk list chained through the link words, and a
+       frame of any length joins it with one link write, so the list holds
+       every cell and needs no hold. Every queue of the block has its bound
+       derived and asserted at every push (plan, "Queue bounds").
      - ``make traffic``: ``free_cells`` (fails before the fix, passes
        after it, ``runs/traffic_bench.rst``); the queue assertions in every
        bench run; ``runs/free_walker.rst``
@@ -499,20 +498,20 @@ architecture, and the review of that change is added to this table.
        in other mixes. The interface gave no bound on that pause, so a
        parser could not size its buffer.
      - low
-     - The interface bounds the pause at 680 cycles at a time, derived in
-       the plan (eight frames of 32 cells at 84 cycles each).
-     - review runs of mixed frame sizes (not kept); no bench run measures
-       the pause
+     - No hold waits for the walker, so the parser bus pauses only for
+       the enqueue FIFO (F1's fix).
+     - ``make traffic``: ``line_rate_mix`` measures the wires' gaps; no
+       bench run measures the parser bus's pauses
    * - F3
      - While the finished-copy hold stops the pick's grants (34 cycles in a
        run with dropped long frames and 64 copies released at once), a
        frame whose queue is empty and whose gate is open waits past the
        8-cycle latency bound.
      - low
-     - The plan's latency bound names the condition that the pick is not
-       held, beside an empty queue, an open gate and credit.
-     - ``latency`` (no hold engages in it); no bench run measures latency
-       while a hold is set
+     - The finished-copy hold stays only as a guard that traffic at line
+       rate never raises (plan, "Queue bounds"), so the latency bound needs
+       no condition on it.
+     - ``latency``; ``make traffic``: ``line_rate_mix``
    * - F4
      - The traffic bench's MAC model returns a credit 512 ns after each
        cell reaches the wire, however few bytes the cell holds, so a 65-byte
@@ -524,3 +523,17 @@ architecture, and the review of that change is added to this table.
        after a frame's last cell, and returns the credit then.
      - ``make traffic``: every case, which still fails ``free_cells`` and
        ``cut_window`` on the RTL before the fixes (run ``traffic_mac_bytes``)
+   * - F5
+     - Every port at 1 Gb/s holds its MAC's credits while each is offered
+       a frame of 2,047 bytes (ports 6 and 7 two) and then 60 frames of 64
+       bytes. When the wires start, the eight long copies finish together
+       and hand 256 cells to the walker, whose queue of 16 frames then
+       fills with short copies. The holds stop every grant for about 2.4 us
+       and again for 1.9 us: ports 0 to 5 idle 2.0 to 2.6 us between frames
+       with frames waiting, and ports 6 and 7 run dry inside their second
+       long frame, which a MAC must abort.
+     - high
+     - F1's fix: the walk list takes every frame with one link write, and
+       no hold waits for the walker.
+     - ``make traffic``: ``line_rate_mix`` (fails before the fix, passes
+       after it, ``runs/line_rate_walker.rst``)

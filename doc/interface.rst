@@ -34,9 +34,8 @@ until the beat is taken. ``in_ready`` may fall at any beat, and falls:
 * while the core is in reset, and until 259 cycles after ``rst_n`` rises (the
   reset synchronizer and the 256-cycle sweep);
 * when the two-entry input buffer is full;
-* when the enqueue or free-walker queues inside the block are nearly full.
-  The free walker's pause lasts at most 680 cycles at a time, the time to free
-  eight frames of 32 cells while the egress reads links.
+* when the enqueue FIFO inside the block is nearly full, which needs
+  multicast frames that bring more than one copy a cycle.
 
 Every frame that is accepted is either sent on every port that it is admitted
 to, or dropped and counted. A frame is dropped for the first of these reasons
@@ -63,9 +62,7 @@ Port               Dir    Width  Meaning
 =================  =====  =====  ================================================
 
 Beats of different ports interleave at cell boundaries: a port's cell (up to
-four beats) is sent without another port's beat in between. The egress bus
-can pause while the block frees the cells of earlier frames, when many short
-frames finish behind long frames that finished or were dropped together. While
+four beats) is sent without another port's beat in between. While
 ``out_valid`` is high and ``out_ready`` low, every output holds. The bytes
 of each frame leave exactly as they arrived. ``out_bytes`` is 0 on beats
 without ``out_eop``.

@@ -171,7 +171,7 @@ The parser bus is registered at the west edge in a two-entry skid buffer.
 ``in_ready`` is a register: it is low while the skid buffer is full, during
 the core reset and the stream-table sweep, and while the queue engine asks
 for a pause (``ingress_hold``, raised when the enqueue FIFO holds more than six
-frames or the free walker's queue more than eight, see `Queue bounds`_).
+frames, see `Queue bounds`_).
 
 Frame accounting is done when a beat is accepted, not when it reaches its
 bank. At beats 0, 4, 8 and so on a cell is taken from the free-cell prefetch,
@@ -262,25 +262,37 @@ write still in flight is forwarded, by word and nibble, into each read of that
 word, and the two ports never read and write one word in the same cycle. The
 copy that brings a count to zero hands the frame to the free walker.
 
-The free walker takes frames (first cell, number of cells) from a 16-entry
-queue fed by the counts and by dropped frames. For each cell it pushes the cell
-into the free-cell FIFO on port A and reads the cell's link word on port B in
-the same cycle. The walker reads links only in cycles that the pick does not
-use.
+The free walker frees the cells of a walk list, a chain in the link macro of
+every frame handed to it, in the order of hand-off. A frame is appended by
+writing its first cell into the link word of the list's last cell on port A,
+and its last cell becomes the list's last, so a frame of any length costs one
+write. When the list is empty, or the walker frees its last cell in that
+cycle, the walker takes the new first cell at once and nothing is written. A
+dropped frame is appended in the cycle of its ``drop_valid``. The ingress
+writes its links on port A as well, but never in that cycle, because the beat
+that follows a frame's last beat is the first of a frame and takes no link
+write. A frame whose count reached zero waits in an eight-entry queue of
+released frames for a cycle in which neither the ingress writes nor a frame is
+dropped. The dropped frame's ``drop_last`` and the finished copy's
+``copy_done_last`` give the last cells.
 
-The walker frees a frame of n cells in 2n - 1 cycles: each cell but the last
-takes one cycle for its push and link read and one cycle for the link word to
-arrive, and the last cell needs no link. It takes the next frame in the cycle
-in which it pushes the last cell, or one cycle after the frame arrives when it
-is idle. Each link read of the pick costs it one more cycle. A frame of 32
-cells therefore takes 63 cycles or more, while the egress can finish a copy of
-one cell every four cycles, so short copies that finish behind long frames wait
-in the walker's queue. Over any stretch the walker keeps up with the egress:
-a copy of n cells needs at least 4n - 3 bank reads (four for one cell), and
-its 2n - 1 walker cycles plus the pick's link reads (one for each cell but the
-last, one for a frame of one cell) come to at most 0.8 cycles per bank read.
-The queue absorbs the bursts, and holds keep it and the queue of finished
-copies within their entries (`Queue bounds`_).
+For each cell the walker pushes the cell into the free-cell FIFO on port A and
+reads the cell's link word on port B in the same cycle, except for the list's
+last cell. The link word arrives two cycles later, so the walker frees a chain
+at one cell every two cycles. A link read of the pick takes port B first and
+costs the walker one cycle. When an append wrote the link word of the walker's
+cell in the cycle before, which the macro would not yet return, the walker
+takes the word from the write register instead.
+
+The list can hold every cell of the buffer, so nothing waits for the walker
+except ``FREE_CELLS``, which counts a cell on the list as held. Over any
+stretch the walker keeps up with the egress: a copy of n cells needs at least
+4n - 3 bank reads (four for one cell), and its 2n - 1 walker cycles plus the
+pick's link reads (one for each cell but the last, one for a frame of one
+cell) come to at most 0.8 cycles per bank read. Frames shorter than 64 bytes
+take one cell each and are dropped for size. A stream of them faster than one
+every two cycles leaves cells on the list, which lowers ``FREE_CELLS`` until
+the stream slows.
 
 The free-cell FIFO starts full after reset without a sweep: a counter hands
 out cells 0 to 1,023 once, and after that the FIFO is read. A prefetch of four
@@ -294,9 +306,10 @@ within 2 x C + 24 cycles, where C is the number of cells not yet free at that
 time. The finished copies still queued (at most eight) are read within two
 cycles each, a read of a word that is being written waiting for the write, and
 the last count reaches zero three cycles after its read, 19 cycles in all. The
-walker then needs at most 2 x C - 1 cycles for the cells, since no link read of
-the pick takes its cycles, one cycle to start, and one cycle to register the
-count.
+released frame is appended in the next cycle, since no frame is dropped and the
+ingress writes no link. The walker needs at most 2 x C - 1 cycles for the
+cells, since no link read of the pick takes its cycles, and one cycle to
+register the count.
 
 Queue bounds
 ~~~~~~~~~~~~
@@ -340,14 +353,19 @@ overflow.
    * - Finished copies (``done_fill``)
      - 8 copies
      - ``copy_done_valid`` from ``egress_read``
-     - ``copy_hold`` above 5 stops the pick's grants, see below
+     - ``copy_hold`` above 5 stops the pick's grants, a guard, see below
      - fill at most 8 at a push
-   * - Free walker's queue (``walk_fill``)
-     - 16 frames
-     - dropped frames and counts reaching zero
-     - ``walk_hold`` above 8 stops the decrements, and ``ingress_hold`` the
-       parser bus, see below
-     - fill at most 16 at a push
+   * - Released frames (``release_fill``)
+     - 8 frames
+     - counts reaching zero
+     - ``release_hold`` above 4 stops the decrements, a guard, see below
+     - fill at most 8 at a push
+   * - Walk list (link macro)
+     - 1,024 cells
+     - dropped and released frames
+     - depth: a cell is on the list at most once, and each append is one
+       link write
+     - no cell freed twice, see the free-cell FIFO
    * - Free-cell FIFO (macro)
      - 1,024 cells
      - free walker
@@ -406,25 +424,33 @@ raises it, and the writers can still push what is already in flight:
        cycles before the hold reaches the pick, since the read path takes a new
        cell only while it reads the last beat of the one before
      - 8 of 8
-   * - Free walker's queue
-     - 8
-     - four counts read before the decrements stop, and four dropped frames
-       from the four beats that the input buffer holds or still takes, each of
-       which can end a frame of one cell
-     - 16 of 16
+   * - Released frames
+     - 4
+     - four counts: the one that raised the fill and the three reads in
+       flight before the hold stops the next
+     - 8 of 8
 
-A hold on the finished copies stops every grant, so no copy can finish without
-an entry. The decrements resume as the walker takes frames, and the grants as
-the decrements take finished copies. The holds do not engage in traffic of one
-frame size on every port, because at most eight frames finish together, one per
-port, and the walker takes the first at once. They engage when short copies
-finish behind several long frames that were dropped or finished together, also
-in mixes of long and short frames without drops, and then pace the egress and
-the parser bus to the walker. The walker's pause of the parser bus lasts at
-most 680 cycles at a time. From 16 frames to 8 the walker frees eight frames
-of at most 32 cells, 63 cycles each and one cycle in four more for the pick's
-link reads, 84 cycles, and the hold and ``in_ready`` add a register each. While
-the pick is held, a frame waits longer than the latency bound below.
+The enqueue FIFO's hold paces the parser bus only to the enqueue of multicast
+copies. The other two holds are guards that traffic at line rate never
+raises, and no hold of the block waits for the free walker.
+
+A released frame waits only in a cycle in which the ingress writes a link or
+a frame is dropped. A frame of b beats causes at most one of these for each of
+its ceil(b / 4) cells, two in five cycles for frames of 65 bytes and fewer
+for longer ones. Counts reach zero at most once in four cycles, since each
+copy takes at least four bank reads. So the released frames drain faster than
+they arrive unless the parser bus carries frames of one beat in more than
+three cycles of four. That is 1.4 times the line rate of eight ports even for
+frames of one byte, which with 20 bytes of overhead come one every 1.9
+cycles.
+
+While the release hold is low, the reads of finished copies stop only for a
+waiting new count, at most four cycles for each admitted frame, and for one
+cycle while port A writes the word to be read. Even with frames admitted every
+four cycles, three reads issue in every eight cycles, and copies finish at
+most once in four. So the finished copies stay below six and ``copy_hold``
+does not rise. If it did, it would stop every grant, so that no copy can
+finish without an entry.
 
 Guard band
 ~~~~~~~~~~
@@ -644,9 +670,8 @@ Latency
 ~~~~~~~
 
 From the cycle in which a frame's last beat is accepted (cycle 0) to the cycle
-in which its first beat is offered, with its queue empty, its gate open,
-credit available and the pick not held for the finished-copy queue (`Queue
-bounds`_), the latency is at most 8 cycles:
+in which its first beat is offered, with its queue empty, its gate open and
+credit available, the latency is at most 8 cycles:
 
 =====  ==========================================================
 Cycle  Step
@@ -1072,7 +1097,7 @@ Signal                       Width  Timing      Meaning
 ``adm_ncells``               6      registered  cells of the frame
 ``drop_valid``               1      registered  a dropped frame that holds cells
 ``drop_cell``                10     registered  its first cell
-``drop_ncells``              6      registered  its cells, 1 or more
+``drop_last``                10     registered  its last cell
 ``queue_room``               NQ     registered  queue has room for one more copy
 ``port_cells``               8x11   registered  cells charged to each port
 ``ingress_hold``             1      registered  pause the parser bus
@@ -1099,6 +1124,7 @@ Signal                       Width  Timing      Meaning
 ``frame_end``                1      same cycle  the last beat of a frame leaves the buffer
 ``frame_length``             11     same cycle  length in bytes (not meaningful when oversize)
 ``frame_first_cell``         10     same cycle  first cell of the frame
+``frame_last_cell``          10     same cycle  cell of the last beat
 ``frame_cells``              6      same cycle  cells the frame holds, 0 when refused at beat 0
 ``frame_nocell``             1      same cycle  a cell was refused to the frame
 ``frame_oversize``           1      same cycle  the frame passed 2,047 bytes
@@ -1134,7 +1160,7 @@ Signal                       Width  Timing      Meaning
 ``port_settling``            8      registered  a queue of the port holds frames and its
                                                 head has no result yet
 ``copy_hold``                1      registered  grant nothing: the finished copies are
-                                                above five
+                                                above five (a guard)
 ``deq_valid``                1      same cycle  dequeue the head of ``deq_queue``
 ``deq_queue``                6      same cycle
 ``deq_cell``                 10     same cycle  head copy of ``deq_queue``: first cell
@@ -1182,6 +1208,7 @@ Signal                       Width  Timing      Meaning
 ``copy_done_port``           3      registered
 ``copy_done_cell``           10     registered  first cell of the frame
 ``copy_done_ncells``         6      registered  cells of the frame
+``copy_done_last``           10     registered  last cell of the frame
 ===========================  =====  ==========  =========================================
 
 Gate control to queue engine

@@ -33,6 +33,7 @@ module egress_read (
   output logic [2:0]   copy_done_port,
   output logic [9:0]   copy_done_cell,
   output logic [5:0]   copy_done_ncells,
+  output logic [9:0]   copy_done_last,
 
   output logic [255:0] bank_capture
 );
@@ -167,11 +168,13 @@ module egress_read (
       copy_done_port <= 3'd0;
       copy_done_cell <= 10'd0;
       copy_done_ncells <= 6'd0;
+      copy_done_last <= 10'd0;
     end else begin
       copy_done_valid <= read_enable & beat_last & cell_eop;
       copy_done_port <= cell_port;
       copy_done_cell <= cell_first;
       copy_done_ncells <= cell_ncells;
+      copy_done_last <= read_cell;
     end
   end
 

@@ -33,6 +33,7 @@ module ingress_write (
   output logic         frame_end,
   output logic [10:0]  frame_length,
   output logic [9:0]   frame_first_cell,
+  output logic [9:0]   frame_last_cell,
   output logic [5:0]   frame_cells,
   output logic         frame_nocell,
   output logic         frame_oversize,
@@ -215,6 +216,7 @@ module ingress_write (
   assign frame_end = pop & head_eop;
   assign frame_length = (head_bytes == 4'd0) ? {beat_plus, 4'd0} : {beat[6:0], head_bytes};
   assign frame_first_cell = head_sop ? alloc_cell : first_cell;
+  assign frame_last_cell = (needs_cell & alloc_valid) ? alloc_cell : current_cell;
   assign frame_cells = (needs_cell & alloc_valid) ? (head_sop ? 6'd1 : cells_plus) : (head_sop ? 6'd0 : cells);
   assign frame_nocell = (~head_sop & nocell_flag) | refused;
   assign frame_oversize = (~head_sop & oversize_flag) | beat_oversize;

@@ -22,7 +22,7 @@ module queue_engine #(
   input  logic [5:0]                       adm_ncells,
   input  logic                             drop_valid,
   input  logic [9:0]                       drop_cell,
-  input  logic [5:0]                       drop_ncells,
+  input  logic [9:0]                       drop_last,
   output logic [8*QUEUES_PER_PORT-1:0]     queue_room,
   output logic [87:0]                      port_cells,
   output logic                             ingress_hold,
@@ -46,6 +46,7 @@ module queue_engine #(
   input  logic [2:0]                       copy_done_port,
   input  logic [9:0]                       copy_done_cell,
   input  logic [5:0]                       copy_done_ncells,
+  input  logic [9:0]                       copy_done_last,
 
   input  logic                             gate_upd_valid,
   input  logic [2:0]                       gate_upd_port,
@@ -839,12 +840,12 @@ module queue_engine #(
   // ---------------------------------------------------------------------
 
   logic [9:0]  done_cell [8];
-  logic [5:0]  done_ncells [8];
+  logic [9:0]  done_last [8];
   logic [2:0]  done_write;
   logic [2:0]  done_read;
   logic [3:0]  done_fill;
   logic [3:0]  done_fill_next;
-  logic        walk_hold;
+  logic        release_hold;
 
   logic        init_valid;
   logic [9:0]  init_cell;
@@ -853,7 +854,7 @@ module queue_engine #(
   logic        dec_issue;
   logic        dec_stage [3];
   logic [9:0]  dec_cell [3];
-  logic [5:0]  dec_ncells [3];
+  logic [9:0]  dec_last [3];
 
   logic        count_wr_en;
   logic [7:0]  count_wr_addr;
@@ -928,7 +929,7 @@ module queue_engine #(
   always_ff @(posedge clk) begin
     if (copy_done_valid) begin
       done_cell[done_write] <= copy_done_cell;
-      done_ncells[done_write] <= copy_done_ncells;
+      done_last[done_write] <= copy_done_last;
     end
   end
 
@@ -963,8 +964,7 @@ module queue_engine #(
   end
 
   // Read only when port A does not write the same word, and leave a slot for a waiting new count
-  // Hold the decrements while the free walker's queue could not take every count that reaches zero.
-  assign dec_issue = (done_fill != 4'd0) & ~init_valid & ~walk_hold
+  assign dec_issue = (done_fill != 4'd0) & ~init_valid & ~release_hold
                    & ~(next_wr_en & (next_wr_addr == done_cell[done_read][9:2]));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1008,11 +1008,11 @@ module queue_engine #(
     count_prev_mask <= count_wr_mask;
     count_rd_addr <= done_cell[done_read][9:2];
     dec_cell[0] <= done_cell[done_read];
-    dec_ncells[0] <= done_ncells[done_read];
+    dec_last[0] <= done_last[done_read];
     dec_cell[1] <= dec_cell[0];
-    dec_ncells[1] <= dec_ncells[0];
+    dec_last[1] <= dec_last[0];
     dec_cell[2] <= dec_cell[1];
-    dec_ncells[2] <= dec_ncells[1];
+    dec_last[2] <= dec_last[1];
     count_read_data <= count_rd_raw;
     count_a_data <= count_a_raw;
   end
@@ -1041,105 +1041,136 @@ module queue_engine #(
   // Free walker
   // ---------------------------------------------------------------------
 
-  logic [9:0]  walk_cell [16];
-  logic [5:0]  walk_ncells [16];
-  logic [3:0]  walk_write;
-  logic [3:0]  walk_read;
-  logic [4:0]  walk_fill;
-  logic [4:0]  walk_fill_next;
-  logic        walk_pop;
-  logic [1:0]  walk_pushes;
+  logic [9:0]  release_head [8];
+  logic [9:0]  release_last [8];
+  logic [2:0]  release_write;
+  logic [2:0]  release_read;
+  logic [3:0]  release_fill;
+  logic [3:0]  release_fill_next;
+  logic        release_pop;
+
+  logic        chain_add;
+  logic [9:0]  chain_head;
+  logic [9:0]  chain_last;
+  logic        chain_direct;
+  logic        chain_write;
+  logic [9:0]  walk_tail;
 
   logic        walker_active;
   logic        walker_wait;
   logic        walker_from_link;
   logic [9:0]  walker_cell_q;
-  logic [5:0]  walker_left;
   logic [9:0]  walker_cell;
+  logic        walker_at_tail;
+  logic        walker_forward;
   logic        walker_go;
   logic        walker_link_read;
 
   logic        pick_rd_en;
   logic [9:0]  pick_rd_cell;
   logic [31:0] link_read_data;
+  logic        link_wr_en_q;
+  logic        link_wr_chain_q;
+  logic [9:0]  link_wr_addr_q;
+  logic [9:0]  link_wr_data_q;
 
-  // Take dropped frames and frames whose count reached zero
-  assign walk_pushes = 2'(drop_valid) + 2'(count_zero);
-  assign walk_pop = (walk_fill != 5'd0) & (~walker_active | (walker_go & (walker_left == 6'd1)));
-  assign walk_fill_next = walk_fill + 5'(walk_pushes) - 5'(walk_pop);
+  // Queue the frames whose count reached zero
+  // A released frame waits only for a cycle in which port A of the links is free, since a dropped
+  // frame and the ingress take it first.
+  assign release_pop = (release_fill != 4'd0) & ~drop_valid & ~link_wr_en;
+  assign release_fill_next = release_fill + 4'(count_zero) - 4'(release_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_write <= '0;
-      walk_read <= '0;
-      walk_fill <= '0;
+      release_write <= '0;
+      release_read <= '0;
+      release_fill <= '0;
     end else begin
-      walk_write <= walk_write + 4'(walk_pushes);
-      if (walk_pop) begin
-        walk_read <= walk_read + 4'd1;
+      if (count_zero) begin
+        release_write <= release_write + 3'd1;
       end
-      walk_fill <= walk_fill_next;
+      if (release_pop) begin
+        release_read <= release_read + 3'd1;
+      end
+      release_fill <= release_fill_next;
     end
   end
 
-  // Push only into free entries
   always_ff @(posedge clk) begin
-    if (walk_pushes != 2'd0) begin
-      assert (walk_fill_next <= 5'd16);
+    if (count_zero) begin
+      release_head[release_write] <= dec_cell[2];
+      release_last[release_write] <= dec_last[2];
     end
   end
 
-  // Hold the decrements above eight frames
-  // Eight more frames can still arrive: four counts read before the registered hold stops the
-  // reads, and four dropped frames from beats that the input buffer holds or takes before in_ready falls.
+  // Push only into a free entry
+  always_ff @(posedge clk) begin
+    if (count_zero) begin
+      assert (release_fill_next <= 4'd8);
+    end
+  end
+
+  // Hold the decrements above four released frames
+  // Four more counts can still reach zero: the one that raised the fill and the three reads in
+  // flight before the registered hold stops the next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_hold <= 1'b0;
+      release_hold <= 1'b0;
     end else begin
-      walk_hold <= walk_fill_next > 5'd8;
+      release_hold <= release_fill_next > 4'd4;
     end
   end
 
+  // Append a dropped frame, or else a released one, to the walk list
+  assign chain_add = drop_valid | release_pop;
+  assign chain_head = drop_valid ? drop_cell : release_head[release_read];
+  assign chain_last = drop_valid ? drop_last : release_last[release_read];
+
+  // Start on the new chain at once when the list is empty or its last cell is freed now
+  assign chain_direct = ~walker_active | (walker_go & walker_at_tail);
+  assign chain_write = chain_add & ~chain_direct;
+
+  // A dropped frame ends one cycle before the next frame's first beat, which takes no link write
   always_ff @(posedge clk) begin
     if (drop_valid) begin
-      walk_cell[walk_write] <= drop_cell;
-      walk_ncells[walk_write] <= drop_ncells;
-    end
-    if (count_zero) begin
-      walk_cell[walk_write + 4'(drop_valid)] <= dec_cell[2];
-      walk_ncells[walk_write + 4'(drop_valid)] <= dec_ncells[2];
+      assert (!link_wr_en);
     end
   end
 
-  // Walk a frame's cells in cycles that the pick leaves free
+  // Free one cell a cycle in cycles that the pick leaves free, and read its link unless it is the
+  // last cell or its link word is being written now
   assign walker_cell = walker_from_link ? link_read_data[9:0] : walker_cell_q;
+  assign walker_at_tail = walker_cell == walk_tail;
+  assign walker_forward = link_wr_chain_q & (link_wr_addr_q == walker_cell);
   assign walker_go = walker_active & ~walker_wait & ~pick_rd_en;
-  assign walker_link_read = walker_go & (walker_left != 6'd1);
+  assign walker_link_read = walker_go & ~walker_at_tail & ~walker_forward;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walker_active <= 1'b0;
       walker_wait <= 1'b0;
       walker_from_link <= 1'b0;
-      walker_left <= '0;
+      walk_tail <= '0;
     end else begin
       walker_wait <= walker_link_read;
       walker_from_link <= walker_wait;
-      if (walk_pop) begin
+      if (chain_add) begin
+        walk_tail <= chain_last;
+      end
+      if (chain_add && chain_direct) begin
         walker_active <= 1'b1;
-        walker_left <= walk_ncells[walk_read];
-        walker_from_link <= 1'b0;
-      end else if (walker_go) begin
-        walker_active <= walker_left != 6'd1;
-        walker_left <= walker_left - 6'd1;
+      end else if (walker_go && walker_at_tail) begin
+        walker_active <= 1'b0;
       end
     end
   end
 
   // Keep the next cell once the link capture moves on
   always_ff @(posedge clk) begin
-    if (walk_pop) begin
-      walker_cell_q <= walk_cell[walk_read];
+    if (chain_add && chain_direct) begin
+      walker_cell_q <= chain_head;
+    end else if (walker_go && walker_forward) begin
+      walker_cell_q <= link_wr_data_q;
     end else if (walker_from_link) begin
       walker_cell_q <= link_read_data[9:0];
     end
@@ -1149,27 +1180,26 @@ module queue_engine #(
   // Cell links
   // ---------------------------------------------------------------------
 
-  logic        link_wr_en_q;
-  logic [9:0]  link_wr_addr_q;
-  logic [9:0]  link_wr_data_q;
   logic [31:0] link_rd_raw;
   logic [31:0] link_a_raw;
   logic [31:0] link_a_data;
 
-  // Register the ingress write and the pick's read at the macro pins
+  // Register the ingress or chain write and the pick's read at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_wr_en_q <= 1'b0;
+      link_wr_chain_q <= 1'b0;
       pick_rd_en <= 1'b0;
     end else begin
-      link_wr_en_q <= link_wr_en;
+      link_wr_en_q <= link_wr_en | chain_write;
+      link_wr_chain_q <= chain_write;
       pick_rd_en <= link_rd_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    link_wr_addr_q <= link_wr_cell;
-    link_wr_data_q <= link_wr_next;
+    link_wr_addr_q <= chain_write ? walk_tail : link_wr_cell;
+    link_wr_data_q <= chain_write ? chain_head : link_wr_next;
     pick_rd_cell <= link_rd_cell;
     link_read_data <= link_rd_raw;
     link_a_data <= link_a_raw;
@@ -1332,7 +1362,7 @@ module queue_engine #(
     if (!rst_n) begin
       ingress_hold <= 1'b0;
     end else begin
-      ingress_hold <= (fifo_fill_next > 4'd6) | (walk_fill_next > 5'd8);
+      ingress_hold <= fifo_fill_next > 4'd6;
     end
   end
 

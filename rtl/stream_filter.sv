@@ -14,6 +14,7 @@ module stream_filter #(
   input  logic                          frame_end,
   input  logic [10:0]                   frame_length,
   input  logic [9:0]                    frame_first_cell,
+  input  logic [9:0]                    frame_last_cell,
   input  logic [5:0]                    frame_cells,
   input  logic                          frame_nocell,
   input  logic                          frame_oversize,
@@ -35,7 +36,7 @@ module stream_filter #(
   output logic [5:0]                    adm_ncells,
   output logic                          drop_valid,
   output logic [9:0]                    drop_cell,
-  output logic [5:0]                    drop_ncells,
+  output logic [9:0]                    drop_last,
 
   output logic                          count_size,
   output logic                          count_meter,
@@ -375,7 +376,7 @@ module stream_filter #(
       adm_ncells <= 6'd0;
       drop_valid <= 1'b0;
       drop_cell <= 10'd0;
-      drop_ncells <= 6'd0;
+      drop_last <= 10'd0;
       count_size <= 1'b0;
       count_meter <= 1'b0;
       queue_full_mask <= 8'd0;
@@ -395,7 +396,7 @@ module stream_filter #(
         adm_length <= frame_length;
         adm_ncells <= frame_cells;
         drop_cell <= frame_first_cell;
-        drop_ncells <= frame_cells;
+        drop_last <= frame_last_cell;
       end
     end
   end

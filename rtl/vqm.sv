@@ -72,6 +72,7 @@ module vqm #(
   logic         frame_end;
   logic [10:0]  frame_length;
   logic [9:0]   frame_first_cell;
+  logic [9:0]   frame_last_cell;
   logic [5:0]   frame_cells;
   logic         frame_nocell;
   logic         frame_oversize;
@@ -93,7 +94,7 @@ module vqm #(
   logic [5:0]   adm_ncells;
   logic         drop_valid;
   logic [9:0]   drop_cell;
-  logic [5:0]   drop_ncells;
+  logic [9:0]   drop_last;
   logic [NQ-1:0] queue_room;
   logic [87:0]  port_cells;
   logic         ingress_hold;
@@ -134,6 +135,7 @@ module vqm #(
   logic [2:0]   copy_done_port;
   logic [9:0]   copy_done_cell;
   logic [5:0]   copy_done_ncells;
+  logic [9:0]   copy_done_last;
 
   // Gate control to queue engine
   logic         gate_upd_valid;
@@ -248,6 +250,7 @@ module vqm #(
     .frame_end        (frame_end),
     .frame_length     (frame_length),
     .frame_first_cell (frame_first_cell),
+    .frame_last_cell  (frame_last_cell),
     .frame_cells      (frame_cells),
     .frame_nocell     (frame_nocell),
     .frame_oversize   (frame_oversize),
@@ -276,6 +279,7 @@ module vqm #(
     .frame_end        (frame_end),
     .frame_length     (frame_length),
     .frame_first_cell (frame_first_cell),
+    .frame_last_cell  (frame_last_cell),
     .frame_cells      (frame_cells),
     .frame_nocell     (frame_nocell),
     .frame_oversize   (frame_oversize),
@@ -295,7 +299,7 @@ module vqm #(
     .adm_ncells       (adm_ncells),
     .drop_valid       (drop_valid),
     .drop_cell        (drop_cell),
-    .drop_ncells      (drop_ncells),
+    .drop_last        (drop_last),
     .count_size       (count_size),
     .count_meter      (count_meter),
     .count_queue_full (count_queue_full),
@@ -335,7 +339,7 @@ module vqm #(
     .adm_ncells       (adm_ncells),
     .drop_valid       (drop_valid),
     .drop_cell        (drop_cell),
-    .drop_ncells      (drop_ncells),
+    .drop_last        (drop_last),
     .queue_room       (queue_room),
     .port_cells       (port_cells),
     .ingress_hold     (ingress_hold),
@@ -357,6 +361,7 @@ module vqm #(
     .copy_done_port   (copy_done_port),
     .copy_done_cell   (copy_done_cell),
     .copy_done_ncells (copy_done_ncells),
+    .copy_done_last   (copy_done_last),
     .gate_upd_valid   (gate_upd_valid),
     .gate_upd_port    (gate_upd_port),
     .gate_upd_class   (gate_upd_class),
@@ -472,6 +477,7 @@ module vqm #(
     .copy_done_port   (copy_done_port),
     .copy_done_cell   (copy_done_cell),
     .copy_done_ncells (copy_done_ncells),
+    .copy_done_last   (copy_done_last),
     .bank_capture     (bank_capture)
   );
 
