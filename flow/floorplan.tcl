@@ -144,6 +144,14 @@ if { $count_row + $count_height + $free_strip > $north_row - $pin_halo } {
 place_at u_queue.u_desc.u_macro [snap_x [expr {$core_x1 - $link_width - $site_width}]] $descriptor_row R0
 place_at u_queue.u_count.u_macro [snap_x [expr {$core_x1 - $count_width - $site_width}]] $count_row R0
 
+# Hold the input strip beside the banks to half density
+# The strip holds the input stage, and left open, gate control's window-end registers spilled down it
+# from the north band, where the scan of the window ends missed setup by 1.4 ns and the repair's
+# buffers crowded the strip.
+set strip_blockage [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($bank_west * $dbu)}] [expr {round(($upper_row + $bank_height) * $dbu)}]]
+$strip_blockage setMaxDensity 50
+
 # Halos
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
