@@ -528,10 +528,11 @@ architecture, and the review of that change is added to this table.
        a frame of 2,047 bytes (ports 6 and 7 two) and then 60 frames of 64
        bytes. When the wires start, the eight long copies finish together
        and hand 256 cells to the walker, whose queue of 16 frames then
-       fills with short copies. The holds stop every grant for about 2.4 us
-       and again for 1.9 us: ports 0 to 5 idle 2.0 to 2.6 us between frames
-       with frames waiting, and ports 6 and 7 run dry inside their second
-       long frame, which a MAC must abort.
+       fills with short copies. The holds stop every grant for 2.4 us and
+       again for 1.9 us: ports 0 to 5 idle up to 2.4 us between frames with
+       frames waiting, and ports 6 and 7 run dry for up to 2.8 us inside
+       their second long frame, which a MAC must abort (run
+       ``line_rate_before``).
      - high
      - F1's fix: the walk list takes every frame with one link write, and
        no hold waits for the walker.

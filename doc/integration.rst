@@ -29,6 +29,9 @@ Hand-off views
 --------------
 
 ``make`` writes the views of the routed block into ``build/flow/views/``.
+Every figure of a view in these notes is that of the layout of commit
+``1e67620``, whose RTL precedes the walk list of the free walker. The present
+RTL is not yet laid out.
 
 ==================  ===================  ==============================================
 File                Corner or mode       Contents
@@ -302,7 +305,7 @@ Timed the same way, the views give the sign-off's slack within 0.004 ns on
 the 20 worst setup endpoints at the slow corner, the 20 worst hold endpoints
 at the fast corner and the worst endpoint of each path group, in both modes,
 once the fill is left out of their extraction: within 0.004 ns on release
-1.4's layout (run ``corr_unfilled``) and on the present layout (run
+1.4's layout (run ``corr_unfilled``) and on the layout of ``1e67620`` (run
 ``corr_v16``). To time the views as the sign-off does:
 
 - Load one corner in each session, with that corner's SPEF.
@@ -328,7 +331,7 @@ Window-end clock gate of port 6, slow      +0.380    +0.380      +0.195
 Bank 2 write data, hold at fast            +0.094    +0.094      +0.105
 =========================================  ========  ==========  ==========
 
-The figures are those of the present base (run ``corr_v16``).
+The figures are those of the layout of ``1e67620`` (run ``corr_v16``).
 
 ``make correlation`` repeats the comparison on a layout and its sign-off
 output (``SIGNOFF_OUT``), and fails when the views without the fill differ

@@ -900,6 +900,11 @@ cells. The arrangement follows the data flow:
   which broke its slew and load limits (run ``macroedge_count_strip``).
 * A 40 um strip along the north edge holds the edge registers of the register
   port, time of day and BIST.
+* The input strip beside the banks is held to half density in placement. It
+  keeps room for the input stage, and gate control's window-end registers
+  stay in the north band beside the gate list. Left open, the strip took
+  them, and the scan of the window ends and its repair buffers overflowed
+  the global route (run ``grt_v17_strip``).
 
 The PLL keep-out is 400 x 400 um at the southeast corner of the die. It holds
 nothing of this block on any layer: placement, routing and power blockages
@@ -918,8 +923,8 @@ the outline was frozen, the macros take 2.959 mm2 and the keep-out 0.154 mm2 of 
 so the core is 5.113 mm2. At 1.3:1, rounded up to whole rows (3.78 um) and
 sites (0.48 um), the core is 2,580.00 x 1,984.50 um, inside a die of
 2,595.36 x 1,999.62 um (5.190 mm2). The outline is frozen at that cell
-area. The RTL of the present base has 1.094 mm2 of cells, so the starting
-utilization on the frozen outline is 54.5%. The PLL keep-out covers x from 2,195.36
+area. The RTL of the present base has 1.085 mm2 of cells, so the starting
+utilization on the frozen outline is 54.1%. The PLL keep-out covers x from 2,195.36
 to 2,595.36 um and y from 0 to 400 um of the die.
 
 Macros keep a 40 um halo on their pin edges, and none on the other edges,

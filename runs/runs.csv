@@ -202,3 +202,15 @@ ci_v16b,f14068c,ci,4,,,,,,,,.ci/run on a clean clone with an empty HOME beside a
 signoff_v16_release,1e67620,sign-off,4,54327,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm.toml --release -j 12 on the build of signoff_v16_record: SIGNOFF PASS (30 passed); record 21 of 21 figures matched; the kit's extra DRC rules left out by the release bars; 69 minutes
 signoff_v16_respin_release,1e67620,sign-off,4,54207,0.188,0.000,0.094,,0,1516806,signoff run signoff/vqm_respin.toml --release -j 12 on the build of signoff_v16_respin_record: SIGNOFF PASS (31 passed); frozen PASS; record 21 of 21 figures matched; the kit's extra DRC rules left out by the release bars; 63 minutes
 ci_v16c,747ad08,ci,4,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 17 minutes 26 seconds
+line_rate_before,3dfa704,rtl-sim,4,,,,,,,,make traffic case line_rate_mix on the RTL before the walk list: FAIL with 13 wire misses; ports 0 to 5 idle 303 to 2436 ns between frames and ports 6 and 7 dry 1091 to 2801 ns inside their second long frame; copy_hold high 58349 to 60716 ns and 60927 to 62849 ns; the same lines at 8 queues per port and on the respin's RTL
+line_rate_after,37c158e,rtl-sim,4,,,,,,,,make traffic on the walk list: line_rate_mix PASS with every wire busy 100% from the start to its last frame and FREE_CELLS at 1024 5150 ns after the last beat out; free_cells random and cut_window PASS
+line_rate_respin,37c158e,rtl-sim,4,,,,,,,,make traffic with TRAFFIC_RTL of make respin-rtl (revision 0x02): line_rate_mix free_cells random and cut_window PASS
+line_rate_q8,37c158e,rtl-sim,8,,,,,,,,traffic bench copy with QUEUES_PER_PORT 8 outside the tree: line_rate_mix free_cells and random PASS
+check_function_v17,37c158e,sign-off,4,,,,,,,,make check-function FUNCTION_JOBS=6: lock design bench coverage mutants PASS; 100% of 1528 lines and 526 branches; mutants 28 of 30 and 18 of 20 caught; survivors 13 14 106 110 as before; 10.6 minutes
+bench_v17,37c158e,rtl-sim,4,,,,,,,,make bench (every bench run in Verilator): PASS
+grt_v17,37c158e,global route,4,53509,-1.16,-4.39,,667,,,global route of the walk-list RTL at 8 threads: 173 tracks after the main route and 667 at the end of the stage after the repair resized 1108 cells and added 1724 hold buffers; worst path gate control scan_port to a window-end clock gate; over the limit of 500
+grt_v17_scan_gates,37c158e,global route,4,53509,-1.32,-8.94,,2990,,,trial not kept: scan chains with the flops of each of 330 clock gates together along the snake; hold endpoints at the tree 534 against 1619 but 3306 tracks after the main route from long chain wires near the west edge
+grt_v17_scan_segment,37c158e,global route,4,53509,-4.59,-35.69,,1689,,,trial not kept: flops of each clock gate together within 200 um of a 50 um band; hold endpoints at the tree 843; 204 tracks after the main route and 1689 at the end of the stage
+grt_v17_hold_half,37c158e,global route,4,53509,-1.79,-2.21,,713,,,trial not kept: hold margin 0.05 ns in the global-route repair alone; 614 hold buffers against 1724 but 713 tracks at the end of the stage; the setup repair's 936 upsized cells drive the overflow
+route_v17_spill,37c158e,detailed route,4,53509,,,,667,4062,,detailed route of grt_v17 at 8 threads with a one-off overflow limit of 700: 63116 violations after the first iteration and 4062 after the eleventh (about 100 minutes); most in the input strip and under the stream table; stopped
+grt_v17_strip,a10e377,global route,4,53509,-1.12,-1.40,,324,,,input strip held to half density below the top of the upper banks (synthesis to global route at 6 threads): 239 tracks after the main route and 324 at the end of the stage; 583 hold buffers; within the limit of 500

@@ -16,50 +16,25 @@ and metal fill (run `routed_image_v16`).
 
 ## Status
 
-The base RTL mends three defects of the RTL of release 1.4, and the base is
-laid out again from it on the same outline, with the respin rebuilt on the
-new base. The base's whole sign-off run with `--record` gave SIGNOFF PASS on
-this layout (run `signoff_v16_record`). The respin's whole sign-off run with
-`--record` gave SIGNOFF PASS on it as well (run
-`signoff_v16_respin_record`). Both revisions also gave SIGNOFF PASS under
-the release bars (runs `signoff_v16_release` and
-`signoff_v16_respin_release`), whose record checks matched the recorded
-figures. Every own check of both revisions passed: check-routed, the scan
-shift of the routed netlist, the four-state simulation, the density over the
-block's own area, the path groups of the hand-off views with the fill, and
-the respin's XOR and spare count (runs `check_routed_v16`, `scan_shift_v16`,
-`fourstate_v16`, `density_v16`, `path_groups_v16_base`,
-`respin_checks_v16`).
+The base RTL frees cells through a walk list chained in the link macro
+(`doc/plan.rst`, "Queue engine" and "Queue bounds"), so that traffic at line
+rate pauses neither the egress bus nor the parser bus. On this RTL the
+sign-off's checks that need only the sources pass (lock, design, bench,
+coverage and mutants, run `check_function_v17`), every bench run passes in
+Verilator, the traffic bench passes on both revisions and at 8 queues per
+port, and the placed netlist is equivalent to the RTL.
 
-Mended in the RTL (commit `4ac39df`):
-
-- The free walker's queue of eight frames overflowed when short copies
-  finished while the walker freed a long chain, so cells were freed twice or
-  never and frames left with other frames' bytes. The walker's queue now
-  holds 16 frames and the queue of finished copies 8, each with a registered
-  hold that reaches its writer: the count decrements and the parser bus for
-  the walker, and the pick's grants for the finished copies. Every queue of
-  the block has its bound derived in the plan ("Queue bounds") and asserted
-  at every push, and `doc/interface.rst` states when `FREE_CELLS` reads 1024
-  again (2 x C + 24 cycles after the last frame leaves or is dropped, C the
-  cells not yet free). `make traffic` fails on the RTL before the fix and
-  passes after it (`runs/free_walker.rst`, `runs/traffic_bench.rst`, review
-  entries F1 to F4).
-- The core reset cleared the register port's done synchronizer, whose output
-  several `reg_clk` registers sampled. The register-side reset now clears
-  that synchronizer, the core reset clears a second one that only `reg_ack`
-  reads, so that no acknowledge rises once `rst_n` has fallen, and the core
-  reset clears the request synchronizer in the core. The sign-off's
-  crossing entry for the reset names only the second synchronizer's stages,
-  and the crossings check fails on the RTL before the fix
-  (`runs/regport_resets.rst`, review entry A8).
-- A class left open until a window end that a late step cut short was not
-  sent again, so its frames waited for the next window (review entry D3).
-  Gate control in the base now sends it again at the next step, so both
-  revisions do. The runs `past_base`, `resend_twice`, `resend_step_back`,
-  `resend_port_off` and `resend_all_ports` pass and run in the sign-off's
-  bench, and the traffic bench's `cut_window` fails before the fix and passes
-  after it (`runs/resend_base.rst`).
+The base is not yet laid out from this RTL, so it is not signed off. Its
+layout on the frozen outline reached detailed routing with the input strip
+held to half density, and was not finished (`runs/relayout_v17.rst`). The
+respin has not been rebuilt on it, and neither revision's sign-off has run
+on it. The layout, sign-off and hand-off figures in this README and in
+`doc/integration.rst` are those of the layout of commit `1e67620`, whose RTL
+still has the free walker's holds and fails the traffic case
+`line_rate_mix` (run `line_rate_before`). Both revisions of that layout gave
+SIGNOFF PASS with and without the release bars (runs `signoff_v16_record`,
+`signoff_v16_respin_record`, `signoff_v16_release`,
+`signoff_v16_respin_release`).
 
 The third stepping (0x03) of release 1.4 was a metal-only change that sent
 the cut window end again. The base does this now, so the third stepping is
@@ -73,11 +48,16 @@ Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
+- The layout of the present RTL, the respin on it and the sign-off runs of
+  both revisions (`relayout_walk_list`). The global route ended at 324
+  tracks of overflow, and the detailed route was still converging when it
+  was stopped (`runs/relayout_v17.rst`).
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
   `make path-groups` stands in and gives setup +0.108 ns and hold +0.105 ns
   with the fill in both revisions, against the sign-off's +0.188 ns and
-  +0.094 ns without it, also in both revisions. The respin's sign-off run on
-  this layout, with the same sign-off version, again left the fill out.
+  +0.094 ns without it, also in both revisions, on the layout of commit
+  `1e67620`. The respin's sign-off run on that layout, with the same
+  sign-off version, again left the fill out.
 - Bench run `tod_step_inside` stays a listed miss (`make bench-misses`). Its
   frame now leaves inside the open window, 2,873 ns before the window end
   that the scan cut short, and the locked testbench's probe counts that end
@@ -94,18 +74,15 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   (`runs/relayout_v16.rst`). The sign-off, which leaves the fill out, passes
   it.
 - The global-route overflow moves with small netlist changes: 224 tracks for
-  the RTL of release 1.4, 1,285 with two of the three fixes and 433 with all
-  three, always in the strip between the north row of macros and the north
-  edge (`runs/relayout_v16.rst`). The limit is 500 tracks.
-- The traffic bench's `random` case passes on the RTL before the fixes too,
-  also with 1,500 frames a part (run `traffic_frames`), so only `free_cells`
-  shows the free walker's overflow. The directed runs of the walker's fix
-  reported frames that left before frames accepted earlier; the kept logs
-  show this only on RTL with the overflow, and the reports were not traced
-  (`runs/free_walker.rst`).
-- `make signoff` as one command was not run on this layout. Its sign-off
-  runs, with and without the release bars, and its own checks were run one
-  by one (`runs/relayout_v16.rst`).
+  the RTL of release 1.4, 433 for the RTL of the layout of commit
+  `1e67620`, 667 for the present RTL before the input strip was held to half
+  density, and 324 with it (`runs/relayout_v17.rst`). The limit is 500
+  tracks. The present layout was placed at 6 threads
+  (`make grt FLOW_THREADS=6`) and routed at 14; other thread counts were not
+  tried.
+- `make signoff` as one command was not run on the layout of commit
+  `1e67620`. Its sign-off runs, with and without the release bars, and its
+  own checks were run one by one (`runs/relayout_v16.rst`).
 
 ## Release 1.5
 
@@ -175,7 +152,9 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 Figures come from the sign-off runs with `--record` of both revisions on the
 layout of commit `1e67620` (runs `signoff_v16_record` and
 `signoff_v16_respin_record`), which ran without the release bars, so their
-DRC ran the kit's extra rules too. A row that names another run comes from
+DRC ran the kit's extra rules too. That layout has the RTL before the walk
+list. The rows Throughput, Latency, Size and Coverage also give the present
+RTL's figures, from runs on the sources. A row that names another run comes from
 that run. The sign-off's timing, IR drop and power leave the metal fill out;
 the timing row with the fill comes from `make path-groups` on the hand-off
 views.
@@ -187,16 +166,16 @@ views.
 | Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.108 ns (egress, func, slow), hold +0.105 ns (core, func, fast) | setup +0.108 ns, hold +0.105 ns | `path_groups_v16_base`, `respin_checks_v16` |
 | Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.198 ns at `bist_rdata[15]`, 0 of 245 over (check-routed, fill counted) | the same pins and metal below the respin's edits | `check_routed_v16` |
 | Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 25.8%, Metal3 26.1%, Metal4 28.5%, make density PASS; die: Metal1 38.3%, Metal2 31.8%, Metal3 36.6%, Metal4 38.3%, Metal5 47.2%, TopMetal1 42.3% (Activ, Metal2 to Metal4 under 35% over the die, for the chip to make up) | own area PASS, the same lowest windows | `density_v16`, `respin_checks_v16` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix | 100% | the sign-off runs |
-| Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | the sign-off runs |
-| Size | about 31,000 cells (estimate) | 54,327 cells at 4 queues per port | 54,207 from synthesis of the patched RTL | the sign-off runs |
+| Throughput | line rate on all ports (100%) | present RTL: 100% at 64, 65, 128, 1518 bytes and a mix, and every wire busy 100% behind long frames (`line_rate_mix`); layout of `1e67620`: 100% in the same bench runs, but wires idle up to 2.4 us between frames and run dry up to 2.8 us inside a frame in `line_rate_mix` | present RTL: `line_rate_mix` passes; layout of `1e67620`: as the base | `check_function_v17`, `line_rate_after`, `line_rate_respin`, `line_rate_before`, the sign-off runs |
+| Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot), also on the present RTL | 7 or 8 cycles (8 when the first beat waits for its slot) | the sign-off runs, `check_function_v17` |
+| Size | about 31,000 cells (estimate) | 54,327 cells at 4 queues per port; the present RTL 53,509 from the flow's synthesis | 54,207 from synthesis of the patched RTL | the sign-off runs, `grt_v17_strip` |
 | Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 54.5% at the present cell area | same outline (frozen check) | the sign-off runs |
 | Spare cells | 2% of cell area, 70 um reach | 2.48% in 288 groups, farthest row point 65.6 um (check-routed PASS) | 7 spare gates and flops for both changes, under 30 | `check_routed_v16`, `respin_checks_v16` |
 | Static IR drop | 3% per rail | 0.088% (1.05 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.088% (1.05 mV) | the sign-off runs |
 | Power | (reported) | 61.61 mW on the workload | 61.59 mW | the sign-off runs |
 | DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the sign-off runs, `respin_checks_v16` |
 | Routing | no violation | 0 router violations; global-route overflow 433 tracks (limit 500) | 0 violations after the ECO routes | the sign-off runs, `grt_v16` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control) | the same, on the patched RTL | the sign-off runs |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control); the same on the present RTL | the same, on the patched RTL | the sign-off runs, `check_function_v17` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, with and without the release bars | SIGNOFF PASS, with and without the release bars | the sign-off runs, `signoff_v16_release`, `signoff_v16_respin_release` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
@@ -210,9 +189,9 @@ macros at 4 queues per port, 1.7 times the requirements' estimate of about
 31,000 (run `synth_units`). Most of the difference is the guard band's 32-bit
 window ends and deadlines, 5,120 flops that the estimate left out. The
 plan (`doc/plan.rst`, Size) splits the count by unit. The RTL of the present
-base synthesizes to 54,327 cells (run `grt_v16`): the gate-list change, the
-deeper queues and holds of the free walker and the finished copies, the
-second done synchronizer and the resend of cut window ends.
+base synthesizes to 53,509 cells (run `grt_v17_strip`): the gate-list change,
+the queues of finished copies and released frames, the second done
+synchronizer and the resend of cut window ends.
 
 ## Tools
 
@@ -249,7 +228,7 @@ Other targets:
 | `make view-transitions` | the worst output transition of each port group in the three Liberty views at the 10 fF load (`VIEWS=build/flow/views_respin` for the respin's) |
 | `make bench` | every bench run in Verilator |
 | `make bench-misses` | the bench runs that fail on the frozen RTL, listed in `signoff/pending` (exits non-zero while they fail, and says so and exits 0 when none is listed) |
-| `make traffic` | the traffic bench in the simulator: free-cell accounting around a frame dropped while the egress is stopped, random traffic with oversize frames, and a frame after a cut window end (`TRAFFIC_RTL=` for another tree's RTL, `make traffic-verilator` for the same bench in Verilator) |
+| `make traffic` | the traffic bench in the simulator: free-cell accounting around a frame dropped while the egress is stopped, random traffic with oversize frames, a frame after a cut window end, and line rate on every wire when paused links with long frames ahead of short ones start together (`TRAFFIC_RTL=` for another tree's RTL, `make traffic-verilator` for the same bench in Verilator) |
 | `make respin-rtl` | the respin's RTL and bench: a copy of `rtl/` and `tb/` with the patches in `eco/`, and its design description, in `build/respin/` |
 | `make respin-bench` | every bench run on the respin, and the refusal flag's own testbench |
 | `make respin` | both changes of the respin on the base's routed database, then its final report and GDS, in `build/flow/results/vqm/respin/` |
