@@ -32,7 +32,10 @@ MAC holds its four cells while each port is offered a frame of 2,047 bytes in
 class 7 (ports 6 and 7 two), then 60 frames of 64 bytes in classes 0 to 5,
 800 cells in all. Then every wire starts at once. The case checks that no wire
 idles between frames with frames waiting, and that no cell reaches a MAC after
-its wire ran dry inside a frame.
+its wire ran dry inside a frame. It also watches ``copy_hold`` and
+``ingress_hold`` inside the queue engine from the first frame on, and fails
+in the first cycle in which either is high, since traffic at line rate must
+pause neither bus.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +59,9 @@ its wire ran dry inside a frame.
    * - ``FREE_CELLS`` back to 1024 after the last beat out
      - yes
      - 5,150 ns
+   * - Cycles with ``copy_hold`` or ``ingress_hold`` high
+     - 539, the first at 57,705 ns (``ingress_hold``; run ``line_rate_holds``)
+     - 0
 
 The first failing lines before the fix:
 

@@ -161,6 +161,10 @@ module traffic_tb;
 
   // Wire of each port from the moment the wires start
   bit wire_check = 0;
+
+  // Holds that pause a bus, watched inside the queue engine
+  bit hold_check = 0;
+  int hold_cycles = 0;
   real wires_start_ns = 0.0;
   real wire_busy_ns[PORTS];
   int idle_count[PORTS];
@@ -260,6 +264,17 @@ module traffic_tb;
   always @(posedge clk) begin
     if (rst_n && out_valid === 1'b1 && out_ready) begin
       egress_beat();
+    end
+  end
+
+  // Count the cycles in which the finished-copy hold stops the pick or the ingress hold stops the parser bus
+  // Traffic at line rate must raise neither, so a case that sets hold_check fails on the first.
+  always @(posedge clk) begin
+    if (hold_check && (dut.u_queue.copy_hold !== 1'b0 || dut.u_queue.ingress_hold !== 1'b0)) begin
+      hold_cycles++;
+      if (hold_cycles == 1) begin
+        fail($sformatf("copy_hold %b and ingress_hold %b at %0.1f ns", dut.u_queue.copy_hold, dut.u_queue.ingress_hold, $realtime));
+      end
     end
   end
 
@@ -550,6 +565,7 @@ module traffic_tb;
     mac_hold = 0;
     wire_hold = 0;
     wire_check = 0;
+    hold_check = 0;
     priority_check = 0;
     frame_count = 0;
     accepted_count = 0;
@@ -874,6 +890,8 @@ module traffic_tb;
 
     // Stop every wire, so that each MAC takes four cells and returns no credit
     wire_hold = 1;
+    hold_check = 1;
+    hold_cycles = 0;
 
     // Offer a long frame in class 7 to every port, and a second one to ports 6 and 7
     $display("traffic: step 1, frames of 2,047 bytes in class 7 with every wire stopped");
@@ -929,6 +947,8 @@ module traffic_tb;
                idle_count[p], idle_longest_ns[p], dry_count[p], dry_longest_ns[p]);
     end
     wire_check = 0;
+    hold_check = 0;
+    $display("traffic: the bus holds were high in %0d cycles", hold_cycles);
     expect_all_free("line rate mix");
     check_accounting(1);
   endtask
