@@ -64,3 +64,32 @@ banks, to half density with a partial placement blockage. The input stage
 still fits, and gate control stays in the north band. The global route then
 ended at 324 tracks (239 after the main route), with 583 hold buffers and
 setup -1.12 ns at its end (run ``grt_v17_strip``).
+
+Detailed route
+--------------
+
+The detailed route of that global route at 14 threads fell from 47,927
+violations after the first iteration to 310 after the seventeenth, in 121
+minutes, where the router stopped its first call:
+
+::
+
+  [WARNING DRT-9910] 310 violations are left after 17 rounds; this call does not close the route.
+  [INFO DRT-9984] Why: the count falls too slowly to reach 0. Cure: more room at the places above: a lower density or more padding, a larger die, or more layers. A further call goes on from these wires and may close the route.
+
+The flow's antenna repair then added 433 jumpers and 21 diodes, and the next
+call stood at 832 violations when the run was stopped, so the
+layout has no routed database, views or sign-off. The first iteration of the
+layout of commit ``1e67620`` had 18,209 violations at 433 tracks of
+global-route overflow, so the overflow did not foretell the detailed route
+here.
+
+Of the last 832 violations, 540 lie in the 50 um strip along the north edge
+above the link and free-cell macros (x from 1,800 to 2,000 um and from 2,500
+to 2,600 um). The named nets there are mostly the BIST captures of the
+free-cell and link macros (``u_queue.free_a_data``,
+``u_queue.free_read_data``, ``u_queue.link_read_data``), the register file's
+write data and counters, the BIST's macro write data and the new queue of
+released frames (``u_queue.release_last``); most of the rest are nets of
+buffers that the repairs added. The next layout needs more room there, as
+the router says.

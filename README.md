@@ -50,8 +50,10 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
 
 - The layout of the present RTL, the respin on it and the sign-off runs of
   both revisions (`relayout_walk_list`). The global route ended at 324
-  tracks of overflow, and the detailed route was still converging when it
-  was stopped (`runs/relayout_v17.rst`).
+  tracks of overflow. The detailed route's first call stopped at 310
+  violations after 17 rounds, most of them in the strip along the north edge
+  above the link and free-cell macros, and the run ended at 832 in the next
+  call (`runs/relayout_v17.rst`).
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
   `make path-groups` stands in and gives setup +0.108 ns and hold +0.105 ns
   with the fill in both revisions, against the sign-off's +0.188 ns and
