@@ -21,8 +21,9 @@ The base RTL frees cells through a walk list chained in the link macro
 rate pauses neither the egress bus nor the parser bus. On this RTL the
 sign-off's checks that need only the sources pass (lock, design, bench,
 coverage and mutants, run `check_function_v17`), every bench run passes in
-Verilator, the traffic bench passes on both revisions and at 8 queues per
-port, and the placed netlist is equivalent to the RTL.
+Verilator, the traffic bench passes on both revisions (its cases
+`line_rate_mix`, `free_cells` and `random` also at 8 queues per port), and
+the placed netlist is equivalent to the RTL.
 
 The base is not yet laid out from this RTL, so it is not signed off. Its
 layout on the frozen outline reached detailed routing with the input strip
