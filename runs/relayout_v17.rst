@@ -93,3 +93,9 @@ write data and counters, the BIST's macro write data and the new queue of
 released frames (``u_queue.release_last``); most of the rest are nets of
 buffers that the repairs added. The next layout needs more room there, as
 the router says.
+
+A try that also held the north strip over the link and free-cell macros to
+half density (run ``grt_v17_north``, not kept) ended its global route at 185
+tracks, but the first iteration of its detailed route left 78,696
+violations, against 48,633 for the kept layout timed the same way, so less
+cell area in that strip is not the room that the router asks for.
