@@ -185,12 +185,14 @@ foreach layer [$tech getLayers] {
 # Pins by edge
 # West pins stay beside the banks, south of the north row; east pins lie between the keep-out and the
 # descriptor macro, which stands against the east edge; scan pins end 20 um west of the keep-out.
+# North pins end west of the link macro. Spread over the whole edge, they drew about 300 nets over
+# the link and free-cell row, whose only vertical tracks are the 40 um gap between the two macros.
 set keepout_west [expr {$die_x1 - 400.0}]
 set bank_block_east [expr {$bank_east_column + $bank_width}]
 set_io_pin_constraint -region left:0-[format %.2f $north_row] -pin_names {in_valid in_ready in_data* in_sop in_eop in_bytes* in_stream* in_dest* in_tc*}
 set descriptor_bottom [expr {double([[[find_macro u_queue.u_desc.u_macro] getBBox] yMin]) / $dbu}]
 set_io_pin_constraint -region right:420-[format %.2f [expr {$descriptor_bottom - 10.0}]] -pin_names {out_valid out_ready out_data* out_port* out_sop out_eop out_bytes* credit_return*}
-set_io_pin_constraint -region top:* -pin_names {clk reg_clk rst_n reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* tod_ns* bist_*}
+set_io_pin_constraint -region top:0-[format %.2f [expr {$link_west - 20.0}]] -pin_names {clk reg_clk rst_n reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* tod_ns* bist_*}
 set_io_pin_constraint -region bottom:[format %.2f [expr {$bank_block_east + 20.0}]]-[format %.2f [expr {$keepout_west - 20.0}]] -pin_names {scan_mode scan_en scan_in* scan_out*}
 
 # Swap the flops for scan flops before the grid
