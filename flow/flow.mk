@@ -4,7 +4,12 @@ FLOW_ROOT := $(abspath .)
 FLOW_BUILD = $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/vqm/base
 FLOW_NETLIST = $(FLOW_RESULTS)/1_synth.v
-FLOW_THREADS = 8
+# Thread counts
+# Placement up to the global route gives the same result only at the same thread count, so it keeps
+# its own. The layout of the present base was synthesized at 8 threads, placed at 4 and routed at 14.
+SYNTH_THREADS = 8
+PLACE_THREADS = 4
+FLOW_THREADS = 14
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 include flow/views.mk
 
@@ -53,7 +58,7 @@ $(eval $(call stage_stamp,synth,QUEUES_PER_PORT=$(QUEUES_PER_PORT) $(SYNTH_TOOL)
 
 $(FLOW_NETLIST): $(STAMPS)/synth.sha256
 	@echo "flow: synthesis, QUEUES_PER_PORT $(QUEUES_PER_PORT)"
-	FLOW_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(QUEUES_PER_PORT) constraints/vqm_func.sdc $(RTL_FILES)
+	FLOW_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(QUEUES_PER_PORT) constraints/vqm_func.sdc $(RTL_FILES)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp $(FLOW_BUILD)/synth/vqm.v $@
@@ -81,10 +86,10 @@ place: $(FLOW_RESULTS)/3_place.odb
 $(eval $(call stage_stamp,floorplan,$(FLOW_HOME) $(LAYOUT_TOOL_PATH),$(FLOW_HOOKS)))
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(STAMPS)/floorplan.sha256
-	$(STOCK_FLOW) do-1_synth do-floorplan
+	$(STOCK_FLOW) NUM_CORES=$(PLACE_THREADS) do-1_synth do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
-	$(STOCK_FLOW) do-place
+	$(STOCK_FLOW) NUM_CORES=$(PLACE_THREADS) do-place
 
 # Clock tree, with the constraints read again behind it
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -92,7 +97,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 $(eval $(call stage_stamp,cts,,flow/post_cts.tcl flow/macro_clocks.tcl flow/shift_mode.tcl constraints/vqm_shift.sdc))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
-	$(STOCK_FLOW) do-cts
+	$(STOCK_FLOW) NUM_CORES=$(PLACE_THREADS) do-cts
 
 # Global route, which stops when its overflow passes the limit
 # The router's capacity already leaves out the tracks that the grid, the via stacks, the macros and the
@@ -116,7 +121,7 @@ $(eval $(call stage_stamp,grt,ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha256
 	rm -f $(OVERFLOW_REPORT)
-	$(STOCK_FLOW) do-5_1_grt
+	$(STOCK_FLOW) NUM_CORES=$(PLACE_THREADS) do-5_1_grt
 	sh tools/grt_overflow.sh $(FLOW_BUILD)/logs/vqm/base/5_1_grt.log $(OVERFLOW_REPORT)
 	test "$(ACCEPT_ROUTE_VIOLATIONS)" = 1 || awk -v limit=$(OVERFLOW_LIMIT) \
 	  '$$1 == "overflow_tracks" { seen = 1; over = $$2 > limit } END { exit !(seen && !over) }' $(OVERFLOW_REPORT) \
