@@ -5,6 +5,12 @@
 # keep-out close, to within a point of a count of blocked tracks, so a reserve would count them twice.
 set_global_routing_layer_adjustment Metal2-Metal5 0
 
+# Repair slew and capacitance with room for the detailed route
+# Nets that run round a macro come out of the detailed route up to half as long again as their global
+# routes, and weak drivers then broke their slew and capacitance limits on the routed layout.
+set ::env(SLEW_MARGIN) 40
+set ::env(CAP_MARGIN) 40
+
 # Signals on Metal2 to Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
