@@ -18,7 +18,8 @@ West        parser bus (``in_*``), south of the north macro row
 East        egress bus (``out_*``) and ``credit_return``, above the
             keep-out
 North       ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``tod_ns``,
-            register port (``reg_*``) and BIST (``bist_*``)
+            register port (``reg_*``) and BIST (``bist_*``), between
+            x = 69 and 1,157 um
 South       scan (``scan_*``), west of the keep-out
 ==========  ============================================================
 

@@ -899,7 +899,12 @@ cells. The arrangement follows the data flow:
   descriptor's halo, its pins met no rows and its nets ran round the macro,
   which broke its slew and load limits (run ``macroedge_count_strip``).
 * A 40 um strip along the north edge holds the edge registers of the register
-  port, time of day and BIST.
+  port, time of day and BIST. Their pins lie on the north edge west of the
+  link macro, so that the edge registers sit above the stream table, the gate
+  list and the open column beside them. Spread over the whole edge, the pins
+  drew about 300 nets across the link and free-cell row, whose only vertical
+  tracks lie in the 40 um gap between the two macros, and the detailed route
+  did not close there (run ``grt_v18_pins``).
 * The input strip beside the banks is held to half density in placement. It
   keeps room for the input stage, and gate control's window-end registers
   stay in the north band beside the gate list. Left open, the strip took

@@ -99,3 +99,78 @@ half density (run ``grt_v17_north``, not kept) ended its global route at 185
 tracks, but the first iteration of its detailed route left 78,696
 violations, against 48,633 for the kept layout timed the same way, so less
 cell area in that strip is not the room that the router asks for.
+
+North pins
+----------
+
+The north pins (register port, time of day, BIST and the clocks and resets)
+had been spread by the pin placer over the whole north edge, and 64
+``bist_rdata`` pins and most of the register port's lay above the link and
+free-cell macros. Their edge registers then sat in the strip above those
+macros, and about 300 nets ran from the rows below the macro row up to that
+strip (counted on the placement of ``grt_v17_strip``). The macros leave no
+vertical track over them, so these nets squeezed through the 40 um gap
+between the two macros and the 8 um between the free-cell macro and the die
+edge. That is where the last violations of ``route_v17_strip`` sat.
+
+``flow/floorplan.tcl`` now keeps the north pins west of the link macro (x
+from 69 to 1,157 um). Three other tries, each placed at 4 threads, were not
+kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Try
+     - Main route
+     - End of stage
+     - Setup at end of stage (ns)
+   * - north pins west of the link macro (``grt_v18_pins``, kept)
+     - 27
+     - 39
+     - -1.72
+   * - gap of 80 um between the link and free-cell macros and a 20 um
+       channel east of the free-cell macro (``grt_v18_gap``)
+     - 1,160
+     - 827
+     - -1.69
+   * - both (``grt_v18_gap_pins``)
+     - 313
+     - 266
+     - -3.76
+   * - north pins only over the column beside the stream table
+       (``grt_v18_pins_column``)
+     - 11
+     - 60
+     - -4.52
+
+The first detailed-route iteration of the kept try left 19,946 violations,
+against 48,633 for ``grt_v17_strip`` timed the same way, and its detailed
+route reached 0 violations after six iterations in about 6 minutes (run
+``route_v18_pins``).
+
+Slew and capacitance margin
+---------------------------
+
+On that route the repair on the routed wires ended at -0.427 ns of setup,
+and with the fill and the sign-off's Liberty the ECO started from -0.323 ns
+with 65 pins over their slew limit and 33 over their capacitance limit. The
+misses were nets that run round a macro: gate control and filter nets across
+the stream table, and queue-engine nets round the descriptor macro. Their
+drivers had been sized at the global route for the global route's wire,
+and the detailed route made these wires up to half as long again. The worst
+setup path, into ``u_gate.gate_upd_end[10]``, lost 2.5 ns in one AOI gate of
+the smallest size that drove 0.22 pF round the table:
+
+::
+
+  1    0.221    2.911    2.487   12.387 ^ _074928_/Y (sg13g2_a22oi_1)
+
+The ECO's upsizing of the drivers could not mend them in place. The rows
+round those nets are full, so legalization moved the larger cells away, and
+that step lost 0.86 ns of setup and was taken back.
+
+``flow/global_route.tcl`` now repairs slew and capacitance behind the global
+route with a 40% margin (run ``grt_v18_margin``). The repair added 881
+buffers against 565, the overflow stayed at 39 tracks, and setup at the end
+of the stage is +0.36 ns against -1.72 ns.
