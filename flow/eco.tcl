@@ -359,10 +359,33 @@ proc upsize_limit_drivers {pins} {
       }
     }
     if {$larger eq ""} continue
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    lappend ::upsized [list $name $master $x $y]
     replace_cell $cell [lindex $larger 1]
     incr resized
   }
   utl::info FLW 992 "eco: [llength $pins] pins near their limits, $resized drivers made larger"
+}
+
+# Give back its size and place to each larger driver that legalization moved away
+# The rows round long nets are full, and a driver moved 500 um from its pins put 0.17 pF on the
+# output of a macro. Returns the number of drivers put back.
+proc restore_moved_drivers {} {
+  global block
+  set reach [expr {$::env(LIMIT_MOVE) * [$block getDefUnits]}]
+  set restored 0
+  foreach entry $::upsized {
+    lassign $entry name master x y
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
+      replace_cell [get_cells $name] $master
+      $inst setLocation $x $y
+      incr restored
+    }
+  }
+  utl::info FLW 993 "eco: $restored drivers moved more than $::env(LIMIT_MOVE) um, put back as they were"
+  return $restored
 }
 
 # Count the cells other than fill cells
@@ -454,6 +477,7 @@ foreach step $steps {
   set fill_count [llength [$block getFills]]
   set before [net_pins]
   set masters [dict create]
+  set ::upsized {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
@@ -484,6 +508,9 @@ foreach step $steps {
     }
   }
   detailed_placement
+  if {$step eq "limits" && [restore_moved_drivers]} {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
