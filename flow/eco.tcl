@@ -279,6 +279,117 @@ proc plan_bist_tree {flop} {
     [expr {[llength $sites] + [llength $hubs] + 1}] placed in [llength $hubs] groups"
 }
 
+# Walk a clock net back through buffers to the first cell that is not one
+# Returns the root's name and the number of buffers passed, or nothing when an inverter or a port
+# without a driver is met.
+proc clock_root {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]]} {
+        return [list [[lindex [$net getBTerms] 0] getName] $depth]
+      }
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_inv*" $master]} {
+      return {}
+    }
+    if {![string match "sg13g2_buf*" $master]} {
+      return [list [$inst getName] $depth]
+    }
+    incr depth
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+}
+
+# Centre of a pin of a placed cell
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock pins more than CLOCK_REACH from the buffer of a leaf net whose wire passes CLOCK_WIRE
+# The tree was built on the placement, where a leaf buffer in the north strip served flops below the
+# link and free-cell macros. Routed round the macros, such leaves ran 0.9 to 1.4 mm, broke the clock
+# slew limit and made a time-of-day register's clock 0.6 ns late. Returns pairs of pin and leaf net.
+proc far_clock_pins {} {
+  global block
+  set dbu [$block getDefUnits]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[[$net getWire] getLength] <= $::env(CLOCK_WIRE) * $dbu} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} continue
+    lassign [pin_centre $driver] x y
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] || [string match "sg13g2_buf*" [[[$pin getInst] getMaster] getName]]} continue
+      lassign [pin_centre $pin] pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) > $::env(CLOCK_REACH) * $dbu} {
+        lappend far [list $pin $net]
+      }
+    }
+  }
+  return $far
+}
+
+# Move each far clock pin to the nearest leaf of the same root at the same depth
+# A leaf buffer left without a load is removed.
+proc move_far_clock_pins {far} {
+  global block
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} continue
+    set sinks 0
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal] && ![string match "sg13g2_buf*" [[[$pin getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {!$sinks} continue
+    set root [clock_root $net]
+    if {![llength $root]} continue
+    lassign [pin_centre $driver] x y
+    lappend leaves [list [$net getName] $root $x $y]
+  }
+  set moved 0
+  foreach entry $far {
+    lassign $entry pin net
+    if {[$pin getNet] ne $net} continue
+    set root [clock_root $net]
+    if {![llength $root]} continue
+    lassign [pin_centre $pin] pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_root x y
+      if {$leaf_net eq [$net getName] || $leaf_root ne $root || [$block findNet $leaf_net] eq "NULL"} continue
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $leaf_net $distance]
+      }
+    }
+    if {$best eq "" || [lindex $best 1] > $::env(CLOCK_REACH) * [$block getDefUnits]} continue
+    $pin disconnect
+    $pin connect [$block findNet [lindex $best 0]]
+    incr moved
+    if {[llength [$net getITerms]] == 1} {
+      set buffer [[$net getFirstOutput] getInst]
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::info FLW 994 "eco: [llength $far] clock pins far from their leaf buffer, $moved moved to a nearer leaf"
+}
+
 # Endpoints that keep less than the hold margin at the fast corner, with setup room for a delay cell
 # These are the register port's scan hops and input ports in the rows between the north edge and
 # the macros. A repair of hold at large added 43 buffers and resized 20 cells there, and its route
@@ -448,7 +559,7 @@ set figures [measure before]
 # counted as lost. Cells that the step leaves as they are
 # stay LOCKED while the new and resized ones are legalized, so that the router redoes only the wires
 # of nets whose pins changed.
-set steps bist
+set steps {clock bist}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lappend steps limits setup hold
 }
@@ -461,10 +572,12 @@ foreach step $steps {
   incr number
   lassign $figures setup hold limits
   set late_flops [expr {$step eq "bist" ? [late_bist_flops] : {}}]
+  set far_pins [expr {$step eq "clock" ? [far_clock_pins] : {}}]
   set late_pins [expr {$step eq "hold" && $hold < $::env(ECO_HOLD_MARGIN) ? [late_hold_pins] : {}}]
   set near_pins [expr {$step eq "limits" ? [near_limit_pins] : {}}]
   if {($step eq "hold" && ![llength $late_pins]) || ($step eq "setup" && $setup >= $::env(ECO_SETUP_MARGIN))
-      || ($step eq "limits" && ![llength $near_pins]) || ($step eq "bist" && ![llength $late_flops])} {
+      || ($step eq "limits" && ![llength $near_pins]) || ($step eq "bist" && ![llength $late_flops])
+      || ($step eq "clock" && ![llength $far_pins])} {
     utl::info FLW 982 "eco: step $number, $step, nothing to mend"
     continue
   }
@@ -492,6 +605,7 @@ foreach step $steps {
         plan_bist_tree $flop
       }
     }
+    clock { move_far_clock_pins $far_pins }
     hold { delay_hold_pins $late_pins }
     setup { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again }
     limits { upsize_limit_drivers $near_pins }
@@ -564,6 +678,7 @@ foreach step $steps {
   lassign $result new_setup new_hold new_limits
   set gain [switch $step {
     bist { expr {$new_setup > $setup} }
+    clock { expr {[llength [far_clock_pins]] < [llength $far_pins]} }
     hold { expr {$new_hold > $hold} }
     setup { expr {$new_setup > $setup} }
     limits { expr {$new_limits < $limits || ($new_limits == 0 && [llength [near_limit_pins]] < [llength $near_pins])} }
