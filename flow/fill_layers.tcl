@@ -29,9 +29,15 @@ proc lay_metal_fill {block column_rules rules} {
   }
   set column_x0 [expr {[[$bank getBBox] xMax] / double($dbu)}]
   set column_y1 [expr {[[$descriptor getBBox] yMin] / double($dbu)}]
+
+  # Take the column's fill out to 1 um from the die's east and south edges
+  # The window over the keep-out corner came out at 24.8% Metal2 once the walk-list RTL was routed, and
+  # the margin between core and die is the only free room left in it.
+  set edge_x1 [expr {[$die xMax] / double($dbu) - 1.0}]
+  set edge_y0 [expr {[$die yMin] / double($dbu) + 1.0}]
   foreach rules_file $column_rules {
-    density_fill -rules $rules_file -area [list $column_x0 $keepout_y1 $core_x1 $column_y1]
-    density_fill -rules $rules_file -area [list $column_x0 $core_y0 $keepout_x0 [expr {$keepout_y1 - 3.0}]]
+    density_fill -rules $rules_file -area [list $column_x0 $keepout_y1 $edge_x1 $column_y1]
+    density_fill -rules $rules_file -area [list $column_x0 $edge_y0 $keepout_x0 [expr {$keepout_y1 - 3.0}]]
   }
   puts [format "metal fill: east column from (%.2f, %.2f) to (%.2f, %.2f) um filled first" $column_x0 $core_y0 $core_x1 $column_y1]
 
