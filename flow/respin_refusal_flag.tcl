@@ -80,8 +80,10 @@ set next_gate [take_spare inv $pins]
 set flag [[$flop findITerm Q] getNet]
 
 # Rebuild the status write strobe from the next free spares
+# The strobe's gate is taken near the drivers of its inputs. Taken near the flag's pins, it came from
+# the strip above the link macro and put 325 fF on a base inverter that is limited to 300.
 if { $status_write eq "NULL" } {
-  set status_gate [take_spare [lindex $status_roles 0] $pins]
+  set status_gate [take_spare [lindex $status_roles 0] [lmap {pin net} $status_inputs {net_driver $net}]]
   foreach {pin net} $status_inputs {
     lassign [pin_place [$status_gate findITerm $pin]] x y
     rewire [$status_gate findITerm $pin] [nearest_copy $net $x $y] "status write strobe input"
