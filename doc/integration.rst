@@ -176,7 +176,8 @@ Metal3 and Metal5, 1.0 um on Metal1, Metal2 and Metal4, and 3 um on
 TopMetal1. The east column beside the keep-out, between the bank block and
 the descriptor macro, is filled first with Metal2 strips up to 3 um wide at
 0.42 um from other metal and Metal4 strips at 0.6 um, since its Metal2
-routing leaves only narrow gaps. The fill is floating. TopMetal2 over the
+routing leaves only narrow gaps. That fill reaches 1 um from the die's east
+and south edges. The fill is floating. TopMetal2 over the
 block is the chip's and holds nothing of the block.
 
 Density over the block's own area
@@ -189,47 +190,46 @@ steps of 200 um, holds 25% to 75% of Metal1 to Metal5 over the block's part
 of the window. ``make density`` gives this table and fails on any window
 outside those limits. Your chip's 800 um grid will not line up with the
 block's, which is why the windows step at 200 um. The figures below come from
-run ``fill_column``.
+run ``density_v18``.
 
 ==========  ========  ===========  ============  ==============
 Layer       Own area  Lowest       Highest       Rule, window
             (%)       window (%)   window (%)    (%)
 ==========  ========  ===========  ============  ==============
-Activ       34.07     29.23        40.92         25 to 65
-GatPoly     17.45     15.87        18.83         none
-Metal1      39.42     38.62        41.39         25 to 75
-Metal2      32.92     26.32        36.26         25 to 75
-Metal3      37.80     26.98        41.97         25 to 75
-Metal4      40.23     33.57        44.33         25 to 75
-Metal5      50.17     36.51        56.11         25 to 75
+Activ       33.67     28.03        42.19         25 to 65
+GatPoly     16.89     15.53        18.78         none
+Metal1      40.11     38.60        42.08         25 to 75
+Metal2      33.62     25.61        37.35         25 to 75
+Metal3      38.36     27.64        41.71         25 to 75
+Metal4      39.86     28.49        43.94         25 to 75
+Metal5      50.41     34.13        57.56         25 to 75
 TopMetal1   43.64     43.06        44.48         none
 ==========  ========  ===========  ============  ==============
 
-The own area is 5.0297 mm2 of the die's 5.1897 mm2. The lowest Metal2
-window lies along the north edge, at (400, 1199.62) um. The windows over the
-keep-out corner hold 26.58% Metal2, 26.98% Metal3 and 33.57% Metal4 over the
-block's part, against 16.03%, 26.98% and 23.30% before the east column was
-filled (run ``fill_column``). The table is the block's hand-off density. It
-does not replace the kit's density deck, which you run on the whole chip.
+The own area is 5.0297 mm2 of the die's 5.1897 mm2. The lowest windows of
+Metal2 to Metal5 lie over the keep-out corner, at (1795.36, 0) um, where the
+east column's logic alone fills the block's part. The table is the block's
+hand-off density. It does not replace the kit's density deck, which you run
+on the whole chip.
 
 Density over the die
 ~~~~~~~~~~~~~~~~~~~~
 
 The kit's density rules hold over the whole die and over any 800 um area of
 the chip. The table gives the block's figures over its own area and over the
-die, which counts the empty keep-out (``make density``, run ``fill_column``).
+die, which counts the empty keep-out (``make density``, run ``density_v18``).
 
 ==========  ========  ========  =================  ==============  ===============
 Layer       Own area  Die       Lowest die window  Rule, global    Kit rule
             (%)       (%)       (%)                (%)
 ==========  ========  ========  =================  ==============  ===============
-Activ       34.07     33.02     29.23              35 to 55        AFil.g, AFil.g1
-GatPoly     17.45     16.91     12.42              15 or more      GFil.g
-Metal1      39.42     38.20     29.74              35 to 60        M1.j, M1.k
-Metal2      32.92     31.91     19.93              35 to 60        M2.j, M2.k
-Metal3      37.80     36.64     20.23              35 to 60        M3.j, M3.k
-Metal4      40.23     38.99     25.18              35 to 60        M4.j, M4.k
-Metal5      50.17     48.63     27.38              35 to 60        M5.j, M5.k
+Activ       33.67     32.63     28.03              35 to 55        AFil.g, AFil.g1
+GatPoly     16.89     16.37     11.74              15 or more      GFil.g
+Metal1      40.11     38.87     30.72              35 to 60        M1.j, M1.k
+Metal2      33.62     32.59     19.21              35 to 60        M2.j, M2.k
+Metal3      38.36     37.18     20.73              35 to 60        M3.j, M3.k
+Metal4      39.86     38.63     21.37              35 to 60        M4.j, M4.k
+Metal5      50.41     48.85     25.60              35 to 60        M5.j, M5.k
 TopMetal1   43.64     42.29     32.78              25 to 70        TM1.c, TM1.d
 TopMetal2   0.00      0.00      0.00               25 to 70        TM2.c, TM2.d
 ==========  ========  ========  =================  ==============  ===============
@@ -237,17 +237,17 @@ TopMetal2   0.00      0.00      0.00               25 to 70        TM2.c, TM2.d
 The block's own area does not reach the global minimum of 35% on Metal2 and
 Activ, so the rest of your chip must make up the difference. With ``A`` the
 chip's area in mm2, the rest of the chip (keep-out included) must hold at
-least ``0.35 A - 1.6558`` mm2 of Metal2 and ``0.35 A - 1.7136`` mm2 of Activ,
-that is, a density over the rest of at least ``35% + 0.1046 / (A - 5.0297)``
-on Metal2 and ``35% + 0.0468 / (A - 5.0297)`` on Activ. For a 10 mm2 chip
-that is 37.1% and 35.9%. TopMetal2 over the block is yours to fill. The die
+least ``0.35 A - 1.6910`` mm2 of Metal2 and ``0.35 A - 1.6935`` mm2 of Activ,
+that is, a density over the rest of at least ``35% + 0.0694 / (A - 5.0297)``
+on Metal2 and ``35% + 0.0669 / (A - 5.0297)`` on Activ. For a 10 mm2 chip
+that is 36.4% on both. TopMetal2 over the block is yours to fill. The die
 windows at the keep-out corner count the keep-out as empty, and your own
 layout in the keep-out raises them.
 
 The kit's density deck (``run_drc.py --density_only``) was run once on the
 filled base GDS, on the block alone (run ``kit_density_column``, the layout of
-run ``fill_column``). It gave the die figures of the table above and failed
-five rules, each for the reasons above: AFil.g (33.02% Activ), M2.j (31.91%
+run ``fill_column``, before the walk-list RTL). It gave that layout's die
+figures and failed five rules, each for the reasons above: AFil.g (33.02% Activ), M2.j (31.91%
 Metal2), M2Fil.h at the windows (1600, 0) and (1795.36, 0) um (24.34% and
 19.93%, counting the empty keep-out), M3Fil.h at (1795.36, 0) um (20.23%)
 and TM2.c (0% TopMetal2). Every other rule of the deck passed, M4Fil.h among

@@ -174,3 +174,55 @@ that step lost 0.86 ns of setup and was taken back.
 route with a 40% margin (run ``grt_v18_margin``). The repair added 881
 buffers against 565, the overflow stayed at 39 tracks, and setup at the end
 of the stage is +0.36 ns against -1.72 ns.
+
+Detailed route and ECO
+----------------------
+
+The detailed route of ``grt_v18_margin`` came out clean, and the repair on
+the routed wires ended at +0.009 ns of setup and +0.015 ns of hold with the
+kit's Liberty, with 3 pins at their limits, in 28 minutes (run
+``route_v18_margin``). The ECO, timed with the fill and the sign-off's
+Liberty, started from +0.152 ns of setup, +0.044 ns of hold and 3 pins
+just over their limits with the fill counted (slew 2.57 and 2.53 ns against
+2.51, and 0.30 pF against 0.30).
+
+Its limits step made three drivers larger. Legalized in full rows, one of
+them, the buffer behind the descriptor macro's ``A_DOUT[24]``, moved 500 um
+away and left 0.17 pF on the macro's output, and a sign-off run of the
+electrical check failed that pin (162.9 fF against 64 fF at the slow
+corner, run ``signoff_v18_electrical``). ``flow/eco.tcl`` now puts back the
+size and place of a driver that legalization moves more than 20 um
+(``LIMIT_MOVE``). On this layout the step then gains nothing and is taken
+back, and the electrical check passes.
+
+Clock leaves
+------------
+
+A whole sign-off run of that layout (commit ``1f724a4``, run
+``signoff_v18_first``) passed every check that it reached in 27 minutes but
+``clocks``, and was stopped:
+
+::
+
+  fail port_skew/func/slow_1p08V_125C/clk: 0.59458 ns (at most 0.5), u_gate.tod_now[25]$_DFF_PP0_/CLK at 3.024, mean 2.429; 1 of 1359 port registers over
+  fail slew/func/typ_1p20V_25C: 906.54 ps (at most 150), u_queue.free_read_data[18]$_DFF_P_/CLK; 4 of 14810 pins over
+
+The tree is built on the placement. Two leaf buffers had landed in the north
+strip and served flops below the link and free-cell macros, 440 to 490 um
+away, so their wires ran round the macro row: 1,377 um for
+``clknet_leaf_210_clk`` (``u_queue.free_read_data[17]`` and ``[18]``) and
+891 um for ``clknet_leaf_364_clk`` (``u_gate.tod_now[25]``). The ECO's first
+step now moves each clock pin that lies more than 300 um from the buffer of a
+leaf net longer than 800 um to the nearest leaf of the same root at the same
+depth, and removes a leaf buffer left without a load. On this layout it moved
+those three pins and removed one buffer, and setup and hold with the fill
+stayed at +0.152 ns and +0.044 ns.
+
+Density over the block's own area
+---------------------------------
+
+``make density`` failed on the first layout: the 800 um window over the
+keep-out corner held 24.83% Metal2 over the block's own area, under the
+kit's 25%. The fill of the east column now reaches 1 um from the die's east
+and south edges, the only free room left in that window, which adds 4,339
+um2 of Metal2 fill.
