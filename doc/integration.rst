@@ -30,9 +30,9 @@ Hand-off views
 --------------
 
 ``make`` writes the views of the routed block into ``build/flow/views/``.
-Every figure of a view in these notes is that of the layout of commit
-``1e67620``, whose RTL precedes the walk list of the free walker. The present
-RTL is not yet laid out.
+Figures of the views in these notes are those of the present layout where
+they name a run of ``v18``, and of the layout of commit ``1e67620``, whose RTL
+precedes the walk list of the free walker, where they name an earlier run.
 
 ==================  ===================  ==============================================
 File                Corner or mode       Contents
@@ -281,21 +281,22 @@ own and need no margin on the sign-off's figures.
 ``make path-groups`` times every path group of the views at every corner in
 both modes and fails on a negative slack. The table gives the worst slack of
 the views over all groups, corners and modes, beside the sign-off's figures
-of the same layout, which leave the fill out (runs ``path_groups_v16_base``,
-``respin_checks_v16``, ``signoff_v16_record`` and
-``signoff_v16_respin_record``).
+of the same layout, which leave the fill out (runs ``checks_v18``,
+``respin_checks_v18``, ``signoff_v18_record`` and ``signoff_v18_respin_part``).
 
 ============  =================  =================  ===================
 Revision      Views setup (ns)   Views hold (ns)    Sign-off setup/hold
 ============  =================  =================  ===================
-Base (0x01)   +0.108             +0.105             +0.188 / +0.094
-Respin        +0.108             +0.105             +0.188 / +0.094
+Base (0x01)   +0.152             +0.044             +0.354 / +0.058
+Respin        +0.152             +0.044             +0.354 / +0.058
 ============  =================  =================  ===================
 
-The worst setup path of the views is the egress output ``out_data[92]``
-(``func``, slow), and the worst hold path the write data of bank 2
-(``u_ingress.pair_data[141]`` into the macro's ``A_DIN[13]``, fast). The
-fill costs 0.080 ns of setup slack on the worst path.
+The worst setup path of the views is the descriptor macro's read data into
+its capture flop (``u_queue.u_desc.u_macro/A_DOUT[21]`` into
+``u_queue.desc_a_data[21]``, ``func``, slow), and the worst hold path a scan
+hop in gate control (``u_gate.next_state[53]`` into ``u_gate.announced[25]``,
+fast). The respin's sign-off figures come from a run of some of its checks,
+which failed its electrical check (``signoff/pending``, row ``respin_signoff_v18``).
 
 Views and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,8 +11,8 @@ of it that adds the 20-byte guard-band overhead and a sticky refusal flag
 
 <img src="runs/vqm_routed.png" alt="Routed layout of vqm" width="360">
 
-The picture is the routed base layout of commit `1e67620` with its wires
-and metal fill (run `routed_image_v16`).
+The picture is the routed base layout with its wires and metal fill (run
+`routed_image_v18`).
 
 ## Status
 
@@ -21,21 +21,32 @@ The base RTL frees cells through a walk list chained in the link macro
 rate pauses neither the egress bus nor the parser bus. On this RTL the
 sign-off's checks that need only the sources pass (lock, design, bench,
 coverage and mutants, run `check_function_v17`), every bench run passes in
-Verilator, the traffic bench passes on both revisions (its cases
-`line_rate_mix`, `free_cells` and `random` also at 8 queues per port), and
-the placed netlist is equivalent to the RTL.
+Verilator, and the traffic bench passes on both revisions (its cases
+`line_rate_mix`, `free_cells` and `random` also at 8 queues per port).
 
-The base is not yet laid out from this RTL, so it is not signed off. Its
-layout on the frozen outline reached detailed routing with the input strip
-held to half density, and was not finished (`runs/relayout_v17.rst`). The
-respin has not been rebuilt on it, and neither revision's sign-off has run
-on it. The layout, sign-off and hand-off figures in this README and in
-`doc/integration.rst` are those of the layout of commit `1e67620`, whose RTL
-still has the free walker's holds and fails the traffic case
-`line_rate_mix` (run `line_rate_before`). Both revisions of that layout gave
-SIGNOFF PASS with and without the release bars (runs `signoff_v16_record`,
-`signoff_v16_respin_record`, `signoff_v16_release`,
-`signoff_v16_respin_release`).
+The base is laid out from this RTL on the frozen outline
+(`runs/relayout_v17.rst`). Its north pins lie west of the link macro, the
+repair behind the global route keeps a 40% margin on slew and capacitance,
+the ECO moves clock pins off leaf nets that the route drew round the macro
+row, and the east column's fill reaches the die's edges. The global route
+ends at 39 tracks of overflow and the detailed route is clean.
+Its whole sign-off run with `--record` gave SIGNOFF PASS, 29 checks
+passed, in 108 minutes (run `signoff_v18_record`): setup +0.354 ns and hold
++0.058 ns without the fill, 60.29 mW, IR drop 0.049%, DRC with the kit's
+extra rules and LVS clean, mutants 93% and 90% with the same four
+survivors. Its own checks pass: check-routed, the scan shift of all 9
+chains, four-state, density over its own area and the path groups with the
+fill, at +0.152 ns of setup and +0.044 ns of hold (runs `checks_v18` and
+`density_v18`).
+
+The respin is rebuilt on this base by its scripts. Its XOR below Metal1
+(0 layers), spares (7), own-area density and path groups with the fill
+(+0.152 ns and +0.044 ns) pass (run `respin_checks_v18`), but it is not
+signed off. The spare gate that rebuilds its status write strobe loads a
+base net whose far loads then miss the slew limit (2.68 ns against 2.507 ns
+at slow), and a run of 25 of its checks failed electrical on that alone
+(run `signoff_v18_respin_part`). Its whole sign-off run was not made, and
+`runs/signoff.csv` keeps its rows of the layout of commit `1e67620`.
 
 The third stepping (0x03) of release 1.4 was a metal-only change that sent
 the cut window end again. The base does this now, so the third stepping is
@@ -49,18 +60,15 @@ Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
-- The layout of the present RTL, the respin on it and the sign-off runs of
-  both revisions (`relayout_walk_list`). The global route ended at 324
-  tracks of overflow. The detailed route's first call stopped at 310
-  violations after 17 rounds, most of them in the strip along the north edge
-  above the link and free-cell macros, and the run ended at 832 in the next
-  call (`runs/relayout_v17.rst`).
+- The respin's sign-off (`respin_signoff_v18`): its status write strobe
+  breaks the slew limit of one base net, and its whole run was not made.
+  Three choices of spare for that gate were tried (runs
+  `signoff_v18_respin_first`, `signoff_v18_respin_part`,
+  `signoff_v18_respin_nets`).
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
-  `make path-groups` stands in and gives setup +0.108 ns and hold +0.105 ns
-  with the fill in both revisions, against the sign-off's +0.188 ns and
-  +0.094 ns without it, also in both revisions, on the layout of commit
-  `1e67620`. The respin's sign-off run on that layout, with the same
-  sign-off version, again left the fill out.
+  `make path-groups` stands in and gives setup +0.152 ns and hold +0.044 ns
+  with the fill on the base (run `checks_v18`), against the sign-off's
+  +0.354 ns and +0.058 ns without it (run `signoff_v18_record`).
 - Bench run `tod_step_inside` stays a listed miss (`make bench-misses`). Its
   frame now leaves inside the open window, 2,873 ns before the window end
   that the scan cut short, and the locked testbench's probe counts that end
@@ -71,21 +79,17 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   copy of the core reset synchronized into `reg_clk` comes two edges too late
   for that (the testbench's `resets` run failed 30 times with it). A reset
   that meets that edge is decided in that one register.
-- With the fill counted, one pin of the hand-off views stays at its
-  capacitance limit: `_062855_/Y`, a NOR2 that drives the enable of a
-  window-end clock gate of port 0, at 0.30 pF against 0.30 pF
-  (`runs/relayout_v16.rst`). The sign-off, which leaves the fill out, passes
-  it.
-- The global-route overflow moves with small netlist changes: 224 tracks for
-  the RTL of release 1.4, 433 for the RTL of the layout of commit
-  `1e67620`, 667 for the present RTL before the input strip was held to half
-  density, and 324 with it (`runs/relayout_v17.rst`). The limit is 500
-  tracks. The present layout was placed at 6 threads
-  (`make grt FLOW_THREADS=6`) and routed at 14; other thread counts were not
+- With the fill counted, three pins of the base stay just over their limits
+  in the ECO's timing: two on the read path of the descriptor macro's
+  `A_DOUT[24]` (slew 2.57 and 2.53 ns against 2.51) and one driver at 0.30
+  pF against 0.30 pF. The rows round them are full, so a larger driver would
+  be legalized far from its pins. The sign-off, which leaves the fill out,
+  passes their limits.
+- The layout was synthesized at 8 threads, placed at 4 and routed at 14
+  (`flow/flow.mk`). Other thread counts give other placements and were not
   tried.
-- `make signoff` as one command was not run on the layout of commit
-  `1e67620`. Its sign-off runs, with and without the release bars, and its
-  own checks were run one by one (`runs/relayout_v16.rst`).
+- `make signoff` as one command was not run on this layout. Its sign-off
+  runs and own checks were run one by one.
 
 ## Release 1.5
 
@@ -152,34 +156,32 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 ## Targets and results
 
-Figures come from the sign-off runs with `--record` of both revisions on the
-layout of commit `1e67620` (runs `signoff_v16_record` and
-`signoff_v16_respin_record`), which ran without the release bars, so their
-DRC ran the kit's extra rules too. That layout has the RTL before the walk
-list. The rows Throughput, Latency, Size and Coverage also give the present
-RTL's figures, from runs on the sources. A row that names another run comes from
-that run. The sign-off's timing, IR drop and power leave the metal fill out;
-the timing row with the fill comes from `make path-groups` on the hand-off
-views.
+Base figures come from the whole sign-off run with `--record` of the present
+base (run `signoff_v18_record`), which ran without the release bars, so its
+DRC ran the kit's extra rules too. Respin figures come from its own checks
+and from a sign-off run of some of its checks (run `signoff_v18_respin_part`);
+its whole run was not made. A row that names another run comes from that
+run. The sign-off's timing, IR drop and power leave the metal fill out; the
+timing row with the fill comes from `make path-groups` on the hand-off views.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.188 ns (func, slow), without the fill | +0.188 ns | `signoff_v16_record`, `signoff_v16_respin_record` |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.094 ns (func, fast), without the fill | +0.094 ns | the same |
-| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.108 ns (egress, func, slow), hold +0.105 ns (core, func, fast) | setup +0.108 ns, hold +0.105 ns | `path_groups_v16_base`, `respin_checks_v16` |
-| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.198 ns at `bist_rdata[15]`, 0 of 245 over (check-routed, fill counted) | the same pins and metal below the respin's edits | `check_routed_v16` |
-| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 25.8%, Metal3 26.1%, Metal4 28.5%, make density PASS; die: Metal1 38.3%, Metal2 31.8%, Metal3 36.6%, Metal4 38.3%, Metal5 47.2%, TopMetal1 42.3% (Activ, Metal2 to Metal4 under 35% over the die, for the chip to make up) | own area PASS, the same lowest windows | `density_v16`, `respin_checks_v16` |
-| Throughput | line rate on all ports (100%) | present RTL: 100% at 64, 65, 128, 1518 bytes and a mix, and every wire busy 100% behind long frames (`line_rate_mix`); layout of `1e67620`: 100% in the same bench runs, but wires idle up to 2.4 us between frames and run dry up to 2.8 us inside a frame in `line_rate_mix` | present RTL: `line_rate_mix` passes; layout of `1e67620`: as the base | `check_function_v17`, `line_rate_after`, `line_rate_respin`, `line_rate_before`, the sign-off runs |
-| Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot), also on the present RTL | 7 or 8 cycles (8 when the first beat waits for its slot) | the sign-off runs, `check_function_v17` |
-| Size | about 31,000 cells (estimate) | 54,327 cells at 4 queues per port; the present RTL 53,509 from the flow's synthesis | 54,207 from synthesis of the patched RTL | the sign-off runs, `grt_v17_strip` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 54.5% at the present cell area | same outline (frozen check) | the sign-off runs |
-| Spare cells | 2% of cell area, 70 um reach | 2.48% in 288 groups, farthest row point 65.6 um (check-routed PASS) | 7 spare gates and flops for both changes, under 30 | `check_routed_v16`, `respin_checks_v16` |
-| Static IR drop | 3% per rail | 0.088% (1.05 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.088% (1.05 mV) | the sign-off runs |
-| Power | (reported) | 61.61 mW on the workload | 61.59 mW | the sign-off runs |
-| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | the same; XOR against the base below Metal1: 0 of 237 layers differ | the sign-off runs, `respin_checks_v16` |
-| Routing | no violation | 0 router violations; global-route overflow 433 tracks (limit 500) | 0 violations after the ECO routes | the sign-off runs, `grt_v16` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control); the same on the present RTL | the same, on the patched RTL | the sign-off runs, `check_function_v17` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with and without the release bars | SIGNOFF PASS, with and without the release bars | the sign-off runs, `signoff_v16_release`, `signoff_v16_respin_release` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.354 ns, without the fill | +0.354 ns | `signoff_v18_record`, `signoff_v18_respin_part` |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.058 ns, without the fill | +0.058 ns | the same |
+| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.152 ns (core, func, slow), hold +0.044 ns (core, func and shift, fast) | setup +0.152 ns, hold +0.044 ns | `checks_v18`, `respin_checks_v18` |
+| Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.522 ns at `reg_rdata[28]`, 0 of 245 over (check-routed, fill counted) | the same pins and metal below the respin's edits | `checks_v18` |
+| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 25.61%, Metal3 27.64%, Metal4 28.49%, make density PASS; die: Metal1 38.87%, Metal2 32.59%, Metal3 37.18%, Metal4 38.63%, Metal5 48.85%, TopMetal1 42.29% (Activ and Metal2 under 35% over the die, for the chip to make up) | own area PASS, the same lowest windows | `density_v18`, `respin_checks_v18` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix, and every wire busy 100% behind long frames (`line_rate_mix`) | `line_rate_mix` passes on the patched RTL | `signoff_v18_record`, `line_rate_after`, `line_rate_respin` |
+| Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | `signoff_v18_record`, `check_function_v17` |
+| Size | about 31,000 cells (estimate) | 53,509 cells at 4 queues per port | 53,809 from synthesis of the patched RTL | `signoff_v18_record`, `signoff_v18_respin_part` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 54.1% at the present cell area | same outline (frozen check) | `signoff_v18_record`, `signoff_v18_respin_part` |
+| Spare cells | 2% of cell area, 70 um reach | 2.36% in 272 groups, farthest row point 63.4 um (check-routed PASS) | 7 spare gates and flops for both changes, under 30 | `checks_v18`, `respin_checks_v18` |
+| Static IR drop | 3% per rail | 0.049% (0.58 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.049% (0.59 mV) | `signoff_v18_record`, `signoff_v18_respin_part` |
+| Power | (reported) | 60.29 mW on the workload | 60.28 mW | the same |
+| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | not run on the respin; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_v18_record`, `signoff_v18_respin_part`, `respin_checks_v18` |
+| Routing | no violation | 0 router violations; global-route overflow 39 tracks (limit 500) | 0 violations after the ECO routes | `signoff_v18_record`, `grt_v18_margin` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control) | 100% lines and branches on the patched RTL; mutants not run on it | `signoff_v18_record`, `signoff_v18_respin_part` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, without the release bars | not signed off: its electrical check fails on the slew of one net, and its whole run was not made | `signoff_v18_record`, `signoff_v18_respin_part` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
@@ -192,7 +194,7 @@ macros at 4 queues per port, 1.7 times the requirements' estimate of about
 31,000 (run `synth_units`). Most of the difference is the guard band's 32-bit
 window ends and deadlines, 5,120 flops that the estimate left out. The
 plan (`doc/plan.rst`, Size) splits the count by unit. The RTL of the present
-base synthesizes to 53,509 cells (run `grt_v17_strip`): the gate-list change,
+base synthesizes to 53,509 cells (run `grt_v18_pins`): the gate-list change,
 the queues of finished copies and released frames, the second done
 synchronizer and the resend of cut window ends.
 
