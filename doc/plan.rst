@@ -860,9 +860,13 @@ so the read path gains no gate.
 
 The layout tool removes the gate of ``status_write`` at the floorplan,
 because the net has no load in the base. The second change then reads that
-gate from the base's synthesized netlist and builds it again from the next
-free spares on the same input nets: a NOR2 or NAND2 as it is, an OR2 or AND2
-as the inverted gate and an inverter. The scripts are
+gate from the base's synthesized netlist, an AND2 or OR2, and builds it again
+on the same input nets from a spare mux2 beside the driver of one input and a
+spare inverter beside the other input's nearest pin. The inverter carries
+that input to the mux2's select, so an AND2 becomes ``S ? 0 : A`` and an OR2
+``S ? A : 1``. Both inputs come from gates of the smallest drive, and this
+keeps the wire that each of them gains under 70 um. Of the two ways round,
+the one with less wire in all, counted to the flag's clear gate, is taken. The scripts are
 ``flow/respin_overhead.tcl`` and ``flow/respin_refusal_flag.tcl``; ``make
 respin`` runs them on the base's routed database, and the run records are
 ``runs/respin_overhead.rst`` and ``runs/respin_refusal_flag.rst``.

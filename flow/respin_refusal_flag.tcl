@@ -24,8 +24,8 @@ if { $read_pin eq "NULL" } {
 
 # Find the status write strobe, or the gate that drove it in synthesis
 # The base keeps u_regfile.status_write through synthesis, but the layout tool drops its unloaded
-# gate at the floorplan. The gate is then read from the synthesized netlist and rebuilt from a spare
-# of its kind, on the same input nets, which keep their names and drivers in the layout.
+# gate at the floorplan. The gate is then read from the synthesized netlist and rebuilt from spares
+# on the same input nets, which keep their names and drivers in the layout.
 set status_inputs {}
 set status_write [$block findNet u_regfile.status_write]
 if { $status_write eq "NULL" || [net_driver $status_write] eq "NULL" } {
@@ -50,18 +50,17 @@ if { $status_write eq "NULL" || [net_driver $status_write] eq "NULL" } {
   if { $cell eq "" } {
     utl::error FLW 992 "respin: no driver of u_regfile.status_write in $::env(RESPIN_SYNTH_NETLIST)"
   }
-  # An AND, OR or XNOR is built from its inverted spare and a spare inverter
+  # The strobe is an AND or an OR, which a mux2 builds from one input and the other inverted
   lassign $cell master name
-  if { ![regexp {^sg13g2_(nand2|nor2|xor2|inv|and2|or2|xnor2)_[0-9]+$} $master -> kind] } {
-    utl::error FLW 993 "respin: u_regfile.status_write came from $master $name, which no spare can take"
+  if { ![regexp {^sg13g2_(and2|or2)_[0-9]+$} $master -> kind] } {
+    utl::error FLW 993 "respin: u_regfile.status_write came from $master $name, which no spare mux2 can take"
   }
-  set status_roles [dict get {nand2 nand2 nor2 nor2 xor2 xor2 inv inv and2 {nand2 inv} or2 {nor2 inv} xnor2 {xor2 inv}} $kind]
   foreach {pin net} $pins {
     if { $net ne {\u_regfile.status_write} } {
       lappend status_inputs $pin [find_net $net]
     }
   }
-  puts "respin: u_regfile.status_write is rebuilt from spare [join $status_roles { and }], as $master $name with [join [lmap {pin net} $status_inputs {string cat $pin=[$net getName]}] { }]"
+  puts "respin: u_regfile.status_write is rebuilt from a spare mux2 and inverter, as $master $name with [join [lmap {pin net} $status_inputs {string cat $pin=[$net getName]}] { }]"
 }
 
 # Pins that the flag's logic joins, for the choice of the spare group
@@ -80,24 +79,64 @@ set next_gate [take_spare inv $pins]
 set flag [[$flop findITerm Q] getNet]
 
 # Rebuild the status write strobe from the next free spares
-# The strobe's gate is taken near the drivers of its inputs. Taken near the flag's pins, it came from
-# the strip above the link macro and put 325 fF on a base inverter that is limited to 300.
+# Both inputs of the strobe come from gates of the smallest drive that lie far apart, so a spare gate
+# between them loads one of them with a long wire: near both drivers it broke the slew limit on the
+# first input's far load, and near the flag's pins it put 325 fF on the second input's inverter,
+# limited to 300. The strobe is therefore a mux2 beside the driver of one input, and the other input
+# reaches it through a spare inverter beside that input's driver, so that the inverter drives the
+# long wire: an AND is S ? 0 : A and an OR S ? A : 1, with the inverted input on S. Taken beside
+# the input's pin nearest the mux2, south of the link macro, the inverter drove 1,168 um of wire
+# round the macro, 316.6 fF against its limit of 300.
+# Both ways round add under 70 um to each base net, so the one with less wire in all is taken,
+# counted to the flag's clear gate, which reads the strobe. Counted on the base's nets alone, the
+# mux2 went beside the inverter's driver, and the strobe ran 770 um back to the clear gate.
+proc nearest_pin {net x y} {
+  set best "NULL"
+  set nearest inf
+  foreach iterm [$net getITerms] {
+    lassign [pin_place $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if { $distance < $nearest } {
+      set nearest $distance
+      set best $iterm
+    }
+  }
+  return [list $best $nearest]
+}
 if { $status_write eq "NULL" } {
-  set status_gate [take_spare [lindex $status_roles 0] [lmap {pin net} $status_inputs {net_driver $net}]]
-  foreach {pin net} $status_inputs {
-    lassign [pin_place [$status_gate findITerm $pin]] x y
-    rewire [$status_gate findITerm $pin] [nearest_copy $net $x $y] "status write strobe input"
+  set ways {}
+  foreach {near far} {1 3 3 1} {
+    set near_net [lindex $status_inputs $near]
+    set far_net [lindex $status_inputs $far]
+    set gate [lindex [spares_near mux2 [list [net_driver $near_net]]] 0]
+    set inverter [lindex [spares_near inv [list [net_driver $far_net]]] 0]
+    if { $gate eq "" || $inverter eq "" } {
+      utl::error FLW 995 "respin: no free spare mux2 and inverter left for the status write strobe"
+    }
+    lassign [pin_place [$gate findITerm A0]] gx gy
+    lassign [pin_place [$inverter findITerm A]] ix iy
+    lassign [pin_place [$clear_gate findITerm A]] cx cy
+    set base_wire [expr {[lindex [nearest_pin $near_net $gx $gy] 1] + [lindex [nearest_pin $far_net $ix $iy] 1]}]
+    set wire [expr {$base_wire + abs($ix - $gx) + abs($iy - $gy) + abs($gx - $cx) + abs($gy - $cy)}]
+    puts [format "respin: strobe mux2 near %s, %s through an inverter: %.1f um of wire, %.1f um on the base's nets" \
+            [$near_net getName] [$far_net getName] $wire $base_wire]
+    lappend ways [list $wire $near_net $far_net]
   }
+  lassign [lindex [lsort -real -index 0 $ways] 0] wire near_net far_net
+  set status_gate [take_spare mux2 [list [net_driver $near_net]]]
+  set inverter [take_spare inv [list [net_driver $far_net]]]
+  lassign [pin_place [$inverter findITerm A]] x y
+  rewire [$inverter findITerm A] [nearest_copy $far_net $x $y] "status write strobe input, to be inverted"
+  set far_inverted [odb::dbNet_create $block u_regfile.status_write_select]
+  rewire [cell_output $inverter] $far_inverted "status write strobe input, inverted"
+  rewire [$status_gate findITerm S] $far_inverted "status write strobe select"
+  lassign [pin_place [$status_gate findITerm A0]] x y
+  set tie_pin [expr {$kind eq "and2" ? "A1" : "A0"}]
+  set near_pin [expr {$kind eq "and2" ? "A0" : "A1"}]
+  rewire [$status_gate findITerm $near_pin] [nearest_copy $near_net $x $y] "status write strobe input"
+  rewire [$status_gate findITerm $tie_pin] [tie_net_near [$status_gate findITerm $tie_pin] "" [expr {$kind eq "or2"}]] "status write strobe"
   set status_write [odb::dbNet_create $block u_regfile.status_write]
-  if { [llength $status_roles] == 1 } {
-    rewire [cell_output $status_gate] $status_write "status write strobe"
-  } else {
-    set inverted [odb::dbNet_create $block u_regfile.status_write_n]
-    rewire [cell_output $status_gate] $inverted "status write strobe, inverted"
-    set inverter [take_spare inv $pins]
-    rewire [$inverter findITerm A] $inverted "status write strobe"
-    rewire [cell_output $inverter] $status_write "status write strobe"
-  }
+  rewire [cell_output $status_gate] $status_write "status write strobe"
 }
 
 # Clear on a written one: clear_n = ~(status_write & wdata[8])
