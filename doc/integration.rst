@@ -282,7 +282,8 @@ own and need no margin on the sign-off's figures.
 both modes and fails on a negative slack. The table gives the worst slack of
 the views over all groups, corners and modes, beside the sign-off's figures
 of the same layout, which leave the fill out (runs ``checks_v18``,
-``respin_checks_v18``, ``signoff_v18_record`` and ``signoff_v18_respin_part``).
+``respin_checks_v18_mux``, ``signoff_v18_record`` and
+``signoff_v18_respin_record``).
 
 ============  =================  =================  ===================
 Revision      Views setup (ns)   Views hold (ns)    Sign-off setup/hold
@@ -295,8 +296,7 @@ The worst setup path of the views is the descriptor macro's read data into
 its capture flop (``u_queue.u_desc.u_macro/A_DOUT[21]`` into
 ``u_queue.desc_a_data[21]``, ``func``, slow), and the worst hold path a scan
 hop in gate control (``u_gate.next_state[53]`` into ``u_gate.announced[25]``,
-fast). The respin's sign-off figures come from a run of some of its checks,
-which failed its electrical check (``signoff/pending``, row ``respin_signoff_v18``).
+fast).
 
 Views and sign-off timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~

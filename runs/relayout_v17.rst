@@ -226,3 +226,57 @@ keep-out corner held 24.83% Metal2 over the block's own area, under the
 kit's 25%. The fill of the east column now reaches 1 um from the die's east
 and south edges, the only free room left in that window, which adds 4,339
 um2 of Metal2 fill.
+
+Respin
+------
+
+The respin's scripts rebuilt both changes on this base. The first change
+(guard-band overhead and revision) is a rewiring of ties, as before. The
+second change reads the status write strobe from the base's synthesized
+netlist as ``sg13g2_and2_1 _062377_`` on ``_015187_`` and ``_013471_``.
+Both nets are driven by gates of the smallest drive, about 700 um apart: a
+NOR2 in the north strip above the link macro and an inverter in the channel
+west of it. One spare gate between them loaded one of them with a long wire,
+and three choices of spare failed the sign-off's electrical check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare for the strobe
+     - Result (slow corner)
+     - Run
+   * - NAND2 near the flag's pins, north strip
+     - ``_052098_/Y`` 325.3 fF against 300
+     - ``signoff_v18_respin_first``
+   * - NAND2 near both inputs' drivers (``spare_133``)
+     - slew 2.68 ns against 2.507 on ``spare_133_nand2/A`` and
+       ``u_regfile.global_select[1]/D``
+     - ``signoff_v18_respin_part``
+   * - NAND2 with the least added wire (``spare_184``), south of the link
+       macro
+     - slew up to 3.97 ns, setup -2.103 ns
+     - ``signoff_v18_respin_nets``
+
+``flow/respin_refusal_flag.tcl`` now builds the strobe as a spare mux2
+beside the driver of one input (``S ? 0 : A``), and carries the other input
+to its select through a spare inverter beside that input's driver, so that
+the inverter drives the long wire. Of the two ways round, the one with less
+wire in all, counted to the flag's clear gate, is taken: the mux2
+``spare_159_mux2`` in the north strip on ``_015187_`` (874.6 um of wire by
+the script's estimate, against 1,529.4 um the other way) and the inverter
+``spare_119_inv`` on ``_013471_``. Each base net gains under 70 um of wire. A
+first form took the inverter beside the pin of ``_013471_`` nearest the
+mux2, south of the link macro (``spare_184_inv``): its wire ran 1,168 um
+round the macro, and the electrical check failed it at 316.6 fF against
+300 fF (run ``signoff_v18_respin_inv``).
+
+In the present form the inverter's net ``u_regfile.status_write_select`` has
+924 um of wire and 0.233 pF against the inverter's 0.3 pF limit, with a
+slew of 1.30 ns, and setup through the strobe into the flag flop is +3.619
+ns at the slow corner (read with the sign-off's slow-corner parasitics of
+run ``signoff_v18_respin_elec``). The change uses 7 spare gates and flops, as
+before.
+
+The respin's own checks then passed (run ``respin_checks_v18_mux``), and its
+whole sign-off run with ``--record`` gave SIGNOFF PASS with 30 checks in 119
+minutes (run ``signoff_v18_respin_record``, ``runs/signoff_v18.rst``).

@@ -9,7 +9,10 @@ that bit. It follows ``eco/refusal_flag.patch``:
 
   cell_refused_flag <= cell_refused | (cell_refused_flag & ~(status_write & wdata[8]))
 
-with the flag reset by the core reset. The figures below are from run
+with the flag reset by the core reset. This record is of the layout of
+release 1.1. On the present base the script builds the status write strobe
+from a spare mux2 and a spare inverter instead of a NAND2 and an inverter
+(``runs/relayout_v17.rst``, "Respin"). The figures below are from run
 ``signoff_v11``: ``make signoff`` on a clean clone of commit ``750472c``, in
 which ``flow/respin_refusal_flag.tcl`` ran on the layout of the first change
 (``runs/respin_overhead.rst``) with 4 threads. On the new base, with buffers

@@ -24,16 +24,16 @@ vqm_respin,bench_resend_all_ports_cycles,97
 vqm_respin,bench_resend_port_off_start_ns,124
 vqm_respin,bench_resend_step_back_start_ns,124
 vqm_respin,bench_resend_twice_start_ns,126
-vqm_respin,cell_area_um2,1.51681e+06
+vqm_respin,cell_area_um2,1.50695e+06
 vqm_respin,core_area_um2,5.12001e+06
 vqm_respin,die_area_um2,5.18973e+06
-vqm_respin,excepted_endpoints,8142
+vqm_respin,excepted_endpoints,8174
 vqm_respin,exceptions,16
-vqm_respin,hold_slack_ns,0.094416
+vqm_respin,hold_slack_ns,0.058294
 vqm_respin,max_delays_ns,51.111
 vqm_respin,period_ns,11.111
-vqm_respin,power_mw,61.5942
-vqm_respin,setup_slack_ns,0.188268
-vqm_respin,synth_cells,54207
-vqm_respin,timed_endpoints,69032
-vqm_respin,wire_length_um,7.06242e+06
+vqm_respin,power_mw,60.282
+vqm_respin,setup_slack_ns,0.354469
+vqm_respin,synth_cells,53809
+vqm_respin,timed_endpoints,68888
+vqm_respin,wire_length_um,6.78878e+06

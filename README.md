@@ -31,7 +31,7 @@ the ECO moves clock pins off leaf nets that the route drew round the macro
 row, and the east column's fill reaches the die's edges. The global route
 ends at 39 tracks of overflow and the detailed route is clean.
 Its whole sign-off run with `--record` gave SIGNOFF PASS, 29 checks
-passed, in 108 minutes (run `signoff_v18_record`): setup +0.354 ns and hold
+passed, in 108 minutes (run `signoff_v18_record`, `runs/signoff_v18.rst`): setup +0.354 ns and hold
 +0.058 ns without the fill, 60.29 mW, IR drop 0.049%, DRC with the kit's
 extra rules and LVS clean, mutants 93% and 90% with the same four
 survivors. Its own checks pass: check-routed, the scan shift of all 9
@@ -39,14 +39,18 @@ chains, four-state, density over its own area and the path groups with the
 fill, at +0.152 ns of setup and +0.044 ns of hold (runs `checks_v18` and
 `density_v18`).
 
-The respin is rebuilt on this base by its scripts. Its XOR below Metal1
-(0 layers), spares (7), own-area density and path groups with the fill
-(+0.152 ns and +0.044 ns) pass (run `respin_checks_v18`), but it is not
-signed off. The spare gate that rebuilds its status write strobe loads a
-base net whose far loads then miss the slew limit (2.68 ns against 2.507 ns
-at slow), and a run of 25 of its checks failed electrical on that alone
-(run `signoff_v18_respin_part`). Its whole sign-off run was not made, and
-`runs/signoff.csv` keeps its rows of the layout of commit `1e67620`.
+The respin is rebuilt on this base by its scripts. Its status write strobe
+is a spare mux2 beside the driver of one input, fed with the other input
+through a spare inverter beside that input's driver, since one spare gate
+between the two drivers broke a slew or capacitance limit on a base net
+(`runs/relayout_v17.rst`, "Respin"). Its whole sign-off run with `--record`
+gave SIGNOFF PASS, 30 checks passed, in 119 minutes (run
+`signoff_v18_respin_record`): setup +0.354 ns and hold +0.058 ns without the
+fill, 60.28 mW, IR drop 0.049%, DRC with the kit's extra rules and LVS
+clean, mutants 93% and 90% with the same four survivors. Its own checks
+pass: XOR below Metal1 (0 of 237 layers differ), 7 spare gates and flops,
+density over its own area and the path groups with the fill, at +0.152 ns
+of setup and +0.044 ns of hold (run `respin_checks_v18_mux`).
 
 The third stepping (0x03) of release 1.4 was a metal-only change that sent
 the cut window end again. The base does this now, so the third stepping is
@@ -60,15 +64,11 @@ Only SIGNOFF PASS from the `signoff` command counts as signed off.
 
 Open items, in `signoff/pending` or `doc/design_review.rst`:
 
-- The respin's sign-off (`respin_signoff_v18`): its status write strobe
-  breaks the slew limit of one base net, and its whole run was not made.
-  Three choices of spare for that gate were tried (runs
-  `signoff_v18_respin_first`, `signoff_v18_respin_part`,
-  `signoff_v18_respin_nets`).
 - The sign-off's timing does not count the fill (`fill_timing`, `tool:`).
   `make path-groups` stands in and gives setup +0.152 ns and hold +0.044 ns
-  with the fill on the base (run `checks_v18`), against the sign-off's
-  +0.354 ns and +0.058 ns without it (run `signoff_v18_record`).
+  with the fill on both revisions (runs `checks_v18` and
+  `respin_checks_v18_mux`), against the sign-off's +0.354 ns and +0.058 ns
+  without it (runs `signoff_v18_record` and `signoff_v18_respin_record`).
 - Bench run `tod_step_inside` stays a listed miss (`make bench-misses`). Its
   frame now leaves inside the open window, 2,873 ns before the window end
   that the scan cut short, and the locked testbench's probe counts that end
@@ -85,11 +85,17 @@ Open items, in `signoff/pending` or `doc/design_review.rst`:
   pF against 0.30 pF. The rows round them are full, so a larger driver would
   be legalized far from its pins. The sign-off, which leaves the fill out,
   passes their limits.
+- The respin's strobe inverter `spare_119_inv` drives 924 um of wire, 0.233
+  pF against its 0.3 pF limit at the slow corner (1.30 ns of slew, read with
+  the sign-off's parasitics of run `signoff_v18_respin_elec`). No spare
+  drives more strongly.
 - The layout was synthesized at 8 threads, placed at 4 and routed at 14
   (`flow/flow.mk`). Other thread counts give other placements and were not
   tried.
 - `make signoff` as one command was not run on this layout. Its sign-off
-  runs and own checks were run one by one.
+  runs and own checks were run one by one, each revision's at its own
+  commit (`e799c87` for the base, `df2e49c` for the respin, which changed
+  only the respin's script).
 
 ## Release 1.5
 
@@ -158,30 +164,30 @@ hold +0.090 ns, 0.093% IR drop and 59.44 mW.
 
 Base figures come from the whole sign-off run with `--record` of the present
 base (run `signoff_v18_record`), which ran without the release bars, so its
-DRC ran the kit's extra rules too. Respin figures come from its own checks
-and from a sign-off run of some of its checks (run `signoff_v18_respin_part`);
-its whole run was not made. A row that names another run comes from that
-run. The sign-off's timing, IR drop and power leave the metal fill out; the
+DRC ran the kit's extra rules too. Respin figures come from its whole
+sign-off run with `--record` (run `signoff_v18_respin_record`) and its own
+checks (run `respin_checks_v18_mux`). A row that names another run comes from
+that run. The sign-off's timing, IR drop and power leave the metal fill out; the
 timing row with the fill comes from `make path-groups` on the hand-off views.
 
 | Target | Requirement | Base | Respin | Run |
 |---|---|---|---|---|
-| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.354 ns, without the fill | +0.354 ns | `signoff_v18_record`, `signoff_v18_respin_part` |
+| Core clock | 90 MHz (11.111 ns) at slow, 1.08 V, 125 C, extracted, 5% OCV | worst setup slack +0.354 ns, without the fill | +0.354 ns | `signoff_v18_record`, `signoff_v18_respin_record` |
 | Hold | 50 ps uncertainty, every corner and mode | worst +0.058 ns, without the fill | +0.058 ns | the same |
-| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.152 ns (core, func, slow), hold +0.044 ns (core, func and shift, fast) | setup +0.152 ns, hold +0.044 ns | `checks_v18`, `respin_checks_v18` |
+| Timing with the fill | every path group at or above 0 on the hand-off views, fill counted, at slow, typical and fast in both modes | setup +0.152 ns (core, func, slow), hold +0.044 ns (core, func and shift, fast) | setup +0.152 ns, hold +0.044 ns | `checks_v18`, `respin_checks_v18_mux` |
 | Output transition | at most 1.0 ns at slow with 10 fF (`doc/plan.rst`) | worst 0.522 ns at `reg_rdata[28]`, 0 of 245 over (check-routed, fill counted) | the same pins and metal below the respin's edits | `checks_v18` |
-| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 25.61%, Metal3 27.64%, Metal4 28.49%, make density PASS; die: Metal1 38.87%, Metal2 32.59%, Metal3 37.18%, Metal4 38.63%, Metal5 48.85%, TopMetal1 42.29% (Activ and Metal2 under 35% over the die, for the chip to make up) | own area PASS, the same lowest windows | `density_v18`, `respin_checks_v18` |
-| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix, and every wire busy 100% behind long frames (`line_rate_mix`) | `line_rate_mix` passes on the patched RTL | `signoff_v18_record`, `line_rate_after`, `line_rate_respin` |
+| Metal density | the kit's window limits (25% to 75% in any 800 um area) over the block's own area; the kit's global rules over the chip | own area: lowest windows Metal2 25.61%, Metal3 27.64%, Metal4 28.49%, make density PASS; die: Metal1 38.87%, Metal2 32.59%, Metal3 37.18%, Metal4 38.63%, Metal5 48.85%, TopMetal1 42.29% (Activ and Metal2 under 35% over the die, for the chip to make up) | own area PASS, the same lowest windows | `density_v18`, `respin_checks_v18_mux` |
+| Throughput | line rate on all ports (100%) | 100% at 64, 65, 128, 1518 bytes and a mix, and every wire busy 100% behind long frames (`line_rate_mix`) | `line_rate_mix` passes on the patched RTL | `signoff_v18_record`, `signoff_v18_respin_record`, `line_rate_after`, `line_rate_respin` |
 | Latency | at most 8 cycles | 7 or 8 cycles (8 when the first beat waits for its slot) | 7 or 8 cycles (8 when the first beat waits for its slot) | `signoff_v18_record`, `check_function_v17` |
-| Size | about 31,000 cells (estimate) | 53,509 cells at 4 queues per port | 53,809 from synthesis of the patched RTL | `signoff_v18_record`, `signoff_v18_respin_part` |
-| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 54.1% at the present cell area | same outline (frozen check) | `signoff_v18_record`, `signoff_v18_respin_part` |
-| Spare cells | 2% of cell area, 70 um reach | 2.36% in 272 groups, farthest row point 63.4 um (check-routed PASS) | 7 spare gates and flops for both changes, under 30 | `checks_v18`, `respin_checks_v18` |
-| Static IR drop | 3% per rail | 0.049% (0.58 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.049% (0.59 mV) | `signoff_v18_record`, `signoff_v18_respin_part` |
+| Size | about 31,000 cells (estimate) | 53,509 cells at 4 queues per port | 53,809 from synthesis of the patched RTL | `signoff_v18_record`, `signoff_v18_respin_record` |
+| Outline | 1.3:1 at 53%, die at most 5.190 mm2 | die 2,595.36 x 1,999.62 um (5.190 mm2), 54.1% at the present cell area | same outline (frozen check) | `signoff_v18_record`, `signoff_v18_respin_record` |
+| Spare cells | 2% of cell area, 70 um reach | 2.36% in 272 groups, farthest row point 63.4 um (check-routed PASS) | 7 spare gates and flops for both changes, under 30 | `checks_v18`, `respin_checks_v18_mux` |
+| Static IR drop | 3% per rail | 0.049% (0.58 mV), fed from TopMetal2 straps 10 um wide at a 300 um pitch | 0.049% (0.59 mV) | `signoff_v18_record`, `signoff_v18_respin_record` |
 | Power | (reported) | 60.29 mW on the workload | 60.28 mW | the same |
-| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | not run on the respin; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_v18_record`, `signoff_v18_respin_part`, `respin_checks_v18` |
-| Routing | no violation | 0 router violations; global-route overflow 39 tracks (limit 500) | 0 violations after the ECO routes | `signoff_v18_record`, `grt_v18_margin` |
-| Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control) | 100% lines and branches on the patched RTL; mutants not run on it | `signoff_v18_record`, `signoff_v18_respin_part` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, without the release bars | not signed off: its electrical check fails on the slew of one net, and its whole run was not made | `signoff_v18_record`, `signoff_v18_respin_part` |
+| DRC and LVS | clean, no waiver | the kit's main and extra rules clean on the filled GDS; the density deck is the chip's (`doc/integration.rst`); LVS clean | the kit's main and extra rules clean; LVS clean; XOR against the base below Metal1: 0 of 237 layers differ | `signoff_v18_record`, `signoff_v18_respin_record`, `respin_checks_v18_mux` |
+| Routing | no violation | 0 router violations; global-route overflow 39 tracks (limit 500) | 0 violations after the ECO routes | `signoff_v18_record`, `signoff_v18_respin_record`, `grt_v18_margin` |
+| Coverage and mutants | | 100% lines and branches; mutants 93% and 90% (control) | 100% lines and branches on the patched RTL; mutants 93% and 90% (control) | `signoff_v18_record`, `signoff_v18_respin_record` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, without the release bars | SIGNOFF PASS with `--record`, without the release bars | `signoff_v18_record`, `signoff_v18_respin_record` |
 
 Runs are recorded in [runs/](runs/) (`runs/runs.csv` and one record per
 decisive run). Open items of the sign-off are listed in
